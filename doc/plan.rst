@@ -158,8 +158,8 @@ From south to north:
 ============== ====== ==================================================================================
 band           height contents
 ============== ====== ==================================================================================
-band A         400.9  channel pins on the south edge. Delineator with the HEC decoder, and the port-ID lookup with the port-ID map in R0 at the band's north-west corner, pins facing south
-BWmap strip    64.4   64x64 in MX, pins facing band B
+band A         400.9  channel pins on the south edge. Delineator with the HEC decoder, and the port-ID lookup with the port-ID map in MX at the band's south-west corner, pins facing north
+BWmap strip    64.4   64x64 in R0, pins facing band A
 band B         178.2  the whole upstream path (T-CONT registers, staging write on port A, BWmap walk, assembler with its HEC encoder and its fetch on port B) and the configuration slave
 staging strip  219.8  512x32 in R0, pins facing band B
 buffer strip   191.3  512x64 in MX, pins facing band C, back to back with the staging strip
@@ -169,7 +169,7 @@ band C         534.6  fragment writer, write queue, page lists, buffer read port
 The partition core is 432 rows (1,632.96 um) tall.
 The strips take 475.5 um of it and their keep-outs 43.8 um, and the three bands share the remaining 1,113.7 um in shares of 36%, 16% and 48%.
 Band B holds the upstream path whole, because its T-CONT registers feed the BWmap walk (240 wires of Alloc-IDs at 16 T-CONTs) and the assembler (256 wires of Port-IDs), and the staging write feeds the assembler the state of every queue.
-None of these can cross a strip, so the BWmap faces band B together with the staging memory.
+None of these can cross a strip. The BWmap memory faces band A, where its writes arrive, and only the walk's read (30 used bits of read data, the 6-bit index and its enable) crosses to band B.
 The configuration slave sits in band B beside the upstream registers, whose register port is 76 wires wide.
 
 The strips are centred, and wiring from band to band passes in a side channel on each side of them.
@@ -184,7 +184,7 @@ Only the test group is an estimate.
 wire group                                      BWmap strip  staging and buffer strips
 =============================================== ============ ===========================
 frames and payload words, band A to band C      72           72
-BWmap writes, south pins to band B              40           0
+BWmap reads, memory pins to the walk in band B  37           0
 upstream words and handshake, band B to pins    36           0
 port-ID map access from the configuration slave 44           0
 counter events and clear flag from band A       4            0
@@ -192,16 +192,16 @@ staging writes and credits, pins to band B      0            52
 configuration bus, pins to band B               0            18
 status and counter events from band C           0            23
 clock, reset, test and scan chains (estimate)   12           12
-total                                           208          177
-share of about 920 tracks                       23%          19%
+total                                           205          177
+share of about 920 tracks                       22%          19%
 =============================================== ============ ===========================
 
 If the configuration slave sat in band C instead, its register port and port-ID map access would cross the staging and buffer strips and bring them to 260 wires.
 
-The global route of the placed partition counts more crossers than this estimate: 309 nets cross the BWmap strip and 185 the staging and buffer strips (run "partition global route, 0.3/0.3").
+The global route of the placed partition counts more crossers than this estimate: 309 nets cross the BWmap strip and 185 the staging and buffer strips.
 The largest are the assembler's data pipeline, the delineator's word registers, which the placer puts on both sides of the BWmap strip, and the read buses of the configuration counters.
-That route fails with an overflow of 1,382 (Metal4 710, Metal2 368, Metal3 211) over the BWmap strip and the port-ID map, although only 31% of the routing resource is used.
-The router takes these nets over the SRAMs instead of through the side channels, so the remedy is expected in placement (band A's logic held in band A, the counters beside the units that count, and the mouths of the side channels kept clear), and this point is open.
+With the port-ID map at the north-west corner of band A, under the west side channel, that route failed with an overflow of 1,382, because band A's logic could reach the west channel only through the 24 um between the map and the strip.
+With the map in the south-west corner both channels open onto band A, and global route has no overflow, with Metal2 at 54% and Metal4 at 18% of their resource (run "partition global route, port-ID map in the SW corner").
 
 Top strip
 ~~~~~~~~~

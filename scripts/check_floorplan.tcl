@@ -151,7 +151,7 @@ if {$intruders} {
   fail "$intruders cells in keep-outs"
 }
 
-# Partition: strips stacked from south to north, centred, the port-ID map in band A
+# Partition: strips stacked from south to north, centred, the port-ID map in band A's south-west corner
 if {$design eq "ponagg_channel"} {
   set order {}
   foreach master {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
@@ -177,8 +177,9 @@ if {$design eq "ponagg_channel"} {
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x16_c2_bm_bist"} {
       set box [$inst getBBox]
-      if {[$box yMax] > [[[lindex $order 0] getBBox] yMin] || [$box xMin] - [$core xMin] > $keep} {
-        fail "[$inst getName] is not in the north-west corner of band A"
+      if {[$box yMax] > [[[lindex $order 0] getBBox] yMin] || [$box xMin] - [$core xMin] > $keep
+          || [$box yMin] - [$core yMin] > $keep} {
+        fail "[$inst getName] is not in the south-west corner of band A"
       }
     }
   }

@@ -42,13 +42,12 @@ place_sram $staging [expr {($core_x1 + $core_x2 - $staging_w) / 2}] $staging_y R
 set buffer_y [expr {[to_um [[$staging getBBox] yMax]] + $strip_gap}]
 place_sram $buffer [expr {($core_x1 + $core_x2 - $buffer_w) / 2}] $buffer_y MX
 
-# Put the port-ID map in the north-west corner of band A, clear of the BWmap pins
-lassign [macro_size $portid_map] portid_w portid_h
-set portid_y [expr {[to_um [[$bwmap getBBox] yMin]] - 2 * $pin_keep_out - $portid_h}]
-place_sram $portid_map $core_x1 $portid_y R0
+# Put the port-ID map in the south-west corner of band A, pins facing north.
+# Under the west side channel it would shut the channel's mouth to band A.
+place_sram $portid_map $core_x1 $core_y1 MX
 
 # Keep cells off the memories' edges
-keep_out $portid_map $keep_out $pin_keep_out $keep_out $keep_out
+keep_out $portid_map $keep_out $keep_out $keep_out $pin_keep_out
 keep_out $bwmap $keep_out $pin_keep_out $keep_out $keep_out
 keep_out $staging $keep_out $pin_keep_out $keep_out $strip_gap
 keep_out $buffer $keep_out $strip_gap $keep_out $pin_keep_out

@@ -9,8 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 set width [expr {double([$die dx]) / $dbu}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 
-# Place the channel streams on the south edge, under the units that take them
-place_ports [ports_matching {ds_*}] south [expr {0.14 * $width}] $pitch Metal4
+# Place the channel streams on the south edge, under the units that take them,
+# with the downstream words east of the port-ID map
+place_ports [ports_matching {ds_*}] south [expr {0.26 * $width}] $pitch Metal4
 place_ports [ports_matching {bwmap_*}] south [expr {0.49 * $width}] $pitch Metal4
 place_ports [ports_matching {us_*}] south [expr {0.72 * $width}] $pitch Metal4
 
