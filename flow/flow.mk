@@ -1,5 +1,10 @@
 # Flow stages for the channel partition and the top
 
+# Date unchanged sources back to their last commit, so that a new checkout
+# does not start every stage of a kept build folder again
+RESTORED_DATES := $(shell python3 scripts/restore_mtime.py 2>&1 || echo "restore_mtime: skipped")
+$(if $(RESTORED_DATES),$(info $(RESTORED_DATES)))
+
 FLOW_BUILD := build/flow
 NUM_CORES ?= 8
 TCONT_COUNT ?= 16
@@ -38,8 +43,8 @@ define no_unmatched
 endef
 
 .PHONY: flow-tech channel-synth channel-floorplan channel-place channel-check channel-cts channel-grt \
-  channel-paths channel-views \
-  channel-size channel-clean top-synth top-floorplan top-place top-check top-paths top-clean \
+  channel-route channel-final channel-paths channel-views channel-size channel-clean \
+  top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-paths top-clean \
   check-floorplan top-check-floorplan
 
 # Technology set-up from the installed platform
@@ -91,21 +96,32 @@ channel-cts: channel-place $(CHANNEL_WORK)/$(FLOW_VARIANT).clock.stamp
 channel-grt: channel-cts
 	$(CHANNEL_ORFS) grt
 
+# Detailed route, fill and the final database, GDS and parasitics
+channel-route: channel-grt
+	$(CHANNEL_ORFS) route
+
+channel-final: channel-route
+	$(CHANNEL_ORFS) finish
+
 # Worst setup paths of the placed partition, by module
 channel-paths:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/paths.tcl RUN_LOG_NAME_STEM=paths \
 	  CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB)
 
-# Timing views of the placed partition, one corner to a session
-channel-views: channel-place
+# Views of the routed partition for the top: LEF, Liberty at each corner written
+# in a session of its own, and the GDS
+CHANNEL_FINAL_ODB := $(CHANNEL_RESULTS)/6_final.odb
+channel-views: channel-final
 	$(MAKE) --no-print-directory $(CHANNEL_VIEWS)/ponagg_channel.lef
 
-$(CHANNEL_VIEWS)/ponagg_channel.lef: $(CHANNEL_PLACED_ODB) flow/lib/views.tcl
+$(CHANNEL_VIEWS)/ponagg_channel.lef: $(CHANNEL_FINAL_ODB) flow/lib/views.tcl
 	mkdir -p $(CHANNEL_VIEWS)
-	for corner in slow typ fast; do \
+	for corner in fast typ slow; do \
 	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_SOURCE=$(CURDIR)/$(CHANNEL_PLACED_ODB) VIEW_DIR=$(CURDIR)/$(CHANNEL_VIEWS) || exit 1; \
+	    CORNERS=$$corner VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_RESULTS)/6_final.spef \
+	    VIEW_DIR=$(CURDIR)/$(CHANNEL_VIEWS) || exit 1; \
 	done
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ponagg_channel.gds
 
 # Height of the outline that puts the synthesized cells at the target utilization
 channel-size: channel-floorplan
@@ -131,6 +147,20 @@ top-floorplan: top-synth channel-views $(TOP_WORK)/$(FLOW_VARIANT).stamp
 top-place: top-floorplan
 	$(TOP_ORFS) place place_repair_timing
 	$(MAKE) --no-print-directory top-check
+
+# Clock tree, routing and the final database of the top
+top-cts: top-place
+	cp -p $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 top-check:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \

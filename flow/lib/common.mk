@@ -60,3 +60,6 @@ export HOLD_SLACK_MARGIN = 0.03
 # Global routing, with room left on the lower layers
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/clock_report.tcl
+
+# Fill without the kit's decap cells, which can break M1.b when added after routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,4 +1,4 @@
-# Timing and abstract views of a placed block, one corner a session
+# Timing and abstract views of a block, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,10 +17,19 @@ foreach line [split $constraints "\n"] {
     lappend kept $line
   }
 }
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set ::clock_tree_built 1
+}
 eval [join $kept "\n"]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Take the routed block's extracted parasitics, or estimate a placed one's
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  report_parasitic_annotation
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)
