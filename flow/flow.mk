@@ -59,7 +59,7 @@ LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_ro
   flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl
 CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg_channel/*)) \
-  constraints/ponagg_channel/func.sdc
+  constraints/ponagg_channel/func.sdc constraints/ponagg_channel/flow.sdc
 $(CHANNEL_WORK)/$(FLOW_VARIANT).stamp: $(CHANNEL_SCRIPTS) $(FLOW_TECH_FILES)
 	mkdir -p $(CHANNEL_WORK)
 	rm -f $(CHANNEL_RESULTS)/2_* $(CHANNEL_RESULTS)/3_*
@@ -118,7 +118,8 @@ $(CHANNEL_VIEWS)/ponagg_channel.lef: $(CHANNEL_FINAL_ODB) flow/lib/views.tcl
 	mkdir -p $(CHANNEL_VIEWS)
 	for corner in fast typ slow; do \
 	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_RESULTS)/6_final.spef \
+	    CORNERS=$$corner SDC_FILE=$(CURDIR)/constraints/ponagg_channel/func.sdc \
+	    VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_RESULTS)/6_final.spef \
 	    VIEW_DIR=$(CURDIR)/$(CHANNEL_VIEWS) || exit 1; \
 	done
 	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ponagg_channel.gds
@@ -132,7 +133,7 @@ channel-clean:
 
 # Top, started again from the floorplan when its scripts or the partition's views change
 TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg/*)) \
-  constraints/ponagg/func.sdc
+  constraints/ponagg/func.sdc constraints/ponagg/flow.sdc
 $(TOP_WORK)/$(FLOW_VARIANT).stamp: $(TOP_SCRIPTS) $(FLOW_TECH_FILES) $(CHANNEL_VIEWS)/ponagg_channel.lef
 	mkdir -p $(TOP_WORK)
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*

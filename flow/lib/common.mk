@@ -1,6 +1,6 @@
 # ORFS settings shared by both levels
 
-PONAGG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export PONAGG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_LIB = $(PONAGG_ROOT)/flow/lib
 export FLOW_TECH ?= $(PONAGG_ROOT)/build/flow/tech
 include $(FLOW_TECH)/cell_lists.mk

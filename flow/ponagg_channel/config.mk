@@ -7,7 +7,7 @@ BLOCK_DIR = $(PONAGG_ROOT)/flow/ponagg_channel
 
 CHANNEL_VERILOG ?= $(wildcard $(PONAGG_ROOT)/rtl/common/*.sv) $(wildcard $(PONAGG_ROOT)/rtl/channel/*.sv)
 export VERILOG_FILES = $(CHANNEL_VERILOG)
-export SDC_FILE = $(PONAGG_ROOT)/constraints/ponagg_channel/func.sdc
+export SDC_FILE = $(PONAGG_ROOT)/constraints/ponagg_channel/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Kit memories
