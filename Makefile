@@ -8,7 +8,7 @@ JOBS ?= 8
 LEVELS := ponagg_channel ponagg
 
 .PHONY: all ci bench mutants coverage early model signoff clean topmetal2 topmetal2-cases four-state four-state-cases feed-points \
-  scan-shift scan-shift-placed scan-shift-cases
+  scan-shift scan-shift-placed scan-shift-cases flat-timing clock-tree correlation stage-margins
 
 all: ci
 
@@ -69,6 +69,11 @@ scan-shift-cases:
 	  echo "scan-shift-cases: FAIL a broken chain passed"; exit 1; \
 	else echo "scan-shift-cases: the broken chain fails, as it must"; fi
 
+# Timing across the hierarchy on the routed levels: flat setup and hold, clock
+# insertion and skew, layer RC fitted to extraction, and each stage's drift
+flat-timing clock-tree correlation stage-margins:
+	scripts/timing_checks.sh $@
+
 # Partition supply feed points from the top's power grid, compared with the
 # [power] table at the end of the partition's sign-off configuration
 FEED_POINTS := $(FLOW_BUILD)/feed_points.toml
@@ -89,6 +94,10 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory check-floorplan top-check-floorplan feed-points" \
   "$(MAKE) --no-print-directory four-state FOUR_STATE_CHANNEL_V=$(CHANNEL_RESULTS)/6_final.v FOUR_STATE_TOP_V=$(TOP_RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory scan-shift" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory clock-tree" \
+  "$(MAKE) --no-print-directory correlation" \
+  "$(MAKE) --no-print-directory stage-margins" \
   "$(MAKE) --no-print-directory topmetal2"
 signoff: channel-views top-final
 	@failed=0; for step in $(SIGNOFF_STEPS); do \

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Timing checks of the routed levels
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+check="${1:-all}"
+levels="${LEVELS:-ponagg_channel ponagg}"
+threads="${THREADS:-3}"
+log_dir="${TIMING_LOGS:-build/timing/logs}"
+mkdir -p "$log_dir"
+status=0
+
+# Run one session, keep its log and note a failure without stopping
+run() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "timing_checks: $name"
+  set +e
+  "$@" 2>&1 | tee "$log_dir/$name.log" | grep --line-buffered -E '^(flat_timing|clock_tree|correlation|stage_margins):'
+  local codes=("${PIPESTATUS[@]}")
+  set -e
+  if [ "${codes[0]}" -ne 0 ]; then
+    echo "timing_checks: $name failed after $((SECONDS - started)) s, log in $log_dir/$name.log"
+    status=1
+  else
+    echo "timing_checks: $name passed in $((SECONDS - started)) s"
+  fi
+}
+
+flat_timing() {
+  for corner in slow fast; do
+    run "flat_$corner" env LEVEL=flat CORNER=$corner sta -no_splash -exit scripts/flat_timing.tcl
+  done
+}
+
+clock_tree() {
+  for level in flat $levels; do
+    for corner in slow fast; do
+      run "clock_${level}_$corner" env LEVEL=$level CORNER=$corner sta -no_splash -exit scripts/clock_tree.tcl
+    done
+  done
+}
+
+correlation() {
+  for level in $levels; do
+    run "correlation_${level}_fit" env LEVEL=$level STEP=fit \
+      openroad -threads "$threads" -no_splash -exit scripts/correlation.tcl
+    run "correlation_${level}_compare" env LEVEL=$level STEP=compare \
+      openroad -threads "$threads" -no_splash -exit scripts/correlation.tcl
+  done
+}
+
+stage_margins() {
+  for level in $levels; do
+    run "margins_$level" env LEVEL=$level THREADS="$threads" tclsh scripts/stage_margins.tcl
+  done
+}
+
+case "$check" in
+  flat-timing) flat_timing ;;
+  clock-tree) clock_tree ;;
+  correlation) correlation ;;
+  stage-margins) stage_margins ;;
+  all) flat_timing; clock_tree; correlation; stage_margins ;;
+  *) echo "timing_checks: unknown check $check (flat-timing, clock-tree, correlation, stage-margins, all)"; exit 2 ;;
+esac
+
+if [ "$status" -ne 0 ]; then
+  echo "timing_checks: FAIL $check"
+  exit 1
+fi
+echo "timing_checks: PASS $check"
