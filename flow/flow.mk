@@ -55,7 +55,7 @@ $(FLOW_TECH_FILES) &: flow/lib/setup_tech.tcl flow/lib/cell_lists.tcl
 
 # Start the floorplan again when a script or constraint after synthesis changes.
 # Scripts of the later stages and the checks leave the placement as it is.
-LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
+LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
   flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl
 CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg_channel/*)) \

@@ -63,3 +63,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/clock_report.tcl
 
 # Fill without the kit's decap cells, which can break M1.b when added after routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+include $(FLOW_LIB)/route.mk
