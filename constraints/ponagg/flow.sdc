@@ -2,7 +2,9 @@
 
 source $::env(PONAGG_ROOT)/constraints/ponagg/func.sdc
 
-# Leave scan enable and test mode free in the flow, so that the scan enable gets
-# buffered like any net and the shift paths get hold repair. Sign-off holds them
-# by case analysis in each mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Leave scan enable free in the flow, so that it gets buffered like any net and
+# the shift paths get hold repair. Sign-off holds it by case analysis in each
+# mode. Test mode stays at 0: free, it would time the reset port through the
+# synchronizers' bypass to every reset pin in one core cycle, a path that only
+# exists in test, where the resets are held.
+unset_case_analysis [get_ports scan_en]

@@ -43,10 +43,10 @@ RTL freeze has not been declared. Both levels are placed at the real clock with 
 | `rtl/` | SystemVerilog, one module per file: `common/` (SRAM, clock-gate and synchronizer wrappers), `channel/` (the partition), `top/` |
 | `tb/` | self-checking top-level testbench and its reference model |
 | `model/` | Murphi models of the bonding protocol and the context pipeline (`make model`, outside CI) |
-| `tests/cases/` | directed cases written by the project (model counterexamples) |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `tests/cases/` | cases written by the project: model counterexamples, and the failing inputs of its own checks |
+| `constraints/` | SDC by level and mode (`func`, `shift`), and `flow.sdc`, which the layout flow reads: `func` with scan enable and test mode left free |
 | `flow/` | flow library (`lib/`) and per-level set-up, floorplan, pins, power grid and clock scripts, driven by `flow/flow.mk` on ORFS |
-| `scripts/` | floorplan and scan target check, layout picture |
+| `scripts/` | the project's own checks (floorplan and scan targets, four-state, scan shift, flat timing and clock tree, correlation, stage margins, TopMetal2 spacing, feed points) and the layout picture |
 | `signoff/` | sign-off configurations, locked limits, open items (`pending`) |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | specification (`plan.rst`), interface specification (`interface.rst`), design review, protocol models, integration notes |
@@ -60,9 +60,15 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants, the partition flow through placement with its checks, the floorplan and scan target check, and the early constraint checks of both levels |
+| `make ci` | the test command: lock, design and bench checks, mutants, coverage, the partition flow through placement with its checks, the floorplan and scan target check, the early constraint checks of both levels, the four-state simulation on the synthesized netlists, the scan shift simulation on the placed partition, and the failing cases of the project's own checks |
+| `make signoff` | both levels from the sources to GDS, then `signoff run` on each level and the project's own checks on the final layouts; it runs every step and fails at the end if any failed |
 | `make bench` | the bench on the RTL through `signoff run --only lock,design,bench` |
 | `make channel-place`, `make top-place` | each level from synthesis through placement |
+| `make channel-final`, `make channel-views` | the partition to GDS, then its LEF, its Liberty at each corner (one corner a session) and its GDS for the top |
+| `make top-final` | the top to GDS on the partition's views |
+| `make four-state`, `make scan-shift` | four-state simulation after reset (Icarus), and a pattern flushed through every scan chain, by default on the final layouts |
+| `make flat-timing`, `make clock-tree`, `make correlation`, `make stage-margins` | flat setup and hold across both levels, flat clock insertion and skew, layer RC fitted to extraction, and the slack drift of each stage |
+| `make topmetal2`, `make feed-points` | TopMetal2 wide-line spacing (TM2.bR) on the top's GDS, and the partition's supply feed points compared with the top's grid |
 | `make model` | the Murphi models |
 
 Build results go to `build/`, which may be a link to a cache folder.
