@@ -35,6 +35,14 @@ Metal2 / 3 / 4 / 5 usage        \-                       54% / 50% / 18% / 8%
 WNS at global route, repaired   \-                       -0.959 ns, then +0.150 ns
 =============================== ======================== ========================
 
-The right-hand column is run "partition global route, port-ID map in the SW corner" (make channel-grt, 8 threads).
+The right-hand column is run "port-ID map in the SW corner" (make channel-grt, 8 threads).
 Setup read about 1 ns worse at global route than after the tree, on the staging write and assembler paths that cross band B, and the flow's repair at global route closed it with five resized cells.
 Metal4 and Metal5 are still lightly used, so the layer adjustments can be relaxed if detailed routing is slow on Metal2.
+
+That run then spent over 45 minutes in the global router's antenna repair, on one thread, in its check of a single net: ``scan_en``, which drove 7,101 scan inputs from the port unbuffered.
+The flow had read ``func.sdc``, whose case analysis holds ``scan_en`` at 0, so repair never buffered it.
+The flow now reads ``flow.sdc``, which is ``func.sdc`` with the case analysis on ``scan_en`` and ``test_mode`` lifted; sign-off still reads ``func.sdc`` and ``shift.sdc``.
+
+In run "scan enable free in the flow" global route again had no overflow (Metal2 55%, Metal4 20%), with WNS +0.111 ns and hold +0.030 ns after repair, and register insertion 2.29 to 2.56 ns at the slow corner after the tree (skew 0.27 ns).
+The router's antenna repair then found 166 violations, inserted 101 jumpers and 114 diodes, and its incremental route stopped with GRT-0232 (congestion too high).
+Antennas are now repaired after detailed routing only (``flow/lib/route.mk``).

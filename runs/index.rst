@@ -15,6 +15,8 @@ placement with the 2:1 outline      ponagg          placement      -0.020     -0
 partition clock tree                ponagg_channel  clock tree     +0.841     0          +0.016    \-         \-    \-
 partition global route, 0.65/0.5    ponagg_channel  failed at GRT  \-         \-         \-        1,512      \-    \-
 partition global route, 0.3/0.3     ponagg_channel  failed at GRT  \-         \-         \-        1,382      \-    \-
+port-ID map in the SW corner        ponagg_channel  global route   +0.150     0          \-        0          \-    stopped in antenna repair (scan_en)
+scan enable free in the flow        ponagg_channel  global route   +0.111     0          +0.030    0          \-    \-
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -37,3 +39,4 @@ Records:
 * Placement: partition outline and the 2:1 die
 * Placement: top strip legalization and the egress path
 * Global route: partition overflow over the SRAM strips
+* Global route: the port-ID map out of the west channel's mouth
