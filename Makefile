@@ -71,7 +71,10 @@ scan-shift-cases:
 
 # Timing across the hierarchy on the routed levels: flat setup and hold, clock
 # insertion and skew, layer RC fitted to extraction, and each stage's drift
-flat-timing clock-tree correlation stage-margins:
+flat-timing clock-tree:
+	CHANNEL_RESULTS=$(CURDIR)/$(CHANNEL_ECO_RESULTS) scripts/timing_checks.sh $@
+
+correlation stage-margins:
 	scripts/timing_checks.sh $@
 
 # Partition supply feed points from the top's power grid, compared with the
@@ -92,7 +95,7 @@ SIGNOFF_STEPS := \
   "$(SIGNOFF) run signoff/ponagg_channel.toml -j $(JOBS)" \
   "$(SIGNOFF) run signoff/ponagg.toml -j $(JOBS)" \
   "$(MAKE) --no-print-directory check-floorplan top-check-floorplan feed-points" \
-  "$(MAKE) --no-print-directory four-state FOUR_STATE_CHANNEL_V=$(CHANNEL_RESULTS)/6_final.v FOUR_STATE_TOP_V=$(TOP_RESULTS)/6_final.v" \
+  "$(MAKE) --no-print-directory four-state FOUR_STATE_CHANNEL_V=$(CHANNEL_ECO_RESULTS)/6_final.v FOUR_STATE_TOP_V=$(TOP_RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory scan-shift" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-tree" \

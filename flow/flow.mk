@@ -43,7 +43,7 @@ define no_unmatched
 endef
 
 .PHONY: flow-tech channel-synth channel-floorplan channel-place channel-check channel-cts channel-grt \
-  channel-route channel-final channel-paths channel-views channel-size channel-clean \
+  channel-route channel-final channel-eco channel-paths channel-views channel-size channel-clean \
   top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-paths top-clean \
   check-floorplan top-check-floorplan
 
@@ -56,7 +56,7 @@ $(FLOW_TECH_FILES) &: flow/lib/setup_tech.tcl flow/lib/cell_lists.tcl
 # Start the floorplan again when a script or constraint after synthesis changes.
 # Scripts of the later stages and the checks leave the placement as it is.
 LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
-  flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl \
+  flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl
 CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg_channel/*)) \
   constraints/ponagg_channel/func.sdc constraints/ponagg_channel/flow.sdc
@@ -108,10 +108,32 @@ channel-paths:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/paths.tcl RUN_LOG_NAME_STEM=paths \
 	  CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB)
 
-# Views of the routed partition for the top: LEF, Liberty at each corner written
-# in a session of its own, and the GDS
-CHANNEL_FINAL_ODB := $(CHANNEL_RESULTS)/6_final.odb
-channel-views: channel-final
+# Timing ECO on the routed partition, against sign-off's own extraction of it:
+# slew and capacitance, setup with a margin, hold, and buffers on the scan
+# outputs. It writes the fill stage of variant eco, from which the flow's
+# final report and GDS are made.
+SIGNOFF ?= signoff
+CHANNEL_ROUTED_ODB := $(CHANNEL_RESULTS)/6_final.odb
+CHANNEL_ECO_RESULTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel/eco
+CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
+CHANNEL_ROUTED_SPEF := build/signoff/ponagg_channel.routed/parasitics
+CHANNEL_ECO_ORFS = $(CHANNEL_ORFS) FLOW_VARIANT=eco
+channel-eco: channel-final
+	$(MAKE) --no-print-directory $(CHANNEL_FINAL_ODB)
+
+$(CHANNEL_FINAL_ODB): $(CHANNEL_ROUTED_ODB) flow/lib/eco.tcl
+	$(SIGNOFF) run signoff/ponagg_channel.routed.toml --only parasitics --out build/signoff/ponagg_channel.routed -j $(NUM_CORES)
+	mkdir -p $(CHANNEL_ECO_RESULTS)
+	$(CHANNEL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(CURDIR)/$(CHANNEL_ROUTED_ODB) ECO_SETUP_MARGIN=0.15 'ECO_BUFFER_PORTS=scan_out*' \
+	  'ECO_SPEF=slow $(CURDIR)/$(CHANNEL_ROUTED_SPEF)/slow_1p08V_125C.spef fast $(CURDIR)/$(CHANNEL_ROUTED_SPEF)/fast_1p32V_m40C.spef'
+	cp $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc $(CHANNEL_ECO_RESULTS)/6_final.sdc
+	$(CHANNEL_ECO_ORFS) do-6_report
+	$(CHANNEL_ECO_ORFS) gds
+
+# Views of the partition for the top: LEF, Liberty at each corner written in a
+# session of its own, and the GDS
+channel-views: channel-eco
 	$(MAKE) --no-print-directory $(CHANNEL_VIEWS)/ponagg_channel.lef
 
 $(CHANNEL_VIEWS)/ponagg_channel.lef: $(CHANNEL_FINAL_ODB) flow/lib/views.tcl
@@ -119,10 +141,10 @@ $(CHANNEL_VIEWS)/ponagg_channel.lef: $(CHANNEL_FINAL_ODB) flow/lib/views.tcl
 	for corner in fast typ slow; do \
 	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner SDC_FILE=$(CURDIR)/constraints/ponagg_channel/func.sdc \
-	    VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_RESULTS)/6_final.spef \
+	    VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_ECO_RESULTS)/6_final.spef \
 	    VIEW_DIR=$(CURDIR)/$(CHANNEL_VIEWS) || exit 1; \
 	done
-	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ponagg_channel.gds
+	cp $(CHANNEL_ECO_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ponagg_channel.gds
 
 # Height of the outline that puts the synthesized cells at the target utilization
 channel-size: channel-floorplan

@@ -8,7 +8,7 @@ export BLOCK_DIR = $(PONAGG_ROOT)/flow/ponagg
 TOP_VERILOG ?= $(wildcard $(PONAGG_ROOT)/rtl/common/*.sv) $(wildcard $(PONAGG_ROOT)/rtl/top/*.sv) \
   $(wildcard $(PONAGG_ROOT)/rtl/channel/*.sv)
 export VERILOG_FILES = $(TOP_VERILOG)
-export SDC_FILE = $(PONAGG_ROOT)/constraints/ponagg/func.sdc
+export SDC_FILE = $(PONAGG_ROOT)/constraints/ponagg/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # The channel partition is hardened: a black box here, timed by its own views
@@ -22,7 +22,7 @@ export ADDITIONAL_LEFS = $(call sram_lefs,$(SRAMS)) $(CHANNEL_VIEWS)/ponagg_chan
 export ADDITIONAL_SLOW_LIBS = $(call sram_libs,$(SRAMS),slow_1p08V_125C) $(CHANNEL_VIEWS)/ponagg_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call sram_libs,$(SRAMS),fast_1p32V_m55C) $(CHANNEL_VIEWS)/ponagg_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(call sram_libs,$(SRAMS),typ_1p20V_25C) $(CHANNEL_VIEWS)/ponagg_channel_typ.lib
-export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds) $(CHANNEL_VIEWS)/ponagg_channel.gds
 
 # Synthesis reads the partition's memories too, since the front end elaborates
 # the black box's body before it drops it
@@ -70,3 +70,11 @@ export GRID_LAYERS = Metal1 Metal5 TopMetal1 TopMetal2
 
 # Four chains on the core clock and one on the APB clock
 export SCAN_CHAINS = core_clk {16 17 18 19} apb_clk {20}
+
+# Diodes at the partitions' edges before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
+
+# Clock tree and routing. The top's own branch is delayed to start where the
+# partitions' registers do, from their clock pin, as the partition's clock tree
+# report gives it (ns, lowest and highest register at each corner).
+export CHANNEL_CLOCK_ARRIVAL = slow {2.29 2.56} fast {1.04 1.21}

@@ -1,0 +1,106 @@
+# Timing ECO on a routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+set block [ord::get_db_block]
+puts "eco: $::env(DESIGN_NAME) from $::env(ECO_SOURCE)"
+
+# Time the routed block with its extracted parasitics, one file a corner
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {corner spef} $::env(ECO_SPEF) {
+  read_spef -corner $corner $spef
+}
+
+proc eco_report {stage} {
+  puts [format "eco: %s, setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_report "routed"
+
+# Note each instance's master and place and each net's pins, to find what the repair touches
+proc eco_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot i:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    dict set snapshot n:[$net getName] [llength [$net getITerms]]
+  }
+  return $snapshot
+}
+set before [eco_snapshot]
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Buffer the ports that the scan stitching joined straight to a flop
+if {[info exists ::env(ECO_BUFFER_PORTS)]} {
+  foreach bterm [$block getBTerms] {
+    if {[string match $::env(ECO_BUFFER_PORTS) [$bterm getName]]} {
+      set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+    }
+  }
+}
+
+# Repair slew, capacitance, setup and hold against the extracted wires
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Strip the wires of every net whose pins changed or moved
+set after [eco_snapshot]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set key i:[$inst getName]
+  if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set key n:[$net getName]
+  if {![$net isSpecial] && (![dict exists $before $key] || [dict get $before $key] != [dict get $after $key])} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route them, then mend any antenna that the new wires make
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  puts "eco: antenna violations left after three rounds of repair"
+}
+
+# Fill and supplies, then the ECO database in the place of the flow's fill stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+eco_report "repaired, new nets without parasitics"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
