@@ -94,7 +94,9 @@
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "flow": {
     "config": "flow/ponagg_channel/config.mk",

@@ -108,28 +108,38 @@ channel-paths:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/paths.tcl RUN_LOG_NAME_STEM=paths \
 	  CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB)
 
-# Timing ECO on the routed partition, against sign-off's own extraction of it:
-# slew and capacitance, setup with a margin, hold, and buffers on the scan
-# outputs. It writes the fill stage of variant eco, from which the flow's
-# final report and GDS are made.
+# Timing ECO on the routed partition, in two rounds, each against sign-off's own
+# extraction of the database before it: slew and capacitance, setup with a
+# margin, hold, and buffers on the scan outputs. A round writes the fill stage of
+# its variant, from which the flow's final report and GDS are made. The second
+# round mends what the first round's new wires cost.
 SIGNOFF ?= signoff
 CHANNEL_ROUTED_ODB := $(CHANNEL_RESULTS)/6_final.odb
-CHANNEL_ECO_RESULTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel/eco
+CHANNEL_VARIANTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel
+CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco2
 CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
-CHANNEL_ROUTED_SPEF := build/signoff/ponagg_channel.routed/parasitics
-CHANNEL_ECO_ORFS = $(CHANNEL_ORFS) FLOW_VARIANT=eco
+
+# $(1) variant read, $(2) variant written, $(3) more settings
+define channel_eco_round
+	mkdir -p build/signoff $(CHANNEL_VARIANTS)/$(2)
+	sed 's|/base/|/$(1)/|' signoff/ponagg_channel.routed.toml > build/signoff/ponagg_channel.$(1).toml
+	$(SIGNOFF) run build/signoff/ponagg_channel.$(1).toml --only parasitics --out build/signoff/ponagg_channel.$(1) -j $(NUM_CORES)
+	$(CHANNEL_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(CURDIR)/$(CHANNEL_VARIANTS)/$(1)/6_final.odb ECO_SETUP_MARGIN=0.15 $(3) \
+	  'ECO_SPEF=slow $(CURDIR)/build/signoff/ponagg_channel.$(1)/parasitics/slow_1p08V_125C.spef fast $(CURDIR)/build/signoff/ponagg_channel.$(1)/parasitics/fast_1p32V_m40C.spef'
+	cp $(CHANNEL_VARIANTS)/$(2)/6_1_fill.sdc $(CHANNEL_VARIANTS)/$(2)/6_final.sdc
+	$(CHANNEL_ORFS) FLOW_VARIANT=$(2) do-6_report
+	$(CHANNEL_ORFS) FLOW_VARIANT=$(2) do-gds
+endef
+
 channel-eco: channel-final
 	$(MAKE) --no-print-directory $(CHANNEL_FINAL_ODB)
 
-$(CHANNEL_FINAL_ODB): $(CHANNEL_ROUTED_ODB) flow/lib/eco.tcl
-	$(SIGNOFF) run signoff/ponagg_channel.routed.toml --only parasitics --out build/signoff/ponagg_channel.routed -j $(NUM_CORES)
-	mkdir -p $(CHANNEL_ECO_RESULTS)
-	$(CHANNEL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(CURDIR)/$(CHANNEL_ROUTED_ODB) ECO_SETUP_MARGIN=0.15 'ECO_BUFFER_PORTS=scan_out*' \
-	  'ECO_SPEF=slow $(CURDIR)/$(CHANNEL_ROUTED_SPEF)/slow_1p08V_125C.spef fast $(CURDIR)/$(CHANNEL_ROUTED_SPEF)/fast_1p32V_m40C.spef'
-	cp $(CHANNEL_ECO_RESULTS)/6_1_fill.sdc $(CHANNEL_ECO_RESULTS)/6_final.sdc
-	$(CHANNEL_ECO_ORFS) do-6_report
-	$(CHANNEL_ECO_ORFS) gds
+$(CHANNEL_VARIANTS)/eco/6_final.odb: $(CHANNEL_ROUTED_ODB) flow/lib/eco.tcl
+	$(call channel_eco_round,base,eco,'ECO_BUFFER_PORTS=scan_out*')
+
+$(CHANNEL_FINAL_ODB): $(CHANNEL_VARIANTS)/eco/6_final.odb
+	$(call channel_eco_round,eco,eco2,)
 
 # Views of the partition for the top: LEF, Liberty at each corner written in a
 # session of its own, and the GDS
@@ -220,10 +230,10 @@ PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 .PHONY: layout-pictures
 layout-pictures:
 	mkdir -p $(PICTURES) doc/images
-	DEF_SOURCE=$(CHANNEL_PLACED_ODB) DEF_FILE=$(PICTURES)/ponagg_channel.def openroad -no_splash -exit flow/lib/def.tcl
+	DEF_SOURCE=$(CHANNEL_FINAL_ODB) DEF_FILE=$(PICTURES)/ponagg_channel.def openroad -no_splash -exit flow/lib/def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURES)/ponagg_channel.def \
 	  $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/images/ponagg_channel.png
-	DEF_SOURCE=$(TOP_PLACED_ODB) DEF_FILE=$(PICTURES)/ponagg.def openroad -no_splash -exit flow/lib/def.tcl
+	DEF_SOURCE=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(PICTURES)/ponagg.def openroad -no_splash -exit flow/lib/def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURES)/ponagg.def \
 	  --block ponagg_channel=$(PICTURES)/ponagg_channel.def \
 	  $(addprefix --lef ,$(PICTURE_LEFS) $(CHANNEL_VIEWS)/ponagg_channel.lef) --out doc/images/ponagg.png

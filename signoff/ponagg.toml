@@ -36,7 +36,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "ponagg_channel"
 lef = "build/flow/ponagg_channel/views/base/ponagg_channel.lef"
-gds = "build/flow/ponagg_channel/results/ihp-sg13g2/ponagg_channel/base/6_final.gds"
+gds = "build/flow/ponagg_channel/views/base/ponagg_channel.gds"
 lib = { slow = "build/flow/ponagg_channel/views/base/ponagg_channel_slow.lib", typical = "build/flow/ponagg_channel/views/base/ponagg_channel_typ.lib", fast = "build/flow/ponagg_channel/views/base/ponagg_channel_fast.lib" }
 
 [[inserted]]

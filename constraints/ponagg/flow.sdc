@@ -8,3 +8,8 @@ source $::env(PONAGG_ROOT)/constraints/ponagg/func.sdc
 # synchronizers' bypass to every reset pin in one core cycle, a path that only
 # exists in test, where the resets are held.
 unset_case_analysis [get_ports scan_en]
+
+# Time no setup from the scan enable in the flow. Free, it reaches the APB
+# registers' scan inputs through a core-clock input delay, a crossing that only
+# test mode has, and repair spent its passes there (-1.9 ns at the clock tree).
+set_false_path -setup -from [get_ports scan_en]

@@ -42,6 +42,7 @@ TOP_HEIGHT = $(call calc,$(PARTITION_HEIGHT) + $(PARTITION_STRIP) + $(TOP_STRIP)
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0.96 3.78 $(call calc,$(TOP_WIDTH) - 0.96) $(call calc,$(TOP_HEIGHT) - 3.78)
 export CENTRE_GAP = 360.0
+export MERGER_REACH = 700.0
 
 # Signals up to TopMetal1, supply pins on TopMetal2
 export MIN_ROUTING_LAYER = Metal2
