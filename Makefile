@@ -72,7 +72,7 @@ scan-shift-cases:
 # Timing across the hierarchy on the routed levels: flat setup and hold, clock
 # insertion and skew, layer RC fitted to extraction, and each stage's drift
 flat-timing clock-tree:
-	CHANNEL_RESULTS=$(CURDIR)/$(CHANNEL_ECO_RESULTS) scripts/timing_checks.sh $@
+	scripts/timing_checks.sh $@
 
 correlation stage-margins:
 	scripts/timing_checks.sh $@

@@ -28,16 +28,33 @@ run() {
   fi
 }
 
+# Take each level's netlist and parasitics from its sign-off run, whose netlist
+# keeps the antenna diodes that the flow's final netlist leaves out
+signoff_inputs() {
+  local corner=$1
+  local name
+  case "$corner" in
+    slow) name=slow_1p08V_125C ;;
+    fast) name=fast_1p32V_m40C ;;
+  esac
+  local channel="${CHANNEL_SIGNOFF:-build/signoff/ponagg_channel}"
+  local top="${TOP_SIGNOFF:-build/signoff/ponagg}"
+  echo "CHANNEL_NETLIST=$channel/layout/final.v CHANNEL_SPEF=$channel/parasitics/$name.spef" \
+    "TOP_NETLIST=$top/layout/final.v TOP_SPEF=$top/parasitics/$name.spef"
+}
+
 flat_timing() {
   for corner in slow fast; do
-    run "flat_$corner" env LEVEL=flat CORNER=$corner sta -no_splash -exit scripts/flat_timing.tcl
+    run "flat_$corner" env $(signoff_inputs $corner) LEVEL=flat CORNER=$corner \
+      sta -no_splash -exit scripts/flat_timing.tcl
   done
 }
 
 clock_tree() {
   for level in flat $levels; do
     for corner in slow fast; do
-      run "clock_${level}_$corner" env LEVEL=$level CORNER=$corner sta -no_splash -exit scripts/clock_tree.tcl
+      run "clock_${level}_$corner" env $(signoff_inputs $corner) LEVEL=$level CORNER=$corner \
+        sta -no_splash -exit scripts/clock_tree.tcl
     done
   done
 }

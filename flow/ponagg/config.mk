@@ -42,7 +42,6 @@ TOP_HEIGHT = $(call calc,$(PARTITION_HEIGHT) + $(PARTITION_STRIP) + $(TOP_STRIP)
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
 export CORE_AREA = 0.96 3.78 $(call calc,$(TOP_WIDTH) - 0.96) $(call calc,$(TOP_HEIGHT) - 3.78)
 export CENTRE_GAP = 360.0
-export MERGER_REACH = 700.0
 
 # Signals up to TopMetal1, supply pins on TopMetal2
 export MIN_ROUTING_LAYER = Metal2
@@ -53,7 +52,7 @@ export IO_PLACER_V = Metal4
 # Floorplan scripts
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_LIB)/blockages.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/anchors.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # Keep-outs in microns

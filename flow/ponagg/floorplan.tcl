@@ -65,28 +65,3 @@ foreach inst [concat $contexts $windows] {
     error [format "floorplan: only %.1f um of rows between [$inst getName] and the partitions" $gap]
   }
 }
-
-# Keep the merger's registers within reach of the AXI pins at the centre. Placed
-# freely, they went 1,000 um east, and their egress and read-data wires
-# overflowed the top strip's horizontal tracks beside the east context memory.
-# The region stops short of the memories, which the placer would otherwise
-# count against its free area.
-set merger_half_width [expr {$half_gap + $::env(MERGER_REACH)}]
-set merger_top $core_y2
-foreach inst $contexts {
-  set merger_top [expr {min($merger_top, [to_um [[$inst getBBox] yMin]] - $pin_keep_out)}]
-}
-set region [odb::dbRegion_create $block merger]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [to_dbu [snap_x [expr {$centre - $merger_half_width}]]] \
-  [to_dbu [snap_y [expr {$partition_top + $keep_out}]]] \
-  [to_dbu [snap_x [expr {$centre + $merger_half_width}]]] [to_dbu [snap_y $merger_top]]
-set group [odb::dbGroup_create $region merger]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_merger.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts [format "floorplan: %d merger registers within %.0f um of the centre" $members $merger_half_width]

@@ -1,0 +1,37 @@
+Top: global route over the top strip
+====================================
+
+The top was placed on the partition's routed views, given its clock tree, and globally routed (run "top on the routed partition", 8 threads).
+The clock tree is an H-tree from the ``core_clk`` pin to the four partition clock pins, and a second H-tree over the top strip whose taps are delayed to start where the partitions' registers do.
+Its own estimate after the tree:
+
+=============================== ==================== ====================
+figure                          slow                 fast
+=============================== ==================== ====================
+partition clock pins            1.838 to 1.849 ns    0.826 to 0.833 ns
+top registers (6,674)           4.112 to 4.418 ns    1.806 to 2.028 ns
+top memories                    4.318 to 4.370 ns    1.903 to 1.920 ns
+insertion and skew, both levels 4.112 to 4.418 ns,   1.806 to 2.043 ns,
+                                skew 0.306 ns        skew 0.237 ns
+=============================== ==================== ====================
+
+The partition's registers are counted there from the clock pin's arrival plus the partition's own range, not by flat timing.
+In ``func`` mode with the sign-off constraints the top then read WNS -0.35 ns and TNS -0.82 ns on placement estimates.
+
+Global route did not converge: after 15 of 30 passes it still had 12,680 horizontal overflow, and each pass took over a minute.
+
+.. code-block:: text
+
+   y (um)   overflow per 200 um column, x = 1,200 ... 3,000 um
+   2000       66   63  135   80    .  358  289   79
+   1900       16   82  333  132    .  602  535   20
+   1600        8   51  277   86    .  571  547   50
+   1100        .    .    .    .  192  336  336  324
+
+The overflow lies across the top strip on both sides of the east context memory, and spills onto partition 2, where the top has no horizontal layer at all.
+The placer had warned of it (routability: final weighted congestion 1.1995, target not reached).
+The nets in it include the egress data, whose drivers stood at x = 3,064 to 3,361 um, about 1,000 um east of their pins at the centre.
+Held within 880 um of the centre by a placement region, the merger made the global placer diverge (GPL-0305), because it counts every memory of the strip against the region's free area (run "top with the merger held near").
+With its 155 egress registers fixed under their pins, the merger's other 2,963 registers were still placed around x = 3,343 um, and the placer's congestion estimate was unchanged at 1.1995 (run "top with egress anchors").
+
+This stage is open. The next work is to find what pulls the merger east (its nets to the east window memory and to partitions 2 and 3 are the first suspects), to give the top strip more horizontal tracks, or both, and to judge each fix at global route.

@@ -8,33 +8,39 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 **The design is not signed off.**
 
-![Channel partition, placed](doc/images/ponagg_channel.png)
+![Channel partition, routed](doc/images/ponagg_channel.png)
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, recorded in `runs/`. The placement figures are from the RTL of commit ea3640c with the flow of commit 0670f48; the bench figures from commit 49dd245.
+The figures below come from the runs named in the last column, recorded in `runs/`.
+The partition's figures are from `signoff run` on its routed database after two ECO rounds (run "partition ECO, second round"); the top's from its clock tree stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | placed WNS +0.815 ns (partition), -0.020 ns (top, within the 5% placement margin of -0.43 ns) | placement with the 2:1 outline |
-| hold | met at slow and fast | +0.016 ns at the partition after its clock tree; top not yet | partition clock tree |
-| APB clock | 50 MHz, asynchronous | crossings bounded at 8 ns; early constraint checks pass at both levels | early runs |
-| scan shift | 25 MHz in `shift` | constrained; chains 4 per partition (1,757 or 1,758 flops), 4 + 1 in the top | placement, floorplan check |
-| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | partition alone: 2.19 to 2.58 ns, skew 0.39 ns (slow); flat not measured | partition clock tree |
-| port budgets | channel streams 3.5 ns, egress 4.7 ns, ingress 4.3 ns, APB 8 ns | in the SDC of both levels; sdc, constrained and exceptions pass in the early runs | early runs |
+| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup -0.027 ns on 1 of 14,433 endpoints, hold met, in sign-off; top: -0.35 ns in `func` on placement estimates after its clock tree | partition ECO, second round; top on the routed partition |
+| hold | met at slow and fast | partition met at both corners in sign-off; top not routed | partition ECO, second round |
+| slew, capacitance | Liberty's limits | partition: 6 pins over slew (staging memory inputs at 0.747 ns against 0.595 ns, one diode pin) | partition ECO, second round |
+| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | partition alone, extracted: registers 2.34 to 2.62 ns, skew 0.28 ns (slow); 0.95 to 1.07 ns, skew 0.12 ns (fast). Flat not measured: the top is not routed; its own estimate is 4.11 to 4.42 ns, skew 0.31 ns (slow) | partition ECO, second round (make clock-tree); top on the routed partition |
+| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of extraction at global route | partition: 63.5% (median 0.33 ns pessimistic at global route) | partition to GDS (make correlation) |
+| stage setup margins | from measured drift | partition: placement 0.52 ns, clock tree 0.40 ns, global route 0.31 ns | partition to GDS (make stage-margins) |
+| scan | chains by location, flushed at both levels | partition: 4 chains of 1,759 and 1,760 flops flushed on the final layout; top: 21 chains flushed on the placed top only | partition ECO, second round (make scan-shift) |
+| four-state | no control output unknown after reset | passes on the partition's final netlist within the synthesized top | partition ECO, second round (make four-state) |
+| static IR drop | 1.5% a rail in each level | partition passes (fed where the top's TopMetal2 straps land); top not routed | partition ECO, first round |
 | outline | about 2:1 | die 4,161.60 x 2,067.66 um (2.01:1) | placement with the 2:1 outline |
 | partition utilization | 52% | 52.0% as synthesized with scan, 54.1% placed | placement with the 2:1 outline |
 | channels between partitions | at most 25 um | 20.16 um | placement with the 2:1 outline |
-| edges and layers | channel streams south, AXI north, APB west; partitions Metal1 to Metal5, top to TopMetal1 | floorplan and scan target check passes at both levels | placement with the 2:1 outline |
-| static IR drop | 3% a rail, 1.5% in each level | not measured | |
 | throughput | `carried_gbps` at least 9.95 | 9.954 | bench after the bench fixes |
-| function | bench, coverage, mutants | bench 14 of 14 items; coverage passes; mutants 27 of 30 (bar 26) and 17 of 20 in control logic (bar 14) | bench after the bench fixes, mutants with the better tests |
+| function | bench, coverage, mutants, gate-level | bench 13 of 13 items and gate-level bench 20 of 20 at the partition's sign-off; coverage passes; mutants 27 of 30 and 17 of 20 | partition ECO, first round; mutants with the better tests |
 | size | partition 16,000 cells, top 15,000 of its own | partition 25,357 at 16 T-CONTs, top about 27,180 | first synthesis |
-| routing, DRC, LVS | clean | partition global route overflows (1,382); no detailed route, GDS, DRC or LVS yet | partition global route |
+| routing, DRC, LVS | clean | partition: routing, antenna and LVS pass; top: global route overflows (12,680) | partition ECO, second round; top on the routed partition |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | top's floorplan grid passes (straps 4 um wide); no top GDS yet | make topmetal2-cases |
 
 ## Status
 
-RTL freeze has not been declared. Both levels are placed at the real clock with scan and clock gates in. The partition has a trial clock tree, and its global route overflows over the BWmap strip, which is the next work. No level has a GDS, so `signoff run` has been run only with `--only` and `--early`. `signoff/pending` lists every open item with its figure.
+RTL freeze has not been declared, since the top does not route yet and its fix may reach the RTL.
+The partition is routed to GDS and has had a whole `signoff run`; its open items are one setup endpoint, six slew pins and the RTL-to-netlist proof of one FIFO.
+The top has its clock tree, and its global route overflows across the top strip, which is the next work (runs "Top: global route over the top strip").
+`signoff/pending` lists every open item with its figure.
 
 ## Layout of the repository
 
