@@ -17,9 +17,9 @@ partition global route, 0.65/0.5    ponagg_channel  failed at GRT  \-         \-
 partition global route, 0.3/0.3     ponagg_channel  failed at GRT  \-         \-         \-        1,382      \-    \-
 port-ID map in the SW corner        ponagg_channel  global route   +0.150     0          \-        0          \-    stopped in antenna repair (scan_en)
 scan enable free in the flow        ponagg_channel  global route   +0.111     0          +0.030    0          \-    \-
-partition to GDS                    ponagg_channel  GDS            -1.158     \-         +0.007    0          0     sign-off's setup and hold; 1,146,673 um2 of cells
-partition ECO, first round          ponagg_channel  GDS            -0.497     -3.797     \-        0          0     1 antenna, 5 slew misses
-partition ECO, second round         ponagg_channel  GDS            see below  \-         \-        0          0     \-
+partition to GDS                    ponagg_channel  GDS            -1.158     \-         +0.007    0          \-    sign-off's setup and hold; 1,146,673 um2 of cells
+partition ECO, first round          ponagg_channel  GDS            -0.497     -3.797     \-        0          \-    1 antenna, 5 slew misses
+partition ECO, second round         ponagg_channel  GDS            -0.027     -0.027     met       0          0     6 slew pins over
 top on the routed partition         ponagg          failed at GRT  -0.35      -0.82      \-        12,680     \-    func, placement estimates at CTS
 top with the merger held near       ponagg          failed at GPL  \-         \-         \-        \-         \-    region: GPL-0305
 top with egress anchors             ponagg          placement      \-         \-         \-        \-         \-    merger still at x = 3,343 um

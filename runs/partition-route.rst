@@ -26,10 +26,10 @@ The flow's final report on it reads WNS 0.00 and TNS 0.00, with its own nominal 
 =================================== ============== ============== ==============
 figure (sign-off, slow corner)      routed         ECO round 1    ECO round 2
 =================================== ============== ============== ==============
-setup WNS                           -1.158 ns      -0.497 ns      see run "partition sign-off, ECO round 2"
-endpoints missing setup             8              15
-slew / capacitance misses           14 / 4         5 / 0
-antenna violations                  0              1
+setup WNS                           -1.158 ns      -0.497 ns      -0.027 ns
+endpoints missing setup             8              15             1
+slew / capacitance misses           14 / 4         5 / 0          6 / 0
+antenna violations                  0              1              0
 =================================== ============== ============== ==============
 
 Each ECO round takes about 30 minutes on 4 to 6 threads, most of it in the detailed router's pin access over the whole partition, however few nets it routes again.

@@ -34,4 +34,10 @@ The nets in it include the egress data, whose drivers stood at x = 3,064 to 3,36
 Held within 880 um of the centre by a placement region, the merger made the global placer diverge (GPL-0305), because it counts every memory of the strip against the region's free area (run "top with the merger held near").
 With its 155 egress registers fixed under their pins, the merger's other 2,963 registers were still placed around x = 3,343 um, and the placer's congestion estimate was unchanged at 1.1995 (run "top with egress anchors").
 
-This stage is open. The next work is to find what pulls the merger east (its nets to the east window memory and to partitions 2 and 3 are the first suspects), to give the top strip more horizontal tracks, or both, and to judge each fix at global route.
+The merger is not pulled east by its nets.
+Counting the pins on the nets of its registers (placed top, fanout up to 40), its strongest ties outside itself are to the ingress serializers (497), the bonding context pipeline (582) and the reorder engine (382), all of them west of it, near the centre.
+The placer put it in the east because the strip had little room nearer: the movable cells take 683,764 um2, 55.3% of the 1,236,864 um2 that the partitions and memories leave free (the strip, the 15 um row strip and the gaps), against a placement density of 0.60, so the placer spreads them over nearly all of it, and the centre is taken by the bonding pipeline, the reorder engine and the ingress.
+Its routability pass stopped short of its target (weighted congestion 1.1995), and only Metal3 and Metal5 run east to west in the strip.
+
+This stage is open. The next work is more row area and horizontal tracks in the top strip: a taller strip (at 520 um the die is 1.91:1, inside the floorplan check's 2.0 +- 0.15) or a smaller top, judged at global route.
+The anchors stay in the flow until then, since they cost nothing and keep the egress registers under their pins.
