@@ -25,7 +25,7 @@ proc overlaps {a b} {
 switch $design {
   ponagg_channel {
     set orientations {
-      RM_IHPSG13_1P_512x16_c2_bm_bist R0
+      RM_IHPSG13_1P_512x16_c2_bm_bist MX
       RM_IHPSG13_1P_64x64_c2_bm_bist R0
       RM_IHPSG13_2P_512x32_c2_bm_bist R0
       RM_IHPSG13_1P_512x64_c2_bm_bist MX
