@@ -19,7 +19,7 @@ port-ID map in the SW corner        ponagg_channel  global route   +0.150     0 
 scan enable free in the flow        ponagg_channel  global route   +0.111     0          +0.030    0          \-    \-
 partition to GDS                    ponagg_channel  GDS            -1.158     \-         +0.007    0          \-    sign-off's setup and hold; 1,146,673 um2 of cells
 partition ECO, first round          ponagg_channel  GDS            -0.497     -3.797     \-        0          \-    1 antenna, 5 slew misses
-partition ECO, second round         ponagg_channel  GDS            -0.027     -0.027     met       0          0     6 slew pins over
+partition ECO, second round         ponagg_channel  GDS            -0.027     -0.027     +0.048    0          0     whole sign-off: 25 pass, 3 fail
 top on the routed partition         ponagg          failed at GRT  -0.35      -0.82      \-        12,680     \-    func, placement estimates at CTS
 top with the merger held near       ponagg          failed at GPL  \-         \-         \-        \-         \-    region: GPL-0305
 top with egress anchors             ponagg          placement      \-         \-         \-        \-         \-    merger still at x = 3,343 um
@@ -37,6 +37,8 @@ coverage, same sources              passes, 90% of lines and branches reached
 mutants, same sources               all draw 21 of 30 (bar 26), control draw 17 of 20 (bar 14)
 mutants with the better tests       all draw 27 of 30, control draw 17 of 20: passes
 =================================== ===================================================================
+
+The main figures of the last whole sign-off run stand in ``runs/signoff.csv``, which ``signoff run --record`` writes.
 
 Records:
 

@@ -34,3 +34,9 @@ antenna violations                  0              1              0
 
 Each ECO round takes about 30 minutes on 4 to 6 threads, most of it in the detailed router's pin access over the whole partition, however few nets it routes again.
 The five slew misses on the staging memory's inputs were not repaired by either round (``repair_design`` reported them before and after), and are open.
+
+The whole sign-off run on the second round's database (``signoff run signoff/ponagg_channel.toml --record``, 6 cores, 58 minutes) ends in ``SIGNOFF FAIL ponagg_channel (not signed off): 25 passed; failed: rtl, slack, electrical``.
+Among the 25 are drc, lvs, routing, antenna, grid, ir (0.05%, 0.62 mV at 48.1 mW), power, equivalence with the synthesized netlist, crossings, the bench (13 of 13), the gate-level bench (20 of 20), coverage and mutants.
+Hold is +0.048 ns at the fast corner, and register skew 0.28 ns.
+The ``rtl`` check proves all 158 outputs equal to the RTL, but finds no partner in the final netlist for 12 registers of the BWmap walk's grant FIFO, and reports the 452 registers behind them, and the BWmap memory's ``A_MEN``, as differing.
+The gate-level bench passes on both netlists, so the cause is not yet known; it is listed in ``signoff/pending``.

@@ -25,20 +25,20 @@ The partition's figures are from `signoff run` on its routed database after two 
 | stage setup margins | from measured drift | partition: placement 0.52 ns, clock tree 0.40 ns, global route 0.31 ns | partition to GDS (make stage-margins) |
 | scan | chains by location, flushed at both levels | partition: 4 chains of 1,759 and 1,760 flops flushed on the final layout; top: 21 chains flushed on the placed top only | partition ECO, second round (make scan-shift) |
 | four-state | no control output unknown after reset | passes on the partition's final netlist within the synthesized top | partition ECO, second round (make four-state) |
-| static IR drop | 1.5% a rail in each level | partition passes (fed where the top's TopMetal2 straps land); top not routed | partition ECO, first round |
+| static IR drop | 1.5% a rail in each level | partition 0.05% (0.62 mV) at 48.1 mW, fed where the top's TopMetal2 straps land; top not routed | partition ECO, second round |
 | outline | about 2:1 | die 4,161.60 x 2,067.66 um (2.01:1) | placement with the 2:1 outline |
 | partition utilization | 52% | 52.0% as synthesized with scan, 54.1% placed | placement with the 2:1 outline |
 | channels between partitions | at most 25 um | 20.16 um | placement with the 2:1 outline |
 | throughput | `carried_gbps` at least 9.95 | 9.954 | bench after the bench fixes |
-| function | bench, coverage, mutants, gate-level | bench 13 of 13 items and gate-level bench 20 of 20 at the partition's sign-off; coverage passes; mutants 27 of 30 and 17 of 20 | partition ECO, first round; mutants with the better tests |
+| function | bench, coverage, mutants, gate-level | at the partition's whole sign-off run: bench 13 of 13 items, gate-level bench 20 of 20, coverage and mutants pass; the proof of the final netlist against the RTL leaves 452 registers behind one FIFO unproved | partition ECO, second round |
 | size | partition 16,000 cells, top 15,000 of its own | partition 25,357 at 16 T-CONTs, top about 27,180 | first synthesis |
-| routing, DRC, LVS | clean | partition: routing, antenna and LVS pass; top: global route overflows (12,680) | partition ECO, second round; top on the routed partition |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC and LVS pass; top: global route overflows (12,680) | partition ECO, second round; top on the routed partition |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | top's floorplan grid passes (straps 4 um wide); no top GDS yet | make topmetal2-cases |
 
 ## Status
 
 RTL freeze has not been declared, since the top does not route yet and its fix may reach the RTL.
-The partition is routed to GDS and has had a whole `signoff run`; its open items are one setup endpoint, six slew pins and the RTL-to-netlist proof of one FIFO.
+The partition is routed to GDS and has had a whole `signoff run` (25 checks pass; slack, electrical and rtl fail): its open items are one setup endpoint at -0.027 ns, six slew pins and the proof of one FIFO's registers against the RTL.
 The top has its clock tree, and its global route overflows across the top strip, which is the next work (runs "Top: global route over the top strip").
 `signoff/pending` lists every open item with its figure.
 
