@@ -71,10 +71,7 @@ scan-shift-cases:
 
 # Timing across the hierarchy on the routed levels: flat setup and hold, clock
 # insertion and skew, layer RC fitted to extraction, and each stage's drift
-flat-timing clock-tree:
-	scripts/timing_checks.sh $@
-
-correlation stage-margins:
+flat-timing clock-tree correlation stage-margins:
 	scripts/timing_checks.sh $@
 
 # Partition supply feed points from the top's power grid, compared with the

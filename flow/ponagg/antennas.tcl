@@ -9,8 +9,7 @@ if {$diode_master eq "NULL"} {
   error "antennas: no sg13g2_antennanp in the libraries"
 }
 
-proc add_diode {net x y} {
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
+proc add_diode {master net x y} {
   set name "partition_antenna_[incr ::partition_diodes]"
   set diode [odb::dbInst_create [ord::get_db_block] $master $name]
   $diode setLocation $x $y
@@ -37,7 +36,7 @@ foreach partition [$block getInsts] {
 
     # Protect the partition's own gates behind an input pin
     if {[$iterm isInputSignal]} {
-      add_diode $net $x $y
+      add_diode $diode_master $net $x $y
       incr inputs
       continue
     }
@@ -50,7 +49,7 @@ foreach partition [$block getInsts] {
       }
       lassign [$sink getAvgXY] found sink_x sink_y
       if {$found} {
-        add_diode $net $sink_x $sink_y
+        add_diode $diode_master $net $sink_x $sink_y
         incr gates
       }
     }
