@@ -74,16 +74,21 @@ scan-shift-cases:
 flat-timing clock-tree correlation stage-margins:
 	scripts/timing_checks.sh $@
 
-# Partition supply feed points from the top's power grid, compared with the
-# [power] table at the end of the partition's sign-off configuration
-FEED_POINTS := $(FLOW_BUILD)/feed_points.toml
+# Supply feed points from the top's power grid, compared with the [power] table
+# at the end of each level's sign-off configuration
+FEED_POINTS := $(FLOW_BUILD)/feed_points
 feed-points:
-	FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_INSTANCE=u_channel0 FEED_OUT=$(FEED_POINTS) \
+	mkdir -p $(FEED_POINTS)
+	FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_INSTANCE=u_channel0 FEED_OUT=$(FEED_POINTS)/ponagg_channel.toml \
 	  openroad -no_splash -exit scripts/feed_points.tcl
-	@if diff -q <(sed -n '/^sources.VDD/,$$p' $(FEED_POINTS)) \
-	    <(sed -n '/^sources.VDD/,$$p' signoff/ponagg_channel.toml) >/dev/null; then \
-	  echo "feed-points: signoff/ponagg_channel.toml matches the top's grid"; \
-	else echo "feed-points: FAIL signoff/ponagg_channel.toml differs from $(FEED_POINTS)"; exit 1; fi
+	FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_INSTANCE= FEED_OUT=$(FEED_POINTS)/ponagg.toml \
+	  openroad -no_splash -exit scripts/feed_points.tcl
+	@status=0; for level in ponagg_channel ponagg; do \
+	  if diff -q <(sed -n '/^sources.VDD/,$$p' $(FEED_POINTS)/$$level.toml) \
+	      <(sed -n '/^sources.VDD/,$$p' signoff/$$level.toml) >/dev/null; then \
+	    echo "feed-points: signoff/$$level.toml matches the top's grid"; \
+	  else echo "feed-points: FAIL signoff/$$level.toml differs from $(FEED_POINTS)/$$level.toml"; status=1; fi; \
+	done; exit $$status
 
 # Every level from the sources to GDS, then the sign-off command on each and the
 # project's own scripts on the final layouts. Each step runs, and the target
