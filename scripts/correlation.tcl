@@ -28,6 +28,8 @@ puts "correlation: $step on $design"
 if {$step eq "fit"} {
   set odb [setting FINAL_ODB $results/6_final.odb]
   set inputs [list $odb [setting FINAL_SPEF $results/6_final.spef] $sdc]
+  set held_out_list [setting HELD_OUT ""]
+  if {$held_out_list ne ""} { lappend inputs $held_out_list }
 } else {
   set odb [setting GRT_ODB [lindex [glob -nocomplain $results/5_1_grt.odb $results/5_grt.odb] 0]]
   set inputs [list $odb [setting LAYER_RC $out_dir/layer_rc.tcl] $out_dir/final_slacks.csv $sdc]
@@ -128,10 +130,15 @@ if {$step eq "fit"} {
   foreach line [lrange $skipped 0 9] { puts "correlation: $line" }
   if {[llength $skipped]} { fail "[llength $skipped] lines of $spef were not read" }
 
-  # Take wire lengths from the detailed routes; from global routes only when asked,
-  # to try the fit before a routed layout exists
-  set source [setting LENGTHS detailed]
-  if {$source eq "global" && ![grt::have_routes]} { error "$odb holds no global routes" }
+  # Take wire lengths and via counts from the global routes that the layout keeps,
+  # the lengths that the estimate at global route sees, so that the fit absorbs the
+  # global router's detour. LENGTHS=detailed fits the detailed routes instead.
+  set source [setting LENGTHS global]
+  if {$source ni {global detailed}} { error "LENGTHS must be global or detailed, not $source" }
+  if {$source eq "global" && ![grt::have_routes]} {
+    puts "correlation: FAIL $odb holds no global routes"
+    exit 1
+  }
   set tech [ord::get_db_tech]
   set layers {}
   foreach layer [$tech getLayers] {
@@ -140,16 +147,28 @@ if {$step eq "fit"} {
     }
   }
 
+  # Leave out the nets listed in HELD_OUT, one a line, to check the fit on paths it has not seen
+  set held_out {}
+  if {$held_out_list ne ""} {
+    set stream [open $held_out_list]
+    foreach name [split [read $stream] \n] {
+      if {$name ne ""} { dict set held_out $name 1 }
+    }
+    close $stream
+  }
+
   # Collect each routed net's lengths, via counts, resistance and capacitance
   set table [open $out_dir/nets.csv w]
   puts $table "net,type,resistance_ohm,capacitance_ff,[join [lmap entry $layers {lindex $entry 1}] ,]"
   set rows {}
   set no_route 0
   set no_parasitics 0
+  set held 0
   foreach net [get_nets *] {
     set db_net [sta::sta_to_db_net $net]
     set type [$db_net getSigType]
     if {$type ni {SIGNAL CLOCK}} continue
+    if {[dict exists $held_out [get_full_name $net]]} { incr held; continue }
     if {$source eq "detailed"} {
       set wire [$db_net getWire]
       if {$wire eq "NULL"} { incr no_route; continue }
@@ -173,6 +192,7 @@ if {$step eq "fit"} {
   close $table
   puts "correlation: [llength $rows] routed nets, lengths from the $source routes"
   puts "correlation: left out $no_route nets without wire and $no_parasitics routed nets without extracted parasitics"
+  if {$held_out_list ne ""} { puts "correlation: held out $held of the [dict size $held_out] nets in $held_out_list" }
   if {[llength $rows] < 100} { fail "only [llength $rows] routed nets to fit" }
   if {$no_parasitics > 0.01 * [llength $rows]} { fail "$no_parasitics routed nets have no extracted parasitics" }
 
@@ -198,7 +218,19 @@ if {$step eq "fit"} {
     }
   }
 
-  # Fit resistance to wire and vias, and capacitance to wire, by least squares over nets
+  # Weight each net by the inverse of its wire length (at least 1 um), so that
+  # every net counts once. A path's slack error is the sum of its nets' errors,
+  # and unweighted the long nets set the fit and leave the short ones high.
+  set weights {}
+  foreach row $rows {
+    set length 0.0
+    foreach entry $layers amount [lindex $row 3] {
+      if {[lindex $entry 2]} { set length [expr {$length + $amount}] }
+    }
+    lappend weights [expr {1.0 / max($length, 1.0)}]
+  }
+
+  # Fit resistance to wire and vias, and capacitance to wire, by weighted least squares over nets
   set fits {}
   foreach quantity {resistance capacitance} column {1 2} terms [list [concat $fitted_wire $fitted_via] $fitted_wire] {
     set matrix {}
@@ -207,11 +239,11 @@ if {$step eq "fit"} {
       dict set vector $i 0.0
       foreach j $terms { dict set matrix $i,$j 0.0 }
     }
-    foreach row $rows {
+    foreach row $rows weight $weights {
       set amounts [lindex $row 3]
       set measured [lindex $row $column]
       foreach i $terms {
-        set a [lindex $amounts $i]
+        set a [expr {$weight * [lindex $amounts $i]}]
         if {$a == 0} continue
         dict set vector $i [expr {[dict get $vector $i] + $a * $measured}]
         foreach j $terms {
@@ -221,21 +253,24 @@ if {$step eq "fit"} {
     }
     dict set fits $quantity [fit_positive $matrix $vector $names]
 
-    # Measure the error over all nets, as a share of the summed value
+    # Measure the error over all nets, as a share of the summed value, and the mean error of a net
     set error 0.0
+    set bias 0.0
     set sum 0.0
     foreach row $rows {
       set predicted 0.0
       dict for {i value} [dict get $fits $quantity] { set predicted [expr {$predicted + $value * [lindex $row 3 $i]}] }
       set error [expr {$error + abs($predicted - [lindex $row $column])}]
+      set bias [expr {$bias + $predicted - [lindex $row $column]}]
       set sum [expr {$sum + abs([lindex $row $column])}]
     }
-    puts [format "correlation: %s fit, mean absolute error %.1f%% of the extracted total" $quantity [expr {100 * $error / max($sum, 1e-30)}]]
+    puts [format "correlation: %s fit, mean absolute error %.1f%% of the extracted total, mean error %+.3f %s a net" \
+      $quantity [expr {100 * $error / max($sum, 1e-30)}] [expr {$bias / max([llength $rows], 1)}] [expr {$column == 1 ? "ohm" : "fF"}]]
   }
 
   # Write the values in kohm and pF per um, the units that set_layer_rc takes
   set rc [open $out_dir/layer_rc.tcl w]
-  puts $rc "# Layer RC fitted to the extraction of $design"
+  puts $rc "# Layer RC fitted to the extraction of $design, on $source-route lengths"
   puts [format "correlation: %-9s %14s %14s %14s %14s" layer "kit kohm/um" "fit kohm/um" "kit pF/um" "fit pF/um"]
   foreach entry $layers index [lsearch -all $names *] {
     lassign $entry number name routing
