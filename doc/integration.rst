@@ -1,7 +1,7 @@
 PONAGG integration notes
 ========================
 
-PONAGG is delivered as one hard macro, ``ponagg``, of 4,161.60 by 2,067.66 um.
+PONAGG is delivered as one hard macro, ``ponagg``, of 4,161.60 by 2,203.74 um.
 It contains the four channel partitions, ``u_channel0`` to ``u_channel3``, as hard macros of their own, each 1,020.48 by 1,640.52 um, and 20 SRAMs from the kit.
 You place it with the channel ports facing the framers on the south edge, the AXI4-Stream ports facing the fabric on the north edge, APB on the west edge and scan on the east edge.
 The ports and registers are specified in the interface specification, and the structure, floorplan and budgets in the specification.
@@ -176,7 +176,7 @@ The placed figures are from the run "placement with the 2:1 outline", at the slo
 ============================= ======================== ========================
 figure                        partition                top
 ============================= ======================== ========================
-outline                       1,020.48 x 1,640.52 um   4,161.60 x 2,067.66 um
+outline                       1,020.48 x 1,640.52 um   4,161.60 x 2,203.74 um
 cells, synthesized            25,357                   about 27,180 of its own
 cells, planned                16,000                   15,000
 utilization, placed           54.1% (34,706 cells)     47.8% of the top strip

@@ -138,13 +138,13 @@ Every macro blocks Metal1 to Metal4, has its supply pins on Metal4, and has all 
 Floorplan
 ---------
 
-The die is 4,161.60 by 2,067.66 um, an aspect of 2.01:1.
+The die is 4,161.60 by 2,203.74 um, an aspect of 1.89:1.
 The four partitions stand in a row along the south edge, each 1,020.48 by 1,640.52 um and 20.16 um apart, over a 15.12 um strip of four rows that holds the top's buffers for the channel ports.
-The top strip takes 404.46 um at the north.
+The top strip takes 540.54 um at the north.
 The partition's area follows from the 52% utilization and the synthesized cell area (see Utilization), and its width was chosen to bring the die to 2:1 and to widen the side channels beside the SRAM strips.
 
 The row of partitions is 4 x 1,020.48 + 3 x 20.16 = 4,142.40 um wide, which leaves 9.6 um at each end of the die.
-The die is 1,640.52 + 15.12 + 404.46 um tall, plus one row of margin at the north and south edges.
+The die is 1,640.52 + 15.12 + 540.54 um tall, plus one row of margin at the north and south edges.
 The 20.16 um channels between partitions are inside the limit of 25 um.
 The partition width and the gaps are whole multiples of the 0.48 um track pitch, and the heights whole multiples of the 3.78 um row, so the partitions' tracks and rows line up with the top's.
 
@@ -213,7 +213,7 @@ The context pipeline, the reorder engine and the packers sit south of the contex
 The descriptor FIFOs, the top's registers on the partition ports and the ingress serializer for each channel sit in the strip just north of their partition, and the APB slave and configuration master sit at the west end.
 The AXI registers sit in the central gap next to their pins.
 
-The strip's height of 404.46 um was set from the top's synthesized area, about 27,180 cells of its own against the 15,000 planned, and the placed strip is 47.8% utilized.
+The strip was first sized from the top's synthesized area, about 27,180 cells of its own against the 15,000 planned, at 404.46 um. Global route then overflowed on the strip's two horizontal layers below the memories, so the strip was made 540.54 um tall, which gives those wires about 390 um of rows in place of 255 um. The placed top fills 34.6% of the area that the partitions and memories leave free (run "top strip 540 um").
 The merger, the descriptor FIFOs and the reorder engine are its largest parts.
 
 Pins

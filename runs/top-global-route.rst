@@ -39,5 +39,35 @@ Counting the pins on the nets of its registers (placed top, fanout up to 40), it
 The placer put it in the east because the strip had little room nearer: the movable cells take 683,764 um2, 55.3% of the 1,236,864 um2 that the partitions and memories leave free (the strip, the 15 um row strip and the gaps), against a placement density of 0.60, so the placer spreads them over nearly all of it, and the centre is taken by the bonding pipeline, the reorder engine and the ingress.
 Its routability pass stopped short of its target (weighted congestion 1.1995), and only Metal3 and Metal5 run east to west in the strip.
 
-This stage is open. The next work is more row area and horizontal tracks in the top strip: a taller strip (at 520 um the die is 1.91:1, inside the floorplan check's 2.0 +- 0.15) or a smaller top, judged at global route.
-The anchors stay in the flow until then, since they cost nothing and keep the egress registers under their pins.
+The next step was more row area and horizontal tracks in the top strip.
+
+A taller strip
+--------------
+
+The strip was made 540.54 um tall, 143 rows in place of 107 (run "top strip 540 um", 8 threads, same partition views and scripts).
+The die is then 4,161.60 by 2,203.74 um, 1.89:1, and the band of rows below the strip's memories grows from about 255 um to about 390 um, which is where every east-to-west wire of the strip runs on Metal3 and Metal5.
+The placed top passes the project's floorplan check (``make top-check-floorplan``: 39,896 cells, 713,299 um2, 34.6% of the free area).
+
+.. code-block:: text
+
+   [INFO GPL-1005] Routability final weighted congestion: 1.1106
+   [INFO GRT-0096] Final congestion report:
+   Metal2          338554         88814           26.23%             0 /  0 /  0
+   Metal3          555099        280611           50.55%             0 /  0 /  0
+   Metal5          572856        195561           34.14%             0 /  0 /  0
+   worst slack max -0.004
+   worst slack min 0.017
+
+============================ ==================== ====================
+figure                       404.46 um strip      540.54 um strip
+============================ ==================== ====================
+placer's weighted congestion 1.1995               1.1106
+global-route overflow        12,680 (not done)    0, in 8.4 min
+setup at global route        \-                   -0.004 ns
+hold at global route         \-                   +0.017 ns
+register insertion, slow     4.11 to 4.42 ns      4.30 to 4.68 ns
+============================ ==================== ====================
+
+Setup and hold are the flow's figures with the flow's constraints, on global-route parasitics.
+The placer still stopped short of its own congestion target, but the router found room for every net.
+The egress anchors stay in the flow, since they keep the egress registers under their pins at no cost.

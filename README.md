@@ -21,12 +21,12 @@ The partition's figures are from `signoff run` on its routed database after two 
 | hold | met at slow and fast | partition met at both corners in sign-off; top not routed | partition ECO, second round |
 | slew, capacitance | Liberty's limits | partition: 6 pins over slew (staging memory inputs at 0.747 ns against 0.595 ns, one diode pin) | partition ECO, second round |
 | insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | partition alone, extracted: registers 2.34 to 2.62 ns, skew 0.28 ns (slow); 0.95 to 1.07 ns, skew 0.12 ns (fast). Flat not measured: the top is not routed; its own estimate is 4.11 to 4.42 ns, skew 0.31 ns (slow) | partition ECO, second round (make clock-tree); top on the routed partition |
-| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of extraction at global route | partition: 63.5% (median 0.33 ns pessimistic at global route) | partition to GDS (make correlation) |
+| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of extraction at global route | partition: 89.0% (median +0.004 ns), layer RC fitted on global-route lengths | partition to GDS (make correlation) |
 | stage setup margins | from measured drift | partition: placement 0.52 ns, clock tree 0.40 ns, global route 0.31 ns | partition to GDS (make stage-margins) |
 | scan | chains by location, flushed at both levels | partition: 4 chains of 1,759 and 1,760 flops flushed on the final layout; top: 21 chains flushed on the placed top only | partition ECO, second round (make scan-shift) |
 | four-state | no control output unknown after reset | passes on the partition's final netlist within the synthesized top | partition ECO, second round (make four-state) |
 | static IR drop | 1.5% a rail in each level | partition 0.05% (0.62 mV) at 48.1 mW, fed where the top's TopMetal2 straps land; top not routed | partition ECO, second round |
-| outline | about 2:1 | die 4,161.60 x 2,067.66 um (2.01:1) | placement with the 2:1 outline |
+| outline | about 2:1 | die 4,161.60 x 2,203.74 um (1.89:1) | top strip 540 um |
 | partition utilization | 52% | 52.0% as synthesized with scan, 54.1% placed | placement with the 2:1 outline |
 | channels between partitions | at most 25 um | 20.16 um | placement with the 2:1 outline |
 | throughput | `carried_gbps` at least 9.95 | 9.954 | bench after the bench fixes |
