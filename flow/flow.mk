@@ -108,15 +108,15 @@ channel-paths:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/paths.tcl RUN_LOG_NAME_STEM=paths \
 	  CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB)
 
-# Timing ECO on the routed partition, in two rounds, each against sign-off's own
-# extraction of the database before it: slew and capacitance, setup with a
+# Timing ECO on the routed partition, in three rounds, each against sign-off's
+# own extraction of the database before it: slew and capacitance, setup with a
 # margin, hold, and buffers on the scan outputs. A round writes the fill stage of
-# its variant, from which the flow's final report and GDS are made. The second
-# round mends what the first round's new wires cost.
+# its variant, from which the flow's final report and GDS are made. The later
+# rounds mend what the earlier rounds' new wires cost.
 SIGNOFF ?= signoff
 CHANNEL_ROUTED_ODB := $(CHANNEL_RESULTS)/6_final.odb
 CHANNEL_VARIANTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel
-CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco2
+CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco3
 CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
 
 # $(1) variant read, $(2) variant written, $(3) more settings
@@ -138,8 +138,11 @@ channel-eco: channel-final
 $(CHANNEL_VARIANTS)/eco/6_final.odb: $(CHANNEL_ROUTED_ODB) flow/lib/eco.tcl
 	$(call channel_eco_round,base,eco,'ECO_BUFFER_PORTS=scan_out*')
 
-$(CHANNEL_FINAL_ODB): $(CHANNEL_VARIANTS)/eco/6_final.odb
+$(CHANNEL_VARIANTS)/eco2/6_final.odb: $(CHANNEL_VARIANTS)/eco/6_final.odb
 	$(call channel_eco_round,eco,eco2,)
+
+$(CHANNEL_FINAL_ODB): $(CHANNEL_VARIANTS)/eco2/6_final.odb
+	$(call channel_eco_round,eco2,eco3,)
 
 # Views of the partition for the top: LEF, Liberty at each corner written in a
 # session of its own, and the GDS
