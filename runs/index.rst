@@ -23,6 +23,7 @@ partition ECO, second round         ponagg_channel  GDS            -0.027     -0
 top on the routed partition         ponagg          failed at GRT  -0.35      -0.82      \-        12,680     \-    func, placement estimates at CTS
 top with the merger held near       ponagg          failed at GPL  \-         \-         \-        \-         \-    region: GPL-0305
 top with egress anchors             ponagg          placement      \-         \-         \-        \-         \-    merger still at x = 3,343 um
+partition ECO, third round          ponagg_channel  GDS            +0.156     0          +0.046    0          0     whole sign-off: 25 pass, rtl open
 top strip 540 um                    ponagg          global route   -0.004     -0.004     +0.017    0          \-    34.6% of the free area
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 

@@ -40,3 +40,40 @@ Among the 25 are drc, lvs, routing, antenna, grid, ir (0.05%, 0.62 mV at 48.1 mW
 Hold is +0.048 ns at the fast corner, and register skew 0.28 ns.
 The ``rtl`` check proves all 158 outputs equal to the RTL, but finds no partner in the final netlist for 12 registers of the BWmap walk's grant FIFO, and reports the 452 registers behind them, and the BWmap memory's ``A_MEN``, as differing.
 The gate-level bench passes on both netlists, so the cause is not yet known; it is listed in ``signoff/pending``.
+
+Third ECO round and the slew buffers
+------------------------------------
+
+``repair_design`` times the routed nets with its own estimate, not with the extraction that the ECO reads, so it left the staging memory's inputs and one long net through two antenna diodes over their slew limits.
+The ECO now reads the slew violators from the extracted timing after ``repair_design``, puts a ``buf_4`` beside each memory pin over its limit and a ``buf_8`` at the driver of any other such net, and stops on a report line it cannot read.
+A third round follows the second, each against sign-off's extraction of the database before it.
+The three rounds ran again from the routed database (``make channel-eco``, 6 threads, 62 minutes in all, run "partition ECO, third round").
+
+.. code-block:: text
+
+   eco: routed, setup -1.158 ns, hold 0.007 ns, 14 slew and 5 capacitance misses
+   eco: buffered u_upstream.u_staging.g_512x32.u_macro/B_DIN[2]
+   eco: buffered u_upstream.u_staging.g_512x32.u_macro/A_ADDR[0]
+   eco: buffered net _00159_ at its driver
+   ...
+   eco: routed, setup -0.420 ns, hold 0.047 ns, 4 slew and 0 capacitance misses
+   eco: buffered net _09192_ at its driver
+   eco: 24 nets to route again
+
+=================================== ============== ============== ============== ==============
+figure (sign-off, slow corner)      routed         ECO round 1    ECO round 2    ECO round 3
+=================================== ============== ============== ============== ==============
+setup WNS                           -1.158 ns      -0.496 ns      -0.420 ns      +0.156 ns
+hold WNS (fast corner)              \-             \-             \-             +0.046 ns
+slew / capacitance misses           14 / 5         2 / 0          4 / 0          0 / 0
+=================================== ============== ============== ============== ==============
+
+The rounds' own estimates after repair (+0.168, +0.156 and +0.156 ns) do not hold once the rerouted nets are extracted, because those nets carry no parasitics in the round's own timing; each round still brings the next one closer.
+The second round ends worse than the earlier run of it (-0.027 ns), since the first round's slew buffers changed the nets that it rerouted.
+
+The whole sign-off run on the third round's database (``signoff run signoff/ponagg_channel.toml --record``, 6 cores, 48 minutes) passes 25 checks, among them drc (0 violations), lvs, routing, antenna, ir (0.05%, 0.62 mV at 48.1 mW), equivalence, crossings, bench (13 of 13), the gate-level bench (20 of 20), coverage and mutants.
+Setup is +0.156 ns and hold +0.046 ns.
+It printed ``SIGNOFF FAIL``, because slack and electrical found nothing under the pending rows that the earlier run had needed.
+With those rows removed, ``--only slack,electrical`` (its own ``--out``) passes both.
+The ``rtl`` check stays open on the BWmap walk: synthesis merged ``walking`` and ``burst_active``, whose next states are equal, into one flop whose instance bears one name and whose output net the other, and merged ``header_queue`` into ``header_address``.
+A synthesis run that keeps every RTL flop gives each of them its own flop (67 flops more, 0.44% of the area), but the partition has not been rebuilt with it.
