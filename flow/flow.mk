@@ -44,7 +44,7 @@ endef
 
 .PHONY: flow-tech channel-synth channel-floorplan channel-place channel-check channel-cts channel-grt \
   channel-route channel-final channel-eco channel-paths channel-views channel-size channel-clean \
-  top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-paths top-clean \
+  top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-paths top-clean \
   check-floorplan top-check-floorplan
 
 # Technology set-up from the installed platform
@@ -108,41 +108,55 @@ channel-paths:
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/paths.tcl RUN_LOG_NAME_STEM=paths \
 	  CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB)
 
-# Timing ECO on the routed partition, in three rounds, each against sign-off's
-# own extraction of the database before it: slew and capacitance, setup with a
-# margin, hold, and buffers on the scan outputs. A round writes the fill stage of
-# its variant, from which the flow's final report and GDS are made. The later
+# Timing ECO on a routed level, in rounds, each against sign-off's own
+# extraction of the database before it: slew and capacitance, setup with a
+# margin, hold, and buffers on the scan ports. A round writes the fill stage of
+# its variant, from which the flow's final report and GDS are made. Later
 # rounds mend what the earlier rounds' new wires cost.
 SIGNOFF ?= signoff
+
+# $(1) level, $(2) its flow command, $(3) variant read, $(4) variant written,
+# $(5) more settings
+define eco_round
+	mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)
+	sed 's|/$(1)/[a-z0-9]*/6_final|/$(1)/$(3)/6_final|' signoff/$(1).toml > build/signoff/$(1).$(3).toml
+	$(SIGNOFF) run build/signoff/$(1).$(3).toml --only parasitics --out build/signoff/$(1).$(3) -j $(NUM_CORES)
+	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 $(5) \
+	  'ECO_SPEF=slow $(CURDIR)/build/signoff/$(1).$(3)/parasitics/slow_1p08V_125C.spef fast $(CURDIR)/build/signoff/$(1).$(3)/parasitics/fast_1p32V_m40C.spef'
+	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_final.sdc
+	$(2) FLOW_VARIANT=$(4) do-6_report
+	$(2) FLOW_VARIANT=$(4) do-gds
+endef
+
+# Partition: three rounds
 CHANNEL_ROUTED_ODB := $(CHANNEL_RESULTS)/6_final.odb
 CHANNEL_VARIANTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel
 CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco3
 CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
 
-# $(1) variant read, $(2) variant written, $(3) more settings
-define channel_eco_round
-	mkdir -p build/signoff $(CHANNEL_VARIANTS)/$(2)
-	sed 's|/base/|/$(1)/|' signoff/ponagg_channel.routed.toml > build/signoff/ponagg_channel.$(1).toml
-	$(SIGNOFF) run build/signoff/ponagg_channel.$(1).toml --only parasitics --out build/signoff/ponagg_channel.$(1) -j $(NUM_CORES)
-	$(CHANNEL_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(CURDIR)/$(CHANNEL_VARIANTS)/$(1)/6_final.odb ECO_SETUP_MARGIN=0.15 $(3) \
-	  'ECO_SPEF=slow $(CURDIR)/build/signoff/ponagg_channel.$(1)/parasitics/slow_1p08V_125C.spef fast $(CURDIR)/build/signoff/ponagg_channel.$(1)/parasitics/fast_1p32V_m40C.spef'
-	cp $(CHANNEL_VARIANTS)/$(2)/6_1_fill.sdc $(CHANNEL_VARIANTS)/$(2)/6_final.sdc
-	$(CHANNEL_ORFS) FLOW_VARIANT=$(2) do-6_report
-	$(CHANNEL_ORFS) FLOW_VARIANT=$(2) do-gds
-endef
-
 channel-eco: channel-final
 	$(MAKE) --no-print-directory $(CHANNEL_FINAL_ODB)
 
 $(CHANNEL_VARIANTS)/eco/6_final.odb: $(CHANNEL_ROUTED_ODB) flow/lib/eco.tcl
-	$(call channel_eco_round,base,eco,'ECO_BUFFER_PORTS=scan_out*')
+	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),base,eco,'ECO_BUFFER_PORTS=scan_out*')
 
 $(CHANNEL_VARIANTS)/eco2/6_final.odb: $(CHANNEL_VARIANTS)/eco/6_final.odb
-	$(call channel_eco_round,eco,eco2,)
+	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco,eco2,)
 
 $(CHANNEL_FINAL_ODB): $(CHANNEL_VARIANTS)/eco2/6_final.odb
-	$(call channel_eco_round,eco2,eco3,)
+	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco2,eco3,)
+
+# Top: one round, with its scan ports buffered
+TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco
+TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
+
+top-eco: top-final
+	$(MAKE) --no-print-directory $(TOP_FINAL_ODB)
+
+$(TOP_FINAL_ODB): $(TOP_VARIANTS)/base/6_final.odb flow/lib/eco.tcl
+	$(call eco_round,ponagg,$(TOP_ORFS),base,eco,'ECO_BUFFER_PORTS=scan_[io]*')
 
 # Views of the partition for the top: LEF, Liberty at each corner written in a
 # session of its own, and the GDS

@@ -1,7 +1,6 @@
 # Merger anchors
 
 source $::env(FLOW_LIB)/macros.tcl
-source $::env(FLOW_LIB)/blockages.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -18,7 +17,9 @@ set keep_out $::env(SRAM_KEEP_OUT)
 # overflowed the top strip's horizontal tracks beside the east context memory.
 # A placement region for the merger made the global placer diverge (GPL-0305),
 # since it counts the whole strip's memories against the region's free area.
-# They are fixed after the macro placer, which refuses fixed cells.
+# They are fixed once the rows are cut around the memories, because cut_rows
+# leaves whole any row that holds a placed cell, and the rails of such rows
+# then run through the memories.
 set anchors {}
 foreach inst [$block getInsts] {
   if {[string match u_merger.egress_* [$inst getName]] && [[$inst getMaster] isSequential]} {

@@ -52,7 +52,8 @@ export IO_PLACER_V = Metal4
 # Floorplan scripts
 export FOOTPRINT_TCL = $(BLOCK_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/anchors.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_LIB)/blockages.tcl
+export POST_TAPCELL_TCL = $(BLOCK_DIR)/anchors.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # Keep-outs in microns
