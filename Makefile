@@ -32,7 +32,7 @@ early: channel-place top-synth
 
 # TopMetal2 wide-line spacing (TM2.bR) on the top's final layout, and the
 # check's own cases
-TOPMETAL2_GDS ?= $(TOP_RESULTS)/6_final.gds
+TOPMETAL2_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
 topmetal2:
 	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(TOPMETAL2_GDS) ponagg
 
@@ -53,7 +53,7 @@ four-state-cases:
 # the partition's placed chains, and once with a chain broken on purpose.
 SCAN_CHANNEL_ODB ?= $(CHANNEL_FINAL_ODB)
 SCAN_CHANNEL_CHAINS ?= $(CHANNEL_WORK)/reports/ihp-sg13g2/ponagg_channel/$(FLOW_VARIANT)/scan_chains.txt
-SCAN_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_TOP_ODB ?= $(TOP_FINAL_ODB)
 SCAN_TOP_CHAINS ?= $(TOP_WORK)/reports/ihp-sg13g2/ponagg/$(FLOW_VARIANT)/scan_chains.txt
 scan-shift:
 	scripts/scan_shift.sh --channel-odb $(SCAN_CHANNEL_ODB) --channel-chains $(SCAN_CHANNEL_CHAINS) \
@@ -97,14 +97,14 @@ SIGNOFF_STEPS := \
   "$(SIGNOFF) run signoff/ponagg_channel.toml -j $(JOBS)" \
   "$(SIGNOFF) run signoff/ponagg.toml -j $(JOBS)" \
   "$(MAKE) --no-print-directory check-floorplan top-check-floorplan feed-points" \
-  "$(MAKE) --no-print-directory four-state FOUR_STATE_CHANNEL_V=$(CHANNEL_ECO_RESULTS)/6_final.v FOUR_STATE_TOP_V=$(TOP_RESULTS)/6_final.v" \
+  "$(MAKE) --no-print-directory four-state FOUR_STATE_CHANNEL_V=$(CHANNEL_ECO_RESULTS)/6_final.v FOUR_STATE_TOP_V=$(TOP_ECO_RESULTS)/6_final.v" \
   "$(MAKE) --no-print-directory scan-shift" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-tree" \
   "$(MAKE) --no-print-directory correlation" \
   "$(MAKE) --no-print-directory stage-margins" \
   "$(MAKE) --no-print-directory topmetal2"
-signoff: channel-views top-final
+signoff: channel-views top-eco
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if ! bash -c "$$step"; then echo "signoff: FAILED $$step"; failed=$$((failed + 1)); fi; \

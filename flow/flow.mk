@@ -250,7 +250,7 @@ layout-pictures:
 	DEF_SOURCE=$(CHANNEL_FINAL_ODB) DEF_FILE=$(PICTURES)/ponagg_channel.def openroad -no_splash -exit flow/lib/def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURES)/ponagg_channel.def \
 	  $(addprefix --lef ,$(PICTURE_LEFS)) --out doc/images/ponagg_channel.png
-	DEF_SOURCE=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(PICTURES)/ponagg.def openroad -no_splash -exit flow/lib/def.tcl
+	DEF_SOURCE=$(TOP_FINAL_ODB) DEF_FILE=$(PICTURES)/ponagg.def openroad -no_splash -exit flow/lib/def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURES)/ponagg.def \
 	  --block ponagg_channel=$(PICTURES)/ponagg_channel.def \
 	  $(addprefix --lef ,$(PICTURE_LEFS) $(CHANNEL_VIEWS)/ponagg_channel.lef) --out doc/images/ponagg.png

@@ -25,6 +25,8 @@ top with the merger held near       ponagg          failed at GPL  \-         \-
 top with egress anchors             ponagg          placement      \-         \-         \-        \-         \-    merger still at x = 3,343 um
 partition ECO, third round          ponagg_channel  GDS            +0.156     0          +0.046    0          0     whole sign-off: 25 pass, rtl open
 top strip 540 um                    ponagg          global route   -0.004     -0.004     +0.017    0          \-    34.6% of the free area
+top routed                          ponagg          GDS            -0.982     -89.62     -0.044    0          \-    whole sign-off: slack, electrical, lvs fail
+top ECO, first round                ponagg          GDS            -0.693     -2.55      +0.010    0          \-    22 slew, 10 capacitance pins
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -52,3 +54,4 @@ Records:
 * Global route: the port-ID map out of the west channel's mouth
 * Partition: detailed route, timing ECO and the first whole sign-off
 * Top: global route over the top strip
+* Top: detailed route, GDS and the first whole sign-off

@@ -4,8 +4,8 @@ design = "designs/ponagg.json"
 
 [files]
 synth = "build/flow/ponagg/results/ihp-sg13g2/ponagg/base/1_2_yosys.v"
-odb = "build/flow/ponagg/results/ihp-sg13g2/ponagg/base/6_final.odb"
-gds = "build/flow/ponagg/results/ihp-sg13g2/ponagg/base/6_final.gds"
+odb = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco/6_final.odb"
+gds = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -88,6 +88,9 @@ stage = "layout"
 # chip's grid joins them. Written by scripts/feed_points.tcl; make feed-points
 # compares.
 [power]
+# The partitions' views carry no power, so each draws what its own sign-off
+# run measured (48.1 mW, run "partition ECO, third round")
+macro_mw.ponagg_channel = 48.1
 sources.VDD = [
   ["TopMetal2", 1.96, 6.00],
   ["TopMetal2", 4159.56, 6.00],

@@ -10,36 +10,50 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
+![Top level, routed, before the row fix](doc/images/ponagg.png)
+
 ## Targets and results
 
 The figures below come from the runs named in the last column, recorded in `runs/`.
-The partition's figures are from `signoff run` on its routed database after two ECO rounds (run "partition ECO, second round"); the top's from its clock tree stage.
+The partition's figures are from `signoff run` on its routed database after three ECO rounds (run "partition ECO, third round").
+The top's are from `signoff run` on its routed database before the row fix (run "top routed") and, where the column says so, after one ECO round on it (run "top ECO, first round").
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup -0.027 ns on 1 of 14,433 endpoints, hold met, in sign-off; top: -0.35 ns in `func` on placement estimates after its clock tree | partition ECO, second round; top on the routed partition |
-| hold | met at slow and fast | partition met at both corners in sign-off; top not routed | partition ECO, second round |
-| slew, capacitance | Liberty's limits | partition: 6 pins over slew (staging memory inputs at 0.747 ns against 0.595 ns, one diode pin) | partition ECO, second round |
-| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | partition alone, extracted: registers 2.34 to 2.62 ns, skew 0.28 ns (slow); 0.95 to 1.07 ns, skew 0.12 ns (fast). Flat not measured: the top is not routed; its own estimate is 4.11 to 4.42 ns, skew 0.31 ns (slow) | partition ECO, second round (make clock-tree); top on the routed partition |
-| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of extraction at global route | partition: 89.0% (median +0.004 ns), layer RC fitted on global-route lengths | partition to GDS (make correlation) |
-| stage setup margins | from measured drift | partition: placement 0.52 ns, clock tree 0.40 ns, global route 0.31 ns | partition to GDS (make stage-margins) |
-| scan | chains by location, flushed at both levels | partition: 4 chains of 1,759 and 1,760 flops flushed on the final layout; top: 21 chains flushed on the placed top only | partition ECO, second round (make scan-shift) |
-| four-state | no control output unknown after reset | passes on the partition's final netlist within the synthesized top | partition ECO, second round (make four-state) |
-| static IR drop | 1.5% a rail in each level | partition 0.05% (0.62 mV) at 48.1 mW, fed where the top's TopMetal2 straps land; top not routed | partition ECO, second round |
+| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.156 ns in sign-off. Top: -0.982 ns on 326 endpoints routed, -0.693 ns on 22 after one ECO round. Flat across both levels: -1.250 ns, on the reset's recovery into `u_channel0` | partition ECO, third round; top routed; top ECO, first round (make flat-timing) |
+| hold | met at slow and fast | partition +0.046 ns; top -0.044 ns routed (`scan_in[19]`), +0.010 ns after one ECO round; flat -0.061 ns at fast on the same port | partition ECO, third round; top ECO, first round |
+| slew, capacitance | Liberty's limits | partition met; top 21 slew and 41 capacitance pins over routed, 22 and 10 after one ECO round (memory inputs and outputs, port registers) | partition ECO, third round; top ECO, first round |
+| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers 4.413 to 4.837 ns, skew 0.424 ns (slow); up to 1.973 ns, skew 0.179 ns (fast) | top routed (make clock-tree) |
+| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of extraction at global route | partition: 89.0% (median +0.004 ns), layer RC fitted on global-route lengths; top not measured | partition to GDS (make correlation) |
+| stage setup margins | from measured drift | partition: placement 0.52 ns, clock tree 0.40 ns, global route 0.31 ns; not yet applied in the flow | partition to GDS (make stage-margins) |
+| scan | chains by location, flushed at both levels | partition: 4 chains of 1,759 and 1,760 flops; top: 21 chains (16 partition chains and 5 of its own); flushed on the final layouts | top routed (make scan-shift) |
+| four-state | no control output unknown after reset | passes on the final netlists of both levels | top routed (make four-state) |
+| static IR drop | 1.5% a rail in each level | partition 0.05% (0.62 mV) at 48.1 mW, fed where the top's TopMetal2 straps land; top 0.39% (4.68 mV), fed at the straps' ends, without the partitions' power | partition ECO, third round; top routed |
 | outline | about 2:1 | die 4,161.60 x 2,203.74 um (1.89:1) | top strip 540 um |
 | partition utilization | 52% | 52.0% as synthesized with scan, 54.1% placed | placement with the 2:1 outline |
 | channels between partitions | at most 25 um | 20.16 um | placement with the 2:1 outline |
 | throughput | `carried_gbps` at least 9.95 | 9.954 | bench after the bench fixes |
-| function | bench, coverage, mutants, gate-level | at the partition's whole sign-off run: bench 13 of 13 items, gate-level bench 20 of 20, coverage and mutants pass; the proof of the final netlist against the RTL leaves 452 registers behind one FIFO unproved | partition ECO, second round |
+| function | bench, coverage, mutants, gate-level | both levels: bench, gate-level bench (20 of 20), coverage and mutants pass. The top's netlist is proved against the RTL; the partition's leaves 452 registers of the upstream path unproved, behind two registers that synthesis merged | partition ECO, third round; top routed |
 | size | partition 16,000 cells, top 15,000 of its own | partition 25,357 at 16 T-CONTs, top about 27,180 | first synthesis |
-| routing, DRC, LVS | clean | partition: routing, antenna, DRC and LVS pass; top: global route overflows (12,680) | partition ECO, second round; top on the routed partition |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | top's floorplan grid passes (straps 4 um wide); no top GDS yet | make topmetal2-cases |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0) and LVS pass. Top: routing and antenna pass; LVS fails at its four memories, where Metal1 rails ran through them (fixed in the floorplan, not yet routed); DRC see runs | partition ECO, third round; top routed |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | top's GDS passes: 111 TopMetal2 shapes, widest 4 um | top routed (make topmetal2) |
 
 ## Status
 
-RTL freeze has not been declared, since the top does not route yet and its fix may reach the RTL.
-The partition is routed to GDS and has had a whole `signoff run` (25 checks pass; slack, electrical and rtl fail): its open items are one setup endpoint at -0.027 ns, six slew pins and the proof of one FIFO's registers against the RTL.
-The top has its clock tree, and its global route overflows across the top strip, which is the next work (runs "Top: global route over the top strip").
+RTL freeze is declared at the commit that adds this section.
+The RTL last changed in "Plan an upstream entry only near the end of the frame being sent", and the outlines that the partition utilization of 52% gives are these:
+
+| level | outline | basis |
+|---|---|---|
+| `ponagg_channel` | 1,020.48 x 1,640.52 um | 52.0% of the core less its SRAMs, as synthesized with scan (run "placement with the 2:1 outline") |
+| `ponagg` | 4,161.60 x 2,203.74 um | four partitions 20.16 um apart over a 15.12 um strip, and a 540.54 um top strip (run "top strip 540 um") |
+
+From now on an RTL change needs a reason from a report, a review or a failing test, stated in its commit.
+Two reports already call for one: flat timing misses the reset's recovery into the partitions by 1.25 ns, and the top's setup misses lie on long paths across the strip.
+
+Both levels are routed to GDS and have had a whole `signoff run`.
+The partition passes 25 checks; slack and electrical pass once their stale pending rows are removed, and `rtl` is open on the two merged registers, whose fix (every RTL flop kept through synthesis) needs the partition built again.
+The top passes every check but slack, electrical, lvs and drc (see runs "Top: detailed route, GDS and the first whole sign-off"); its lvs fault is fixed in the floorplan, and the top is being built again from there.
 `signoff/pending` lists every open item with its figure.
 
 ## Layout of the repository
@@ -70,11 +84,11 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make signoff` | both levels from the sources to GDS, then `signoff run` on each level and the project's own checks on the final layouts; it runs every step and fails at the end if any failed |
 | `make bench` | the bench on the RTL through `signoff run --only lock,design,bench` |
 | `make channel-place`, `make top-place` | each level from synthesis through placement |
-| `make channel-final`, `make channel-views` | the partition to GDS, then its LEF, its Liberty at each corner (one corner a session) and its GDS for the top |
-| `make top-final` | the top to GDS on the partition's views |
+| `make channel-final`, `make channel-eco`, `make channel-views` | the partition to GDS, its three ECO rounds, then its LEF, its Liberty at each corner (one corner a session) and its GDS for the top |
+| `make top-final`, `make top-eco` | the top to GDS on the partition's views, then its ECO round |
 | `make four-state`, `make scan-shift` | four-state simulation after reset (Icarus), and a pattern flushed through every scan chain, by default on the final layouts |
 | `make flat-timing`, `make clock-tree`, `make correlation`, `make stage-margins` | flat setup and hold across both levels, flat clock insertion and skew, layer RC fitted to extraction, and the slack drift of each stage |
-| `make topmetal2`, `make feed-points` | TopMetal2 wide-line spacing (TM2.bR) on the top's GDS, and the partition's supply feed points compared with the top's grid |
+| `make topmetal2`, `make feed-points` | TopMetal2 wide-line spacing (TM2.bR) on the top's GDS, and both levels' supply feed points compared with the top's grid |
 | `make model` | the Murphi models |
 
 Build results go to `build/`, which may be a link to a cache folder.
