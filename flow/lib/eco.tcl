@@ -52,59 +52,71 @@ if {[info exists ::env(ECO_BUFFER_PORTS)]} {
 # Repair slew, capacitance, setup and hold against the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
 
-# Buffer what repair_design leaves over its slew limit, since it times the
-# extracted nets with its own estimate. A memory input gets a buffer beside
-# its pin, and any other net a strong buffer beside its driver.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set slew_pins [dict create]
-foreach line [split $slew_report "\n"] {
-  if {![string match *VIOLATED* $line]} continue
-  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
-    error "eco: cannot read the slew report line '$line'"
-  }
-  dict set slew_pins $pin_name 1
-}
-set slew_nets [dict create]
-foreach pin_name [dict keys $slew_pins] {
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    error "eco: no pin $pin_name in the database"
-  }
-  set net [$iterm getNet]
-  if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
-    set name [regsub -all {[^A-Za-z0-9]+} $pin_name _]
-    lassign [$iterm getAvgXY] -> x y
-    set box [[$iterm getInst] getBBox]
-    set step [ord::microns_to_dbu [expr {$::env(SRAM_PIN_KEEP_OUT) + 2.0}]]
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - $step}]
-    } else {
-      set y [expr {[$box yMax] + $step}]
+# Buffer what repair_design leaves over its slew or capacitance limit, since it
+# times the extracted nets with its own estimate. A memory pin gets a buffer
+# just outside the memory, and any other net a strong buffer beside its driver.
+set limit_pins [dict create]
+foreach check {-max_slew -max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set limit_report [sta::redirect_string_end]
+  foreach line [split $limit_report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      error "eco: cannot read the $check report line '$line'"
     }
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins [get_pins $pin_name] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name slew_buffer_$name -net_name slew_net_$name
-    puts "eco: buffered $pin_name"
-  } else {
-    dict set slew_nets [$net getName] $net
+    dict set limit_pins $pin_name 1
   }
 }
-foreach {name net} $slew_nets {
+set limit_nets [dict create]
+foreach pin_name [dict keys $limit_pins] {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no pin $pin_name in the design"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [get_nets -of_objects $pin]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    dict set limit_nets [[$iterm getNet] getName] [list $net [$iterm getNet]]
+    continue
+  }
+
+  # Step out of the memory and its pin keep-out, on the side of the pin
+  lassign [$iterm getAvgXY] -> x y
+  set box [$inst getBBox]
+  set step [ord::microns_to_dbu [expr {$::env(SRAM_PIN_KEEP_OUT) + 2.0}]]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - $step}]
+  } else {
+    set y [expr {[$box yMax] + $step}]
+  }
+  set name [regsub -all {[^A-Za-z0-9]+} $pin_name _]
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  if {[$iterm isInputSignal]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pin \
+      -location $location -buffer_name limit_buffer_$name -net_name limit_net_$name
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+      -location $location -buffer_name limit_buffer_$name -net_name limit_net_$name
+  }
+  puts "eco: buffered $pin_name"
+}
+foreach {name nets} $limit_nets {
+  lassign $nets net db_net
   set driver ""
-  foreach iterm [$net getITerms] {
+  foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
   }
   if {$driver eq ""} {
-    puts "eco: net $name has no driving cell and is left over its slew limit"
+    puts "eco: net $name has no driving cell and is left over its limit"
     continue
   }
   lassign [$driver getAvgXY] -> x y
   set label [regsub -all {[^A-Za-z0-9]+} $name _]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name slew_buffer_$label -net_name slew_net_$label
+    -buffer_name limit_buffer_$label -net_name limit_net_$label
   puts "eco: buffered net $name at its driver"
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
