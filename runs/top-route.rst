@@ -41,6 +41,8 @@ The egress anchors fixed 155 merger registers in the top rows of the centre gap 
 Ten rows, and the Metal1 rails that follow them, therefore ran across the whole die and through all four memories.
 The anchors now run after the rows are cut (``POST_TAPCELL_TCL``); on the new floorplan no row and no Metal1 rail overlaps a memory, and the anchors still fill ten rows of the gap.
 The top is being built again from the floorplan with that fix, and has no whole sign-off run on it.
+On the first try its global route ended with 6 overflows in three gcells of the channel-port strip at the south edge (``capacity:7 usage:8``), and with ``-allow_congestion`` the repair after it stopped with ``GRT-0232`` (``Try reduce the layer adjustment from 15.000001% to 11%``).
+With the top's Metal3 and Metal5 adjustments at 0.10, the horizontal layers of both strips, global route ends with no overflow, setup -0.006 ns and hold +0.031 ns on the flow's estimate (run "top with rows cut").
 
 Timing ECO, first round
 -----------------------

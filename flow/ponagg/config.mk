@@ -75,6 +75,11 @@ export SCAN_CHAINS = core_clk {16 17 18 19} apb_clk {20}
 # Diodes at the partitions' edges before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
+# Leave any last overflow in the channel-port strip to the detailed router.
+# With the rows cut around the memories, global route ended with 6 overflows in
+# three gcells of that strip, where the port buffers' wires meet the pins.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # Clock tree and routing. The top's own branch is delayed to start where the
 # partitions' registers do, from their clock pin, as the partition's clock tree
 # report gives it (ns, lowest and highest register at each corner).

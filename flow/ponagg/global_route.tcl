@@ -3,6 +3,9 @@
 source $::env(BLOCK_DIR)/antennas.tcl
 source $::env(FLOW_LIB)/global_route.tcl
 
-# Give the top strip more of Metal3, its busiest horizontal layer. The strip's
-# cells sit at under 50% density, so their pins need fewer of its tracks.
-set_global_routing_layer_adjustment Metal3 0.15
+# Give the top strip and the channel-port strip more of Metal3 and Metal5, the
+# horizontal layers. Their cells sit at under 50% density, so their pins need
+# fewer tracks, and at 0.15 global route left 6 overflows in the port strip,
+# which the router then took as too congested to repair in (GRT-0232).
+set_global_routing_layer_adjustment Metal3 0.10
+set_global_routing_layer_adjustment Metal5 0.10
