@@ -36,7 +36,9 @@ It fails slack, electrical and lvs:
    fail macro/RM_IHPSG13_2P_256x32_c2_bm_bist: 33012 faults at the macro's edge: a wire touches its inner Metal1
    fail macro/RM_IHPSG13_1P_256x64_c2_bm_bist: 39934 faults at the macro's edge: a wire touches its inner Metal1
 
-The lvs faults come from the floorplan.
+The kit's back-end DRC deck, read from its own report in the check's folder, finds 40,068 M1.b and 12,301 M1.e markers on the top, from the same rails.
+
+The lvs and drc faults come from the floorplan.
 The egress anchors fixed 155 merger registers in the top rows of the centre gap before the tapcell stage, and ``cut_rows`` leaves whole any row that holds a placed cell (``ODB-0386 ROW_560 contains 17 placed instances and will not be cut``).
 Ten rows, and the Metal1 rails that follow them, therefore ran across the whole die and through all four memories.
 The anchors now run after the rows are cut (``POST_TAPCELL_TCL``); on the new floorplan no row and no Metal1 rail overlaps a memory, and the anchors still fill ten rows of the gap.

@@ -35,7 +35,7 @@ The top's are from `signoff run` on its routed database before the row fix (run 
 | throughput | `carried_gbps` at least 9.95 | 9.954 | bench after the bench fixes |
 | function | bench, coverage, mutants, gate-level | both levels: bench, gate-level bench (20 of 20), coverage and mutants pass. The top's netlist is proved against the RTL; the partition's leaves 452 registers of the upstream path unproved, behind two registers that synthesis merged | partition ECO, third round; top routed |
 | size | partition 16,000 cells, top 15,000 of its own | partition 25,357 at 16 T-CONTs, top about 27,180 | first synthesis |
-| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0) and LVS pass. Top: routing and antenna pass; LVS fails at its four memories, where Metal1 rails ran through them (fixed in the floorplan, not yet routed); DRC see runs | partition ECO, third round; top routed |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0) and LVS pass. Top: routing and antenna pass; LVS fails at its four memories, where Metal1 rails ran through them, and the kit's back-end deck reports 40,068 M1.b and 12,301 M1.e markers from the same rails (fixed in the floorplan, not yet routed) | partition ECO, third round; top routed |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | top's GDS passes: 111 TopMetal2 shapes, widest 4 um | top routed (make topmetal2) |
 
 ## Status
@@ -53,7 +53,7 @@ Two reports already call for one: flat timing misses the reset's recovery into t
 
 Both levels are routed to GDS and have had a whole `signoff run`.
 The partition passes 25 checks; slack and electrical pass once their stale pending rows are removed, and `rtl` is open on the two merged registers, whose fix (every RTL flop kept through synthesis) needs the partition built again.
-The top passes every check but slack, electrical, lvs and drc (see runs "Top: detailed route, GDS and the first whole sign-off"); its lvs fault is fixed in the floorplan, and the top is being built again from there.
+The top passes every check but slack, electrical, lvs and drc (see runs "Top: detailed route, GDS and the first whole sign-off"); its lvs and drc faults are fixed in the floorplan, and the top is being built again from there (global route with no overflow, run "top with rows cut").
 `signoff/pending` lists every open item with its figure.
 
 ## Layout of the repository
