@@ -49,7 +49,7 @@ The RTL last changed in "Plan an upstream entry only near the end of the frame b
 | `ponagg` | 4,161.60 x 2,203.74 um | four partitions 20.16 um apart over a 15.12 um strip, and a 540.54 um top strip (run "top strip 540 um") |
 
 From now on an RTL change needs a reason from a report, a review or a failing test, stated in its commit.
-Two reports already call for one: flat timing misses the reset's recovery into the partitions by 1.25 ns, and the top's setup misses lie on long paths across the strip.
+One report already calls for one: flat timing misses the reset's recovery into the partitions by 1.25 ns. The top's setup paths across the strip may call for another.
 
 Both levels are routed to GDS and have had a whole `signoff run`.
 The partition passes 25 checks; slack and electrical pass once their stale pending rows are removed, and `rtl` is open on the two merged registers, whose fix (every RTL flop kept through synthesis) needs the partition built again.
