@@ -27,7 +27,7 @@ partition ECO, third round          ponagg_channel  GDS            +0.156     0 
 top strip 540 um                    ponagg          global route   -0.004     -0.004     +0.017    0          \-    34.6% of the free area
 top routed                          ponagg          GDS            -0.982     -89.62     -0.044    0          \-    whole sign-off: slack, electrical, lvs fail
 top ECO, first round                ponagg          GDS            -0.693     -2.55      +0.010    0          \-    22 slew, 10 capacitance pins
-top with rows cut                   ponagg          global route   -0.006     \-         +0.031    0          \-    first try: 6 overflows, GRT-0232
+top with rows cut                   ponagg          GDS            -0.49      -9.99      \-        0          \-    flow's own report; no sign-off run
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

@@ -45,6 +45,12 @@ The anchors now run after the rows are cut (``POST_TAPCELL_TCL``); on the new fl
 The top is being built again from the floorplan with that fix, and has no whole sign-off run on it.
 On the first try its global route ended with 6 overflows in three gcells of the channel-port strip at the south edge (``capacity:7 usage:8``), and with ``-allow_congestion`` the repair after it stopped with ``GRT-0232`` (``Try reduce the layer adjustment from 15.000001% to 11%``).
 With the top's Metal3 and Metal5 adjustments at 0.10, the horizontal layers of both strips, global route ends with no overflow, setup -0.006 ns and hold +0.031 ns on the flow's estimate (run "top with rows cut").
+It then routed clean (26,589 violations after the first pass, 0 after the sixth), needed two rounds of antenna repair, and was merged to GDS in 55 minutes from global route on 8 threads.
+On the final database no row and no Metal1 rail overlaps a memory.
+The flow's own final report reads WNS -0.49 ns and TNS -9.99 ns, with 4 hold misses, about as before the fix.
+This database has had no sign-off run and no ECO round yet.
+On it, ``make correlation`` (top only) fits layer RC on its global-route lengths and finds 89.3% of the 1,000 worst endpoints within 0.35 ns of the flow's extraction at global route (median +0.003 ns, 5th and 95th percentiles -0.201 and +0.515 ns), against 95%.
+``make stage-margins`` (top only) measures the drift to the final layout at the 95th percentile: placement 1.27 ns, clock tree 0.91 ns, global route 0.77 ns, about two and a half times the partition's, and fails because the final layout misses setup.
 
 Timing ECO, first round
 -----------------------

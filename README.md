@@ -24,8 +24,8 @@ The top's are from `signoff run` on its routed database before the row fix (run 
 | hold | met at slow and fast | partition +0.046 ns; top -0.044 ns routed (`scan_in[19]`), +0.010 ns after one ECO round; flat -0.061 ns at fast on the same port | partition ECO, third round; top ECO, first round |
 | slew, capacitance | Liberty's limits | partition met; top 21 slew and 41 capacitance pins over routed, 22 and 10 after one ECO round (memory inputs and outputs, port registers) | partition ECO, third round; top ECO, first round |
 | insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers 4.413 to 4.837 ns, skew 0.424 ns (slow); up to 1.973 ns, skew 0.179 ns (fast) | top routed (make clock-tree) |
-| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of extraction at global route | partition: 89.0% (median +0.004 ns), layer RC fitted on global-route lengths; top not measured | partition to GDS (make correlation) |
-| stage setup margins | from measured drift | partition: placement 0.52 ns, clock tree 0.40 ns, global route 0.31 ns; not yet applied in the flow | partition to GDS (make stage-margins) |
+| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of extraction at global route | partition: 89.0% (median +0.004 ns); top: 89.3% (median +0.003 ns); layer RC fitted on global-route lengths of each level | partition to GDS; top with rows cut (make correlation) |
+| stage setup margins | from measured drift | partition: placement 0.52 ns, clock tree 0.40 ns, global route 0.31 ns; top: 1.27, 0.91 and 0.77 ns (flow's own extraction); not yet applied in the flow | partition to GDS; top with rows cut (make stage-margins) |
 | scan | chains by location, flushed at both levels | partition: 4 chains of 1,759 and 1,760 flops; top: 21 chains (16 partition chains and 5 of its own); flushed on the final layouts | top routed (make scan-shift) |
 | four-state | no control output unknown after reset | passes on the final netlists of both levels | top routed (make four-state) |
 | static IR drop | 1.5% a rail in each level | partition 0.05% (0.62 mV) at 48.1 mW, fed where the top's TopMetal2 straps land; top 0.39% (4.68 mV), fed at the straps' ends, without the partitions' power | partition ECO, third round; top routed |
