@@ -23,7 +23,7 @@ Whole sign-off run
 
 ``signoff run signoff/ponagg.toml --record`` (6 cores) on that database ends in ``SIGNOFF FAIL``.
 It passes bench (14 of 14), gate-level bench (20 of 20), coverage, mutants, equivalence with the synthesized netlist, ``rtl`` (7 of 7: the top's own registers are proved against the RTL), crossings (with the core and APB crossings listed), structure, sdc, clocks, corners, parasitics, placement, routing, antenna, grid, power, ir and macros.
-It fails slack, electrical and lvs:
+It fails slack, electrical and lvs, and its DRC decks had not all ended when this record was written:
 
 .. code-block:: text
 

@@ -51,9 +51,10 @@ The RTL last changed in "Plan an upstream entry only near the end of the frame b
 From now on an RTL change needs a reason from a report, a review or a failing test, stated in its commit.
 One report already calls for one: flat timing misses the reset's recovery into the partitions by 1.25 ns. The top's setup paths across the strip may call for another.
 
-Both levels are routed to GDS and have had a whole `signoff run`.
+Both levels are routed to GDS, and `signoff run` has been run whole on each.
 The partition passes 25 checks; slack and electrical pass once their stale pending rows are removed, and `rtl` is open on the two merged registers, whose fix (every RTL flop kept through synthesis) needs the partition built again.
-The top passes every check but slack, electrical, lvs and drc (see runs "Top: detailed route, GDS and the first whole sign-off"); its lvs and drc faults are fixed in the floorplan, and the top is being built again from there (global route with no overflow, run "top with rows cut").
+On the top, every check that had ended passed but slack, electrical and lvs; its DRC decks had not all ended when this was written, and the back-end deck's own report shows markers from the same rails that fail lvs (see runs "Top: detailed route, GDS and the first whole sign-off").
+Those rails are gone in the floorplan, and the top built again from there routes clean (run "top with rows cut"), but has had no sign-off run yet.
 `signoff/pending` lists every open item with its figure.
 
 ## Layout of the repository
