@@ -10,7 +10,7 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
-![Top level, routed, before the row fix](doc/images/ponagg.png)
+![Top level, routed with the rows cut around its memories](doc/images/ponagg.png)
 
 ## Targets and results
 
