@@ -48,7 +48,7 @@ With the top's Metal3 and Metal5 adjustments at 0.10, the horizontal layers of b
 It then routed clean (26,589 violations after the first pass, 0 after the sixth), needed two rounds of antenna repair, and was merged to GDS in 55 minutes from global route on 8 threads.
 On the final database no row and no Metal1 rail overlaps a memory.
 The flow's own final report reads WNS -0.49 ns and TNS -9.99 ns, with 4 hold misses, about as before the fix.
-This database has had no sign-off run and no ECO round yet.
+On it, ``signoff run --only routing,antenna,placement`` (its own ``--out``, 4 minutes) passes all three; it has had no whole sign-off run and no ECO round yet.
 On it, ``make correlation`` (top only) fits layer RC on its global-route lengths and finds 89.3% of the 1,000 worst endpoints within 0.35 ns of the flow's extraction at global route (median +0.003 ns, 5th and 95th percentiles -0.201 and +0.515 ns), against 95%.
 ``make stage-margins`` (top only) measures the drift to the final layout at the 95th percentile: placement 1.27 ns, clock tree 0.91 ns, global route 0.77 ns, about two and a half times the partition's, and fails because the final layout misses setup.
 

@@ -54,7 +54,7 @@ One report already calls for one: flat timing misses the reset's recovery into t
 Both levels are routed to GDS, and `signoff run` has been run whole on each.
 The partition passes 25 checks; slack and electrical pass once their stale pending rows are removed, and `rtl` is open on the two merged registers, whose fix (every RTL flop kept through synthesis) needs the partition built again.
 On the top, every check that had ended passed but slack, electrical and lvs; its DRC decks had not all ended when this was written, and the back-end deck's own report shows markers from the same rails that fail lvs (see runs "Top: detailed route, GDS and the first whole sign-off").
-Those rails are gone in the floorplan, and the top built again from there routes clean (run "top with rows cut"), but has had no sign-off run yet.
+Those rails are gone in the floorplan, and the top built again from there routes clean and passes sign-off's routing, antenna and placement checks (run "top with rows cut"), but has had no whole sign-off run yet.
 `signoff/pending` lists every open item with its figure.
 
 ## Layout of the repository
