@@ -518,6 +518,28 @@ run             what it covers
 
 In the run "bench after the bench fixes", all ten runs pass, and ``workload`` gives ``carried_gbps`` 9.954 in 37,757 cycles.
 The coverage check on the same sources passes, with 90% of lines and branches reached.
-The mutant check passes: the bench catches 27 of 30 mutants in the draw over the whole design, against a bar of 26, and 17 of 20 in the control draw, against a bar of 14. Of the three survivors in the first draw, one needs a counter to pass 65,535 events, one changes only data bytes that a partition ignores on a read, and one is a FIFO write flag that is reset again at every burst start.
-Better tests for the surviving mutants are being written.
+The mutant check passes: the bench catches 27 of 30 mutants in the draw over the whole design, against a bar of 26, and 17 of 20 in the control draw, against a bar of 14.
+
+Each mutant that survived a sign-off run of either level was made again by hand in a copy of the RTL and run against the bench.
+Six were caught once the bench checked more: ``upstream`` now sends frames whose sizes the rules fix (an SDU that fills its entry, a full queue whose newest chunk must wait, and one-chunk SDUs in a row) and compares each frame's PLI, ``ingress`` reads a queue's fill while another queue discards, and ``apb`` writes a Port-ID map entry beside each T-CONT register before reading them back.
+With these tests (run "mutants with the exact-size frames") the top's draws catch 27 of 30 and 18 of 20, and the partition's 28 of 30 and 17 of 20; bench and coverage pass at both levels.
+
+For the survivors below, a reading of the RTL gives the reason why the ports cannot show the change. None of these arguments was proved formally.
+
+=========================================== ==================================================================================================
+mutant                                      reason
+=========================================== ==================================================================================================
+BWmap walk's ``fifo_write`` never reset     the walk starts only through ``starting``, which clears ``fifo_write`` on the same edge
+last byte of a configuration read request   the byte reaches only the map and register write data, whose every use is gated by the write bit
+``dropped`` held in the idle state          the APB slave raises a request only with the master idle, so ``dropped || !request`` equals ``!request``
+staging write enabled with a header pending the extra write stores the last word at its own address again
+BWmap memory read enable held on writes     the walk uses read data only in the cycle after its own read, before any later write
+scan epoch of the upstream planner          a stale scan read reaches the last stage within three cycles and is dropped there by the planner's state
+``response_error`` on ``map_done``          ``map_done`` is never high in the first map cycle, so the value held is the same
+``previous_slot`` loaded on every cycle     scan steps come in consecutive cycles, so the previous cycle's slot is the previous step's
+=========================================== ==================================================================================================
+
+Two survivors are open.
+An event counter's carry out of its low 16 bits needs 65,536 stored fragments on one channel, about 200,000 cycles, which is several times the bench's time budget.
+The upstream planner's end-of-frame test, inverted, changes only the burst rate of a following frame by a few cycles (0.64 against 0.72 words a cycle), and the specification gives that rate only approximately.
 Each fault found in the plan is listed with the run that covers it in the design review.

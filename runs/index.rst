@@ -41,6 +41,7 @@ bench after the bench fixes         14 of 14 items, carried_gbps 9.954, 21 s of 
 coverage, same sources              passes, 90% of lines and branches reached
 mutants, same sources               all draw 21 of 30 (bar 26), control draw 17 of 20 (bar 14)
 mutants with the better tests       all draw 27 of 30, control draw 17 of 20: passes
+mutants with the exact-size frames  top 27 of 30 and 18 of 20, partition 28 of 30 and 17 of 20
 =================================== ===================================================================
 
 The main figures of the last whole sign-off run stand in ``runs/signoff.csv``, which ``signoff run --record`` writes.

@@ -521,6 +521,7 @@ module ponagg_tb;
   int us_frames [4];
   int us_idle_frames [4];
   int us_late_slack;
+  int us_exact_pli [4][$];
 
   task automatic us_run_burst(int c);
     int queues [$];
@@ -609,6 +610,13 @@ module ponagg_tb;
             filling = 1'b1;
           end else begin
             us_frames[c]++;
+            // Compare with the size that the rules fix, where a test gives one
+            if (us_exact_pli[c].size() > 0) begin
+              if (int'(header[63:50]) != us_exact_pli[c][0])
+                fail($sformatf("channel %0d queue %0d: frame of %0d bytes, the rules give exactly %0d", c, q,
+                               int'(header[63:50]), us_exact_pli[c][0]));
+              void'(us_exact_pli[c].pop_front());
+            end
           end
           payload_left = pli;
           frame_words = (pli + 3) / 4;
@@ -698,8 +706,8 @@ module ponagg_tb;
   endtask
 
   // Every queue holds the credits of its free places, and TCONT_FILL agrees
-  task automatic check_queues(int channel);
-    for (int q = 0; q < m.us_tconts; q++) begin
+  task automatic check_queues(int channel, int first = 0, int last = -1);
+    for (int q = first; q <= (last < 0 ? m.us_tconts - 1 : last); q++) begin
       if (m.tc_credits[channel][q] != m.us_places - m.tc_fill(channel, q))
         fail($sformatf("channel %0d queue %0d: %0d credits back with %0d chunks held", channel, q,
                        m.tc_credits[channel][q], m.tc_fill(channel, q)));
@@ -1274,8 +1282,47 @@ module ponagg_tb;
     wait_ingress_idle();
     for (int c = 0; c < 4; c++) us_burst_start(c);
     us_wait();
+    for (int c = 0; c < 4; c++) check_queues(c);
+
+    // Frames whose sizes the rules fix: an SDU that fills its entry exactly ends with LF, the
+    // newest chunk of an unfinished SDU in a full queue waits, and one-chunk SDUs follow each other
+    $display("upstream: frames of exact sizes");
+    begin
+      int short_lengths [5] = '{5, 9, 12, 16, 3};
+      int exact [8] = '{40, 80, 16, 5, 9, 12, 16, 3};
+      beat_t held [$];
+      for (int c = 0; c < 4; c++) begin
+        tcont_setup(c, 8, alloc_of(c, 8), 16'(16'h8a51 + 16'h0100 * c));
+        tcont_setup(c, 9, alloc_of(c, 9), 16'(16'hf0c3 - 16'h0101 * c));
+        tcont_setup(c, 10, alloc_of(c, 10), 16'(16'h6d2c + 16'h0010 * c));
+        m.send_sdu(c, 8, 40);
+        m.send_sdu(c, 9, 112);
+        held.push_back(m.ingress_queue[m.ingress_queue.size() - 1]);
+        m.ingress_queue.delete(m.ingress_queue.size() - 1);
+        foreach (short_lengths[k]) m.send_sdu(c, 10, short_lengths[k]);
+        bwmap_write(c, 0, alloc_of(c, 8), 12);
+        bwmap_write(c, 1, alloc_of(c, 9), 30);
+        bwmap_write(c, 2, alloc_of(c, 10), 36);
+        bwmap_write(c, 3, 14'h3fff, 0);
+        foreach (exact[k]) us_exact_pli[c].push_back(exact[k]);
+      end
+      wait_ingress_idle();
+      for (int c = 0; c < 4; c++) us_burst_start(c);
+      us_wait();
+      for (int c = 0; c < 4; c++) begin
+        if (us_exact_pli[c].size() > 0)
+          fail($sformatf("channel %0d: %0d frames of exact size never sent", c, us_exact_pli[c].size()));
+        us_exact_pli[c].delete();
+      end
+
+      // Let the held beats end their SDUs, and send them
+      foreach (held[k]) m.ingress_queue.push_back(held[k]);
+      wait_ingress_idle();
+      for (int c = 0; c < 4; c++) us_burst_start(c);
+      us_wait();
+    end
     for (int c = 0; c < 4; c++) begin
-      check_queues(c);
+      check_queues(c, 8, 10);
       $display("upstream: channel %0d sent %0d words, %0d frames and %0d idle frames", c, us_words[c], us_frames[c],
                us_idle_frames[c]);
     end
@@ -1318,8 +1365,10 @@ module ponagg_tb;
     held = m.ingress_queue[last_index];
     m.ingress_queue.delete(last_index);
     for (int k = 0; k < 9; k++) m.send_sdu(1 + k % 3, k / 3, 16 + 4 * k);
+    m.send_sdu(0, 2, 36);
     wait_ingress_idle();
     apb_check(channel_register(0, 16'h202), 32'h00010006);
+    apb_check(channel_register(0, 16'h20a), 32'h00000003);
     apb_check(channel_register(0, 16'h203), 32'd5);
     m.ingress_queue.push_back(held);
     m.send_sdu(0, 0, 20, 1'b0);
@@ -1488,10 +1537,11 @@ module ponagg_tb;
       for (int o = 16'h301; o <= 16'h309; o++) apb_write(channel_register(c, o), 32'hffffffff);
     end
 
-    // Give every T-CONT its own ALLOC and PORT value, then read them all back, so that a
-    // register that also loads on another register's write shows the other value
+    // Give every T-CONT its own ALLOC and PORT value, write a Port-ID map entry whose offset ends
+    // like each of them, then read them all back, so that a register that also loads on another
+    // register's write, or while a write is held, shows the other value
     $display("apb: every T-CONT keeps its own configuration");
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = 0; pass < 3; pass++) begin
       for (int c = 0; c < 4; c++) begin
         for (int q = 0; q < m.us_tconts; q++) begin
           logic [31:0] alloc;
@@ -1501,6 +1551,8 @@ module ponagg_tb;
           if (pass == 0) begin
             apb_write(channel_register(c, 16'h200 + 4 * q), alloc);
             apb_write(channel_register(c, 16'h201 + 4 * q), port);
+          end else if (pass == 1) begin
+            apb_write(channel_register(c, q % 2 == 1 ? 16'h100 + 4 * q : 16'h001 + 4 * q), 32'h0);
           end else begin
             apb_check(channel_register(c, 16'h200 + 4 * q), alloc);
             apb_check(channel_register(c, 16'h201 + 4 * q), port);
