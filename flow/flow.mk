@@ -57,7 +57,7 @@ $(FLOW_TECH_FILES) &: flow/lib/setup_tech.tcl flow/lib/cell_lists.tcl
 # Scripts of the later stages and the checks leave the placement as it is.
 LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
   flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl flow/lib/eco.tcl \
-  flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl
+  flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl
 CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg_channel/*)) \
   constraints/ponagg_channel/func.sdc constraints/ponagg_channel/flow.sdc
 $(CHANNEL_WORK)/$(FLOW_VARIANT).stamp: $(CHANNEL_SCRIPTS) $(FLOW_TECH_FILES)
@@ -147,16 +147,23 @@ $(CHANNEL_VARIANTS)/eco2/6_final.odb: $(CHANNEL_VARIANTS)/eco/6_final.odb
 $(CHANNEL_FINAL_ODB): $(CHANNEL_VARIANTS)/eco2/6_final.odb
 	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco2,eco3,)
 
-# Top: one round, with its scan ports buffered
+# Top: three rounds, the first with its scan ports buffered, the second with a
+# reset buffer for each partition
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_FINAL_ODB)
 
-$(TOP_FINAL_ODB): $(TOP_VARIANTS)/base/6_final.odb flow/lib/eco.tcl
+$(TOP_VARIANTS)/eco/6_final.odb: $(TOP_VARIANTS)/base/6_final.odb flow/lib/eco.tcl
 	$(call eco_round,ponagg,$(TOP_ORFS),base,eco,'ECO_BUFFER_PORTS=scan_[io]*')
+
+$(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb flow/ponagg/reset_tree.tcl
+	$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,'ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/reset_tree.tcl')
+
+$(TOP_FINAL_ODB): $(TOP_VARIANTS)/eco2/6_final.odb
+	$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,)
 
 # Views of the partition for the top: LEF, Liberty at each corner written in a
 # session of its own, and the GDS

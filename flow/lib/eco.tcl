@@ -49,6 +49,11 @@ if {[info exists ::env(ECO_BUFFER_PORTS)]} {
   }
 }
 
+# Apply the level's own edits
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
+
 # Repair slew, capacitance, setup and hold against the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
 
