@@ -1917,6 +1917,12 @@ module ponagg_tb;
     void'($value$plusargs("test=%s", test_name));
     wait (started);
     $display("test %s: seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+
+    // Release the resets and assert them again, so that the synchronized core reset falls
+    // even where a two-state simulation starts it low. Registers whose clock gate stays shut
+    // through the reset take their reset value only on that edge.
+    reset_all();
+    repeat (4) @(posedge core_clk);
     reset_all();
     case (test_name)
       "workload": test_workload();
