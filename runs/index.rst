@@ -28,6 +28,9 @@ top strip 540 um                    ponagg          global route   -0.004     -0
 top routed                          ponagg          GDS            -0.982     -89.62     -0.044    0          \-    whole sign-off: slack, electrical, lvs fail
 top ECO, first round                ponagg          GDS            -0.693     -2.55      +0.010    0          \-    22 slew, 10 capacitance pins
 top with rows cut                   ponagg          GDS            -0.49      -9.99      \-        0          \-    flow's own report; no sign-off run
+top rebuilt, ECO round 1            ponagg          GDS            -1.122     \-         +0.015    0          \-    reset chains; 33 slew, 2 capacitance
+top rebuilt, ECO round 2            ponagg          GDS            -0.226     \-         +0.028    0          \-    reset buffer for each partition
+top rebuilt, ECO round 3            ponagg          GDS            -0.245     -1.266     +0.023    0          0     whole sign-off: 26 pass, 4 fail
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -42,6 +45,7 @@ coverage, same sources              passes, 90% of lines and branches reached
 mutants, same sources               all draw 21 of 30 (bar 26), control draw 17 of 20 (bar 14)
 mutants with the better tests       all draw 27 of 30, control draw 17 of 20: passes
 mutants with the exact-size frames  top 27 of 30 and 18 of 20, partition 28 of 30 and 17 of 20
+bench with the double reset         top: bench 14 of 14, gatesim 20 of 20, mutants 27 of 30 and 18 of 20
 =================================== ===================================================================
 
 The main figures of the last whole sign-off run stand in ``runs/signoff.csv``, which ``signoff run --record`` writes.
@@ -57,3 +61,4 @@ Records:
 * Partition: detailed route, timing ECO and the first whole sign-off
 * Top: global route over the top strip
 * Top: detailed route, GDS and the first whole sign-off
+* Top: ECO rounds on the rebuilt top and its whole sign-off
