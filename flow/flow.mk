@@ -147,10 +147,11 @@ $(CHANNEL_VARIANTS)/eco2/6_final.odb: $(CHANNEL_VARIANTS)/eco/6_final.odb
 $(CHANNEL_FINAL_ODB): $(CHANNEL_VARIANTS)/eco2/6_final.odb
 	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco2,eco3,)
 
-# Top: three rounds, the first with its scan ports buffered, the second with a
-# reset buffer for each partition
+# Top: five rounds, the first with its scan ports buffered, the second with a
+# reset buffer for each partition, the last two with the slow nets of failing
+# paths buffered
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco5
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 
 top-eco: top-final
@@ -162,8 +163,14 @@ $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_VARIANTS)/base/6_final.odb flow/lib/eco.t
 $(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb flow/ponagg/reset_tree.tcl
 	$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,'ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/reset_tree.tcl')
 
-$(TOP_FINAL_ODB): $(TOP_VARIANTS)/eco2/6_final.odb
+$(TOP_VARIANTS)/eco3/6_final.odb: $(TOP_VARIANTS)/eco2/6_final.odb
 	$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,)
+
+$(TOP_VARIANTS)/eco4/6_final.odb: $(TOP_VARIANTS)/eco3/6_final.odb
+	$(call eco_round,ponagg,$(TOP_ORFS),eco3,eco4,ECO_SLOW_SLEW=0.6)
+
+$(TOP_FINAL_ODB): $(TOP_VARIANTS)/eco4/6_final.odb
+	$(call eco_round,ponagg,$(TOP_ORFS),eco4,eco5,ECO_SLOW_SLEW=0.6)
 
 # Views of the partition for the top: LEF, Liberty at each corner written in a
 # session of its own, and the GDS

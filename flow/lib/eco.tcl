@@ -124,6 +124,35 @@ foreach {name nets} $limit_nets {
     -buffer_name limit_buffer_$label -net_name limit_net_$label
   puts "eco: buffered net $name at its driver"
 }
+# Buffer, beside its driver, each net on a failing setup path whose driver
+# switches slower than ECO_SLOW_SLEW. The repair can neither size these gates
+# up (the library has no stronger one) nor buffer their extracted nets.
+if {[info exists ::env(ECO_SLOW_SLEW)]} {
+  set slow_nets [dict create]
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0 -fields {fanout capacitance slew} -digits 3
+  set slow_report [sta::redirect_string_end]
+  foreach line [split $slow_report "\n"] {
+    if {![regexp {^\s*\d+\s+[0-9.]+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line -> slew pin_name cell]} continue
+    if {$slew <= $::env(ECO_SLOW_SLEW) || $cell in {in out} || [string match sg13g2_buf_* $cell]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $pin_name in the design"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    dict set slow_nets [[$iterm getNet] getName] [list [get_nets -of_objects $pin] $iterm $slew]
+  }
+  foreach {name item} $slow_nets {
+    lassign $item net driver slew
+    lassign [$driver getAvgXY] -> x y
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name slow_buffer_$label -net_name slow_net_$label
+    puts "eco: buffered net $name beside its driver, slew $slew ns"
+  }
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

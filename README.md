@@ -86,7 +86,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make bench` | the bench on the RTL through `signoff run --only lock,design,bench` |
 | `make channel-place`, `make top-place` | each level from synthesis through placement |
 | `make channel-final`, `make channel-eco`, `make channel-views` | the partition to GDS, its three ECO rounds, then its LEF, its Liberty at each corner (one corner a session) and its GDS for the top |
-| `make top-final`, `make top-eco` | the top to GDS on the partition's views, then its three ECO rounds |
+| `make top-final`, `make top-eco` | the top to GDS on the partition's views, then its five ECO rounds |
 | `make four-state`, `make scan-shift` | four-state simulation after reset (Icarus), and a pattern flushed through every scan chain, by default on the final layouts |
 | `make flat-timing`, `make clock-tree`, `make correlation`, `make stage-margins` | flat setup and hold across both levels, flat clock insertion and skew, layer RC fitted to extraction, and the slack drift of each stage |
 | `make topmetal2`, `make feed-points` | TopMetal2 wide-line spacing (TM2.bR) on the top's GDS, and both levels' supply feed points compared with the top's grid |
