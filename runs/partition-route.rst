@@ -1,5 +1,5 @@
 Partition: detailed route, timing ECO and the first whole sign-off
-=================================================================
+==================================================================
 
 The partition went from global route to GDS with antennas repaired after detailed routing only (run "partition to GDS", ``make channel-final``, 8 threads, 80 minutes from the floorplan).
 Detailed routing began at 21,719 violations, fell to 8,851 in the second pass and to 0 in the later ones, and the repair of six antenna violations after it routed clean too.
@@ -77,3 +77,10 @@ It printed ``SIGNOFF FAIL``, because slack and electrical found nothing under th
 With those rows removed, ``--only slack,electrical`` (its own ``--out``) passes both.
 The ``rtl`` check stays open on the BWmap walk: synthesis merged ``walking`` and ``burst_active``, whose next states are equal, into one flop whose instance bears one name and whose output net the other, and merged ``header_queue`` into ``header_address``.
 A synthesis run that keeps every RTL flop gives each of them its own flop (67 flops more, 0.44% of the area), but the partition has not been rebuilt with it.
+
+Whole run again
+---------------
+
+The whole run was repeated on the same database with the bench's double reset and its tests for the surviving mutants (``signoff run signoff/ponagg_channel.toml -j 5 --record``, 58 minutes, run "partition, whole run again").
+It ends ``SIGNOFF OPEN``: 27 checks pass, among them slack (setup +0.156 ns, hold +0.046 ns), electrical, drc with the kit's extra rules, lvs, ir (0.05%), the gate-level bench (20 of 20) and mutants (28 of 30 and 17 of 20), and only ``rtl`` is open, on the pending rows above.
+The top's ``levels`` check reads this report.

@@ -14,8 +14,8 @@ ponagg,setup_slack_ns,-0.245157
 ponagg,synth_cells,30866
 ponagg,timed_endpoints,33540
 ponagg,wire_length_um,4.34298e+06
-ponagg_channel,bench_carried_gbps,9.954
-ponagg_channel,bench_cycles,37757
+ponagg_channel,bench_carried_gbps,9.953
+ponagg_channel,bench_cycles,34330
 ponagg_channel,cell_area_um2,750888
 ponagg_channel,core_area_um2,1.657e+06
 ponagg_channel,die_area_um2,1.67412e+06
@@ -23,7 +23,7 @@ ponagg_channel,excepted_endpoints,0
 ponagg_channel,exceptions,4
 ponagg_channel,hold_slack_ns,0.045664
 ponagg_channel,period_ns,8.696
-ponagg_channel,power_mw,48.1001
+ponagg_channel,power_mw,48.4761
 ponagg_channel,setup_slack_ns,0.15573
 ponagg_channel,synth_cells,28289
 ponagg_channel,timed_endpoints,33126

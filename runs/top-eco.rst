@@ -1,24 +1,26 @@
 Top: ECO rounds on the rebuilt top and its whole sign-off
 =========================================================
 
-The top built again with the rows cut around its memories (run "top with rows cut") went through three rounds of ``flow/lib/eco.tcl`` on 8 threads, each against sign-off's extraction of the round before (``signoff run --only parasitics``, its own ``--out``, under two minutes).
+The top built again with the rows cut around its memories (run "top with rows cut") went through five rounds of ``flow/lib/eco.tcl`` on 8 threads, each against sign-off's extraction of the round before (``signoff run --only parasitics``, its own ``--out``, under two minutes).
 Each round took 20 to 25 minutes from extraction to GDS.
+The third round had a whole sign-off run, and so has the fifth.
 
 Timing by round
 ---------------
 
-The figures are OpenROAD's, with the flow's constraints and sign-off's extraction of each database at the slow and fast corners (``eco:`` lines of the next round, and a report of the worst paths on the same inputs); the last column is sign-off's own whole run.
+=========================== ========= ========= ========= ============ ============ ============
+figure                      routed    round 1   round 2   round 3      round 4      round 5
+=========================== ========= ========= ========= ============ ============ ============
+setup WNS, slow             -0.975 ns -1.122 ns -0.226 ns -0.245 ns    -0.120 ns    +0.004 ns
+failing setup endpoints     \-        \-        \-        20           10           0
+partition reset pins, slow  -0.820 ns -1.005 ns +1.164 ns met          met          met
+recovery, slow              -0.189 ns -1.122 ns +0.390 ns met          met          +0.395 ns
+hold WNS                    -0.051 ns +0.015 ns +0.028 ns +0.023 ns    +0.029 ns    +0.030 ns
+slew / capacitance misses   31 / 32   33 / 2    6 / 1     1 / 0        0 / 0        0 / 0
+nets routed again           \-        1,104     259       80           153          89
+=========================== ========= ========= ========= ============ ============ ============
 
-=================================== ============ ============ ============ ======================
-figure                              routed       round 1      round 2      round 3 (sign-off)
-=================================== ============ ============ ============ ======================
-setup WNS, slow                     -0.975 ns    -1.122 ns    -0.226 ns    -0.245 ns (20 of 14,672)
-partition reset pins, slow          -0.820 ns    -1.005 ns    +1.164 ns    met
-recovery, slow                      -0.189 ns    -1.122 ns    +0.390 ns    met
-hold WNS                            -0.051 ns    +0.015 ns    +0.028 ns    met
-slew / capacitance misses           31 / 32      33 / 2       6 / 1        1 / 0
-nets routed again                   \-           1,104        259          80
-=================================== ============ ============ ============ ======================
+The columns from round 3 on are sign-off's own slack and electrical checks (the whole runs of rounds 3 and 5, and ``--only slack,electrical`` with its own ``--out`` on round 4, whose hold figure is OpenROAD's); the earlier ones are OpenROAD's with the flow's constraints on sign-off's extraction (``eco:`` lines of the next round, and a report of the worst paths on the same inputs).
 
 Round 1 buffered the six scan ports that meet a flop, 16 memory pins over their slew or capacitance limit and six more nets at their drivers, and ``repair_design`` inserted 91 buffers; 152 cells were resized and 16 hold buffers added.
 Its setup then read worse than before, all of it in the synchronized core reset:
@@ -44,7 +46,17 @@ The first try of round 2 stopped at its end (``invalid command name "ired,"``), 
 
 Round 3 routed 80 nets again and moved the worst setup path by 0.02 ns, the wrong way.
 That path runs through 35 cells of the reorder engine's head search (``u_reorder.head[26]`` to ``u_reorder.bound[2]``), and its launching register is clocked 0.55 ns after the capturing one (4.98 against 4.43 ns).
-Repair can only size such a path; it needs the clock skew taken back, or the logic cut, which is an RTL change.
+Most of its loss is in one gate:
+
+.. code-block:: text
+
+   u_reorder.head[26]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)   7   102.95 fF   0.346   0.618
+   _31914_/Y (sg13g2_nand2_2)                            4   212.87 fF   1.049   0.947
+
+The library has no stronger NAND2, so the repair could not size it up, and its buffering of the extracted net failed (``RSZ-0075 makeBufferedNet failed for driver _31914_/Y``).
+Rounds 4 and 5 therefore run a step of ``eco.tcl`` (``ECO_SLOW_SLEW=0.6``) that puts an ``sg13g2_buf_8`` beside the driver of every net on a failing setup path whose slew is over 0.6 ns, ahead of the repair.
+Round 4 buffered four such nets (1.05, 1.01, 0.79 and 0.75 ns, among them the egress path from ``egress_tready`` through an ``a221oi``) and the memory address pin over its limit; round 5 buffered three more (0.86, 0.87 and 0.72 ns).
+Setup then meets at every corner and mode: +0.004 ns at the slow corner, on ``u_reorder.head[28]`` to ``u_reorder.bound[2]``.
 
 Whole sign-off run
 ------------------
@@ -71,19 +83,19 @@ Every test now asserts the resets, releases them and asserts them again before i
 Flat timing, clock tree, scan and four-state
 --------------------------------------------
 
-``make flat-timing clock-tree`` read the top's netlist and extraction from this run and the partition's from its own whole run (third ECO round).
-``make scan-shift``, ``make four-state`` (on both final netlists) and ``make topmetal2`` read the third round's database and GDS.
+``make flat-timing clock-tree`` read the top's netlist and extraction from its whole run on the fifth round and the partition's from its own whole run (third ECO round).
+``make scan-shift``, ``make four-state`` (on both final netlists) and ``make topmetal2`` read the fifth round's database and GDS; all of them had also passed on the third round's.
 
 =============================== ===================== =====================
 figure                          slow                  fast
 =============================== ===================== =====================
-setup WNS, flat                 -0.245 ns             +2.144 ns
-setup TNS, flat                 -1.225 ns             0
-hold WNS, flat                  +0.083 ns             +0.004 ns
-register insertion, flat        4.416 to 4.881 ns     up to 1.961 ns
-register skew, flat             0.466 ns              0.168 ns
+setup WNS, flat                 +0.004 ns             +2.143 ns
+hold WNS, flat                  +0.074 ns             +0.004 ns
+register insertion, flat        4.417 to 4.891 ns     1.793 to 1.963 ns
+register skew, flat             0.474 ns              0.170 ns
 =============================== ===================== =====================
 
-The reset's recovery into ``u_channel0``, 1.250 ns short in the pre-fix top, now meets; the flat setup misses are the top's own reorder paths above, by the same figures as sign-off's.
+Flat timing passes at both corners; on the third round it had read -0.245 ns at the slow corner, on the same reorder paths as sign-off.
+The reset's recovery into ``u_channel0``, 1.250 ns short in the pre-fix top, meets.
 The clock tree meets 5.1 ns and 0.7 ns at both corners.
 All 21 scan chains of the top (16 in the partitions, four of its own on ``core_clk`` and one on ``apb_clk``) and the partition's four flush a pattern through; no control output is unknown after reset on either final netlist; the GDS has no TopMetal2 line over 4 um wide, so TM2.bR has nothing to judge (111 shapes).
