@@ -33,7 +33,7 @@ top rebuilt, ECO round 2            ponagg          GDS            -0.226     \-
 top rebuilt, ECO round 3            ponagg          GDS            -0.245     -1.266     +0.023    0          0     whole sign-off: 26 pass, 4 fail
 partition, whole run again          ponagg_channel  GDS            +0.156     0          +0.046    0          0     whole sign-off: OPEN, 27 pass, rtl open
 top rebuilt, ECO round 4            ponagg          GDS            -0.120     -0.587     \-        0          \-    slow nets buffered; electrical passes
-top rebuilt, ECO round 5            ponagg          GDS            +0.004     0          +0.030    0          \-    slack and electrical pass
+top rebuilt, ECO round 5            ponagg          GDS            +0.004     0          +0.030    0          0     whole sign-off: OPEN, 29 pass, levels open
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

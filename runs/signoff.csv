@@ -1,19 +1,19 @@
 name,figure,value
-ponagg,bench_carried_gbps,9.954
-ponagg,bench_cycles,37757
-ponagg,cell_area_um2,805477
+ponagg,bench_carried_gbps,9.953
+ponagg,bench_cycles,34330
+ponagg,cell_area_um2,805955
 ponagg,core_area_um2,9.13541e+06
 ponagg,die_area_um2,9.17108e+06
 ponagg,excepted_endpoints,1444
 ponagg,exceptions,12
-ponagg,hold_slack_ns,0.023382
+ponagg,hold_slack_ns,0.030178
 ponagg,max_delays_ns,8
 ponagg,period_ns,8.696
-ponagg,power_mw,239.74
-ponagg,setup_slack_ns,-0.245157
+ponagg,power_mw,240.502
+ponagg,setup_slack_ns,0.004221
 ponagg,synth_cells,30866
 ponagg,timed_endpoints,33540
-ponagg,wire_length_um,4.34298e+06
+ponagg,wire_length_um,4.34328e+06
 ponagg_channel,bench_carried_gbps,9.953
 ponagg_channel,bench_cycles,34330
 ponagg_channel,cell_area_um2,750888

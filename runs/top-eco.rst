@@ -80,6 +80,22 @@ The gate-level failure is the bench's, not the netlist's.
 From that random start the synchronizer's second stage began at 0, so the synchronized core reset never fell, and in a two-state simulation the partitions' T-CONT registers, whose clock gates stay shut through the reset, kept their start values (``APB read 0x1800: 0x80003fc4, expected 0x00000000``); a copy of the run with a monitor on that net showed it low from time 0 and rising at 74 ns with no fall.
 Every test now asserts the resets, releases them and asserts them again before it starts, and ``signoff run --only bench,coverage,gatesim,mutants`` (its own ``--out``, run "bench with the double reset") passes all four, gatesim 20 of 20.
 
+Whole sign-off run on the fifth round
+-------------------------------------
+
+``signoff run signoff/ponagg.toml -j 10 --record`` on the fifth round's database, with the same settings and the bench's double reset, took 51 minutes and ends ``SIGNOFF OPEN``: 29 checks pass, and the only open one is ``levels``, which reads the partition's report (``OPEN``, on its ``rtl`` rows).
+
+=================================== ===========================================================================
+check                               result
+=================================== ===========================================================================
+slack                               42 of 42: setup +0.004 ns (slow), +1.363 ns (typical), +2.119 ns (fast); hold +0.030 ns
+electrical                          19 of 19
+drc, lvs                            the kit's main rules with no marker (590 rules); LVS 12 of 12
+ir                                  0.52% (6.28 mV), worst inside ``u_channel2``, each partition at 48.1 mW
+power                               240.5 mW on ``test=workload`` at the typical corner, 198.4 mW of it in the partitions and memories
+function                            bench 14 of 14, gate-level bench 20 of 20, coverage 99.2% of lines and 97.9% of branches, mutants 27 of 30 and 18 of 20, rtl 7 of 7, equivalence
+=================================== ===========================================================================
+
 Flat timing, clock tree, scan and four-state
 --------------------------------------------
 

@@ -16,27 +16,27 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 The figures below come from the runs named in the last column, recorded in `runs/`.
 The partition's figures are from `signoff run` on its routed database after three ECO rounds (run "partition ECO, third round").
-The top's are from `signoff run` on its database rebuilt with the rows cut around its memories, after three ECO rounds (run "top rebuilt, ECO round 3").
+The top's are from `signoff run` on its database rebuilt with the rows cut around its memories, after five ECO rounds (run "top rebuilt, ECO round 5").
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.156 ns in sign-off. Top: -0.245 ns on 20 of 14,672 endpoints (TNS -1.266 ns), all in the reorder engine's head search. Flat across both levels: -0.245 ns, the same paths | partition ECO, third round; top rebuilt, ECO round 3 (make flat-timing) |
-| hold | met at slow and fast | partition +0.046 ns; top met at every corner and mode (+0.023 ns); flat +0.004 ns at fast | partition ECO, third round; top rebuilt, ECO round 3 |
-| slew, capacitance | Liberty's limits | partition met; top: capacitance met, one memory address pin over its slew limit (0.654 ns against 0.595 ns) | partition ECO, third round; top rebuilt, ECO round 3 |
-| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers 4.416 to 4.881 ns, skew 0.466 ns (slow); up to 1.961 ns, skew 0.168 ns (fast) | top rebuilt, ECO round 3 (make clock-tree) |
+| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.156 ns in sign-off. Top: +0.004 ns (slow), +1.363 ns (typical), +2.119 ns (fast). Flat across both levels: +0.004 ns slow, +2.143 ns fast | partition ECO, third round; top rebuilt, ECO round 5 (make flat-timing) |
+| hold | met at slow and fast | partition +0.046 ns; top +0.030 ns; flat +0.074 ns slow and +0.004 ns fast | partition ECO, third round; top rebuilt, ECO round 5 |
+| slew, capacitance | Liberty's limits | both levels met | partition ECO, third round; top rebuilt, ECO round 5 |
+| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers 4.417 to 4.891 ns, skew 0.474 ns (slow); 1.793 to 1.963 ns, skew 0.170 ns (fast) | top rebuilt, ECO round 5 (make clock-tree) |
 | correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of extraction at global route | partition: 89.0% (median +0.004 ns); top: 89.3% (median +0.003 ns); layer RC fitted on global-route lengths of each level | partition to GDS; top with rows cut (make correlation) |
 | stage setup margins | from measured drift | partition: placement 0.52 ns, clock tree 0.40 ns, global route 0.31 ns; top: 1.27, 0.91 and 0.77 ns (flow's own extraction); not yet applied in the flow | partition to GDS; top with rows cut (make stage-margins) |
-| scan | chains by location, flushed at both levels | partition: 4 chains of 1,759 and 1,760 flops; top: 21 chains (16 partition chains and 5 of its own); flushed on the final layouts | top rebuilt, ECO round 3 (make scan-shift) |
-| four-state | no control output unknown after reset | passes on the final netlists of both levels | top rebuilt, ECO round 3 (make four-state) |
-| static IR drop | 1.5% a rail in each level | partition 0.05% (0.62 mV) at 48.1 mW, fed where the top's TopMetal2 straps land; top 0.52% (6.28 mV), fed at the straps' ends, with 48.1 mW in each partition | partition ECO, third round; top rebuilt, ECO round 3 |
+| scan | chains by location, flushed at both levels | partition: 4 chains of 1,759 and 1,760 flops; top: 21 chains (16 partition chains and 5 of its own); flushed on the final layouts | top rebuilt, ECO round 5 (make scan-shift) |
+| four-state | no control output unknown after reset | passes on the final netlists of both levels | top rebuilt, ECO round 5 (make four-state) |
+| static IR drop | 1.5% a rail in each level | partition 0.05% (0.62 mV) at 48.1 mW, fed where the top's TopMetal2 straps land; top 0.52% (6.28 mV), fed at the straps' ends, with 48.1 mW in each partition | partition ECO, third round; top rebuilt, ECO round 5 |
 | outline | about 2:1 | die 4,161.60 x 2,203.74 um (1.89:1) | top strip 540 um |
 | partition utilization | 52% | 52.0% as synthesized with scan, 54.1% placed | placement with the 2:1 outline |
 | channels between partitions | at most 25 um | 20.16 um | placement with the 2:1 outline |
 | throughput | `carried_gbps` at least 9.95 | 9.954 | bench after the bench fixes |
-| function | bench, coverage, mutants, gate-level | both levels: bench, gate-level bench (20 of 20), coverage and mutants pass. The top's netlist is proved against the RTL; the partition's leaves 452 registers of the upstream path unproved, behind two registers that synthesis merged | partition ECO, third round; top rebuilt, ECO round 3; bench with the double reset |
+| function | bench, coverage, mutants, gate-level | both levels: bench, gate-level bench (20 of 20), coverage (99% of lines, 98% of branches) and mutants pass. The top's netlist is proved against the RTL; the partition's leaves 452 registers of the upstream path unproved, behind two registers that synthesis merged | partition, whole run again; top rebuilt, ECO round 5 |
 | size | partition 16,000 cells, top 15,000 of its own | partition 25,357 at 16 T-CONTs, top about 27,180 | first synthesis |
-| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS pass. Top: routing, antenna, DRC (0, main rules) and LVS pass; the extra rules were not run on the whole die | partition ECO, third round; top rebuilt, ECO round 3 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | top's GDS passes: 111 TopMetal2 shapes, widest 4 um | top rebuilt, ECO round 3 (make topmetal2) |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS pass. Top: routing, antenna, DRC (0, main rules) and LVS pass; the extra rules were not run on the whole die | partition, whole run again; top rebuilt, ECO round 5 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | top's GDS passes: 111 TopMetal2 shapes, widest 4 um | top rebuilt, ECO round 5 (make topmetal2) |
 
 ## Status
 
@@ -49,12 +49,17 @@ The RTL last changed in "Plan an upstream entry only near the end of the frame b
 | `ponagg` | 4,161.60 x 2,203.74 um | four partitions 20.16 um apart over a 15.12 um strip, and a 540.54 um top strip (run "top strip 540 um") |
 
 From now on an RTL change needs a reason from a report, a review or a failing test, stated in its commit.
-The flat timing report no longer calls for one: the reset's recovery into the partitions, 1.25 ns short on the first top, now meets, since each partition's reset pin has a buffer of its own (specification, section Timing budgets). The top's last setup misses run through 35 cells of the reorder engine's head search, which may call for one.
+The flat timing report no longer calls for one: the reset's recovery into the partitions, 1.25 ns short on the first top, now meets, since each partition's reset pin has a buffer of its own (specification, section Timing budgets).
 
-Both levels are routed to GDS, and `signoff run` has been run whole on each.
-The partition passes 25 checks; slack and electrical pass once their stale pending rows are removed, and `rtl` is open on the two merged registers, whose fix (every RTL flop kept through synthesis) needs the partition built again.
-The top passes 26 checks, among them drc (the kit's main rules; its extra rules run in the partition's run only, since on the whole die they outlast their time-out) and lvs. It misses setup by 0.245 ns on 20 endpoints and one memory pin's slew limit, and its gate-level check failed from one random start on a fault of the bench's reset sequence, since mended (run "bench with the double reset").
-Its `levels` check reads the partition's report, which says FAIL.
+Both levels are routed to GDS, and `signoff run` has been run whole on each, with these verdicts:
+
+| level | verdict | open | run |
+|---|---|---|---|
+| `ponagg_channel` | SIGNOFF OPEN, 27 checks pass | `rtl`: two registers that synthesis merged leave 452 registers unproved; the fix (every RTL flop kept through synthesis) needs the partition built again | partition, whole run again |
+| `ponagg` | SIGNOFF OPEN, 29 checks pass | `levels`, which reads the partition's OPEN report | top rebuilt, ECO round 5 |
+
+The top's DRC runs the kit's main rules; its extra rules run in the partition's own run only, since on the whole die their front-end and latch-up decks had not ended after 2.5 hours, against a 3-hour time-out.
+The top meets setup by 0.004 ns at the slow corner, so any change to it should be judged against that.
 `signoff/pending` lists every open item with its figure, and the run record "Top: ECO rounds on the rebuilt top and its whole sign-off" gives the details.
 
 ## Layout of the repository
