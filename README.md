@@ -15,7 +15,7 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 ## Targets and results
 
 The figures below come from the runs named in the last column, recorded in `runs/`.
-The partition's figures are from `signoff run` on its routed database after three ECO rounds (run "partition ECO, third round").
+The partition's figures are from `signoff run` on its routed database after three ECO rounds (run "partition ECO, third round", and run "partition, whole run again" on the same database with the current bench).
 The top's are from `signoff run` on its database rebuilt with the rows cut around its memories, after five ECO rounds (run "top rebuilt, ECO round 5").
 
 | target | specification | measured | run |
