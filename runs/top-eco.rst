@@ -115,3 +115,10 @@ Flat timing passes at both corners; on the third round it had read -0.245 ns at 
 The reset's recovery into ``u_channel0``, 1.250 ns short in the pre-fix top, meets.
 The clock tree meets 5.1 ns and 0.7 ns at both corners.
 All 21 scan chains of the top (16 in the partitions, four of its own on ``core_clk`` and one on ``apb_clk``) and the partition's four flush a pattern through; no control output is unknown after reset on either final netlist; the GDS has no TopMetal2 line over 4 um wide, so TM2.bR has nothing to judge (111 shapes).
+
+Stricter antenna check
+----------------------
+
+The kit's antenna deck, changed so that a driver's diffusion counts as no protection (the sign-off tool's notes give the change), ran on the fifth round's GDS with KLayout in 50 minutes, outside sign-off and outside CI.
+It marks gates at 7 places under rule Ant.b (cumulative metal over gate area, without a diode): three inside ``u_channel0``, behind its edge, at about (300, 1080), (312, 1080) and (504, 1059) um, and four in the top strip at about (533, 1721), (1378, 1748), (2046, 1710) and (2116, 1903) um, each from Metal4 up to TopMetal2 and some from Metal2 or Metal3.
+The report gives no ratio for them, so whether they exceed 200 was not read, and none was mended.
