@@ -107,6 +107,15 @@ foreach pin_name [dict keys $limit_pins] {
   }
   puts "eco: buffered $pin_name"
 }
+# Drive a whole net from a strong buffer placed at its driver
+proc buffer_beside_driver {net driver name prefix} {
+  lassign [$driver getAvgXY] -> x y
+  set label [regsub -all {[^A-Za-z0-9]+} $name _]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${prefix}_buffer_$label -net_name ${prefix}_net_$label
+}
+
 foreach {name nets} $limit_nets {
   lassign $nets net db_net
   set driver ""
@@ -117,11 +126,7 @@ foreach {name nets} $limit_nets {
     puts "eco: net $name has no driving cell and is left over its limit"
     continue
   }
-  lassign [$driver getAvgXY] -> x y
-  set label [regsub -all {[^A-Za-z0-9]+} $name _]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name limit_buffer_$label -net_name limit_net_$label
+  buffer_beside_driver $net $driver $name limit
   puts "eco: buffered net $name at its driver"
 }
 # Buffer, beside its driver, each net on a failing setup path whose driver
@@ -145,11 +150,7 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
   }
   foreach {name item} $slow_nets {
     lassign $item net driver slew
-    lassign [$driver getAvgXY] -> x y
-    set label [regsub -all {[^A-Za-z0-9]+} $name _]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name slow_buffer_$label -net_name slow_net_$label
+    buffer_beside_driver $net $driver $name slow
     puts "eco: buffered net $name beside its driver, slew $slew ns"
   }
 }
