@@ -84,3 +84,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_carried_gbps"
 min = 9.95
+
+# Outline at RTL freeze: four partitions at 52% utilization, the channels
+# between them and the top strip (4,161.60 x 2,203.74 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9172000

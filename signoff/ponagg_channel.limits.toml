@@ -23,3 +23,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: 52% utilization (1,020.48 x 1,640.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1675000
