@@ -10,6 +10,9 @@ export VERILOG_FILES = $(CHANNEL_VERILOG)
 export SDC_FILE = $(PONAGG_ROOT)/constraints/ponagg_channel/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
+# Keep every register of the RTL, so that each has a flop to compare with
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/keep_registers.tcl
+
 # Kit memories
 SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
   RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
