@@ -14,6 +14,8 @@ if {[llength [info procs ::balance_clock_taps]]} {
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
+source $::env(STAGE_MARGINS)
+set ::env(SETUP_SLACK_MARGIN) [dict get $::setup_margin cts]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

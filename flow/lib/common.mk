@@ -18,12 +18,15 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8696
 export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = $(DONT_USE_EXTRA)
-TCONT_COUNT ?= 16
+TCONT_COUNT ?= 8
 export VERILOG_TOP_PARAMS = TCONT_COUNT $(TCONT_COUNT)
 
 # Setup at the slow corner, hold at the fast one
 export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# Wire parasitics before routing, fitted to extraction on this level
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/layer_rc.tcl
 
 # Floorplan
 export MAKE_TRACKS = $(FLOW_TECH)/make_tracks.tcl
@@ -38,10 +41,14 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Placement, with the chains stitched once cells have a place
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 export SYNC_FIRST_STAGE = *stage1*
 export PLACE_DENSITY ?= 0.60
+
+# Setup margins by stage, which each stage repairs to
+export STAGE_MARGINS = $(BLOCK_DIR)/margins.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/place_repair.tcl
 
 # Clock tree, within the kit's fanout limit of 8. A level with its own trunk
 # builds it in clock.tcl beside its floorplan.

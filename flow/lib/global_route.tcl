@@ -7,3 +7,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Repair setup to the global route stage's margin
+source $::env(STAGE_MARGINS)
+set ::env(SETUP_SLACK_MARGIN) [dict get $::setup_margin grt]

@@ -27,7 +27,7 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
   report_parasitic_annotation
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]

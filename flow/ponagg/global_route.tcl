@@ -9,3 +9,7 @@ source $::env(FLOW_LIB)/global_route.tcl
 # which the router then took as too congested to repair in (GRT-0232).
 set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal5 0.10
+
+# Repair setup to the global route stage's margin
+source $::env(STAGE_MARGINS)
+set ::env(SETUP_SLACK_MARGIN) [dict get $::setup_margin grt]

@@ -1,0 +1,5 @@
+# After detailed placement
+
+# Take the fitted wire parasitics again, since the stage loads the kit's own
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FLOW_LIB)/supplies.tcl
