@@ -1,48 +1,60 @@
 PONAGG integration notes
 ========================
 
-PONAGG is delivered as one hard macro, ``ponagg``, of 4,161.60 by 2,203.74 um.
-It contains the four channel partitions, ``u_channel0`` to ``u_channel3``, as hard macros of their own, each 1,020.48 by 1,640.52 um, and 20 SRAMs from the kit.
-You place it with the channel ports facing the framers on the south edge, the AXI4-Stream ports facing the fabric on the north edge, APB on the west edge and scan on the east edge.
+PONAGG is delivered as one hard macro, ``ponagg``.
+It contains the four channel partitions, ``u_channel0`` to ``u_channel3``, as hard macros of their own, and 20 SRAMs from the kit.
+You place it in R0, with the channel ports facing the framers on the south edge, the AXI4-Stream ports and ``core_clk`` facing the fabric on the north edge, APB and the resets on the west edge and scan on the east edge.
 The ports and registers are specified in the interface specification, and the structure, floorplan and budgets in the specification.
 
-Views
------
+Figures marked as the previous build's come from the build at ``TCONT_COUNT`` = 16 whose top closed in five ECO rounds (run "top rebuilt, ECO round 5", partition from run "partition ECO, third round").
+The closing build replaces each of them, outline included.
 
-The views below are the ones to be handed off for both levels.
-You integrate the top, and the partition views are there for flat timing and for checks that look inside.
-At this revision no level is routed, so no GDS or SPEF exists.
-The flow builds only the partition's Liberty models and abstract LEF, from its placed database with parasitics estimated from placement, for use in the top's placement.
-Treat every figure taken from these views as an estimate.
+Outline and views
+-----------------
 
-=========== ================================================ ==============================================
-view        top ``ponagg``                                   partition ``ponagg_channel``
-=========== ================================================ ==============================================
-GDS         full layout, partitions and SRAMs merged in      full layout, SRAMs merged in
-LEF         abstract with pins and obstructions              abstract with pins and obstructions
-Liberty     one file for each corner                         one file for each corner
-netlist     Verilog, partitions as instances                 Verilog
-SPEF        one file for each corner                         one file for each corner
-SDC         modes ``func`` and ``shift``                     modes ``func`` and ``shift``
-=========== ================================================ ==============================================
+=========================== ======================================== ====================================
+figure (previous build)     ``ponagg``                               ``ponagg_channel``
+=========================== ======================================== ====================================
+outline                     4,161.60 x 2,203.74 um                   1,020.48 x 1,640.52 um
+orientation                 R0 only (the LEF gives no symmetry)      R0, four copies in a row
+signal layers               Metal2 to TopMetal1                      Metal2 to Metal5
+supply pins                 TopMetal2                                TopMetal1
+=========================== ======================================== ====================================
 
-========= ================ ================ ============
+``scripts/handoff.sh LEVEL OUT_DIR`` writes every view of a level from its final database, and a ``MANIFEST`` with the size and SHA-256 of each file and the commit of the sources.
+You integrate the top, and the partition's views are there for flat timing and for checks that look inside.
+
+=============================== ==============================================================================
+file                            contents
+=============================== ==============================================================================
+``LEVEL.gds``                   full layout, SRAMs (and, in the top, the partitions) merged in
+``LEVEL.lef``                   abstract with pins and obstructions
+``LEVEL_CORNER.lib``            timing model at each corner (``slow``, ``typ``, ``fast``), from that corner's extraction
+``LEVEL.v``, ``LEVEL.pg.v``     final netlist without and with supply pins, fill cells left out
+``LEVEL_CORNER.spef``           sign-off's extraction at each corner
+``LEVEL_func.sdc``, ``_shift``  constraints of the two modes
+=============================== ==============================================================================
+
+========= ================ ================ ========================
 corner    standard cells   SRAMs            parasitics
-========= ================ ================ ============
-slow      1.08 V, 125 C    1.08 V, 125 C    maximum RC
-fast      1.32 V, -40 C    1.32 V, -55 C    minimum RC
-typical   1.20 V, 25 C     1.20 V, 25 C     typical
-========= ================ ================ ============
+========= ================ ================ ========================
+slow      1.08 V, 125 C    1.08 V, 125 C    maximum (C x 1.12)
+typical   1.20 V, 25 C     1.20 V, 25 C     nominal
+fast      1.32 V, -40 C    1.32 V, -55 C    minimum (C x 0.88)
+========= ================ ================ ========================
 
 The kit characterizes its SRAMs at -55 C for the fast corner and its standard cells at -40 C, and the views use each as shipped.
 
-Each Liberty model is written with only its own corner loaded, and from the SDC without its input driving cells, so that the model counts no clock driver of its own into its arcs.
+Each Liberty model is written in a session with only its own corner loaded, because with several corners loaded every model gets the slow corner's clock-to-output.
+It is written from ``func.sdc`` without the input driving cells, so that no clock driver is counted into its arcs.
 The model times the paths between the ports and the port registers only.
-To time the chip flat, read each level's netlist, link the top, and read each level's SPEF, a partition's under its instance path.
+To time the chip flat, read each level's ``.v``, link the top, and read each level's SPEF, a partition's under its instance path (``read_spef -path u_channel0``).
+
+The SDC files source the sign-off's ``sdc.tcl``, whose ``at_mean_arrival`` refers every port budget to the register nearest the mean clock arrival.
+A tool without it must set the same budgets against the arrivals given under Clocks.
 
 The SRAMs are the kit's ``RM_IHPSG13_*_c2_bm_bist`` macros, listed in the specification, section Memories.
-Their GDS is merged into the block's.
-For LVS at the chip level, add the kit's CDL netlists of these SRAMs to the block's netlist.
+For LVS at the chip level, add ``ponagg_channel.pg.v`` and the kit's CDL netlists of these SRAMs to ``ponagg.pg.v``.
 Their BIST ports are tied off inside the block and are not reachable from outside.
 
 Clocks
@@ -55,15 +67,26 @@ core_clk    north    115 MHz   from the root that also feeds the framers and the
 apb_clk     west     50 MHz    any source, asynchronous to ``core_clk``
 =========== ======== ========= ================================================================
 
-``core_clk`` enters at the centre of the north edge.
-From that pin to every register and SRAM of both levels, the block's insertion delay is at most 5.1 ns and its skew at most 0.7 ns.
-The framers and the fabric sit on the same root, and their trees must arrive within the same window, because the port budgets count from the mean clock arrival at the block's registers.
-Inside the block, the top's H-tree is planned to take about 2 ns to the partitions' clock pins, and each partition's tree takes the rest.
-The top has no clock tree yet.
-A trial tree in the placed partition (run "partition clock tree") reaches its registers in 2.19 to 2.58 ns at the slow corner and 1.01 to 1.22 ns at the fast corner, inside the partition's share.
+``core_clk`` enters at the centre of the north edge (x = 2,080.8 um).
+From that pin the block's own tree reaches every register and SRAM of both levels, within the specification's limits of 5.1 ns insertion and 0.7 ns skew.
+The framers and the fabric sit on the same root, and their registers must be clocked at the same delay after the common branch point as the block's registers are after ``core_clk``.
+Build the chip's tree so that the branch to the block's pin leads the branches to the framers and the fabric by the block's insertion delay below.
 
-In mode ``shift`` you drive both clock pins at 25 MHz from the test controller.
-Capture runs at the functional clocks.
+================================================ ===================== ===================== =====================
+figure (previous build)                          slow                  typical               fast
+================================================ ===================== ===================== =====================
+registers of both levels, flat                   4.417 to 4.891 ns     \-                    1.793 to 1.963 ns
+mean of those registers, flat                    4.645 ns              \-                    1.886 ns
+register skew, flat                              0.474 ns              \-                    0.170 ns
+SRAM clock pins, flat                            3.786 to 4.772 ns     \-                    1.535 to 1.953 ns
+mean of the top's registers (budget reference)   4.658 ns              2.873 ns              1.909 ns
+``apb_clk``, mean of the top's APB registers     0.503 ns              0.309 ns              0.202 ns
+================================================ ===================== ===================== =====================
+
+The flat figures are from ``make clock-tree`` and the others from the top's sign-off run, both in run "top rebuilt, ECO round 5".
+The top's registers on ports lie within 0.136 ns of their mean at the slow corner.
+
+In mode ``shift`` you drive both clock pins at 25 MHz (40 ns) from the test controller.
 
 Resets
 ------
@@ -71,34 +94,47 @@ Resets
 ``core_rst_n`` and ``apb_rst_n`` enter on the west edge.
 Both are active low and can be asserted and released at any time, without regard to either clock, because the block synchronizes their release in each clock domain.
 Each domain can be reset alone.
-The minimum reset lengths and what a reset of one domain does to the other are given in the interface specification, section Clocks and resets.
 
-After every core reset the block clears its context table and port-ID maps.
-APB accesses end with PSLVERR until the clear is complete.
-Every register returns to its reset value, so software must write the port-ID maps, the T-CONT registers and AGE_LIMIT again after each core reset.
+=============== ================================== ======================================
+reset           minimum length                     clocks that must run
+=============== ================================== ======================================
+``core_rst_n``  4 ``core_clk`` cycles (35 ns)      none while asserted, ``core_clk`` to release
+``apb_rst_n``   2 ``apb_clk`` cycles (40 ns)       ``core_clk`` and ``apb_clk``
+=============== ================================== ======================================
+
+At power-up, start both clocks, assert both resets, hold each for at least its minimum length and release them in any order.
+The block then clears its context table and port-ID maps, and APB accesses end with PSLVERR until the clear is complete.
+An access that begins 600 ``core_clk`` cycles (5.3 us) or more after the core release is served normally.
+Every register returns to its reset value after each core reset, so software must write the port-ID maps, the T-CONT registers and AGE_LIMIT again.
+The details are in the interface specification, section Clocks and resets.
 While ``test_mode`` is high the synchronizers are bypassed, so the test controller drives both resets directly.
 
 Port budgets
 ------------
 
-The block meets its timing when the chip's part of each path stays within the external delays below, counted from the mean clock arrival at the block's registers.
+The block meets its timing when the chip's part of each path stays within the external delays below, counted from the mean clock arrival at the block's registers (see Clocks).
 Hold is checked with an external delay of 0.
-
-================================= ============= ============= ====================== ==========
-ports                             external in   external out  chip side              load
-================================= ============= ============= ====================== ==========
-``ch0_`` to ``ch3_``              3.5 ns        3.5 ns        framers, adjoining     10 fF
-``egress_``                       4.7 ns        4.7 ns        fabric, distant        20 fF
-``ingress_``                      4.3 ns        4.3 ns        fabric, distant        20 fF
-``apb_``                          8 ns          8 ns          APB bus on ``apb_clk`` 10 fF
-``core_rst_n``                    2.17 ns       none          reset source           none
-``scan_``, ``test_mode``          10 ns         10 ns         test controller, shift 10 fF
-================================= ============= ============= ====================== ==========
-
-``core_rst_n`` is asynchronous in function, and its budget applies to the release and to test, where it acts directly.
 Every input is timed as driven by ``sg13g2_buf_4``, so drive each one with at least that strength.
+
+============================================== ======== ============= ============= ====== ==================
+ports                                          clock    external in   external out  load   chip side
+============================================== ======== ============= ============= ====== ==================
+``ch0_`` to ``ch3_``                           core     3.5 ns        3.5 ns        10 fF  framers, adjoining
+``egress_``                                    core     4.7 ns        4.7 ns        20 fF  fabric, distant
+``ingress_``                                   core     4.3 ns        4.3 ns        20 fF  fabric, distant
+``apb_p*``, ``apb_rst_n``, ``apb_irq``         APB      8 ns          8 ns          10 fF  APB bus
+``scan_in[20]``, ``scan_out[20]``              APB      5 ns          5 ns          10 fF  test controller
+``scan_in``, ``scan_out`` of chains 0 to 19    core     2.17 ns       2.17 ns       10 fF  test controller
+``core_rst_n``, ``scan_en``, ``test_mode``     core     2.17 ns       none          none   reset source, test
+============================================== ======== ============= ============= ====== ==================
+
+In mode ``func``, ``scan_en`` and ``test_mode`` are held low, so their budgets bind in mode ``shift`` only, where every port has a quarter of the 40 ns period (10 ns) on the clock of its own logic.
+``core_rst_n`` is asynchronous in function, and its budget applies to the release and to test, where it acts directly.
+
 The channel ports of channel ``N`` lie on the south edge within the 1,020 um span of partition ``N``, and the framer should sit right below them.
 ``egress_`` and ``ingress_`` outputs come straight from registers placed next to their pins in the middle of the north edge.
+The input ``egress_tready`` uses its whole budget.
+Its paths into the egress registers had 0.028 ns of slack at the slow corner in the flat run of the previous build, so the fabric must not exceed 4.7 ns there.
 
 Streams
 -------
@@ -111,40 +147,81 @@ Supply
 ------
 
 The block has one supply, VDD and VSS, at 1.2 V nominal.
-Its supply pins are the TopMetal2 straps of the top's grid, 4 um wide at a pitch of 40 um across the die, which you connect to the chip's grid.
-The partitions have their own grid, Metal1 rails and TopMetal1 straps, with their pins on TopMetal1, which the top's TopMetal2 straps reach.
+Its supply pins are the top's TopMetal2 straps, 4 um wide, which run east to west across the whole die at a pitch of 40 um for each net.
+TopMetal2 is the kit's top layer, so you join the chip's grid to the straps at their ends on the west and east edges, where sign-off fed them (112 VDD and 110 VSS points).
 Each SRAM's VDD! and VDDARRAY! pins are joined to VDD inside the block.
 
-The block's static IR-drop limit is 3% of the supply, measured from its own TopMetal2 pins and shared as 1.5% in the top and 1.5% in the partitions.
-Any drop in the chip's grid up to those pins comes on top of this, so budget for it at the chip level.
+=========== =============== ============================================== ==============================
+level       rails           straps                                         over the SRAMs
+=========== =============== ============================================== ==============================
+top         Metal1, 0.44 um TopMetal1 3.2 um every 50.4 um north to south, Metal5 2.4 um every 16 um,
+                            and TopMetal2 4 um every 40 um east to west    joined to the SRAMs' Metal4
+                                                                           pins and to TopMetal1
+partition   Metal1, 0.44 um TopMetal1 3.2 um every 50.4 um, which carry    the same
+                            its pins and take the top's TopMetal2 vias
+=========== =============== ============================================== ==============================
+
+The block's static IR-drop limit is 3% of the supply, measured from its TopMetal2 pins and shared as 1.5% (18 mV) in the top and 1.5% in the partitions, because their drops add.
+Any drop in the chip's grid up to the strap ends comes on top of this, so budget for it at the chip level.
+
+=========== ======================== =============================== ===================================
+level       static drop              power                           run
+=========== ======================== =============================== ===================================
+top         0.52% (6.28 mV), worst   240.5 mW on the workload test,  top rebuilt, ECO round 5
+            inside ``u_channel2``    typical corner
+partition   0.05% (0.62 mV)          48.1 mW                         partition ECO, third round
+=========== ======================== =============================== ===================================
 
 Keep-outs
 ---------
 
-The block uses every routing layer up to TopMetal1 for signals and TopMetal2 for its grid, so no chip wiring may cross it.
+The abstract blocks every layer from Metal1 to TopMetal2 over the whole outline, so no chip wiring may cross the block.
+The signal pins are 0.30 by 1.00 um at the die edge.
+
+======== ======================================================= ====== ========= ===============
+edge     ports                                                   pins   layer     pitch
+======== ======================================================= ====== ========= ===============
+south    ``ch0_`` to ``ch3_``, each under its own partition      440    Metal4    2.4 um
+north    ``egress_`` west of ``core_clk``, ``ingress_`` east     335    Metal4    0.96 um
+west     ``apb_``, ``apb_clk``, ``apb_rst_n``, ``core_rst_n``    93     Metal3    1.26 um
+east     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   44     Metal3    1.26 um
+======== ======================================================= ====== ========= ===============
+
+The 334 AXI pins take 325 um at the centre of the north edge, so leave room there, and below each partition, for the wiring to them.
+The west and east pins start 10 um above the partitions, in the top strip's part of those edges.
 The block's TopMetal2 straps are 4 um wide, below the width at which the kit's rule TM2.bR asks for 5 um of spacing.
 A chip TopMetal2 line wider than 5 um must still keep 5 um from them wherever they run side by side for more than 50 um.
-Leave room outside the south and north edges for the wiring to the channel and AXI pins, which are dense there (110 pins for each channel on Metal4, and 334 AXI pins on Metal4 at a pitch of 0.96 um in the 360 um at the centre of the north edge).
-APB and scan pins are on Metal3 in the top strip's part of the west and east edges.
+
+The abstracts carry no antenna values.
+Put a diode beside each gate that a block output drives and beside each block input, or check antennas on the merged GDS.
 
 Scan
 ----
 
 The block is full scan with 21 chains, which you connect to the test controller on the east edge.
 
-============== ========================= ==========
-chains         registers                 clock
-============== ========================= ==========
-0 to 15        partition ``N``, chains   ``core_clk``
+============== ========================= ============ =============================
+chains         registers                 clock        flops (previous build)
+============== ========================= ============ =============================
+0 to 15        partition ``N``, chains   ``core_clk`` 1,759 or 1,760 each
                ``4N`` to ``4N + 3``
-16 to 19       top                       ``core_clk``
-20             top                       ``apb_clk``
-============== ========================= ==========
+16 to 19       top                       ``core_clk`` 1,668 to 1,670 each
+20             top                       ``apb_clk``  96
+============== ========================= ============ =============================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
-In mode ``func`` you tie ``scan_en`` and ``test_mode`` low.
-In mode ``shift`` both are high, and every clock gate passes the clock because its test enable is ``scan_en``.
-The chain lengths are known after scan insertion and are given with the hand-off views.
+At the shift rate of 25 MHz the longest chain takes 70.4 us to load.
+
+=============== ============ ============== ===========================================
+mode            ``scan_en``  ``test_mode``  clocks
+=============== ============ ============== ===========================================
+function        0            0              115 MHz and 50 MHz
+shift           1            1              both at 25 MHz from the test controller
+capture         0            1              functional clocks
+=============== ============ ============== ===========================================
+
+Every clock gate passes the clock in shift, because its test enable is ``scan_en``.
+All 21 chains flushed a pattern on the final layout of the previous build (``make scan-shift``, run "top rebuilt, ECO round 5").
 
 APB address map
 ---------------
@@ -168,31 +245,23 @@ Every register is 32 bits wide at an address that is a multiple of 4.
 Set AGE_LIMIT longer than the largest delay of a fragment between the four channels, as the specification, section Data flow, requires.
 The registers and the interrupt causes are described in the interface specification, sections APB and Register map.
 
-Open at this revision
----------------------
+Estimates
+---------
 
-The placed figures are from the run "placement with the 2:1 outline", at the slow corner with 5% OCV and 0.26 ns setup uncertainty:
+These figures rest on an abstract or a model and are estimates:
 
-============================= ======================== ========================
-figure                        partition                top
-============================= ======================== ========================
-outline                       1,020.48 x 1,640.52 um   4,161.60 x 2,203.74 um
-cells, synthesized            25,357                   about 27,180 of its own
-cells, planned                16,000                   15,000
-utilization, placed           54.1% (34,706 cells)     47.8% of the top strip
-WNS                           +0.815 ns                -0.020 ns
-TNS                           0                        -0.037 ns
-============================= ======================== ========================
+* The top's own sign-off timed each partition through its Liberty view, which the flow writes from its own nominal extraction at all three corners. The hand-off views take each corner's extraction instead, which gives the partition's outputs a longer clock-to-output at the slow corner. Flat timing on both netlists and sign-off's extraction met setup by 0.004 ns and hold by 0.074 ns at the slow corner, and by 2.143 ns and 0.004 ns at the fast corner (run "top rebuilt, ECO round 5").
+* The block's Liberty model is itself an abstract, with no paths inside the block and no model of mode ``shift``.
+* The top's IR drop counts each partition as 48.1 mW, the power of its own run, because the partition's views carry no power. Power is taken at the typical corner on the workload test only.
+* The top saw each partition edge through the abstract, which has no antenna values, and placed diodes at every partition pin in place of a check across the edge.
+* The kit ships the Liberty of every SRAM used here at all three corners, so no timing rests on a typical-only SRAM model. The SRAMs' power comes from their typical model, as all power does.
 
-The synthesized counts leave out the buffers that ABC inserts.
-The bench passes all ten runs (run "bench after the bench fixes"), with ``carried_gbps`` 9.954 at four channels at line rate.
+Not checked
+-----------
 
-These points are open:
-
-* The partition's global route fails with an overflow of 1,382 (Metal4 710, Metal2 368, Metal3 211) over its BWmap strip and port-ID map (run "partition global route, 0.3/0.3"). The partition has no detailed route.
-* The top has no clock tree and no routing, and its WNS after placement is -0.020 ns.
-* No GDS exists at either level, and the views are built from placed databases only.
-* Sign-off has not been run whole at either level, so no routed timing, IR-drop, DRC or LVS result is given here. Flat timing across both levels has not been run.
-* ``TCONT_COUNT`` stays at the planned 16. The rule of the specification would pick 8 (23,395 cells), which still leaves the partition far above its planned size, so the choice is open.
-* Both levels are well above their planned cell counts, which is why the die is larger than planned.
-* The design ages a context in one step, which relies on AGE_LIMIT exceeding the largest delay between channels. The protocol model checked a two-step variant.
+* The kit's extra DRC rules ran on the partition only. On the whole die their front-end and latch-up decks had not ended within the time-out, so the top was checked with the main rules.
+* The kit's antenna deck with a driver's diffusion counted as no protection marks gates at 7 places of the top's GDS, three of them inside ``u_channel0`` behind its edge. Their ratios were not read, and none was mended.
+* The partition's netlist is not proved against its RTL for 452 registers of the upstream path, behind two registers that synthesis merged. The gate-level bench passes on it.
+* Flat timing was run in mode ``func`` at the slow and fast corners only. Mode ``shift``, the typical corner and capture (``test_mode`` high, ``scan_en`` low) have no flat run, and capture has no constraints of its own.
+* IR drop is static only, from ideal supplies at the strap ends. No dynamic drop or electromigration check was run.
+* The hand-off Liberty models were not compared with flat timing of the layout.
