@@ -433,6 +433,7 @@ t + 9 at latest  the egress register, on ``egress_tdata``
 
 The three cycles from ``rd_req`` to ``rd_data_valid`` are fixed at the partition port, so the packer and the wait for the egress share four cycles.
 The merger holds eight beat entries for the four runs and loads the egress register from them in the order in which they were booked.
+While ``egress_tready`` holds the egress register, the next beat waits in a skid register behind it, so that the port's ready drives only these registers.
 An accepted read is never delayed by a write, so the count holds under any write load.
 A packer closes a partly filled beat with null bytes before its oldest byte would pass the limit, also when write-urgent stops its run.
 The exact rule is given in the interface specification, section Egress stream, and an assertion checks it in every simulation.

@@ -36,7 +36,8 @@ Any number of contexts can have a packet open at once.
 
 The handshake follows AXI4-Stream.
 Once ``egress_tvalid`` is high it stays high, with every other egress output unchanged, until a cycle in which ``egress_tready`` is high.
-Every egress output comes straight from a register.
+Every egress output comes straight from a register, and ``egress_tready`` drives only the two handshake registers and the clock gates of the egress and skid registers.
+A skid register of one beat sits behind the egress registers, so the merger can load a beat in a cycle in which ``egress_tready`` is low, and the egress still sends one beat a cycle.
 
 Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -50,11 +51,12 @@ A context is read by one run at a time, at most one word a cycle, so it is carri
 The four channels at full line rate are carried whole when at least three contexts share the load, and this includes four contexts that each arrive on their own channel with long fragments.
 
 While ``egress_tready`` is high, every byte of a fragment word reaches the egress registers within 10 cycles of the word's read request, counting the cycle in which the request register holds it as the first.
-If ``rd_req`` is high at a partition's port in cycle ``t``, every byte of the word that it reads is on ``egress_tdata``, with ``egress_tvalid`` high, in cycle ``t + 9`` or earlier, provided that ``egress_tready`` was high in cycles ``t - 1`` to ``t + 8``.
+If ``rd_req`` is high at a partition's port in cycle ``t``, every byte of the word that it reads is on ``egress_tdata``, with ``egress_tvalid`` high, in cycle ``t + 9`` or earlier, provided that ``egress_tready`` was high in cycles ``t - 2`` to ``t + 8``.
 An assertion in the RTL checks this limit in every simulation.
 
 ``egress_tready`` may stay low for any number of cycles without loss in the top.
 The reorder engine stops reading once the merger's eight beat entries are all taken, and the merger holds every word already requested.
+The merger and the reorder engine see a low ``egress_tready`` one cycle late, once the skid register holds a beat, which is why the rule above starts two cycles before the read request.
 While the egress stays blocked, the fragment buffers fill, and the partitions then drop frames with drop descriptors, so that SDUs end with ``egress_tuser[0]`` set.
 
 Reset

@@ -277,8 +277,13 @@ module ponagg_merger (
     end
   end
 
-  assign egress_stall = egress_tvalid && !egress_tready;
-  assign egress_load = entry_ready[head] && (!egress_tvalid || egress_tready);
+  // The beat entries load the skid register's input, which is free while the
+  // skid register is empty. Both flags are registers, so egress_tready stays
+  // off the reorder engine and the entries.
+  logic skid_valid;
+
+  assign egress_stall = skid_valid;
+  assign egress_load = entry_ready[head] && !skid_valid;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -330,51 +335,127 @@ module ponagg_merger (
     end
   end
 
-  // Load the egress register in booking order
+  // Advance the beat order
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       head <= '0;
+    end else if (egress_load) begin
+      head <= head + 3'd1;
+    end
+  end
+
+  // Gate the egress registers and the skid register. A loaded beat goes to the
+  // egress registers when they are free or taken this cycle, and to the skid
+  // register otherwise. A beat in the skid register goes out first.
+  logic egress_free;
+  logic egress_enable;
+  logic skid_enable;
+  logic egress_clk;
+  logic skid_clk;
+
+  assign egress_free = !egress_tvalid || egress_tready;
+  assign egress_enable = egress_free && (skid_valid || egress_load);
+  assign skid_enable = !egress_free && egress_load;
+
+  ponagg_clock_gate u_egress_gate (
+    .clk      (core_clk),
+    .enable   (egress_enable),
+    .scan_en  (scan_en),
+    .gated_clk(egress_clk)
+  );
+
+  ponagg_clock_gate u_skid_gate (
+    .clk      (core_clk),
+    .enable   (skid_enable),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  // Hold the egress handshake
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       egress_tvalid <= 1'b0;
-      egress_tkeep <= '0;
-      egress_tlast <= 1'b0;
-      egress_tid <= '0;
-      egress_tuser <= '0;
+      skid_valid <= 1'b0;
     end else begin
-      if (egress_load) begin
-        head <= head + 3'd1;
-        egress_tvalid <= 1'b1;
-        egress_tkeep <= entry_keep[head];
-        egress_tlast <= entry_last[head];
-        egress_tid <= entry_context[head];
-        egress_tuser <= entry_lost[head];
-      end else if (egress_tready) begin
-        egress_tvalid <= 1'b0;
+      if (egress_free) begin
+        egress_tvalid <= skid_valid || egress_load;
+        skid_valid <= 1'b0;
+      end else if (egress_load) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (egress_load) begin
+  // Skid register
+  logic [127:0] skid_data;
+  logic [15:0]  skid_keep;
+  logic         skid_last;
+  logic [7:0]   skid_context;
+  logic         skid_lost;
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= entry_data[head];
+    skid_keep <= entry_keep[head];
+    skid_last <= entry_last[head];
+    skid_context <= entry_context[head];
+    skid_lost <= entry_lost[head];
+  end
+
+  // Egress registers
+  always_ff @(posedge egress_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      egress_tkeep <= '0;
+      egress_tlast <= 1'b0;
+      egress_tid <= '0;
+      egress_tuser <= '0;
+    end else if (skid_valid) begin
+      egress_tkeep <= skid_keep;
+      egress_tlast <= skid_last;
+      egress_tid <= skid_context;
+      egress_tuser <= skid_lost;
+    end else begin
+      egress_tkeep <= entry_keep[head];
+      egress_tlast <= entry_last[head];
+      egress_tid <= entry_context[head];
+      egress_tuser <= entry_lost[head];
+    end
+  end
+
+  always_ff @(posedge egress_clk) begin
+    if (skid_valid) begin
+      egress_tdata <= skid_data;
+    end else begin
       egress_tdata <= entry_data[head];
     end
   end
 
-  // Read-to-egress limit, checked in simulation only
+  // Read-to-egress limit, checked in simulation only. The internal check
+  // counts the cycles that the skid register blocks the entries, and the port
+  // check the cycles that egress_tready holds a beat, two cycles before the
+  // booking on, because a stall reaches the skid register a cycle later.
   logic [4:0]               cycle;
   logic [4:0]               waited;
+  logic                     port_stall;
   logic                     stall_before;
+  logic [1:0]               port_stall_before;
   logic [ENTRIES-1:0][4:0]  entry_stamp;
   logic [ENTRIES-1:0]       entry_stalled;
+  logic [ENTRIES-1:0]       entry_held;
+
+  assign port_stall = egress_tvalid && !egress_tready;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cycle <= '0;
       stall_before <= 1'b0;
+      port_stall_before <= '0;
       entry_stamp <= '0;
       entry_stalled <= '0;
+      entry_held <= '0;
     end else begin
       cycle <= cycle + 5'd1;
       stall_before <= egress_stall;
+      port_stall_before <= {port_stall_before[0], port_stall};
       for (int e = 0; e < ENTRIES; e++) begin
         logic booking;
 
@@ -387,8 +468,14 @@ module ponagg_merger (
         if (booking) begin
           entry_stamp[e] <= cycle;
           entry_stalled[e] <= egress_stall || stall_before;
-        end else if (egress_stall) begin
-          entry_stalled[e] <= 1'b1;
+          entry_held[e] <= port_stall || |port_stall_before;
+        end else begin
+          if (egress_stall) begin
+            entry_stalled[e] <= 1'b1;
+          end
+          if (port_stall) begin
+            entry_held[e] <= 1'b1;
+          end
         end
       end
     end
@@ -398,9 +485,17 @@ module ponagg_merger (
   // egress one cycle after its load, so a load at stamp + 8 is the last allowed.
   assign waited = cycle - entry_stamp[head];
 
-  read_to_egress : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  read_to_entry : assert property (@(posedge core_clk) disable iff (!core_rst_n)
     !egress_load || entry_stalled[head] || waited <= 5'd8)
+    else $error("fragment word took more than 9 cycles from read request to the skid register's input");
+
+  read_to_egress : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !egress_load || entry_held[head] || port_stall || waited <= 5'd8)
     else $error("fragment word took more than 10 cycles from read request to egress");
+
+  skid_empty : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !skid_valid || egress_tvalid)
+    else $error("skid register holds a beat behind an empty egress register");
 
   for (genvar p = 0; p < PORTS; p++) begin : g_check
     word_arrives : assert property (@(posedge core_clk) disable iff (!core_rst_n)

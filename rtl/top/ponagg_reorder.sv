@@ -111,6 +111,13 @@ module ponagg_reorder (
   logic [2:0]           next_entry;
   logic [1:0]           rotate;
 
+  // Request flags and booking room, worked out a cycle ahead so that the
+  // grant starts from registers
+  logic [RUNS-1:0]      read_ready;
+  logic [RUNS-1:0]      null_ready;
+  logic [RUNS-1:0]      book_needed;
+  logic [2:0]           book_room;
+
   // Heads of the runs
   item_t           head [RUNS];
   logic [RUNS-1:0] head_valid;
@@ -126,6 +133,7 @@ module ponagg_reorder (
   logic [RUNS-1:0]      head_last;
   logic [RUNS-1:0][2:0] head_tail;
   logic [RUNS-1:0][1:0] head_channel;
+  logic [RUNS-1:0][3:0] channel_hot;
 
   // A dispatched item is counted at once and written one cycle later, so the
   // head is valid only once the run holds more items than the one in flight.
@@ -295,27 +303,20 @@ module ponagg_reorder (
 
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
-      logic [1:0] p;
-
-      p = head[r].channel;
-      want_read[r] = head_valid[r] && head[r].kind == KIND_DELIVER && cmd_sent[r] &&
-                     order_count[p] != 2'd0 && order[p][0] == 2'(r) && !urgent[p];
-      want_null[r] = head_valid[r] && head[r].kind == KIND_END && !open[r];
+      want_read[r] = read_ready[r] && !(|(urgent & channel_hot[r]));
+      want_null[r] = null_ready[r];
       if (last_word[r] && head[r].length[2:0] != 3'd0) begin
         word_bytes[r] = {1'b0, head[r].length[2:0]};
       end else begin
         word_bytes[r] = 4'd8;
       end
       total[r] = (open[r] ? {1'b0, fill[r]} : 5'd0) + {1'b0, word_bytes[r]};
-      needs_book[r] = !open[r] || total[r] > 5'd16;
+      needs_book[r] = book_needed[r];
     end
   end
 
   // Grant reads and bookings in rotating order
   logic [3:0]           ahead_now;
-  logic [3:0]           room_deadline;
-  logic [3:0]           room_entries;
-  logic [1:0]           book_limit;
   logic [RUNS-1:0]      grant_read;
   logic [RUNS-1:0]      grant_null;
   logic [RUNS-1:0]      book_now;
@@ -327,49 +328,62 @@ module ponagg_reorder (
   logic [RUNS-1:0][RUNS-1:0][1:0] order_slot;
   logic [RUNS-1:0][1:0]           order_count_books;
 
+  // Carry the grants so far down the chain as one of twelve states (up to two
+  // reads and three bookings), so that each run adds only an AND-OR to it
   always_comb begin
     ahead_now = (ahead > SLOT_FLOOR) ? ahead : SLOT_FLOOR;
-    room_deadline = SLOT_LAST - ahead_now;
-    room_entries = ENTRIES - booked;
-    book_limit = 2'd3;
-    if (room_deadline < 4'd3) begin
-      book_limit = room_deadline[1:0];
-    end
-    if (room_entries < {2'd0, book_limit}) begin
-      book_limit = room_entries[1:0];
-    end
 
     for (int q = 0; q < RUNS; q++) begin
-      logic [1:0] order_reads;
-      logic [1:0] order_books;
+      logic [2:0][3:0] state;
 
-      order_reads = 2'd0;
-      order_books = 2'd0;
+      state = '0;
+      state[0][0] = 1'b1;
       order_read[q] = '0;
       order_null[q] = '0;
       order_book[q] = '0;
       order_slot[q] = '0;
       for (int k = 0; k < RUNS; k++) begin
-        logic [1:0] r;
+        logic [1:0]      r;
+        logic [2:0][3:0] state_next;
 
         r = 2'((q + k) % RUNS);
-        order_slot[q][r] = order_books;
-        if (want_read[r]) begin
-          if (order_reads != 2'd2 && (!needs_book[r] || order_books < book_limit)) begin
-            order_read[q][r] = 1'b1;
-            order_reads = order_reads + 2'd1;
-            if (needs_book[r]) begin
-              order_book[q][r] = 1'b1;
-              order_books = order_books + 2'd1;
+        state_next = '0;
+        for (int i = 0; i < 3; i++) begin
+          for (int j = 0; j < 4; j++) begin
+            logic book_free;
+            logic read_granted;
+            logic null_granted;
+            logic booking;
+
+            book_free = j < 3 && book_room[j];
+            read_granted = want_read[r] && i < 2 && (!needs_book[r] || book_free);
+            null_granted = want_null[r] && book_free;
+            booking = (read_granted && needs_book[r]) || null_granted;
+            order_read[q][r] = order_read[q][r] || (state[i][j] && read_granted);
+            order_null[q][r] = order_null[q][r] || (state[i][j] && null_granted);
+            order_book[q][r] = order_book[q][r] || (state[i][j] && booking);
+            order_slot[q][r] = order_slot[q][r] | ({2{state[i][j]}} & 2'(j));
+            state_next[i][j] = state_next[i][j] || (state[i][j] && !read_granted && !booking);
+            if (i < 2) begin
+              state_next[i + 1][j] = state_next[i + 1][j] || (state[i][j] && read_granted && !booking);
+            end
+            if (j < 3) begin
+              state_next[i][j + 1] = state_next[i][j + 1] || (state[i][j] && !read_granted && booking);
+            end
+            if (i < 2 && j < 3) begin
+              state_next[i + 1][j + 1] = state_next[i + 1][j + 1] || (state[i][j] && read_granted && booking);
             end
           end
-        end else if (want_null[r] && order_books < book_limit) begin
-          order_null[q][r] = 1'b1;
-          order_book[q][r] = 1'b1;
-          order_books = order_books + 2'd1;
+        end
+        state = state_next;
+      end
+
+      order_count_books[q] = '0;
+      for (int i = 0; i < 3; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          order_count_books[q] = order_count_books[q] | ({2{state[i][j]}} & 2'(j));
         end
       end
-      order_count_books[q] = order_books;
     end
 
     grant_read = order_read[rotate];
@@ -403,6 +417,15 @@ module ponagg_reorder (
     end
   end
 
+  // Check the deadline of each booking on offer
+  logic [3:0] due_choice;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      due_choice[k] = countdown_choice[k] == CLOSE_AT;
+    end
+  end
+
   always_comb begin
     order_pop = '0;
     read_request = '0;
@@ -413,6 +436,7 @@ module ponagg_reorder (
       logic       close;
       logic [2:0] entry_after;
       logic [3:0] countdown_after;
+      logic       due;
 
       new_entry[r] = entry_choice[slot_index[r]];
       new_countdown[r] = countdown_choice[slot_index[r]];
@@ -446,16 +470,14 @@ module ponagg_reorder (
       open_after = !(open[r] && total[r] == 5'd16);
       entry_after = (!open[r] || overflow) ? new_entry[r] : open_entry[r];
       countdown_after = (!open[r] || overflow) ? new_countdown[r] : countdown[r];
+      due = (!open[r] || overflow) ? due_choice[slot_index[r]] : countdown[r] == CLOSE_AT;
+      read_request = read_request | ({4{grant_read[r]}} & channel_hot[r]);
+      order_pop = order_pop | ({4{grant_read[r] && last_word[r]}} & channel_hot[r]);
 
       if (grant_read[r]) begin
         // Close the beat at the packet's end, when no further fragment is queued, or at its deadline
-        close = open_after && ((last_word[r] && (head[r].last || fifo_count[r] == 2'd1)) ||
-                               countdown_after == CLOSE_AT);
-        read_request[head[r].channel] = 1'b1;
+        close = open_after && ((last_word[r] && (head[r].last || fifo_count[r] == 2'd1)) || due);
         pop[r] = last_word[r];
-        if (last_word[r]) begin
-          order_pop[head[r].channel] = 1'b1;
-        end
         pack_valid[r] = 1'b1;
         pack_word[r] = 1'b1;
         pack_done_a[r] = open[r] ? (full_a || close) : close;
@@ -533,31 +555,118 @@ module ponagg_reorder (
   // Work out the head copies and the last-word flag for the next cycle. They
   // are kept in registers, because the FIFO read and the compare of the count
   // with the length would otherwise sit in front of the grant.
-  item_t [RUNS-1:0] head_next;
+  item_t [RUNS-1:0]     head_next;
+  logic [RUNS-1:0]      read_ready_next;
+  logic [RUNS-1:0]      null_ready_next;
+  logic [RUNS-1:0]      book_needed_next;
+  logic [3:0][RUNS-1:0] front_stay;
+  logic [3:0][RUNS-1:0] front_pop;
 
+  // Find the run that stays at the front of each read order, with and without
+  // a pop. A run whose command is granted now reaches the front when the
+  // order empties, which keeps the command grant off the order's entries.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < RUNS; r++) begin
+        front_stay[p][r] = order_count[p] != 2'd0 && order[p][0] == 2'(r);
+        front_pop[p][r] = order_count[p] > 2'd1 && order[p][1] == 2'(r);
+      end
+    end
+  end
+
+  // Prepare every outcome from registers, so that the grant only picks one
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
       logic [1:0] next_slot;
       logic       landing;
       logic       next_landing;
       item_t      following;
+      item_t      staying;
+      logic       last_stay;
+      logic       last_pop;
+      logic       last_count;
+      logic       last_read;
+      logic [2:0] tail_read;
+      logic [3:0] bytes_stay;
+      logic [3:0] bytes_read;
+      logic       over_stay;
+      logic       over_read;
+      logic       turn;
+      logic       drained;
 
       next_slot = (read_pointer[r] == 2'(DEPTH - 1)) ? 2'd0 : read_pointer[r] + 2'd1;
       landing = pending_valid && pending_run == 2'(r) && pending_slot == read_pointer[r];
       next_landing = pending_valid && pending_run == 2'(r) && pending_slot == next_slot;
       following = next_landing ? pending_item : fifo[r][next_slot];
-      head_next[r] = head[r];
+      staying = landing ? pending_item : head[r];
+      last_pop = following.last_index == 10'd0;
+      last_stay = landing ? pending_item.last_index == 10'd0 : last_word[r];
+      last_count = words_done[r] + 10'd1 == head[r].last_index;
+
+      // Pick the head and its last-word flag
+      head_next[r] = pop[r] ? following : staying;
       if (pop[r]) begin
-        head_next[r] = following;
-        last_word_next[r] = following.last_index == 10'd0;
-      end else if (landing) begin
-        head_next[r] = pending_item;
-        last_word_next[r] = pending_item.last_index == 10'd0;
+        last_word_next[r] = last_pop;
       end else if (grant_read[r]) begin
-        last_word_next[r] = words_done[r] + 10'd1 == head[r].last_index;
+        last_word_next[r] = last_count;
       end else begin
-        last_word_next[r] = last_word[r];
+        last_word_next[r] = last_stay;
       end
+
+      // Check the beat's room for the next word, after a read or without one
+      last_read = last_word[r] ? last_pop : last_count;
+      tail_read = last_word[r] ? following.length[2:0] : head[r].length[2:0];
+      bytes_stay = (last_stay && staying.length[2:0] != 3'd0) ? {1'b0, staying.length[2:0]} : 4'd8;
+      bytes_read = (last_read && tail_read != 3'd0) ? {1'b0, tail_read} : 4'd8;
+      over_stay = {1'b0, fill[r]} + {1'b0, bytes_stay} > 5'd16;
+      over_read = {1'b0, total[r][3:0]} + {1'b0, bytes_read} > 5'd16;
+      book_needed_next[r] = !open_next[r] || (grant_read[r] ? over_read : over_stay);
+
+      // Find the run's turn in its partition's read order
+      turn = order_pop[staying.channel] ? front_pop[staying.channel][r] : front_stay[staying.channel][r];
+      if (order_pop[staying.channel]) begin
+        drained = order_count[staying.channel] == 2'd1;
+      end else begin
+        drained = order_count[staying.channel] == 2'd0;
+      end
+      read_ready_next[r] = !pop[r] && fifo_count[r] != 2'd0 && staying.kind == KIND_DELIVER &&
+                           (((cmd_sent[r] || grant_cmd[r]) && turn) || (grant_cmd[r] && drained));
+
+      if (pop[r]) begin
+        null_ready_next[r] = fifo_count[r] > 2'd1 && following.kind == KIND_END && !open_next[r];
+      end else begin
+        null_ready_next[r] = fifo_count[r] != 2'd0 && staying.kind == KIND_END && !open_next[r];
+      end
+    end
+  end
+
+  // Work out the booking room for each number of bookings in this cycle
+  logic [3:0][1:0] limit_choice;
+  logic [3:0][2:0] room_choice;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [3:0] ahead_after;
+      logic [3:0] booked_after;
+      logic [3:0] room_deadline;
+      logic [3:0] room_entries;
+
+      ahead_after = ahead_now + 4'(b) - {3'd0, tick};
+      booked_after = booked + 4'(b) - {3'd0, egress_load};
+      if (ahead_after > SLOT_FLOOR) begin
+        room_deadline = SLOT_LAST - ahead_after;
+      end else begin
+        room_deadline = SLOT_LAST - SLOT_FLOOR;
+      end
+      room_entries = ENTRIES - booked_after;
+      limit_choice[b] = 2'd3;
+      if (room_deadline < 4'd3) begin
+        limit_choice[b] = room_deadline[1:0];
+      end
+      if (room_entries < {2'd0, limit_choice[b]}) begin
+        limit_choice[b] = room_entries[1:0];
+      end
+      room_choice[b] = {limit_choice[b] == 2'd3, limit_choice[b] >= 2'd2, limit_choice[b] != 2'd0};
     end
   end
 
@@ -576,6 +685,10 @@ module ponagg_reorder (
       head_last <= '0;
       head_tail <= '0;
       head_channel <= '0;
+      channel_hot <= {RUNS{4'b0001}};
+      read_ready <= '0;
+      null_ready <= '0;
+      book_needed <= '1;
       open <= '0;
       fill <= '0;
       open_entry <= '0;
@@ -586,7 +699,7 @@ module ponagg_reorder (
 
         count_next = fifo_count[r] - {1'b0, pop[r]} + {1'b0, push[r]};
         fifo_count[r] <= count_next;
-        bound[r] <= count_next != 2'd0 || open_next[r];
+        bound[r] <= push[r] || fifo_count[r] != {1'b0, pop[r]} || open_next[r];
         if (new_bind[r]) begin
           run_context[r] <= chosen.context_id;
         end
@@ -606,6 +719,10 @@ module ponagg_reorder (
         head_last[r] <= head_next[r].last;
         head_tail[r] <= head_next[r].length[2:0];
         head_channel[r] <= head_next[r].channel;
+        channel_hot[r] <= 4'b0001 << head_next[r].channel;
+        read_ready[r] <= read_ready_next[r];
+        null_ready[r] <= null_ready_next[r];
+        book_needed[r] <= book_needed_next[r];
         open[r] <= open_next[r];
         fill[r] <= fill_next[r];
         open_entry[r] <= open_entry_next[r];
@@ -653,11 +770,13 @@ module ponagg_reorder (
         remaining = order_count[p] - {1'b0, order_pop[p]};
         credits[p] <= credits[p] - {1'b0, cmd_valid[p]} + {1'b0, cmd_credit[p]};
         order_count[p] <= remaining + {1'b0, order_push[p]};
-        if (order_pop[p]) begin
+        if (order_push[p] && !remaining[0]) begin
+          order[p][0] <= order_push_run[p];
+        end else if (order_pop[p]) begin
           order[p][0] <= order[p][1];
         end
-        if (order_push[p]) begin
-          order[p][remaining[0]] <= order_push_run[p];
+        if (order_push[p] && remaining[0]) begin
+          order[p][1] <= order_push_run[p];
         end
       end
     end
@@ -668,10 +787,12 @@ module ponagg_reorder (
     if (!core_rst_n) begin
       ahead <= '0;
       booked <= '0;
+      book_room <= 3'b111;
       next_entry <= '0;
       rotate <= '0;
     end else begin
       ahead <= ahead_now + {2'd0, books} - {3'd0, tick};
+      book_room <= room_choice[books];
       booked <= booked + {2'd0, books} - {3'd0, egress_load};
       next_entry <= next_entry + {1'b0, books};
       rotate <= rotate + 2'd1;
@@ -691,6 +812,49 @@ module ponagg_reorder (
     head_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
       !head_valid[r] || head_stored == head[r])
       else $error("run's head copy disagrees with its FIFO");
+
+    channel_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      channel_hot[r] == 4'b0001 << head[r].channel)
+      else $error("run's channel decode disagrees with its head");
+
+    logic [1:0] partition;
+    logic       at_front;
+
+    assign partition = head[r].channel;
+    assign at_front = order_count[partition] != 2'd0 && order[partition][0] == 2'(r);
+
+    read_ready_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      read_ready[r] == (head_valid[r] && head[r].kind == KIND_DELIVER && cmd_sent[r] && at_front))
+      else $error("run's read flag disagrees with its head and read order");
+
+    null_ready_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      null_ready[r] == (head_valid[r] && head[r].kind == KIND_END && !open[r]))
+      else $error("run's lost-end flag disagrees with its head");
+
+    book_needed_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      book_needed[r] == (!open[r] || total[r] > 5'd16))
+      else $error("run's booking flag disagrees with its open beat");
   end
+
+  // Check the booking limit against the calendar
+  logic [3:0] room_deadline;
+  logic [3:0] room_entries;
+  logic [1:0] limit_expected;
+
+  always_comb begin
+    room_deadline = SLOT_LAST - ahead_now;
+    room_entries = ENTRIES - booked;
+    limit_expected = 2'd3;
+    if (room_deadline < 4'd3) begin
+      limit_expected = room_deadline[1:0];
+    end
+    if (room_entries < {2'd0, limit_expected}) begin
+      limit_expected = room_entries[1:0];
+    end
+  end
+
+  book_room_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    book_room == {limit_expected == 2'd3, limit_expected >= 2'd2, limit_expected != 2'd0})
+    else $error("booking room disagrees with the egress calendar");
 
 endmodule
