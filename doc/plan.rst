@@ -19,21 +19,21 @@ The design is hardened in two levels.
 One channel partition is built once and placed four times in a row along the south edge.
 The top level holds the four partitions and its own logic in a strip along the north edge.
 
-=================== ==================== ================================== ================== ==================
-level               module               instances                          planned cells      synthesized cells
-=================== ==================== ================================== ================== ==================
-channel partition   ``ponagg_channel``   ``u_channel0`` to ``u_channel3``   16,000 each        25,357 each
-top                 ``ponagg``           one                                15,000 of its own  about 27,180
-=================== ==================== ================================== ================== ==================
+=================== ==================== ================================== ==================
+level               module               instances                          cells
+=================== ==================== ================================== ==================
+channel partition   ``ponagg_channel``   ``u_channel0`` to ``u_channel3``   26,173 each
+top                 ``ponagg``           one                                31,688 of its own
+=================== ==================== ================================== ==================
 
 The sign-off names are the module names.
-Synthesized counts are at ``TCONT_COUNT`` = 16 and leave out the buffers that ABC inserts.
-Both levels come out well above their planned sizes, as Utilization below derives.
+The cell counts are those of synthesis at ``TCONT_COUNT`` = 8, without the memories and the buffers that ABC inserts, and with every register of the RTL kept.
+The first plan gave 16,000 cells for a partition and 15,000 for the top's own logic, which the RTL does not come near at any setting, so the sizes above replace them.
+The outlines are derived from these counts (see Utilization).
 
-The only parameter is ``TCONT_COUNT``, the number of T-CONT queues in each channel.
-The plan is 16, and 8 to 32 are accepted.
-The rule is to set it once, after the first synthesis, to the value whose cell count comes nearest the planned size, and the top passes it to every partition.
-That value is 8, but no value brings the partition near 16,000 cells:
+The only parameter is ``TCONT_COUNT``, the number of T-CONT queues in each channel, from 8 to 32.
+It is set once, after the first synthesis, to the value whose cell count comes nearest the first plan's 16,000 cells, and the top passes it to every partition.
+That value is 8:
 
 =============== ====================
 ``TCONT_COUNT`` partition cells
@@ -43,7 +43,8 @@ That value is 8, but no value brings the partition near 16,000 cells:
 32              29,484
 =============== ====================
 
-Halving the count would give up half the T-CONTs to save 8% of the cells, so ``TCONT_COUNT`` stays at the planned 16, and the choice stays open until the partition's size is settled.
+These counts are of the first synthesis, before every register was kept.
+With 8 T-CONTs a queue holds 64 words, and ``ingress_tdest[4:0]`` values from 8 to 31 name no queue (see the ingress section of the interface specification).
 
 The partition has ``core_clk`` and ``core_rst_n`` only, so it holds no clock-domain crossing.
 Every crossing between ``apb_clk`` and ``core_clk`` is in the top.
@@ -138,13 +139,13 @@ Every macro blocks Metal1 to Metal4, has its supply pins on Metal4, and has all 
 Floorplan
 ---------
 
-The die is 4,161.60 by 2,203.74 um, an aspect of 1.89:1.
-The four partitions stand in a row along the south edge, each 1,020.48 by 1,640.52 um and 20.16 um apart, over a 15.12 um strip of four rows that holds the top's buffers for the channel ports.
-The top strip takes 540.54 um at the north.
+The die is 4,161.60 by 2,075.22 um, an aspect of 2.01:1.
+The four partitions stand in a row along the south edge, each 1,020.48 by 1,561.14 um and 20.16 um apart, over a 15.12 um strip of four rows that holds the top's buffers for the channel ports.
+The top strip takes 491.40 um (130 rows) at the north.
 The partition's area follows from the 52% utilization and the synthesized cell area (see Utilization), and its width was chosen to bring the die to 2:1 and to widen the side channels beside the SRAM strips.
 
 The row of partitions is 4 x 1,020.48 + 3 x 20.16 = 4,142.40 um wide, which leaves 9.6 um at each end of the die.
-The die is 1,640.52 + 15.12 + 540.54 um tall, plus one row of margin at the north and south edges.
+The die is 1,561.14 + 15.12 + 491.40 um tall, plus one row of margin at the north and south edges.
 The 20.16 um channels between partitions are inside the limit of 25 um.
 The partition width and the gaps are whole multiples of the 0.48 um track pitch, and the heights whole multiples of the 3.78 um row, so the partitions' tracks and rows line up with the top's.
 
@@ -213,7 +214,8 @@ The context pipeline, the reorder engine and the packers sit south of the contex
 The descriptor FIFOs, the top's registers on the partition ports and the ingress serializer for each channel sit in the strip just north of their partition, and the APB slave and configuration master sit at the west end.
 The AXI registers sit in the central gap next to their pins.
 
-The strip was first sized from the top's synthesized area, about 27,180 cells of its own against the 15,000 planned, at 404.46 um. Global route then overflowed on the strip's two horizontal layers below the memories, so the strip was made 540.54 um tall, which gives those wires about 390 um of rows in place of 255 um. The placed top fills 34.6% of the area that the partitions and memories leave free (run "top strip 540 um").
+The strip was first sized at 404.46 um from the top's synthesized area, and global route then overflowed on the strip's two horizontal layers below the memories, so it was made 540.54 um tall.
+Once the rows were cut around the memories, a strip of 491.40 um (130 rows) routed globally without overflow (run "top strip 491 um"), and it brings the die to 2:1.
 The merger, the descriptor FIFOs and the reorder engine are its largest parts.
 
 Pins
@@ -467,14 +469,11 @@ Utilization
 ~~~~~~~~~~~
 
 The partition utilization is 52%, counted as standard-cell area over the partition core less its SRAMs.
-The plan gave a core of 854 by 1,421 um (1.214 mm²), whose 0.818 mm² outside the SRAMs would hold 16,000 cells of 27 um² on average at 52%, scan flip-flops, clock tree and hold cells included.
-
-The synthesized partition at ``TCONT_COUNT`` = 16 has 25,357 cells, which take about 0.654 mm² with scan flip-flops.
-The core is therefore sized from that area instead.
-The 1,014.72 by 1,632.96 um core is 1.657 mm², its four SRAMs take 0.397 mm², and the 1.260 mm² that remain hold the cells at 52.0%.
-Placement adds buffers and repair cells and brings the partition to 54.1% (34,706 cells), inside the tolerance of 3 points that the floorplan check allows.
-
-The cell counts of both levels are well above the plan (see Levels and instances), and ``TCONT_COUNT`` cannot bring them back, so the larger outline stands.
+The first plan gave a core of 854 by 1,421 um (1.214 mm²), whose 0.818 mm² outside the SRAMs would hold 16,000 cells of 27 um² on average at 52%, scan flip-flops, clock tree and hold cells included.
+The synthesized partition is larger, so its core is sized from the synthesized area.
+At ``TCONT_COUNT`` = 8 its 29,303 cells after the floorplan's tie cells and scan flip-flops take 0.612 mm².
+The 1,014.72 by 1,553.58 um core is 1.576 mm², its four SRAMs take 0.397 mm², and the 1.180 mm² that remain hold the cells at 51.9%.
+The height is a whole number of rows, 411, and ``make channel-size`` gives it from the floorplan.
 
 Placement
 ~~~~~~~~~

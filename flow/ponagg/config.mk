@@ -32,11 +32,11 @@ export ADDITIONAL_LIBS = $(call sram_libs,$(SRAMS) $(CHANNEL_SRAMS),slow_1p08V_1
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 
 # Outline of four partitions 20 um apart over a strip of 4 rows, with a top strip
-# of 143 rows north of them and a 360 um gap at its centre for the AXI pins
+# of 130 rows north of them and a 360 um gap at its centre for the AXI pins
 include $(PONAGG_ROOT)/flow/lib/outline.mk
 export PARTITION_STRIP = 15.12
 export PARTITION_GAP = 20.16
-TOP_STRIP = 540.54
+TOP_STRIP = 491.40
 TOP_WIDTH = $(call calc,4 * $(PARTITION_WIDTH) + 3 * $(PARTITION_GAP) + 2 * 9.60)
 TOP_HEIGHT = $(call calc,$(PARTITION_HEIGHT) + $(PARTITION_STRIP) + $(TOP_STRIP) + 2 * 3.78)
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)

@@ -1,7 +1,7 @@
 // BWmap store and walk
 
 module ponagg_bwmap_walk #(
-  parameter int TCONT_COUNT = 16,
+  parameter int TCONT_COUNT = 8,
   localparam int QW = $clog2(TCONT_COUNT)
 ) (
   input  logic                          core_clk,

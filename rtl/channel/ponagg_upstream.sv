@@ -1,7 +1,7 @@
 // Upstream path: staging, BWmap and burst assembly
 
 module ponagg_upstream #(
-  parameter int TCONT_COUNT = 16
+  parameter int TCONT_COUNT = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

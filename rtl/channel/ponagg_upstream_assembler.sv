@@ -1,7 +1,7 @@
 // Upstream burst assembler
 
 module ponagg_upstream_assembler #(
-  parameter int TCONT_COUNT = 16,
+  parameter int TCONT_COUNT = 8,
   localparam int QW = $clog2(TCONT_COUNT),
   localparam int REGION = 512 / TCONT_COUNT,
   localparam int OW = $clog2(REGION),

@@ -1,7 +1,7 @@
 // Upstream registers
 
 module ponagg_upstream_registers #(
-  parameter int TCONT_COUNT = 16,
+  parameter int TCONT_COUNT = 8,
   localparam int QW = $clog2(TCONT_COUNT),
   localparam int REGION = 512 / TCONT_COUNT,
   localparam int PLACES = REGION / 5,

@@ -1,7 +1,7 @@
 // PONAGG top level
 
 module ponagg #(
-  parameter int TCONT_COUNT = 16
+  parameter int TCONT_COUNT = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,7 +1,7 @@
 // Ingress steering
 
 module ponagg_ingress #(
-  parameter int TCONT_COUNT = 16
+  parameter int TCONT_COUNT = 8
 ) (
   input  logic            core_clk,
   input  logic            core_rst_n,
