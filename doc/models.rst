@@ -177,8 +177,9 @@ If a later number of the resumed traffic arrives first, the earlier one is then 
 The messages model was checked with two-step ageing only, so one-step ageing has not been model-checked.
 In the model, rule 9 is a guard: a context with parked fragments can age at any time, but a context with nothing parked becomes unsynchronized only while none of its fragments is in a channel (``AGE_WAITS_FOR_SKEW``).
 A one-step model would need the same guard on the ageing of a context with parked fragments.
-The case ``bonding_ageing_straggler.txt`` expects the two-step outcome (10 discarded as late and 12 released at once), so the bench does not use it as written.
-Under one-step ageing that trace breaks rule 9, because 10 arrives after more than the ageing time.
+Under one-step ageing the trace of ``bonding_ageing_straggler.txt`` breaks rule 9, because 10 arrives after more than the ageing time.
+The case gives both outcomes: under two-step ageing 10 is discarded as late and 12 released at once, and under one-step ageing 10 is taken as E behind the released 11.
+The testbench checks the one-step outcome, with a second ageing at the end of the trace that releases 12 behind 10.
 
 Counterexamples and test cases
 ------------------------------
@@ -187,6 +188,7 @@ Each switch below is set to the faulty value only to show its counterexample, an
 The traces are the shortest ones, found by the breadth-first search.
 Each test case under ``tests/cases`` lists the descriptors in the design's numbering, one a line as ``channel context seq last drop``, with the expected result in its header.
 A line ``wait N`` stands for N idle cycles and a line ``age C`` for a wait longer than the ageing time with no descriptor for context C.
+The lines that begin with ``expect`` give the result that the testbench checks (see Replay in the testbench below).
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +208,7 @@ A line ``wait N`` stands for N idle cycles and a line ``age C`` for a wait longe
    * - ``AGE_WAITS_FOR_SKEW`` false
      - fragment delivered out of order
      - 0 is delayed, 1 synchronizes and leaves, ageing unsynchronizes the context, and 0 is taken as E
-     - ``bonding_ageing_straggler.txt`` (two-step outcome, not used by the bench)
+     - ``bonding_ageing_straggler.txt`` (the bench checks the one-step outcome)
    * - ``FORWARD_WRITES`` 0
      - entry differs from the sequential rule
      - A1 and A2 of one context two to four cycles apart
@@ -229,6 +231,33 @@ In the test cases the cycles between A1 and A2 hold descriptors of other context
 An earlier version of the messages model passed E by looking at the slot E mod WINDOW, which already held E + WINDOW.
 The window invariant failed, and rule 2 above came from it.
 ``bonding_slot_alias.txt`` covers that case, and ``bonding_wrap.txt`` and ``bonding_drop_descriptor.txt`` cover the wrap from 4095 to 0 and a drop descriptor inside an SDU.
+
+Replay in the testbench
+-----------------------
+
+The ``bonding`` run of the testbench replays every case at its end, and ``test=cases`` runs the replays alone.
+Each case starts with a core reset, so that its contexts are unsynchronized after the table clear, and the testbench then maps them on every channel.
+A descriptor is a frame of the context on its channel, a drop descriptor is a frame of 4,100 bytes, and ``age C`` sets AGE_LIMIT to 1 until AGED_CONTEXTS has counted the ageing.
+In a ``bonding_`` case every frame has ended before the next one starts, so the descriptors reach the top one at a time in their order.
+In a ``pipeline_`` case the descriptors between two ``wait`` lines reach the top in consecutive cycles, and the case is replayed twice more: with its last descriptor one cycle late, which lets a sweeper visit in before it, and in the cycle of the group's first descriptor, where the arbiter takes it first.
+The last replay is left out of ``pipeline_same_edge.txt``, whose first and last descriptors share channel 0.
+
+The expected results are written as below, and the testbench compares them with the packets that leave the egress and with the top counters.
+Its reference model checks the same run as in every test, including the counters and free pages of every channel.
+
+====================================== =====================================================================
+line                                   meaning
+====================================== =====================================================================
+``expect packet C N1 N2 ... tuser B``  the next packet of context C holds the numbers N1, N2 and so on, in order, and ends with ``tuser[0]`` = B
+``expect lost N``                      LOST_SDUS reads N at the end of the case
+``expect late N``                      LATE_FRAGMENTS reads N
+``expect aged N``                      AGED_CONTEXTS reads N
+====================================== =====================================================================
+
+A context of the case that sends a packet no ``expect packet`` line lists fails the case, and so does a case without any ``expect packet`` line.
+The design's table read meets the write of an update three operations ahead (see the interface specification, section Bonding window, under Pipeline and forwarding), where the pipeline model has four.
+On the RTL as it stands, the second descriptor of the context therefore takes its entry from C2 in ``pipeline_forward_distance2.txt``, from C3 on the same edge in ``pipeline_forward_distance3.txt`` and in the late replay of the two-cycle case, from C1 in the replays with the last descriptor first, and from the table in the replays of ``pipeline_same_edge.txt``.
+The testbench cannot see these paths at its ports, so a change in the time that a descriptor takes from a partition to the pipeline can move them.
 
 What the models leave out
 -------------------------

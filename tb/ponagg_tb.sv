@@ -497,8 +497,8 @@ module ponagg_tb;
     m.us_places = int'(apb_res_data[11:8]);
     if (m.us_tconts < 8 || m.us_tconts > 32 || m.us_places < 1) begin
       fail($sformatf("US_INFO reads 0x%08h", apb_res_data));
-      m.us_tconts = 16;
-      m.us_places = 6;
+      m.us_tconts = TCONT_COUNT;
+      m.us_places = TCONT_PLACES;
     end
     m.upstream_reset();
   endtask
@@ -1078,6 +1078,302 @@ module ponagg_tb;
     repeat (3) apb_check(16'h000c, 32'h7);
     check_top_counters();
     check_channel_counters();
+    test_cases();
+  endtask
+
+  // Model counterexamples under tests/cases, each replayed from the table clear after a core reset
+  typedef struct {
+    int kind;
+    int channel;
+    int ctx;
+    int value;
+    bit last;
+    bit drop;
+  } case_step_t;
+
+  localparam int STEP_DESCRIPTOR = 0;
+  localparam int STEP_WAIT = 1;
+  localparam int STEP_AGE = 2;
+  localparam int SKEW_FIRST = -1000;
+
+  string case_folder;
+  string case_names [9] = '{"bonding_ageing_straggler.txt", "bonding_drop_descriptor.txt", "bonding_slide_catch_up.txt",
+                            "bonding_slot_alias.txt", "bonding_sync_mid_sdu.txt", "bonding_wrap.txt",
+                            "pipeline_forward_distance2.txt", "pipeline_forward_distance3.txt",
+                            "pipeline_same_edge.txt"};
+  case_step_t case_steps [$];
+  int case_contexts [$];
+  int case_expect_ctx [$];
+  string case_expect_packet [$];
+  int case_expect_count [3];
+  string case_count_names [3] = '{"lost", "late", "aged"};
+  bit case_channel_started [4];
+  logic [15:0] case_count_addresses [3] = '{16'h0014, 16'h0018, 16'h001c};
+
+  // Split a line at spaces
+  function automatic void split_words(string line, ref string words [$]);
+    int start;
+    words.delete();
+    start = -1;
+    for (int i = 0; i <= line.len(); i++) begin
+      bit space;
+      space = i == line.len() || line.getc(i) == 8'h20 || line.getc(i) == 8'h09 || line.getc(i) == 8'h0a ||
+              line.getc(i) == 8'h0d;
+      if (space && start >= 0) begin
+        words.push_back(line.substr(start, i - 1));
+        start = -1;
+      end else if (!space && start < 0) begin
+        start = i;
+      end
+    end
+  endfunction
+
+  function automatic bit is_number(string word);
+    if (word.len() == 0) return 1'b0;
+    for (int i = 0; i < word.len(); i++) if (word.getc(i) < 8'h30 || word.getc(i) > 8'h39) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void add_case_context(int ctx);
+    foreach (case_contexts[k]) if (case_contexts[k] == ctx) return;
+    case_contexts.push_back(ctx);
+  endfunction
+
+  function automatic string packet_list(string packets [$]);
+    string text;
+    text = "";
+    foreach (packets[k]) text = {text, k > 0 ? ", " : "", "[", packets[k], "]"};
+    return packets.size() == 0 ? "none" : text;
+  endfunction
+
+  // Read a case into steps and expected results; a line that is not understood fails the case
+  task automatic read_case(string name, output bit ok);
+    int fd;
+    int line_number;
+    string line;
+    string words [$];
+    ok = 1'b0;
+    case_steps.delete();
+    case_contexts.delete();
+    case_expect_ctx.delete();
+    case_expect_packet.delete();
+    foreach (case_expect_count[k]) case_expect_count[k] = -1;
+    fd = $fopen({case_folder, "/", name}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case %s: cannot open %s/%s", name, case_folder, name));
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      case_step_t step;
+      bit numbers;
+      line_number++;
+      split_words(line, words);
+      if (words.size() == 0 || words[0].getc(0) == 8'h23) continue;
+      numbers = 1'b1;
+      for (int k = words[0] == "expect" ? 2 : 1; k < words.size(); k++)
+        if (!is_number(words[k]) && !(words[0] == "expect" && k == words.size() - 2 && words[k] == "tuser"))
+          numbers = 1'b0;
+      step.kind = STEP_DESCRIPTOR;
+      step.channel = 0;
+      step.ctx = 0;
+      step.value = 0;
+      step.last = 1'b0;
+      step.drop = 1'b0;
+      if (numbers && is_number(words[0]) && words.size() == 5 && words[0].atoi() < 4 && words[1].atoi() < 256 &&
+          words[2].atoi() < 4096 && words[3].atoi() < 2 && words[4].atoi() < 2) begin
+        step.channel = words[0].atoi();
+        step.ctx = words[1].atoi();
+        step.value = words[2].atoi();
+        step.last = words[3].atoi() == 1;
+        step.drop = words[4].atoi() == 1;
+        case_steps.push_back(step);
+        add_case_context(step.ctx);
+      end else if (numbers && words[0] == "wait" && words.size() == 2) begin
+        step.kind = STEP_WAIT;
+        step.value = words[1].atoi();
+        case_steps.push_back(step);
+      end else if (numbers && words[0] == "age" && words.size() == 2 && words[1].atoi() < 256) begin
+        step.kind = STEP_AGE;
+        step.ctx = words[1].atoi();
+        case_steps.push_back(step);
+        add_case_context(step.ctx);
+      end else if (numbers && words.size() >= 6 && words[0] == "expect" && words[1] == "packet" &&
+                   words[words.size() - 2] == "tuser" && words[2].atoi() < 256 && words[words.size() - 1].atoi() < 2) begin
+        int numbers_in_packet [$];
+        for (int k = 3; k < words.size() - 2; k++) numbers_in_packet.push_back(words[k].atoi());
+        case_expect_ctx.push_back(words[2].atoi());
+        case_expect_packet.push_back(m.packet_text(numbers_in_packet, words[words.size() - 1].atoi() == 1));
+        add_case_context(words[2].atoi());
+      end else if (numbers && words.size() == 3 && words[0] == "expect" &&
+                   (words[1] == "lost" || words[1] == "late" || words[1] == "aged")) begin
+        foreach (case_count_names[k]) if (words[1] == case_count_names[k]) case_expect_count[k] = words[2].atoi();
+      end else begin
+        fail($sformatf("case %s: line %0d is not understood: %s", name, line_number, line));
+        $fclose(fd);
+        return;
+      end
+    end
+    $fclose(fd);
+    if (case_expect_packet.size() == 0) begin
+      fail($sformatf("case %s: no expected packet", name));
+      return;
+    end
+    ok = 1'b1;
+  endtask
+
+  // Queue the descriptors first to stop - 1 so that they reach the top one cycle apart in their
+  // order, the last one skew cycles off or, with SKEW_FIRST, in the first one's cycle.  Every
+  // channel starts in the same cycle and sends its frames back to back, so the length of each
+  // frame sets the cycle of its last word.
+  task automatic send_consecutive(int first, int stop, int skew);
+    int channel_end [4];
+    channel_end = '{-1, -1, -1, -1};
+    align_channels(1.0);
+    for (int k = first; k < stop; k++) begin
+      int end_cycle;
+      int words;
+      end_cycle = 8 + k - first;
+      if (k == stop - 1) end_cycle = skew == SKEW_FIRST ? 8 : end_cycle + skew;
+      words = end_cycle - channel_end[case_steps[k].channel];
+      if (case_steps[k].drop || words < 3) begin
+        fail($sformatf("descriptor %0d of the case cannot reach the top in its cycle", k + 1));
+        words = 3;
+      end
+      void'(m.frame(case_steps[k].channel, case_steps[k].ctx, case_steps[k].value, 4 * (words - 2), case_steps[k].last,
+                    !case_channel_started[case_steps[k].channel]));
+      case_channel_started[case_steps[k].channel] = 1'b1;
+      channel_end[case_steps[k].channel] += words;
+    end
+  endtask
+
+  // Replay one case and compare the packets of its contexts and the top counters with its
+  // expected results; consecutive descriptors reach the top in consecutive cycles where set
+  task automatic replay_case(string name, bit consecutive, int skew);
+    bit ok;
+    int aged;
+    int index;
+    logic [31:0] value;
+    string variant;
+    read_case(name, ok);
+    if (!ok) return;
+    variant = "";
+    if (consecutive && skew == SKEW_FIRST) variant = ", last descriptor in the first one's cycle";
+    else if (consecutive && skew == 1) variant = ", last descriptor one cycle late";
+    else if (consecutive && skew != 0) variant = $sformatf(", last descriptor %0d cycles late", skew);
+    m.fail_context = {"case ", name, variant, ": "};
+    $display("cases: %s%s", name, variant);
+    if (consecutive && skew == SKEW_FIRST) begin
+      for (int k = 1; k < case_steps.size(); k++) begin
+        int first;
+        first = k;
+        while (first > 0 && case_steps[first - 1].kind == STEP_DESCRIPTOR) first--;
+        if (case_steps[k].kind == STEP_DESCRIPTOR && (k == case_steps.size() - 1 || case_steps[k + 1].kind != STEP_DESCRIPTOR) &&
+            first < k && case_steps[first].channel == case_steps[k].channel) begin
+          $display("cases: left out, the first and last descriptors share channel %0d", case_steps[k].channel);
+          m.fail_context = "";
+          return;
+        end
+      end
+    end
+
+    // Reset the core, so that the case starts from the table clear
+    settle();
+    core_rst_n = 1'b0;
+    m.core_reset();
+    idle(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    start_block();
+    foreach (case_contexts[k]) for (int c = 0; c < 4; c++) map_port(c, case_contexts[k]);
+
+    // Start the first frame of each channel with ds_sof, which the partition waits for after reset
+    case_channel_started = '{1'b0, 1'b0, 1'b0, 1'b0};
+    align_channels(1.0);
+
+    aged = 0;
+    index = 0;
+    while (index < case_steps.size()) begin
+      if (case_steps[index].kind == STEP_WAIT) begin
+        wait_ds_idle();
+        idle(case_steps[index].value);
+        index++;
+      end else if (case_steps[index].kind == STEP_AGE) begin
+        longint start;
+
+        // Age the context with the shortest limit, then restore the reset value
+        wait_ds_idle();
+        idle(30);
+        apb_write(16'h0008, 32'h1);
+        m.model_age(case_steps[index].ctx);
+        aged++;
+        start = core_cycle;
+        do begin
+          idle(200);
+          apb_read(16'h001c, value);
+        end while (value < aged && core_cycle - start < 30000);
+        if (value != aged) fail($sformatf("context %0d did not age: AGED_CONTEXTS reads %0d, expected %0d",
+                                          case_steps[index].ctx, value, aged));
+        apb_write(16'h0008, 32'h400);
+        index++;
+      end else if (consecutive) begin
+        int stop;
+        stop = index;
+        while (stop < case_steps.size() && case_steps[stop].kind == STEP_DESCRIPTOR) stop++;
+        send_consecutive(index, stop, skew);
+        index = stop;
+      end else begin
+        // Send a frame over 4,096 bytes where the case wants a drop descriptor
+        void'(m.frame(case_steps[index].channel, case_steps[index].ctx, case_steps[index].value,
+                      case_steps[index].drop ? 4100 : 24 + 4 * index, case_steps[index].last,
+                      !case_channel_started[case_steps[index].channel]));
+        case_channel_started[case_steps[index].channel] = 1'b1;
+        wait_ds_idle();
+        idle(30);
+        index++;
+      end
+    end
+    settle();
+
+    // Compare with the case
+    foreach (case_contexts[k]) begin
+      int x;
+      bit same;
+      string expected [$];
+      x = case_contexts[k];
+      foreach (case_expect_ctx[e]) if (case_expect_ctx[e] == x) expected.push_back(case_expect_packet[e]);
+      same = m.egress_log[x].size() == expected.size();
+      foreach (expected[e]) if (same && m.egress_log[x][e] != expected[e]) same = 1'b0;
+      if (!same) fail($sformatf("context %0d sent the packets %s, the case expects %s", x, packet_list(m.egress_log[x]),
+                                packet_list(expected)));
+    end
+    foreach (case_expect_count[k]) begin
+      if (case_expect_count[k] >= 0) begin
+        apb_read(case_count_addresses[k], value);
+        if (value != 32'(case_expect_count[k]))
+          fail($sformatf("%0d %s events counted, the case expects %0d", value, case_count_names[k], case_expect_count[k]));
+      end
+    end
+    check_top_counters();
+    check_channel_counters();
+    m.fail_context = "";
+  endtask
+
+  // Every case in order.  The descriptors of a pipeline case reach the top in consecutive cycles,
+  // and the case runs again with its last descriptor one cycle late, which puts a sweeper visit
+  // before it, and in the first descriptor's cycle, where the arbiter takes it first.
+  task automatic test_cases();
+    case_folder = "tests/cases";
+    void'($value$plusargs("cases=%s", case_folder));
+    foreach (case_names[k]) begin
+      if (case_names[k].substr(0, 8) == "pipeline_") begin
+        replay_case(case_names[k], 1'b1, 0);
+        replay_case(case_names[k], 1'b1, 1);
+        replay_case(case_names[k], 1'b1, SKEW_FIRST);
+      end else begin
+        replay_case(case_names[k], 1'b0, 0);
+      end
+    end
   endtask
 
 
@@ -1285,23 +1581,25 @@ module ponagg_tb;
     for (int c = 0; c < 4; c++) check_queues(c);
 
     // Frames whose sizes the rules fix: an SDU that fills its entry exactly ends with LF, the
-    // newest chunk of an unfinished SDU in a full queue waits, and one-chunk SDUs follow each other
+    // newest chunk of an unfinished SDU in a full queue waits, and one-chunk SDUs follow each other.
+    // Queues 4 to 6 have held nothing so far, so they are set up again for this.
     $display("upstream: frames of exact sizes");
     begin
       int short_lengths [5] = '{5, 9, 12, 16, 3};
-      int exact [8] = '{40, 80, 16, 5, 9, 12, 16, 3};
+      int exact [8];
       beat_t held [$];
+      exact = '{40, 16 * (m.us_places - 1), 16, 5, 9, 12, 16, 3};
       for (int c = 0; c < 4; c++) begin
-        tcont_setup(c, 8, alloc_of(c, 8), 16'(16'h8a51 + 16'h0100 * c));
-        tcont_setup(c, 9, alloc_of(c, 9), 16'(16'hf0c3 - 16'h0101 * c));
-        tcont_setup(c, 10, alloc_of(c, 10), 16'(16'h6d2c + 16'h0010 * c));
-        m.send_sdu(c, 8, 40);
-        m.send_sdu(c, 9, 112);
+        tcont_setup(c, 4, alloc_of(c, 8), 16'(16'h8a51 + 16'h0100 * c));
+        tcont_setup(c, 5, alloc_of(c, 9), 16'(16'hf0c3 - 16'h0101 * c));
+        tcont_setup(c, 6, alloc_of(c, 10), 16'(16'h6d2c + 16'h0010 * c));
+        m.send_sdu(c, 4, 40);
+        m.send_sdu(c, 5, 16 * (m.us_places + 1));
         held.push_back(m.ingress_queue[m.ingress_queue.size() - 1]);
         m.ingress_queue.delete(m.ingress_queue.size() - 1);
-        foreach (short_lengths[k]) m.send_sdu(c, 10, short_lengths[k]);
+        foreach (short_lengths[k]) m.send_sdu(c, 6, short_lengths[k]);
         bwmap_write(c, 0, alloc_of(c, 8), 12);
-        bwmap_write(c, 1, alloc_of(c, 9), 30);
+        bwmap_write(c, 1, alloc_of(c, 9), 16'(4 * m.us_places + 6));
         bwmap_write(c, 2, alloc_of(c, 10), 36);
         bwmap_write(c, 3, 14'h3fff, 0);
         foreach (exact[k]) us_exact_pli[c].push_back(exact[k]);
@@ -1322,7 +1620,7 @@ module ponagg_tb;
       us_wait();
     end
     for (int c = 0; c < 4; c++) begin
-      check_queues(c, 8, 10);
+      check_queues(c, 4, 6);
       $display("upstream: channel %0d sent %0d words, %0d frames and %0d idle frames", c, us_words[c], us_frames[c],
                us_idle_frames[c]);
     end
@@ -1357,25 +1655,34 @@ module ponagg_tb;
     if (apb_irq !== 1'b0) fail("apb_irq still high 4 cycles after IRQ_STATUS was cleared");
     apb_check(16'h000c, 32'h0, 32'h8);
 
-    // Overfill one queue while the other channels take beats at full speed
+    // Overfill one queue while the other channels take beats at full speed: the queue takes its
+    // places and drops five beats
     $display("ingress: a full T-CONT queue with traffic to other channels");
     ingress_ready_limit = 5;
-    m.send_sdu(0, 0, 192, 1'b0);
+    m.send_sdu(0, 0, 16 * (m.us_places + 6), 1'b0);
     last_index = m.ingress_queue.size() - 1;
     held = m.ingress_queue[last_index];
     m.ingress_queue.delete(last_index);
     for (int k = 0; k < 9; k++) m.send_sdu(1 + k % 3, k / 3, 16 + 4 * k);
     m.send_sdu(0, 2, 36);
     wait_ingress_idle();
-    apb_check(channel_register(0, 16'h202), 32'h00010006);
+    apb_check(channel_register(0, 16'h202), 32'h00010000 | 32'(m.us_places));
     apb_check(channel_register(0, 16'h20a), 32'h00000003);
     apb_check(channel_register(0, 16'h203), 32'd5);
     m.ingress_queue.push_back(held);
     m.send_sdu(0, 0, 20, 1'b0);
     m.send_sdu(0, 1, 30);
     wait_ingress_idle();
-    apb_check(channel_register(0, 16'h202), 32'h00000006);
+    apb_check(channel_register(0, 16'h202), 32'(m.us_places));
     apb_check(channel_register(0, 16'h203), 32'd8);
+
+    // Write the registers of queues that do not exist, whose low bits select queue 0, and see queue 0 unchanged
+    for (int q = m.us_tconts; q < 32; q += m.us_tconts) begin
+      apb_write(channel_register(0, 16'h203 + 4 * q), 32'h0, 1'b1);
+      apb_write(channel_register(0, 16'h200 + 4 * q), 32'h80000000, 1'b1);
+    end
+    apb_check(channel_register(0, 16'h203), 32'd8);
+    apb_check(channel_register(0, 16'h200), {1'b1, 17'b0, alloc_of(0, 0)});
     apb_write(channel_register(0, 16'h203), 32'h0);
     m.tc_drops[0][0] = 0;
     for (int c = 0; c < 4; c++) check_queues(c);
@@ -1405,6 +1712,60 @@ module ponagg_tb;
     us_wait();
     for (int c = 0; c < 4; c++) check_queues(c);
     apb_check(16'h0024, 32'(m.ingress_drops_expected));
+    test_ingress_queue_range();
+  endtask
+
+  // Beats for every queue number from TCONT_COUNT to 31 on every channel, each followed by a good
+  // beat for the queue that its low bits select
+  task automatic test_ingress_queue_range();
+    int drops_before;
+    int credits_before [4];
+    int bad_beats;
+    $display("ingress: beats for queues %0d to 31 on every channel", m.us_tconts);
+    for (int c = 0; c < 4; c++)
+      for (int q = 3; q < m.us_tconts; q++) tcont_setup(c, q, alloc_of(c, q), 16'(16'h2000 + 16'h0100 * c + q));
+    apb_check(16'h0024, 32'(m.ingress_drops_expected));
+    drops_before = m.ingress_drops_expected;
+    foreach (credits_before[c]) credits_before[c] = m.credits_seen[c];
+    bad_beats = 0;
+    for (int q = m.us_tconts; q < 32; q++) begin
+      for (int c = 0; c < 4; c++) begin
+        int k;
+        k = q + c;
+        m.send_bad_beat({2'(c), 5'(q)}, k % 3 == 0 ? 16'hffff : (k % 3 == 1 ? 16'h0fff : 16'h0001), 1'(k % 2));
+        bad_beats++;
+        m.send_sdu(c, q % m.us_tconts, 1 + (7 * q + 3 * c) % 16);
+      end
+    end
+    wait_ingress_idle();
+
+    // Check that every beat above the last queue is counted at the ingress, and that no partition
+    // takes it or returns a credit for it
+    if (m.ingress_drops_expected - drops_before != bad_beats)
+      fail($sformatf("bench: %0d ingress drops expected for %0d beats", m.ingress_drops_expected - drops_before, bad_beats));
+    apb_check(16'h0024, 32'(drops_before + bad_beats));
+    for (int c = 0; c < 4; c++) begin
+      if (m.credits_seen[c] != credits_before[c])
+        fail($sformatf("channel %0d returned %0d credits while its queues only took beats", c,
+                       m.credits_seen[c] - credits_before[c]));
+      check_queues(c);
+    end
+
+    // Send every queue's chunks, whose bytes must be exactly the good beats'
+    for (int c = 0; c < 4; c++) begin
+      for (int q = 0; q < m.us_tconts; q++) bwmap_write(c, q, alloc_of(c, q), 24);
+      bwmap_write(c, m.us_tconts, 14'h3fff, 0);
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < 4; c++) us_burst_start(c, 90);
+      us_wait();
+    end
+    idle(us_late_slack);
+    for (int c = 0; c < 4; c++) begin
+      for (int q = 0; q < m.us_tconts; q++)
+        if (m.tc_fill(c, q) > 0) fail($sformatf("channel %0d queue %0d: %0d chunks left after four bursts", c, q, m.tc_fill(c, q)));
+      check_queues(c);
+    end
   endtask
 
   // Write-urgent, half beats, a late egress and four 3,000-byte streams ending together
@@ -1475,6 +1836,15 @@ module ponagg_tb;
     check_channel_counters();
   endtask
 
+  // ALLOC and PORT values that the apb test gives each T-CONT
+  function automatic logic [31:0] tcont_alloc_value(int c, int q);
+    return {1'(q % 2), 17'b0, 14'(16'h0400 * c + 16'h0135 * q + 16'h0021)};
+  endfunction
+
+  function automatic logic [31:0] tcont_port_value(int c, int q);
+    return {16'b0, 16'(16'h3000 * c + 16'h0a17 * q + 16'h0109)};
+  endfunction
+
   // Register reset values, access rules and errors
   task automatic test_apb();
     int waits_max;
@@ -1499,8 +1869,9 @@ module ponagg_tb;
       apb_check(channel_register(c, 16'h1ff), 32'h0);
     end
     for (int o = 16'h200; o < 16'h200 + 4 * m.us_tconts; o++) apb_check(channel_register(o % 4, o), 32'h0);
-    if (m.us_tconts != 16 || m.us_places != 6)
-      fail($sformatf("US_INFO gives %0d T-CONTs and %0d places, the planned size is 16 and 6", m.us_tconts, m.us_places));
+    if (m.us_tconts != TCONT_COUNT || m.us_places != TCONT_PLACES)
+      fail($sformatf("US_INFO gives %0d T-CONTs and %0d places, the design is built with %0d, which has %0d places",
+                     m.us_tconts, m.us_places, TCONT_COUNT, TCONT_PLACES));
 
     // Read and write every writable field
     $display("apb: register access");
@@ -1515,7 +1886,7 @@ module ponagg_tb;
     apb_check(16'h0004, 32'h0);
     for (int c = 0; c < 4; c++) begin
       int q;
-      q = c == 3 ? m.us_tconts - 1 : c * 5;
+      q = c == 3 ? m.us_tconts - 1 : c * (m.us_tconts / 4 + 1);
       apb_write(channel_register(c, 16'h155 + c), 32'hffffffff);
       apb_check(channel_register(c, 16'h155 + c), 32'h0000ffff);
       apb_write(channel_register(c, 16'h155 + c), 32'h00005a3c);
@@ -1546,18 +1917,43 @@ module ponagg_tb;
         for (int q = 0; q < m.us_tconts; q++) begin
           logic [31:0] alloc;
           logic [31:0] port;
-          alloc = {1'(q % 2), 17'b0, 14'(16'h0400 * c + 16'h0135 * q + 16'h0021)};
-          port = {16'b0, 16'(16'h3000 * c + 16'h0a17 * q + 16'h0109)};
+          alloc = tcont_alloc_value(c, q);
+          port = tcont_port_value(c, q);
           if (pass == 0) begin
             apb_write(channel_register(c, 16'h200 + 4 * q), alloc);
             apb_write(channel_register(c, 16'h201 + 4 * q), port);
           end else if (pass == 1) begin
             apb_write(channel_register(c, q % 2 == 1 ? 16'h100 + 4 * q : 16'h001 + 4 * q), 32'h0);
+            for (int above = q + m.us_tconts; above < 32; above += m.us_tconts) begin
+              apb_write(channel_register(c, 16'h200 + 4 * above), ~alloc, 1'b1);
+              apb_write(channel_register(c, 16'h201 + 4 * above), ~port, 1'b1);
+            end
           end else begin
             apb_check(channel_register(c, 16'h200 + 4 * q), alloc);
             apb_check(channel_register(c, 16'h201 + 4 * q), port);
           end
         end
+      end
+    end
+
+    // Access the registers of T-CONTs from TCONT_COUNT to 31, which answer every read and write with
+    // an error: each of them on one channel, and the first, 15, 16 and 31 on every channel.  Then
+    // read back the T-CONTs that exist.
+    $display("apb: registers of T-CONTs %0d to 31", m.us_tconts);
+    for (int c = 0; c < 4; c++) begin
+      for (int q = m.us_tconts; q < 32; q++) begin
+        if (q % 4 == c || q == m.us_tconts || q == 15 || q == 16 || q == 31) begin
+          for (int field = 0; field < 4; field++) begin
+            apb(1'b0, channel_register(c, 16'h200 + 4 * q + field), '0, 1, 1'b1, '0, '0);
+            apb(1'b1, channel_register(c, 16'h200 + 4 * q + field), 32'hffffffff, 1, 1'b1, '0, '0);
+          end
+        end
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int q = 0; q < m.us_tconts; q++) begin
+        apb_check(channel_register(c, 16'h200 + 4 * q), tcont_alloc_value(c, q));
+        apb_check(channel_register(c, 16'h201 + 4 * q), tcont_port_value(c, q));
       end
     end
 
@@ -1935,6 +2331,10 @@ module ponagg_tb;
       "small": test_small();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "cases": begin
+        start_block();
+        test_cases();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", core_cycle);

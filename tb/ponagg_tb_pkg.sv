@@ -104,6 +104,10 @@ package ponagg_tb_pkg;
   localparam int SLOT_EMPTY = -1;
   localparam int US_COMPLETE_CYCLES = 16;
 
+  // T-CONT count that the design is built with, and the chunk places that the rules give each queue
+  localparam int TCONT_COUNT = 8;
+  localparam int TCONT_PLACES = 512 / TCONT_COUNT / 5;
+
   // Reference model of the whole block, with its stimulus and checkers
   class ponagg_model;
 
@@ -133,8 +137,9 @@ package ponagg_tb_pkg;
       ds_first_cycle = -1;
       ds_last_cycle = -1;
       ds_words_sent = 0;
-      us_tconts = 16;
-      us_places = 6;
+      us_tconts = TCONT_COUNT;
+      us_places = TCONT_PLACES;
+      fail_context = "";
       sdu_counter = 0;
       ingress_gap_percent = 0;
       egress_latency_limit = 0;
@@ -162,9 +167,12 @@ package ponagg_tb_pkg;
       core_reset();
     endfunction
 
+    // Text put before every failure, naming the case being replayed
+    string fail_context;
+
     function void fail(string message);
       errors++;
-      $display("BENCH FAIL cycle %0d: %s", now, message);
+      $display("BENCH FAIL cycle %0d: %s%s", now, fail_context, message);
     endfunction
 
     function logic [31:0] rand32(int stream);
@@ -209,6 +217,8 @@ package ponagg_tb_pkg;
         egress_packet_bad[x] = 1'b0;
         egress_packet_bytes[x] = 0;
         egress_last_fragment[x] = -1;
+        egress_numbers[x].delete();
+        egress_log[x].delete();
       end
       model_lost_events = 0;
       model_late = 0;
@@ -583,6 +593,8 @@ package ponagg_tb_pkg;
     longint egress_lost_packets;
     longint carried_bytes;
     longint egress_last_cycle;
+    int egress_numbers [256][$];
+    string egress_log [256][$];
 
     function void egress_beat(logic [127:0] tdata, logic [15:0] tkeep, logic tlast, logic [7:0] tid, logic tuser);
       int c;
@@ -633,6 +645,7 @@ package ponagg_tb_pkg;
         end
         egress_offset[c]++;
         if (egress_offset[c] == fragments[egress_fragment[c]].length) begin
+          egress_numbers[c].push_back(fragments[egress_fragment[c]].seq);
           egress_last_fragment[c] = egress_fragment[c];
           egress_packet_bytes[c] += fragments[egress_fragment[c]].xgem_bytes;
           egress_fragment[c] = -1;
@@ -664,6 +677,8 @@ package ponagg_tb_pkg;
           end
         end
         egress_packets++;
+        egress_log[c].push_back(packet_text(egress_numbers[c], tuser));
+        egress_numbers[c].delete();
         if (tuser) egress_lost_packets++;
         if (egress_last_fragment[c] >= 0 && !tuser) begin
           longint latency;
@@ -680,6 +695,14 @@ package ponagg_tb_pkg;
       end
       egress_beats++;
       egress_last_cycle = now;
+    endfunction
+
+    // Write a packet as its sequence numbers and tuser[0]
+    function string packet_text(int numbers [$], bit lost);
+      string text;
+      text = "";
+      foreach (numbers[k]) text = {text, $sformatf("%0d ", numbers[k])};
+      return {text, $sformatf("tuser %0d", lost)};
     endfunction
 
     // Name the fragment and offset whose bytes match a wrong beat, to help the diagnosis
@@ -906,10 +929,12 @@ package ponagg_tb_pkg;
     int ingress_drops_expected;
     beat_t ingress_queue [$];
     int ingress_gap_percent;
+    int credits_seen [4];
 
     // Forget the queues and T-CONT registers, as a core reset does
     function void upstream_reset();
       for (int c = 0; c < 4; c++) begin
+        credits_seen[c] = 0;
         for (int q = 0; q < 32; q++) begin
           tc_valid[c][q] = 1'b0;
           tc_alloc[c][q] = '0;
@@ -1055,6 +1080,7 @@ package ponagg_tb_pkg;
     // chunk held once the credits of dropped beats are back: the partition frees a place when the
     // chunk's last data word is read for sending, which can be before its bytes leave on us_data.
     function void credit_return(int c, int q);
+      credits_seen[c]++;
       if (q >= us_tconts) begin
         fail($sformatf("credit for channel %0d queue %0d, which does not exist", c, q));
         return;

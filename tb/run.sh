@@ -2,6 +2,7 @@
 # Build the top-level testbench and run it
 #   tb/run.sh                      build, then run every test
 #   tb/run.sh +test=workload ...   build, then run one plusargs entry
+#   tb/run.sh +test=cases          build, then replay the cases under tests/cases alone
 set -e
 cd "$(dirname "$0")/.."
 
