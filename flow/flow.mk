@@ -7,8 +7,8 @@ $(if $(RESTORED_DATES),$(info $(RESTORED_DATES)))
 
 FLOW_BUILD := build/flow
 NUM_CORES ?= 8
-TCONT_COUNT ?= 16
-FLOW_VARIANT ?= $(if $(filter 16,$(TCONT_COUNT)),base,tcont$(TCONT_COUNT))
+TCONT_COUNT ?= 8
+FLOW_VARIANT ?= $(if $(filter 8,$(TCONT_COUNT)),base,tcont$(TCONT_COUNT))
 
 # Leave the stage reports out of CI, which judges the databases by its own checks
 export SKIP_REPORT_METRICS ?= $(if $(CI),1,0)
@@ -147,11 +147,10 @@ $(CHANNEL_VARIANTS)/eco2/6_final.odb: $(CHANNEL_VARIANTS)/eco/6_final.odb
 $(CHANNEL_FINAL_ODB): $(CHANNEL_VARIANTS)/eco2/6_final.odb
 	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco2,eco3,)
 
-# Top: five rounds, the first with its scan ports buffered, the second with a
-# reset buffer for each partition, the last two with the slow nets of failing
-# paths buffered
+# Top: three rounds, the first with its scan ports buffered, the later two
+# with the slow nets of failing paths buffered
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco5
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 
 top-eco: top-final
@@ -160,29 +159,29 @@ top-eco: top-final
 $(TOP_VARIANTS)/eco/6_final.odb: $(TOP_VARIANTS)/base/6_final.odb flow/lib/eco.tcl
 	$(call eco_round,ponagg,$(TOP_ORFS),base,eco,'ECO_BUFFER_PORTS=scan_[io]*')
 
-$(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb flow/ponagg/reset_tree.tcl
-	$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,'ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/reset_tree.tcl')
+$(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb
+	$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,ECO_SLOW_SLEW=0.6)
 
-$(TOP_VARIANTS)/eco3/6_final.odb: $(TOP_VARIANTS)/eco2/6_final.odb
-	$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,)
+$(TOP_FINAL_ODB): $(TOP_VARIANTS)/eco2/6_final.odb
+	$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,ECO_SLOW_SLEW=0.6)
 
-$(TOP_VARIANTS)/eco4/6_final.odb: $(TOP_VARIANTS)/eco3/6_final.odb
-	$(call eco_round,ponagg,$(TOP_ORFS),eco3,eco4,ECO_SLOW_SLEW=0.6)
+# Views of the partition for the top: LEF, Liberty at each corner from
+# sign-off's extraction of that corner, each written in a session of its own,
+# and the GDS
+CHANNEL_VIEW_SPEF := build/signoff/ponagg_channel.eco3/parasitics
 
-$(TOP_FINAL_ODB): $(TOP_VARIANTS)/eco4/6_final.odb
-	$(call eco_round,ponagg,$(TOP_ORFS),eco4,eco5,ECO_SLOW_SLEW=0.6)
-
-# Views of the partition for the top: LEF, Liberty at each corner written in a
-# session of its own, and the GDS
 channel-views: channel-eco
 	$(MAKE) --no-print-directory $(CHANNEL_VIEWS)/ponagg_channel.lef
 
 $(CHANNEL_VIEWS)/ponagg_channel.lef: $(CHANNEL_FINAL_ODB) flow/lib/views.tcl
-	mkdir -p $(CHANNEL_VIEWS)
-	for corner in fast typ slow; do \
-	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner SDC_FILE=$(CURDIR)/constraints/ponagg_channel/func.sdc \
-	    VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_ECO_RESULTS)/6_final.spef \
+	mkdir -p $(CHANNEL_VIEWS) build/signoff
+	sed 's|/ponagg_channel/[a-z0-9]*/6_final|/ponagg_channel/eco3/6_final|' signoff/ponagg_channel.toml \
+	  > build/signoff/ponagg_channel.eco3.toml
+	$(SIGNOFF) run build/signoff/ponagg_channel.eco3.toml --only parasitics --out build/signoff/ponagg_channel.eco3 -j $(NUM_CORES)
+	for corner in fast:fast_1p32V_m40C typ:typ_1p20V_25C slow:slow_1p08V_125C; do \
+	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$${corner%%:*} \
+	    CORNERS=$${corner%%:*} SDC_FILE=$(CURDIR)/constraints/ponagg_channel/func.sdc \
+	    VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_VIEW_SPEF)/$${corner#*:}.spef \
 	    VIEW_DIR=$(CURDIR)/$(CHANNEL_VIEWS) || exit 1; \
 	done
 	cp $(CHANNEL_ECO_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ponagg_channel.gds

@@ -13,3 +13,7 @@ unset_case_analysis [get_ports scan_en]
 # registers' scan inputs through a core-clock input delay, a crossing that only
 # test mode has, and repair spent its passes there (-1.9 ns at the clock tree).
 set_false_path -setup -from [get_ports scan_en]
+
+# Repair slow nets in placement and global route. The library allows 2.5 ns,
+# at which a weak gate on a long net costs a critical path about 1 ns.
+set_max_transition 0.75 [current_design]

@@ -7,6 +7,9 @@ set core [$block getCoreArea]
 set core_y2 [to_um [$core yMax]]
 set clock_net [$block findNet core_clk]
 
+# Give each partition's reset pin a strong buffer of its own, ahead of the tree
+source $::env(BLOCK_DIR)/reset_tree.tcl
+
 # Take the buffers that placement put on the clock gates' outputs, so that the
 # tree builder sees the gated registers. An empty list would strip every buffer.
 proc buffers_below {net} {
