@@ -1,4 +1,4 @@
-# Setup slack drift between flow stages
+# Setup margins by stage, from the drift to sign-off's extraction
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -9,158 +9,131 @@ proc setting {name default} {
 
 set design [setting LEVEL ponagg_channel]
 if {$design ni {ponagg ponagg_channel}} { error "LEVEL must be ponagg or ponagg_channel, not $design" }
-set variant [setting FLOW_VARIANT base]
-set results [setting RESULTS $root/build/flow/$design/results/ihp-sg13g2/$design/$variant]
-set out_dir [setting MARGIN_DIR $root/build/margins/$design]
-set stages {place cts grt final}
-set stage [setting STAGE ""]
-file mkdir $out_dir
-
-# Time one stage in its own session and write every endpoint's setup slack
-if {$stage ne ""} {
-  set odb [dict get {place PLACE_ODB cts CTS_ODB grt GRT_ODB final FINAL_ODB} $stage]
-  set odb $::env($odb)
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-
-  read_db $odb
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set name [$master getName]
-      if {[string match RM_IHPSG13_* $name]} {
-        read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
-      } elseif {$name eq "ponagg_channel"} {
-        read_liberty [setting CHANNEL_VIEWS $root/build/flow/ponagg_channel/views/$variant]/ponagg_channel_slow.lib
-      }
-    }
-  }
-
-  # Estimate or read the parasitics as the flow does at this stage
-  source [setting LAYER_RC $platform/setRC.tcl]
-  switch $stage {
-    place - cts { estimate_parasitics -placement }
-    grt {
-      if {![grt::have_routes]} { error "$odb holds no global routes" }
-      estimate_parasitics -global_routing
-    }
-    final {
-      sta::redirect_string_begin
-      read_spef $::env(FINAL_SPEF)
-      set skipped [regexp -all -inline -line {^.*(?:Warning|Error).*$} [sta::redirect_string_end]]
-      if {[llength $skipped]} { error "[llength $skipped] lines of $::env(FINAL_SPEF) were not read: [lindex $skipped 0]" }
-    }
-  }
-
-  # Keep the clocks ideal until the tree is built
-  set clock_tree_built [expr {$stage ne "place"}]
-  read_sdc [setting SDC $root/constraints/$design/func.sdc]
-  if {$clock_tree_built} { set_propagated_clock [all_clocks] }
-
-  # Take the totals first, since a later update frees the paths found
-  set table [open $out_dir/$stage.csv w]
-  puts $table [format "# wns %.4f tns %.4f" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
-  set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
-  foreach path_end $ends {
-    puts $table "[get_full_name [get_property $path_end endpoint]],[get_property $path_end slack]"
-  }
-  close $table
-  puts "stage_margins: $stage, [llength $ends] endpoints written to $out_dir/$stage.csv"
-  exit 0
-}
-
-# Find each stage's database
-set inputs [dict create \
-  place [setting PLACE_ODB [lindex [glob -nocomplain $results/3_6_place_repair_timing.odb $results/3_place.odb] 0]] \
-  cts [setting CTS_ODB $results/4_cts.odb] \
-  grt [setting GRT_ODB [lindex [glob -nocomplain $results/5_1_grt.odb $results/5_grt.odb] 0]] \
-  final [setting FINAL_ODB $results/6_final.odb]]
-set final_spef [setting FINAL_SPEF $results/6_final.spef]
-set missing 0
-dict for {name file} $inputs {
-  if {$file eq "" || ![file readable $file]} { puts "stage_margins: FAIL missing $name database [expr {$file eq "" ? "in $results" : $file}]"; incr missing }
-}
-if {![file readable $final_spef]} { puts "stage_margins: FAIL missing $final_spef"; incr missing }
-if {$missing} { exit 1 }
-
-# Run each stage in its own session
-foreach key $stages env_name {PLACE_ODB CTS_ODB GRT_ODB FINAL_ODB} { set ::env($env_name) [dict get $inputs $key] }
-set ::env(FINAL_SPEF) $final_spef
+set out_dir [setting CORRELATION_DIR $root/build/correlation/$design]
+set layer_rc [setting LAYER_RC $root/flow/$design/layer_rc.tcl]
+set margins_out [setting MARGINS_OUT $root/flow/$design/margins.tcl]
+set threads [setting THREADS 3]
+set stages {place cts grt}
 set ::env(LEVEL) $design
-set ::env(MARGIN_DIR) $out_dir
-foreach name $stages {
-  puts "stage_margins: timing $name, [dict get $inputs $name]"
-  set started [clock seconds]
-  set ::env(STAGE) $name
-  if {[catch {exec openroad -threads [setting THREADS 3] -no_splash -exit [info script] >@ stdout 2>@ stderr} message]} {
-    puts "stage_margins: FAIL $name session: $message"
+set ::env(CORRELATION_DIR) $out_dir
+set ::env(LAYER_RC) $layer_rc
+
+# Check that the fit has left its table and the routed layout's slacks
+foreach file [list $layer_rc $out_dir/routed_slacks.csv] {
+  if {![file readable $file]} {
+    puts "stage_margins: FAIL missing $file, which make correlation writes"
     exit 1
   }
-  puts "stage_margins: $name took [expr {[clock seconds] - $started}] s"
+}
+
+# Time the final layout in sign-off's extraction, unless the correlation has
+if {![file readable $out_dir/final_slacks.csv] || ![file readable $out_dir/final_layout.txt]} {
+  puts "stage_margins: timing the final layout in sign-off's extraction"
+  set ::env(STEP) reference
+  if {[catch {exec openroad -threads $threads -no_splash -exit $root/scripts/correlation.tcl >@ stdout 2>@ stderr}]} {
+    puts "stage_margins: FAIL the final layout could not be timed"
+    exit 1
+  }
+}
+
+# Estimate each stage with the fitted RC and compare its worst endpoints with
+# sign-off's slack, or the routed layout's where a later step changed the path.
+# The share within the window is held by make correlation, not here.
+set ::env(STEP) compare
+set ::env(REQUIRED_SHARE) 0
+foreach stage $stages {
+  set ::env(STAGE) $stage
+  file delete $out_dir/comparison_$stage.csv
+  catch {exec openroad -threads $threads -no_splash -exit $root/scripts/correlation.tcl} output
+  foreach line [split $output \n] {
+    if {[string match "correlation: *" $line] && ![string match "correlation:   *" $line]} { puts $line }
+  }
+  if {![file readable $out_dir/comparison_$stage.csv]} {
+    puts "stage_margins: FAIL no comparison written at $stage"
+    exit 1
+  }
 }
 unset ::env(STAGE)
 
-# Read the slacks back
-set summary {}
-set slacks {}
-foreach name $stages {
-  set stream [open $out_dir/$name.csv]
-  regexp {wns (\S+) tns (\S+)} [gets $stream] -> wns tns
-  dict set summary $name [list $wns $tns]
-  set found {}
-  while {[gets $stream line] >= 0} {
-    lassign [split $line ,] endpoint slack
-    dict set found $endpoint $slack
-  }
-  close $stream
-  dict set slacks $name $found
-}
-
-# Measure the drop of each stage's worst endpoints to the next stage and to the final layout
+# Read each stage's drift, its estimate less sign-off's slack, in ns
 proc percentile {values fraction} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
 }
-set count [setting ENDPOINTS 1000]
 set fraction [setting PERCENTILE 0.95]
-puts [format "stage_margins: %-6s %9s %11s %9s %9s %9s %9s %9s %8s" \
-  stage "WNS ns" "TNS ns" endpoints "next p50" "next p95" "final p50" "final p95" "margin"]
-foreach name $stages next [lrange $stages 1 end] {
-  lassign [dict get $summary $name] wns tns
-  set worst [lrange [dict keys [dict get $slacks $name]] 0 [expr {$count - 1}]]
-  set columns {}
-  foreach later [list $next final] {
-    set drops {}
-    if {$later ne "" && $later ne $name} {
-      foreach endpoint $worst {
-        if {[dict exists $slacks $later $endpoint]} {
-          lappend drops [expr {[dict get $slacks $name $endpoint] - [dict get $slacks $later $endpoint]}]
-        }
-      }
-    }
-    if {[llength $drops]} {
-      lappend columns [format %.3f [percentile $drops 0.5]] [format %.3f [percentile $drops $fraction]]
-    } else {
-      lappend columns - -
-    }
+set margins {}
+puts [format "stage_margins: %-6s %9s %9s %9s %9s %9s %8s" stage endpoints "WNS ns" "drift p50" "drift p95" "drift max" margin]
+foreach stage $stages {
+  set drifts {}
+  set slacks {}
+  set stream [open $out_dir/comparison_$stage.csv]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] name estimate final routed changed reference drift
+    if {$drift eq ""} continue
+    lappend slacks $estimate
+    lappend drifts $drift
   }
-  set margin -
-  if {[lindex $columns 3] ne "-"} { set margin [format %.2f [expr {max(0.0, ceil(100 * [lindex $columns 3]) / 100.0)}]] }
-  puts [format "stage_margins: %-6s %9.3f %11.3f %9d %9s %9s %9s %9s %8s" \
-    $name $wns $tns [llength $worst] {*}$columns $margin]
-}
-puts "stage_margins: drops are the stage's slack minus the later slack over its $count worst endpoints;\
-the margin is the [expr {int(100 * $fraction)}]th percentile of the drop to the final layout, rounded up to 10 ps"
+  close $stream
+  if {[llength $drifts] < 100} {
+    puts "stage_margins: FAIL only [llength $drifts] endpoints compared at $stage"
+    exit 1
+  }
 
-# Hold each stage to the margin set for it, and the final layout to zero
+  # Set the margin to the drift that the given share of endpoints stays within, rounded up to 10 ps
+  set margin [expr {max(0.0, ceil(100 * [percentile $drifts $fraction] - 1e-6) / 100.0)}]
+  dict set margins $stage [format %.2f $margin]
+  puts [format "stage_margins: %-6s %9d %9.3f %+9.3f %+9.3f %+9.3f %8.2f" $stage [llength $drifts] \
+    [tcl::mathfunc::min {*}$slacks] [percentile $drifts 0.5] [percentile $drifts $fraction] \
+    [tcl::mathfunc::max {*}$drifts] $margin]
+}
+puts "stage_margins: drift is a stage's estimated slack less sign-off's over the stage's worst endpoints;\
+the margin is its [expr {int(100 * $fraction)}]th percentile, rounded up to 10 ps"
+
+# Write the table only when it changes, since the flow starts again from the
+# floorplan when a file of the level is newer than its last run
+set text [join [list \
+  "# Setup margins of $design by stage, in ns" \
+  "# Generated by make stage-margins (scripts/stage_margins.tcl); do not edit" \
+  "set ::setup_margin \[dict create [dict map {stage margin} $margins { set margin }]\]"] \n]\n
+set old ""
+if {[file readable $margins_out]} {
+  set stream [open $margins_out]
+  set old [read $stream]
+  close $stream
+}
+if {$old eq $text} {
+  puts "stage_margins: $margins_out is unchanged"
+} else {
+  file mkdir [file dirname $margins_out]
+  set stream [open $margins_out w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "stage_margins: wrote $margins_out"
+}
+
+# Hold each stage's database to its margin, and the final layout to zero
 set failed 0
-set margins [dict merge [setting MARGINS {}] {final 0.0}]
-dict for {name margin} $margins {
-  if {![dict exists $summary $name]} { error "MARGINS names no stage $name" }
-  set wns [lindex [dict get $summary $name] 0]
-  if {$wns < $margin} {
-    puts [format "stage_margins: FAIL %s WNS %.3f ns is under its margin of %.3f ns" $name $wns $margin]
-    incr failed
+set ::env(MARGINS) $margins_out
+foreach stage $stages {
+  set ::env(STAGE) $stage
+  if {[catch {exec openroad -threads $threads -no_splash -exit $root/scripts/stage_check.tcl} output]} { incr failed }
+  foreach line [split $output \n] {
+    if {[string match "stage_check: *" $line]} { puts $line }
   }
 }
-if {$failed} { exit 1 }
-puts "stage_margins: PASS every stage meets its margin ([join [lmap {name margin} $margins {format "%s %s ns" $name $margin}] {, }])"
+set stream [open $out_dir/final_slacks.csv]
+gets $stream
+set worst [lindex [split [gets $stream] ,] end]
+close $stream
+if {$worst < 0} {
+  puts [format "stage_margins: FAIL the final layout's worst setup slack in sign-off's extraction is %.3f ns" $worst]
+  incr failed
+} else {
+  puts [format "stage_margins: the final layout's worst setup slack in sign-off's extraction is %.3f ns" $worst]
+}
+if {$failed} {
+  puts "stage_margins: FAIL $failed of [expr {[llength $stages] + 1}] checks on $design"
+  exit 1
+}
+puts "stage_margins: PASS every stage of $design keeps its margin ([join [lmap {stage margin} $margins { string cat "$stage $margin ns" }] {, }])"

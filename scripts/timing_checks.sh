@@ -17,7 +17,7 @@ run() {
   local started=$SECONDS
   echo "timing_checks: $name"
   set +e
-  "$@" 2>&1 | tee "$log_dir/$name.log" | grep --line-buffered -E '^(flat_timing|clock_tree|correlation|stage_margins):'
+  "$@" 2>&1 | tee "$log_dir/$name.log" | grep --line-buffered -E '^(flat_timing|clock_tree|correlation|stage_margins|stage_check):'
   local codes=("${PIPESTATUS[@]}")
   set -e
   if [ "${codes[0]}" -ne 0 ]; then
@@ -59,15 +59,18 @@ clock_tree() {
   done
 }
 
+# Fit each level's layer RC to sign-off's extraction of its routed layout, time
+# its final layout in sign-off's extraction, and compare the global route's estimate
 correlation() {
   for level in $levels; do
-    run "correlation_${level}_fit" env LEVEL=$level STEP=fit \
-      openroad -threads "$threads" -no_splash -exit scripts/correlation.tcl
-    run "correlation_${level}_compare" env LEVEL=$level STEP=compare \
-      openroad -threads "$threads" -no_splash -exit scripts/correlation.tcl
+    for step in fit reference compare; do
+      run "correlation_${level}_$step" env LEVEL=$level STEP=$step \
+        openroad -threads "$threads" -no_splash -exit scripts/correlation.tcl
+    done
   done
 }
 
+# Derive each stage's setup margin from the drift, and hold each stage to it
 stage_margins() {
   for level in $levels; do
     run "margins_$level" env LEVEL=$level THREADS="$threads" tclsh scripts/stage_margins.tcl
