@@ -5,9 +5,12 @@ export TMPDIR := /tmp
 
 SIGNOFF ?= signoff
 JOBS ?= 8
+comma := ,
+MUTANT_JOBS ?= $(JOBS)
 LEVELS := ponagg_channel ponagg
 
-.PHONY: all ci bench mutants coverage early model signoff clean topmetal2 topmetal2-cases four-state four-state-cases feed-points \
+.PHONY: all ci ci-checks bench mutants coverage early early-channel early-top model signoff signoff-channel \
+  signoff-top handoff clean topmetal2 topmetal2-cases four-state four-state-final four-state-cases feed-points \
   scan-shift scan-shift-placed scan-shift-cases flat-timing clock-tree correlation stage-margins
 
 all: ci
@@ -17,37 +20,50 @@ include flow/flow.mk
 
 # Function checks on the sources
 bench:
-	$(SIGNOFF) run signoff/ponagg.toml --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+	$(call check,bench,$(SIGNOFF) run signoff/ponagg.toml --only lock$(comma)design$(comma)bench \
+	  --out build/signoff/bench -j $(JOBS))
 
 mutants:
-	$(SIGNOFF) run signoff/ponagg.toml --only mutants --out build/signoff/mutants -j $(JOBS)
+	$(call check,mutants,$(SIGNOFF) run signoff/ponagg.toml --only mutants --out build/signoff/mutants -j $(MUTANT_JOBS))
 
 coverage:
-	$(SIGNOFF) run signoff/ponagg.toml --only coverage --out build/signoff/coverage -j $(JOBS)
+	$(call check,coverage,$(SIGNOFF) run signoff/ponagg.toml --only coverage --out build/signoff/coverage -j $(JOBS))
 
 # Constraint checks on the placed partition and the synthesized top
-early: channel-place top-synth
-	$(SIGNOFF) run signoff/ponagg_channel.toml --early $(CHANNEL_PLACED_ODB) --out build/signoff/ponagg_channel.early -j $(JOBS)
-	$(SIGNOFF) run signoff/ponagg.toml --early $(TOP_SYNTH_V) --out build/signoff/ponagg.early -j $(JOBS)
+early: early-channel early-top
+
+early-channel: $(CHANNEL_STAGES)/place.done
+	$(call check,early-channel,$(SIGNOFF) run signoff/ponagg_channel.toml --early $(CHANNEL_PLACED_ODB) \
+	  --out build/signoff/ponagg_channel.early -j $(JOBS))
+
+early-top: top-synth
+	$(call check,early-top,$(SIGNOFF) run signoff/ponagg.toml --early $(TOP_SYNTH_V) \
+	  --out build/signoff/ponagg.early -j $(JOBS))
 
 # TopMetal2 wide-line spacing (TM2.bR) on the top's final layout, and the
 # check's own cases
 TOPMETAL2_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
-topmetal2:
-	$(PYTHON_EXE) scripts/topmetal2_spacing.py $(TOPMETAL2_GDS) ponagg
+topmetal2: $(if $(filter $(TOP_ECO_RESULTS)/6_final.gds,$(TOPMETAL2_GDS)),top-eco)
+	$(call check,topmetal2,$(PYTHON_EXE) scripts/topmetal2_spacing.py $(TOPMETAL2_GDS) ponagg)
 
 topmetal2-cases:
-	bash tests/cases/topmetal2_cases.sh build/topmetal2/cases
+	$(call check,topmetal2-cases,bash tests/cases/topmetal2_cases.sh build/topmetal2/cases)
 
 # Four-state simulation: no control output unknown after reset, at both levels.
 # Give the layout's netlists to run it on the final design.
 FOUR_STATE_CHANNEL_V ?= $(CHANNEL_RESULTS)/1_2_yosys.v
 FOUR_STATE_TOP_V ?= $(TOP_SYNTH_V)
-four-state:
-	scripts/four_state.sh $(FOUR_STATE_CHANNEL_V) $(FOUR_STATE_TOP_V)
+FOUR_STATE_SYNTH := $(if $(filter $(CHANNEL_RESULTS)/1_2_yosys.v,$(FOUR_STATE_CHANNEL_V)),channel-synth) \
+  $(if $(filter $(TOP_SYNTH_V),$(FOUR_STATE_TOP_V)),top-synth)
+four-state: $(FOUR_STATE_SYNTH)
+	$(call check,four-state,scripts/four_state.sh $(FOUR_STATE_CHANNEL_V) $(FOUR_STATE_TOP_V))
 
-four-state-cases:
-	tests/cases/four_state_reset_tied.sh $(FOUR_STATE_CHANNEL_V) $(FOUR_STATE_TOP_V)
+four-state-cases: $(FOUR_STATE_SYNTH)
+	$(call check,four-state-cases,tests/cases/four_state_reset_tied.sh $(FOUR_STATE_CHANNEL_V) $(FOUR_STATE_TOP_V))
+
+four-state-final: channel-eco top-eco
+	$(call check,four-state-final,FOUR_STATE_WORK=build/four_state_final \
+	  scripts/four_state.sh $(CHANNEL_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.v)
 
 # Scan shift through every chain, by default on the final databases. CI runs
 # the partition's placed chains, and once with a chain broken on purpose.
@@ -55,69 +71,137 @@ SCAN_CHANNEL_ODB ?= $(CHANNEL_FINAL_ODB)
 SCAN_CHANNEL_CHAINS ?= $(CHANNEL_WORK)/reports/ihp-sg13g2/ponagg_channel/$(FLOW_VARIANT)/scan_chains.txt
 SCAN_TOP_ODB ?= $(TOP_FINAL_ODB)
 SCAN_TOP_CHAINS ?= $(TOP_WORK)/reports/ihp-sg13g2/ponagg/$(FLOW_VARIANT)/scan_chains.txt
-scan-shift:
-	scripts/scan_shift.sh --channel-odb $(SCAN_CHANNEL_ODB) --channel-chains $(SCAN_CHANNEL_CHAINS) \
-	  --top-odb $(SCAN_TOP_ODB) --top-chains $(SCAN_TOP_CHAINS) --out build/scan_shift --jobs 3
+scan-shift: $(if $(filter $(CHANNEL_FINAL_ODB),$(SCAN_CHANNEL_ODB)),channel-eco) \
+  $(if $(filter $(TOP_FINAL_ODB),$(SCAN_TOP_ODB)),top-eco)
+	$(call check,scan-shift,scripts/scan_shift.sh --channel-odb $(SCAN_CHANNEL_ODB) \
+	  --channel-chains $(SCAN_CHANNEL_CHAINS) --top-odb $(SCAN_TOP_ODB) --top-chains $(SCAN_TOP_CHAINS) \
+	  --out build/scan_shift --jobs 3)
 
-scan-shift-placed:
-	scripts/scan_shift.sh --level ponagg_channel --channel-odb $(CHANNEL_PLACED_ODB) \
-	  --channel-chains $(SCAN_CHANNEL_CHAINS) --out build/scan_shift_placed --jobs 1
+scan-shift-placed: $(CHANNEL_STAGES)/place.done
+	$(call check,scan-shift-placed,scripts/scan_shift.sh --level ponagg_channel --channel-odb $(CHANNEL_PLACED_ODB) \
+	  --channel-chains $(SCAN_CHANNEL_CHAINS) --out build/scan_shift_placed --jobs 1)
 
-scan-shift-cases:
-	@if scripts/scan_shift.sh --level ponagg_channel --channel-odb $(CHANNEL_PLACED_ODB) \
-	    --channel-chains $(SCAN_CHANNEL_CHAINS) --out build/scan_shift_broken --jobs 1 --break ponagg_channel:1; then \
-	  echo "scan-shift-cases: FAIL a broken chain passed"; exit 1; \
-	else echo "scan-shift-cases: the broken chain fails, as it must"; fi
+SCAN_BROKEN = { if scripts/scan_shift.sh --level ponagg_channel --channel-odb $(CHANNEL_PLACED_ODB) \
+    --channel-chains $(SCAN_CHANNEL_CHAINS) --out build/scan_shift_broken --jobs 1 --break ponagg_channel:1; then \
+  echo "scan-shift-cases: FAIL a broken chain passed"; false; \
+  else echo "scan-shift-cases: the broken chain fails, as it must"; fi; }
+scan-shift-cases: $(CHANNEL_STAGES)/place.done
+	$(call check,scan-shift-cases,$(SCAN_BROKEN))
 
 # Timing across the hierarchy on the routed levels: flat setup and hold, clock
 # insertion and skew, layer RC fitted to extraction, and each stage's drift
 flat-timing clock-tree correlation stage-margins:
-	scripts/timing_checks.sh $@
+	$(call check,$@,scripts/timing_checks.sh $@)
 
 # Supply feed points from the top's power grid, compared with the [power] table
 # at the end of each level's sign-off configuration
 FEED_POINTS := $(FLOW_BUILD)/feed_points
-feed-points:
-	mkdir -p $(FEED_POINTS)
-	FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_INSTANCE=u_channel0 FEED_OUT=$(FEED_POINTS)/ponagg_channel.toml \
-	  openroad -no_splash -exit scripts/feed_points.tcl
-	FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_INSTANCE= FEED_OUT=$(FEED_POINTS)/ponagg.toml \
-	  openroad -no_splash -exit scripts/feed_points.tcl
-	@status=0; for level in ponagg_channel ponagg; do \
-	  if diff -q <(sed -n '/^sources.VDD/,$$p' $(FEED_POINTS)/$$level.toml) \
-	      <(sed -n '/^sources.VDD/,$$p' signoff/$$level.toml) >/dev/null; then \
-	    echo "feed-points: signoff/$$level.toml matches the top's grid"; \
-	  else echo "feed-points: FAIL signoff/$$level.toml differs from $(FEED_POINTS)/$$level.toml"; status=1; fi; \
-	done; exit $$status
+FEED_COMPARE = status=0; for level in ponagg_channel ponagg; do \
+    if diff -q <(sed -n '/^sources.VDD/,$$p' $(FEED_POINTS)/$$level.toml) \
+        <(sed -n '/^sources.VDD/,$$p' signoff/$$level.toml) >/dev/null; then \
+      echo "feed-points: signoff/$$level.toml matches the top's grid"; \
+    else echo "feed-points: FAIL signoff/$$level.toml differs from $(FEED_POINTS)/$$level.toml"; status=1; fi; \
+  done; [ $$status = 0 ]
+feed-points: top-floorplan
+	$(call check,feed-points,mkdir -p $(FEED_POINTS) && \
+	  FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_INSTANCE=u_channel0 FEED_OUT=$(FEED_POINTS)/ponagg_channel.toml \
+	    openroad -no_splash -exit scripts/feed_points.tcl && \
+	  FEED_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_INSTANCE= FEED_OUT=$(FEED_POINTS)/ponagg.toml \
+	    openroad -no_splash -exit scripts/feed_points.tcl && \
+	  { $(FEED_COMPARE); })
 
-# Every level from the sources to GDS, then the sign-off command on each and the
-# project's own scripts on the final layouts. Each step runs, and the target
-# fails at the end if any did.
-SIGNOFF_STEPS := \
-  "$(SIGNOFF) run signoff/ponagg_channel.toml -j $(JOBS)" \
-  "$(SIGNOFF) run signoff/ponagg.toml -j $(JOBS)" \
-  "$(MAKE) --no-print-directory check-floorplan top-check-floorplan feed-points" \
-  "$(MAKE) --no-print-directory four-state FOUR_STATE_CHANNEL_V=$(CHANNEL_ECO_RESULTS)/6_final.v FOUR_STATE_TOP_V=$(TOP_ECO_RESULTS)/6_final.v" \
-  "$(MAKE) --no-print-directory scan-shift" \
-  "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory clock-tree" \
-  "$(MAKE) --no-print-directory correlation" \
-  "$(MAKE) --no-print-directory stage-margins" \
-  "$(MAKE) --no-print-directory topmetal2"
-signoff: channel-views top-eco
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if ! bash -c "$$step"; then echo "signoff: FAILED $$step"; failed=$$((failed + 1)); fi; \
+# Sign-off command on each routed level
+signoff-channel: channel-eco
+	$(call check,signoff-channel,$(SIGNOFF) run signoff/ponagg_channel.toml -j $(JOBS))
+
+signoff-top: top-eco
+	$(call check,signoff-top,$(SIGNOFF) run signoff/ponagg.toml -j $(JOBS))
+
+# Hand-off views of each level from its final database and the extraction of
+# its last sign-off run
+HANDOFF := build/handoff
+HANDOFF_LEVELS := ponagg_channel:$(CHANNEL_FINAL_ODB) ponagg:$(TOP_FINAL_ODB)
+HANDOFF_RUNS = status=0; for entry in $(HANDOFF_LEVELS); do \
+    HANDOFF_ODB=$(CURDIR)/$${entry\#*:} HANDOFF_BLOCK_VIEWS=$(CURDIR)/$(CHANNEL_VIEWS) \
+      scripts/handoff.sh $${entry%%:*} $(HANDOFF)/$${entry%%:*} || status=1; \
+  done; [ $$status = 0 ]
+handoff: channel-eco top-eco
+	$(call check,handoff,{ $(HANDOFF_RUNS); })
+
+# Every level from the sources to GDS, then the sign-off command on each, the
+# hand-off and the project's own scripts on the final layouts. Each step runs,
+# unless the flow of a level that it reads failed, and the target fails at the
+# end if any step failed or did not run. Every stage and step that runs adds
+# its wall time to build/signoff_times.csv.
+SIGNOFF_TIMES := build/signoff_times.csv
+SIGNOFF_LEVELS := channel:channel-views top:top-eco
+SIGNOFF_STEPS := channel:signoff-channel top:signoff-top top:handoff channel:channel-check channel:check-floorplan \
+  top:top-check top:top-check-floorplan top:feed-points top:four-state-final top:scan-shift top:flat-timing \
+  top:clock-tree top:correlation top:stage-margins top:topmetal2
+signoff:
+	@mkdir -p build && echo "stage,seconds,status" > $(SIGNOFF_TIMES)
+	@export STAGE_TIMES=$(CURDIR)/$(SIGNOFF_TIMES); built=""; failed=""; \
+	for entry in $(SIGNOFF_LEVELS); do \
+	  if [ -n "$$failed" ]; then echo "signoff: $${entry#*:} not run"; failed="$$failed $${entry#*:}"; \
+	  elif $(MAKE) --no-print-directory $${entry#*:}; then built="$$built $${entry%%:*}"; \
+	  else failed="$$failed $${entry#*:}"; fi; \
 	done; \
-	echo "signoff: $$failed steps failed"; test $$failed -eq 0
+	for entry in $(SIGNOFF_STEPS); do \
+	  level=$${entry%%:*}; step=$${entry#*:}; \
+	  if [[ " $$built " != *" $$level "* ]]; then \
+	    echo "signoff: $$step not run, since the $$level flow failed"; \
+	    echo "$$step,0,not run" >> $$STAGE_TIMES; failed="$$failed $$step"; \
+	  elif ! $(MAKE) --no-print-directory $$step; then \
+	    failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: every step passed, times in $(SIGNOFF_TIMES)"
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model model
 
-# What CI runs on every landing
-ci: bench mutants coverage early check-floorplan four-state four-state-cases scan-shift-placed scan-shift-cases \
-  topmetal2-cases
+# What CI runs on every landing, in three lanes side by side within CI_THREADS:
+# the partition's flow and the checks on its placement, the mutants, and the
+# other checks one after another. The checks on the placement wait for the
+# mutants as well, and then share their threads.
+CI_THREADS ?= 15
+ci_share = $(shell share=$$(( $(1) )); echo $$(( share < 1 ? 1 : share )))
+CI_MUTANT_THREADS = $(call ci_share,$(CI_THREADS) / 2)
+CI_FLOW_THREADS = $(call ci_share,($(CI_THREADS) - $(CI_MUTANT_THREADS) + 1) / 2)
+CI_CHECK_THREADS = $(call ci_share,$(CI_THREADS) - $(CI_MUTANT_THREADS) - $(CI_FLOW_THREADS))
+CI_EARLY_THREADS = $(call ci_share,$(CI_FLOW_THREADS) + $(CI_MUTANT_THREADS) - 4)
+CI_TIMES := build/ci_times.csv
+CI_CHECKS := bench mutants coverage channel-check early-channel early-top check-floorplan four-state four-state-cases \
+  scan-shift-placed scan-shift-cases topmetal2-cases
+ci:
+	@mkdir -p build && echo "stage,seconds,status" > $(CI_TIMES)
+	@echo "ci: $(CI_THREADS) threads, flow $(CI_FLOW_THREADS), mutants $(CI_MUTANT_THREADS)," \
+	  "other checks $(CI_CHECK_THREADS), then $(CI_EARLY_THREADS) for the early run on the placement"
+	-STAGE_TIMES=$(CURDIR)/$(CI_TIMES) $(MAKE) --no-print-directory -k -j 8 ci-checks CI=1 CI_KEEP_GOING=1 \
+	  NUM_CORES=$(CI_FLOW_THREADS) MUTANT_JOBS=$(CI_MUTANT_THREADS) JOBS=$(CI_CHECK_THREADS)
+	@for name in $(CI_CHECKS); do \
+	  grep -q "^$$name," $(CI_TIMES) || echo "$$name,0,not run" >> $(CI_TIMES); \
+	done; \
+	echo "ci,$$(($$(date +%s) - $(shell date +%s))),total" >> $(CI_TIMES); \
+	column -s, -t $(CI_TIMES) || cat $(CI_TIMES); \
+	failed=$$(awk -F, 'NR > 1 && $$3 != "pass" && $$3 != "total" { printf " %s", $$1 }' $(CI_TIMES)); \
+	if [ -n "$$failed" ]; then echo "ci: FAIL$$failed"; exit 1; fi; \
+	echo "ci: every check passed"
+
+ci-checks: $(CI_CHECKS)
+
+ifneq ($(filter ci-checks,$(MAKECMDGOALS)),)
+bench: | top-synth
+coverage: | bench
+early-top: | coverage
+four-state: | early-top
+four-state-cases: | four-state
+topmetal2-cases: | four-state-cases
+channel-check early-channel check-floorplan scan-shift-placed scan-shift-cases: | mutants
+early-channel: override JOBS = $(CI_EARLY_THREADS)
+endif
 
 clean:
 	rm -rf build/*

@@ -1,19 +1,17 @@
 # Flow stages for the channel partition and the top
 
-# Date unchanged sources back to their last commit, so that a new checkout
-# does not start every stage of a kept build folder again
-RESTORED_DATES := $(shell python3 scripts/restore_mtime.py 2>&1 || echo "restore_mtime: skipped")
-$(if $(RESTORED_DATES),$(info $(RESTORED_DATES)))
-
 FLOW_BUILD := build/flow
 NUM_CORES ?= 8
 TCONT_COUNT ?= 8
 FLOW_VARIANT ?= $(if $(filter 8,$(TCONT_COUNT)),base,tcont$(TCONT_COUNT))
+PYTHON_EXE ?= python3
 
 # Leave the stage reports out of CI, which judges the databases by its own checks
 export SKIP_REPORT_METRICS ?= $(if $(CI),1,0)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Keep each ORFS call serial under make -j, since its do- steps have no
+# dependencies between them
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TCONT_COUNT=$(TCONT_COUNT) FLOW_VARIANT=$(FLOW_VARIANT) \
   FLOW_TECH=$(CURDIR)/$(FLOW_BUILD)/tech
 
@@ -36,72 +34,148 @@ FLOW_TECH_FILES := $(FLOW_BUILD)/tech/cell_lists.mk $(FLOW_BUILD)/tech/make_trac
 
 # Fail on any constraint that names nothing or the wrong kind of port, as the
 # timer reported it in the logs
-define no_unmatched
-	@if grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|not allowed)' $(1); then \
-	  echo "flow: FAIL constraints name objects that do not exist"; exit 1; \
-	else echo "flow: every constraint matches"; fi
-endef
+no_unmatched = { if grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|not allowed)' $(1); then \
+  echo "flow: FAIL constraints name objects that do not exist"; false; \
+  else echo "flow: every constraint matches"; fi; }
 
-.PHONY: flow-tech channel-synth channel-floorplan channel-place channel-check channel-cts channel-grt \
+.PHONY: FORCE flow-tech channel-synth channel-floorplan channel-place channel-check channel-cts channel-grt \
   channel-route channel-final channel-eco channel-paths channel-views channel-size channel-clean \
   top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-check top-paths top-clean \
   check-floorplan top-check-floorplan
 
+# Stage stamps. A stage runs again only when the contents of its inputs or its
+# settings change, never for a file's date, so a new checkout keeps the stages
+# of a build folder. The results of the stage before are inputs, and so are
+# the scripts of the earlier stages, since many of them are read again later.
+STAMP = $(PYTHON_EXE) scripts/content_stamp.py
+
+# Settings given on the command line count too, except those that change no result
+RUN_SETTINGS := JOBS MUTANT_JOBS NUM_CORES CI CI_THREADS CI_KEEP_GOING SIGNOFF PYTHON_EXE STAGE_TIMES \
+  SKIP_REPORT_METRICS FOUR_STATE_% SCAN_% TOPMETAL2_GDS
+FLOW_SETTINGS = $(strip TCONT_COUNT=$(TCONT_COUNT) FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+  $(foreach name,$(filter-out $(RUN_SETTINGS),$(sort $(.VARIABLES))), \
+    $(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
+
+# Run the commands of a stage or check, joined by &&, and add its wall time and
+# result to the times file. Under make -n only print them, since the line runs
+# even then when it holds a make call.
+STAGE_TIMES ?= build/stage_times.csv
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+timed = $(if $(DRY_RUN),@: $(info $(2)),$(timed_run))
+timed_run = @echo "$(1): started"; started=$$(date +%s); \
+  if $(2); then status=pass; else status=fail; fi; \
+  seconds=$$(($$(date +%s) - started)); mkdir -p $(dir $(STAGE_TIMES)); \
+  [ -s $(STAGE_TIMES) ] || echo "stage,seconds,status" > $(STAGE_TIMES); \
+  echo "$(1),$$seconds,$$status" >> $(STAGE_TIMES); \
+  echo "$(1): $$status in $$seconds s"; [ $$status = pass ]
+
+# A check in CI records its failure and lets the other checks go on, and ci
+# fails at the end
+check = $(call timed,$(1),$(2))$(if $(CI_KEEP_GOING), || true)
+
 # Technology set-up from the installed platform
 flow-tech: $(FLOW_TECH_FILES)
 
-$(FLOW_TECH_FILES) &: flow/lib/setup_tech.tcl flow/lib/cell_lists.tcl
+$(FLOW_BUILD)/tech.stamp: FORCE
+	@$(STAMP) $@ --settings 'FLOW_HOME=$(FLOW_HOME)' flow/lib/setup_tech.tcl flow/lib/cell_lists.tcl
+
+$(FLOW_TECH_FILES) &: $(FLOW_BUILD)/tech.stamp
 	tclsh flow/lib/setup_tech.tcl $(FLOW_HOME)/platforms/ihp-sg13g2 $(FLOW_BUILD)/tech
 
-# Start the floorplan again when a script or constraint after synthesis changes.
-# Scripts of the later stages and the checks leave the placement as it is.
+# Scripts of the clock tree and later, which leave the placement as it is
 LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
   flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl
+
+# Channel partition inputs by stage
+CHANNEL_STAGES := $(CHANNEL_WORK)/stages/$(FLOW_VARIANT)
+CHANNEL_VERILOG ?= $(wildcard rtl/common/*.sv rtl/channel/*.sv)
+CHANNEL_SYNTH_INPUTS := $(CHANNEL_VERILOG) constraints/ponagg_channel/flow.sdc flow/ponagg_channel/config.mk \
+  flow/lib/common.mk flow/lib/keep_registers.tcl $(FLOW_BUILD)/tech/cell_lists.mk
 CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg_channel/*)) \
-  constraints/ponagg_channel/func.sdc constraints/ponagg_channel/flow.sdc
-$(CHANNEL_WORK)/$(FLOW_VARIANT).stamp: $(CHANNEL_SCRIPTS) $(FLOW_TECH_FILES)
-	mkdir -p $(CHANNEL_WORK)
-	rm -f $(CHANNEL_RESULTS)/2_* $(CHANNEL_RESULTS)/3_*
+  constraints/ponagg_channel/func.sdc constraints/ponagg_channel/flow.sdc $(FLOW_TECH_FILES)
+CHANNEL_CLOCK_SCRIPTS := $(CHANNEL_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
+  flow/lib/route.mk flow/ponagg_channel/clock.tcl
+CHANNEL_ECO_SCRIPTS := $(CHANNEL_CLOCK_SCRIPTS) flow/lib/eco.tcl signoff/ponagg_channel.limits.toml
+
+# Synthesis of the partition
+channel-synth: $(CHANNEL_STAGES)/synth.done
+
+$(CHANNEL_STAGES)/synth.stamp: FORCE | $(FLOW_TECH_FILES)
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_SYNTH_INPUTS)
+
+$(CHANNEL_STAGES)/synth.done: $(CHANNEL_STAGES)/synth.stamp
+	$(call timed,channel-synth,$(CHANNEL_ORFS) do-yosys-canonicalize do-yosys)
 	touch $@
 
-# Channel partition
-channel-synth: $(FLOW_TECH_FILES)
-	$(CHANNEL_ORFS) synth
+# Floorplan and placement of the partition
+channel-floorplan: $(CHANNEL_STAGES)/floorplan.done
 
-channel-floorplan: channel-synth $(CHANNEL_WORK)/$(FLOW_VARIANT).stamp
-	$(CHANNEL_ORFS) floorplan
+$(CHANNEL_STAGES)/floorplan.stamp: $(CHANNEL_STAGES)/synth.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_SCRIPTS) \
+	  $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_RESULTS)/1_2_yosys.sdc
 
-channel-place: channel-floorplan
-	$(CHANNEL_ORFS) place place_repair_timing
+$(CHANNEL_STAGES)/floorplan.done: $(CHANNEL_STAGES)/floorplan.stamp
+	$(call timed,channel-floorplan,$(CHANNEL_ORFS) do-1_synth do-floorplan)
+	touch $@
+
+channel-place: $(CHANNEL_STAGES)/place.done
 	$(MAKE) --no-print-directory channel-check
 
-channel-check:
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
-	  CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB)
-	$(call no_unmatched,$(CHANNEL_LOGS)/2_1_floorplan.log $(CHANNEL_LOGS)/checks.log)
+$(CHANNEL_STAGES)/place.stamp: $(CHANNEL_STAGES)/floorplan.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_SCRIPTS) \
+	  $(CHANNEL_RESULTS)/2_floorplan.odb $(CHANNEL_RESULTS)/2_floorplan.sdc
 
-# Clock tree and global route of the partition, from the repaired placement,
-# started again when a script of those stages changes
-CHANNEL_CLOCK_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
-  flow/ponagg_channel/clock.tcl
-$(CHANNEL_WORK)/$(FLOW_VARIANT).clock.stamp: $(CHANNEL_CLOCK_SCRIPTS) $(CHANNEL_WORK)/$(FLOW_VARIANT).stamp
-	rm -f $(CHANNEL_RESULTS)/4_* $(CHANNEL_RESULTS)/5_*
+$(CHANNEL_STAGES)/place.done: $(CHANNEL_STAGES)/place.stamp
+	$(call timed,channel-place,$(CHANNEL_ORFS) do-place do-3_6_place_repair_timing)
 	touch $@
 
-channel-cts: channel-place $(CHANNEL_WORK)/$(FLOW_VARIANT).clock.stamp
-	cp -p $(CHANNEL_PLACED_ODB) $(CHANNEL_RESULTS)/3_place.odb
-	$(CHANNEL_ORFS) cts
+channel-check: $(CHANNEL_STAGES)/place.done
+	$(call check,channel-check,$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
+	  CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB) && \
+	  $(call no_unmatched,$(CHANNEL_LOGS)/2_1_floorplan.log $(CHANNEL_LOGS)/checks.log))
 
-channel-grt: channel-cts
-	$(CHANNEL_ORFS) grt
+# Clock tree and global route of the partition, from the repaired placement
+channel-cts: $(CHANNEL_STAGES)/cts.done
+
+$(CHANNEL_STAGES)/cts.stamp: $(CHANNEL_STAGES)/place.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_CLOCK_SCRIPTS) \
+	  $(CHANNEL_PLACED_ODB) $(CHANNEL_RESULTS)/3_place.sdc
+
+$(CHANNEL_STAGES)/cts.done: $(CHANNEL_STAGES)/cts.stamp
+	$(call timed,channel-cts,cp -p $(CHANNEL_PLACED_ODB) $(CHANNEL_RESULTS)/3_place.odb && $(CHANNEL_ORFS) do-cts)
+	touch $@
+
+channel-grt: $(CHANNEL_STAGES)/grt.done
+
+$(CHANNEL_STAGES)/grt.stamp: $(CHANNEL_STAGES)/cts.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_CLOCK_SCRIPTS) \
+	  $(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_RESULTS)/4_cts.sdc
+
+$(CHANNEL_STAGES)/grt.done: $(CHANNEL_STAGES)/grt.stamp
+	$(call timed,channel-grt,$(CHANNEL_ORFS) do-5_1_grt)
+	touch $@
 
 # Detailed route, fill and the final database, GDS and parasitics
-channel-route: channel-grt
-	$(CHANNEL_ORFS) route
+channel-route: $(CHANNEL_STAGES)/route.done
 
-channel-final: channel-route
-	$(CHANNEL_ORFS) finish
+$(CHANNEL_STAGES)/route.stamp: $(CHANNEL_STAGES)/grt.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_CLOCK_SCRIPTS) \
+	  $(CHANNEL_RESULTS)/5_1_grt.odb $(CHANNEL_RESULTS)/5_1_grt.sdc
+
+$(CHANNEL_STAGES)/route.done: $(CHANNEL_STAGES)/route.stamp
+	$(call timed,channel-route,$(CHANNEL_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+channel-final: $(CHANNEL_STAGES)/final.done
+
+$(CHANNEL_STAGES)/final.stamp: $(CHANNEL_STAGES)/route.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_CLOCK_SCRIPTS) \
+	  $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_RESULTS)/5_route.sdc
+
+$(CHANNEL_STAGES)/final.done: $(CHANNEL_STAGES)/final.stamp
+	$(call timed,channel-final,$(CHANNEL_ORFS) do-finish do-gds)
+	touch $@
 
 # Worst setup paths of the placed partition, by module
 channel-paths:
@@ -117,138 +191,224 @@ SIGNOFF ?= signoff
 
 # $(1) level, $(2) its flow command, $(3) variant read, $(4) variant written,
 # $(5) more settings
-define eco_round
-	mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)
-	sed 's|/$(1)/[a-z0-9]*/6_final|/$(1)/$(3)/6_final|' signoff/$(1).toml > build/signoff/$(1).$(3).toml
-	$(SIGNOFF) run build/signoff/$(1).$(3).toml --only parasitics --out build/signoff/$(1).$(3) -j $(NUM_CORES)
-	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 $(5) \
-	  'ECO_SPEF=slow $(CURDIR)/build/signoff/$(1).$(3)/parasitics/slow_1p08V_125C.spef fast $(CURDIR)/build/signoff/$(1).$(3)/parasitics/fast_1p32V_m40C.spef'
-	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_final.sdc
-	$(2) FLOW_VARIANT=$(4) do-6_report
-	$(2) FLOW_VARIANT=$(4) do-gds
-endef
+eco_round = mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4) && \
+  sed 's|/$(1)/[a-z0-9]*/6_final|/$(1)/$(3)/6_final|' signoff/$(1).toml > build/signoff/$(1).$(3).toml && \
+  $(SIGNOFF) run build/signoff/$(1).$(3).toml --only parasitics --out build/signoff/$(1).$(3) -j $(NUM_CORES) && \
+  $(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
+    ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 $(if $(5),'$(5)') \
+    'ECO_SPEF=slow $(CURDIR)/build/signoff/$(1).$(3)/parasitics/slow_1p08V_125C.spef fast $(CURDIR)/build/signoff/$(1).$(3)/parasitics/fast_1p32V_m40C.spef' && \
+  cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_final.sdc && \
+  $(2) FLOW_VARIANT=$(4) do-6_report && \
+  $(2) FLOW_VARIANT=$(4) do-gds
+
+# Stamp of a round: $(1) round's stamp, $(2) database read, $(3) scripts, $(4) settings
+eco_stamp = @$(STAMP) $(1) --settings '$(FLOW_SETTINGS) $(subst $(CURDIR)/,,$(4))' $(3) \
+  $(2)/6_final.odb $(2)/6_final.gds
 
 # Partition: three rounds
-CHANNEL_ROUTED_ODB := $(CHANNEL_RESULTS)/6_final.odb
 CHANNEL_VARIANTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel
 CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco3
 CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
+CHANNEL_ECO1 := ECO_BUFFER_PORTS=scan_out*
 
-channel-eco: channel-final
-	$(MAKE) --no-print-directory $(CHANNEL_FINAL_ODB)
+channel-eco: $(CHANNEL_STAGES)/eco3.done
 
-$(CHANNEL_VARIANTS)/eco/6_final.odb: $(CHANNEL_ROUTED_ODB) flow/lib/eco.tcl
-	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),base,eco,'ECO_BUFFER_PORTS=scan_out*')
+$(CHANNEL_STAGES)/eco.stamp: $(CHANNEL_STAGES)/final.done FORCE
+	$(call eco_stamp,$@,$(CHANNEL_RESULTS),$(CHANNEL_ECO_SCRIPTS),$(CHANNEL_ECO1))
 
-$(CHANNEL_VARIANTS)/eco2/6_final.odb: $(CHANNEL_VARIANTS)/eco/6_final.odb
-	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco,eco2,)
+$(CHANNEL_STAGES)/eco.done: $(CHANNEL_STAGES)/eco.stamp
+	$(call timed,channel-eco1,$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),$(FLOW_VARIANT),eco,$(CHANNEL_ECO1)))
+	touch $@
 
-$(CHANNEL_FINAL_ODB): $(CHANNEL_VARIANTS)/eco2/6_final.odb
-	$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco2,eco3,)
+$(CHANNEL_STAGES)/eco2.stamp: $(CHANNEL_STAGES)/eco.done FORCE
+	$(call eco_stamp,$@,$(CHANNEL_VARIANTS)/eco,$(CHANNEL_ECO_SCRIPTS))
 
-# Top: three rounds, the first with its scan ports buffered, the later two
-# with the slow nets of failing paths buffered
-TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
-TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
+$(CHANNEL_STAGES)/eco2.done: $(CHANNEL_STAGES)/eco2.stamp
+	$(call timed,channel-eco2,$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco,eco2,))
+	touch $@
 
-top-eco: top-final
-	$(MAKE) --no-print-directory $(TOP_FINAL_ODB)
+$(CHANNEL_STAGES)/eco3.stamp: $(CHANNEL_STAGES)/eco2.done FORCE
+	$(call eco_stamp,$@,$(CHANNEL_VARIANTS)/eco2,$(CHANNEL_ECO_SCRIPTS))
 
-$(TOP_VARIANTS)/eco/6_final.odb: $(TOP_VARIANTS)/base/6_final.odb flow/lib/eco.tcl
-	$(call eco_round,ponagg,$(TOP_ORFS),base,eco,'ECO_BUFFER_PORTS=scan_[io]*')
-
-$(TOP_VARIANTS)/eco2/6_final.odb: $(TOP_VARIANTS)/eco/6_final.odb
-	$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,ECO_SLOW_SLEW=0.6)
-
-$(TOP_FINAL_ODB): $(TOP_VARIANTS)/eco2/6_final.odb
-	$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,ECO_SLOW_SLEW=0.6)
+$(CHANNEL_STAGES)/eco3.done: $(CHANNEL_STAGES)/eco3.stamp
+	$(call timed,channel-eco3,$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco2,eco3,))
+	touch $@
 
 # Views of the partition for the top: LEF, Liberty at each corner from
 # sign-off's extraction of that corner, each written in a session of its own,
 # and the GDS
 CHANNEL_VIEW_SPEF := build/signoff/ponagg_channel.eco3/parasitics
+CHANNEL_VIEW_FILES := $(CHANNEL_VIEWS)/ponagg_channel.lef $(CHANNEL_VIEWS)/ponagg_channel.gds \
+  $(foreach corner,fast typ slow,$(CHANNEL_VIEWS)/ponagg_channel_$(corner).lib)
 
-channel-views: channel-eco
-	$(MAKE) --no-print-directory $(CHANNEL_VIEWS)/ponagg_channel.lef
+channel-views: $(CHANNEL_STAGES)/views.done
 
-$(CHANNEL_VIEWS)/ponagg_channel.lef: $(CHANNEL_FINAL_ODB) flow/lib/views.tcl
-	mkdir -p $(CHANNEL_VIEWS) build/signoff
-	sed 's|/ponagg_channel/[a-z0-9]*/6_final|/ponagg_channel/eco3/6_final|' signoff/ponagg_channel.toml \
-	  > build/signoff/ponagg_channel.eco3.toml
-	$(SIGNOFF) run build/signoff/ponagg_channel.eco3.toml --only parasitics --out build/signoff/ponagg_channel.eco3 -j $(NUM_CORES)
-	for corner in fast:fast_1p32V_m40C typ:typ_1p20V_25C slow:slow_1p08V_125C; do \
-	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$${corner%%:*} \
-	    CORNERS=$${corner%%:*} SDC_FILE=$(CURDIR)/constraints/ponagg_channel/func.sdc \
-	    VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_VIEW_SPEF)/$${corner#*:}.spef \
-	    VIEW_DIR=$(CURDIR)/$(CHANNEL_VIEWS) || exit 1; \
-	done
-	cp $(CHANNEL_ECO_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ponagg_channel.gds
+$(CHANNEL_STAGES)/views.stamp: $(CHANNEL_STAGES)/eco3.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_ECO_SCRIPTS) flow/lib/views.tcl \
+	  $(CHANNEL_FINAL_ODB) $(CHANNEL_ECO_RESULTS)/6_final.gds
+
+CHANNEL_VIEW_SESSIONS = $(foreach corner,fast:fast_1p32V_m40C typ:typ_1p20V_25C slow:slow_1p08V_125C, \
+  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$(firstword $(subst :, ,$(corner))) \
+    CORNERS=$(firstword $(subst :, ,$(corner))) SDC_FILE=$(CURDIR)/constraints/ponagg_channel/func.sdc \
+    VIEW_SOURCE=$(CURDIR)/$(CHANNEL_FINAL_ODB) VIEW_SPEF=$(CURDIR)/$(CHANNEL_VIEW_SPEF)/$(lastword $(subst :, ,$(corner))).spef \
+    VIEW_DIR=$(CURDIR)/$(CHANNEL_VIEWS) &&)
+
+$(CHANNEL_STAGES)/views.done: $(CHANNEL_STAGES)/views.stamp
+	$(call timed,channel-views,mkdir -p $(CHANNEL_VIEWS) build/signoff && \
+	  sed 's|/ponagg_channel/[a-z0-9]*/6_final|/ponagg_channel/eco3/6_final|' signoff/ponagg_channel.toml \
+	    > build/signoff/ponagg_channel.eco3.toml && \
+	  $(SIGNOFF) run build/signoff/ponagg_channel.eco3.toml --only parasitics --out build/signoff/ponagg_channel.eco3 \
+	    -j $(NUM_CORES) && \
+	  $(CHANNEL_VIEW_SESSIONS) cp $(CHANNEL_ECO_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ponagg_channel.gds)
+	touch $@
 
 # Height of the outline that puts the synthesized cells at the target utilization
 channel-size: channel-floorplan
 	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/outline.tcl RUN_LOG_NAME_STEM=outline
 
 channel-clean:
-	rm -rf $(CHANNEL_WORK)/*/ihp-sg13g2/ponagg_channel/$(FLOW_VARIANT) $(CHANNEL_VIEWS) $(CHANNEL_WORK)/$(FLOW_VARIANT).stamp
+	rm -rf $(CHANNEL_WORK)/*/ihp-sg13g2/ponagg_channel/$(FLOW_VARIANT) $(CHANNEL_VIEWS) $(CHANNEL_STAGES)
 
-# Top, started again from the floorplan when its scripts or the partition's views change
+# Top inputs by stage. The top reads the partition's views from its last ECO
+# round from the floorplan on, and its GDS only for its own.
+TOP_STAGES := $(TOP_WORK)/stages/$(FLOW_VARIANT)
+TOP_VERILOG ?= $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/channel/*.sv)
+TOP_SYNTH_INPUTS := $(TOP_VERILOG) constraints/ponagg/flow.sdc flow/ponagg/config.mk flow/lib/common.mk \
+  flow/ponagg/synth.tcl $(FLOW_BUILD)/tech/cell_lists.mk
 TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg/*)) \
-  constraints/ponagg/func.sdc constraints/ponagg/flow.sdc
-$(TOP_WORK)/$(FLOW_VARIANT).stamp: $(TOP_SCRIPTS) $(FLOW_TECH_FILES) $(CHANNEL_VIEWS)/ponagg_channel.lef
-	mkdir -p $(TOP_WORK)
-	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+  constraints/ponagg/func.sdc constraints/ponagg/flow.sdc $(FLOW_TECH_FILES) \
+  $(filter-out %.gds,$(CHANNEL_VIEW_FILES))
+TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
+  flow/lib/route.mk flow/ponagg/clock.tcl
+TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
+  signoff/ponagg.limits.toml
+
+# Synthesis of the top, with the partition a black box
+top-synth: $(TOP_STAGES)/synth.done
+
+$(TOP_STAGES)/synth.stamp: FORCE | $(FLOW_TECH_FILES)
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(TOP_SYNTH_INPUTS)
+
+$(TOP_STAGES)/synth.done: $(TOP_STAGES)/synth.stamp
+	$(call timed,top-synth,$(TOP_ORFS) do-yosys-canonicalize do-yosys)
 	touch $@
 
-top-synth: $(FLOW_TECH_FILES)
-	$(TOP_ORFS) $(CURDIR)/$(TOP_SYNTH_V)
+# Floorplan and placement of the top
+top-floorplan: $(TOP_STAGES)/floorplan.done
 
-top-floorplan: top-synth channel-views $(TOP_WORK)/$(FLOW_VARIANT).stamp
-	$(TOP_ORFS) floorplan
+$(TOP_STAGES)/floorplan.stamp: $(TOP_STAGES)/synth.done $(CHANNEL_STAGES)/views.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(TOP_SCRIPTS) \
+	  $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 
-top-place: top-floorplan
-	$(TOP_ORFS) place place_repair_timing
+$(TOP_STAGES)/floorplan.done: $(TOP_STAGES)/floorplan.stamp
+	$(call timed,top-floorplan,$(TOP_ORFS) do-1_synth do-floorplan)
+	touch $@
+
+top-place: $(TOP_STAGES)/place.done
 	$(MAKE) --no-print-directory top-check
 
+$(TOP_STAGES)/place.stamp: $(TOP_STAGES)/floorplan.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(TOP_SCRIPTS) \
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc
+
+$(TOP_STAGES)/place.done: $(TOP_STAGES)/place.stamp
+	$(call timed,top-place,$(TOP_ORFS) do-place do-3_6_place_repair_timing)
+	touch $@
+
+top-check: $(TOP_STAGES)/place.done
+	$(call check,top-check,$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
+	  CHECK_ODB=$(CURDIR)/$(TOP_PLACED_ODB) && \
+	  $(call no_unmatched,$(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/checks.log))
+
 # Clock tree, routing and the final database of the top
-top-cts: top-place
-	cp -p $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) cts
+top-cts: $(TOP_STAGES)/cts.done
 
-top-grt: top-cts
-	$(TOP_ORFS) grt
+$(TOP_STAGES)/cts.stamp: $(TOP_STAGES)/place.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(TOP_CLOCK_SCRIPTS) \
+	  $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.sdc
 
-top-route: top-grt
-	$(TOP_ORFS) route
+$(TOP_STAGES)/cts.done: $(TOP_STAGES)/cts.stamp
+	$(call timed,top-cts,cp -p $(TOP_PLACED_ODB) $(TOP_RESULTS)/3_place.odb && $(TOP_ORFS) do-cts)
+	touch $@
 
-top-final: top-route
-	$(TOP_ORFS) finish
+top-grt: $(TOP_STAGES)/grt.done
 
-top-check:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/checks.tcl RUN_LOG_NAME_STEM=checks \
-	  CHECK_ODB=$(CURDIR)/$(TOP_PLACED_ODB)
-	$(call no_unmatched,$(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/checks.log)
+$(TOP_STAGES)/grt.stamp: $(TOP_STAGES)/cts.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(TOP_CLOCK_SCRIPTS) \
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
+
+$(TOP_STAGES)/grt.done: $(TOP_STAGES)/grt.stamp
+	$(call timed,top-grt,$(TOP_ORFS) do-5_1_grt)
+	touch $@
+
+top-route: $(TOP_STAGES)/route.done
+
+$(TOP_STAGES)/route.stamp: $(TOP_STAGES)/grt.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(TOP_CLOCK_SCRIPTS) \
+	  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+
+$(TOP_STAGES)/route.done: $(TOP_STAGES)/route.stamp
+	$(call timed,top-route,$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+top-final: $(TOP_STAGES)/final.done
+
+$(TOP_STAGES)/final.stamp: $(TOP_STAGES)/route.done FORCE
+	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+
+$(TOP_STAGES)/final.done: $(TOP_STAGES)/final.stamp
+	$(call timed,top-final,$(TOP_ORFS) do-finish do-gds)
+	touch $@
+
+# Top: three rounds, the first with its scan ports buffered, the later two
+# with the slow nets of failing paths buffered
+TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
+TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
+TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]*
+
+top-eco: $(TOP_STAGES)/eco3.done
+
+$(TOP_STAGES)/eco.stamp: $(TOP_STAGES)/final.done FORCE
+	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS),$(TOP_ECO1))
+
+$(TOP_STAGES)/eco.done: $(TOP_STAGES)/eco.stamp
+	$(call timed,top-eco1,$(call eco_round,ponagg,$(TOP_ORFS),$(FLOW_VARIANT),eco,$(TOP_ECO1)))
+	touch $@
+
+$(TOP_STAGES)/eco2.stamp: $(TOP_STAGES)/eco.done FORCE
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS),ECO_SLOW_SLEW=0.6)
+
+$(TOP_STAGES)/eco2.done: $(TOP_STAGES)/eco2.stamp
+	$(call timed,top-eco2,$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,ECO_SLOW_SLEW=0.6))
+	touch $@
+
+$(TOP_STAGES)/eco3.stamp: $(TOP_STAGES)/eco2.done FORCE
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS),ECO_SLOW_SLEW=0.6)
+
+$(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
+	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,ECO_SLOW_SLEW=0.6))
+	touch $@
 
 top-paths:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/paths.tcl RUN_LOG_NAME_STEM=paths \
 	  CHECK_ODB=$(CURDIR)/$(TOP_PLACED_ODB)
 
 top-clean:
-	rm -rf $(TOP_WORK)/*/ihp-sg13g2/ponagg/$(FLOW_VARIANT) $(TOP_WORK)/$(FLOW_VARIANT).stamp
+	rm -rf $(TOP_WORK)/*/ihp-sg13g2/ponagg/$(FLOW_VARIANT) $(TOP_STAGES)
 
-# Floorplan and scan targets on the placed partition
-check-floorplan: channel-place
-	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB) SIZING_ODB=$(CURDIR)/$(CHANNEL_RESULTS)/2_1_floorplan.odb \
-	  LIMITS=$(CURDIR)/signoff/ponagg_channel.limits.toml
+# Floorplan and scan targets on the placed levels
+check-floorplan: $(CHANNEL_STAGES)/place.done
+	$(call check,check-floorplan,$(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CURDIR)/$(CHANNEL_PLACED_ODB) \
+	  SIZING_ODB=$(CURDIR)/$(CHANNEL_RESULTS)/2_1_floorplan.odb LIMITS=$(CURDIR)/signoff/ponagg_channel.limits.toml)
 
-top-check-floorplan: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_ODB=$(CURDIR)/$(TOP_PLACED_ODB) LIMITS=$(CURDIR)/signoff/ponagg.limits.toml
+top-check-floorplan: $(TOP_STAGES)/place.done
+	$(call check,top-check-floorplan,$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CURDIR)/$(TOP_PLACED_ODB) LIMITS=$(CURDIR)/signoff/ponagg.limits.toml)
 
 # Layout pictures of the placed levels for the documents
-PYTHON_EXE ?= python3
 PICTURES := $(FLOW_BUILD)/pictures
 PICTURE_MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
   RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \

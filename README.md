@@ -86,15 +86,19 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants, coverage, the partition flow through placement with its checks, the floorplan and scan target check, the early constraint checks of both levels, the four-state simulation on the synthesized netlists, the scan shift simulation on the placed partition, and the failing cases of the project's own checks |
-| `make signoff` | both levels from the sources to GDS, then `signoff run` on each level and the project's own checks on the final layouts; it runs every step and fails at the end if any failed |
+| `make ci` | the test command: lock, design and bench checks, mutants, coverage, the partition flow through placement with its checks, the floorplan and scan target check, the early constraint checks of both levels, the four-state simulation on the synthesized netlists, the scan shift simulation on the placed partition, and the failing cases of the project's own checks; they run side by side within `CI_THREADS` threads (15 by default), every check runs even when another fails, and each one's wall time goes to `build/ci_times.csv` |
+| `make signoff` | both levels from the sources to GDS with their ECO rounds, then `signoff run` on each level, the hand-off and the project's own checks on the final layouts; it runs every step and fails at the end if any failed, and writes the wall time of each stage and step to `build/signoff_times.csv` |
+| `make handoff` | the hand-off views of each level from its final database into `build/handoff/<level>`, with the extraction of its last `signoff run` |
 | `make bench` | the bench on the RTL through `signoff run --only lock,design,bench` |
 | `make channel-place`, `make top-place` | each level from synthesis through placement |
 | `make channel-final`, `make channel-eco`, `make channel-views` | the partition to GDS, its three ECO rounds, then its LEF, its Liberty at each corner (one corner a session) and its GDS for the top |
-| `make top-final`, `make top-eco` | the top to GDS on the partition's views, then its five ECO rounds |
+| `make top-final`, `make top-eco` | the top to GDS on the partition's views, then its ECO rounds |
 | `make four-state`, `make scan-shift` | four-state simulation after reset (Icarus), and a pattern flushed through every scan chain, by default on the final layouts |
 | `make flat-timing`, `make clock-tree`, `make correlation`, `make stage-margins` | flat setup and hold across both levels, flat clock insertion and skew, layer RC fitted to extraction, and the slack drift of each stage |
 | `make topmetal2`, `make feed-points` | TopMetal2 wide-line spacing (TM2.bR) on the top's GDS, and both levels' supply feed points compared with the top's grid |
 | `make model` | the Murphi models |
 
 Build results go to `build/`, which may be a link to a cache folder.
+A flow stage runs again only when the contents of its inputs change: its scripts and constraints, those of the earlier stages, the results of the stage before and the settings given on the make command line.
+A new checkout over a kept build folder therefore rebuilds nothing that is unchanged, and a stopped `make signoff` resumes at the first stage whose inputs changed.
+Note that a changed comment counts as a change, so it restarts the stage that reads the file.
