@@ -6,3 +6,7 @@ source $::env(PONAGG_ROOT)/constraints/ponagg_channel/func.sdc
 # buffered like any net and the shift paths get hold repair. Sign-off holds them
 # by case analysis in each mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Repair slow nets in placement and global route. The library allows 2.5 ns,
+# at which a weak gate on a long net costs a critical path about 1 ns.
+set_max_transition 0.75 [current_design]
