@@ -10,54 +10,112 @@ Stages
 ------
 
 You run every stage with ``make`` from the top of the repository.
-Each target builds the stages before it when they are out of date.
+Each target builds the stages before it when their inputs have changed.
 Results go to ``build/flow/LEVEL/results/ihp-sg13g2/LEVEL/VARIANT`` (``VARIANT`` is ``base`` unless you build another ``TCONT_COUNT``), logs and reports to the ``logs`` and ``reports`` folders beside it.
 
 ================ ======================== ====================== ============================================================
 stage            partition                top                    what the library adds to ORFS
 ================ ======================== ====================== ============================================================
 technology       ``flow-tech``            ``flow-tech``          track grid and cell lists, written to ``build/flow/tech``
-synthesis        ``channel-synth``        ``top-synth``          ``read_slang`` front end, ABC for area at 8.696 ns, the don't-use list
+synthesis        ``channel-synth``        ``top-synth``          ``read_slang`` front end, ABC for area at 8.696 ns, the don't-use list, and in the partition the RTL's registers and state encodings kept
 floorplan        ``channel-floorplan``    ``top-floorplan``      pins, memories, keep-outs, rows cut around macros, scan flop swap, power grid
-placement        ``channel-place``        ``top-place``          scan chains stitched by location, fitted wire RC, repair to the placement margin, flow checks
-clock tree       ``channel-cts``          ``top-cts``            the level's own trunk, taps balanced, port budgets taken from the built tree, repair to the clock-tree margin
-global route     ``channel-grt``          ``top-grt``            layer adjustments, repair to the global-route margin, in the top antenna diodes at the partition edges
+placement        ``channel-place``        ``top-place``          scan chains stitched by location, fitted wire RC, slew repair to 0.75 ns, setup repair to the placement margin, flow checks
+clock tree       ``channel-cts``          ``top-cts``            in the top a reset buffer for each partition first, then the level's trunk, taps balanced, port budgets taken from the built tree, repair to the clock-tree margin
+global route     ``channel-grt``          ``top-grt``            layer adjustments, slew repair to 0.75 ns, repair to the global-route margin, in the top antenna diodes at the partition edges
 detailed route   ``channel-route``        ``top-route``          antenna repair after detailed routing only
 final            ``channel-final``        ``top-final``          fill without decaps, GDS, the flow's own extraction
-ECO rounds       ``channel-eco``          ``top-eco``            repair against sign-off's extraction, three rounds in the partition and five in the top
-views            ``channel-views``        none                   the partition's LEF, Liberty for each corner and GDS, read by the top
-hand-off         ``scripts/handoff.sh``   ``scripts/handoff.sh`` every view for the next level or the chip
-sign-off         ``make signoff``         ``make signoff``       ``signoff run`` on both levels, then the project's own checks
+ECO rounds       ``channel-eco``          ``top-eco``            repair against sign-off's extraction, three rounds in each level
+views            ``channel-views``        none                   the partition's LEF, GDS and Liberty for each corner from sign-off's extraction of that corner, read by the top
 ================ ======================== ====================== ============================================================
 
-The top's floorplan reads the partition's views, so ``make top-place`` builds the partition through its ECO rounds first.
+The top's floorplan reads the partition's views, so ``make top-place`` builds the partition through its views first.
 Set ``NUM_CORES`` to the number of threads that ORFS may use (8 by default).
+Each stage adds its wall time and result to ``build/stage_times.csv``.
+``make channel-clean`` and ``make top-clean`` remove a level's results and stage records for the variant.
 
 What starts a stage again
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An edit to any file in ``flow/lib`` or in the level's folder, or to the level's ``func.sdc`` or ``flow.sdc``, starts the level again from the floorplan.
-The scripts of the later stages are the exception: ``clock.tcl``, ``clock_report.tcl``, ``global_route.tcl``, ``route.mk``, ``checks.tcl``, ``paths.tcl``, ``views.tcl``, ``def.tcl``, ``eco.tcl`` and the levels' clock and reset-tree scripts leave the placement as it is.
-A change to the partition's LEF starts the top again from its floorplan.
-An edit to ``flow/lib/setup_tech.tcl`` or ``flow/lib/cell_lists.tcl`` writes the technology files again and starts both levels again from the floorplan.
-Avoid touching these two files while a build runs.
+A stage runs again only when the contents of its inputs change, never because of a file's date.
+Before each stage, ``scripts/content_stamp.py`` hashes its inputs and the make settings into a stamp under ``build/flow/LEVEL/stages/VARIANT/`` and prints which input changed.
+The inputs are the results of the stage before and the files below, each stage taking those of the stages before it as well.
+
+================= ==============================================================================================
+stage             files it reads
+================= ==============================================================================================
+technology        ``flow/lib/setup_tech.tcl`` and ``flow/lib/cell_lists.tcl``
+synthesis         the RTL, the level's ``flow.sdc`` and ``config.mk``, ``flow/lib/common.mk``, the written cell lists, and ``flow/lib/keep_registers.tcl`` (partition) or ``flow/ponagg/synth.tcl`` (top)
+floorplan         every other file in ``flow/lib`` and in the level's folder, the level's ``func.sdc``, the written technology files, and in the top the partition's LEF and Liberty
+clock tree        ``flow/lib/clock.tcl``, ``clock_report.tcl``, ``global_route.tcl`` and ``route.mk``, and the level's ``clock.tcl``
+final             in the top, the partition's GDS as well
+ECO rounds        ``flow/lib/eco.tcl``, ``signoff/LEVEL.limits.toml``, and the settings of each round
+views             ``flow/lib/views.tcl``
+================= ==============================================================================================
+
+A new checkout or a touched file therefore restarts nothing.
+Note that a changed comment is a change, so it restarts the stage that reads the file and the stages after it.
+An edit to a level's ``config.mk`` or ``flow.sdc`` starts it again from synthesis, and an edit to any other file of its folder or of ``flow/lib`` that is read before the clock tree starts it again from the floorplan.
+An edit to ``setup_tech.tcl`` or ``cell_lists.tcl`` starts both levels again from the floorplan, and from synthesis when the written lists differ.
+A change to the partition's LEF or Liberty starts the top again from its floorplan.
+The RTL is read by synthesis only, so the floorplan runs again after an RTL edit only when the netlist differs.
+Note that ``flow/ponagg/reset_tree.tcl`` is not among the top's inputs, so an edit to it restarts no stage.
+
+Settings that you give on the make command line count as inputs too (``TCONT_COUNT``, ``PLACE_DENSITY`` or any other ORFS variable), except those that change no result, such as ``NUM_CORES``, ``JOBS`` and ``CI_THREADS``.
+A stage that failed runs again at the next ``make``, since its record is written only when it passes.
+An edit to a stage's input while the stage runs is seen at the next ``make``, which runs the stage again.
 
 ECO rounds
 ~~~~~~~~~~
 
-A routed level is closed in ECO rounds, because the flow's repair times nets that it has just estimated.
-Each round runs ``signoff run --only parasitics`` on the database of the round before and then ``flow/lib/eco.tcl`` on it with those parasitics at the slow and fast corners.
+A routed level is closed in three ECO rounds, because the flow's repair times nets that it has just estimated.
+Each round runs ``signoff run --only parasitics`` on the database of the round before, into ``build/signoff/LEVEL.VARIANT``, and then ``flow/lib/eco.tcl`` on it with those parasitics at the slow and fast corners.
 The round repairs slew and capacitance, buffers at their drivers the nets that the repair leaves over their limits, repairs setup with a margin of 0.15 ns and hold with 0.03 ns, strips the wires of every net it changed and routes them again.
-It writes the variant ``eco``, ``eco2`` and so on, each with its own ``6_final.odb`` and GDS.
-A round times its new wires without parasitics, so its own closing figures are optimistic, and the next round's extraction gives the real ones.
+It writes the variants ``eco``, ``eco2`` and ``eco3``, each with a ``6_final.odb`` and GDS.
+A round times its new wires without parasitics, so its closing figures are optimistic, and the next round's extraction, or sign-off's after the third round, gives the real ones.
+
+======= ================================ ================================
+round   partition                        top
+======= ================================ ================================
+first   ``ECO_BUFFER_PORTS=scan_out*``   ``ECO_BUFFER_PORTS=scan_[io]*``
+second  none                             ``ECO_SLOW_SLEW=0.6``
+third   none                             ``ECO_SLOW_SLEW=0.6``
+======= ================================ ================================
 
 ============================ ============================================================
 setting                      what it does
 ============================ ============================================================
 ``ECO_BUFFER_PORTS``         puts an ``sg13g2_buf_4`` on every port that matches, for scan ports that the stitching joined to a flop
-``ECO_EDIT_TCL``             runs a level's own edit before the repair (the top's ``reset_tree.tcl``)
+``ECO_EDIT_TCL``             runs a level's own edit before the repair (neither level uses one)
 ``ECO_SLOW_SLEW``            puts an ``sg13g2_buf_8`` beside the driver of every net on a failing setup path that is slower than this (ns)
 ============================ ============================================================
+
+The top's reset feeds into the partitions are built before its clock tree, not in a round.
+``flow/ponagg/clock.tcl`` first sources ``flow/ponagg/reset_tree.tcl``, which gives each partition's ``core_rst_n`` pin an ``sg13g2_buf_16`` of its own, driven from the reset synchronizer and placed beside it.
+Placement repair buffers the synchronized reset as one net of over a thousand pins, in chains of small buffers, and without the feeds the partition pins sit at their ends, past the quarter period that each partition's budget allows.
+
+Sign-off, hand-off and CI
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds the partition through its views and the top through its ECO rounds, keeping the stages whose inputs are unchanged.
+It then runs these steps in order: ``signoff run`` on each level (``signoff-channel``, ``signoff-top``), ``make handoff``, the checks on both placed levels, ``feed-points``, ``four-state-final``, ``scan-shift``, ``flat-timing``, ``clock-tree``, ``correlation``, ``stage-margins`` and ``topmetal2``.
+A step runs even when an earlier one failed, unless the flow of a level it reads failed, and the target fails at the end naming each step that failed or did not run.
+If the partition's flow fails, the top is not built.
+The wall time and result of each stage and step go to ``build/signoff_times.csv``, which each run starts afresh.
+A stopped ``make signoff`` resumes at the first stage that has not passed with its present inputs.
+
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL`` (``scripts/handoff.sh``) from the level's final database and the extraction of its last ``signoff run`` in ``build/signoff/LEVEL``.
+The script checks that each extraction names the right design, not that it comes from the same layout, so run the level's sign-off after any new layout first, as ``make signoff`` does.
+
+``make ci`` is what CI runs on every landing (``.ci/run`` gives it all cores of the machine).
+It runs the checks in three lanes side by side within ``CI_THREADS`` threads (15 by default):
+
+* the partition's flow through placement, then the checks on the placed partition
+* the mutants
+* the other checks one after another (top synthesis, bench, coverage, the top's early constraint checks, four-state simulation and its cases, and the TopMetal2 cases)
+
+The mutants get half of the threads, the flow about half of the rest, and the other checks what remains.
+The checks on the placed partition wait for the mutants, and its early constraint check then takes the mutants' threads as well.
+Each check runs even when another fails, its wall time and result go to ``build/ci_times.csv``, and ``make ci`` fails at the end if any check failed or did not run.
 
 Checks on the way
 ~~~~~~~~~~~~~~~~~
@@ -71,10 +129,13 @@ command                                     what it checks
 ``make channel-paths``, ``make top-paths``  the 200 worst setup paths of the placed level, counted by module pair
 ``make channel-size``                       the core height that puts the synthesized cells at ``TARGET_UTILIZATION``
 ``make early``                              sign-off's constraint checks on the placed partition and the synthesized top
-``make correlation``                        fits the wire RC and compares global route with extraction (below)
-``make stage-margins``                      the slack drift from each stage to the final layout (below)
+``make correlation``                        fits the wire RC and compares the global route's estimate with sign-off (below)
+``make stage-margins``                      derives each stage's margin and checks each stage against it (below)
 ``make flat-timing``, ``make clock-tree``   setup, hold, insertion and skew across both levels, from sign-off's netlists and extraction
 =========================================== ============================================================
+
+The last four read the sign-off runs of both levels, so run them after ``make signoff-channel`` and ``make signoff-top``.
+``LEVELS=LEVEL`` limits ``correlation`` and ``stage-margins`` to one level.
 
 Files of a level
 ----------------
@@ -89,16 +150,24 @@ file                     contents
 ``pins.tcl``             every signal pin placed with ``ports_matching`` and ``place_ports`` from ``flow/lib/pins.tcl``, ending with ``check_all_ports_placed``
 ``pdn.tcl``              global connections (cells' ``VDD`` and ``VSS``, memories' ``VDD!``, ``VDDARRAY!`` and ``VSS!``) and the grid
 ``clock.tcl``            optional clock trunk, built before the tree builder, which then fills in below its taps
-``layer_rc.tcl``         fitted wire RC, used from placement on
-``margins.tcl``          setup margin of each stage
+``layer_rc.tcl``         fitted wire RC, used from placement on and written by ``make correlation``
+``margins.tcl``          setup margin of each stage, written by ``make stage-margins``
 ``func.sdc``             clocks, uncertainty, 5% OCV, drivers, loads and port budgets, with ``scan_en`` and ``test_mode`` held at 0
 ``shift.sdc``            the same ports at the shift clock of 40 ns, with ``scan_en`` and ``test_mode`` at 1
-``flow.sdc``             ``func.sdc`` with ``scan_en`` left free (in the partition ``test_mode`` too), so that its net is buffered and the shift paths get hold repair
+``flow.sdc``             ``func.sdc`` with ``scan_en`` left free (in the partition ``test_mode`` too), so that its net is buffered and the shift paths get hold repair, and a slew limit of 0.75 ns
 ======================== ========================================================================================
 
 ``config.mk`` points ORFS at the level's scripts through ``FOOTPRINT_TCL`` (pins), ``MACRO_PLACEMENT_TCL`` (floorplan), ``POST_MACRO_PLACE_TCL`` (``flow/lib/blockages.tcl``, which makes the blockages that the floorplan asked for) and ``PDN_TCL``.
 Pins go through ``FOOTPRINT_TCL`` so that the pin placer leaves them alone.
 Keep every memory pin edge facing the logic that uses it, and leave ``SRAM_PIN_KEEP_OUT`` (12 um) on that edge for the pin access.
+
+The partition's ``config.mk`` sets ``SYNTH_CANONICALIZE_TCL`` to ``flow/lib/keep_registers.tcl``, which keeps every flip-flop of the RTL and every state machine in its RTL encoding.
+Without it, synthesis merges registers with equal next states and re-encodes state machines one-hot, and sign-off's ``rtl`` check cannot pair those registers with the RTL.
+A new block should use it too.
+
+The slew limit in ``flow.sdc`` (``set_max_transition 0.75``) makes the repair after placement and after global route buffer the nets slower than 0.75 ns.
+The library allows 2.5 ns, at which a weak gate on a long net costs a critical path about 1 ns.
+The ECO rounds read the same constraints.
 
 ``SCAN_CHAINS`` maps each clock port to its chain numbers, for example ``core_clk {0 1 2 3}``.
 Every clock that reaches a scan flop needs chains, and every clock named must reach one, or placement stops.
@@ -122,16 +191,16 @@ list         cells                                                           rea
 ============ =============================================================== ================================================================
 don't use    ``ebufn`` and ``einvn`` (2, 4, 8)                               the design has no tri-state net, and synthesis and repair must not make one
 don't use    ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``, ``dllrq_1``    every register must be a scan flop, and a latch has no scan twin, so it would stay out of the chains and out of the flop-to-flop timing
-don't use    ``buf_16``, ``inv_16``                                          one 16x cell may drive 4.8 pF, so repair would hang a long net on a single driver instead of buffering it. Scripts place ``buf_16`` by name where one is wanted (the top's reset buffers)
+don't use    ``buf_16``, ``inv_16``                                          one 16x cell may drive 4.8 pF, so repair would hang a long net on a single driver instead of buffering it. Scripts place ``buf_16`` by name where one is wanted (the top's reset feeds)
 don't use    ``antennanp``                                                   a diode, not logic, placed only by antenna repair and the top's edge script
 clock        ``buf_2``, ``buf_4``, ``buf_8``                                 buffers keep every sink on the clock's own polarity, by which the scan stitching sorts flops. ``buf_1`` is too weak for sign-off's clock slew limit of 150 ps, and ``buf_16`` is not used
 hold         ``dlygate4sd1_1``, ``dlygate4sd3_1``, ``buf_1``, ``buf_2``      delay cells give the most delay for their area, and small buffers the fine steps
-scan swap    ``dfrbp`` and ``dfrbpq`` (1, 2) to ``sdfrbp`` and ``sdfrbpq``      each flop that synthesis maps to is swapped for the scan flop of the same reset, drive and outputs, so the swap changes neither function nor drive
+scan swap    ``dfrbp`` and ``dfrbpq`` (1, 2) to ``sdfrbp`` and ``sdfrbpq``   each flop that synthesis maps to is swapped for the scan flop of the same reset, drive and outputs, so the swap changes neither function nor drive
 ============ =============================================================== ================================================================
 
 The platform adds four cells of its own to the don't-use list: the clock gates ``lgcp_1`` and ``slgcp_1`` (``ponagg_clock_gate`` instantiates ``slgcp_1`` by name), the bus keeper ``sighold``, and ``dfrbp_2``, so that swap pair is never used.
 Note that no stage reads the hold list.
-Hold repair picks its cells itself from every buffer that is not on the don't-use list, and the partition's final database (run "partition ECO, third round") holds 226 hold cells, all ``dlygate4sd3_1``.
+Hold repair picks its cells itself from every buffer that is not on the don't-use list, and the partition's final database of the previous build (run "partition ECO, third round") holds 226 hold cells, all ``dlygate4sd3_1``.
 
 Tracks
 ~~~~~~
@@ -143,42 +212,78 @@ The platform's own track file sets 0.48 um on the horizontal layers and 0.42 um 
 Fitted wire RC
 --------------
 
-Before routing, the flow estimates every wire from ``flow/LEVEL/layer_rc.tcl``.
-The file gives ``set_layer_rc`` for each routing layer and via, fitted so that a net's global-route lengths give its extracted resistance and capacitance, and ``set_wire_rc`` for signal and clock nets, averaged over the layers by the wire they carry, for placement.
+Before routing, the flow estimates the wires from the RC table ``flow/LEVEL/layer_rc.tcl``.
+It gives ``set_layer_rc`` for each routing layer and via, and ``set_wire_rc`` for signal and clock nets, averaged over the layers by the wire they carry, for placement.
 ORFS reads it in place of the platform's ``setRC.tcl`` (``LAYER_PARASITICS_FILE``), and ``flow/lib/detail_place.tcl`` reads it again after detailed placement, because that stage loads the kit's values.
 
-The fit is checked on the worst paths.
-At global route, 95% of the 1,000 worst setup endpoints should read within 0.35 ns of their slack on the final extraction.
-The partition reaches 89.0% (median +0.004 ns, run "partition to GDS") and the top 89.3% (median +0.003 ns, run "top with rows cut"), so both fits stay short of the target.
+``make correlation`` writes the table and checks it, in three steps of ``scripts/correlation.tcl`` for each level.
+
+========== ========================================================== ==================================================================
+step       reads                                                      does
+========== ========================================================== ==================================================================
+fit        the routed layout before the ECO rounds, and sign-off's    fits the table, writes it when its text changes, and records the routed layout's slacks
+           extraction of it
+reference  the final layout and extraction of the level's sign-off    times the final layout, and fails unless its 1,000 worst endpoints agree with sign-off's timing within 5 ps
+           run
+compare    the global route's database, with the new table            estimates the wires as global route does and compares each endpoint's slack with sign-off's
+========== ========================================================== ==================================================================
+
+The fit reads ``base/6_final.odb`` and its slow-corner extraction in ``build/signoff/LEVEL.base``, which the first ECO round leaves, and the reference reads ``build/signoff/LEVEL``.
+
+Resistance is fitted on the detailed routes, where each wire and cut has its own value, and each layer's total is then spread over its global-route length.
+The detailed router lays 1.5 to 2.2 times as many Via2 and Via3 cuts as the global route holds, and a fit on global routes traded the via terms against the wire terms.
+Capacitance is fitted on the global-route lengths themselves.
+Each net is weighted by the inverse of its length, so that the long nets do not set the fit alone, and a layer that carries less than 0.5% of the wire or cuts keeps the kit's value.
+
+At global route, 95% of the 1,000 worst setup endpoints must read within 0.35 ns of sign-off's slack.
+An endpoint whose path an ECO round changed is compared with the routed layout before the rounds, because that is the path the estimate saw.
+The endpoints outside the window are listed in ``build/correlation/LEVEL/outside_grt.csv``.
+On the previous build the partition reached 85.3% and the top 83.9%, and every endpoint outside the window lay behind a net slower than 0.6 ns.
+
+Fit the table again after each build whose final layout differs from the one it was fitted on.
+A new table restarts the level's flow from the floorplan, and a new partition table restarts the top through the partition's views, so measure the margins again on that build.
 
 Stage margins
 -------------
 
-The margin table ``flow/LEVEL/margins.tcl`` holds one setup margin for each level and stage (placement, clock tree and global route).
-Each stage repairs setup to its margin and is checked against it, so that the slack that the later stages lose is already there.
-``flow/lib/place_repair.tcl``, ``flow/lib/clock.tcl`` and ``flow/lib/global_route.tcl`` read it.
+The margin table ``flow/LEVEL/margins.tcl`` holds one setup margin for each stage before routing (``place``, ``cts`` and ``grt``).
+``flow/lib/place_repair.tcl`` repairs setup to the placement margin, ``flow/lib/clock.tcl`` to the clock-tree margin, and the ``global_route.tcl`` scripts (``flow/lib`` and ``flow/ponagg``) to the global-route margin, so that each stage keeps the slack that the later stages lose.
 
-========= ========== ========== ============ ===================================
-level     placement  clock tree global route run
-========= ========== ========== ============ ===================================
-partition 0.52 ns    0.40 ns    0.31 ns      partition to GDS
-top       1.27 ns    0.91 ns    0.77 ns      top with rows cut
-========= ========== ========== ============ ===================================
+``make stage-margins`` (``scripts/stage_margins.tcl``) writes the table.
+It estimates each stage's database with the fitted RC and compares its 1,000 worst endpoints with sign-off's slack of the final layout, or of the routed layout where an ECO round changed the path.
+A stage's margin is the 95th percentile of that drift, rounded up to 10 ps.
+It then runs ``scripts/stage_check.tcl`` on each stage, which fails the stage when its worst setup slack, estimated the same way at the slow corner, is under its margin.
+The target also fails if the final layout misses setup in sign-off's extraction, but it still prints the drift of each stage.
+It reads the files that the fit leaves, so run ``make correlation`` first.
 
-Each margin is the 95th percentile of the drop in slack of the stage's 1,000 worst endpoints from that stage to the final layout, at the slow corner with the flow's own extraction, rounded up to 10 ps.
+You can check a stage against the table as soon as it is built, with ``FLOW_HOME`` and ``PDK_ROOT`` set as for the flow, for example:
+
+.. code-block:: sh
+
+   LEVEL=ponagg_channel STAGE=grt openroad -no_splash -exit scripts/stage_check.tcl
+
+========= ========== ========== ============
+level     placement  clock tree global route
+========= ========== ========== ============
+partition 0.52 ns    0.40 ns    0.31 ns
+top       1.27 ns    0.91 ns    0.77 ns
+========= ========== ========== ============
+
+These margins were measured on an earlier build against the flow's own extraction, and the next ``make stage-margins``, which compares with sign-off's, replaces them.
+Note that ``make signoff`` ends with ``correlation`` and ``stage-margins``, so a sign-off run can leave a new RC table and margin table in each level's folder.
+If a table changes, the stage check holds each stage to a margin that it was not built to, and the next ``make`` starts the level again from the floorplan.
 
 Fitting both on another block
 -----------------------------
 
-The fit needs a routed build of the block, so you start from the platform's ``setRC.tcl`` or another level's ``layer_rc.tcl``, copied as your ``layer_rc.tcl``, and from zero margins in ``margins.tcl``.
+The fit needs a routed build of the block, so you start from the platform's ``setRC.tcl`` or another level's ``layer_rc.tcl``, copied as your ``layer_rc.tcl``, and from zero margins in ``margins.tcl`` (``set ::setup_margin [dict create place 0 cts 0 grt 0]``).
 Then follow these steps.
 
-#. Build the block to GDS (the level's ``final`` target). The fit reads ``6_final.odb``, ``6_final.spef`` and ``5_1_grt.odb`` of the ``base`` variant.
-#. Run ``LEVELS=LEVEL make correlation``. It writes ``build/correlation/LEVEL/layer_rc.tcl``, which you copy to ``flow/LEVEL/layer_rc.tcl``, and reports the share of endpoints within 0.35 ns.
-#. Build the block again with the fitted RC. The new ``layer_rc.tcl`` starts it from the floorplan.
-#. Run ``LEVELS=LEVEL make stage-margins`` and write the three margins it prints into ``flow/LEVEL/margins.tcl``.
-#. Build once more and run both targets again. A margin measured with the old RC no longer holds once the estimate changes, so stop when neither moves by more than about 10 ps.
+#. Build the block through its ECO rounds and run its sign-off (``signoff run signoff/LEVEL.toml``). The fit reads the extraction that the first round leaves, and the reference reads the sign-off run.
+#. Run ``LEVELS=LEVEL make correlation``. It writes ``flow/LEVEL/layer_rc.tcl`` and reports the share of endpoints within 0.35 ns.
+#. Run ``LEVELS=LEVEL make stage-margins``. It writes ``flow/LEVEL/margins.tcl`` and checks each stage of the build against it.
+#. Repeat the first three steps, since the new tables start the block again from the floorplan. A margin measured with the old RC no longer holds once the estimate changes, so stop when no value moves by more than about 10 ps.
 
-``scripts/correlation.tcl`` and ``scripts/stage_margins.tcl`` accept only ``ponagg`` and ``ponagg_channel`` as ``LEVEL``, so add the new name to the check at their head.
-``make stage-margins`` fails while the final layout misses setup, but it still prints the drift of each stage.
-A level that contains hardened blocks reads their slow Liberty from ``CHANNEL_VIEWS`` in both scripts, which you point at the block's views.
+``scripts/correlation.tcl``, ``scripts/stage_margins.tcl`` and ``scripts/stage_check.tcl`` accept only ``ponagg`` and ``ponagg_channel`` as ``LEVEL``, so add the new name to the check at their head.
+``make handoff`` gives ``scripts/handoff.sh`` each level's final database in ``HANDOFF_ODB``, so add the new level to ``HANDOFF_LEVELS`` in the ``Makefile``.
+A level that contains hardened blocks reads their slow Liberty from ``CHANNEL_VIEWS`` in these scripts, which you point at the block's views.

@@ -7,7 +7,7 @@ You place it in R0, with the channel ports facing the framers on the south edge,
 The ports and registers are specified in the interface specification, and the structure, floorplan and budgets in the specification.
 
 Figures marked as the previous build's come from the build at ``TCONT_COUNT`` = 16 whose top closed in five ECO rounds (run "top rebuilt, ECO round 5", partition from run "partition ECO, third round").
-The closing build replaces each of them, outline included.
+The flow now closes the top in three ECO rounds, with the partitions' reset feeds built before the clock tree, and the closing build replaces each of these figures, outline included.
 
 Outline and views
 -----------------
@@ -21,7 +21,7 @@ signal layers               Metal2 to TopMetal1                      Metal2 to M
 supply pins                 TopMetal2                                TopMetal1
 =========================== ======================================== ====================================
 
-``scripts/handoff.sh LEVEL OUT_DIR`` writes every view of a level from its final database, and a ``MANIFEST`` with the size and SHA-256 of each file and the commit of the sources.
+``make handoff`` writes every view of both levels into ``build/handoff/LEVEL`` from their final databases and the extraction of their last sign-off run, with a ``MANIFEST`` that gives the size and SHA-256 of each file and the commit of the sources.
 You integrate the top, and the partition's views are there for flat timing and for checks that look inside.
 
 =============================== ==============================================================================
@@ -250,7 +250,7 @@ Estimates
 
 These figures rest on an abstract or a model and are estimates:
 
-* The top's own sign-off timed each partition through its Liberty view, which the flow writes from its own nominal extraction at all three corners. The hand-off views take each corner's extraction instead, which gives the partition's outputs a longer clock-to-output at the slow corner. Flat timing on both netlists and sign-off's extraction met setup by 0.004 ns and hold by 0.074 ns at the slow corner, and by 2.143 ns and 0.004 ns at the fast corner (run "top rebuilt, ECO round 5").
+* The top's sign-off times each partition through the Liberty views that the flow writes from sign-off's extraction at each corner, as the hand-off views are written. In the previous build those views still came from the flow's nominal extraction at all three corners, which gives the partition's outputs a shorter clock-to-output at the slow corner than the hand-off views. Flat timing on both netlists and sign-off's extraction met setup by 0.004 ns and hold by 0.074 ns at the slow corner, and by 2.143 ns and 0.004 ns at the fast corner (run "top rebuilt, ECO round 5").
 * The block's Liberty model is itself an abstract, with no paths inside the block and no model of mode ``shift``.
 * The top's IR drop counts each partition as 48.1 mW, the power of its own run, because the partition's views carry no power. Power is taken at the typical corner on the workload test only.
 * The top saw each partition edge through the abstract, which has no antenna values, and placed diodes at every partition pin in place of a check across the edge.

@@ -362,7 +362,7 @@ every port in ``shift``                                                    10 ns
 The top holds the reset synchronizers, and every partition takes the top's synchronized ``core_rst_n``.
 Its release is therefore timed as a synchronous input of the partition (recovery and removal), with 6.26 ns for the partition's reset tree.
 The synchronized reset reaches over a thousand registers of the top as well, and the placement repair buffers such a net in long chains of small buffers.
-Each partition's reset pin is therefore driven by a ``sg13g2_buf_16`` of its own beside the synchronizer (``flow/ponagg/reset_tree.tcl``, in the top's second ECO round), which brings the pin within the partition's 2.174 ns budget.
+Each partition's reset pin is therefore driven by a ``sg13g2_buf_16`` of its own beside the synchronizer (``flow/ponagg/reset_tree.tcl``, a step of the top's clock tree stage, before the tree is built), which brings the pin within the partition's 2.174 ns budget.
 
 Every crossing between ``apb_clk`` and ``core_clk`` is in the APB slave's request and acknowledge handshake, through ``ponagg_sync``.
 Each crossing path is bounded at 8 ns with clock latency ignored, below one ``core_clk`` period, so that the held address and data settle before the synchronized request or acknowledge is seen two edges later.

@@ -279,7 +279,7 @@ TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/
   constraints/ponagg/func.sdc constraints/ponagg/flow.sdc $(FLOW_TECH_FILES) \
   $(filter-out %.gds,$(CHANNEL_VIEW_FILES))
 TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
-  flow/lib/route.mk flow/ponagg/clock.tcl
+  flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl
 TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
   signoff/ponagg.limits.toml
 

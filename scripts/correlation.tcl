@@ -444,8 +444,8 @@ if {$step eq "fit"} {
     }
   }
 
-  # Write the table only when it changes, since the flow starts again from the
-  # floorplan when a file of the level is newer than its last run
+  # Write the table only when it changes, since a new table starts the level's
+  # flow again from the floorplan
   set out_table [setting LAYER_RC_OUT $layer_rc]
   set text "[join $lines \n]\n"
   set old ""
