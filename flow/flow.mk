@@ -205,13 +205,15 @@ eco_round = mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(
 eco_stamp = @$(STAMP) $(1) --settings '$(FLOW_SETTINGS) $(subst $(CURDIR)/,,$(4))' $(3) \
   $(2)/6_final.odb $(2)/6_final.gds
 
-# Partition: three rounds
+# Partition: two rounds, the first with its scan outputs buffered, the second
+# with the slow nets of failing paths buffered
 CHANNEL_VARIANTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel
-CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco3
+CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco2
 CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
 CHANNEL_ECO1 := ECO_BUFFER_PORTS=scan_out*
+CHANNEL_ECO2 := ECO_SLOW_SLEW=0.6
 
-channel-eco: $(CHANNEL_STAGES)/eco3.done
+channel-eco: $(CHANNEL_STAGES)/eco2.done
 
 $(CHANNEL_STAGES)/eco.stamp: $(CHANNEL_STAGES)/final.done FORCE
 	$(call eco_stamp,$@,$(CHANNEL_RESULTS),$(CHANNEL_ECO_SCRIPTS),$(CHANNEL_ECO1))
@@ -221,29 +223,22 @@ $(CHANNEL_STAGES)/eco.done: $(CHANNEL_STAGES)/eco.stamp
 	touch $@
 
 $(CHANNEL_STAGES)/eco2.stamp: $(CHANNEL_STAGES)/eco.done FORCE
-	$(call eco_stamp,$@,$(CHANNEL_VARIANTS)/eco,$(CHANNEL_ECO_SCRIPTS))
+	$(call eco_stamp,$@,$(CHANNEL_VARIANTS)/eco,$(CHANNEL_ECO_SCRIPTS),$(CHANNEL_ECO2))
 
 $(CHANNEL_STAGES)/eco2.done: $(CHANNEL_STAGES)/eco2.stamp
-	$(call timed,channel-eco2,$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco,eco2,))
-	touch $@
-
-$(CHANNEL_STAGES)/eco3.stamp: $(CHANNEL_STAGES)/eco2.done FORCE
-	$(call eco_stamp,$@,$(CHANNEL_VARIANTS)/eco2,$(CHANNEL_ECO_SCRIPTS))
-
-$(CHANNEL_STAGES)/eco3.done: $(CHANNEL_STAGES)/eco3.stamp
-	$(call timed,channel-eco3,$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco2,eco3,))
+	$(call timed,channel-eco2,$(call eco_round,ponagg_channel,$(CHANNEL_ORFS),eco,eco2,$(CHANNEL_ECO2)))
 	touch $@
 
 # Views of the partition for the top: LEF, Liberty at each corner from
 # sign-off's extraction of that corner, each written in a session of its own,
 # and the GDS
-CHANNEL_VIEW_SPEF := build/signoff/ponagg_channel.eco3/parasitics
+CHANNEL_VIEW_SPEF := build/signoff/ponagg_channel.eco2/parasitics
 CHANNEL_VIEW_FILES := $(CHANNEL_VIEWS)/ponagg_channel.lef $(CHANNEL_VIEWS)/ponagg_channel.gds \
   $(foreach corner,fast typ slow,$(CHANNEL_VIEWS)/ponagg_channel_$(corner).lib)
 
 channel-views: $(CHANNEL_STAGES)/views.done
 
-$(CHANNEL_STAGES)/views.stamp: $(CHANNEL_STAGES)/eco3.done FORCE
+$(CHANNEL_STAGES)/views.stamp: $(CHANNEL_STAGES)/eco2.done FORCE
 	@$(STAMP) $@ --settings '$(FLOW_SETTINGS)' $(CHANNEL_ECO_SCRIPTS) flow/lib/views.tcl \
 	  $(CHANNEL_FINAL_ODB) $(CHANNEL_ECO_RESULTS)/6_final.gds
 
@@ -255,9 +250,9 @@ CHANNEL_VIEW_SESSIONS = $(foreach corner,fast:fast_1p32V_m40C typ:typ_1p20V_25C 
 
 $(CHANNEL_STAGES)/views.done: $(CHANNEL_STAGES)/views.stamp
 	$(call timed,channel-views,mkdir -p $(CHANNEL_VIEWS) build/signoff && \
-	  sed 's|/ponagg_channel/[a-z0-9]*/6_final|/ponagg_channel/eco3/6_final|' signoff/ponagg_channel.toml \
-	    > build/signoff/ponagg_channel.eco3.toml && \
-	  $(SIGNOFF) run build/signoff/ponagg_channel.eco3.toml --only parasitics --out build/signoff/ponagg_channel.eco3 \
+	  sed 's|/ponagg_channel/[a-z0-9]*/6_final|/ponagg_channel/eco2/6_final|' signoff/ponagg_channel.toml \
+	    > build/signoff/ponagg_channel.eco2.toml && \
+	  $(SIGNOFF) run build/signoff/ponagg_channel.eco2.toml --only parasitics --out build/signoff/ponagg_channel.eco2 \
 	    -j $(NUM_CORES) && \
 	  $(CHANNEL_VIEW_SESSIONS) cp $(CHANNEL_ECO_RESULTS)/6_final.gds $(CHANNEL_VIEWS)/ponagg_channel.gds)
 	touch $@
