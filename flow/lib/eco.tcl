@@ -81,6 +81,22 @@ foreach pin_name [dict keys $limit_pins] {
   }
   set iterm [sta::sta_to_db_pin $pin]
   set net [get_nets -of_objects $pin]
+
+  # Put a strong buffer at a port over its limit, between the port and the rest of its net
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    set bterm [[ord::get_db_block] findBTerm $pin_name]
+    if {$bterm eq "NULL"} {
+      error "eco: $pin_name is neither a cell pin nor a port"
+    }
+    set box [$bterm getBBox]
+    set name [regsub -all {[^A-Za-z0-9]+} $pin_name _]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -buffer_name limit_buffer_$name -net_name limit_net_$name
+    puts "eco: buffered port $pin_name"
+    continue
+  }
   set inst [$iterm getInst]
   if {![[$inst getMaster] isBlock]} {
     dict set limit_nets [[$iterm getNet] getName] [list $net [$iterm getNet]]

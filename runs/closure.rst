@@ -1,0 +1,110 @@
+Closure build
+=============
+
+This build takes both levels through the flow again after the sizing change to ``TCONT_COUNT`` = 8, with every RTL register kept through the partition's synthesis, the fitted layer RC read by every stage before routing, and each stage repairing setup to its margin.
+Every figure is at the slow corner (1.08 V, 125 C) unless it says otherwise.
+
+Sizing
+------
+
+The sizing rule picks the ``TCONT_COUNT`` from 8 to 32 whose partition comes nearest the first plan's 16,000 cells, which is 8.
+Synthesis at 8, with every register kept, gives 26,173 cells a partition and 31,688 of the top's own, without memories.
+``make channel-size`` then asks for a core of 411 rows (1,553.58 um), so the partition is 1,020.48 by 1,561.14 um at 51.9%, 79.38 um shorter than before.
+The top strip goes from 143 to 130 rows (491.40 um), and the die becomes 4,161.60 by 2,075.22 um (2.01:1, 8.64 mm² against the goal of 9.17 mm²).
+
+Registers kept
+--------------
+
+Synthesis merged registers with equal next states, and sign-off's ``rtl`` check could not pair 452 of them with the RTL.
+``flow/lib/keep_registers.tcl`` marks every flip-flop of the elaborated RTL as kept, ahead of the optimizations.
+Run "rtl on the floorplan" checked the result with ``signoff run --only rtl`` on the floorplan's database:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 122 s
+           fail registers: 1 of 6699 registers' next states differ from the RTL: u_config.state
+
+The remaining register was the configuration master's state machine, which Yosys's FSM pass had re-encoded one-hot.
+The script now also sets ``fsm_encoding`` to ``none`` on every wire, so each state machine keeps its RTL encoding:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 133 s
+           note: not a full proof: 4 of 21036 compare points rest on 20000 random cycles
+
+The partition that was already placed and routed without this change is kept only as a comparison.
+
+Fitted RC and stage margins
+---------------------------
+
+``scripts/correlation.tcl`` fitted layer resistance and capacitance to sign-off's extraction of the previous routed partition and top, on their global-route lengths.
+Its tables, ``flow/ponagg_channel/layer_rc.tcl`` and ``flow/ponagg/layer_rc.tcl``, replace the platform's values in every stage before routing (``LAYER_PARASITICS_FILE``).
+Against the platform, the fit has about half the wire resistance on Metal2 and Metal3, and 20% to 90% more capacitance on Metal3 to Metal5.
+
+Each level's ``margins.tcl`` holds one setup margin for placement, clock tree and global route, taken from the drift that ``make stage-margins`` measured on the previous build: 0.52, 0.40 and 0.31 ns for the partition, 1.27, 0.91 and 0.77 ns for the top.
+Placement, the clock tree step and global route repair setup to it.
+
+Partition
+---------
+
+Two partitions were built to global route from the same outline.
+The first ("partition, registers kept") had the state machine re-encoded and the library's 2.5 ns slew limit only.
+The second ("partition, closing build") keeps every state machine's encoding and repairs every net slower than 0.75 ns in placement and global route (``set_max_transition`` in the flow's constraints).
+
+==================================== ============================ ============================
+stage (margin)                       registers kept               closing build
+==================================== ============================ ============================
+placement (0.52 ns)                  +0.867 ns                    +1.082 ns
+clock tree (0.40 ns)                 no endpoint under 0.40 ns    +0.898 ns
+global route, before repair          -2.105 ns, 349 endpoints     1 endpoint under 0.31 ns
+global route (0.31 ns)               +0.263 ns, 4 endpoints short +0.450 ns
+global-route overflow                0 after 7 extra iterations   0 after 6 extra iterations
+==================================== ============================ ============================
+
+The first build's global route missed its margin by 0.047 ns on four endpoints of the staging write (``held_count``), behind nets that the estimate at the clock tree had seen as short.
+With the slew limit, the same nets are buffered at placement, and the global route's repair finds one endpoint to mend.
+The first build was routed anyway, to give the detailed router's time on the shorter outline (57 min on 8 threads) and the flow's own final slack (+0.48 ns).
+
+Top
+---
+
+The top was synthesized with the reorder engine's grant starting from registers and the egress skid register (31,688 cells of its own).
+It was placed, clock-tree synthesized and routed against the partition's abstract from the new floorplan and the previous build's timing views, since the partition's pins and obstructions are fixed at its floorplan, and its new timing views came only after its routing.
+The ECO rounds then time it with the new views.
+
+A first run of the same strip ("top strip 491 um", the previous RTL, to global route) ended global route with no overflow after 3 extra iterations, and the closing build's did the same after 2.
+
+==================================== ============================
+stage (margin)                       closing build
+==================================== ============================
+placement (1.27 ns)                  +1.116 ns, 102 endpoints at the start of repair, ``u_ingress.ingress_tready`` last
+clock tree (0.91 ns)                 +0.772 ns, hold -0.016 ns
+global route (0.77 ns)               +0.757 ns (``g_channel[2].u_ports.rd_cmd_page[5]``), hold +0.025 ns
+global-route overflow                0 after 2 extra iterations
+==================================== ============================
+
+Each stage of the top ends between 0.013 and 0.154 ns short of its margin, where the previous top started routing at -0.35 ns and its first extraction read -0.975 ns.
+The placement's last endpoint is an input path (``ingress_tvalid`` to ``ingress_tready``) that the margin cannot be met on by repair.
+The reset pins of the four partitions got their own ``sg13g2_buf_16`` before the tree was built (``reset_tree: 289 nets ... removed place28512, left without a load``).
+
+The closing build routed in 45 minutes on 8 threads with no violation left, and the flow's own final report gave +0.77 ns.
+Sign-off's extraction gave +0.493 ns of setup and +0.024 ns of hold, with 179 nets over the slew limit, so two ECO rounds followed (``build/runs`` commands equal to the flow's ``eco_round``):
+
+========================== ============ ============ ================================================
+database                   setup (ns)   hold (ns)    note
+========================== ============ ============ ================================================
+routed                     +0.493       +0.024       179 slew and 1 capacitance misses
+first round                -0.731       +0.057       23 endpoints, 31 slew misses
+second round               +0.027       +0.040       slack 42 of 42, electrical 19 of 19
+========================== ============ ============ ================================================
+
+The first round's repair mended the slews but hung ``sg13g2_buf_1`` fanout buffers on long nets, which its own timing could not see, since the rerouted nets carry no extracted parasitics (``EST-0027``).
+The worst path of its extraction runs through two of them (``fanout18834``, 249 fF at 1.57 ns):
+
+.. code-block:: text
+
+   8  249.2464    1.5713    1.2788    9.7641 ^ fanout18834/X (sg13g2_buf_1)
+   ...
+   slack -0.731, u_upstream.stage_queue_q[1] to u_upstream.u_staging_write.sram_data[25]
+
+The second round (``ECO_SLOW_SLEW=0.6``) resized them, and the partition closes there, so the flow now has two partition rounds instead of three.
