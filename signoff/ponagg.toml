@@ -204,12 +204,6 @@ sources.VDD = [
   ["TopMetal2", 4158.64, 2029.78],
   ["TopMetal2", 2.96, 2069.78],
   ["TopMetal2", 4158.64, 2069.78],
-  ["TopMetal2", 2.96, 2109.78],
-  ["TopMetal2", 4158.64, 2109.78],
-  ["TopMetal2", 2.96, 2149.78],
-  ["TopMetal2", 4158.64, 2149.78],
-  ["TopMetal2", 2.96, 2189.78],
-  ["TopMetal2", 4158.64, 2189.78],
 ]
 sources.VSS = [
   ["TopMetal2", 2.96, 13.78],
@@ -316,10 +310,4 @@ sources.VSS = [
   ["TopMetal2", 4158.64, 2013.78],
   ["TopMetal2", 2.96, 2053.78],
   ["TopMetal2", 4158.64, 2053.78],
-  ["TopMetal2", 2.96, 2093.78],
-  ["TopMetal2", 4158.64, 2093.78],
-  ["TopMetal2", 2.96, 2133.78],
-  ["TopMetal2", 4158.64, 2133.78],
-  ["TopMetal2", 2.96, 2173.78],
-  ["TopMetal2", 4158.64, 2173.78],
 ]
