@@ -90,7 +90,7 @@ foreach pin_name [dict keys $limit_pins] {
     }
     set box [$bterm getBBox]
     set name [regsub -all {[^A-Za-z0-9]+} $pin_name _]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$bterm getNet] getName]] \
       -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
       -buffer_name limit_buffer_$name -net_name limit_net_$name
