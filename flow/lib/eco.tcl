@@ -54,7 +54,10 @@ if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
   source $::env(ECO_EDIT_TCL)
 }
 
-# Repair slew, capacitance, setup and hold against the extracted wires
+# Repair slew, capacitance, setup and hold against the extracted wires. Keep
+# the two weakest buffers out: the repair times the nets it splits without
+# wires, and chose sg13g2_buf_1 for 225 fF nets that then switched in 1.4 ns.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10 -cap_margin 10
 
 # Buffer what repair_design leaves over its slew or capacitance limit, since it
