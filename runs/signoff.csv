@@ -15,16 +15,16 @@ ponagg,synth_cells,30866
 ponagg,timed_endpoints,33540
 ponagg,wire_length_um,4.34328e+06
 ponagg_channel,bench_carried_gbps,9.953
-ponagg_channel,bench_cycles,34330
-ponagg_channel,cell_area_um2,750888
-ponagg_channel,core_area_um2,1.657e+06
-ponagg_channel,die_area_um2,1.67412e+06
+ponagg_channel,bench_cycles,34337
+ponagg_channel,cell_area_um2,706594
+ponagg_channel,core_area_um2,1.57645e+06
+ponagg_channel,die_area_um2,1.59311e+06
 ponagg_channel,excepted_endpoints,0
 ponagg_channel,exceptions,4
-ponagg_channel,hold_slack_ns,0.045664
+ponagg_channel,hold_slack_ns,0.040217
 ponagg_channel,period_ns,8.696
-ponagg_channel,power_mw,48.4761
-ponagg_channel,setup_slack_ns,0.15573
-ponagg_channel,synth_cells,28289
-ponagg_channel,timed_endpoints,33126
-ponagg_channel,wire_length_um,2.46712e+06
+ponagg_channel,power_mw,45.5272
+ponagg_channel,setup_slack_ns,0.026551
+ponagg_channel,synth_cells,26173
+ponagg_channel,timed_endpoints,30326
+ponagg_channel,wire_length_um,2.25834e+06
