@@ -85,7 +85,7 @@ $(FLOW_TECH_FILES) &: $(FLOW_BUILD)/tech.stamp
 # Scripts of the clock tree and later, which leave the placement as it is
 LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
   flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl flow/lib/eco.tcl \
-  flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl
+  flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl
 
 # Channel partition inputs by stage
 CHANNEL_STAGES := $(CHANNEL_WORK)/stages/$(FLOW_VARIANT)
@@ -195,7 +195,7 @@ eco_round = mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(
   sed 's|/$(1)/[a-z0-9]*/6_final|/$(1)/$(3)/6_final|' signoff/$(1).toml > build/signoff/$(1).$(3).toml && \
   $(SIGNOFF) run build/signoff/$(1).$(3).toml --only parasitics --out build/signoff/$(1).$(3) -j $(NUM_CORES) && \
   $(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-    ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 $(if $(5),'$(5)') \
+    ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 $(foreach setting,$(5),'$(setting)') \
     'ECO_SPEF=slow $(CURDIR)/build/signoff/$(1).$(3)/parasitics/slow_1p08V_125C.spef fast $(CURDIR)/build/signoff/$(1).$(3)/parasitics/fast_1p32V_m40C.spef' && \
   cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_final.sdc && \
   $(2) FLOW_VARIANT=$(4) do-6_report && \
@@ -356,14 +356,17 @@ $(TOP_STAGES)/final.done: $(TOP_STAGES)/final.stamp
 	$(call timed,top-final,$(TOP_ORFS) do-finish do-gds)
 	touch $@
 
-# Top: three rounds, the first with its scan ports buffered, the later two
-# with the slow nets of failing paths buffered
+# Top: four rounds, the first with its scan ports buffered, the later three
+# with the slow nets of failing paths buffered, and the last with repeaters on
+# the test-mode net
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco4
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]*
+TOP_ECO2 := ECO_SLOW_SLEW=0.6
+TOP_ECO4 := ECO_SLOW_SLEW=0.6 ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/test_mode_repeaters.tcl
 
-top-eco: $(TOP_STAGES)/eco3.done
+top-eco: $(TOP_STAGES)/eco4.done
 
 $(TOP_STAGES)/eco.stamp: $(TOP_STAGES)/final.done FORCE
 	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS),$(TOP_ECO1))
@@ -373,17 +376,24 @@ $(TOP_STAGES)/eco.done: $(TOP_STAGES)/eco.stamp
 	touch $@
 
 $(TOP_STAGES)/eco2.stamp: $(TOP_STAGES)/eco.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS),ECO_SLOW_SLEW=0.6)
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS),$(TOP_ECO2))
 
 $(TOP_STAGES)/eco2.done: $(TOP_STAGES)/eco2.stamp
-	$(call timed,top-eco2,$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,ECO_SLOW_SLEW=0.6))
+	$(call timed,top-eco2,$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,$(TOP_ECO2)))
 	touch $@
 
 $(TOP_STAGES)/eco3.stamp: $(TOP_STAGES)/eco2.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS),ECO_SLOW_SLEW=0.6)
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS),$(TOP_ECO2))
 
 $(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
-	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,ECO_SLOW_SLEW=0.6))
+	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,$(TOP_ECO2)))
+	touch $@
+
+$(TOP_STAGES)/eco4.stamp: $(TOP_STAGES)/eco3.done FORCE
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco3,$(TOP_ECO_SCRIPTS) flow/ponagg/test_mode_repeaters.tcl,$(TOP_ECO4))
+
+$(TOP_STAGES)/eco4.done: $(TOP_STAGES)/eco4.stamp
+	$(call timed,top-eco4,$(call eco_round,ponagg,$(TOP_ORFS),eco3,eco4,$(TOP_ECO4)))
 	touch $@
 
 top-paths:

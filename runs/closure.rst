@@ -108,3 +108,31 @@ The worst path of its extraction runs through two of them (``fanout18834``, 249 
    slack -0.731, u_upstream.stage_queue_q[1] to u_upstream.u_staging_write.sram_data[25]
 
 The second round (``ECO_SLOW_SLEW=0.6``) resized them, and the partition closes there, so the flow now has two partition rounds instead of three.
+
+The top routed in 77 minutes on 6 threads, and the flow's own final report gave +0.79 ns.
+Its ECO rounds ran against sign-off's extraction with the partition's new views:
+
+========================== ============ ============ ================================================
+database                   setup (ns)   hold (ns)    note
+========================== ============ ============ ================================================
+routed                     +0.346       -0.075       272 slew and 2 capacitance misses
+first round                +0.154       +0.025       28 slew misses at the descriptor window's inputs
+second round               -0.537       +0.032       recovery into the merger, behind a new ``sg13g2_buf_1``
+third round                +0.167       +0.032       2 slew misses on the test-mode net (2.567 ns, limit 2.507)
+fourth round               {R4_SETUP}       {R4_HOLD}       {R4_NOTE}
+========================== ============ ============ ================================================
+
+The first round stopped twice before it ran: on a port over its slew limit, which has no cell for the ECO's memory and driver branches, and then on the port's net, which the timer does not give for a top-level pin.
+``eco.tcl`` now buffers such a port at the port.
+
+The second round's repair split long nets with ``sg13g2_buf_1``, timed without the new wires, and the recovery path from the reset synchronizer into the merger then ran through one of them:
+
+.. code-block:: text
+
+   5  225.7205    1.4227    1.1301    8.6266 ^ wire32814/X (sg13g2_buf_1)
+   slack -0.537, u_core_reset.stage2 to u_merger.word_delay[73] (recovery)
+
+The ECO's repair now leaves ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out, and the third round met setup and hold.
+Its last two slew misses were the select pins of the reset bypass muxes at the west end, which the test-mode port on the east edge reaches over the whole 4.1 mm die from one ``sg13g2_buf_8``.
+Each round had put another buffer at the driver, which cannot help a wire that long.
+``flow/ponagg/test_mode_repeaters.tcl`` (the fourth round's ``ECO_EDIT_TCL``) puts four ``sg13g2_buf_8`` along the strip, about 1 mm apart, in front of the western loads.
