@@ -6,16 +6,16 @@ It contains the four channel partitions, ``u_channel0`` to ``u_channel3``, as ha
 You place it in R0, with the channel ports facing the framers on the south edge, the AXI4-Stream ports and ``core_clk`` facing the fabric on the north edge, APB and the resets on the west edge and scan on the east edge.
 The ports and registers are specified in the interface specification, and the structure, floorplan and budgets in the specification.
 
-Figures marked as the previous build's come from the build at ``TCONT_COUNT`` = 16 whose top closed in five ECO rounds (run "top rebuilt, ECO round 5", partition from run "partition ECO, third round").
-The flow now closes the top in three ECO rounds, with the partitions' reset feeds built before the clock tree, and the closing build replaces each of these figures, outline included.
+The figures come from the closing build at ``TCONT_COUNT`` = 8 (runs "partition, closing build, ECO 2" and "top, closing build, ECO 4"), except where a table says the previous build's.
+The flow closes the partition in two ECO rounds and the top in four, with the partitions' reset feeds built before the clock tree.
 
 Outline and views
 -----------------
 
 =========================== ======================================== ====================================
-figure (previous build)     ``ponagg``                               ``ponagg_channel``
+figure                      ``ponagg``                               ``ponagg_channel``
 =========================== ======================================== ====================================
-outline                     4,161.60 x 2,203.74 um                   1,020.48 x 1,640.52 um
+outline                     4,161.60 x 2,075.22 um                   1,020.48 x 1,561.14 um
 orientation                 R0 only (the LEF gives no symmetry)      R0, four copies in a row
 signal layers               Metal2 to TopMetal1                      Metal2 to Metal5
 supply pins                 TopMetal2                                TopMetal1
@@ -73,17 +73,17 @@ The framers and the fabric sit on the same root, and their registers must be clo
 Build the chip's tree so that the branch to the block's pin leads the branches to the framers and the fabric by the block's insertion delay below.
 
 ================================================ ===================== ===================== =====================
-figure (previous build)                          slow                  typical               fast
+figure                                           slow                  typical               fast
 ================================================ ===================== ===================== =====================
-registers of both levels, flat                   4.417 to 4.891 ns     \-                    1.793 to 1.963 ns
-mean of those registers, flat                    4.645 ns              \-                    1.886 ns
-register skew, flat                              0.474 ns              \-                    0.170 ns
+registers of both levels, flat                   4.173 to 4.871 ns     \-                    at most 1.989 ns
+mean of those registers, flat                    4.440 ns              \-                    \-
+register skew, flat                              0.697 ns              \-                    0.300 ns
 SRAM clock pins, flat                            3.786 to 4.772 ns     \-                    1.535 to 1.953 ns
 mean of the top's registers (budget reference)   4.658 ns              2.873 ns              1.909 ns
 ``apb_clk``, mean of the top's APB registers     0.503 ns              0.309 ns              0.202 ns
 ================================================ ===================== ===================== =====================
 
-The flat figures are from ``make clock-tree`` and the others from the top's sign-off run, both in run "top rebuilt, ECO round 5".
+The flat figures are from ``make clock-tree`` on the closing build. The SRAM and budget-reference rows are still the previous build's (run "top rebuilt, ECO round 5").
 The top's registers on ports lie within 0.136 ns of their mean at the slow corner.
 
 In mode ``shift`` you drive both clock pins at 25 MHz (40 ns) from the test controller.
@@ -201,16 +201,16 @@ Scan
 The block is full scan with 21 chains, which you connect to the test controller on the east edge.
 
 ============== ========================= ============ =============================
-chains         registers                 clock        flops (previous build)
+chains         registers                 clock        flops
 ============== ========================= ============ =============================
-0 to 15        partition ``N``, chains   ``core_clk`` 1,759 or 1,760 each
+0 to 15        partition ``N``, chains   ``core_clk`` 1,649 or 1,650 each
                ``4N`` to ``4N + 3``
-16 to 19       top                       ``core_clk`` 1,668 to 1,670 each
+16 to 19       top                       ``core_clk`` 1,714 to 1,716 each
 20             top                       ``apb_clk``  96
 ============== ========================= ============ =============================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
-At the shift rate of 25 MHz the longest chain takes 70.4 us to load.
+At the shift rate of 25 MHz the longest chain takes 68.6 us to load.
 
 =============== ============ ============== ===========================================
 mode            ``scan_en``  ``test_mode``  clocks
@@ -221,7 +221,7 @@ capture         0            1              functional clocks
 =============== ============ ============== ===========================================
 
 Every clock gate passes the clock in shift, because its test enable is ``scan_en``.
-All 21 chains flushed a pattern on the final layout of the previous build (``make scan-shift``, run "top rebuilt, ECO round 5").
+All 21 chains flushed a pattern on the final layout of the closing build (``scripts/scan_shift.sh``).
 
 APB address map
 ---------------

@@ -136,3 +136,52 @@ The ECO's repair now leaves ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out, and the t
 Its last two slew misses were the select pins of the reset bypass muxes at the west end, which the test-mode port on the east edge reaches over the whole 4.1 mm die from one ``sg13g2_buf_8``.
 Each round had put another buffer at the driver, which cannot help a wire that long.
 ``flow/ponagg/test_mode_repeaters.tcl`` (the fourth round's ``ECO_EDIT_TCL``) puts four ``sg13g2_buf_8`` along the strip, about 1 mm apart, in front of the western loads.
+
+Sign-off and the project's checks
+---------------------------------
+
+The partition's whole run on its second ECO round (``signoff run signoff/ponagg_channel.toml -j 6 --record``, 51 min) ends in SIGNOFF PASS with 29 checks passing.
+Its first try stopped on two things that the new outline and the kept registers changed: ``ir`` read supply feed points above the shorter partition (``power.sources ... lies on no wire of VDD``), and ``rtl`` asked for its two pending rows to go (``nothing fails under the pending row ... remove the row``).
+Both levels' feed points were written again from the new top floorplan (``scripts/feed_points.tcl``), the rows were removed, and the run was started again.
+
+=================================== ==========================================
+partition figure                    closing build
+=================================== ==========================================
+setup, slow / typical / fast        +0.027 / +2.171 / +3.074 ns
+hold, fast                          +0.040 ns
+rtl                                 7 of 7, every register proved
+DRC (with the kit's extra rules)    0
+LVS                                 13 of 13
+IR drop                             0.07% (0.89 mV) at its own 45.5 mW
+power (bench workload)              45.5 mW
+coverage                            99.4% of lines, 98.0% of branches
+mutants                             96.7%, control 85%
+gate-level bench                    20 of 20
+=================================== ==========================================
+
+``make correlation``'s steps on the partition (``build/runs`` logs ``ch_fit``, ``ch_reference``, ``ch_compare``), with the fit written beside the flow's table rather than over it:
+
+.. code-block:: text
+
+   against the final layout, 90.7% within 0.35 ns, median -0.009 ns, 5th to 95th percentile -0.456 to +0.128 ns
+   against the routed layout, 99.8% within 0.35 ns, median +0.007 ns, 5th to 95th percentile -0.153 to +0.126 ns
+   against the final, or routed where the ECO changed the path, 99.8% within 0.35 ns, median +0.004 ns
+
+On the previous build the same comparison gave 85.3%, and every miss had a net slower than 0.8 ns on its path.
+With those nets repaired at placement and global route, the estimate at global route holds.
+The 9.3% of endpoints that miss against the final layout alone lie on paths the first ECO round changed.
+
+``scripts/stage_margins.tcl`` on the same build, written beside the flow's table:
+
+.. code-block:: text
+
+   stage  endpoints    WNS ns drift p50 drift p95 drift max   margin
+   place       1000     1.151    +0.585    +1.554    +2.038     1.56
+   cts         1000     0.895    +0.346    +1.461    +1.976     1.47
+   grt         1000     0.450    +0.004    +0.122    +0.369     0.13
+
+Global route meets its measured margin, and placement and the clock tree do not: their estimates see no wire detours and an ideal or unrouted clock, and drift by up to 2 ns on the worst endpoints.
+The build repaired to the previous table (0.52, 0.40 and 0.31 ns), so the table it closes with is not the one it was built to.
+
+On the final layouts, scan shift passes on all 4 partition chains and 21 top chains (``scripts/scan_shift.sh``, 188 s), the four-state simulation passes at both levels, and TopMetal2 spacing passes (widest line 4 um).
+The stricter antenna deck (the tool notes' copy of the kit's deck) ran on the top's GDS after its first ECO round and marks gates at 9 places under Ant.b, one inside ``u_channel0`` and eight in the top strip; their ratios were not read out.
