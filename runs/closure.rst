@@ -119,7 +119,7 @@ routed                     +0.346       -0.075       272 slew and 2 capacitance 
 first round                +0.154       +0.025       28 slew misses at the descriptor window's inputs
 second round               -0.537       +0.032       recovery into the merger, behind a new ``sg13g2_buf_1``
 third round                +0.167       +0.032       2 slew misses on the test-mode net (2.567 ns, limit 2.507)
-fourth round               {R4_SETUP}       {R4_HOLD}       {R4_NOTE}
+fourth round               +0.453       +0.032       slack 42 of 42, electrical 19 of 19
 ========================== ============ ============ ================================================
 
 The first round stopped twice before it ran: on a port over its slew limit, which has no cell for the ECO's memory and driver branches, and then on the port's net, which the timer does not give for a top-level pin.
@@ -185,3 +185,44 @@ The build repaired to the previous table (0.52, 0.40 and 0.31 ns), so the table 
 
 On the final layouts, scan shift passes on all 4 partition chains and 21 top chains (``scripts/scan_shift.sh``, 188 s), the four-state simulation passes at both levels, and TopMetal2 spacing passes (widest line 4 um).
 The stricter antenna deck (the tool notes' copy of the kit's deck) ran on the top's GDS after its first ECO round and marks gates at 9 places under Ant.b, one inside ``u_channel0`` and eight in the top strip; their ratios were not read out.
+
+The top's whole run on its fourth round (``signoff run signoff/ponagg.toml -j 7 --record``, 42 min) ends in SIGNOFF FAIL with 29 checks passing: setup +0.453 / +2.107 / +2.682 ns (slow, typical, fast), hold +0.032 ns, IR drop 0.53%, power 239.8 mW, bench 14 of 14, gate-level 20 of 20, rtl 7 of 7.
+Every check passed but ``macros``:
+
+.. code-block:: text
+
+   FAIL  macros       14 of 15 items passed, 1344 s
+           fail lef/ponagg_channel: 6 differences from the LEF that the layout was made with: the obstructions on Metal1, ...
+
+The top was floorplanned, placed and routed against an abstract written from the partition's floorplan, so that both levels could run side by side, and timed in its ECO rounds with the final views.
+That abstract's obstructions start at x = 2.88 um, and the final one's at x = 0.335 um, where the partition's wires reach its west pins.
+The flow's own order, with the top's floorplan after the partition's views, does not have this.
+Swapping the obstructions in the routed database (``dbBox_destroy`` on the master's boxes) left the old boxes in place beside the new ones, and ``macros`` still failed on that database, so it was dropped; the top needs a build against the final abstract.
+DRC (0, the kit's main rules) and LVS (12 of 12) pass on the merged GDS, with the partitions as black boxes there (each passed in its own run), so they do not look at the top's wires inside that 2.5 um strip.
+The row ``ponagg:macros:lef/ponagg_channel`` was added to ``signoff/pending`` while the run was going, after it had read the list; ``signoff run --only macros`` reads it as open.
+
+Across both levels (``make flat-timing`` and ``make clock-tree`` on the two whole runs), setup meets at +0.027 ns (slow) and +2.767 ns (fast), and hold meets at the slow corner but misses by 0.039 ns at the fast one, on the ingress data inputs into ``u_ingress.held_words``.
+Their budget takes the mean arrival of the flat registers, where the top's own sign-off, which passes hold at +0.032 ns, takes the top's registers.
+Flat insertion is 4.173 to 4.871 ns with 0.697 ns of skew at the slow corner (limits 5.1 and 0.7 ns), and at most 1.989 ns with 0.300 ns of skew at the fast one.
+
+``make correlation``'s steps on the top give 93.4% within 0.35 ns (median +0.091 ns) against the final layout, or the routed one where an ECO round changed the path, 95.2% against the routed layout and 90.2% against the final one alone; on the previous build the first figure was 83.9%.
+``scripts/stage_margins.tcl`` measures 0.87, 0.58 and 0.34 ns for placement, clock tree and global route, and each stage keeps it:
+
+.. code-block:: text
+
+   stage  endpoints    WNS ns drift p50 drift p95 drift max   margin
+   place       1000     1.238    +0.624    +0.861    +1.298     0.87
+   cts         1000     0.586    +0.319    +0.576    +0.895     0.58
+   grt         1000     0.433    +0.091    +0.331    +0.478     0.34
+   stage_margins: PASS every stage of ponagg keeps its margin (place 0.87 ns, cts 0.58 ns, grt 0.34 ns)
+
+Scan shift (21 top chains and 4 partition chains), the four-state simulation, TopMetal2 spacing and the hand-off views of both levels (``scripts/handoff.sh``) pass on the final databases.
+
+Not run or not met
+------------------
+
+* ``make signoff`` did not run whole from a clean checkout; the build ran its stages one at a time with the same commands.
+* The partition's measured margins for placement (1.56 ns) and the clock tree (1.47 ns) are above what those stages reached, and the flow's margin tables were left as the build used them.
+* The refitted layer RC of both levels was written beside the flow's tables (``build/correlation/LEVEL/layer_rc_refit.tcl``), not over them.
+* The stricter antenna deck's nine places were not mended, and their ratios were not read.
+* The top's whole run was not repeated after the abstract mismatch.

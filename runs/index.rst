@@ -34,6 +34,17 @@ top rebuilt, ECO round 3            ponagg          GDS            -0.245     -1
 partition, whole run again          ponagg_channel  GDS            +0.156     0          +0.046    0          0     whole sign-off: OPEN, 27 pass, rtl open
 top rebuilt, ECO round 4            ponagg          GDS            -0.120     -0.587     \-        0          \-    slow nets buffered; electrical passes
 top rebuilt, ECO round 5            ponagg          GDS            +0.004     0          +0.030    0          0     whole sign-off: OPEN, 29 pass, levels open
+rtl on the floorplan                ponagg_channel  floorplan      \-         \-         \-        \-         \-    rtl: 1 of 6,699 registers differ, then 7 of 7
+top strip 491 um                    ponagg          global route   +0.007     0          +0.031    0          \-    previous RTL, trial of the 130-row strip
+partition, registers kept           ponagg_channel  GDS            +0.047     0          +0.036    0          \-    sign-off on the routed layout; comparison only
+partition, closing build            ponagg_channel  GDS            +0.493     \-         +0.024    0          \-    routed; 179 slew misses; GRT +0.450
+partition, closing build, ECO 1     ponagg_channel  GDS            -0.731     \-         +0.057    0          \-    weak buffers from the round's repair
+partition, closing build, ECO 2     ponagg_channel  GDS            +0.027     0          +0.040    0          0     whole sign-off: SIGNOFF PASS, 29 pass
+top, closing build                  ponagg          GDS            +0.346     \-         -0.075    0          \-    routed; 272 slew misses; GRT +0.757
+top, closing build, ECO 1           ponagg          GDS            +0.154     0          +0.025    0          \-    28 slew misses at memory inputs
+top, closing build, ECO 2           ponagg          GDS            -0.537     \-         +0.032    0          \-    recovery behind a new buf_1
+top, closing build, ECO 3           ponagg          GDS            +0.167     0          +0.032    0          \-    2 slew misses on the test-mode net
+top, closing build, ECO 4           ponagg          GDS            +0.453     0          +0.032    0          0     whole sign-off: FAIL on macros only, 29 pass
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
