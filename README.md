@@ -27,7 +27,7 @@ The build was run stage by stage with the flow's commands, not by one `make sign
 | correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | partition: 99.8% (median +0.004 ns) against the final layout, or the routed one where an ECO round changed the path; 90.7% against the final layout alone. Top: 93.4% (median +0.091 ns) against the final layout, or the routed one where an ECO round changed the path; 95.2% against the routed layout; 90.2% against the final layout alone | partition, closing build; top, closing build (make correlation) |
 | stage setup margins | from measured drift, met at every stage | partition, measured on this build (95th percentile of drift): placement 1.56 ns, clock tree 1.47 ns, global route 0.13 ns, against stage slacks of +1.151, +0.895 and +0.450 ns, so placement and clock tree miss. The build repaired to the previous table (0.52, 0.40, 0.31 ns). Top: measured on this build: placement 0.87 ns, clock tree 0.58 ns, global route 0.34 ns, and each stage keeps it (+1.238, +0.586 and +0.433 ns in sign-off's constraints with the final views); the build repaired to the previous table (1.27, 0.91, 0.77 ns) and fell 0.01 to 0.15 ns short of it in the flow's own timing | partition, closing build; top, closing build (make stage-margins) |
 | scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains (16 partition chains and 5 of its own); both flushed on the final layouts (scripts/scan_shift.sh) | partition, closing build; top, closing build |
-| four-state | no control output unknown after reset | passes on the final netlists of both levels | top, closing build (make four-state-final) |
+| four-state | no control output unknown after reset | passes on the final netlists of both levels | top, closing build (scripts/four_state.sh on the final netlists) |
 | static IR drop | 1.5% a rail in each level | partition 0.07% (0.89 mV) at its bench power of 45.5 mW; top 0.53% (6.41 mV), with 48.1 mW in each partition | partition, closing build; top, closing build |
 | outline | about 2:1, within the outline at RTL freeze | die 4,161.60 x 2,075.22 um (2.01:1, 8.64 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) | partition, closing build |
 | partition utilization | 52% | 51.9% as synthesized with scan, 55.1% placed | partition, closing build (check_floorplan) |
@@ -56,7 +56,7 @@ The top's reset feeds into the partitions are built before the clock tree.
 Both levels were built side by side: the top was floorplanned, placed and routed against an abstract written from the partition's floorplan and timed in its ECO rounds with the partition's final views. That abstract's obstructions start 2.5 um further east than the final one's, and sign-off holds the top to the LEF it was made with, so the top needs one more build against the final abstract, as the flow's own order (top floorplan after the partition's views) does. Everything else in the top's whole run passes.
 
 The build was run stage by stage with the flow's own commands, partly from a copy of the sources and partly while the make flow moved to content stamps, and `make signoff` has not yet run whole from a clean checkout.
-The stage margins were measured again on this build, and the placement and clock-tree stages miss the new figures (see the table above), so the flow's margin table is not yet the one it closes with.
+The stage margins were measured again on this build: the top's stages keep them, the partition's placement and clock-tree stages do not (see the table above), and the flow's margin tables are still the ones this build repaired to.
 The top's DRC runs the kit's main rules. Its extra rules run in the partition's own run only, since on the whole die their front-end and latch-up decks had not ended after 2.5 hours in an earlier run, against a 3-hour time-out.
 `signoff/pending` lists every open item with its figure, and `runs/closure.rst` gives the details of the closing build.
 
