@@ -364,7 +364,7 @@ TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco4
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]*
 TOP_ECO2 := ECO_SLOW_SLEW=0.6
-TOP_ECO4 := ECO_SLOW_SLEW=0.6 ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/test_mode_repeaters.tcl
+TOP_ECO4 := $(TOP_ECO2) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/test_mode_repeaters.tcl
 
 top-eco: $(TOP_STAGES)/eco4.done
 

@@ -76,6 +76,15 @@ foreach check {-max_slew -max_capacitance} {
     dict set limit_pins $pin_name 1
   }
 }
+
+# Drive a whole net from a strong buffer placed at its driver, a cell pin or a port
+proc buffer_beside_driver {net x y name prefix} {
+  set label [regsub -all {[^A-Za-z0-9]+} $name _]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${prefix}_buffer_$label -net_name ${prefix}_net_$label
+}
+
 set limit_nets [dict create]
 foreach pin_name [dict keys $limit_pins] {
   set pin [sta::find_pin $pin_name]
@@ -92,11 +101,8 @@ foreach pin_name [dict keys $limit_pins] {
       error "eco: $pin_name is neither a cell pin nor a port"
     }
     set box [$bterm getBBox]
-    set name [regsub -all {[^A-Za-z0-9]+} $pin_name _]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$bterm getNet] getName]] \
-      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-      -buffer_name limit_buffer_$name -net_name limit_net_$name
+    buffer_beside_driver [get_nets [[$bterm getNet] getName]] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $pin_name limit
     puts "eco: buffered port $pin_name"
     continue
   }
@@ -126,15 +132,6 @@ foreach pin_name [dict keys $limit_pins] {
   }
   puts "eco: buffered $pin_name"
 }
-# Drive a whole net from a strong buffer placed at its driver
-proc buffer_beside_driver {net driver name prefix} {
-  lassign [$driver getAvgXY] -> x y
-  set label [regsub -all {[^A-Za-z0-9]+} $name _]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${prefix}_buffer_$label -net_name ${prefix}_net_$label
-}
-
 foreach {name nets} $limit_nets {
   lassign $nets net db_net
   set driver ""
@@ -145,7 +142,8 @@ foreach {name nets} $limit_nets {
     puts "eco: net $name has no driving cell and is left over its limit"
     continue
   }
-  buffer_beside_driver $net $driver $name limit
+  lassign [$driver getAvgXY] -> x y
+  buffer_beside_driver $net $x $y $name limit
   puts "eco: buffered net $name at its driver"
 }
 # Buffer, beside its driver, each net on a failing setup path whose driver
@@ -169,7 +167,8 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
   }
   foreach {name item} $slow_nets {
     lassign $item net driver slew
-    buffer_beside_driver $net $driver $name slow
+    lassign [$driver getAvgXY] -> x y
+    buffer_beside_driver $net $x $y $name slow
     puts "eco: buffered net $name beside its driver, slew $slew ns"
   }
 }

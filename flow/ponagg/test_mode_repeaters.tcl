@@ -12,7 +12,6 @@ if {$port eq "NULL"} {
 
 # Follow the port through any buffers to the net that reaches the west end
 set net [$port getNet]
-set west_loads {}
 while {1} {
   set west_loads {}
   set next ""
