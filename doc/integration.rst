@@ -15,7 +15,7 @@ Outline and views
 =========================== ======================================== ====================================
 figure                      ``ponagg``                               ``ponagg_channel``
 =========================== ======================================== ====================================
-outline                     4,161.60 x 2,075.22 um                   1,020.48 x 1,561.14 um
+outline                     4,161.60 x 2,090.34 um                   1,020.48 x 1,561.14 um
 orientation                 R0 only (the LEF gives no symmetry)      R0, four copies in a row
 signal layers               Metal2 to TopMetal1                      Metal2 to Metal5
 supply pins                 TopMetal2                                TopMetal1

@@ -139,13 +139,14 @@ Every macro blocks Metal1 to Metal4, has its supply pins on Metal4, and has all 
 Floorplan
 ---------
 
-The die is 4,161.60 by 2,075.22 um, an aspect of 2.01:1.
-The four partitions stand in a row along the south edge, each 1,020.48 by 1,561.14 um and 20.16 um apart, over a 15.12 um strip of four rows that holds the top's buffers for the channel ports.
+The die is 4,161.60 by 2,090.34 um, an aspect of 1.99:1.
+The four partitions stand in a row along the south edge, each 1,020.48 by 1,561.14 um and 20.16 um apart, over a 30.24 um strip of eight rows that holds the top's buffers and hold delays for the channel ports.
+The strip had four rows until the top was routed against the partition's final abstract, whose obstructions reach the partition's south edge, and global route then overflowed in it.
 The top strip takes 491.40 um (130 rows) at the north.
 The partition's area follows from the 52% utilization and the synthesized cell area (see Utilization), and its width was chosen to bring the die to 2:1 and to widen the side channels beside the SRAM strips.
 
 The row of partitions is 4 x 1,020.48 + 3 x 20.16 = 4,142.40 um wide, which leaves 9.6 um at each end of the die.
-The die is 1,561.14 + 15.12 + 491.40 um tall, plus one row of margin at the north and south edges.
+The die is 1,561.14 + 30.24 + 491.40 um tall, plus one row of margin at the north and south edges.
 The 20.16 um channels between partitions are inside the limit of 25 um.
 The partition width and the gaps are whole multiples of the 0.48 um track pitch, and the heights whole multiples of the 3.78 um row, so the partitions' tracks and rows line up with the top's.
 

@@ -274,7 +274,7 @@ TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/
   constraints/ponagg/func.sdc constraints/ponagg/flow.sdc $(FLOW_TECH_FILES) \
   $(filter-out %.gds,$(CHANNEL_VIEW_FILES))
 TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
-  flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl
+  flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl
 TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
   signoff/ponagg.limits.toml
 
@@ -357,14 +357,13 @@ $(TOP_STAGES)/final.done: $(TOP_STAGES)/final.stamp
 	touch $@
 
 # Top: four rounds, the first with its scan ports buffered, the later three
-# with the slow nets of failing paths buffered, and the last with repeaters on
-# the test-mode net
+# with the slow nets of failing paths buffered
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
 TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco4
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]*
 TOP_ECO2 := ECO_SLOW_SLEW=0.6
-TOP_ECO4 := $(TOP_ECO2) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/test_mode_repeaters.tcl
+TOP_ECO4 := $(TOP_ECO2)
 
 top-eco: $(TOP_STAGES)/eco4.done
 
@@ -390,7 +389,7 @@ $(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
 	touch $@
 
 $(TOP_STAGES)/eco4.stamp: $(TOP_STAGES)/eco3.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco3,$(TOP_ECO_SCRIPTS) flow/ponagg/test_mode_repeaters.tcl,$(TOP_ECO4))
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco3,$(TOP_ECO_SCRIPTS),$(TOP_ECO4))
 
 $(TOP_STAGES)/eco4.done: $(TOP_STAGES)/eco4.stamp
 	$(call timed,top-eco4,$(call eco_round,ponagg,$(TOP_ORFS),eco3,eco4,$(TOP_ECO4)))

@@ -10,6 +10,10 @@ set clock_net [$block findNet core_clk]
 # Give each partition's reset pin a strong buffer of its own, ahead of the tree
 source $::env(BLOCK_DIR)/reset_tree.tcl
 
+# Repeat the test-mode net along the strip, which repair leaves alone under
+# case analysis
+source $::env(BLOCK_DIR)/test_mode_repeaters.tcl
+
 # Take the buffers that placement put on the clock gates' outputs, so that the
 # tree builder sees the gated registers. An empty list would strip every buffer.
 proc buffers_below {net} {

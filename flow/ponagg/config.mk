@@ -31,10 +31,13 @@ CHANNEL_SRAMS = RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
 export ADDITIONAL_LIBS = $(call sram_libs,$(SRAMS) $(CHANNEL_SRAMS),slow_1p08V_125C)
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 
-# Outline of four partitions 20 um apart over a strip of 4 rows, with a top strip
-# of 130 rows north of them and a 360 um gap at its centre for the AXI pins
+# Outline of four partitions 20 um apart over a strip of 8 rows, with a top strip
+# of 130 rows north of them and a 360 um gap at its centre for the AXI pins. The
+# south strip holds the channel ports' buffers and hold delays. At 4 rows, with
+# the final abstract's obstructions reaching the partitions' south edge, global
+# route left 74 overflows there on Metal2, Metal3 and Metal5.
 include $(PONAGG_ROOT)/flow/lib/outline.mk
-export PARTITION_STRIP = 15.12
+export PARTITION_STRIP = 30.24
 export PARTITION_GAP = 20.16
 TOP_STRIP = 491.40
 TOP_WIDTH = $(call calc,4 * $(PARTITION_WIDTH) + 3 * $(PARTITION_GAP) + 2 * 9.60)
@@ -83,4 +86,5 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Clock tree and routing. The top's own branch is delayed to start where the
 # partitions' registers do, from their clock pin, as the partition's clock tree
 # report gives it (ns, lowest and highest register at each corner).
-export CHANNEL_CLOCK_ARRIVAL = slow {2.29 2.56} fast {1.04 1.21}
+export CHANNEL_CLOCK_ARRIVAL = slow {2.15 2.45} fast {0.86 1.00}
+

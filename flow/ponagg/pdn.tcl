@@ -12,11 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on Metal1, TopMetal1 straps up and down, and TopMetal2 straps across the
 # die, which carry the supply pins. TopMetal2 straps stay 4 um wide, so the
-# 5 um spacing rule for wider lines never applies.
+# 5 um spacing rule for wider lines never applies. Their offset moves with
+# the south strip's height, so that they cross each partition where its own
+# sign-off takes its supply feeds.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -spacing 10.0 -pitch 50.4 -offset 12.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 12.0 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 12.0 -pitch 40.0 -offset 25.12
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

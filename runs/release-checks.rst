@@ -1,0 +1,49 @@
+Release checks
+==============
+
+These runs apply the release's own bars to the levels that pass whole, and read the stricter antenna deck's ratios.
+
+Partition, release run
+----------------------
+
+Run "partition, release run" is ``signoff run signoff/ponagg_channel.toml --release`` on the partition's database after its second ECO round, the same layout that run "partition, closing build, ECO 2" signed off.
+It took 14 min 37 s and ends:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 844 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ponagg_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A release run checks the main rules only at this size, so the extra rules stand on the whole run of the closing build, which passed them (0 violations).
+Setup (+0.027 ns) and hold (+0.040 ns) are the closing build's figures, and ``record`` finds every figure within its bar of ``runs/signoff.csv``.
+
+Stricter antenna deck
+---------------------
+
+The kit's antenna deck counts a gate as protected when a driver's diffusion joins it, even where only a higher metal makes that joint.
+The stricter copy of the deck counts no diffusion, so it marks every gate whose cumulative metal-to-gate ratio exceeds 200 before the joint exists.
+Sign-off's notes on closing let a ratio up to 220 stand against the rule's 200.
+Each marker in the KLayout report carries the ratios of each layer and their running sums, which ``antenna.lyrdb`` holds as values of the item.
+
+================================ ======================= ============ =====================================
+layout                           place (um)              worst sum    layers marked
+================================ ======================= ============ =====================================
+partition, closing build, ECO 2  (308.5, 348.2 to 351.1) 200.46       Metal3 to TopMetal2 (one gate)
+top, closing build, ECO 1        (308, 348) and (308, 350) 200.5      the same gate, in ``u_channel0``
+top, closing build, ECO 1        (474, 1729)             202.3        Metal3 to TopMetal2
+top, closing build, ECO 1        (1547, 1984)            255.1        Metal3 to TopMetal2
+top, closing build, ECO 1        (1567, 1910)            200.2        Metal4 to TopMetal2
+top, closing build, ECO 1        (1912, 1634)            200.0        Metal5 to TopMetal2
+top, closing build, ECO 1        (1946, 1827)            200.7        Metal4 to TopMetal2
+top, closing build, ECO 1        (2614, 1638)            200.9        Metal3 to TopMetal2
+top, closing build, ECO 1        (2924, 1736)            200.1        Metal4 to TopMetal2
+top, closing build, ECO 1        (3746, 1990)            216.7        Metal3 to TopMetal2
+================================ ======================= ============ =====================================
+
+The partition's one place is a single gate at 200.46, within 220, so it stands.
+On the top's layout of the closing build, one place breaks the rule (255.1 at 1,547 by 1,984 um); the others are within 220.
+That layout is replaced by the top built on the partition's final views, whose own run of the deck is recorded in the top's record.
+The partition's run took 17 min 47 s, the top's 50 min 32 s, both on one core.
