@@ -7,7 +7,7 @@ You place it in R0, with the channel ports facing the framers on the south edge,
 The ports and registers are specified in the interface specification, and the structure, floorplan and budgets in the specification.
 
 The figures come from the closing build at ``TCONT_COUNT`` = 8 (runs "partition, closing build, ECO 2" and "top, closing build, ECO 4"), except where a table says the previous build's.
-The flow closes the partition in two ECO rounds and the top in four, with the partitions' reset feeds built before the clock tree.
+The flow closes the partition in two ECO rounds and the top in three, with the partitions' reset feeds and the test-mode repeaters built before the clock tree.
 
 Outline and views
 -----------------

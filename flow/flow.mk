@@ -85,7 +85,8 @@ $(FLOW_TECH_FILES) &: $(FLOW_BUILD)/tech.stamp
 # Scripts of the clock tree and later, which leave the placement as it is
 LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
   flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl flow/lib/eco.tcl \
-  flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl
+  flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
+  flow/ponagg/eco_edits.tcl
 
 # Channel partition inputs by stage
 CHANNEL_STAGES := $(CHANNEL_WORK)/stages/$(FLOW_VARIANT)
@@ -356,16 +357,20 @@ $(TOP_STAGES)/final.done: $(TOP_STAGES)/final.stamp
 	$(call timed,top-final,$(TOP_ORFS) do-finish do-gds)
 	touch $@
 
-# Top: four rounds, the first with its scan ports buffered, the later three
-# with the slow nets of failing paths buffered
+# Top: three rounds, each with the slow nets of failing paths buffered, the
+# first with its scan ports buffered, the second with the level's own edits and
+# the third with the test-mode repeaters built again. The clock tree stage of
+# the recorded build ran the repeater script before its fix, which wired only
+# the first of the four.
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco4
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
-TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]*
-TOP_ECO2 := ECO_SLOW_SLEW=0.6
-TOP_ECO4 := $(TOP_ECO2)
+TOP_SLOW_NETS := ECO_SLOW_SLEW=0.6
+TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS)
+TOP_ECO2 := $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/eco_edits.tcl
+TOP_ECO3 := $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/test_mode_repeaters.tcl
 
-top-eco: $(TOP_STAGES)/eco4.done
+top-eco: $(TOP_STAGES)/eco3.done
 
 $(TOP_STAGES)/eco.stamp: $(TOP_STAGES)/final.done FORCE
 	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS),$(TOP_ECO1))
@@ -375,24 +380,17 @@ $(TOP_STAGES)/eco.done: $(TOP_STAGES)/eco.stamp
 	touch $@
 
 $(TOP_STAGES)/eco2.stamp: $(TOP_STAGES)/eco.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS),$(TOP_ECO2))
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS) flow/ponagg/eco_edits.tcl,$(TOP_ECO2))
 
 $(TOP_STAGES)/eco2.done: $(TOP_STAGES)/eco2.stamp
 	$(call timed,top-eco2,$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,$(TOP_ECO2)))
 	touch $@
 
 $(TOP_STAGES)/eco3.stamp: $(TOP_STAGES)/eco2.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS),$(TOP_ECO2))
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS),$(TOP_ECO3))
 
 $(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
-	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,$(TOP_ECO2)))
-	touch $@
-
-$(TOP_STAGES)/eco4.stamp: $(TOP_STAGES)/eco3.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco3,$(TOP_ECO_SCRIPTS),$(TOP_ECO4))
-
-$(TOP_STAGES)/eco4.done: $(TOP_STAGES)/eco4.stamp
-	$(call timed,top-eco4,$(call eco_round,ponagg,$(TOP_ORFS),eco3,eco4,$(TOP_ECO4)))
+	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,$(TOP_ECO3)))
 	touch $@
 
 top-paths:

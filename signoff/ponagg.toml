@@ -4,8 +4,8 @@ design = "designs/ponagg.json"
 
 [files]
 synth = "build/flow/ponagg/results/ihp-sg13g2/ponagg/base/1_2_yosys.v"
-odb = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco4/6_final.odb"
-gds = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco4/6_final.gds"
+odb = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco3/6_final.odb"
+gds = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco3/6_final.gds"
 
 # The kit's extra rules run in the partition's own sign-off. On the whole die the
 # front-end and latch-up decks had not ended after 2.5 hours, against their
@@ -98,216 +98,216 @@ stage = "layout"
 # run measured (48.1 mW, run "partition ECO, third round")
 macro_mw.ponagg_channel = 48.1
 sources.VDD = [
-  ["TopMetal2", 1.96, 6.00],
-  ["TopMetal2", 4159.56, 6.00],
-  ["TopMetal2", 2.96, 29.78],
-  ["TopMetal2", 4158.64, 29.78],
-  ["TopMetal2", 2.96, 69.78],
-  ["TopMetal2", 4158.64, 69.78],
-  ["TopMetal2", 2.96, 109.78],
-  ["TopMetal2", 4158.64, 109.78],
-  ["TopMetal2", 2.96, 149.78],
-  ["TopMetal2", 4158.64, 149.78],
-  ["TopMetal2", 2.96, 189.78],
-  ["TopMetal2", 4158.64, 189.78],
-  ["TopMetal2", 2.96, 229.78],
-  ["TopMetal2", 4158.64, 229.78],
-  ["TopMetal2", 2.96, 269.78],
-  ["TopMetal2", 4158.64, 269.78],
-  ["TopMetal2", 2.96, 309.78],
-  ["TopMetal2", 4158.64, 309.78],
-  ["TopMetal2", 2.96, 349.78],
-  ["TopMetal2", 4158.64, 349.78],
-  ["TopMetal2", 2.96, 389.78],
-  ["TopMetal2", 4158.64, 389.78],
-  ["TopMetal2", 2.96, 429.78],
-  ["TopMetal2", 4158.64, 429.78],
-  ["TopMetal2", 2.96, 469.78],
-  ["TopMetal2", 4158.64, 469.78],
-  ["TopMetal2", 2.96, 509.78],
-  ["TopMetal2", 4158.64, 509.78],
-  ["TopMetal2", 2.96, 549.78],
-  ["TopMetal2", 4158.64, 549.78],
-  ["TopMetal2", 2.96, 589.78],
-  ["TopMetal2", 4158.64, 589.78],
-  ["TopMetal2", 2.96, 629.78],
-  ["TopMetal2", 4158.64, 629.78],
-  ["TopMetal2", 2.96, 669.78],
-  ["TopMetal2", 4158.64, 669.78],
-  ["TopMetal2", 2.96, 709.78],
-  ["TopMetal2", 4158.64, 709.78],
-  ["TopMetal2", 2.96, 749.78],
-  ["TopMetal2", 4158.64, 749.78],
-  ["TopMetal2", 2.96, 789.78],
-  ["TopMetal2", 4158.64, 789.78],
-  ["TopMetal2", 2.96, 829.78],
-  ["TopMetal2", 4158.64, 829.78],
-  ["TopMetal2", 2.96, 869.78],
-  ["TopMetal2", 4158.64, 869.78],
-  ["TopMetal2", 2.96, 909.78],
-  ["TopMetal2", 4158.64, 909.78],
-  ["TopMetal2", 2.96, 949.78],
-  ["TopMetal2", 4158.64, 949.78],
-  ["TopMetal2", 2.96, 989.78],
-  ["TopMetal2", 4158.64, 989.78],
-  ["TopMetal2", 2.96, 1029.78],
-  ["TopMetal2", 4158.64, 1029.78],
-  ["TopMetal2", 2.96, 1069.78],
-  ["TopMetal2", 4158.64, 1069.78],
-  ["TopMetal2", 2.96, 1109.78],
-  ["TopMetal2", 4158.64, 1109.78],
-  ["TopMetal2", 2.96, 1149.78],
-  ["TopMetal2", 4158.64, 1149.78],
-  ["TopMetal2", 2.96, 1189.78],
-  ["TopMetal2", 4158.64, 1189.78],
-  ["TopMetal2", 2.96, 1229.78],
-  ["TopMetal2", 4158.64, 1229.78],
-  ["TopMetal2", 2.96, 1269.78],
-  ["TopMetal2", 4158.64, 1269.78],
-  ["TopMetal2", 2.96, 1309.78],
-  ["TopMetal2", 4158.64, 1309.78],
-  ["TopMetal2", 2.96, 1349.78],
-  ["TopMetal2", 4158.64, 1349.78],
-  ["TopMetal2", 2.96, 1389.78],
-  ["TopMetal2", 4158.64, 1389.78],
-  ["TopMetal2", 2.96, 1429.78],
-  ["TopMetal2", 4158.64, 1429.78],
-  ["TopMetal2", 2.96, 1469.78],
-  ["TopMetal2", 4158.64, 1469.78],
-  ["TopMetal2", 2.96, 1509.78],
-  ["TopMetal2", 4158.64, 1509.78],
-  ["TopMetal2", 2.96, 1549.78],
-  ["TopMetal2", 4158.64, 1549.78],
-  ["TopMetal2", 2.96, 1589.78],
-  ["TopMetal2", 4158.64, 1589.78],
-  ["TopMetal2", 2.96, 1629.78],
-  ["TopMetal2", 4158.64, 1629.78],
-  ["TopMetal2", 2.96, 1669.78],
-  ["TopMetal2", 4158.64, 1669.78],
-  ["TopMetal2", 2.96, 1709.78],
-  ["TopMetal2", 4158.64, 1709.78],
-  ["TopMetal2", 2.96, 1749.78],
-  ["TopMetal2", 4158.64, 1749.78],
-  ["TopMetal2", 2.96, 1789.78],
-  ["TopMetal2", 4158.64, 1789.78],
-  ["TopMetal2", 2.96, 1829.78],
-  ["TopMetal2", 4158.64, 1829.78],
-  ["TopMetal2", 2.96, 1869.78],
-  ["TopMetal2", 4158.64, 1869.78],
-  ["TopMetal2", 2.96, 1909.78],
-  ["TopMetal2", 4158.64, 1909.78],
-  ["TopMetal2", 2.96, 1949.78],
-  ["TopMetal2", 4158.64, 1949.78],
-  ["TopMetal2", 2.96, 1989.78],
-  ["TopMetal2", 4158.64, 1989.78],
-  ["TopMetal2", 2.96, 2029.78],
-  ["TopMetal2", 4158.64, 2029.78],
-  ["TopMetal2", 2.96, 2069.78],
-  ["TopMetal2", 4158.64, 2069.78],
+  ["TopMetal2", 2.96, 14.00],
+  ["TopMetal2", 4158.56, 14.00],
+  ["TopMetal2", 2.96, 44.90],
+  ["TopMetal2", 4158.64, 44.90],
+  ["TopMetal2", 2.96, 84.90],
+  ["TopMetal2", 4158.64, 84.90],
+  ["TopMetal2", 2.96, 124.90],
+  ["TopMetal2", 4158.64, 124.90],
+  ["TopMetal2", 2.96, 164.90],
+  ["TopMetal2", 4158.64, 164.90],
+  ["TopMetal2", 2.96, 204.90],
+  ["TopMetal2", 4158.64, 204.90],
+  ["TopMetal2", 2.96, 244.90],
+  ["TopMetal2", 4158.64, 244.90],
+  ["TopMetal2", 2.96, 284.90],
+  ["TopMetal2", 4158.64, 284.90],
+  ["TopMetal2", 2.96, 324.90],
+  ["TopMetal2", 4158.64, 324.90],
+  ["TopMetal2", 2.96, 364.90],
+  ["TopMetal2", 4158.64, 364.90],
+  ["TopMetal2", 2.96, 404.90],
+  ["TopMetal2", 4158.64, 404.90],
+  ["TopMetal2", 2.96, 444.90],
+  ["TopMetal2", 4158.64, 444.90],
+  ["TopMetal2", 2.96, 484.90],
+  ["TopMetal2", 4158.64, 484.90],
+  ["TopMetal2", 2.96, 524.90],
+  ["TopMetal2", 4158.64, 524.90],
+  ["TopMetal2", 2.96, 564.90],
+  ["TopMetal2", 4158.64, 564.90],
+  ["TopMetal2", 2.96, 604.90],
+  ["TopMetal2", 4158.64, 604.90],
+  ["TopMetal2", 2.96, 644.90],
+  ["TopMetal2", 4158.64, 644.90],
+  ["TopMetal2", 2.96, 684.90],
+  ["TopMetal2", 4158.64, 684.90],
+  ["TopMetal2", 2.96, 724.90],
+  ["TopMetal2", 4158.64, 724.90],
+  ["TopMetal2", 2.96, 764.90],
+  ["TopMetal2", 4158.64, 764.90],
+  ["TopMetal2", 2.96, 804.90],
+  ["TopMetal2", 4158.64, 804.90],
+  ["TopMetal2", 2.96, 844.90],
+  ["TopMetal2", 4158.64, 844.90],
+  ["TopMetal2", 2.96, 884.90],
+  ["TopMetal2", 4158.64, 884.90],
+  ["TopMetal2", 2.96, 924.90],
+  ["TopMetal2", 4158.64, 924.90],
+  ["TopMetal2", 2.96, 964.90],
+  ["TopMetal2", 4158.64, 964.90],
+  ["TopMetal2", 2.96, 1004.90],
+  ["TopMetal2", 4158.64, 1004.90],
+  ["TopMetal2", 2.96, 1044.90],
+  ["TopMetal2", 4158.64, 1044.90],
+  ["TopMetal2", 2.96, 1084.90],
+  ["TopMetal2", 4158.64, 1084.90],
+  ["TopMetal2", 2.96, 1124.90],
+  ["TopMetal2", 4158.64, 1124.90],
+  ["TopMetal2", 2.96, 1164.90],
+  ["TopMetal2", 4158.64, 1164.90],
+  ["TopMetal2", 2.96, 1204.90],
+  ["TopMetal2", 4158.64, 1204.90],
+  ["TopMetal2", 2.96, 1244.90],
+  ["TopMetal2", 4158.64, 1244.90],
+  ["TopMetal2", 2.96, 1284.90],
+  ["TopMetal2", 4158.64, 1284.90],
+  ["TopMetal2", 2.96, 1324.90],
+  ["TopMetal2", 4158.64, 1324.90],
+  ["TopMetal2", 2.96, 1364.90],
+  ["TopMetal2", 4158.64, 1364.90],
+  ["TopMetal2", 2.96, 1404.90],
+  ["TopMetal2", 4158.64, 1404.90],
+  ["TopMetal2", 2.96, 1444.90],
+  ["TopMetal2", 4158.64, 1444.90],
+  ["TopMetal2", 2.96, 1484.90],
+  ["TopMetal2", 4158.64, 1484.90],
+  ["TopMetal2", 2.96, 1524.90],
+  ["TopMetal2", 4158.64, 1524.90],
+  ["TopMetal2", 2.96, 1564.90],
+  ["TopMetal2", 4158.64, 1564.90],
+  ["TopMetal2", 2.96, 1604.90],
+  ["TopMetal2", 4158.64, 1604.90],
+  ["TopMetal2", 2.96, 1644.90],
+  ["TopMetal2", 4158.64, 1644.90],
+  ["TopMetal2", 2.96, 1684.90],
+  ["TopMetal2", 4158.64, 1684.90],
+  ["TopMetal2", 2.96, 1724.90],
+  ["TopMetal2", 4158.64, 1724.90],
+  ["TopMetal2", 2.96, 1764.90],
+  ["TopMetal2", 4158.64, 1764.90],
+  ["TopMetal2", 2.96, 1804.90],
+  ["TopMetal2", 4158.64, 1804.90],
+  ["TopMetal2", 2.96, 1844.90],
+  ["TopMetal2", 4158.64, 1844.90],
+  ["TopMetal2", 2.96, 1884.90],
+  ["TopMetal2", 4158.64, 1884.90],
+  ["TopMetal2", 2.96, 1924.90],
+  ["TopMetal2", 4158.64, 1924.90],
+  ["TopMetal2", 2.96, 1964.90],
+  ["TopMetal2", 4158.64, 1964.90],
+  ["TopMetal2", 2.96, 2004.90],
+  ["TopMetal2", 4158.64, 2004.90],
+  ["TopMetal2", 2.96, 2044.90],
+  ["TopMetal2", 4158.64, 2044.90],
+  ["TopMetal2", 2.96, 2084.90],
+  ["TopMetal2", 4158.64, 2084.90],
 ]
 sources.VSS = [
-  ["TopMetal2", 2.96, 13.78],
-  ["TopMetal2", 4158.64, 13.78],
-  ["TopMetal2", 2.96, 53.78],
-  ["TopMetal2", 4158.64, 53.78],
-  ["TopMetal2", 2.96, 93.78],
-  ["TopMetal2", 4158.64, 93.78],
-  ["TopMetal2", 2.96, 133.78],
-  ["TopMetal2", 4158.64, 133.78],
-  ["TopMetal2", 2.96, 173.78],
-  ["TopMetal2", 4158.64, 173.78],
-  ["TopMetal2", 2.96, 213.78],
-  ["TopMetal2", 4158.64, 213.78],
-  ["TopMetal2", 2.96, 253.78],
-  ["TopMetal2", 4158.64, 253.78],
-  ["TopMetal2", 2.96, 293.78],
-  ["TopMetal2", 4158.64, 293.78],
-  ["TopMetal2", 2.96, 333.78],
-  ["TopMetal2", 4158.64, 333.78],
-  ["TopMetal2", 2.96, 373.78],
-  ["TopMetal2", 4158.64, 373.78],
-  ["TopMetal2", 2.96, 413.78],
-  ["TopMetal2", 4158.64, 413.78],
-  ["TopMetal2", 2.96, 453.78],
-  ["TopMetal2", 4158.64, 453.78],
-  ["TopMetal2", 2.96, 493.78],
-  ["TopMetal2", 4158.64, 493.78],
-  ["TopMetal2", 2.96, 533.78],
-  ["TopMetal2", 4158.64, 533.78],
-  ["TopMetal2", 2.96, 573.78],
-  ["TopMetal2", 4158.64, 573.78],
-  ["TopMetal2", 2.96, 613.78],
-  ["TopMetal2", 4158.64, 613.78],
-  ["TopMetal2", 2.96, 653.78],
-  ["TopMetal2", 4158.64, 653.78],
-  ["TopMetal2", 2.96, 693.78],
-  ["TopMetal2", 4158.64, 693.78],
-  ["TopMetal2", 2.96, 733.78],
-  ["TopMetal2", 4158.64, 733.78],
-  ["TopMetal2", 2.96, 773.78],
-  ["TopMetal2", 4158.64, 773.78],
-  ["TopMetal2", 2.96, 813.78],
-  ["TopMetal2", 4158.64, 813.78],
-  ["TopMetal2", 2.96, 853.78],
-  ["TopMetal2", 4158.64, 853.78],
-  ["TopMetal2", 2.96, 893.78],
-  ["TopMetal2", 4158.64, 893.78],
-  ["TopMetal2", 2.96, 933.78],
-  ["TopMetal2", 4158.64, 933.78],
-  ["TopMetal2", 2.96, 973.78],
-  ["TopMetal2", 4158.64, 973.78],
-  ["TopMetal2", 2.96, 1013.78],
-  ["TopMetal2", 4158.64, 1013.78],
-  ["TopMetal2", 2.96, 1053.78],
-  ["TopMetal2", 4158.64, 1053.78],
-  ["TopMetal2", 2.96, 1093.78],
-  ["TopMetal2", 4158.64, 1093.78],
-  ["TopMetal2", 2.96, 1133.78],
-  ["TopMetal2", 4158.64, 1133.78],
-  ["TopMetal2", 2.96, 1173.78],
-  ["TopMetal2", 4158.64, 1173.78],
-  ["TopMetal2", 2.96, 1213.78],
-  ["TopMetal2", 4158.64, 1213.78],
-  ["TopMetal2", 2.96, 1253.78],
-  ["TopMetal2", 4158.64, 1253.78],
-  ["TopMetal2", 2.96, 1293.78],
-  ["TopMetal2", 4158.64, 1293.78],
-  ["TopMetal2", 2.96, 1333.78],
-  ["TopMetal2", 4158.64, 1333.78],
-  ["TopMetal2", 2.96, 1373.78],
-  ["TopMetal2", 4158.64, 1373.78],
-  ["TopMetal2", 2.96, 1413.78],
-  ["TopMetal2", 4158.64, 1413.78],
-  ["TopMetal2", 2.96, 1453.78],
-  ["TopMetal2", 4158.64, 1453.78],
-  ["TopMetal2", 2.96, 1493.78],
-  ["TopMetal2", 4158.64, 1493.78],
-  ["TopMetal2", 2.96, 1533.78],
-  ["TopMetal2", 4158.64, 1533.78],
-  ["TopMetal2", 2.96, 1573.78],
-  ["TopMetal2", 4158.64, 1573.78],
-  ["TopMetal2", 2.96, 1613.78],
-  ["TopMetal2", 4158.64, 1613.78],
-  ["TopMetal2", 2.96, 1653.78],
-  ["TopMetal2", 4158.64, 1653.78],
-  ["TopMetal2", 2.96, 1693.78],
-  ["TopMetal2", 4158.64, 1693.78],
-  ["TopMetal2", 2.96, 1733.78],
-  ["TopMetal2", 4158.64, 1733.78],
-  ["TopMetal2", 2.96, 1773.78],
-  ["TopMetal2", 4158.64, 1773.78],
-  ["TopMetal2", 2.96, 1813.78],
-  ["TopMetal2", 4158.64, 1813.78],
-  ["TopMetal2", 2.96, 1853.78],
-  ["TopMetal2", 4158.64, 1853.78],
-  ["TopMetal2", 2.96, 1893.78],
-  ["TopMetal2", 4158.64, 1893.78],
-  ["TopMetal2", 2.96, 1933.78],
-  ["TopMetal2", 4158.64, 1933.78],
-  ["TopMetal2", 2.96, 1973.78],
-  ["TopMetal2", 4158.64, 1973.78],
-  ["TopMetal2", 2.96, 2013.78],
-  ["TopMetal2", 4158.64, 2013.78],
-  ["TopMetal2", 2.96, 2053.78],
-  ["TopMetal2", 4158.64, 2053.78],
+  ["TopMetal2", 2.96, 28.90],
+  ["TopMetal2", 4158.64, 28.90],
+  ["TopMetal2", 2.96, 68.90],
+  ["TopMetal2", 4158.64, 68.90],
+  ["TopMetal2", 2.96, 108.90],
+  ["TopMetal2", 4158.64, 108.90],
+  ["TopMetal2", 2.96, 148.90],
+  ["TopMetal2", 4158.64, 148.90],
+  ["TopMetal2", 2.96, 188.90],
+  ["TopMetal2", 4158.64, 188.90],
+  ["TopMetal2", 2.96, 228.90],
+  ["TopMetal2", 4158.64, 228.90],
+  ["TopMetal2", 2.96, 268.90],
+  ["TopMetal2", 4158.64, 268.90],
+  ["TopMetal2", 2.96, 308.90],
+  ["TopMetal2", 4158.64, 308.90],
+  ["TopMetal2", 2.96, 348.90],
+  ["TopMetal2", 4158.64, 348.90],
+  ["TopMetal2", 2.96, 388.90],
+  ["TopMetal2", 4158.64, 388.90],
+  ["TopMetal2", 2.96, 428.90],
+  ["TopMetal2", 4158.64, 428.90],
+  ["TopMetal2", 2.96, 468.90],
+  ["TopMetal2", 4158.64, 468.90],
+  ["TopMetal2", 2.96, 508.90],
+  ["TopMetal2", 4158.64, 508.90],
+  ["TopMetal2", 2.96, 548.90],
+  ["TopMetal2", 4158.64, 548.90],
+  ["TopMetal2", 2.96, 588.90],
+  ["TopMetal2", 4158.64, 588.90],
+  ["TopMetal2", 2.96, 628.90],
+  ["TopMetal2", 4158.64, 628.90],
+  ["TopMetal2", 2.96, 668.90],
+  ["TopMetal2", 4158.64, 668.90],
+  ["TopMetal2", 2.96, 708.90],
+  ["TopMetal2", 4158.64, 708.90],
+  ["TopMetal2", 2.96, 748.90],
+  ["TopMetal2", 4158.64, 748.90],
+  ["TopMetal2", 2.96, 788.90],
+  ["TopMetal2", 4158.64, 788.90],
+  ["TopMetal2", 2.96, 828.90],
+  ["TopMetal2", 4158.64, 828.90],
+  ["TopMetal2", 2.96, 868.90],
+  ["TopMetal2", 4158.64, 868.90],
+  ["TopMetal2", 2.96, 908.90],
+  ["TopMetal2", 4158.64, 908.90],
+  ["TopMetal2", 2.96, 948.90],
+  ["TopMetal2", 4158.64, 948.90],
+  ["TopMetal2", 2.96, 988.90],
+  ["TopMetal2", 4158.64, 988.90],
+  ["TopMetal2", 2.96, 1028.90],
+  ["TopMetal2", 4158.64, 1028.90],
+  ["TopMetal2", 2.96, 1068.90],
+  ["TopMetal2", 4158.64, 1068.90],
+  ["TopMetal2", 2.96, 1108.90],
+  ["TopMetal2", 4158.64, 1108.90],
+  ["TopMetal2", 2.96, 1148.90],
+  ["TopMetal2", 4158.64, 1148.90],
+  ["TopMetal2", 2.96, 1188.90],
+  ["TopMetal2", 4158.64, 1188.90],
+  ["TopMetal2", 2.96, 1228.90],
+  ["TopMetal2", 4158.64, 1228.90],
+  ["TopMetal2", 2.96, 1268.90],
+  ["TopMetal2", 4158.64, 1268.90],
+  ["TopMetal2", 2.96, 1308.90],
+  ["TopMetal2", 4158.64, 1308.90],
+  ["TopMetal2", 2.96, 1348.90],
+  ["TopMetal2", 4158.64, 1348.90],
+  ["TopMetal2", 2.96, 1388.90],
+  ["TopMetal2", 4158.64, 1388.90],
+  ["TopMetal2", 2.96, 1428.90],
+  ["TopMetal2", 4158.64, 1428.90],
+  ["TopMetal2", 2.96, 1468.90],
+  ["TopMetal2", 4158.64, 1468.90],
+  ["TopMetal2", 2.96, 1508.90],
+  ["TopMetal2", 4158.64, 1508.90],
+  ["TopMetal2", 2.96, 1548.90],
+  ["TopMetal2", 4158.64, 1548.90],
+  ["TopMetal2", 2.96, 1588.90],
+  ["TopMetal2", 4158.64, 1588.90],
+  ["TopMetal2", 2.96, 1628.90],
+  ["TopMetal2", 4158.64, 1628.90],
+  ["TopMetal2", 2.96, 1668.90],
+  ["TopMetal2", 4158.64, 1668.90],
+  ["TopMetal2", 2.96, 1708.90],
+  ["TopMetal2", 4158.64, 1708.90],
+  ["TopMetal2", 2.96, 1748.90],
+  ["TopMetal2", 4158.64, 1748.90],
+  ["TopMetal2", 2.96, 1788.90],
+  ["TopMetal2", 4158.64, 1788.90],
+  ["TopMetal2", 2.96, 1828.90],
+  ["TopMetal2", 4158.64, 1828.90],
+  ["TopMetal2", 2.96, 1868.90],
+  ["TopMetal2", 4158.64, 1868.90],
+  ["TopMetal2", 2.96, 1908.90],
+  ["TopMetal2", 4158.64, 1908.90],
+  ["TopMetal2", 2.96, 1948.90],
+  ["TopMetal2", 4158.64, 1948.90],
+  ["TopMetal2", 2.96, 1988.90],
+  ["TopMetal2", 4158.64, 1988.90],
+  ["TopMetal2", 2.96, 2028.90],
+  ["TopMetal2", 4158.64, 2028.90],
+  ["TopMetal2", 2.96, 2068.90],
+  ["TopMetal2", 4158.64, 2068.90],
 ]

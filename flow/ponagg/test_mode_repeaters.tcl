@@ -40,9 +40,15 @@ puts "test_mode_repeaters: [llength $west_loads] western loads on [$net getName]
 set pins [lmap iterm $west_loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 set index 0
 foreach x {150.0 1150.0 2150.0 3150.0} {
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
-    -location [list $x $load_y] -buffer_name test_mode_repeater_$index -net_name test_mode_repeated_$index
-  set pins [get_pins test_mode_repeater_$index/A]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list $x $load_y] -buffer_name test_mode_repeater_$index -net_name test_mode_repeated_$index]
+
+  # Take the buffer's input by the name that the resizer gave it, which has a
+  # number appended
+  set pins [get_pins [get_full_name $buffer]/A]
+  if {[llength $pins] != 1} {
+    error "test_mode_repeaters: no input pin on the buffer at x = $x um"
+  }
   incr index
 }
 puts "test_mode_repeaters: $index buffers from x = 3,150 um to 150 um"
