@@ -45,6 +45,12 @@ top, closing build, ECO 1           ponagg          GDS            +0.154     0 
 top, closing build, ECO 2           ponagg          GDS            -0.537     \-         +0.032    0          \-    recovery behind a new buf_1
 top, closing build, ECO 3           ponagg          GDS            +0.167     0          +0.032    0          \-    2 slew misses on the test-mode net
 top, closing build, ECO 4           ponagg          GDS            +0.453     0          +0.032    0          0     whole sign-off: FAIL on macros only, 29 pass
+partition, release run              ponagg_channel  GDS            +0.027     0          +0.040    0          0     --release: SIGNOFF PASS, 30 pass
+top on the final views, 4-row strip ponagg          failed at GRT  \-         \-         \-        74         \-    GRT-0232 in the south strip
+top on the final views              ponagg          GDS            +0.384     \-         -0.075    0          \-    routed; ECO's timing, 441 slew misses at 0.75 ns
+top on the final views, ECO 1       ponagg          GDS            +0.425     \-         +0.019    0          \-    electrical 11 of 19: memory pins
+top on the final views, ECO 2       ponagg          GDS            +0.550     \-         +0.026    0          \-    electrical 17 of 19: test-mode repeater
+top on the final views, ECO 3       ponagg          GDS            +0.553     0          +0.020    0          0     whole sign-off: FAIL on clocks only, 29 pass
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -76,3 +82,6 @@ Records:
 * Top: global route over the top strip
 * Top: detailed route, GDS and the first whole sign-off
 * Top: ECO rounds on the rebuilt top and its whole sign-off
+* Closure build
+* Release checks
+* Top on the partition's final views

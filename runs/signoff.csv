@@ -1,19 +1,19 @@
 name,figure,value
 ponagg,bench_carried_gbps,9.953
 ponagg,bench_cycles,34337
-ponagg,cell_area_um2,847904
-ponagg,core_area_um2,8.6008e+06
-ponagg,die_area_um2,8.63624e+06
+ponagg,cell_area_um2,857944
+ponagg,core_area_um2,8.6637e+06
+ponagg,die_area_um2,8.69916e+06
 ponagg,excepted_endpoints,1444
 ponagg,exceptions,12
-ponagg,hold_slack_ns,0.031688
+ponagg,hold_slack_ns,0.020484
 ponagg,max_delays_ns,8
 ponagg,period_ns,8.696
-ponagg,power_mw,239.783
-ponagg,setup_slack_ns,0.452601
+ponagg,power_mw,240.41
+ponagg,setup_slack_ns,0.553131
 ponagg,synth_cells,31688
 ponagg,timed_endpoints,34352
-ponagg,wire_length_um,4.31973e+06
+ponagg,wire_length_um,4.42134e+06
 ponagg_channel,bench_carried_gbps,9.953
 ponagg_channel,bench_cycles,34337
 ponagg_channel,cell_area_um2,706594

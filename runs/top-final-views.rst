@@ -47,3 +47,71 @@ detailed route                   \-                   0 violations, 52 min
 The slacks are the flow's own, with the fitted layer RC.
 At the clock tree, the flow's estimate of the registers of both levels was 4.043 to 4.510 ns (skew 0.467 ns) at slow and 1.711 to 1.961 ns (skew 0.251 ns) at fast, against 4.029 to 4.691 ns (0.662 ns) before the arrival figures were corrected.
 The wall times were 16 min for placement, 4 min for the clock tree, 6 min for global route, 52 min for detailed route and 6 min for the final database and GDS.
+
+ECO rounds
+----------
+
+Each round starts from sign-off's extraction of the round before (the first from the routed layout).
+The middle columns give the ECO's own timing on sign-off's extraction of each row's layout, with the flow's slew limit of 0.75 ns, and the last column gives sign-off's ``electrical`` check on it.
+
+========== ======================================== =============== ============= =============== ===========================================
+round      settings                                 setup (ns)      hold (ns)     slew misses     sign-off on the result
+========== ======================================== =============== ============= =============== ===========================================
+routed     \-                                       +0.384          -0.075        441             \-
+first      scan ports, slow nets over 0.6 ns        +0.425          +0.019        122             electrical 11 of 19: 18 memory data pins over 0.595 ns, one memory output at 64.63 fF
+second     slow nets, ``flow/ponagg/eco_edits.tcl`` +0.550          +0.026        16              electrical 17 of 19: the test-mode repeater's input at 2.846 ns
+third      slow nets, test-mode repeaters           \-              \-            \-              electrical 19 of 19, slack 42 of 42
+========== ======================================== =============== ============= =============== ===========================================
+
+The first round rerouted 2,479 nets (194 cells resized, 48 hold buffers, buffers at the memories' pins and beside slow drivers) and took 47 min.
+Sign-off's extraction of its result left 18 of the right window memory's data inputs over their 0.595 ns limit, which the flow's 0.75 ns does not see, and one output of the left window memory at 64.63 fF against 64 fF, which the ECO's own timing finds within the limit.
+The second round buffered the memory pins that its timing finds over their limits, and ``flow/ponagg/eco_edits.tcl`` puts a buffer on that output.
+
+The test-mode net then drove its western repeater from the east edge, 4,000 um away.
+``flow/ponagg/test_mode_repeaters.tcl`` had asked the resizer for each buffer by the name it gave it, but ``insert_buffer`` appends a number to the name, so the script found no input pin after the first buffer (four STA-0363 warnings in the clock tree stage's log, and in the closing build's fourth round) and the other three were never joined.
+The script now takes the instance that ``insert_buffer`` returns and stops when it has no input pin.
+The third round ran the fixed script on the second round's database and rerouted 103 nets in 16 min.
+
+Whole sign-off run
+------------------
+
+Run "top on the final views, ECO 3" is ``signoff run signoff/ponagg.toml --record`` on the third round's database.
+``macros`` passes, since the layout was made with the abstract that sign-off compares, and so do ``electrical`` (19 of 19) and ``slack`` (42 of 42).
+One check fails:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 528 s
+           fail slew/func/typ_1p20V_25C: 209.9 ps (at most 150), u_merger.skid_keep[11]$_DFF_P_/CLK; 9 of 6956 pins over
+
+The merger's 308 skid registers lie from x = 1,960 to 3,020 um, most near 2,000 um and 51 beyond 2,500 um, and their gated clock ``u_merger.skid_clk`` comes from a gate at 2,497 um.
+The tree builder hangs some of the far ones on leaf buffers near the gate: ``clkbuf_5_21__f_u_merger.skid_clk`` at x = 2,250 um drives five registers at 2,667 to 3,015 um, and the longest leaf net of the tree reaches 904 um.
+The clock tree stage's database already has these nets, so the rounds did not make them.
+A trial of the clock tree stage with ``-sink_clustering_max_diameter 100`` built the same leaf nets (43 clock nets with a sink over 200 um from the driver, against 41, and the same 904 um worst), so the limit is not the cure.
+The next build needs the skid registers kept together near the egress pins, or the long leaf nets split after the tree, ahead of timing repair.
+
+Flat timing, clock tree, correlation and stage margins
+------------------------------------------------------
+
+``scripts/timing_checks.sh`` ran flat timing and the clock tree on both levels' sign-off netlists and extraction (the partition's from its closing build), and ``scripts/correlation.tcl`` and ``scripts/stage_margins.tcl`` ran on this build.
+
+=============================== ======================== ========================
+figure                          closing build            this build
+=============================== ======================== ========================
+flat setup, slow                +0.027 ns                +0.027 ns
+flat setup, fast                +2.767 ns                +2.669 ns
+flat hold, slow                 +0.018 ns                +0.093 ns
+flat hold, fast                 -0.039 ns                -0.008 ns
+top registers, slow             4.314 to 4.871 ns        4.227 to 4.955 ns
+flat insertion and skew, slow   4.871 ns, 0.697 ns       4.955 ns, 0.728 ns
+flat insertion and skew, fast   1.989 ns, 0.300 ns       2.035 ns, 0.326 ns
+correlation at global route     90.2% (final alone)      96.6% (final alone)
+stage margins measured          0.87, 0.58, 0.34 ns      0.95, 0.65, 0.33 ns
+=============================== ======================== ========================
+
+The flat setup endpoints are inside the partitions, so they do not change.
+The fast hold misses are the same ingress data inputs into ``u_ingress.held_words`` (8 endpoints, TNS -0.040 ns): the flat budget takes the mean arrival of every register (1.81 ns in the partitions), the top's own sign-off that of its own registers (1.84 ns), and the top holds them by +0.03 ns.
+The corrected partition arrival brought the top's registers to the partitions' mean (4.502 against 4.42 to 4.46 ns at slow), but their own spread grew from 0.556 to 0.728 ns, which sets the flat skew.
+Correlation counts the 1,000 worst setup endpoints of sign-off's timing of the final layout whose global-route estimate lies within 0.35 ns (median +0.124 ns, 5th to 95th percentile -0.118 to +0.312 ns).
+Each stage keeps its measured margin in sign-off's constraints (+1.163, +0.796 and +0.672 ns), while the flow repaired to the table of the closing build (1.27, 0.91 and 0.77 ns) and reached +1.260, +0.862 and +0.666 ns in its own timing.
+The measured table was not written over ``flow/ponagg/margins.tcl``, which this build used.
