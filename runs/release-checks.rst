@@ -45,5 +45,25 @@ top, closing build, ECO 1        (3746, 1990)            216.7        Metal3 to 
 
 The partition's one place is a single gate at 200.46, within 220, so it stands.
 On the top's layout of the closing build, one place breaks the rule (255.1 at 1,547 by 1,984 um); the others are within 220.
-That layout is replaced by the top built on the partition's final views, whose own run of the deck is recorded in the top's record.
-The partition's run took 17 min 47 s, the top's 50 min 32 s, both on one core.
+That layout is replaced by the top built on the partition's final views, whose third ECO round gives five places:
+
+================================ ======================= ============ =====================================
+layout                           place (um)              worst sum    gate
+================================ ======================= ============ =====================================
+top on the final views, ECO 3    (308, 348) and (308, 350) 200.46     the partition's gate, in ``u_channel0``
+top on the final views, ECO 3    (1547, 1999)            223.04       inside the left context table memory, nearest its ``B_ADDR[5]`` pin
+top on the final views, ECO 3    (2040, 2073)            204.62       in the top strip
+top on the final views, ECO 3    (2562, 1653)            202.23       nearest ``u_reorder.words_done[38]``'s scan input
+top on the final views, ECO 3    (2611, 1995)            200.85       inside the right context table memory, nearest its ``B_ADDR[5]`` pin
+================================ ======================= ============ =====================================
+
+The place at 223.04 breaks the rule and was not mended. The gates were matched to the nearest input pin, which for the memories is the pin on their south edge below the marker, and that match was not confirmed on the net.
+The partition's run took 17 min 47 s, the top's 50 min 32 s on the closing build and 51 min 27 s on this build, each on one core.
+
+Top, extra rules
+----------------
+
+Run "top, extra rules" is ``signoff run --only drc`` with ``decks.extra_rules`` on and ``patience = 4``, on the closing build's top GDS after its fourth ECO round (the partitions are the same as in the top built on the final views, the top strip is not).
+The well, front-end and back-end decks ended in 12, 9 and 7 minutes.
+The ``sg13g2_maximal`` deck had written nothing to its log after 4 hours 3 minutes on one core, and the run was stopped then to free the machine, so it has no result.
+The top is checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's whole run covers the extra rules inside the partitions.

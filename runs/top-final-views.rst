@@ -115,3 +115,5 @@ The corrected partition arrival brought the top's registers to the partitions' m
 Correlation counts the 1,000 worst setup endpoints of sign-off's timing of the final layout whose global-route estimate lies within 0.35 ns (median +0.124 ns, 5th to 95th percentile -0.118 to +0.312 ns).
 Each stage keeps its measured margin in sign-off's constraints (+1.163, +0.796 and +0.672 ns), while the flow repaired to the table of the closing build (1.27, 0.91 and 0.77 ns) and reached +1.260, +0.862 and +0.666 ns in its own timing.
 The measured table was not written over ``flow/ponagg/margins.tcl``, which this build used.
+
+The project's other checks ran on the final layouts with the scripts directly: ``scripts/scan_shift.sh`` flushed a pattern through all 21 chains of the top and 4 of the partition (PASS, 218 s), ``scripts/four_state.sh`` found every control output known 196 cycles after reset in both netlists, and ``scripts/topmetal2_spacing.py`` found no TM2.bR violation (widest line 4 um).

@@ -27,8 +27,8 @@ Both were run stage by stage with the flow's commands, not by one `make signoff`
 | insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers of both levels 4.227 to 4.955 ns, skew 0.728 ns (slow, a miss); 2.035 ns at most, skew 0.326 ns (fast) | top on the final views, ECO 3 (make clock-tree) |
 | correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | partition: 99.8% (median +0.004 ns) against the final layout, or the routed one where an ECO round changed the path; 90.7% against the final layout alone. Top: 96.6% against the final layout alone (median +0.124 ns), 95.7% ECO-aware | partition, closing build; top on the final views, ECO 3 (make correlation's steps) |
 | stage setup margins | from measured drift, met at every stage | partition, measured (95th percentile of drift): placement 1.56 ns, clock tree 1.47 ns, global route 0.13 ns, against stage slacks of +1.151, +0.895 and +0.450 ns, so placement and clock tree miss. Top, measured: 0.95, 0.65 and 0.33 ns, kept at every stage (+1.163, +0.796, +0.672 ns); its flow repaired to the previous table (1.27, 0.91, 0.77 ns) and reached +1.260, +0.862 and +0.666 ns in its own timing | the same (make stage-margins) |
-| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains (16 partition chains and 5 of its own); flushed on the closing build's final layouts (scripts/scan_shift.sh), not yet on the top built on the final views | closing build |
-| four-state | no control output unknown after reset | passes on the closing build's final netlists; not yet run on the top built on the final views | closing build |
+| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); a pattern flushed through every chain of both final layouts passes (scripts/scan_shift.sh, 218 s) | top on the final views, ECO 3 |
+| four-state | no control output unknown after reset | passes on both final netlists, every control output known 196 cycles after reset (scripts/four_state.sh) | top on the final views, ECO 3 |
 | static IR drop | 1.5% a rail in each level | partition 0.07% (0.89 mV) at its bench power of 45.5 mW; top 0.53% (6.41 mV) at 240.4 mW, with 48.1 mW in each partition | partition, closing build, ECO 2; top on the final views, ECO 3 |
 | outline | about 2:1, within the outline at RTL freeze | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) | top on the final views |
 | partition utilization | 52% | 51.9% as synthesized with scan, 55.1% placed | partition, closing build (check_floorplan) |
@@ -37,7 +37,7 @@ Both were run stage by stage with the flow's commands, not by one `make signoff`
 | function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7 with every register proved; top: bench 14 of 14, gate-level 20 of 20, coverage and mutants pass, rtl 7 of 7 | partition, closing build, ECO 2; top on the final views, ECO 3 |
 | size | partition 26,173 cells, top 31,688 of its own (specification, as synthesized) | partition 26,173; top 31,688 | synthesis |
 | routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass | partition, closing build, ECO 2; top on the final views, ECO 3 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the closing build's top GDS passes, widest TopMetal2 line 4 um; not yet run on the top built on the final views | closing build (make topmetal2) |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | top on the final views, ECO 3 (scripts/topmetal2_spacing.py) |
 
 ## Status
 
@@ -54,8 +54,8 @@ The partitions' clock arrival that the top's branch is balanced to now comes fro
 
 The top's whole run read `signoff/pending` before its `clocks` row was written, so its verdict is FAIL rather than OPEN.
 The build was run stage by stage with the flow's own commands, and `make signoff` has not yet run whole from a clean checkout, so release 1.0 has not been made.
-Scan shift, four-state and TopMetal2 spacing have not yet been run on the top built on the final views.
-The top's DRC runs the kit's main rules. A run of its extra rules on the closing build's top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after more than four hours when this was written.
+Scan shift, four-state and TopMetal2 spacing were run with the scripts directly on the final layouts, not through `make`, whose stamps do not cover this build.
+The top's DRC runs the kit's main rules. A run of its extra rules on the closing build's top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
 `signoff/pending` lists every open item with its figure.
 
 ## Layout of the repository
