@@ -68,22 +68,22 @@ apb_clk     west     50 MHz    any source, asynchronous to ``core_clk``
 =========== ======== ========= ================================================================
 
 ``core_clk`` enters at the centre of the north edge (x = 2,080.8 um).
-From that pin the block's own tree reaches every register and SRAM of both levels, within the specification's limits of 5.1 ns insertion and 0.7 ns skew.
+From that pin the block's own tree reaches every register and SRAM of both levels. The specification limits its insertion to 5.1 ns and its skew to 0.7 ns.
 The framers and the fabric sit on the same root, and their registers must be clocked at the same delay after the common branch point as the block's registers are after ``core_clk``.
 Build the chip's tree so that the branch to the block's pin leads the branches to the framers and the fabric by the block's insertion delay below.
 
 ================================================ ===================== ===================== =====================
 figure                                           slow                  typical               fast
 ================================================ ===================== ===================== =====================
-registers of both levels, flat                   4.173 to 4.871 ns     \-                    at most 1.989 ns
-mean of those registers, flat                    4.440 ns              \-                    \-
-register skew, flat                              0.697 ns              \-                    0.300 ns
+registers of both levels, flat                   4.227 to 4.955 ns     \-                    at most 2.035 ns
+mean of those registers, flat                    4.456 ns              \-                    \-
+register skew, flat                              0.728 ns              \-                    0.326 ns
 SRAM clock pins, flat                            3.786 to 4.772 ns     \-                    1.535 to 1.953 ns
 mean of the top's registers (budget reference)   4.658 ns              2.873 ns              1.909 ns
 ``apb_clk``, mean of the top's APB registers     0.503 ns              0.309 ns              0.202 ns
 ================================================ ===================== ===================== =====================
 
-The flat figures are from ``make clock-tree`` on the closing build. The SRAM and budget-reference rows are still the previous build's (run "top rebuilt, ECO round 5").
+The flat register figures are from ``scripts/timing_checks.sh clock-tree`` on the top built on the partition's final views (third ECO round), whose slow skew of 0.728 ns is over the 0.7 ns limit and listed as open. The SRAM and budget-reference rows are still the previous build's (run "top rebuilt, ECO round 5").
 The top's registers on ports lie within 0.136 ns of their mean at the slow corner.
 
 In mode ``shift`` you drive both clock pins at 25 MHz (40 ns) from the test controller.

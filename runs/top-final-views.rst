@@ -45,7 +45,7 @@ detailed route                   \-                   0 violations, 52 min
 ================================ ==================== ======================
 
 The slacks are the flow's own, with the fitted layer RC.
-At the clock tree, the flow's estimate of the registers of both levels was 4.043 to 4.510 ns (skew 0.467 ns) at slow and 1.711 to 1.961 ns (skew 0.251 ns) at fast, against 4.029 to 4.691 ns (0.662 ns) before the arrival figures were corrected.
+At the clock tree, the flow's estimate of the registers of both levels was 4.043 to 4.510 ns (skew 0.467 ns) at slow and 1.711 to 1.961 ns (skew 0.251 ns) at fast, against 4.029 to 4.691 ns (0.662 ns) in the 4-row attempt, which had the corrected arrival figures too. The routed tree came out wider than either estimate (below).
 The wall times were 16 min for placement, 4 min for the clock tree, 6 min for global route, 52 min for detailed route and 6 min for the final database and GDS.
 
 ECO rounds
