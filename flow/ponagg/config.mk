@@ -87,4 +87,3 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # partitions' registers do, from their clock pin, as the partition's clock tree
 # report gives it (ns, lowest and highest register at each corner).
 export CHANNEL_CLOCK_ARRIVAL = slow {2.15 2.45} fast {0.86 1.00}
-
