@@ -86,7 +86,7 @@ $(FLOW_TECH_FILES) &: $(FLOW_BUILD)/tech.stamp
 LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
   flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
-  flow/ponagg/eco_edits.tcl
+  flow/ponagg/split_gates.tcl flow/ponagg/eco_edits.tcl
 
 # Channel partition inputs by stage
 CHANNEL_STAGES := $(CHANNEL_WORK)/stages/$(FLOW_VARIANT)
@@ -275,7 +275,8 @@ TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/
   constraints/ponagg/func.sdc constraints/ponagg/flow.sdc $(FLOW_TECH_FILES) \
   $(filter-out %.gds,$(CHANNEL_VIEW_FILES))
 TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
-  flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl
+  flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
+  flow/ponagg/split_gates.tcl
 TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
   signoff/ponagg.limits.toml
 

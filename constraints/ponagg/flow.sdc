@@ -17,3 +17,11 @@ set_false_path -setup -from [get_ports scan_en]
 # Repair slow nets in placement and global route. The library allows 2.5 ns,
 # at which a weak gate on a long net costs a critical path about 1 ns.
 set_max_transition 0.75 [current_design]
+
+# Repair hold on the core-clock data inputs to 0.05 ns beyond sign-off's
+# budget. Flat timing of both levels takes the budget from the mean clock
+# arrival of every register, the partitions' included, which at the fast
+# corner lay 0.03 ns earlier than the top's own mean (1.81 against 1.84 ns),
+# and the ingress data inputs then missed hold by 0.008 ns (top on the
+# partition's final views, third ECO round).
+set_input_delay {*}$core -min -0.05 [concat $channel_inputs $egress_inputs $ingress_inputs]

@@ -37,6 +37,9 @@ if {[llength $placed_buffers]} {
   remove_buffers {*}$placed_buffers
 }
 
+# One clock gate for each group of its registers, where they lie far apart
+source $::env(BLOCK_DIR)/split_gates.tcl
+
 # Find the partitions' clock pins and the lowest memory edge of the top strip
 set partition_pins {}
 set partition_top 0.0

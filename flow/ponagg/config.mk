@@ -87,3 +87,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # partitions' registers do, from their clock pin, as the partition's clock tree
 # report gives it (ns, lowest and highest register at each corner).
 export CHANNEL_CLOCK_ARRIVAL = slow {2.15 2.45} fast {0.86 1.00}
+# Clone a clock gate for each group of its registers that lies this far (um)
+# from the rest along x or y, ahead of the tree (split_gates.tcl)
+export CLOCK_GATE_GAP = 150.0
