@@ -20,7 +20,7 @@ technology       ``flow-tech``            ``flow-tech``          track grid and 
 synthesis        ``channel-synth``        ``top-synth``          ``read_slang`` front end, ABC for area at 8.696 ns, the don't-use list, and in the partition the RTL's registers and state encodings kept
 floorplan        ``channel-floorplan``    ``top-floorplan``      pins, memories, keep-outs, rows cut around macros, scan flop swap, power grid
 placement        ``channel-place``        ``top-place``          scan chains stitched by location, fitted wire RC, slew repair to 0.75 ns, setup repair to the placement margin, flow checks
-clock tree       ``channel-cts``          ``top-cts``            in the top a reset buffer for each partition first, then the level's trunk, taps balanced, port budgets taken from the built tree, repair to the clock-tree margin
+clock tree       ``channel-cts``          ``top-cts``            in the top a reset buffer for each partition, the test-mode repeaters and a clock gate for each far group of a gate's registers first, then the level's trunk, taps balanced, port budgets taken from the built tree, repair to the clock-tree margin
 global route     ``channel-grt``          ``top-grt``            layer adjustments, slew repair to 0.75 ns, repair to the global-route margin, in the top antenna diodes at the partition edges
 detailed route   ``channel-route``        ``top-route``          antenna repair after detailed routing only
 final            ``channel-final``        ``top-final``          fill without decaps, GDS, the flow's own extraction
@@ -58,7 +58,7 @@ An edit to a level's ``config.mk`` or ``flow.sdc`` starts it again from synthesi
 An edit to ``setup_tech.tcl`` or ``cell_lists.tcl`` starts both levels again from the floorplan, and from synthesis when the written lists differ.
 A change to the partition's LEF or Liberty starts the top again from its floorplan.
 The RTL is read by synthesis only, so the floorplan runs again after an RTL edit only when the netlist differs.
-The top's reset feeds, test-mode repeaters and ECO edits (``flow/ponagg/reset_tree.tcl``, ``test_mode_repeaters.tcl``, ``eco_edits.tcl``) restart the clock tree and the ECO rounds only, not placement.
+The top's reset feeds, test-mode repeaters, clock gate split and memory diodes (``flow/ponagg/reset_tree.tcl``, ``test_mode_repeaters.tcl``, ``split_gates.tcl``, ``memory_antennas.tcl``) restart the clock tree and the ECO rounds only, not placement.
 
 Settings that you give on the make command line count as inputs too (``TCONT_COUNT``, ``PLACE_DENSITY`` or any other ORFS variable), except those that change no result, such as ``NUM_CORES``, ``JOBS`` and ``CI_THREADS``.
 A stage that failed runs again at the next ``make``, since its record is written only when it passes.
@@ -67,31 +67,33 @@ An edit to a stage's input while the stage runs is seen at the next ``make``, wh
 ECO rounds
 ~~~~~~~~~~
 
-The partition is closed in two ECO rounds and the top in three, because the flow's repair times nets that it has just estimated.
+Each level is closed in two ECO rounds, because the flow's repair times nets that it has just estimated.
 Each round runs ``signoff run --only parasitics`` on the database of the round before, into ``build/signoff/LEVEL.VARIANT``, and then ``flow/lib/eco.tcl`` on it with those parasitics at the slow and fast corners.
 The round repairs slew and capacitance, buffers at their drivers the nets that the repair leaves over their limits, repairs setup with a margin of 0.15 ns and hold with 0.03 ns, strips the wires of every net it changed and routes them again.
-It writes the variants ``eco``, ``eco2`` and, in the top, ``eco3``, each with a ``6_final.odb`` and GDS.
+It writes the variants ``eco`` and ``eco2``, each with a ``6_final.odb`` and GDS.
 A round times its new wires without parasitics, so its closing figures are optimistic, and the next round's extraction, or sign-off's after the last round, gives the real ones.
 
 ======= ================================ ==================================================
 round   partition                        top
 ======= ================================ ==================================================
-first   ``ECO_BUFFER_PORTS=scan_out*``   ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``
-second  ``ECO_SLOW_SLEW=0.6``            ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/ponagg/eco_edits.tcl``
-third   none                             ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/ponagg/test_mode_repeaters.tcl``
+first   ``ECO_BUFFER_PORTS=scan_out*``   ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/ponagg/memory_antennas.tcl``
+second  ``ECO_SLOW_SLEW=0.6``            ``ECO_SLOW_SLEW=0.6``
 ======= ================================ ==================================================
 
 ============================ ============================================================
 setting                      what it does
 ============================ ============================================================
 ``ECO_BUFFER_PORTS``         puts an ``sg13g2_buf_4`` on every port that matches, for scan ports that the stitching joined to a flop
-``ECO_EDIT_TCL``             runs a level's own edit before the repair (the top's second round buffers one memory output that sign-off finds 1% over its capacitance limit, and its third builds the test-mode repeaters again)
+``ECO_EDIT_TCL``             runs a level's own edit before the repair (the top's first round puts an ``sg13g2_antennanp`` beside each memory input whose net spans over ``MEMORY_DIODE_SPAN``, 200 um, for the stricter antenna deck)
 ``ECO_SLOW_SLEW``            puts an ``sg13g2_buf_8`` beside the driver of every net on a failing setup path that is slower than this (ns)
 ============================ ============================================================
 
 The top's reset feeds into the partitions and the test-mode repeaters are built before its clock tree, not in a round.
 ``flow/ponagg/clock.tcl`` first sources ``flow/ponagg/reset_tree.tcl``, which gives each partition's ``core_rst_n`` pin an ``sg13g2_buf_16`` of its own, driven from the reset synchronizer and placed beside it.
 Placement repair buffers the synchronized reset as one net of over a thousand pins, in chains of small buffers, and without the feeds the partition pins sit at their ends, past the quarter period that each partition's budget allows.
+It then sources ``flow/ponagg/split_gates.tcl``, which gives a clock gate whose registers lie in groups more than ``CLOCK_GATE_GAP`` (150 um) apart along x or y a clone for each far group, placed at the group's centre and driven from the same clock and enable.
+The tree builder clusters a gated net's sinks without regard to such a gap: in the top built on the partition's final views it hung 25 of the merger's skid registers, 700 um east of the other 129, on leaf buffers among the near ones, over wires of up to 904 um, and their clock slew broke sign-off's limit.
+On that placement the split clones three gates (the skid gate and two serializer shift gates).
 
 Sign-off, hand-off and CI
 ~~~~~~~~~~~~~~~~~~~~~~~~~

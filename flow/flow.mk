@@ -86,7 +86,7 @@ $(FLOW_TECH_FILES) &: $(FLOW_BUILD)/tech.stamp
 LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
   flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
-  flow/ponagg/split_gates.tcl flow/ponagg/eco_edits.tcl
+  flow/ponagg/split_gates.tcl flow/ponagg/memory_antennas.tcl
 
 # Channel partition inputs by stage
 CHANNEL_STAGES := $(CHANNEL_WORK)/stages/$(FLOW_VARIANT)
@@ -358,40 +358,30 @@ $(TOP_STAGES)/final.done: $(TOP_STAGES)/final.stamp
 	$(call timed,top-final,$(TOP_ORFS) do-finish do-gds)
 	touch $@
 
-# Top: three rounds, each with the slow nets of failing paths buffered, the
-# first with its scan ports buffered, the second with the level's own edits and
-# the third with the test-mode repeaters built again. The clock tree stage of
-# the recorded build ran the repeater script before its fix, which wired only
-# the first of the four.
+# Top: two rounds, each with the slow nets of failing paths buffered, the
+# first with its scan ports buffered and a diode beside each memory input on a
+# long net
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco2
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_SLOW_NETS := ECO_SLOW_SLEW=0.6
-TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS)
-TOP_ECO2 := $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/eco_edits.tcl
-TOP_ECO3 := $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/test_mode_repeaters.tcl
+TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/memory_antennas.tcl
+TOP_ECO2 := $(TOP_SLOW_NETS)
 
-top-eco: $(TOP_STAGES)/eco3.done
+top-eco: $(TOP_STAGES)/eco2.done
 
 $(TOP_STAGES)/eco.stamp: $(TOP_STAGES)/final.done FORCE
-	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS),$(TOP_ECO1))
+	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS) flow/ponagg/memory_antennas.tcl,$(TOP_ECO1))
 
 $(TOP_STAGES)/eco.done: $(TOP_STAGES)/eco.stamp
 	$(call timed,top-eco1,$(call eco_round,ponagg,$(TOP_ORFS),$(FLOW_VARIANT),eco,$(TOP_ECO1)))
 	touch $@
 
 $(TOP_STAGES)/eco2.stamp: $(TOP_STAGES)/eco.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS) flow/ponagg/eco_edits.tcl,$(TOP_ECO2))
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS) flow/ponagg/memory_antennas.tcl,$(TOP_ECO2))
 
 $(TOP_STAGES)/eco2.done: $(TOP_STAGES)/eco2.stamp
 	$(call timed,top-eco2,$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,$(TOP_ECO2)))
-	touch $@
-
-$(TOP_STAGES)/eco3.stamp: $(TOP_STAGES)/eco2.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS),$(TOP_ECO3))
-
-$(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
-	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,$(TOP_ECO3)))
 	touch $@
 
 top-paths:
