@@ -67,10 +67,10 @@ An edit to a stage's input while the stage runs is seen at the next ``make``, wh
 ECO rounds
 ~~~~~~~~~~
 
-Each level is closed in two ECO rounds, because the flow's repair times nets that it has just estimated.
+The partition is closed in two ECO rounds and the top in three, because the flow's repair times nets that it has just estimated.
 Each round runs ``signoff run --only parasitics`` on the database of the round before, into ``build/signoff/LEVEL.VARIANT``, and then ``flow/lib/eco.tcl`` on it with those parasitics at the slow and fast corners.
 The round repairs slew and capacitance, buffers at their drivers the nets that the repair leaves over their limits, repairs setup with a margin of 0.15 ns and hold with 0.03 ns, strips the wires of every net it changed and routes them again.
-It writes the variants ``eco`` and ``eco2``, each with a ``6_final.odb`` and GDS.
+It writes the variants ``eco``, ``eco2`` and, in the top, ``eco3``, each with a ``6_final.odb`` and GDS.
 A round times its new wires without parasitics, so its closing figures are optimistic, and the next round's extraction, or sign-off's after the last round, gives the real ones.
 
 ======= ================================ ==================================================
@@ -78,6 +78,7 @@ round   partition                        top
 ======= ================================ ==================================================
 first   ``ECO_BUFFER_PORTS=scan_out*``   ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/ponagg/memory_antennas.tcl``
 second  ``ECO_SLOW_SLEW=0.6``            ``ECO_SLOW_SLEW=0.6``
+third   none                             ``ECO_SLOW_SLEW=0.6``
 ======= ================================ ==================================================
 
 ============================ ============================================================

@@ -358,17 +358,19 @@ $(TOP_STAGES)/final.done: $(TOP_STAGES)/final.stamp
 	$(call timed,top-final,$(TOP_ORFS) do-finish do-gds)
 	touch $@
 
-# Top: two rounds, each with the slow nets of failing paths buffered, the
+# Top: three rounds, each with the slow nets of failing paths buffered, the
 # first with its scan ports buffered and a diode beside each memory input on a
-# long net
+# long net. The third buffers what the second's new wires put over a limit
+# (a memory address pin at 0.627 ns against 0.595 ns in the recorded build).
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco2
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_SLOW_NETS := ECO_SLOW_SLEW=0.6
 TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/memory_antennas.tcl
 TOP_ECO2 := $(TOP_SLOW_NETS)
+TOP_ECO3 := $(TOP_SLOW_NETS)
 
-top-eco: $(TOP_STAGES)/eco2.done
+top-eco: $(TOP_STAGES)/eco3.done
 
 $(TOP_STAGES)/eco.stamp: $(TOP_STAGES)/final.done FORCE
 	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS) flow/ponagg/memory_antennas.tcl,$(TOP_ECO1))
@@ -382,6 +384,13 @@ $(TOP_STAGES)/eco2.stamp: $(TOP_STAGES)/eco.done FORCE
 
 $(TOP_STAGES)/eco2.done: $(TOP_STAGES)/eco2.stamp
 	$(call timed,top-eco2,$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,$(TOP_ECO2)))
+	touch $@
+
+$(TOP_STAGES)/eco3.stamp: $(TOP_STAGES)/eco2.done FORCE
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS) flow/ponagg/memory_antennas.tcl,$(TOP_ECO3))
+
+$(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
+	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,$(TOP_ECO3)))
 	touch $@
 
 top-paths:

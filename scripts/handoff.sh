@@ -18,7 +18,8 @@ fail() {
 # Inputs, by default the final databases that flow/flow.mk leaves and the
 # extraction of the level's last sign-off run
 case $level in
-  ponagg_channel | ponagg) round=eco2 ;;
+  ponagg_channel) round=eco2 ;;
+  ponagg) round=eco3 ;;
   *) round="" ;;
 esac
 if [ -n "${HANDOFF_ODB:-}" ]; then

@@ -4,8 +4,8 @@ design = "designs/ponagg.json"
 
 [files]
 synth = "build/flow/ponagg/results/ihp-sg13g2/ponagg/base/1_2_yosys.v"
-odb = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco2/6_final.odb"
-gds = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco2/6_final.gds"
+odb = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco3/6_final.odb"
+gds = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco3/6_final.gds"
 
 # The kit's extra rules run in the partition's own sign-off. On the whole die the
 # front-end and latch-up decks had not ended after 2.5 hours, against their
