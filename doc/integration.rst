@@ -75,15 +75,15 @@ Build the chip's tree so that the branch to the block's pin leads the branches t
 ================================================ ===================== ===================== =====================
 figure                                           slow                  typical               fast
 ================================================ ===================== ===================== =====================
-registers of both levels, flat                   4.227 to 4.955 ns     \-                    at most 2.035 ns
-mean of those registers, flat                    4.456 ns              \-                    \-
-register skew, flat                              0.728 ns              \-                    0.326 ns
-SRAM clock pins, flat                            3.786 to 4.772 ns     \-                    1.535 to 1.953 ns
-mean of the top's registers (budget reference)   4.658 ns              2.873 ns              1.909 ns
-``apb_clk``, mean of the top's APB registers     0.503 ns              0.309 ns              0.202 ns
+registers of both levels, flat                   4.228 to 4.703 ns     \-                    1.705 to 1.912 ns
+mean of those registers, flat                    4.441 ns              \-                    1.808 ns
+register skew, flat                              0.475 ns              \-                    0.208 ns
+SRAM clock pins, flat                            3.744 to 4.715 ns     \-                    1.521 to 1.932 ns
+mean of the top's registers (budget reference)   4.523 ns              2.789 ns              1.851 ns
+``apb_clk``, mean of the top's APB registers     0.500 ns              0.307 ns              0.201 ns
 ================================================ ===================== ===================== =====================
 
-The flat register figures are from ``scripts/timing_checks.sh clock-tree`` on the top built on the partition's final views (third ECO round), whose slow skew of 0.728 ns is over the 0.7 ns limit and listed as open. The SRAM and budget-reference rows are still the previous build's (run "top rebuilt, ECO round 5").
+The flat figures are from ``scripts/timing_checks.sh clock-tree`` on the top with split clock gates (third ECO round) and the partition's closing build, both in sign-off's extraction, and the two budget-reference rows are the means that sign-off's ``clocks`` check gives in the top's whole run on the same layout (run "top with split clock gates, ECO 3").
 The top's registers on ports lie within 0.136 ns of their mean at the slow corner.
 
 In mode ``shift`` you drive both clock pins at 25 MHz (40 ns) from the test controller.
@@ -250,7 +250,7 @@ Estimates
 
 These figures rest on an abstract or a model and are estimates:
 
-* The top's sign-off times each partition through the Liberty views that the flow writes from sign-off's extraction at each corner, as the hand-off views are written. In the previous build those views still came from the flow's nominal extraction at all three corners, which gives the partition's outputs a shorter clock-to-output at the slow corner than the hand-off views. Flat timing on both netlists and sign-off's extraction met setup by 0.004 ns and hold by 0.074 ns at the slow corner, and by 2.143 ns and 0.004 ns at the fast corner (run "top rebuilt, ECO round 5").
+* The top's sign-off times each partition through the Liberty views that the flow writes from sign-off's extraction at each corner, each in a session of its own, as the hand-off views are written. Flat timing on both netlists and sign-off's extraction met setup by 0.027 ns and hold by 0.137 ns at the slow corner, and by 2.761 ns and 0.032 ns at the fast corner (top with split clock gates, third ECO round).
 * The block's Liberty model is itself an abstract, with no paths inside the block and no model of mode ``shift``.
 * The top's IR drop counts each partition as 48.1 mW, the power of its own run, because the partition's views carry no power. Power is taken at the typical corner on the workload test only.
 * The top saw each partition edge through the abstract, which has no antenna values, and placed diodes at every partition pin in place of a check across the edge.
@@ -259,9 +259,7 @@ These figures rest on an abstract or a model and are estimates:
 Not checked
 -----------
 
-* The kit's extra DRC rules ran on the partition only. On the whole die their front-end and latch-up decks had not ended within the time-out, so the top was checked with the main rules.
-* The kit's antenna deck with a driver's diffusion counted as no protection marks gates at 7 places of the top's GDS, three of them inside ``u_channel0`` behind its edge. Their ratios were not read, and none was mended.
-* The partition's netlist is not proved against its RTL for 452 registers of the upstream path, behind two registers that synthesis merged. The gate-level bench passes on it.
+* The kit's extra DRC rules ran whole on the partition only. On an earlier top GDS their well, front-end and back-end decks ended in 12, 9 and 7 minutes, and the ``sg13g2_maximal`` deck had not ended after 4 hours, so the top is checked with the main rules.
 * Flat timing was run in mode ``func`` at the slow and fast corners only. Mode ``shift``, the typical corner and capture (``test_mode`` high, ``scan_en`` low) have no flat run, and capture has no constraints of its own.
 * IR drop is static only, from ideal supplies at the strap ends. No dynamic drop or electromigration check was run.
 * The hand-off Liberty models were not compared with flat timing of the layout.
