@@ -51,6 +51,10 @@ top on the final views              ponagg          GDS            +0.384     \-
 top on the final views, ECO 1       ponagg          GDS            +0.425     \-         +0.019    0          \-    electrical 11 of 19: memory pins
 top on the final views, ECO 2       ponagg          GDS            +0.550     \-         +0.026    0          \-    electrical 17 of 19: test-mode repeater
 top on the final views, ECO 3       ponagg          GDS            +0.553     0          +0.020    0          0     whole sign-off: FAIL on clocks only, 29 pass
+top with split clock gates          ponagg          GDS            +0.082     \-         -0.014    0          \-    routed; ECO's timing, GRT +0.317
+top with split clock gates, ECO 1   ponagg          GDS            +0.317     \-         +0.018    0          \-    ECO's timing on the round's extraction
+top with split clock gates, ECO 2   ponagg          GDS            +0.327     \-         +0.031    0          \-    electrical 17 of 19: one memory address pin
+top with split clock gates, ECO 3   ponagg          GDS            +0.326     0          +0.032    0          0     whole sign-off: SIGNOFF PASS, 30 pass
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -85,3 +89,4 @@ Records:
 * Closure build
 * Release checks
 * Top on the partition's final views
+* Top with split clock gates

@@ -57,7 +57,7 @@ top on the final views, ECO 3    (2562, 1653)            202.23       nearest ``
 top on the final views, ECO 3    (2611, 1995)            200.85       inside the right context table memory, nearest its ``B_ADDR[5]`` pin
 ================================ ======================= ============ =====================================
 
-The place at 223.04 breaks the rule and was not mended. The gates were matched to the nearest input pin, which for the memories is the pin on their south edge below the marker, and that match was not confirmed on the net.
+The place at 223.04 broke the rule. The top with split clock gates puts a diode beside each memory input on a net over 200 um in its first ECO round, and its third round's GDS has five places, the worst at 204.93, within 220 (``runs/top-split-gates.rst``). The gates were matched to the nearest input pin, which for the memories is the pin on their south edge below the marker, and that match was not confirmed on the net.
 The partition's run took 17 min 47 s, the top's 50 min 32 s on the closing build and 51 min 27 s on this build, each on one core.
 
 Top, extra rules

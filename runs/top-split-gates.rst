@@ -69,10 +69,10 @@ A whole sign-off run on the second round passed ``clocks`` (16 of 16), ``slack``
 That run was stopped during ``drc`` once the third round's layout existed.
 The third round is now part of the flow (``flow/flow.mk``, ``TOP_ECO3``).
 
-Stricter antenna deck on the first round
-----------------------------------------
+Stricter antenna deck
+---------------------
 
-The kit's antenna deck with a driver's diffusion counted as no protection (the copy in sign-off's notes on closing), run with KLayout on the first round's GDS in 49 min on one core, marks five places, every one within the 220 that may stand:
+The kit's antenna deck with a driver's diffusion counted as no protection (the copy in sign-off's notes on closing), run with KLayout on one core, marks the same five places on the first round's GDS (49 min) and on the third round's (61 min, beside the whole sign-off run), every one within the 220 that may stand:
 
 ======================== ============ ==========================================================
 place (um)               worst sum    note
@@ -85,3 +85,54 @@ place (um)               worst sum    note
 ======================== ============ ==========================================================
 
 The memory address pin at 223.04 of the previous build is no longer marked.
+
+Whole sign-off run
+------------------
+
+Run "top with split clock gates, ECO 3" is ``signoff run signoff/ponagg.toml -j 10 --record`` on the third round's database (51 min): SIGNOFF PASS, 30 checks pass, and ``frozen``, ``rebuilt``, ``faults`` and ``record`` have nothing to judge.
+``levels`` reads the partition's release run, and ``drc`` and ``lvs`` take the partitions as black boxes that passed there.
+
+========================= ============================= ============================= =============================
+figure                    slow                          typical                       fast
+========================= ============================= ============================= =============================
+setup                     +0.326 ns                     +2.052 ns                     +2.715 ns
+hold                      +0.152 ns                     +0.085 ns                     +0.032 ns
+clock slew, worst pin     \-                            74.5 ps (was 209.9 ps)        \-
+core port skew            0.228 ns                      0.133 ns                      0.075 ns
+========================= ============================= ============================= =============================
+
+The worst setup path runs from ``u_merger.word_channel[0]`` to a merger lane register, the worst fast hold from a serializer register into a lane register's scan input.
+``electrical`` passes 19 of 19, ``clocks`` 16 of 16, ``slack`` 42 of 42, ``ir`` 0.53% (6.41 mV at ``u_channel2``), ``power`` 239.9 mW, ``drc`` 0 (the kit's main rules), ``lvs`` 12 of 12, ``gatesim`` 20 of 20, ``rtl`` 7 of 7, ``macros`` 15 of 15.
+
+Flat timing, clock tree, correlation and stage margins
+------------------------------------------------------
+
+``scripts/timing_checks.sh flat-timing`` and ``clock-tree`` ran on both levels' sign-off netlists and extraction (the partition's from its closing build, this top's from the run above), and ``scripts/correlation.tcl`` and ``scripts/stage_margins.tcl`` on this build, with the refitted layer RC and the measured margins written beside the committed tables (``LAYER_RC_OUT``, ``MARGINS_OUT``).
+
+=============================== ======================== ========================
+figure                          top on the final views   this build
+=============================== ======================== ========================
+flat setup, slow                +0.027 ns                +0.027 ns
+flat setup, fast                +2.669 ns                +2.761 ns
+flat hold, slow                 +0.093 ns                +0.137 ns
+flat hold, fast                 -0.008 ns                +0.032 ns
+top registers, slow             4.227 to 4.955 ns        4.243 to 4.703 ns
+flat insertion and skew, slow   4.955 ns, 0.728 ns       4.715 ns, 0.475 ns
+flat insertion and skew, fast   2.035 ns, 0.326 ns       1.932 ns, 0.208 ns
+correlation at global route     96.6% (final alone)      94.6% (final alone)
+stage margins measured          0.95, 0.65, 0.33 ns      0.94, 0.67, 0.38 ns
+=============================== ======================== ========================
+
+Flat timing passes at both corners, and the flat register skew is within 0.7 ns.
+The flat setup endpoints are inside the partitions, unchanged.
+
+Correlation fell under 95%: 94.6% of the 1,000 worst endpoints against the final layout alone (median +0.101 ns), 92.5% where the ECO changed the path.
+Of the 75 endpoints outside 0.35 ns, 51 are the merger's lane registers.
+On ``u_merger.g_entry[4].g_lane[9].lane_data[1]`` the estimate at global route is +1.359 ns and sign-off's +0.365 ns, and the final path holds ``fanout33435``, an ``sg13g2_dlygate4sd3_1`` of 0.93 ns that the first ECO round's slew repair put in as a fanout buffer.
+``flow/lib/eco.tcl`` bars ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from that repair, and the resizer then takes the delay cell, a buffer by function, as the smallest; the top's final netlist has 14 of them as ``fanout`` cells, the partition's none.
+Barring the delay cells from ``repair_design`` in ``eco.tcl`` (they stay free for hold repair) is the fix; it changes the partition's ECO rounds too, so it waits for a build of both levels.
+
+The stage check with this build's own drift table (0.94, 0.67 and 0.38 ns) passes at placement and misses at the clock tree by 0.014 ns and at global route by 0.063 ns; against the table the build used, placement and the clock tree keep their margins and global route is 0.013 ns short.
+The measured table was not written over ``flow/ponagg/margins.tcl``.
+
+The project's other checks ran on the final layouts with the scripts directly: ``scripts/scan_shift.sh`` flushed a pattern through all 21 chains of the top and 4 of the partition (PASS, 197 s), ``scripts/four_state.sh`` found every control output known 196 cycles after reset in both netlists, and ``scripts/topmetal2_spacing.py`` found no TM2.bR violation (105 TopMetal2 shapes, widest line 4 um).

@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**The channel partition is signed off (SIGNOFF PASS, and its release run passes). The top is not: built again on the partition's final views, its whole run passes every check but `clocks` (clock slew at 9 of 6,956 register clock pins at the typical corner), and flat timing across both levels misses fast hold by 8 ps and slow skew by 28 ps.**
+**Both levels are signed off: the channel partition (SIGNOFF PASS, and its release run passes) and the top (SIGNOFF PASS, 30 checks, on its build with split clock gates), and flat timing across both levels passes at the slow and fast corners. Still open: correlation at global route (top 94.6%, partition 90.7% against the final layout alone, against 95%), the stage margins, and one `make signoff` from a clean checkout, so release 1.0 has not been made.**
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
@@ -15,48 +15,48 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 ## Targets and results
 
 The partition's figures come from the closing build at `TCONT_COUNT` = 8, signed off after its second ECO round (run "partition, closing build, ECO 2", recorded in `runs/closure.rst`); its release run passes on the same layout (`runs/release-checks.rst`).
-The top's come from its build on the partition's final views, signed off after its third ECO round (run "top on the final views, ECO 3", recorded in `runs/top-final-views.rst`).
+The top's come from its build with split clock gates on the partition's final views, signed off after its third ECO round (run "top with split clock gates, ECO 3", recorded in `runs/top-split-gates.rst`).
 Both were run stage by stage with the flow's commands, not by one `make signoff` (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.027 ns (slow), +2.171 ns (typical), +3.074 ns (fast). Top: +0.553 ns (slow), +1.985 ns (typical), +2.637 ns (fast). Flat across both levels: +0.027 ns slow, +2.669 ns fast | partition, closing build, ECO 2; top on the final views, ECO 3 |
-| hold | met at slow and fast | partition +0.040 ns; top +0.020 ns; flat +0.093 ns at slow, and -0.008 ns at fast on 8 ingress data inputs (a miss) | the same |
+| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.027 ns (slow), +2.171 ns (typical), +3.074 ns (fast). Top: +0.326 ns (slow), +2.052 ns (typical), +2.715 ns (fast). Flat across both levels: +0.027 ns slow, +2.761 ns fast | partition, closing build, ECO 2; top with split clock gates, ECO 3 |
+| hold | met at slow and fast | partition +0.040 ns; top +0.032 ns; flat +0.137 ns at slow and +0.032 ns at fast | the same |
 | slew, capacitance | Liberty's limits | partition met; top met (19 of 19) | the same |
-| clock slew | at most 150 ps at the typical corner | partition met; top 209.9 ps at 9 of 6,956 register clock pins (the merger's skid registers, a miss) | the same |
-| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers of both levels 4.227 to 4.955 ns, skew 0.728 ns (slow, a miss); 2.035 ns at most, skew 0.326 ns (fast) | top on the final views, ECO 3 (make clock-tree) |
-| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | partition: 99.8% (median +0.004 ns) against the final layout, or the routed one where an ECO round changed the path; 90.7% against the final layout alone. Top: 96.6% against the final layout alone (median +0.124 ns), 95.7% ECO-aware | partition, closing build; top on the final views, ECO 3 (make correlation's steps) |
-| stage setup margins | from measured drift, met at every stage | partition, measured (95th percentile of drift): placement 1.56 ns, clock tree 1.47 ns, global route 0.13 ns, against stage slacks of +1.151, +0.895 and +0.450 ns, so placement and clock tree miss. Top, measured: 0.95, 0.65 and 0.33 ns, kept at every stage (+1.163, +0.796, +0.672 ns); its flow repaired to the previous table (1.27, 0.91, 0.77 ns) and reached +1.260, +0.862 and +0.666 ns in its own timing | the same (make stage-margins) |
-| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); a pattern flushed through every chain of both final layouts passes (scripts/scan_shift.sh, 218 s) | top on the final views, ECO 3 |
-| four-state | no control output unknown after reset | passes on both final netlists, every control output known 196 cycles after reset (scripts/four_state.sh) | top on the final views, ECO 3 |
-| static IR drop | 1.5% a rail in each level | partition 0.07% (0.89 mV) at its bench power of 45.5 mW; top 0.53% (6.41 mV) at 240.4 mW, with 48.1 mW in each partition | partition, closing build, ECO 2; top on the final views, ECO 3 |
-| outline | about 2:1, within the outline at RTL freeze | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) | top on the final views |
+| clock slew | at most 150 ps at the typical corner | partition met; top 74.5 ps at worst | the same |
+| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers of both levels 4.228 to 4.703 ns, insertion 4.715 ns, skew 0.475 ns (slow); 1.932 ns, skew 0.208 ns (fast) | top with split clock gates, ECO 3 (scripts/timing_checks.sh clock-tree) |
+| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | partition: 99.8% (median +0.004 ns) against the final layout, or the routed one where an ECO round changed the path; 90.7% against the final layout alone. Top: 94.6% against the final layout alone (median +0.101 ns), 92.5% ECO-aware, both misses | partition, closing build; top with split clock gates, ECO 3 (make correlation's steps) |
+| stage setup margins | from measured drift, met at every stage | partition, measured (95th percentile of drift): placement 1.56 ns, clock tree 1.47 ns, global route 0.13 ns, against stage slacks of +1.151, +0.895 and +0.450 ns, so placement and clock tree miss. Top, built to the measured table 0.95, 0.65 and 0.33 ns: +0.960, +0.656 and +0.317 ns, so global route is 0.013 ns short; this build's own drift asks 0.94, 0.67 and 0.38 ns | the same (scripts/stage_check.tcl, scripts/stage_margins.tcl) |
+| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); a pattern flushed through every chain of both final layouts passes (scripts/scan_shift.sh, 197 s) | top with split clock gates, ECO 3 |
+| four-state | no control output unknown after reset | passes on both final netlists, every control output known 196 cycles after reset (scripts/four_state.sh) | top with split clock gates, ECO 3 |
+| static IR drop | 1.5% a rail in each level | partition 0.07% (0.89 mV) at its bench power of 45.5 mW; top 0.53% (6.41 mV) at 239.9 mW, with 48.1 mW in each partition | partition, closing build, ECO 2; top with split clock gates, ECO 3 |
+| outline | about 2:1, within the outline at RTL freeze | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) | top with split clock gates |
 | partition utilization | 52% | 51.9% as synthesized with scan, 55.1% placed | partition, closing build (check_floorplan) |
 | channels between partitions | at most 25 um | 20.16 um | top on the final views |
 | throughput | `carried_gbps` at least 9.95 | 9.953 | both runs (bench) |
-| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7 with every register proved; top: bench 14 of 14, gate-level 20 of 20, coverage and mutants pass, rtl 7 of 7 | partition, closing build, ECO 2; top on the final views, ECO 3 |
+| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7 with every register proved; top: bench 14 of 14, gate-level 20 of 20, coverage and mutants pass, rtl 7 of 7 | partition, closing build, ECO 2; top with split clock gates, ECO 3 |
 | size | partition 26,173 cells, top 31,688 of its own (specification, as synthesized) | partition 26,173; top 31,688 | synthesis |
-| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass | partition, closing build, ECO 2; top on the final views, ECO 3 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | top on the final views, ECO 3 (scripts/topmetal2_spacing.py) |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass | partition, closing build, ECO 2; top with split clock gates, ECO 3 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | top with split clock gates, ECO 3 (scripts/topmetal2_spacing.py) |
 
 ## Status
 
 The partition, its views and the RTL are those of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers).
-The closing build's top had been placed and routed against an abstract of the partition from its floorplan, whose obstructions differ from the final one's, so `macros` failed.
-The top was therefore built again on the partition's final views, and `macros` now passes.
-On the final abstract the 4-row strip under the partitions overflowed in global route, so the strip has 8 rows and the die is 15.12 um taller.
-The partitions' clock arrival that the top's branch is balanced to now comes from the final partition, and the test-mode repeaters are built before the clock tree.
+The top was built again on the partition's final views, first to match the abstract that `macros` compares, then from its floorplan with three changes (`runs/top-split-gates.rst`): a clock gate is cloned for each group of its registers that lies over 150 um from the rest, since the tree builder had hung the merger's far skid registers on leaf nets of up to 904 um; the top repairs hold on its data inputs 0.05 ns beyond sign-off's budget, for flat timing's earlier register mean; and the top's stage margins are the measured ones.
+Its first ECO round also puts a diode beside each memory input on a net over 200 um, which removed the stricter antenna deck's one place over 220.
 
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks pass; `--release` SIGNOFF PASS, 30 checks pass | none | partition, closing build, ECO 2; partition, release run |
-| `ponagg` | SIGNOFF FAIL, 29 checks pass | `clocks`: clock slew 209.9 ps at the typical corner at 9 skid registers, whose gated clock's leaf nets reach up to 904 um (listed in `signoff/pending`); flat fast hold -0.008 ns and flat slow skew 0.728 ns | top on the final views, ECO 3 |
+| `ponagg` | SIGNOFF PASS, 30 checks pass | none | top with split clock gates, ECO 3 |
 
-The top's whole run read `signoff/pending` before its `clocks` row was written, so its verdict is FAIL rather than OPEN.
-The build was run stage by stage with the flow's own commands, and `make signoff` has not yet run whole from a clean checkout, so release 1.0 has not been made.
+Three items stay open in `signoff/pending`, outside sign-off's checks:
+- correlation at global route: the top reaches 94.6% against its final layout, since its first ECO round's slew repair put 14 delay cells (`sg13g2_dlygate4sd3_1`) in as fanout buffers on the merger's lane paths; `flow/lib/eco.tcl` should bar them from that repair. The partition reaches 90.7% against its final layout alone.
+- stage margins: the top's global route stopped 0.013 ns short of its 0.33 ns margin, and the partition's placement and clock tree miss their measured drift.
+- `make signoff` has not run whole from a clean checkout. In a clean clone, `make channel-views` built the partition in 2 h 18 min and its sign-off run passed every check except `record` (setup +0.549 ns against the recorded +0.027 ns of the closing build, a different layout); the top's stages had started there. This top was built with the flow's commands one stage at a time from its floorplan, so release 1.0 has not been made.
+
 Scan shift, four-state and TopMetal2 spacing were run with the scripts directly on the final layouts, not through `make`, whose stamps do not cover this build.
-The top's DRC runs the kit's main rules. A run of its extra rules on the closing build's top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
-`signoff/pending` lists every open item with its figure.
+The top's DRC runs the kit's main rules. A run of its extra rules on an earlier top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
 
 ## Layout of the repository
 
