@@ -70,6 +70,7 @@ ECO rounds
 The partition is closed in two ECO rounds and the top in three, because the flow's repair times nets that it has just estimated.
 Each round runs ``signoff run --only parasitics`` on the database of the round before, into ``build/signoff/LEVEL.VARIANT``, and then ``flow/lib/eco.tcl`` on it with those parasitics at the slow and fast corners.
 The round repairs slew and capacitance, buffers at their drivers the nets that the repair leaves over their limits, repairs setup with a margin of 0.15 ns and hold with 0.03 ns, strips the wires of every net it changed and routes them again.
+The weakest buffers (``sg13g2_buf_1``, ``sg13g2_buf_2``) stay out of every repair of a round, and the delay cells out of all but hold repair, since the slew repair otherwise takes a delay cell as its smallest buffer.
 It writes the variants ``eco``, ``eco2`` and, in the top, ``eco3``, each with a ``6_final.odb`` and GDS.
 A round times its new wires without parasitics, so its closing figures are optimistic, and the next round's extraction, or sign-off's after the last round, gives the real ones.
 

@@ -57,7 +57,11 @@ if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
 # Repair slew, capacitance, setup and hold against the extracted wires. Keep
 # the two weakest buffers out: the repair times the nets it splits without
 # wires, and chose sg13g2_buf_1 for 225 fF nets that then switched in 1.4 ns.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Keep the delay cells out until hold repair: with the weak buffers barred,
+# the slew repair took sg13g2_dlygate4sd3_1, a buffer by function, as its
+# fanout buffer on 14 of the top's nets (0.93 ns on a merger lane path).
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
 repair_design -slew_margin 10 -cap_margin 10
 
 # Buffer what repair_design leaves over its slew or capacitance limit, since it
@@ -173,6 +177,7 @@ if {[info exists ::env(ECO_SLOW_SLEW)]} {
   }
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

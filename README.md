@@ -51,7 +51,7 @@ Its first ECO round also puts a diode beside each memory input on a net over 200
 | `ponagg` | SIGNOFF PASS, 30 checks pass | none | top with split clock gates, ECO 3 |
 
 Three items stay open in `signoff/pending`, outside sign-off's checks:
-- correlation at global route: the top reaches 94.6% against its final layout, since its first ECO round's slew repair put 14 delay cells (`sg13g2_dlygate4sd3_1`) in as fanout buffers on the merger's lane paths; `flow/lib/eco.tcl` should bar them from that repair. The partition reaches 90.7% against its final layout alone.
+- correlation at global route: the top reaches 94.6% against its final layout, since its first ECO round's slew repair put 14 delay cells (`sg13g2_dlygate4sd3_1`) in as fanout buffers on the merger's lane paths. `flow/lib/eco.tcl` now bars them from every repair but hold; the recorded layouts were made before that, and the correlation with the bar is not yet measured. The partition reaches 90.7% against its final layout alone.
 - stage margins: the top's global route stopped 0.013 ns short of its 0.33 ns margin, and the partition's placement and clock tree miss their measured drift.
 - `make signoff` has not run whole from a clean checkout. In a clean clone, `make channel-views` built the partition in 2 h 18 min and its sign-off run passed every check except `record` (setup +0.549 ns against the recorded +0.027 ns of the closing build, a different layout); the top's stages had started there. This top was built with the flow's commands one stage at a time from its floorplan, so release 1.0 has not been made.
 
