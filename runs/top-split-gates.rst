@@ -130,7 +130,7 @@ Correlation fell under 95%: 94.6% of the 1,000 worst endpoints against the final
 Of the 75 endpoints outside 0.35 ns, 51 are the merger's lane registers.
 On ``u_merger.g_entry[4].g_lane[9].lane_data[1]`` the estimate at global route is +1.359 ns and sign-off's +0.365 ns, and the final path holds ``fanout33435``, an ``sg13g2_dlygate4sd3_1`` of 0.93 ns that the first ECO round's slew repair put in as a fanout buffer.
 ``flow/lib/eco.tcl`` bars ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from that repair, and the resizer then takes the delay cell, a buffer by function, as the smallest; the top's final netlist has 14 of them as ``fanout`` cells, the partition's none.
-``flow/lib/eco.tcl`` now keeps the delay cells out of every repair of a round but hold repair. A first round with that bar, run on this build's routed layout at 4 threads, made the same slew repair (94 buffers on 202 nets, 195 cells resized, 2,408 nets to route again against 2,435); it had not finished routing when this record was written, so neither its delay cells nor its correlation were counted. The change reaches the partition's ECO rounds too, so both levels need a new build to show it.
+``flow/lib/eco.tcl`` now keeps the delay cells out of every repair of a round but hold repair. A first round with that bar, run on this build's routed layout at 4 threads, made the same slew repair (94 buffers on 202 nets, 195 cells resized, 2,408 nets to route again against 2,435) with no delay cell among its fanout buffers (29 in the recorded first round), and closed at +0.181 ns setup and +0.034 ns hold in its own timing (+0.204 and +0.034 ns in the recorded round); it was not carried to sign-off, so its correlation was not measured. The change reaches the partition's ECO rounds too, so both levels need a new build to show it.
 
 The stage check with this build's own drift table (0.94, 0.67 and 0.38 ns) passes at placement and misses at the clock tree by 0.014 ns and at global route by 0.063 ns; against the table the build used, placement and the clock tree keep their margins and global route is 0.013 ns short.
 The measured table was not written over ``flow/ponagg/margins.tcl``.
