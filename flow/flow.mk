@@ -278,7 +278,7 @@ TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl
   flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
   flow/ponagg/split_gates.tcl
 TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
-  signoff/ponagg.limits.toml
+  flow/ponagg/memory_antennas.tcl signoff/ponagg.limits.toml
 
 # Synthesis of the top, with the partition a black box
 top-synth: $(TOP_STAGES)/synth.done
@@ -373,21 +373,21 @@ TOP_ECO3 := $(TOP_SLOW_NETS)
 top-eco: $(TOP_STAGES)/eco3.done
 
 $(TOP_STAGES)/eco.stamp: $(TOP_STAGES)/final.done FORCE
-	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS) flow/ponagg/memory_antennas.tcl,$(TOP_ECO1))
+	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS),$(TOP_ECO1))
 
 $(TOP_STAGES)/eco.done: $(TOP_STAGES)/eco.stamp
 	$(call timed,top-eco1,$(call eco_round,ponagg,$(TOP_ORFS),$(FLOW_VARIANT),eco,$(TOP_ECO1)))
 	touch $@
 
 $(TOP_STAGES)/eco2.stamp: $(TOP_STAGES)/eco.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS) flow/ponagg/memory_antennas.tcl,$(TOP_ECO2))
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco,$(TOP_ECO_SCRIPTS),$(TOP_ECO2))
 
 $(TOP_STAGES)/eco2.done: $(TOP_STAGES)/eco2.stamp
 	$(call timed,top-eco2,$(call eco_round,ponagg,$(TOP_ORFS),eco,eco2,$(TOP_ECO2)))
 	touch $@
 
 $(TOP_STAGES)/eco3.stamp: $(TOP_STAGES)/eco2.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS) flow/ponagg/memory_antennas.tcl,$(TOP_ECO3))
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco2,$(TOP_ECO_SCRIPTS),$(TOP_ECO3))
 
 $(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
 	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,$(TOP_ECO3)))
