@@ -252,6 +252,10 @@ Stage margins
 
 The margin table ``flow/LEVEL/margins.tcl`` holds one setup margin for each stage before routing (``place``, ``cts`` and ``grt``).
 ``flow/lib/place_repair.tcl`` repairs setup to the placement margin, ``flow/lib/clock.tcl`` to the clock-tree margin, and the ``global_route.tcl`` scripts (``flow/lib`` and ``flow/ponagg``) to the global-route margin, so that each stage keeps the slack that the later stages lose.
+Each stage then holds itself to its margin with ``repair_to_margin`` (``flow/lib/margin_repair.tcl``; called from ``flow/lib/place_margin.tcl``, ``flow/lib/clock.tcl`` and ``flow/lib/global_route_margin.tcl``).
+While the stage's worst setup slack, taken as ``scripts/stage_check.tcl`` takes it, is under the margin, it repeats the stage's own repair call after legalising and estimating the moved nets again, at most three times and only while a call gains.
+The stage then fails if it still misses its margin, and the flow stops there.
+A repair call can stop under its target and gain more once called again: on the top's global route the flow's call stopped at +0.317 ns against 0.33 ns, and the same call on its result reached +0.336 ns (a trial on the build "top with split clock gates").
 
 ``make stage-margins`` (``scripts/stage_margins.tcl``) writes the table.
 It estimates each stage's database with the fitted RC and compares its 1,000 worst endpoints with sign-off's slack of the final layout, or of the routed layout where an ECO round changed the path.

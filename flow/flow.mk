@@ -83,8 +83,9 @@ $(FLOW_TECH_FILES) &: $(FLOW_BUILD)/tech.stamp
 	tclsh flow/lib/setup_tech.tcl $(FLOW_HOME)/platforms/ihp-sg13g2 $(FLOW_BUILD)/tech
 
 # Scripts of the clock tree and later, which leave the placement as it is
-LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl flow/lib/route.mk \
-  flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl flow/lib/def.tcl flow/lib/eco.tcl \
+LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
+  flow/lib/global_route_margin.tcl flow/lib/route.mk flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl \
+  flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
   flow/ponagg/split_gates.tcl flow/ponagg/memory_antennas.tcl
 
@@ -96,7 +97,7 @@ CHANNEL_SYNTH_INPUTS := $(CHANNEL_VERILOG) constraints/ponagg_channel/flow.sdc f
 CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg_channel/*)) \
   constraints/ponagg_channel/func.sdc constraints/ponagg_channel/flow.sdc $(FLOW_TECH_FILES)
 CHANNEL_CLOCK_SCRIPTS := $(CHANNEL_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
-  flow/lib/route.mk flow/ponagg_channel/clock.tcl
+  flow/lib/global_route_margin.tcl flow/lib/route.mk flow/ponagg_channel/clock.tcl
 CHANNEL_ECO_SCRIPTS := $(CHANNEL_CLOCK_SCRIPTS) flow/lib/eco.tcl signoff/ponagg_channel.limits.toml
 
 # Synthesis of the partition
@@ -275,8 +276,8 @@ TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/
   constraints/ponagg/func.sdc constraints/ponagg/flow.sdc $(FLOW_TECH_FILES) \
   $(filter-out %.gds,$(CHANNEL_VIEW_FILES))
 TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
-  flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
-  flow/ponagg/split_gates.tcl
+  flow/lib/global_route_margin.tcl flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl \
+  flow/ponagg/test_mode_repeaters.tcl flow/ponagg/split_gates.tcl
 TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
   flow/ponagg/memory_antennas.tcl signoff/ponagg.limits.toml
 

@@ -18,6 +18,8 @@ source $::env(STAGE_MARGINS)
 set ::env(SETUP_SLACK_MARGIN) [dict get $::setup_margin cts]
 repair_timing_helper
 detailed_placement
+source $::env(FLOW_LIB)/margin_repair.tcl
+repair_to_margin cts {estimate_parasitics -placement} {repair_timing_helper} {detailed_placement}
 check_placement -verbose
 
 # Report the tree and the slack after repair

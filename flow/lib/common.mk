@@ -42,7 +42,7 @@ export LOAD_ADDITIONAL_FILES = 0
 # Placement, with the chains stitched once cells have a place
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/detail_place.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/place_margin.tcl
 export SYNC_FIRST_STAGE = *stage1*
 export PLACE_DENSITY ?= 0.60
 
@@ -66,7 +66,7 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # Global routing, with room left on the lower layers
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/clock_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route_margin.tcl
 
 # Fill without the kit's decap cells, which can break M1.b when added after routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

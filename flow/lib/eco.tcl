@@ -59,8 +59,10 @@ if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
 # wires, and chose sg13g2_buf_1 for 225 fF nets that then switched in 1.4 ns.
 # Keep the delay cells out until hold repair: with the weak buffers barred,
 # the slew repair took sg13g2_dlygate4sd3_1, a buffer by function, as its
-# fanout buffer on 14 of the top's nets (0.93 ns on a merger lane path).
-set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+# fanout buffer on 14 of the top's nets (0.93 ns on a merger lane path). The
+# delay cells are the hold cells of the kit's cell lists that are no buffers.
+source $::env(FLOW_LIB)/cell_lists.tcl
+set delay_cells [lsearch -all -inline -not $hold_cells sg13g2_buf_*]
 set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
 repair_design -slew_margin 10 -cap_margin 10
 
