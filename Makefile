@@ -132,7 +132,9 @@ handoff: channel-eco top-eco
 # hand-off and the project's own scripts on the final layouts. Each step runs,
 # unless the flow of a level that it reads failed, and the target fails at the
 # end if any step failed or did not run. Every stage and step that runs adds
-# its wall time to build/signoff_times.csv.
+# its wall time to build/signoff_times.csv. The correlation and stage-margin
+# steps write their refitted tables under build/tables and compare them with
+# the committed ones, which the build used and which stay as they are.
 SIGNOFF_TIMES := build/signoff_times.csv
 SIGNOFF_LEVELS := channel:channel-views top:top-eco
 SIGNOFF_STEPS := channel:signoff-channel top:signoff-top top:handoff channel:channel-check channel:check-floorplan \
@@ -140,7 +142,7 @@ SIGNOFF_STEPS := channel:signoff-channel top:signoff-top top:handoff channel:cha
   top:clock-tree top:correlation top:stage-margins top:topmetal2
 signoff:
 	@mkdir -p build && echo "stage,seconds,status" > $(SIGNOFF_TIMES)
-	@export STAGE_TIMES=$(CURDIR)/$(SIGNOFF_TIMES); built=""; failed=""; \
+	@export STAGE_TIMES=$(CURDIR)/$(SIGNOFF_TIMES) TABLES_OUT=$(CURDIR)/build/tables; built=""; failed=""; \
 	for entry in $(SIGNOFF_LEVELS); do \
 	  if [ -n "$$failed" ]; then echo "signoff: $${entry#*:} not run"; failed="$$failed $${entry#*:}"; \
 	  elif $(MAKE) --no-print-directory $${entry#*:}; then built="$$built $${entry%%:*}"; \

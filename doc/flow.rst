@@ -278,8 +278,8 @@ top       1.27 ns    0.91 ns    0.77 ns
 ========= ========== ========== ============
 
 These margins were measured on an earlier build against the flow's own extraction, and the next ``make stage-margins``, which compares with sign-off's, replaces them.
-Note that ``make signoff`` ends with ``correlation`` and ``stage-margins``, so a sign-off run can leave a new RC table and margin table in each level's folder.
-If a table changes, the stage check holds each stage to a margin that it was not built to, and the next ``make`` starts the level again from the floorplan.
+``make signoff`` ends with ``correlation`` and ``stage-margins`` too, but with ``TABLES_OUT`` set to ``build/tables``: the fit and the measured margins go there, the comparison uses the committed RC table that the build used, and each refitted table is compared with the committed one and printed where it differs.
+The committed tables change only when you run ``make correlation`` or ``make stage-margins`` yourself, and a changed table starts the level again from the floorplan at the next ``make``.
 
 Fitting both on another block
 -----------------------------

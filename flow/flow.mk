@@ -50,7 +50,7 @@ no_unmatched = { if grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|not allowed)
 STAMP = $(PYTHON_EXE) scripts/content_stamp.py
 
 # Settings given on the command line count too, except those that change no result
-RUN_SETTINGS := JOBS MUTANT_JOBS NUM_CORES CI CI_THREADS CI_KEEP_GOING SIGNOFF PYTHON_EXE STAGE_TIMES \
+RUN_SETTINGS := JOBS MUTANT_JOBS NUM_CORES CI CI_THREADS CI_KEEP_GOING SIGNOFF PYTHON_EXE STAGE_TIMES TABLES_OUT \
   SKIP_REPORT_METRICS FOUR_STATE_% SCAN_% TOPMETAL2_GDS
 FLOW_SETTINGS = $(strip TCONT_COUNT=$(TCONT_COUNT) FLOW_VARIANT=$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
   $(foreach name,$(filter-out $(RUN_SETTINGS),$(sort $(.VARIABLES))), \

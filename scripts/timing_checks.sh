@@ -65,15 +65,35 @@ correlation() {
   for level in $levels; do
     for step in fit reference compare; do
       run "correlation_${level}_$step" env LEVEL=$level STEP=$step \
+        LAYER_RC_OUT="${TABLES_OUT:+$TABLES_OUT/$level/layer_rc.tcl}" \
         openroad -threads "$threads" -no_splash -exit scripts/correlation.tcl
     done
+    compare_table "$level" layer_rc.tcl
   done
+}
+
+# With TABLES_OUT set, the fit and the margins go there, and the committed
+# table of the level, which the build used, is compared with them and kept
+compare_table() {
+  local level=$1 name=$2
+  [ -n "${TABLES_OUT:-}" ] || return 0
+  if [ ! -f "$TABLES_OUT/$level/$name" ]; then
+    echo "timing_checks: FAIL $TABLES_OUT/$level/$name was not written"
+    status=1
+  elif diff -q <(grep -v '^#' "flow/$level/$name") <(grep -v '^#' "$TABLES_OUT/$level/$name") >/dev/null; then
+    echo "timing_checks: flow/$level/$name equals the table refitted on this build"
+  else
+    echo "timing_checks: flow/$level/$name differs from the table refitted on this build ($TABLES_OUT/$level/$name):"
+    diff <(grep -v '^#' "flow/$level/$name") <(grep -v '^#' "$TABLES_OUT/$level/$name") | grep '^[<>]' || true
+  fi
 }
 
 # Derive each stage's setup margin from the drift, and hold each stage to it
 stage_margins() {
   for level in $levels; do
-    run "margins_$level" env LEVEL=$level THREADS="$threads" tclsh scripts/stage_margins.tcl
+    run "margins_$level" env LEVEL=$level THREADS="$threads" \
+      MARGINS_OUT="${TABLES_OUT:+$TABLES_OUT/$level/margins.tcl}" tclsh scripts/stage_margins.tcl
+    compare_table "$level" margins.tcl
   done
 }
 
