@@ -21,7 +21,7 @@ synthesis        ``channel-synth``        ``top-synth``          ``read_slang`` 
 floorplan        ``channel-floorplan``    ``top-floorplan``      pins, memories, keep-outs, rows cut around macros, scan flop swap, power grid
 placement        ``channel-place``        ``top-place``          scan chains stitched by location, fitted wire RC, slew repair to 0.75 ns, setup repair to the placement margin, flow checks
 clock tree       ``channel-cts``          ``top-cts``            in the top a reset buffer for each partition, the test-mode repeaters and a clock gate for each far group of a gate's registers first, then the level's trunk, taps balanced, port budgets taken from the built tree, repair to the clock-tree margin
-global route     ``channel-grt``          ``top-grt``            layer adjustments, slew repair to 0.75 ns, repair to the global-route margin, in the top antenna diodes at the partition edges
+global route     ``channel-grt``          ``top-grt``            layer adjustments, slew repair to 0.6 ns, repair to the global-route margin, in the top antenna diodes at the partition edges
 detailed route   ``channel-route``        ``top-route``          antenna repair after detailed routing only
 final            ``channel-final``        ``top-final``          fill without decaps, GDS, the flow's own extraction
 ECO rounds       ``channel-eco``          ``top-eco``            repair against sign-off's extraction, two rounds in the partition and three in the top
@@ -171,6 +171,7 @@ A new block should use it too.
 
 The slew limit in ``flow.sdc`` (``set_max_transition 0.75``) makes the repair after placement and after global route buffer the nets slower than 0.75 ns.
 The library allows 2.5 ns, at which a weak gate on a long net costs a critical path about 1 ns.
+At global route the repair aims 20% inside the limit (``SLEW_MARGIN`` in ``flow/lib/global_route.tcl``), since the fitted RC misses a net's extracted resistance and capacitance by about 20%, and every net that sign-off's extraction finds over the limit gets a buffer in the first ECO round, which moves its path away from the estimate.
 The ECO rounds read the same constraints.
 
 ``SCAN_CHAINS`` maps each clock port to its chain numbers, for example ``core_clk {0 1 2 3}``.
