@@ -55,6 +55,7 @@ top with split clock gates          ponagg          GDS            +0.082     \-
 top with split clock gates, ECO 1   ponagg          GDS            +0.317     \-         +0.018    0          \-    ECO's timing on the round's extraction
 top with split clock gates, ECO 2   ponagg          GDS            +0.327     \-         +0.031    0          \-    electrical 17 of 19: one memory address pin
 top with split clock gates, ECO 3   ponagg          GDS            +0.326     0          +0.032    0          0     whole sign-off: SIGNOFF PASS, 30 pass
+top, release run                    ponagg          GDS            +0.326     0          +0.032    0          0     --release: SIGNOFF PASS, 31 pass
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

@@ -20,6 +20,24 @@ It took 14 min 37 s and ends:
 A release run checks the main rules only at this size, so the extra rules stand on the whole run of the closing build, which passed them (0 violations).
 Setup (+0.027 ns) and hold (+0.040 ns) are the closing build's figures, and ``record`` finds every figure within its bar of ``runs/signoff.csv``.
 
+Top, release run
+----------------
+
+Run "top, release run" is ``signoff run signoff/ponagg.toml --release --out build/signoff/top_release -j 4`` on the top's database after its third ECO round, the same layout that run "top with split clock gates, ECO 3" signed off.
+It took 52 min on 4 cores and ends:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2660 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          12 of 12 items passed, 2767 s
+   PASS  mutants      2 of 2 items passed, 3107 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ponagg: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.326 ns and hold +0.032 ns are that build's figures, and ``record`` finds every figure within its bar of ``runs/signoff.csv``.
+Both levels' release runs therefore pass on the layouts built stage by stage; the layouts of one ``make signoff`` from a clean checkout have had no release run.
+
 Stricter antenna deck
 ---------------------
 

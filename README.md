@@ -48,7 +48,7 @@ Its first ECO round also puts a diode beside each memory input on a net over 200
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks pass; `--release` SIGNOFF PASS, 30 checks pass | none | partition, closing build, ECO 2; partition, release run |
-| `ponagg` | SIGNOFF PASS, 30 checks pass | none | top with split clock gates, ECO 3 |
+| `ponagg` | SIGNOFF PASS, 30 checks pass; `--release` SIGNOFF PASS, 31 checks pass | none | top with split clock gates, ECO 3; top, release run |
 
 Three items stay open in `signoff/pending`, outside sign-off's checks:
 - correlation at global route: the top reaches 94.6% against its final layout, since its first ECO round's slew repair put 14 delay cells (`sg13g2_dlygate4sd3_1`) in as fanout buffers on the merger's lane paths. `flow/lib/eco.tcl` now bars them from every repair but hold; the recorded layouts were made before that, and the correlation with the bar is not yet measured. The partition reaches 90.7% against its final layout alone.
