@@ -255,6 +255,16 @@ proc length_weights {rows amounts_column wire_terms} {
 }
 
 if {$step eq "fit"} {
+  # Measure each net as the placement estimate sees it, on its Steiner tree,
+  # before the extraction is read: with 1 fF a um of wire and no resistance,
+  # a net's estimated wire capacitance in fF is its length in um
+  set_wire_rc -signal -resistance 0 -capacitance 1e-3
+  set_wire_rc -clock -resistance 0 -capacitance 1e-3
+  estimate_parasitics -placement
+  set steiner_lengths [dict create]
+  foreach net [get_nets *] {
+    dict set steiner_lengths [get_full_name $net] [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]
+  }
   read_extraction $spef
 
   # Take wire lengths and via counts from the global routes that the layout keeps,
@@ -316,7 +326,8 @@ if {$step eq "fit"} {
     set resistance [rsz::sum_parasitic_network_resist $net]
     set capacitance [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]
     if {$resistance == 0 && $capacitance == 0} { incr no_parasitics; continue }
-    lappend rows [list $type $resistance $capacitance $amounts $detailed_amounts]
+    lappend rows [list $type $resistance $capacitance $amounts $detailed_amounts \
+      [dict get $steiner_lengths [get_full_name $net]]]
     puts $table [join [concat [list [get_full_name $net] [string tolower $type] $resistance $capacitance] $amounts $detailed_amounts] ,]
   }
   close $table
@@ -421,13 +432,20 @@ if {$step eq "fit"} {
     }
   }
 
-  # Average the layers by the length of signal and clock wire they carry, for placement
+  # Average the layers by the length of signal and clock wire they carry, for
+  # placement, and spread the total over the nets' Steiner lengths, which the
+  # placement estimate multiplies, since a global route runs longer than its
+  # Steiner tree (1.30 times for the partition's signal nets, 1.14 for its clock
+  # nets) and RC per um of global route left that detour out of every estimate
+  # before global routing
   foreach kind {SIGNAL CLOCK} {
     set length 0.0
+    set steiner 0.0
     set resistance 0.0
     set capacitance 0.0
     foreach row $rows {
       if {[lindex $row 0] ne $kind} continue
+      set steiner [expr {$steiner + [lindex $row 5]}]
       foreach entry $layers index [lsearch -all $names *] {
         if {![lindex $entry 2] || ![dict exists $kit [lindex $entry 1]]} continue
         set amount [lindex $row 3 $index]
@@ -438,9 +456,13 @@ if {$step eq "fit"} {
         set capacitance [expr {$capacitance + $amount * $c}]
       }
     }
-    if {$length > 0} {
+    if {$length > 0 && $steiner > 0} {
+      puts [format "correlation: %s nets, global route %.0f um against %.0f um of Steiner tree, %.3f times as long" \
+        [string tolower $kind] $length $steiner [expr {$length / $steiner}]]
       lappend lines [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" [string tolower $kind] \
-        [expr {$resistance / $length}] [expr {$capacitance / $length}]]
+        [expr {$resistance / $steiner}] [expr {$capacitance / $steiner}]]
+    } else {
+      fail "no [string tolower $kind] net has both a global route and a Steiner length"
     }
   }
 
