@@ -56,6 +56,8 @@ top with split clock gates, ECO 1   ponagg          GDS            +0.317     \-
 top with split clock gates, ECO 2   ponagg          GDS            +0.327     \-         +0.031    0          \-    electrical 17 of 19: one memory address pin
 top with split clock gates, ECO 3   ponagg          GDS            +0.326     0          +0.032    0          0     whole sign-off: SIGNOFF PASS, 30 pass
 top, release run                    ponagg          GDS            +0.326     0          +0.032    0          0     --release: SIGNOFF PASS, 31 pass
+partition, first pass               ponagg_channel  GDS            +0.396     0          +0.042    0          0     make signoff's partition; SIGNOFF PASS, 28 pass
+make signoff, first pass            ponagg          failed at CTS  \-         \-         \-        \-         \-    margin hold: +0.632 against 0.65 ns at us_ready
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -91,3 +93,4 @@ Records:
 * Release checks
 * Top on the partition's final views
 * Top with split clock gates
+* make signoff from a clean checkout

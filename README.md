@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Both levels are signed off: the channel partition (SIGNOFF PASS, and its release run passes) and the top (SIGNOFF PASS, 30 checks, on its build with split clock gates), and flat timing across both levels passes at the slow and fast corners. Still open: correlation at global route (top 94.6%, partition 90.7% against the final layout alone, against 95%), the stage margins, and one `make signoff` from a clean checkout, so release 1.0 has not been made.**
+**Both levels are signed off on their builds made stage by stage: the channel partition (SIGNOFF PASS, and its release run passes) and the top (SIGNOFF PASS, 30 checks, on its build with split clock gates; its release run passes too), and flat timing across both levels passes at the slow and fast corners. `make signoff` from a clean checkout has built and signed off the partition (run "partition, first pass"), but stopped at the top's clock tree on its stage margin, and its second pass, with the refitted RC and margin tables, has not finished. Still open: correlation at global route for the top (94.6% on its last signed-off layout, against 95%; the partition's first pass reads 99.2%), the stage margins, and that `make signoff`, so release 1.0 has not been made.**
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
@@ -51,9 +51,9 @@ Its first ECO round also puts a diode beside each memory input on a net over 200
 | `ponagg` | SIGNOFF PASS, 30 checks pass; `--release` SIGNOFF PASS, 31 checks pass | none | top with split clock gates, ECO 3; top, release run |
 
 Three items stay open in `signoff/pending`, outside sign-off's checks:
-- correlation at global route: the top reaches 94.6% against its final layout, since its first ECO round's slew repair put 14 delay cells (`sg13g2_dlygate4sd3_1`) in as fanout buffers on the merger's lane paths. `flow/lib/eco.tcl` now bars them from every repair but hold; the recorded layouts were made before that, and the correlation with the bar is not yet measured. The partition reaches 90.7% against its final layout alone.
-- stage margins: the top's global route stopped 0.013 ns short of its 0.33 ns margin, and the partition's placement and clock tree miss their measured drift.
-- `make signoff` has not run whole from a clean checkout. In a clean clone, `make channel-views` built the partition in 2 h 18 min and its sign-off run passed every check except `record` (setup +0.549 ns against the recorded +0.027 ns of the closing build, a different layout); the top's stages had started there. This top was built with the flow's commands one stage at a time from its floorplan, so release 1.0 has not been made.
+- correlation at global route: the top reaches 94.6% against the final layout of its build with split clock gates (96.4% with the table refitted on it), since that build's first ECO round put delay cells in as fanout buffers; `flow/lib/eco.tcl` now bars them, and no top built since has reached sign-off. The partition of `make signoff`'s first pass reaches 99.2% against its final layout alone, once global route repairs slew 20% inside the limit.
+- stage margins: the tables now come from a fit that spreads the placement RC over Steiner lengths (partition 0.81, 0.74, 0.21 ns; top 0.54, 0.27, 0.35 ns). No level has been built and signed off with them yet; the first pass, on the previous tables, missed the partition's placement and clock-tree drift, and its top stopped at the clock tree at +0.632 ns against 0.65 ns on the partitions' `us_ready` inputs.
+- `make signoff` has not run whole from a clean checkout (`runs/make-signoff.rst`), so release 1.0 has not been made.
 
 Scan shift, four-state and TopMetal2 spacing were run with the scripts directly on the final layouts, not through `make`, whose stamps do not cover this build.
 The top's DRC runs the kit's main rules. A run of its extra rules on an earlier top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
