@@ -207,12 +207,14 @@ eco_round = mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(
 eco_stamp = @$(STAMP) $(1) --settings '$(FLOW_SETTINGS) $(subst $(CURDIR)/,,$(4))' $(3) \
   $(2)/6_final.odb $(2)/6_final.gds
 
-# Partition: two rounds, the first with its scan outputs buffered, the second
-# with the slow nets of failing paths buffered
+# Partition: two rounds, the first with its scan ports buffered, the second
+# with the slow nets of failing paths buffered. A scan input that hold repair
+# left without a delay cell met the first flop with no buffer between (sign-off's
+# port_buffers, on make signoff's second pass)
 CHANNEL_VARIANTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel
 CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco2
 CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
-CHANNEL_ECO1 := ECO_BUFFER_PORTS=scan_out*
+CHANNEL_ECO1 := ECO_BUFFER_PORTS=scan_[io]*
 CHANNEL_ECO2 := ECO_SLOW_SLEW=0.6
 
 channel-eco: $(CHANNEL_STAGES)/eco2.done
