@@ -77,7 +77,7 @@ A round times its new wires without parasitics, so its closing figures are optim
 ======= ================================ ==================================================
 round   partition                        top
 ======= ================================ ==================================================
-first   ``ECO_BUFFER_PORTS=scan_[io]*`` ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/ponagg/memory_antennas.tcl``
+first   ``ECO_BUFFER_PORTS=scan_[io]*``  ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/ponagg/memory_antennas.tcl``
 second  ``ECO_SLOW_SLEW=0.6``            ``ECO_SLOW_SLEW=0.6``
 third   none                             ``ECO_SLOW_SLEW=0.6``
 ======= ================================ ==================================================
