@@ -46,34 +46,34 @@ The stricter copy of the deck counts no diffusion, so it marks every gate whose 
 Sign-off's notes on closing let a ratio up to 220 stand against the rule's 200.
 Each marker in the KLayout report carries the ratios of each layer and their running sums, which ``antenna.lyrdb`` holds as values of the item.
 
-================================ ======================= ============ =====================================
-layout                           place (um)              worst sum    layers marked
-================================ ======================= ============ =====================================
-partition, closing build, ECO 2  (308.5, 348.2 to 351.1) 200.46       Metal3 to TopMetal2 (one gate)
-top, closing build, ECO 1        (308, 348) and (308, 350) 200.5      the same gate, in ``u_channel0``
-top, closing build, ECO 1        (474, 1729)             202.3        Metal3 to TopMetal2
-top, closing build, ECO 1        (1547, 1984)            255.1        Metal3 to TopMetal2
-top, closing build, ECO 1        (1567, 1910)            200.2        Metal4 to TopMetal2
-top, closing build, ECO 1        (1912, 1634)            200.0        Metal5 to TopMetal2
-top, closing build, ECO 1        (1946, 1827)            200.7        Metal4 to TopMetal2
-top, closing build, ECO 1        (2614, 1638)            200.9        Metal3 to TopMetal2
-top, closing build, ECO 1        (2924, 1736)            200.1        Metal4 to TopMetal2
-top, closing build, ECO 1        (3746, 1990)            216.7        Metal3 to TopMetal2
-================================ ======================= ============ =====================================
+================================ ========================== ============ =====================================
+layout                           place (um)                 worst sum    layers marked
+================================ ========================== ============ =====================================
+partition, closing build, ECO 2  (308.5, 348.2 to 351.1)    200.46       Metal3 to TopMetal2 (one gate)
+top, closing build, ECO 1        (308, 348) and (308, 350)  200.5        the same gate, in ``u_channel0``
+top, closing build, ECO 1        (474, 1729)                202.3        Metal3 to TopMetal2
+top, closing build, ECO 1        (1547, 1984)               255.1        Metal3 to TopMetal2
+top, closing build, ECO 1        (1567, 1910)               200.2        Metal4 to TopMetal2
+top, closing build, ECO 1        (1912, 1634)               200.0        Metal5 to TopMetal2
+top, closing build, ECO 1        (1946, 1827)               200.7        Metal4 to TopMetal2
+top, closing build, ECO 1        (2614, 1638)               200.9        Metal3 to TopMetal2
+top, closing build, ECO 1        (2924, 1736)               200.1        Metal4 to TopMetal2
+top, closing build, ECO 1        (3746, 1990)               216.7        Metal3 to TopMetal2
+================================ ========================== ============ =====================================
 
 The partition's one place is a single gate at 200.46, within 220, so it stands.
 On the top's layout of the closing build, one place breaks the rule (255.1 at 1,547 by 1,984 um); the others are within 220.
 That layout is replaced by the top built on the partition's final views, whose third ECO round gives five places:
 
-================================ ======================= ============ =====================================
-layout                           place (um)              worst sum    gate
-================================ ======================= ============ =====================================
-top on the final views, ECO 3    (308, 348) and (308, 350) 200.46     the partition's gate, in ``u_channel0``
-top on the final views, ECO 3    (1547, 1999)            223.04       inside the left context table memory, nearest its ``B_ADDR[5]`` pin
-top on the final views, ECO 3    (2040, 2073)            204.62       in the top strip
-top on the final views, ECO 3    (2562, 1653)            202.23       nearest ``u_reorder.words_done[38]``'s scan input
-top on the final views, ECO 3    (2611, 1995)            200.85       inside the right context table memory, nearest its ``B_ADDR[5]`` pin
-================================ ======================= ============ =====================================
+================================ ========================== ============ =====================================
+layout                           place (um)                 worst sum    gate
+================================ ========================== ============ =====================================
+top on the final views, ECO 3    (308, 348) and (308, 350)  200.46       the partition's gate, in ``u_channel0``
+top on the final views, ECO 3    (1547, 1999)               223.04       inside the left context table memory, nearest its ``B_ADDR[5]`` pin
+top on the final views, ECO 3    (2040, 2073)               204.62       in the top strip
+top on the final views, ECO 3    (2562, 1653)               202.23       nearest ``u_reorder.words_done[38]``'s scan input
+top on the final views, ECO 3    (2611, 1995)               200.85       inside the right context table memory, nearest its ``B_ADDR[5]`` pin
+================================ ========================== ============ =====================================
 
 The place at 223.04 broke the rule. The top with split clock gates puts a diode beside each memory input on a net over 200 um in its first ECO round, and its third round's GDS has five places, the worst at 204.93, within 220 (``runs/top-split-gates.rst``). The gates were matched to the nearest input pin, which for the memories is the pin on their south edge below the marker, and that match was not confirmed on the net.
 The partition's run took 17 min 47 s, the top's 50 min 32 s on the closing build and 51 min 27 s on this build, each on one core.

@@ -74,15 +74,15 @@ Stricter antenna deck
 
 The kit's antenna deck with a driver's diffusion counted as no protection (the copy in sign-off's notes on closing), run with KLayout on one core, marks the same five places on the first round's GDS (49 min) and on the third round's (61 min, beside the whole sign-off run), every one within the 220 that may stand:
 
-======================== ============ ==========================================================
-place (um)               worst sum    note
-======================== ============ ==========================================================
-(2114, 2076 to 2078)     204.93       top strip
-(2158, 2065 to 2067)     202.21       top strip
-(2661 to 2662, 1668)     202.17       top strip
-(473 to 474, 1622 to 1624) 200.87     top strip, south of the memories
-(308, 348 to 350)        200.46       the partition's own gate, inside ``u_channel0``
-======================== ============ ==========================================================
+=========================== ============ ==========================================================
+place (um)                  worst sum    note
+=========================== ============ ==========================================================
+(2114, 2076 to 2078)        204.93       top strip
+(2158, 2065 to 2067)        202.21       top strip
+(2661 to 2662, 1668)        202.17       top strip
+(473 to 474, 1622 to 1624)  200.87       top strip, south of the memories
+(308, 348 to 350)           200.46       the partition's own gate, inside ``u_channel0``
+=========================== ============ ==========================================================
 
 The memory address pin at 223.04 of the previous build is no longer marked.
 
