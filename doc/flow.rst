@@ -281,6 +281,7 @@ top       0.54 ns    0.27 ns    0.35 ns
 Both tables, and both RC tables, come from the fit that spreads the placement RC over Steiner lengths.
 The partition's were fitted and measured on its build in run "make signoff, first pass", whose global route read 99.2% of its 1,000 worst endpoints within 0.35 ns of the final layout; the top's on the build "top with split clock gates", the last routed top, where the refitted table reads 96.4% (94.6% with the table it was built with).
 Neither level had been built with its table when it was committed.
+On ``make signoff``'s second pass the partition built with its table read 99.9% within 0.35 ns of its final layout at global route, and its drift asks 0.67, 0.43 and 0.08 ns, within the table at every stage (``runs/make-signoff.rst``).
 
 ``make signoff`` ends with ``correlation`` and ``stage-margins`` too, but with ``TABLES_OUT`` set to ``build/tables``: the fit and the measured margins go there, the comparison uses the committed RC table that the build used, and each refitted table is compared with the committed one and printed where it differs.
 The committed tables change only when you run ``make correlation`` or ``make stage-margins`` yourself, and a changed table starts the level again from the floorplan at the next ``make``.

@@ -58,6 +58,8 @@ top with split clock gates, ECO 3   ponagg          GDS            +0.326     0 
 top, release run                    ponagg          GDS            +0.326     0          +0.032    0          0     --release: SIGNOFF PASS, 31 pass
 partition, first pass               ponagg_channel  GDS            +0.396     0          +0.042    0          0     make signoff's partition; SIGNOFF PASS, 28 pass
 make signoff, first pass            ponagg          failed at CTS  \-         \-         \-        \-         \-    margin hold: +0.632 against 0.65 ns at us_ready
+partition, second pass              ponagg_channel  GDS            +0.201     0          +0.008    0          0     SIGNOFF FAIL, 27 pass: port_buffers on scan_in[0]
+partition, second pass, buffered    ponagg_channel  GDS            +0.202     0          +0.015    0          0     SIGNOFF PASS, 28 pass; correlation 99.9%
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

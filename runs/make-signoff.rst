@@ -79,5 +79,51 @@ The top's tables come from the same steps on the build "top with split clock gat
 make signoff, second pass
 -------------------------
 
-Run "make signoff, second pass" started on an empty build in its own clone at commit 76e81d4, with the partition's tables of commit 0171d1c in its working tree, as ``make channel-views``; the clone was then brought to 0171d1c, whose partition tables are the same files, and ``make signoff`` follows on the same build.
-The partition's stages kept their new margins: placement +0.923 ns (0.81), clock tree +0.819 ns (0.74), global route +0.300 ns (0.21).
+Run "make signoff, second pass" started on an empty build in its own clone at commit 76e81d4, with the partition's tables of commit 0171d1c in its working tree, as ``make channel-views``; the clone was then brought to 0171d1c, whose partition tables are the same files, and ``make signoff`` followed on the same build.
+
+========================= ======== ================================================================
+stage                     seconds  result
+========================= ======== ================================================================
+channel-synth             39       (4 threads up to global route, then 10)
+channel-floorplan         31
+channel-place             519      setup +0.923 ns against the margin of 0.81 ns
+channel-cts               214      +0.819 ns against 0.74 ns
+channel-grt               509      +0.300 ns against 0.21 ns
+channel-route             1975     0 violations
+channel-final             227
+channel-eco1              856      routed layout in sign-off's extraction: setup +0.218 ns, hold +0.009 ns, 9 nets over 0.75 ns; 219 nets routed again
+channel-eco2              532      nothing left to repair; 0 nets routed again
+channel-views             142
+top-synth                 38
+top-floorplan             37
+top-place                 952      margin hold: +0.531, then +0.580 ns against 0.54 ns
+top-cts                   237      +0.280 ns against 0.27 ns
+top-grt                   408      +0.357 ns against 0.35 ns; 561 slew misses at 0.6 ns repaired (215 buffers); 0 overflow
+========================= ======== ================================================================
+
+Run "partition, second pass" is ``signoff run signoff/ponagg_channel.toml --record --out build/signoff/ponagg_channel_record -j 5`` on that partition (45 min): SIGNOFF FAIL, 27 checks pass, ``electrical`` fails on ``port_buffers``: ``scan_in[0]`` meets the first flop's scan input with no buffer between.
+Setup +0.201 ns, hold +0.008 ns.
+On the first pass every scan input had a hold delay cell after it, which hold repair had put there by chance; here it left ``scan_in[0]`` without one.
+The partition's first ECO round now buffers its scan inputs as well as its outputs (``CHANNEL_ECO1`` in ``flow/flow.mk``, commit ced025f), as the top's does.
+The run was stopped in the top's detailed route and resumed at commit 8e107cd, which reran the partition from its first ECO round.
+
+After the resume the partition's first round buffered ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[3]`` (876 s; 227 nets routed again), the second round found nothing to repair (536 s), and the views were written again (149 s).
+Their Liberty changed, so the top started again from its floorplan (38 s): placement 968 s (margin hold +0.339, then +0.554 ns against 0.54 ns), clock tree 274 s (+0.271 ns against 0.27 ns), global route 489 s (+0.351 ns against 0.35 ns; 563 slew misses at 0.6 ns repaired with 210 buffers; 0 overflow).
+The top's detailed route had started when this record was written.
+
+Run "partition, second pass, buffered" is ``signoff run signoff/ponagg_channel.toml --record --out build/signoff/ponagg_channel_record -j 5`` on the partition after that round (43 min): **SIGNOFF PASS, 28 checks**.
+Setup +0.202 ns, hold +0.015 ns, electrical 19 of 19, DRC with the kit's extra rules 3 of 3, LVS 13 of 13, rtl 7 of 7, gate-level simulation 20 of 20, mutants pass; cell area 714,901 um2 and 47.3 mW (706,594 um2 and 45.5 mW for the closing build).
+Its figures are the partition's in ``runs/signoff.csv``.
+
+make correlation's steps and ``scripts/stage_margins.tcl`` on it, with the tables it was built with (the reference step matches sign-off's slacks to 0.0000 ns):
+
+============== ======================= ========= ================================= ======= =================
+stage          within 0.35 ns          median    5th to 95th percentile of drift   margin  stage slack
+============== ======================= ========= ================================= ======= =================
+placement      \-                      +0.038    up to +0.669                      0.67    +0.923
+clock tree     \-                      -0.037    up to +0.420                      0.43    +0.817
+global route   99.9% (final alone)     -0.026    -0.181 to +0.121                  0.08    +0.300
+============== ======================= ========= ================================= ======= =================
+
+The partition meets both flow results on this build: 99.9% of its 1,000 worst setup endpoints read within 0.35 ns of the final layout at global route (100.0% where an ECO round changed the path), and every stage keeps the margin that its drift asks (``stage_margins: PASS``).
+The drift asks less than the table the build used (0.67, 0.43 and 0.08 ns against 0.81, 0.74 and 0.21 ns), so the table would move if it were refitted on this build; it was left as it is, since a new table starts the partition and the top again from the floorplan.

@@ -16,15 +16,15 @@ ponagg,timed_endpoints,34358
 ponagg,wire_length_um,4.4076e+06
 ponagg_channel,bench_carried_gbps,9.953
 ponagg_channel,bench_cycles,34337
-ponagg_channel,cell_area_um2,706594
+ponagg_channel,cell_area_um2,714901
 ponagg_channel,core_area_um2,1.57645e+06
 ponagg_channel,die_area_um2,1.59311e+06
 ponagg_channel,excepted_endpoints,0
 ponagg_channel,exceptions,4
-ponagg_channel,hold_slack_ns,0.040217
+ponagg_channel,hold_slack_ns,0.01466
 ponagg_channel,period_ns,8.696
-ponagg_channel,power_mw,45.5272
-ponagg_channel,setup_slack_ns,0.026551
+ponagg_channel,power_mw,47.2955
+ponagg_channel,setup_slack_ns,0.202078
 ponagg_channel,synth_cells,26173
 ponagg_channel,timed_endpoints,30326
-ponagg_channel,wire_length_um,2.25834e+06
+ponagg_channel,wire_length_um,2.2719e+06
