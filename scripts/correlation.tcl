@@ -435,9 +435,9 @@ if {$step eq "fit"} {
   # Average the layers by the length of signal and clock wire they carry, for
   # placement, and spread the total over the nets' Steiner lengths, which the
   # placement estimate multiplies, since a global route runs longer than its
-  # Steiner tree (1.30 times for the partition's signal nets, 1.14 for its clock
-  # nets) and RC per um of global route left that detour out of every estimate
-  # before global routing
+  # Steiner tree (1.29 and 1.30 times for the partition's signal nets on the two
+  # passes of make signoff, 1.14 for its clock nets) and RC per um of global
+  # route left that detour out of every estimate before global routing
   foreach kind {SIGNAL CLOCK} {
     set length 0.0
     set steiner 0.0
