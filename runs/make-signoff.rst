@@ -127,3 +127,25 @@ global route   99.9% (final alone)     -0.026    -0.181 to +0.121               
 
 The partition meets both flow results on this build: 99.9% of its 1,000 worst setup endpoints read within 0.35 ns of the final layout at global route (100.0% where an ECO round changed the path), and every stage keeps the margin that its drift asks (``stage_margins: PASS``).
 The drift asks less than the table the build used (0.67, 0.43 and 0.08 ns against 0.81, 0.74 and 0.21 ns), so the table would move if it were refitted on this build; it was left as it is, since a new table starts the partition and the top again from the floorplan.
+
+The top of the second pass
+--------------------------
+
+The run was resumed at commit fbd4c34 (a comment in ``scripts/correlation.tcl`` since 8e107cd, which no stage reads), and the stamps took it up at the top's detailed route.
+Each ECO round's first figures are those of the routed layout in sign-off's extraction, before the round's repair.
+
+========================= ======== ================================================================
+stage                     seconds  result
+========================= ======== ================================================================
+top-route                 2896     0 violations; 275 diodes from antenna repair
+top-final                 414
+top-eco1                  1564     routed: setup +0.242 ns, hold -0.136 ns, 11 slew and 1 capacitance misses; 177 diodes at the 1,174 memory inputs whose nets span over 200 um; 842 nets routed again
+top-eco2                  1200     routed: setup +0.100 ns, hold +0.030 ns, 15 slew misses; 74 nets routed again
+top-eco3                  1054     routed: setup +0.271 ns, hold +0.033 ns, 7 slew misses; 37 nets routed again
+========================= ======== ================================================================
+
+Each round counts slew misses against the flow's constraints (a 0.75 ns limit on every net beside Liberty's), at both corners; every round leaves the ``test_mode`` input port over, since it has no driving cell. Sign-off judges Liberty's limits.
+
+Run "top, second pass" is ``signoff run signoff/ponagg.toml --record --out build/signoff/ponagg_record -j 5`` on the top after its third ECO round, beside make's ``signoff-channel`` (61 min): **SIGNOFF PASS, 29 checks** (``record`` wrote the figures, so it compared none).
+Setup +0.272 ns (slow), +2.078 ns (typical), +2.700 ns (fast); hold +0.167 ns (slow) and +0.034 ns (fast); electrical 19 of 19, the worst slew a context table memory's ``A_REN`` at 0.582 ns against 0.595 ns; clock slew 72.9 ps at typical; IR drop 0.534% (6.41 mV) at 240.2 mW; DRC 0 (main rules), LVS 12 of 12, antenna, gate-level simulation 20 of 20 and mutants pass; cell area 859,674 um2.
+Its figures replace the top's in ``runs/signoff.csv``, which held those of the build with split clock gates (setup +0.326 ns, hold +0.032 ns, 239.9 mW).

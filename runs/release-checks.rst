@@ -38,6 +38,25 @@ It took 52 min on 4 cores and ends:
 Setup +0.326 ns and hold +0.032 ns are that build's figures, and ``record`` finds every figure within its bar of ``runs/signoff.csv``.
 Both levels' release runs therefore pass on the layouts built stage by stage; the layouts of one ``make signoff`` from a clean checkout have had no release run.
 
+Partition of make signoff, release run
+--------------------------------------
+
+Run "partition of make signoff, release run" is ``signoff run signoff/ponagg_channel.toml --release --out build/signoff/ponagg_channel_release -j 4`` on the partition of ``make signoff``'s second pass after its second ECO round, the layout that run "partition, second pass, buffered" signed off.
+It ran beside the top's detailed route, took 28 min, and ends:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1138 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  mutants      2 of 2 items passed, 1668 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ponagg_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` is not applicable because the clone that ran it has no locked limits beside it, as in CI; the run in the project's own checkout compares them.
+The extra rules stand on run "partition, second pass, buffered", which passed them.
+
 Stricter antenna deck
 ---------------------
 
@@ -77,6 +96,27 @@ top on the final views, ECO 3    (2611, 1995)               200.85       inside 
 
 The place at 223.04 broke the rule. The top with split clock gates puts a diode beside each memory input on a net over 200 um in its first ECO round, and its third round's GDS has five places, the worst at 204.93, within 220 (``runs/top-split-gates.rst``). The gates were matched to the nearest input pin, which for the memories is the pin on their south edge below the marker, and that match was not confirmed on the net.
 The partition's run took 17 min 47 s, the top's 50 min 32 s on the closing build and 51 min 27 s on this build, each on one core.
+
+On the layouts of ``make signoff``'s second pass, the same deck (one core each; 21 min for the partition's GDS after its second ECO round, 65 min for the top's after its third) gives:
+
+============================= =========================== ========= ================================================================================
+layout                        place (um)                  worst sum gate
+============================= =========================== ========= ================================================================================
+partition, second pass, ECO 2 (515, 1000) and (515, 1002) 266.40    inside the fragment buffer memory, below its ``A_ADDR[2]`` to ``A_ADDR[5]`` pins
+partition, second pass, ECO 2 (492, 1000) and (492, 1002) 201.68    the same memory, below ``A_ADDR[6]`` and ``A_ADDR[7]``
+partition, second pass, ECO 2 (800, 1460) and (800, 1462) 200.03    nearest ``hold19366/A`` (``cfg_req_data[1]``)
+top, second pass, ECO 3       the partition's three       266.40    as above, in the partition's cell
+top, second pass, ECO 3       (1048, 1699)                202.35    in the top strip
+top, second pass, ECO 3       (1197, 1646)                200.64    in the top strip
+top, second pass, ECO 3       (1239, 1639)                200.11    in the top strip
+top, second pass, ECO 3       (1163, 1947)                200.06    in the top strip
+============================= =========================== ========= ================================================================================
+
+The top's own places are within 220, so its first round's memory diodes hold.
+The partition's place at 266.40 breaks the rule: the fragment buffer sits mirrored with its pins on its north edge (y = 1045.5 um), 44 um above the marker, and the four address nets there run about 250 um from placement buffers (``place15700`` to ``place15702``, ``place15836``).
+The kit's deck and sign-off's ``antenna`` both pass them, since a driver's diffusion joins each net through a higher metal.
+The partition's ECO rounds put no memory diodes in until now; the first round now does, as the top's does (``CHANNEL_ECO1`` in ``flow/flow.mk``).
+The layouts of the release therefore carry this place, in each of the four partitions.
 
 Top, extra rules
 ----------------

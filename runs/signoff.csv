@@ -1,19 +1,19 @@
 name,figure,value
 ponagg,bench_carried_gbps,9.953
 ponagg,bench_cycles,34337
-ponagg,cell_area_um2,854922
+ponagg,cell_area_um2,859674
 ponagg,core_area_um2,8.6637e+06
 ponagg,die_area_um2,8.69916e+06
 ponagg,excepted_endpoints,1444
 ponagg,exceptions,12
-ponagg,hold_slack_ns,0.031646
+ponagg,hold_slack_ns,0.033796
 ponagg,max_delays_ns,8
 ponagg,period_ns,8.696
-ponagg,power_mw,239.901
-ponagg,setup_slack_ns,0.325766
+ponagg,power_mw,240.211
+ponagg,setup_slack_ns,0.271968
 ponagg,synth_cells,31688
-ponagg,timed_endpoints,34358
-ponagg,wire_length_um,4.4076e+06
+ponagg,timed_endpoints,34366
+ponagg,wire_length_um,4.46731e+06
 ponagg_channel,bench_carried_gbps,9.953
 ponagg_channel,bench_cycles,34337
 ponagg_channel,cell_area_um2,714901
