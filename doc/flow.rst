@@ -58,7 +58,7 @@ An edit to a level's ``config.mk`` or ``flow.sdc`` starts it again from synthesi
 An edit to ``setup_tech.tcl`` or ``cell_lists.tcl`` starts both levels again from the floorplan, and from synthesis when the written lists differ.
 A change to the partition's LEF or Liberty starts the top again from its floorplan.
 The RTL is read by synthesis only, so the floorplan runs again after an RTL edit only when the netlist differs.
-The top's reset feeds, test-mode repeaters, clock gate split and memory diodes (``flow/ponagg/reset_tree.tcl``, ``test_mode_repeaters.tcl``, ``split_gates.tcl``, ``memory_antennas.tcl``) restart the clock tree and the ECO rounds only, not placement.
+The top's reset feeds, test-mode repeaters and clock gate split (``flow/ponagg/reset_tree.tcl``, ``test_mode_repeaters.tcl``, ``split_gates.tcl``) restart the clock tree and the ECO rounds only, not placement, and the memory diodes of both levels (``flow/lib/memory_antennas.tcl``) the ECO rounds only.
 
 Settings that you give on the make command line count as inputs too (``TCONT_COUNT``, ``PLACE_DENSITY`` or any other ORFS variable), except those that change no result, such as ``NUM_CORES``, ``JOBS`` and ``CI_THREADS``.
 A stage that failed runs again at the next ``make``, since its record is written only when it passes.
@@ -74,19 +74,19 @@ The weakest buffers (``sg13g2_buf_1``, ``sg13g2_buf_2``) stay out of every repai
 It writes the variants ``eco``, ``eco2`` and, in the top, ``eco3``, each with a ``6_final.odb`` and GDS.
 A round times its new wires without parasitics, so its closing figures are optimistic, and the next round's extraction, or sign-off's after the last round, gives the real ones.
 
-======= ================================ ==================================================
-round   partition                        top
-======= ================================ ==================================================
-first   ``ECO_BUFFER_PORTS=scan_[io]*``  ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/ponagg/memory_antennas.tcl``
-second  ``ECO_SLOW_SLEW=0.6``            ``ECO_SLOW_SLEW=0.6``
-third   none                             ``ECO_SLOW_SLEW=0.6``
-======= ================================ ==================================================
+====== =========================================================================================================== =====================================================================================================
+round  partition                                                                                                   top
+====== =========================================================================================================== =====================================================================================================
+first  ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_EDIT_TCL=flow/lib/memory_antennas.tcl``, ``MEMORY_DIODE_SPAN=200.0`` ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/lib/memory_antennas.tcl``
+second ``ECO_SLOW_SLEW=0.6``                                                                                       ``ECO_SLOW_SLEW=0.6``
+third  none                                                                                                        ``ECO_SLOW_SLEW=0.6``
+====== =========================================================================================================== =====================================================================================================
 
 ============================ ============================================================
 setting                      what it does
 ============================ ============================================================
 ``ECO_BUFFER_PORTS``         puts an ``sg13g2_buf_4`` on every port that matches, for scan ports that the stitching joined to a flop
-``ECO_EDIT_TCL``             runs a level's own edit before the repair (the top's first round puts an ``sg13g2_antennanp`` beside each memory input whose net spans over ``MEMORY_DIODE_SPAN``, 200 um, for the stricter antenna deck)
+``ECO_EDIT_TCL``             runs a level's own edit before the repair (the first round of each level puts an ``sg13g2_antennanp`` beside each memory input whose net spans over ``MEMORY_DIODE_SPAN``, 200 um, for the stricter antenna deck; the top sets the span in its ``config.mk``, the partition in the round's settings)
 ``ECO_SLOW_SLEW``            puts an ``sg13g2_buf_8`` beside the driver of every net on a failing setup path that is slower than this (ns)
 ============================ ============================================================
 

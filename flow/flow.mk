@@ -87,7 +87,7 @@ LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_ro
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl \
   flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
-  flow/ponagg/split_gates.tcl flow/ponagg/memory_antennas.tcl
+  flow/ponagg/split_gates.tcl flow/lib/memory_antennas.tcl
 
 # Channel partition inputs by stage
 CHANNEL_STAGES := $(CHANNEL_WORK)/stages/$(FLOW_VARIANT)
@@ -98,7 +98,7 @@ CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/
   constraints/ponagg_channel/func.sdc constraints/ponagg_channel/flow.sdc $(FLOW_TECH_FILES)
 CHANNEL_CLOCK_SCRIPTS := $(CHANNEL_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/ponagg_channel/clock.tcl
-CHANNEL_ECO_SCRIPTS := $(CHANNEL_CLOCK_SCRIPTS) flow/lib/eco.tcl signoff/ponagg_channel.limits.toml
+CHANNEL_ECO_SCRIPTS := $(CHANNEL_CLOCK_SCRIPTS) flow/lib/eco.tcl flow/lib/memory_antennas.tcl signoff/ponagg_channel.limits.toml
 
 # Synthesis of the partition
 channel-synth: $(CHANNEL_STAGES)/synth.done
@@ -207,14 +207,17 @@ eco_round = mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(
 eco_stamp = @$(STAMP) $(1) --settings '$(FLOW_SETTINGS) $(subst $(CURDIR)/,,$(4))' $(3) \
   $(2)/6_final.odb $(2)/6_final.gds
 
-# Partition: two rounds, the first with its scan ports buffered, the second
-# with the slow nets of failing paths buffered. A scan input that hold repair
-# left without a delay cell met the first flop with no buffer between (sign-off's
-# port_buffers, on make signoff's second pass)
+# Partition: two rounds, the first with its scan ports buffered and a diode
+# beside each memory input on a net over 200 um, the second with the slow nets
+# of failing paths buffered. A scan input that hold repair left without a delay
+# cell met the first flop with no buffer between (sign-off's port_buffers, on
+# make signoff's second pass), and the stricter antenna deck marked the fragment
+# buffer's address inputs at 266.40 on the same pass. The span is a setting of
+# the round, not of config.mk, which synthesis reads
 CHANNEL_VARIANTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel
 CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco2
 CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
-CHANNEL_ECO1 := ECO_BUFFER_PORTS=scan_[io]*
+CHANNEL_ECO1 := ECO_BUFFER_PORTS=scan_[io]* ECO_EDIT_TCL=$(CURDIR)/flow/lib/memory_antennas.tcl MEMORY_DIODE_SPAN=200.0
 CHANNEL_ECO2 := ECO_SLOW_SLEW=0.6
 
 channel-eco: $(CHANNEL_STAGES)/eco2.done
@@ -281,7 +284,7 @@ TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl \
   flow/ponagg/test_mode_repeaters.tcl flow/ponagg/split_gates.tcl
 TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
-  flow/ponagg/memory_antennas.tcl signoff/ponagg.limits.toml
+  flow/lib/memory_antennas.tcl signoff/ponagg.limits.toml
 
 # Synthesis of the top, with the partition a black box
 top-synth: $(TOP_STAGES)/synth.done
@@ -369,7 +372,7 @@ TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
 TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_SLOW_NETS := ECO_SLOW_SLEW=0.6
-TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/memory_antennas.tcl
+TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/lib/memory_antennas.tcl
 TOP_ECO2 := $(TOP_SLOW_NETS)
 TOP_ECO3 := $(TOP_SLOW_NETS)
 

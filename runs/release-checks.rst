@@ -115,8 +115,11 @@ top, second pass, ECO 3       (1163, 1947)                200.06    in the top s
 The top's own places are within 220, so its first round's memory diodes hold.
 The partition's place at 266.40 breaks the rule: the fragment buffer sits mirrored with its pins on its north edge (y = 1045.5 um), 44 um above the marker, and the four address nets there run about 250 um from placement buffers (``place15700`` to ``place15702``, ``place15836``).
 The kit's deck and sign-off's ``antenna`` both pass them, since a driver's diffusion joins each net through a higher metal.
-The partition's ECO rounds put no memory diodes in until now; the first round now does, as the top's does (``CHANNEL_ECO1`` in ``flow/flow.mk``).
-The layouts of the release therefore carry this place, in each of the four partitions.
+The partition's ECO rounds put no memory diodes in on that pass; its first round now does, as the top's does (``CHANNEL_ECO1`` in ``flow/flow.mk``, ``flow/lib/memory_antennas.tcl``).
+The layouts of that pass therefore carry this place, in each of the four partitions.
+
+Run "partition with memory diodes" took that pass's partition again from its first ECO round with the new setting, in its own clone on 4 cores: the round put 103 diodes at the 961 memory inputs whose nets span over 200 um (routed layout before it: setup +0.218 ns, hold +0.009 ns; after: +0.184 ns, +0.040 ns, 2 slew misses, which the second round repaired), in 2,051 and 1,034 s.
+Its views differ from that pass's in the Liberty (the area by 6.6 um2 and the arcs' delays), though not in the LEF, so the top has to be built again from its floorplan on them; that has not been run.
 
 Top, extra rules
 ----------------

@@ -1,14 +1,16 @@
-# Antenna diodes at the top's memory inputs
+# Antenna diodes at a level's memory inputs
 
 # The kit's antenna deck counts a gate as protected once a driver's diffusion
 # joins its net, even where only a higher metal makes that joint, and so does
 # sign-off. The stricter copy of the deck, which counts no such joint, marked a
-# context table memory's address input at a cumulative ratio of 255.1 in the
-# closing build and 223.04 in the top built on the partition's final views,
-# over the 220 that may stand. Put a diode beside every memory input pin whose
-# net spans more than MEMORY_DIODE_SPAN microns (half perimeter of its pins),
-# just outside the memory on the pin's side. The caller legalizes and connects
-# supplies.
+# context table memory's address input of the top at a cumulative ratio of
+# 255.1 in the closing build and 223.04 in the top built on the partition's
+# final views, and the fragment buffer's address inputs A_ADDR[2] to A_ADDR[5]
+# of the partition at 266.40 on make signoff's second pass (nets of about
+# 250 um from placement buffers), over the 220 that may stand. Put a diode
+# beside every memory input pin whose net spans more than MEMORY_DIODE_SPAN
+# microns (half perimeter of its pins), just outside the memory on the pin's
+# side. The caller legalizes and connects supplies.
 
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
