@@ -281,7 +281,20 @@ top       0.54 ns    0.27 ns    0.35 ns
 Both tables, and both RC tables, come from the fit that spreads the placement RC over Steiner lengths.
 The partition's were fitted and measured on its build in run "make signoff, first pass", whose global route read 99.2% of its 1,000 worst endpoints within 0.35 ns of the final layout; the top's on the build "top with split clock gates", the last routed top, where the refitted table reads 96.4% (94.6% with the table it was built with).
 Neither level had been built with its table when it was committed.
-On ``make signoff``'s second pass the partition built with its table read 99.9% within 0.35 ns of its final layout at global route, and its drift asks 0.67, 0.43 and 0.08 ns, within the table at every stage (``runs/make-signoff.rst``).
+``make signoff``'s second pass, the build of release 1.0, is the requirements' test of the flow: both levels built from an empty build folder with this library and their own files only, signed off, and measured with the tables they were built with (``runs/make-signoff.rst``).
+
+========= ================================= ========= ======================== ====================
+level     within 0.35 ns at global route    median    stage slack              drift asks
+========= ================================= ========= ======================== ====================
+partition 99.9% (final alone)               -0.026 ns +0.923, +0.817, +0.300   0.67, 0.43, 0.08 ns
+top       97.3% (final, or routed where an  -0.007 ns +0.554, +0.271, +0.351   0.53, 0.24, 0.29 ns
+          ECO round changed the path);
+          91.0% against the final alone
+========= ================================= ========= ======================== ====================
+
+The 5th to 95th percentile of the global-route drift is -0.181 to +0.121 ns in the partition and -0.259 to +0.290 ns in the top, and at placement and the clock tree the partition's 95th percentiles are +0.669 and +0.420 ns, the top's +0.521 and +0.239 ns.
+Both levels keep, at every stage, the margin that their drift asks, and both meet the check's 95% at global route.
+The top's 91.0% against its final layout alone misses 95%: 112 of its 1,000 endpoints lie on paths that the ECO rounds changed, mostly for the better.
 
 ``make signoff`` ends with ``correlation`` and ``stage-margins`` too, but with ``TABLES_OUT`` set to ``build/tables``: the fit and the measured margins go there, the comparison uses the committed RC table that the build used, and each refitted table is compared with the committed one and printed where it differs.
 The committed tables change only when you run ``make correlation`` or ``make stage-margins`` yourself, and a changed table starts the level again from the floorplan at the next ``make``.

@@ -75,16 +75,16 @@ Build the chip's tree so that the branch to the block's pin leads the branches t
 ================================================ ===================== ===================== =====================
 figure                                           slow                  typical               fast
 ================================================ ===================== ===================== =====================
-registers of both levels, flat                   4.228 to 4.703 ns     \-                    1.705 to 1.912 ns
-mean of those registers, flat                    4.441 ns              \-                    1.808 ns
-register skew, flat                              0.475 ns              \-                    0.208 ns
-SRAM clock pins, flat                            3.744 to 4.715 ns     \-                    1.521 to 1.932 ns
-mean of the top's registers (budget reference)   4.523 ns              2.789 ns              1.851 ns
-``apb_clk``, mean of the top's APB registers     0.500 ns              0.307 ns              0.201 ns
+registers of both levels, flat                   4.342 to 4.748 ns     \-                    1.753 to 1.938 ns
+mean of those registers, flat                    4.555 ns              \-                    1.854 ns
+register skew, flat                              0.406 ns              \-                    0.185 ns
+SRAM clock pins, flat                            3.801 to 4.695 ns     \-                    1.532 to 1.927 ns
+mean of the top's registers (budget reference)   4.527 ns              2.789 ns              1.848 ns
+``apb_clk``, mean of the top's APB registers     0.496 ns              0.305 ns              0.200 ns
 ================================================ ===================== ===================== =====================
 
-The flat figures are from ``scripts/timing_checks.sh clock-tree`` on the top with split clock gates (third ECO round) and the partition's closing build, both in sign-off's extraction, and the two budget-reference rows are the means that sign-off's ``clocks`` check gives in the top's whole run on the same layout (run "top with split clock gates, ECO 3").
-The top's registers on ports lie within 0.136 ns of their mean at the slow corner.
+The flat figures are from ``scripts/timing_checks.sh clock-tree`` on the layouts of release 1.0 (make signoff's ``clock-tree`` step, in sign-off's extraction), and the two budget-reference rows are the means that sign-off's ``clocks`` check gives in the top's whole run on the same layout (run "top, second pass").
+The top's registers on ports lie within 0.131 ns of their mean at the slow corner.
 
 In mode ``shift`` you drive both clock pins at 25 MHz (40 ns) from the test controller.
 
@@ -134,7 +134,7 @@ In mode ``func``, ``scan_en`` and ``test_mode`` are held low, so their budgets b
 The channel ports of channel ``N`` lie on the south edge within the 1,020 um span of partition ``N``, and the framer should sit right below them.
 ``egress_`` and ``ingress_`` outputs come straight from registers placed next to their pins in the middle of the north edge.
 The input ``egress_tready`` uses its whole budget.
-Its paths into the egress registers had 0.028 ns of slack at the slow corner in the flat run of the previous build, so the fabric must not exceed 4.7 ns there.
+Its paths into the egress registers had 0.028 ns of slack at the slow corner in the flat run of an earlier build (before the skid register at the port), so the fabric must not exceed 4.7 ns there.
 
 Streams
 -------
@@ -167,9 +167,9 @@ Any drop in the chip's grid up to the strap ends comes on top of this, so budget
 =========== ======================== =============================== ===================================
 level       static drop              power                           run
 =========== ======================== =============================== ===================================
-top         0.52% (6.28 mV), worst   240.5 mW on the workload test,  top rebuilt, ECO round 5
+top         0.53% (6.41 mV), worst   240.2 mW on the workload test,  top, second pass
             inside ``u_channel2``    typical corner
-partition   0.05% (0.62 mV)          48.1 mW                         partition ECO, third round
+partition   0.05% (0.61 mV)          47.3 mW                         partition, second pass, buffered
 =========== ======================== =============================== ===================================
 
 Keep-outs
@@ -250,9 +250,9 @@ Estimates
 
 These figures rest on an abstract or a model and are estimates:
 
-* The top's sign-off times each partition through the Liberty views that the flow writes from sign-off's extraction at each corner, each in a session of its own, as the hand-off views are written. Flat timing on both netlists and sign-off's extraction met setup by 0.027 ns and hold by 0.137 ns at the slow corner, and by 2.761 ns and 0.032 ns at the fast corner (top with split clock gates, third ECO round).
+* The top's sign-off times each partition through the Liberty views that the flow writes from sign-off's extraction at each corner, each in a session of its own, as the hand-off views are written. Flat timing on both netlists and sign-off's extraction met setup by 0.202 ns and hold by 0.167 ns at the slow corner, and by 2.694 ns and 0.034 ns at the fast corner (release 1.0, make signoff's ``flat-timing`` step).
 * The block's Liberty model is itself an abstract, with no paths inside the block and no model of mode ``shift``.
-* The top's IR drop counts each partition as 48.1 mW, the power of its own run, because the partition's views carry no power. Power is taken at the typical corner on the workload test only.
+* The top's IR drop counts each partition as 48.1 mW, the power of an earlier partition's own run (the release's partition measures 47.3 mW, so the figure errs high), because the partition's views carry no power. Power is taken at the typical corner on the workload test only.
 * The top saw each partition edge through the abstract, which has no antenna values, and placed diodes at every partition pin in place of a check across the edge.
 * The kit ships the Liberty of every SRAM used here at all three corners, so no timing rests on a typical-only SRAM model. The SRAMs' power comes from their typical model, as all power does.
 

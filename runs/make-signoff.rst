@@ -149,3 +149,38 @@ Each round counts slew misses against the flow's constraints (a 0.75 ns limit on
 Run "top, second pass" is ``signoff run signoff/ponagg.toml --record --out build/signoff/ponagg_record -j 5`` on the top after its third ECO round, beside make's ``signoff-channel`` (61 min): **SIGNOFF PASS, 29 checks** (``record`` wrote the figures, so it compared none).
 Setup +0.272 ns (slow), +2.078 ns (typical), +2.700 ns (fast); hold +0.167 ns (slow) and +0.034 ns (fast); electrical 19 of 19, the worst slew a context table memory's ``A_REN`` at 0.582 ns against 0.595 ns; clock slew 72.9 ps at typical; IR drop 0.534% (6.41 mV) at 240.2 mW; DRC 0 (main rules), LVS 12 of 12, antenna, gate-level simulation 20 of 20 and mutants pass; cell area 859,674 um2.
 Its figures replace the top's in ``runs/signoff.csv``, which held those of the build with split clock gates (setup +0.326 ns, hold +0.032 ns, 239.9 mW).
+
+make's own ``signoff-channel`` and ``signoff-top`` steps then ran on the same layouts: SIGNOFF PASS, 29 checks (partition, 3,495 s) and SIGNOFF PASS, 30 checks (top, 3,241 s, ``record`` within its bars of the figures above).
+Every later step passed, and the run ended with ``signoff: every step passed``: ``handoff`` 205 s, the floorplan and constraint checks, ``four-state-final`` 61 s, ``scan-shift`` 164 s (21 chains), ``flat-timing`` 293 s, ``clock-tree`` 420 s, ``correlation`` 329 s, ``stage-margins`` 441 s and ``topmetal2`` 8 s.
+
+Flat across both levels, on sign-off's extraction of each: setup +0.202 ns (slow, inside the partitions' upstream assemblers) and +2.694 ns (fast); hold +0.167 ns (slow) and +0.034 ns (fast); insertion 4.748 ns and register skew 0.406 ns at slow, 1.938 ns and 0.185 ns at fast.
+
+make correlation's steps on the top (the reference step matches sign-off's slacks to 0.0000 ns):
+
+============ ============================= ====== ===============================
+stage        within 0.35 ns                median 5th to 95th percentile of drift
+============ ============================= ====== ===============================
+global route 97.3% (the check's reference) -0.007 -0.259 to +0.290
+global route 91.0% (final alone)           -0.007 -0.259 to +0.413
+global route 98.1% (routed)                -0.002 -0.261 to +0.210
+============ ============================= ====== ===============================
+
+The check holds the global route to its reference, the final layout or, for the 112 endpoints whose paths an ECO round changed, the routed layout, and passes.
+Against the final layout alone the top reads 91.0%: the first round's 177 memory diodes and 842 rerouted nets, and the slow nets that the rounds buffered, moved those endpoints after global route, mostly for the better (the context pipeline's ``s0_context`` endpoints read +0.40 to +0.57 ns at global route and +0.83 to +1.04 ns in sign-off's extraction).
+The partition reads 99.9% against its final layout alone on the same pass (211 of its endpoints lie on changed paths, 100.0% against the check's reference).
+
+``scripts/stage_margins.tcl`` on both levels, with the tables they were built with:
+
+============== ======= ======================== ===================== ===================
+level          stage   stage slack (table)      drift, 95th pct       margin it asks
+============== ======= ======================== ===================== ===================
+partition      place   +0.923 (0.81)            +0.669                0.67
+partition      cts     +0.817 (0.74)            +0.420                0.43
+partition      grt     +0.300 (0.21)            +0.077                0.08
+top            place   +0.554 (0.54)            +0.521                0.53
+top            cts     +0.271 (0.27)            +0.239                0.24
+top            grt     +0.351 (0.35)            +0.290                0.29
+============== ======= ======================== ===================== ===================
+
+Every stage of both levels keeps the margin that its drift asks (``stage_margins: PASS``), so both flow results hold on the release's build with the tables unchanged.
+Both tables would move if refitted on this build (the top's to 0.53, 0.24 and 0.29 ns); they were left as they are, since a new table starts both levels again from the floorplan.

@@ -38,10 +38,10 @@ It took 52 min on 4 cores and ends:
 Setup +0.326 ns and hold +0.032 ns are that build's figures, and ``record`` finds every figure within its bar of ``runs/signoff.csv``.
 Both levels' release runs therefore pass on the layouts built stage by stage; the layouts of one ``make signoff`` from a clean checkout have had no release run.
 
-Partition of make signoff, release run
---------------------------------------
+Partition of make signoff, release
+----------------------------------
 
-Run "partition of make signoff, release run" is ``signoff run signoff/ponagg_channel.toml --release --out build/signoff/ponagg_channel_release -j 4`` on the partition of ``make signoff``'s second pass after its second ECO round, the layout that run "partition, second pass, buffered" signed off.
+Run "partition of make signoff, release" is ``signoff run signoff/ponagg_channel.toml --release --out build/signoff/ponagg_channel_release -j 4`` on the partition of ``make signoff``'s second pass after its second ECO round, the layout that run "partition, second pass, buffered" signed off.
 It ran beside the top's detailed route, took 28 min, and ends:
 
 .. code-block:: text
@@ -120,6 +120,7 @@ The layouts of that pass therefore carry this place, in each of the four partiti
 
 Run "partition with memory diodes" took that pass's partition again from its first ECO round with the new setting, in its own clone on 4 cores: the round put 103 diodes at the 961 memory inputs whose nets span over 200 um (routed layout before it: setup +0.218 ns, hold +0.009 ns; after: +0.184 ns, +0.040 ns, 2 slew misses, which the second round repaired), in 2,051 and 1,034 s.
 Its views differ from that pass's in the Liberty (the area by 6.6 um2 and the arcs' delays), though not in the LEF, so the top has to be built again from its floorplan on them; that has not been run.
+The stricter deck on its GDS after the second round (19 min, one core) gives one place, (800, 1460) and (800, 1462) at 200.03, the gate beside ``hold19366``; both places at the fragment buffer are gone.
 
 Top, extra rules
 ----------------

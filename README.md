@@ -6,56 +6,77 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**The partition of `make signoff`'s second pass, built from a clean checkout, is signed off (SIGNOFF PASS, 28 checks) and meets both flow results: 99.9% of its worst endpoints within 0.35 ns at global route, and every stage within the margin its drift asks. The top is signed off on its build made stage by stage (SIGNOFF PASS, 30 checks, build with split clock gates, on the previous partition; its release run passes too), and flat timing across both levels passes there. That pass's top had been built through global route within its new margins, but not routed or signed off, so its correlation and drift, and the whole `make signoff`, are still open, and release 1.0 has not been made.**
+**Release 1.0: one `make signoff` built both levels from an empty build folder and passed every step. Both levels sign off (SIGNOFF PASS: partition 29 checks, top 30) with flat timing across both levels, and both meet the two flow results that the check of each applies. Two items stay open, listed under Release 1.0 below: the stricter antenna deck marks one place in the partition at 266.40 against the 220 that may stand, and the top's correlation at global route is 91.0% when read against its final layout alone.**
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
 ![Top level, routed](doc/images/ponagg.png)
 
+## Release 1.0
+
+Release 1.0 is commit e4591c5. Run "make signoff, second pass" (`runs/make-signoff.rst`) built it in its own clone with `NUM_CORES=10` and `JOBS=10`, from an empty build folder.
+It started at commit 76e81d4 and was stopped and resumed at 0171d1c (the partition's refitted tables), 8e107cd (its scan inputs buffered, from its first ECO round) and fbd4c34 (a comment that no stage reads). Each resume took up the stage that the content stamps named, and every flow input of fbd4c34 is that of e4591c5, which adds records only.
+The last invocation ran from the top's detailed route to the end, and printed `signoff: every step passed`. Its steps and wall times:
+
+| step | seconds | result |
+|---|---|---|
+| top-route, top-final | 2,896, 414 | 0 violations |
+| top-eco1, top-eco2, top-eco3 | 1,564, 1,200, 1,054 | routed before each round: setup +0.242, +0.100, +0.271 ns in sign-off's extraction |
+| signoff-channel | 3,495 | SIGNOFF PASS, 29 checks |
+| signoff-top | 3,241 | SIGNOFF PASS, 30 checks, `record` within its bars of the figures in `runs/signoff.csv` |
+| handoff | 205 | both levels' views, 12 files each |
+| channel-check, check-floorplan, top-check, top-check-floorplan, feed-points | 45, 4, 69, 6, 2 | pass |
+| four-state-final, scan-shift | 61, 164 | every control output known 196 cycles after reset; 21 chains flushed |
+| flat-timing, clock-tree | 293, 420 | pass (figures below) |
+| correlation, stage-margins, topmetal2 | 329, 441, 8 | pass (figures below) |
+
+The partition's stages up to its views ran in earlier invocations of the same run (`runs/make-signoff.rst`).
+A `make signoff` from a checkout of e4591c5 into an empty folder, in one invocation, has not been run; by the stage and step times of this run it takes about six and a half hours on this machine.
+
+Release runs (`signoff run --release`, `runs/release-checks.rst`) on the same layouts: the partition passes (SIGNOFF PASS, 29 checks); the top's is recorded there.
+
+Open at the release, each in `signoff/pending` with its figure:
+- antenna, stricter deck: the kit's deck and sign-off's `antenna` pass both levels, but the stricter copy of the deck from sign-off's notes on closing marks the partition's fragment buffer address inputs at 266.40 (in each of the four partitions), over the 220 that may stand. The top's own places reach 202.35. The partition's first ECO round now puts memory diodes in (commit 69f8666, after the release). Run "partition with memory diodes" took the release's partition again from that round: the stricter deck then gives one place, at 200.03, within 220. Its Liberty differs from the release's views, so the top must be built again from its floorplan on it, which has not been run.
+- correlation, the top's reading against its final layout alone: 91.0%. The check's reference, the final layout or the routed one where an ECO round changed the path, gives 97.3%; 112 of the 1,000 endpoints lie on such paths.
+
 ## Targets and results
 
-The partition's figures come from `make signoff`'s second pass at `TCONT_COUNT` = 8, built from a clean checkout and signed off after its first ECO round (its second found nothing to repair; run "partition, second pass, buffered", recorded in `runs/make-signoff.rst`). The closing build's partition, which the top below was built on, passed with setup +0.027 ns and its release run passed (`runs/closure.rst`, `runs/release-checks.rst`).
-The top's come from its build with split clock gates on the partition's final views, signed off after its third ECO round (run "top with split clock gates, ECO 3", recorded in `runs/top-split-gates.rst`).
-The top was run stage by stage with the flow's commands, not by one `make signoff` (see Status).
+Every figure below is that of the release's run, "make signoff, second pass": the partition after its second ECO round (run "partition, second pass, buffered" and make's `signoff-channel`, the same layout) and the top after its third (run "top, second pass" and make's `signoff-top`).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.202 ns (slow), +2.351 ns (typical), +3.174 ns (fast). Top: +0.326 ns (slow), +2.052 ns (typical), +2.715 ns (fast). Flat across both levels: +0.027 ns slow, +2.761 ns fast | partition, second pass, buffered; top with split clock gates, ECO 3 |
-| hold | met at slow and fast | partition +0.015 ns; top +0.032 ns; flat +0.137 ns at slow and +0.032 ns at fast | the same |
-| slew, capacitance | Liberty's limits | partition met; top met (19 of 19) | the same |
-| clock slew | at most 150 ps at the typical corner | partition met; top 74.5 ps at worst | the same |
-| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers of both levels 4.228 to 4.703 ns, insertion 4.715 ns, skew 0.475 ns (slow); 1.932 ns, skew 0.208 ns (fast) | top with split clock gates, ECO 3 (scripts/timing_checks.sh clock-tree) |
-| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | partition: 99.9% against its final layout alone (median -0.026 ns). Top: 94.6% against the final layout alone (median +0.101 ns), 92.5% ECO-aware, both misses | partition, second pass, buffered; top with split clock gates, ECO 3 (make correlation's steps) |
-| stage setup margins | from measured drift, met at every stage | partition, built to 0.81, 0.74 and 0.21 ns: +0.923, +0.817 and +0.300 ns, and its drift asks 0.67, 0.43 and 0.08 ns, so every stage keeps it. Top, built to the measured table 0.95, 0.65 and 0.33 ns: +0.960, +0.656 and +0.317 ns, so global route is 0.013 ns short; this build's own drift asks 0.94, 0.67 and 0.38 ns | the same (scripts/stage_check.tcl, scripts/stage_margins.tcl) |
-| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); a pattern flushed through every chain of both final layouts passes (scripts/scan_shift.sh, 197 s) | top with split clock gates, ECO 3 |
-| four-state | no control output unknown after reset | passes on both final netlists, every control output known 196 cycles after reset (scripts/four_state.sh) | top with split clock gates, ECO 3 |
-| static IR drop | 1.5% a rail in each level | partition 0.05% (0.61 mV) at its bench power of 47.3 mW; top 0.53% (6.41 mV) at 239.9 mW, with 48.1 mW in each partition | partition, second pass, buffered; top with split clock gates, ECO 3 |
-| outline | about 2:1, within the outline at RTL freeze | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) | top with split clock gates |
-| partition utilization | 52% | 51.9% as synthesized with scan, 55.1% placed | partition, closing build (check_floorplan) |
-| channels between partitions | at most 25 um | 20.16 um | top on the final views |
-| throughput | `carried_gbps` at least 9.95 | 9.953 | both runs (bench) |
-| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7 with every register proved; top: bench 14 of 14, gate-level 20 of 20, coverage and mutants pass, rtl 7 of 7 | partition, closing build, ECO 2; top with split clock gates, ECO 3 |
-| size | partition 26,173 cells, top 31,688 of its own (specification, as synthesized) | partition 26,173; top 31,688 | synthesis |
-| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass | partition, second pass, buffered; top with split clock gates, ECO 3 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | top with split clock gates, ECO 3 (scripts/topmetal2_spacing.py) |
+| target | specification | measured |
+|---|---|---|
+| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.202 ns (slow), +2.351 ns (typical), +3.174 ns (fast). Top: +0.272 ns (slow), +2.078 ns (typical), +2.700 ns (fast). Flat across both levels: +0.202 ns slow, +2.694 ns fast |
+| hold | met at slow and fast | partition +0.107 ns slow, +0.015 ns fast; top +0.167 ns slow, +0.034 ns fast; flat +0.167 ns slow, +0.034 ns fast |
+| slew, capacitance, fanout | Liberty's limits | both levels 19 of 19; the top's worst slew a context table memory's `A_REN` at 0.582 ns against 0.595 ns |
+| clock slew | at most 150 ps at the typical corner | partition 66.7 ps, top 72.9 ps |
+| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers of both levels 4.342 to 4.748 ns, insertion 4.748 ns, skew 0.406 ns (slow); 1.938 ns, skew 0.185 ns (fast) (scripts/timing_checks.sh clock-tree) |
+| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | partition 99.9% against its final layout alone (median -0.026 ns). Top 97.3% against the check's reference (median -0.007 ns), 91.0% against the final layout alone, 98.1% against the routed layout before the ECO rounds |
+| stage setup margins | from measured drift, met at every stage | partition, built to 0.81, 0.74 and 0.21 ns: +0.923, +0.817 and +0.300 ns, and its drift asks 0.67, 0.43 and 0.08 ns. Top, built to 0.54, 0.27 and 0.35 ns: +0.554, +0.271 and +0.351 ns, and its drift asks 0.53, 0.24 and 0.29 ns. Both levels keep the margins their drift asks at every stage (stage_margins PASS) |
+| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); a pattern flushed through every chain of both final layouts passes |
+| four-state | no control output unknown after reset | passes on both final netlists, every control output known 196 cycles after reset |
+| static IR drop | 1.5% a rail in each level | partition 0.05% (0.61 mV) at its bench power of 47.3 mW; top 0.53% (6.41 mV) at 240.2 mW |
+| outline | about 2:1, within the outline at RTL freeze | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) |
+| partition utilization | 52% | 51.9% as synthesized with scan, 55.4% placed |
+| channels between partitions | at most 25 um | 20.16 um |
+| throughput | `carried_gbps` at least 9.95 | 9.953 at both levels |
+| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 93.3% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 90% (control 90%), rtl 7 of 7 |
+| size | partition 26,173 cells, top 31,688 of its own (specification, as synthesized) | partition 26,173; top 31,688 |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules, run "partition, second pass, buffered") and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: see Release 1.0 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um |
+
+Mutants are drawn anew in each run; the closing build's partition caught 96.7% of its draw.
 
 ## Status
 
-The RTL is that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers). The partition of record is that of `make signoff`'s second pass (`runs/make-signoff.rst`), built with a placement RC spread over Steiner lengths, the stage margins that it gives, a slew repair 20% inside the limit at global route, and its scan inputs buffered; the top below was built on the closing build's partition.
-The top was built again on the partition's final views, first to match the abstract that `macros` compares, then from its floorplan with three changes (`runs/top-split-gates.rst`): a clock gate is cloned for each group of its registers that lies over 150 um from the rest, since the tree builder had hung the merger's far skid registers on leaf nets of up to 904 um; the top repairs hold on its data inputs 0.05 ns beyond sign-off's budget, for flat timing's earlier register mean; and the top's stage margins are the measured ones.
-Its first ECO round also puts a diode beside each memory input on a net over 200 um, which removed the stricter antenna deck's one place over 220.
+The RTL is that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers).
+The flow holds each stage before routing to its margin, fits its placement RC over Steiner lengths, repairs slew 20% inside the limit at global route, buffers both levels' scan ports in the first ECO round and, in the top's first round (and the partition's from commit 69f8666, after the release), puts a diode beside each memory input on a long net.
+Earlier builds made stage by stage (the closing build, the top on the final views, the top with split clock gates) are recorded in `runs/`; the release's layouts replace them.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `ponagg_channel` | SIGNOFF PASS, 28 checks pass (the closing build's partition: 29 checks, and `--release` 30) | none | partition, second pass, buffered; partition, closing build, ECO 2; partition, release run |
-| `ponagg` | SIGNOFF PASS, 30 checks pass; `--release` SIGNOFF PASS, 31 checks pass | none | top with split clock gates, ECO 3; top, release run |
+| `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | none in sign-off | make signoff, second pass (signoff-channel); partition of make signoff, release |
+| `ponagg` | SIGNOFF PASS, 30 checks | none in sign-off | make signoff, second pass (signoff-top); top, second pass |
 
-Three items stay open in `signoff/pending`, outside sign-off's checks:
-- correlation at global route for the top: 94.6% against the final layout of its build with split clock gates (96.4% with the table refitted on it), since that build's first ECO round put delay cells in as fanout buffers; `flow/lib/eco.tcl` now bars them, and no top built since has reached sign-off. The partition of `make signoff`'s second pass reaches 99.9% against its final layout alone.
-- stage margins for the top: its build on `make signoff`'s second pass kept the refitted table at placement, clock tree and global route (+0.554, +0.271, +0.351 ns against 0.54, 0.27, 0.35 ns), but its drift to its own final layout is not measured yet. The partition keeps the margins that its drift asks at every stage.
-- `make signoff` has not run whole from a clean checkout (`runs/make-signoff.rst`): its second pass stopped at the top's detailed route, so release 1.0 has not been made.
-
-Scan shift, four-state and TopMetal2 spacing were run with the scripts directly on the final layouts, not through `make`, whose stamps do not cover this build.
 The top's DRC runs the kit's main rules. A run of its extra rules on an earlier top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
 
 ## Layout of the repository
