@@ -213,6 +213,17 @@ Tracks
 ``setup_tech.tcl`` puts Metal1 to Metal5 on a grid of 0.48 um across and 0.42 um up.
 These are the kit's LEF pitches, 0.42 um on the horizontal layers Metal1, Metal3 and Metal5 and 0.48 um on the vertical layers Metal2 and Metal4, and the cell site of 0.48 by 3.78 um holds exactly nine horizontal tracks.
 The platform's own track file sets 0.48 um on the horizontal layers and 0.42 um on Metal2 and Metal4, which is off the LEF's pitch on each.
+The platform's technology LEF (``platforms/ihp-sg13g2/lef/sg13g2_tech.lef`` under ``$FLOW_HOME``) gives these pitches, so the set-up sets no pitch finer than the kit's:
+
+.. code-block:: text
+
+   LAYER Metal1   DIRECTION HORIZONTAL ;  PITCH 0.42 ;
+   LAYER Metal2   DIRECTION VERTICAL ;    PITCH 0.48 ;
+   LAYER Metal3   DIRECTION HORIZONTAL ;  PITCH 0.42 ;
+   LAYER Metal4   DIRECTION VERTICAL ;    PITCH 0.48 ;
+   LAYER Metal5   DIRECTION HORIZONTAL ;  PITCH 0.42 ;
+
+Each line above joins a layer's ``LAYER``, ``DIRECTION`` and ``PITCH`` statements, which stand on lines of their own in the LEF.
 
 Fitted wire RC
 --------------

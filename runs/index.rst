@@ -62,6 +62,7 @@ partition, second pass              ponagg_channel  GDS            +0.201     0 
 partition, second pass, buffered    ponagg_channel  GDS            +0.202     0          +0.015    0          0     SIGNOFF PASS, 28 pass; correlation 99.9%
 partition of make signoff, release  ponagg_channel  GDS            +0.202     0          +0.015    0          0     --release: SIGNOFF PASS, 29 pass
 top, second pass                    ponagg          GDS            +0.272     0          +0.034    0          0     SIGNOFF PASS, 29 pass (record written)
+top of make signoff, release        ponagg          GDS            +0.272     0          +0.034    0          0     --release: SIGNOFF PASS, 30 pass
 make signoff, second pass           both            GDS            +0.202     0          +0.034    0          0     every step passes; release 1.0
 partition with memory diodes        ponagg_channel  GDS            +0.184     \-         +0.040    0          \-    ECO's timing; 103 diodes; views differ
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================

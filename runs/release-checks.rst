@@ -57,6 +57,24 @@ It ran beside the top's detailed route, took 28 min, and ends:
 ``lock`` is not applicable because the clone that ran it has no locked limits beside it, as in CI; the run in the project's own checkout compares them.
 The extra rules stand on run "partition, second pass, buffered", which passed them.
 
+Top of make signoff, release
+----------------------------
+
+Run "top of make signoff, release" is ``signoff run signoff/ponagg.toml --release --out build/signoff/ponagg_release -j 4`` on the top of ``make signoff``'s second pass after its third ECO round, the layout that run "top, second pass" and make's ``signoff-top`` signed off.
+It ran beside make's later steps and CI, took 60 min on 4 cores, and ends:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 2453 s
+   PASS  drc          3 of 3 items passed, 3288 s
+   PASS  mutants      2 of 2 items passed, 3600 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ponagg: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both levels of release 1.0 therefore pass sign-off's release bars.
+
 Stricter antenna deck
 ---------------------
 

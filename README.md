@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.0: one `make signoff` built both levels from an empty build folder and passed every step. Both levels sign off (SIGNOFF PASS: partition 29 checks, top 30) with flat timing across both levels, and both meet the two flow results that the check of each applies. Two items stay open, listed under Release 1.0 below: the stricter antenna deck marks one place in the partition at 266.40 against the 220 that may stand, and the top's correlation at global route is 91.0% when read against its final layout alone.**
+**Release 1.0: one `make signoff` built both levels from an empty build folder and passed every step. Both levels sign off (SIGNOFF PASS: partition 29 checks, top 30, and both pass sign-off's release bars) with flat timing across both levels, and both meet the two flow results that the check of each applies. Two items stay open, listed under Release 1.0 below: the stricter antenna deck marks one place in the partition at 266.40 against the 220 that may stand, and the top's correlation at global route is 91.0% when read against its final layout alone.**
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
@@ -33,7 +33,7 @@ The last invocation ran from the top's detailed route to the end, and printed `s
 The partition's stages up to its views ran in earlier invocations of the same run (`runs/make-signoff.rst`).
 A `make signoff` from a checkout of e4591c5 into an empty folder, in one invocation, has not been run; by the stage and step times of this run it takes about six and a half hours on this machine.
 
-Release runs (`signoff run --release`, `runs/release-checks.rst`) on the same layouts: the partition passes (SIGNOFF PASS, 29 checks); the top's is recorded there.
+Release runs (`signoff run --release`, `runs/release-checks.rst`) on the same layouts: SIGNOFF PASS at both levels, the partition with 29 checks and the top with 30 (`lock` is not applicable in a clone without the locked limits beside it, as in CI).
 
 Open at the release, each in `signoff/pending` with its figure:
 - antenna, stricter deck: the kit's deck and sign-off's `antenna` pass both levels, but the stricter copy of the deck from sign-off's notes on closing marks the partition's fragment buffer address inputs at 266.40 (in each of the four partitions), over the 220 that may stand. The top's own places reach 202.35. The partition's first ECO round now puts memory diodes in (commit 69f8666, after the release). Run "partition with memory diodes" took the release's partition again from that round: the stricter deck then gives one place, at 200.03, within 220. Its Liberty differs from the release's views, so the top must be built again from its floorplan on it, which has not been run.
@@ -75,7 +75,7 @@ Earlier builds made stage by stage (the closing build, the top on the final view
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | none in sign-off | make signoff, second pass (signoff-channel); partition of make signoff, release |
-| `ponagg` | SIGNOFF PASS, 30 checks | none in sign-off | make signoff, second pass (signoff-top); top, second pass |
+| `ponagg` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | none in sign-off | make signoff, second pass (signoff-top); top, second pass; top of make signoff, release |
 
 The top's DRC runs the kit's main rules. A run of its extra rules on an earlier top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
 
