@@ -14,8 +14,8 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 ## Release 1.0
 
-Release 1.0 is commit e4591c5. Run "make signoff, second pass" (`runs/make-signoff.rst`) built it in its own clone with `NUM_CORES=10` and `JOBS=10`, from an empty build folder.
-It started at commit 76e81d4 and was stopped and resumed at 0171d1c (the partition's refitted tables), 8e107cd (its scan inputs buffered, from its first ECO round) and fbd4c34 (a comment that no stage reads). Each resume took up the stage that the content stamps named, and every flow input of fbd4c34 is that of e4591c5, which adds records only.
+Release 1.0 is commit 950a5e3. Run "make signoff, second pass" (`runs/make-signoff.rst`) built it in its own clone with `NUM_CORES=10` and `JOBS=10`, from an empty build folder.
+It started at commit 76e81d4 and was stopped and resumed at 0171d1c (the partition's refitted tables), 8e107cd (its scan inputs buffered, from its first ECO round) and fbd4c34 (a comment that no stage reads). Each resume took up the stage that the content stamps named, and every flow input of fbd4c34 is that of 950a5e3, which adds records only.
 The last invocation ran from the top's detailed route to the end, and printed `signoff: every step passed`. Its steps and wall times:
 
 | step | seconds | result |
@@ -31,7 +31,7 @@ The last invocation ran from the top's detailed route to the end, and printed `s
 | correlation, stage-margins, topmetal2 | 329, 441, 8 | pass (figures below) |
 
 The partition's stages up to its views ran in earlier invocations of the same run (`runs/make-signoff.rst`).
-A `make signoff` from a checkout of e4591c5 into an empty folder, in one invocation, has not been run; by the stage and step times of this run it takes about six and a half hours on this machine.
+A `make signoff` from a checkout of 950a5e3 into an empty folder, in one invocation, has not been run; by the stage and step times of this run it takes about six and a half hours on this machine.
 
 Release runs (`signoff run --release`, `runs/release-checks.rst`) on the same layouts: SIGNOFF PASS at both levels, the partition with 29 checks and the top with 30 (`lock` is not applicable in a clone without the locked limits beside it, as in CI).
 
