@@ -86,7 +86,7 @@ third  none                                                                     
 setting                      what it does
 ============================ ============================================================
 ``ECO_BUFFER_PORTS``         puts an ``sg13g2_buf_4`` on every port that matches, for scan ports that the stitching joined to a flop
-``ECO_EDIT_TCL``             runs a level's own edit before the repair (the first round of each level puts an ``sg13g2_antennanp`` beside each memory input whose net spans over ``MEMORY_DIODE_SPAN``, 200 um, for the stricter antenna deck; the top sets the span in its ``config.mk``, the partition in the round's settings)
+``ECO_EDIT_TCL``             runs a level's own edit before the repair (the first round of each level puts an ``sg13g2_antennanp`` beside each memory input whose net spans over ``MEMORY_DIODE_SPAN``, 200 um, for the stricter antenna deck; both levels take the span from ``MEMORY_DIODES`` in ``flow/flow.mk``, a setting of the round rather than of ``config.mk``, which synthesis reads)
 ``ECO_SLOW_SLEW``            puts an ``sg13g2_buf_8`` beside the driver of every net on a failing setup path that is slower than this (ns)
 ============================ ============================================================
 

@@ -499,7 +499,7 @@ The release's layouts, both levels built by one ``make signoff`` (run "make sign
 figure                            partition                                      top
 ================================= ============================================== =============================================================
 synthesized cells                 26,173                                         31,688 of its own
-placed cells, utilization         34,336, 55.4% (51.9% as synthesized with scan) 44,232, 41.0% of the strip's free area
+placed cells, utilization         34,336, 55.4% (51.9% as synthesized with scan) 44,232, 41.0% of the top's free area (1.91 mm²)
 cell area after the ECO rounds    714,901 um2                                    859,674 um2 of its own
 setup slack (slow, typical, fast) +0.202, +2.351, +3.174 ns                      +0.272, +2.078, +2.700 ns
 hold slack (slow, fast)           +0.107, +0.015 ns                              +0.167, +0.034 ns

@@ -207,17 +207,22 @@ eco_round = mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(
 eco_stamp = @$(STAMP) $(1) --settings '$(FLOW_SETTINGS) $(subst $(CURDIR)/,,$(4))' $(3) \
   $(2)/6_final.odb $(2)/6_final.gds
 
+# The memory diodes of each level's first round (flow/lib/memory_antennas.tcl):
+# a diode beside each memory input whose net spans more than MEMORY_DIODE_SPAN
+# (um, half perimeter of its pins). A setting of the round, not of config.mk,
+# which synthesis reads
+MEMORY_DIODES := ECO_EDIT_TCL=$(CURDIR)/flow/lib/memory_antennas.tcl MEMORY_DIODE_SPAN=200.0
+
 # Partition: two rounds, the first with its scan ports buffered and a diode
 # beside each memory input on a net over 200 um, the second with the slow nets
 # of failing paths buffered. A scan input that hold repair left without a delay
 # cell met the first flop with no buffer between (sign-off's port_buffers, on
 # make signoff's second pass), and the stricter antenna deck marked the fragment
-# buffer's address inputs at 266.40 on the same pass. The span is a setting of
-# the round, not of config.mk, which synthesis reads
+# buffer's address inputs at 266.40 on the same pass
 CHANNEL_VARIANTS := $(CHANNEL_WORK)/results/ihp-sg13g2/ponagg_channel
 CHANNEL_ECO_RESULTS := $(CHANNEL_VARIANTS)/eco2
 CHANNEL_FINAL_ODB := $(CHANNEL_ECO_RESULTS)/6_final.odb
-CHANNEL_ECO1 := ECO_BUFFER_PORTS=scan_[io]* ECO_EDIT_TCL=$(CURDIR)/flow/lib/memory_antennas.tcl MEMORY_DIODE_SPAN=200.0
+CHANNEL_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(MEMORY_DIODES)
 CHANNEL_ECO2 := ECO_SLOW_SLEW=0.6
 
 channel-eco: $(CHANNEL_STAGES)/eco2.done
@@ -372,7 +377,7 @@ TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
 TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_SLOW_NETS := ECO_SLOW_SLEW=0.6
-TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/lib/memory_antennas.tcl
+TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) $(MEMORY_DIODES)
 TOP_ECO2 := $(TOP_SLOW_NETS)
 TOP_ECO3 := $(TOP_SLOW_NETS)
 

@@ -77,9 +77,6 @@ export SCAN_CHAINS = core_clk {16 17 18 19} apb_clk {20}
 
 # Diodes at the partitions' edges before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
-# and, in the first ECO round, beside each memory input whose net spans more
-# than this (um, half perimeter of its pins; memory_antennas.tcl)
-export MEMORY_DIODE_SPAN = 200.0
 
 # Leave any last overflow in the channel-port strip to the detailed router.
 # With the rows cut around the memories, global route ended with 6 overflows in
