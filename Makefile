@@ -131,23 +131,34 @@ handoff: channel-eco top-eco
 # Every level from the sources to GDS, then the sign-off command on each, the
 # hand-off and the project's own scripts on the final layouts. Each step runs,
 # unless the flow of a level that it reads failed, and the target fails at the
-# end if any step failed or did not run. Every stage and step that runs adds
-# its wall time to build/signoff_times.csv. The correlation and stage-margin
-# steps write their refitted tables under build/tables and compare them with
-# the committed ones, which the build used and which stay as they are.
+# end if any step failed or did not run. The partition's sign-off run reads
+# the partition alone, so it runs beside the top's flow, on SIGNOFF_SIDE_JOBS
+# threads, with its output in build/signoff_channel.log; the other steps wait
+# for the top. Every stage and step that runs adds its wall time to
+# build/signoff_times.csv. The correlation and stage-margin steps write their
+# refitted tables under build/tables and compare them with the committed ones,
+# which the build used and which stay as they are.
 SIGNOFF_TIMES := build/signoff_times.csv
-SIGNOFF_LEVELS := channel:channel-views top:top-eco
-SIGNOFF_STEPS := channel:signoff-channel top:signoff-top top:handoff channel:channel-check channel:check-floorplan \
+SIGNOFF_SIDE_JOBS ?= 4
+SIGNOFF_SIDE_LOG := build/signoff_channel.log
+SIGNOFF_STEPS := top:signoff-top top:handoff channel:channel-check channel:check-floorplan \
   top:top-check top:top-check-floorplan top:feed-points top:four-state-final top:scan-shift top:flat-timing \
   top:clock-tree top:correlation top:stage-margins top:topmetal2
 signoff:
 	@mkdir -p build && echo "stage,seconds,status" > $(SIGNOFF_TIMES)
-	@export STAGE_TIMES=$(CURDIR)/$(SIGNOFF_TIMES) TABLES_OUT=$(CURDIR)/build/tables; built=""; failed=""; \
-	for entry in $(SIGNOFF_LEVELS); do \
-	  if [ -n "$$failed" ]; then echo "signoff: $${entry#*:} not run"; failed="$$failed $${entry#*:}"; \
-	  elif $(MAKE) --no-print-directory $${entry#*:}; then built="$$built $${entry%%:*}"; \
-	  else failed="$$failed $${entry#*:}"; fi; \
-	done; \
+	@export STAGE_TIMES=$(CURDIR)/$(SIGNOFF_TIMES) TABLES_OUT=$(CURDIR)/build/tables; built=""; failed=""; side=""; \
+	if $(MAKE) --no-print-directory channel-views; then \
+	  built="channel"; echo "signoff: signoff-channel runs beside the top's flow, output in $(SIGNOFF_SIDE_LOG)"; \
+	  $(MAKE) --no-print-directory signoff-channel JOBS=$(SIGNOFF_SIDE_JOBS) > $(SIGNOFF_SIDE_LOG) 2>&1 & side=$$!; \
+	  if $(MAKE) --no-print-directory top-eco; then built="$$built top"; else failed="$$failed top-eco"; fi; \
+	else \
+	  failed=" channel-views top-eco"; echo "signoff: top-eco not run"; \
+	  echo "signoff-channel,0,not run" >> $$STAGE_TIMES; failed="$$failed signoff-channel"; \
+	fi; \
+	if [ -n "$$side" ]; then \
+	  wait $$side || failed="$$failed signoff-channel"; \
+	  tail -n 40 $(SIGNOFF_SIDE_LOG); \
+	fi; \
 	for entry in $(SIGNOFF_STEPS); do \
 	  level=$${entry%%:*}; step=$${entry#*:}; \
 	  if [[ " $$built " != *" $$level "* ]]; then \

@@ -101,7 +101,8 @@ Sign-off, hand-off and CI
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` builds the partition through its views and the top through its ECO rounds, keeping the stages whose inputs are unchanged.
-It then runs these steps in order: ``signoff run`` on each level (``signoff-channel``, ``signoff-top``), ``make handoff``, the checks on both placed levels, ``feed-points``, ``four-state-final``, ``scan-shift``, ``flat-timing``, ``clock-tree``, ``correlation``, ``stage-margins`` and ``topmetal2``.
+Once the partition's views are built, its ``signoff run`` (``signoff-channel``) starts beside the top's flow, on ``SIGNOFF_SIDE_JOBS`` threads (4 by default) besides the flow's ``NUM_CORES``, with its output in ``build/signoff_channel.log``, since it reads the partition alone.
+Once the top is built and that run has ended, these steps run in order: ``signoff run`` on the top (``signoff-top``), ``make handoff``, the checks on both placed levels, ``feed-points``, ``four-state-final``, ``scan-shift``, ``flat-timing``, ``clock-tree``, ``correlation``, ``stage-margins`` and ``topmetal2``.
 A step runs even when an earlier one failed, unless the flow of a level it reads failed, and the target fails at the end naming each step that failed or did not run.
 If the partition's flow fails, the top is not built.
 The wall time and result of each stage and step go to ``build/signoff_times.csv``, which each run starts afresh.
