@@ -188,7 +188,9 @@ channel-paths:
 # extraction of the database before it: slew and capacitance, setup with a
 # margin, hold, and buffers on the scan ports. A round writes the fill stage of
 # its variant, from which the flow's final report and GDS are made. Later
-# rounds mend what the earlier rounds' new wires cost.
+# rounds mend what the earlier rounds' new wires cost. ECO_MAX_FANOUT is the
+# kit's Liberty fanout limit (default_max_fanout), which sign-off holds
+# without antenna diodes.
 SIGNOFF ?= signoff
 
 # $(1) level, $(2) its flow command, $(3) variant read, $(4) variant written,
@@ -197,7 +199,7 @@ eco_round = mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(
   sed 's|/$(1)/[a-z0-9]*/6_final|/$(1)/$(3)/6_final|' signoff/$(1).toml > build/signoff/$(1).$(3).toml && \
   $(SIGNOFF) run build/signoff/$(1).$(3).toml --only parasitics --out build/signoff/$(1).$(3) -j $(NUM_CORES) && \
   $(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-    ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 $(foreach setting,$(5),'$(setting)') \
+    ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 ECO_MAX_FANOUT=8 $(foreach setting,$(5),'$(setting)') \
     'ECO_SPEF=slow $(CURDIR)/build/signoff/$(1).$(3)/parasitics/slow_1p08V_125C.spef fast $(CURDIR)/build/signoff/$(1).$(3)/parasitics/fast_1p32V_m40C.spef' && \
   cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_final.sdc && \
   $(2) FLOW_VARIANT=$(4) do-6_report && \

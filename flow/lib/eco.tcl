@@ -64,7 +64,47 @@ if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
 source $::env(FLOW_LIB)/cell_lists.tcl
 set delay_cells [lsearch -all -inline -not $hold_cells sg13g2_buf_*]
 set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
+
+# Keep the repair off nets that are over the fanout limit only by the antenna
+# diodes on them. Sign-off counts fanout without antenna diodes, but the
+# repair counts a diode's pin as a load: on make signoff's second pass the
+# router's diodes put 13 of the top's nets and 6 of the partition's over 8,
+# and the fanout buffers that the first round gave them added 0.32 ns to
+# merger lane paths after global route: 63 of the top's 90 endpoints outside
+# correlation's 0.35 ns against the final layout. Without them (run "top ECO
+# without diode fanout repair") 4 endpoints lie on changed paths, not 112, and
+# 97.9% within 0.35 ns against that layout. The nets are held untouchable through
+# repair_design alone: a slew or capacitance miss left on them gets the limit
+# buffers below, and setup repair may still buffer them.
+proc diode_only_fanout_nets {block limit} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$loads <= $limit && $loads + $diodes > $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set diode_nets [diode_only_fanout_nets $block $::env(ECO_MAX_FANOUT)]
+foreach net $diode_nets {
+  $net setDoNotTouch 1
+}
+puts "eco: [llength $diode_nets] nets over $::env(ECO_MAX_FANOUT) loads only by their antenna diodes, held out of repair_design"
 repair_design -slew_margin 10 -cap_margin 10
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 
 # Buffer what repair_design leaves over its slew or capacitance limit, since it
 # times the extracted nets with its own estimate. A memory pin gets a buffer
