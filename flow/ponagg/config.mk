@@ -75,6 +75,16 @@ export GRID_LAYERS = Metal1 Metal5 TopMetal1 TopMetal2
 # Four chains on the core clock and one on the APB clock
 export SCAN_CHAINS = core_clk {16 17 18 19} apb_clk {20}
 
+# Timing-driven global placement reweights the critical nets six times, not
+# the placer's two (at overflows 0.63 and 0.19 here). With two, a change of at
+# most 50 ps in the partition's Liberty arcs took the placed top from +0.078 to
+# -4.94 ns: the merger's lane-select chains, whose gates read partition outputs
+# 3 mm apart, were left strung between them (a gate at x = 2,078 um between
+# neighbours at 3,110 to 3,487 um) and the placement stage missed its margin
+# at -1.639 ns. With six, the same views gave +0.338 ns after detailed
+# placement (run "top placement with six reweights")
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {79 64 49 29 21 15}
+
 # Diodes at the partitions' edges before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
