@@ -65,6 +65,10 @@ top, second pass                    ponagg          GDS            +0.272     0 
 top of make signoff, release        ponagg          GDS            +0.272     0          +0.034    0          0     --release: SIGNOFF PASS, 30 pass
 make signoff, second pass           both            GDS            +0.202     0          +0.034    0          0     every step passes; release 1.0
 partition with memory diodes        ponagg_channel  GDS            +0.184     \-         +0.040    0          \-    ECO's timing; 103 diodes; views differ
+partition with memory diodes, whole ponagg_channel  GDS            +0.185     0          +0.014    0          0     SIGNOFF PASS, 28 pass (record written)
+make signoff, third pass            ponagg          placement      -1.639     \-         \-        \-         \-    FAIL: margin 0.54 ns; global placement -19.72
+top placement with six reweights    ponagg          placement      +0.338     0          \-        \-         \-    after detailed placement; memory-diode views
+top ECO without diode fanout repair ponagg          GDS            +0.242     \-         +0.031    0          \-    first round only; correlation 97.9% on it
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -98,6 +102,7 @@ Records:
 * Top: ECO rounds on the rebuilt top and its whole sign-off
 * Closure build
 * Release checks
+* Top on the partition with memory diodes
 * Top on the partition's final views
 * Top with split clock gates
 * make signoff from a clean checkout

@@ -1,0 +1,71 @@
+Top on the partition with memory diodes
+=======================================
+
+These runs follow release 1.0: the partition's first ECO round puts a diode beside each memory input on a long net (commit 69f8666), so the partition's views change and the top has to be built again from its floorplan on them.
+
+Partition with memory diodes, whole run
+---------------------------------------
+
+Run "partition with memory diodes, whole" is ``signoff run signoff/ponagg_channel.toml --record`` on that partition (the clone of run "partition with memory diodes", commit bf9c7aa, 4 cores, 4,189 s).
+SIGNOFF PASS, 28 checks (``record`` wrote its figures, so it compared nothing): setup +0.185 ns and hold +0.014 ns, 47.30 mW, cell area 715,540 um2, the bench's ``carried_gbps`` 9.953.
+
+Top on it: the placement stage misses its margin
+------------------------------------------------
+
+Run "make signoff, third pass" is ``make signoff NUM_CORES=10 JOBS=10`` in that clone.
+The partition's stages up to its views stood; the top ran synthesis (69 s, since its ``config.mk`` had changed) and its floorplan (58 s), and its placement failed after 3,075 s:
+
+``margin_repair: FAIL place worst setup slack -1.639 ns at u_merger.g_entry[3].g_lane[4].lane_data[6]$_DFF_P_/D misses its margin of 0.54 ns``
+
+The flow's own repair had left -1.540 ns, and the stage's one further call lost ground, so it stopped there, as it must.
+``make signoff`` then went on to the partition's sign-off run, which was stopped, since the top had failed.
+
+The views of the two partitions differ little: no timing arc of the slow Liberty moves by more than 50 ps (the largest, a setup arc of ``stage_data[20]``, by 50 ps), and the LEF is the same.
+The top's global placement did not follow that.
+The worst setup slack that the flow's metrics give after each step of the placement, against those of release 1.0 on the same top netlist and floorplan:
+
+=========================== ============== ==============
+step                        release 1.0    third pass
+=========================== ============== ==============
+global placement            +0.156 ns      -19.72 ns
+resizing                    +0.420 ns      -6.98 ns
+detailed placement          +0.078 ns      -4.94 ns
+=========================== ============== ==============
+
+Both placements took the same first steps (timing-driven repair inserted 7,812 buffers in each) and parted from the second of the placer's two timing reweights, at overflows 0.63 and 0.19, which the third pass reached at iteration 1,430 against 1,001 (HPWL 3.35e9 against 3.14e9 database units).
+The worst path after detailed placement runs from ``u_merger.word_channel[2]`` to a merger lane register at 14.46 ns, through 35 wire buffers.
+The merger's lane-select chain, whose gates each read the outputs of another partition, lies strung along the strip: ``_39445_`` at x = 2,078 um between neighbours at 3,110 to 3,487 um, where release 1.0 placed the same gates within 60 um of x = 3,050 um.
+The merger's cells spread over x = 2,023 to 4,008 um (5th to 95th percentile) against 2,032 to 3,683 um.
+
+Six reweights
+-------------
+
+The trials run the top's global placement, resizing and detailed placement from the floorplan of the third pass (``global_placement`` from ``3_2_place_iop.odb``, 4 threads each), with ``GLOBAL_PLACEMENT_ARGS`` set; the numbers are the flow's metrics after each step.
+
+====================================== ============== ============ ============ ============
+run                                    views          global       resizing     detailed
+====================================== ============== ============ ============ ============
+third pass (two reweights, 10 threads) memory diodes  -19.72 ns    -6.98 ns     -4.94 ns
+top placement with six reweights       memory diodes  -0.387 ns    -0.272 ns    +0.338 ns
+six reweights, weight limit 5          memory diodes  -0.387 ns    -0.272 ns    +0.338 ns
+six reweights, weight limit 5          release 1.0    +0.741 ns    +0.528 ns    +0.730 ns
+release 1.0 (two reweights, 10 thr.)   release 1.0    +0.156 ns    +0.420 ns    +0.078 ns
+====================================== ============== ============ ============ ============
+
+``-timing_driven_net_reweight_overflow {79 64 49 29 21 15}`` reweights the critical nets at six overflows rather than two.
+The placement took 1,080 s on 4 threads against 737 s on 10, and ended at HPWL 2.92e9.
+A weight limit of 5 (``-timing_driven_net_weight_max``) gave the same placement to the last digit, so it is not in the setting.
+``flow/ponagg/config.mk`` now sets the six reweights for the top; the partition's placement is unchanged.
+
+The first ECO round and the antenna diodes
+------------------------------------------
+
+Of the top's 90 endpoints outside 0.35 ns at global route against the final layout alone on make signoff's second pass (91.0%), 63 are merger lane registers on paths that an ECO round changed, and their final slack is 0.32 ns under the routed one.
+On those paths the first round had put two fanout buffers after ``place30575``, whose net reached 15 loads in detailed routing: 8 cells and 7 antenna diodes from the router's antenna repair.
+On that pass's routed databases 13 of the top's nets and 6 of the partition's were over the fanout limit of 8 only by their antenna diodes (none before detailed routing), and the first round's ``repair_design`` buffered all of them; sign-off's ``electrical`` counts fanout without antenna diodes.
+
+``flow/lib/eco.tcl`` now holds such nets out of ``repair_design`` (commit 4b15e49).
+Run "top ECO without diode fanout repair" took the second pass's routed top through a first round with the change, in its own variant (4 threads): 13 nets held out, 0 fanout repairs and 8 buffers (13 and 27 before), 754 nets routed again (842), routed setup +0.242 ns and hold +0.031 ns after the round in its own timing.
+Sign-off's extraction of that layout (``signoff run --only parasitics``), with ``scripts/correlation.tcl`` against the second pass's global route: 97.9% of the 1,000 worst setup endpoints within 0.35 ns of the new layout alone (median -0.010 ns), 4 of them on changed paths (112 before), and 98.1% against the routed layout, as before.
+The correlation's own check that its timing of the final layout equals sign-off's could not run there, since that layout had no sign-off timing run; the worst slack of the new layout in that session is +0.242 ns.
+The round was not followed by the second and third rounds, so these are not the figures of a whole top.
