@@ -71,6 +71,7 @@ The partition is closed in two ECO rounds and the top in three, because the flow
 Each round runs ``signoff run --only parasitics`` on the database of the round before, into ``build/signoff/LEVEL.VARIANT``, and then ``flow/lib/eco.tcl`` on it with those parasitics at the slow and fast corners.
 The round repairs slew and capacitance, buffers at their drivers the nets that the repair leaves over their limits, repairs setup with a margin of 0.15 ns and hold with 0.03 ns, strips the wires of every net it changed and routes them again.
 The weakest buffers (``sg13g2_buf_1``, ``sg13g2_buf_2``) stay out of every repair of a round, and the delay cells out of all but hold repair, since the slew repair otherwise takes a delay cell as its smallest buffer.
+A net that is over the fanout limit of 8 (``ECO_MAX_FANOUT``) only by the antenna diodes on it stays out of the slew, capacitance and fanout repair, since sign-off counts fanout without diodes: the router's antenna repair put 13 of the top's nets over the limit on make signoff's second pass, and the fanout buffers that the repair gave them took 0.32 ns from merger lane paths after global route.
 It writes the variants ``eco``, ``eco2`` and, in the top, ``eco3``, each with a ``6_final.odb`` and GDS.
 A round times its new wires without parasitics, so its closing figures are optimistic, and the next round's extraction, or sign-off's after the last round, gives the real ones.
 
@@ -89,6 +90,8 @@ setting                      what it does
 ``ECO_EDIT_TCL``             runs a level's own edit before the repair (the first round of each level puts an ``sg13g2_antennanp`` beside each memory input whose net spans over ``MEMORY_DIODE_SPAN``, 200 um, for the stricter antenna deck; both levels take the span from ``MEMORY_DIODES`` in ``flow/flow.mk``, a setting of the round rather than of ``config.mk``, which synthesis reads)
 ``ECO_SLOW_SLEW``            puts an ``sg13g2_buf_8`` beside the driver of every net on a failing setup path that is slower than this (ns)
 ============================ ============================================================
+
+The top's global placement reweights the critical nets at six overflows (``GLOBAL_PLACEMENT_ARGS`` in ``flow/ponagg/config.mk``), not the placer's two: with two, partition views whose arcs moved by 50 ps at most left the merger's lane-select chains strung along the strip and the placement at -4.94 ns after detailed placement (run record "Top on the partition with memory diodes").
 
 The top's reset feeds into the partitions and the test-mode repeaters are built before its clock tree, not in a round.
 ``flow/ponagg/clock.tcl`` first sources ``flow/ponagg/reset_tree.tcl``, which gives each partition's ``core_rst_n`` pin an ``sg13g2_buf_16`` of its own, driven from the reset synchronizer and placed beside it.

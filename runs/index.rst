@@ -69,6 +69,8 @@ partition with memory diodes, whole ponagg_channel  GDS            +0.185     0 
 make signoff, third pass            ponagg          placement      -1.639     \-         \-        \-         \-    FAIL: margin 0.54 ns; global placement -19.72
 top placement with six reweights    ponagg          placement      +0.338     0          \-        \-         \-    after detailed placement; memory-diode views
 top ECO without diode fanout repair ponagg          GDS            +0.242     \-         +0.031    0          \-    first round only; correlation 97.9% on it
+make signoff, fourth pass           ponagg_channel  GDS            +0.181     0          +0.014    0          0     SIGNOFF PASS, 29 pass, beside the top's flow
+make signoff, fourth pass           ponagg          GDS            +0.263     \-         +0.018    0          \-    after ECO round 1; correlation 97.1%; stopped
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

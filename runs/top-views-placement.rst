@@ -69,3 +69,39 @@ Run "top ECO without diode fanout repair" took the second pass's routed top thro
 Sign-off's extraction of that layout (``signoff run --only parasitics``), with ``scripts/correlation.tcl`` against the second pass's global route: 97.9% of the 1,000 worst setup endpoints within 0.35 ns of the new layout alone (median -0.010 ns), 4 of them on changed paths (112 before), and 98.1% against the routed layout, as before.
 The correlation's own check that its timing of the final layout equals sign-off's could not run there, since that layout had no sign-off timing run; the worst slack of the new layout in that session is +0.242 ns.
 The round was not followed by the second and third rounds, so these are not the figures of a whole top.
+
+make signoff, fourth pass
+-------------------------
+
+Run "make signoff, fourth pass" is ``make signoff NUM_CORES=11 JOBS=11`` in its own clone at commit 18b0935, with the partition and the top's synthesis and floorplan results of the third pass in its build folder.
+The content stamps restarted the partition at its first ECO round (``flow/lib/eco.tcl`` changed) and the top at its synthesis (``flow/ponagg/config.mk``); the partition's earlier stages stood.
+The partition's rounds and views ran in a ``make channel-views NUM_CORES=4`` of the same clone before it, and the partition's sign-off run then ran beside the top's flow on 4 threads.
+A first start of ``make signoff`` with ``SIGNOFF_SIDE_JOBS=4`` on the command line restarted the partition at its synthesis, since that setting then counted among the stages' settings; it was stopped in the partition's floorplan, the partition's results and stamps were restored from the third pass's build (the same content), and commit 18b0935 makes the setting a run setting.
+
+=================== ======== ======================================================================
+stage               seconds  result
+=================== ======== ======================================================================
+channel-eco1        2,279    routed layout in sign-off's extraction: setup +0.218 ns, hold +0.009 ns; 6 nets held out of the fanout repair, 263 nets routed again (329 on the third pass)
+channel-eco2        1,387    routed +0.181 ns, hold +0.040 ns, 0 slew misses; nothing routed again
+channel-views       347
+signoff-channel     4,843    beside the top's flow, 4 threads: SIGNOFF PASS, 29 checks, ``record`` within its bars of release 1.0's figures
+top-synth           59
+top-floorplan       51
+top-place           2,216    global placement +0.450 ns, after detailed placement +0.755 ns; margin hold +0.515, then +0.546 ns against 0.54 ns
+top-cts             491      +0.281 ns against 0.27 ns
+top-grt             736      +0.357 ns against 0.35 ns
+top-route           4,391    0 violations
+top-final           540      the flow's own report: setup +0.458 ns, hold -0.087 ns
+top-eco1            1,851    routed layout in sign-off's extraction: setup +0.065 ns, hold -0.061 ns, 8 slew misses; 187 memory diodes, 18 nets held out of the fanout repair, 3 cells resized (setup +0.237 ns in the round's timing), 20 hold buffers, 430 nets routed again
+=================== ======== ======================================================================
+
+The partition of this pass: setup +0.181, +2.350 and +3.174 ns (slow, typical, fast), hold +0.109 ns (slow) and +0.014 ns (fast), 47.30 mW, IR drop 0.05%, coverage 99.4% of lines and 98.0% of branches, mutants 93.3% (control 85%).
+The stricter antenna deck on its GDS after the second round (``klayout -b -r`` on the copy, one core) gives one place, (800, 1460) and (800, 1462) at 200.03, within the 220 that may stand.
+
+The second round's extraction of the first round's layout gives setup +0.263 ns, hold +0.018 ns and 16 slew misses, which that round repairs.
+The run was stopped during the second round, to end the working window, and its stamps let it resume there; the top's sign-off run, the hand-off and the project's checks on its final layouts have not run.
+
+Correlation at global route, with ``scripts/correlation.tcl`` run by hand on this pass (fit, reference and compare, 3 threads), against the first round's layout in the second round's extraction: 97.1% of the 1,000 worst setup endpoints within 0.35 ns of that layout alone (median -0.017 ns), 245 of them on paths that the round changed (its hold buffers and resized cells), and 97.7% against the routed layout.
+The reference step's own check against sign-off's timing of the same layout failed, since no sign-off timing run of that layout exists; its slacks come from the same extraction that the ECO round read.
+The fit step wrote its table outside the clone; the committed table was left as it is.
+

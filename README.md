@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.0: one `make signoff` built both levels from an empty build folder and passed every step. Both levels sign off (SIGNOFF PASS: partition 29 checks, top 30, and both pass sign-off's release bars) with flat timing across both levels, and both meet the two flow results that the check of each applies. Two items stay open, listed under Release 1.0 below: the stricter antenna deck marks one place in the partition at 266.40 against the 220 that may stand, and the top's correlation at global route is 91.0% when read against its final layout alone.**
+**Release 1.0: one `make signoff` built both levels from an empty build folder and passed every step. Both levels sign off (SIGNOFF PASS: partition 29 checks, top 30, and both pass sign-off's release bars) with flat timing across both levels, and both meet the two flow results that the check of each applies. Two items stay open, listed under Release 1.0 below: the stricter antenna deck marks one place in the partition at 266.40 against the 220 that may stand, and the top's correlation at global route is 91.0% when read against its final layout alone. The flow changes after the release (After release 1.0, below) address both, but the build that carries them has not been through the top's sign-off yet.**
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
@@ -36,8 +36,25 @@ A `make signoff` from a checkout of 950a5e3 into an empty folder, in one invocat
 Release runs (`signoff run --release`, `runs/release-checks.rst`) on the same layouts: SIGNOFF PASS at both levels, the partition with 29 checks and the top with 30 (`lock` is not applicable in a clone without the locked limits beside it, as in CI).
 
 Open at the release, each in `signoff/pending` with its figure:
-- antenna, stricter deck: the kit's deck and sign-off's `antenna` pass both levels, but the stricter copy of the deck from sign-off's notes on closing marks the partition's fragment buffer address inputs at 266.40 (in each of the four partitions), over the 220 that may stand. The top's own places reach 202.35. The partition's first ECO round now puts memory diodes in (commit 69f8666, after the release). Run "partition with memory diodes" took the release's partition again from that round: the stricter deck then gives one place, at 200.03, within 220. Its Liberty differs from the release's views, so the top must be built again from its floorplan on it, which has not been run.
+- antenna, stricter deck: the kit's deck and sign-off's `antenna` pass both levels, but the stricter copy of the deck from sign-off's notes on closing marks the partition's fragment buffer address inputs at 266.40 (in each of the four partitions), over the 220 that may stand. The top's own places reach 202.35. The partition's first ECO round now puts memory diodes in (commit 69f8666, after the release). Run "partition with memory diodes" took the release's partition again from that round: the stricter deck then gives one place, at 200.03, within 220. Its Liberty differs from the release's views, so the top must be built again from its floorplan on it, which make signoff's fourth pass (After release 1.0) has begun.
 - correlation, the top's reading against its final layout alone: 91.0%. The check's reference, the final layout or the routed one where an ECO round changed the path, gives 97.3%; 112 of the 1,000 endpoints lie on such paths.
+
+## After release 1.0
+
+Release 1.0 stays the signed-off build; these changes to the flow came after it, and no build that carries all of them has passed sign-off yet (run record "Top on the partition with memory diodes").
+
+- The partition's first ECO round puts a diode beside each memory input on a net over 200 um (commit 69f8666). Run "partition with memory diodes, whole" (that partition, built from the release's routed layout): SIGNOFF PASS, 28 checks, setup +0.185 ns, hold +0.014 ns; the stricter antenna deck gives one place, at 200.03.
+- The top built on that partition ("make signoff, third pass") stopped in its placement stage at -1.639 ns against its margin of 0.54 ns. Its views differ from the release's by 50 ps at most in any arc, yet the top's global placement came out at -19.72 ns (release +0.156 ns): the merger's lane-select chains were strung along the strip. The top now reweights the critical nets six times in global placement, not twice (commit 9a9ea4a); trials from the same floorplan gave +0.338 ns after detailed placement on the new views and +0.730 ns on the release's.
+- The ECO rounds no longer buffer nets that are over the fanout limit only by their antenna diodes (commit 4b15e49), which sign-off does not count. On the release's top, those buffers put 63 of the 90 endpoints outside correlation's 0.35 ns against the final layout alone; a first round without them gave 97.9% against its own layout (91.0% before).
+- `make signoff` runs the partition's sign-off run beside the top's flow (commits 0ca4934 and 18b0935), which by the release run's step times takes about an hour off its length (3,495 s).
+
+Run "make signoff, fourth pass" builds the flow of commit 18b0935 (same record, section "make signoff, fourth pass"). It was stopped in the top's second ECO round, to end this working window; its stamps let it resume there. So far:
+
+- partition, first ECO round onwards: 6 nets held out of the fanout repair; after the second round setup +0.181 ns, hold +0.014 ns (fast); its sign-off run, beside the top's flow, SIGNOFF PASS with 29 checks (`record` within its bars of release 1.0's figures); the stricter antenna deck gives one place, at 200.03, within 220;
+- top: global placement +0.450 ns, and each stage keeps its margin (placement +0.546 ns against 0.54, clock tree +0.281 against 0.27, global route +0.357 against 0.35); detailed route 0 violations in 4,391 s;
+- top, first ECO round: routed +0.065 ns and hold -0.061 ns in sign-off's extraction, 18 nets held out of the fanout repair, 187 memory diodes; after it, in sign-off's extraction, setup +0.263 ns and hold +0.018 ns with 16 slew misses, which the second round had begun to repair when it was stopped. Correlation at global route against that round's layout alone, in sign-off's extraction (`scripts/correlation.tcl`, run by hand): 97.1% of the 1,000 worst setup endpoints within 0.35 ns (91.0% on release 1.0's final layout), 97.7% against the routed layout.
+
+The top's sign-off run, the hand-off and the project's checks on its final layouts have not run on this pass, so the design at this commit is not signed off; release 1.0 is.
 
 ## Targets and results
 
