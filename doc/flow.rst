@@ -71,7 +71,7 @@ The partition is closed in two ECO rounds and the top in three, because the flow
 Each round runs ``signoff run --only parasitics`` on the database of the round before, into ``build/signoff/LEVEL.VARIANT``, and then ``flow/lib/eco.tcl`` on it with those parasitics at the slow and fast corners.
 The round repairs slew and capacitance, buffers at their drivers the nets that the repair leaves over their limits, repairs setup with a margin of 0.15 ns and hold with 0.03 ns, strips the wires of every net it changed and routes them again.
 The weakest buffers (``sg13g2_buf_1``, ``sg13g2_buf_2``) stay out of every repair of a round, and the delay cells out of all but hold repair, since the slew repair otherwise takes a delay cell as its smallest buffer.
-A net that is over the fanout limit of 8 (``ECO_MAX_FANOUT``) only by the antenna diodes on it stays out of the slew, capacitance and fanout repair, since sign-off counts fanout without diodes: the router's antenna repair put 13 of the top's nets over the limit on make signoff's second pass, and the fanout buffers that the repair gave them took 0.32 ns from merger lane paths after global route.
+A net that is over the fanout limit of 8 (``ECO_MAX_FANOUT``) only by the antenna diodes on it stays out of ``repair_design`` (slew, capacitance and fanout), since sign-off counts fanout without diodes; a slew or capacitance miss left on it still gets the limit buffers that follow: the router's antenna repair put 13 of the top's nets over the limit on make signoff's second pass, and the fanout buffers that the repair gave them took 0.32 ns from merger lane paths after global route.
 It writes the variants ``eco``, ``eco2`` and, in the top, ``eco3``, each with a ``6_final.odb`` and GDS.
 A round times its new wires without parasitics, so its closing figures are optimistic, and the next round's extraction, or sign-off's after the last round, gives the real ones.
 

@@ -34,7 +34,7 @@ detailed placement          +0.078 ns      -4.94 ns
 
 Both placements took the same first steps (timing-driven repair inserted 7,812 buffers in each) and parted from the second of the placer's two timing reweights, at overflows 0.63 and 0.19, which the third pass reached at iteration 1,430 against 1,001 (HPWL 3.35e9 against 3.14e9 database units).
 The worst path after detailed placement runs from ``u_merger.word_channel[2]`` to a merger lane register at 14.46 ns, through 35 wire buffers.
-The merger's lane-select chain, whose gates each read the outputs of another partition, lies strung along the strip: ``_39445_`` at x = 2,078 um between neighbours at 3,110 to 3,487 um, where release 1.0 placed the same gates within 60 um of x = 3,050 um.
+The gates of the merger's lane-select chain on that path lie strung along the strip (their inputs were not traced further): ``_39445_`` at x = 2,078 um between neighbours at 3,110 to 3,487 um, where release 1.0 placed the same gates within 60 um of x = 3,050 um.
 The merger's cells spread over x = 2,023 to 4,008 um (5th to 95th percentile) against 2,032 to 3,683 um.
 
 Six reweights
