@@ -296,20 +296,21 @@ top       0.54 ns    0.27 ns    0.35 ns
 Both tables, and both RC tables, come from the fit that spreads the placement RC over Steiner lengths.
 The partition's were fitted and measured on its build in run "make signoff, first pass", whose global route read 99.2% of its 1,000 worst endpoints within 0.35 ns of the final layout; the top's on the build "top with split clock gates", the last routed top, where the refitted table reads 96.4% (94.6% with the table it was built with).
 Neither level had been built with its table when it was committed.
-``make signoff``'s second pass, the build of release 1.0, is the requirements' test of the flow: both levels built from an empty build folder with this library and their own files only, signed off, and measured with the tables they were built with (``runs/make-signoff.rst``).
+``make signoff``'s second pass, the build of release 1.0, was the first whole test of the flow: both levels built from an empty build folder with this library and their own files only, signed off, and measured with the tables they were built with (``runs/make-signoff.rst``).
+Its fourth pass, the build of release 1.1, carries the memory diodes, the diode fanout hold and the six reweights; it kept the third pass's stages where their inputs had not changed (run record "Top on the partition with memory diodes").
 
 ========= ================================= ========= ======================== ====================
 level     within 0.35 ns at global route    median    stage slack              drift asks
 ========= ================================= ========= ======================== ====================
-partition 99.9% (final alone)               -0.026 ns +0.923, +0.817, +0.300   0.67, 0.43, 0.08 ns
-top       97.3% (final, or routed where an  -0.007 ns +0.554, +0.271, +0.351   0.53, 0.24, 0.29 ns
-          ECO round changed the path);
-          91.0% against the final alone
+partition 100.0% (final alone)              -0.052 ns +0.923, +0.817, +0.300   0.67, 0.43, 0.08 ns
+top       97.1% (final alone); 97.3% (final -0.017 ns +0.546, +0.281, +0.357   0.53, 0.23, 0.31 ns
+          or routed where an ECO round
+          changed the path)
 ========= ================================= ========= ======================== ====================
 
-The 5th to 95th percentile of the global-route drift is -0.181 to +0.121 ns in the partition and -0.259 to +0.290 ns in the top, and at placement and the clock tree the partition's 95th percentiles are +0.669 and +0.420 ns, the top's +0.521 and +0.239 ns.
-Both levels keep, at every stage, the margin that their drift asks, and both meet the check's 95% at global route.
-The top's 91.0% against its final layout alone misses 95%: 112 of its 1,000 endpoints lie on paths that the ECO rounds changed, mostly for the better.
+The 5th to 95th percentile of the global-route drift against the final layout alone is -0.189 to +0.079 ns in the partition and -0.287 to +0.298 ns in the top, and at placement and the clock tree, against the stage-margin step's reference (the final layout, or the routed one where an ECO round changed the path), the partition's 95th percentiles are +0.669 and +0.420 ns, the top's +0.524 and +0.223 ns.
+Both levels keep, at every stage, the margin that their drift asks, and both meet 95% at global route against the final layout alone.
+On release 1.0 the top read 91.0% against its final layout alone, since its first ECO round buffered the nets that only antenna diodes put over the fanout limit.
 
 ``make signoff`` ends with ``correlation`` and ``stage-margins`` too, but with ``TABLES_OUT`` set to ``build/tables``: the fit and the measured margins go there, the comparison uses the committed RC table that the build used, and each refitted table is compared with the committed one and printed where it differs.
 The committed tables change only when you run ``make correlation`` or ``make stage-margins`` yourself, and a changed table starts the level again from the floorplan at the next ``make``.

@@ -71,6 +71,9 @@ top placement with six reweights    ponagg          placement      +0.338     0 
 top ECO without diode fanout repair ponagg          GDS            +0.242     \-         +0.031    0          \-    first round only; correlation 97.9% on it
 make signoff, fourth pass           ponagg_channel  GDS            +0.181     0          +0.014    0          0     SIGNOFF PASS, 29 pass, beside the top's flow
 make signoff, fourth pass           ponagg          GDS            +0.263     \-         +0.018    0          \-    after ECO round 1; correlation 97.1%; stopped
+make signoff, fourth pass, resumed  ponagg          GDS            +0.262     0          +0.033    0          0     SIGNOFF PASS, 30 pass; every step passes
+partition, fourth pass, release     ponagg_channel  GDS            +0.181     0          +0.014    0          0     --release: SIGNOFF PASS, 29 pass
+top, fourth pass, release           ponagg          GDS            +0.262     0          +0.033    0          0     --release: SIGNOFF PASS, 30 pass
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

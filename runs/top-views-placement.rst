@@ -93,15 +93,88 @@ top-grt             736      +0.357 ns against 0.35 ns
 top-route           4,391    0 violations
 top-final           540      the flow's own report: setup +0.458 ns, hold -0.087 ns
 top-eco1            1,851    routed layout in sign-off's extraction: setup +0.065 ns, hold -0.061 ns, 8 slew misses; 187 memory diodes, 18 nets held out of the fanout repair, 3 cells resized (setup +0.237 ns in the round's timing), 20 hold buffers, 430 nets routed again
+top-eco2            1,434    first round's layout in sign-off's extraction: setup +0.263 ns, hold +0.018 ns, 16 slew misses; 18 nets held out, scan outputs and ``test_mode`` buffered, 49 nets routed again
+top-eco3            1,518    second round's layout: setup +0.263 ns, hold +0.033 ns, 8 slew misses; 83 nets routed again
 =================== ======== ======================================================================
 
 The partition of this pass: setup +0.181, +2.350 and +3.174 ns (slow, typical, fast), hold +0.109 ns (slow) and +0.014 ns (fast), 47.30 mW, IR drop 0.05%, coverage 99.4% of lines and 98.0% of branches, mutants 93.3% (control 85%).
 The stricter antenna deck on its GDS after the second round (``klayout -b -r`` on the copy, one core) gives one place, (800, 1460) and (800, 1462) at 200.03, within the 220 that may stand.
 
-The second round's extraction of the first round's layout gives setup +0.263 ns, hold +0.018 ns and 16 slew misses, which that round repairs.
-The run was stopped during the second round, to end the working window, and its stamps let it resume there; the top's sign-off run, the hand-off and the project's checks on its final layouts have not run.
-
 Correlation at global route, with ``scripts/correlation.tcl`` run by hand on this pass (fit, reference and compare, 3 threads), against the first round's layout in the second round's extraction: 97.1% of the 1,000 worst setup endpoints within 0.35 ns of that layout alone (median -0.017 ns), 245 of them on paths that the round changed (its hold buffers and resized cells), and 97.7% against the routed layout.
 The reference step's own check against sign-off's timing of the same layout failed, since no sign-off timing run of that layout exists; its slacks come from the same extraction that the ECO round read.
 The fit step wrote its table outside the clone; the committed table was left as it is.
+The correlation step of the resumed ``make signoff``, on the final layout after the third round, gives the same 97.1% (below).
 
+The run was first stopped during the top's second round, to end a working window, and ``make signoff NUM_CORES=11 JOBS=11`` was started again in the same clone, brought to commit 00f1858 (records only since 18b0935).
+Its stamps resumed it at ``top-eco2``; every stage before it stood.
+The partition's sign-off run ran again beside the top's rounds, since ``make signoff`` runs it each time.
+That invocation printed ``signoff: every step passed``. Its steps after the top's rounds, from ``build/signoff_times.csv``:
+
+=================== ======== ======================================================================
+step                seconds  result
+=================== ======== ======================================================================
+signoff-channel     4,764    beside the top's rounds, 4 threads: SIGNOFF PASS, 29 checks, ``record`` within its bars of release 1.0's figures
+signoff-top         4,075    SIGNOFF PASS, 30 checks, ``record`` within its bars of release 1.0's figures
+handoff             294      12 files a level, commit 00f1858 in each manifest
+channel-check       77       pass
+check-floorplan     6        pass
+top-check           110      pass
+top-check-floorplan 12       pass
+feed-points         3        pass
+four-state-final    141      every control output known 196 cycles after reset, at both levels
+scan-shift          288      4 partition chains and 21 top chains flushed
+flat-timing         384      slow: setup +0.181 ns, hold +0.132 ns; fast: setup +2.646 ns, hold +0.032 ns
+clock-tree          547      flat insertion 4.729 ns and register skew 0.536 ns (slow), 1.917 ns and 0.216 ns (fast)
+correlation         405      at global route, partition 100.0% and top 97.1% within 0.35 ns against the final layout alone
+stage-margins       503      every stage of both levels keeps the margin its drift asks
+topmetal2           6        0 TM2.bR violations, widest TopMetal2 line 4 um
+=================== ======== ======================================================================
+
+The signoff-top step waited for the partition's run to end (``make signoff`` starts it only then), so the invocation took 3 h 15 min, of which 30 min were that wait.
+
+Sign-off's figures of the top: setup +0.262, +1.911 and +2.675 ns (slow, typical, fast), hold +0.132 ns (slow) and +0.033 ns (fast), 0 slew, capacitance and fanout misses (worst slew a release window memory's ``A_DIN[41]`` at 0.526 ns against 0.595 ns), clock slew 78.0 ps, 240.32 mW, IR drop 0.53% (6.41 mV), coverage 99.2% of lines and 98.0% of branches, mutants 90% (control 90%).
+
+Correlation: against the final layout alone, the partition has 100.0% of its 1,000 worst setup endpoints within 0.35 ns at global route (median -0.052 ns) and the top 97.1% (median -0.017 ns; 245 endpoints on paths the ECO rounds changed).
+Against the check's reference (the final layout, or the routed one where an ECO round changed the path) the top has 97.3%, and against the routed layout 97.7%.
+Release 1.0's top had 91.0% against its final layout alone.
+
+Stage margins (the step's own refit, under ``build/tables``): the drift asks 0.67, 0.43 and 0.08 ns of the partition (placement, clock tree, global route), which was built to the committed 0.81, 0.74 and 0.21 ns and holds +0.923, +0.817 and +0.300 ns; it asks 0.53, 0.23 and 0.31 ns of the top, built to 0.54, 0.27 and 0.35 ns and holding +0.546, +0.281 and +0.357 ns.
+The committed tables stay as they are, as the flow read them.
+
+Release runs and the stricter antenna deck
+------------------------------------------
+
+Runs "partition, fourth pass, release" and "top, fourth pass, release" are ``signoff run --release`` on the layouts of that pass, each into its own folder (partition 3 threads, top 5 threads):
+
+.. code-block:: text
+
+   SIGNOFF PASS ponagg_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ponagg: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both run DRC on the kit's main rules, as the release bars ask over 10,000 cells, and ``lock`` is not applicable in a clone without the locked limits beside it.
+A first top release run, started while the partition's sign-off run of the same invocation was still running, failed ``levels`` alone ("no run of its own has judged this GDS"), passing its other 29 checks; ``signoff run --only levels`` then passed on the same files, and the top's release run was repeated once the partition's run had ended.
+
+The stricter antenna deck (``klayout -b -r`` on the copy, one core, 73 min) on the top's GDS after its third round, which holds the four partitions, marks four places, each as a pair of markers on Metal3 or Metal4 up to TopMetal2: (2015, 1679) at 201.97, (179, 1628) at 201.03, (2045, 2070) at 200.50 and (3436, 1620) at 200.41, all within the 220 that may stand (release 1.0: 266.40).
+The same deck on the first round's GDS gave the same four places and ratios.
+Their nets were not traced; the partition's own place at 200.03 is not among them.
+
+make signoff from an empty folder
+---------------------------------
+
+Run "make signoff from an empty folder" is ``make signoff`` in a clean clone of commit 00f1858 with an empty build folder, the flow of release 1.1.
+It ran with ``NUM_CORES=4 JOBS=4`` beside the fourth pass, and was stopped in the partition's second ECO round and started again with ``NUM_CORES=9 JOBS=9`` once the fourth pass had ended; the thread count is a run setting, so the stamps kept every stage that had passed.
+
+=================== ======== ========
+stage               seconds  threads
+=================== ======== ========
+channel-synth       65       4
+channel-floorplan   58       4
+channel-place       773      4
+channel-cts         252      4
+channel-grt         701      4
+channel-route       6,502    4
+channel-final       423      4
+channel-eco1        2,469    4
+=================== ======== ========
+
+It has not ended; its stamps let it resume at the first stage that had not passed.
