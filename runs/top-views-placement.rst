@@ -164,17 +164,26 @@ make signoff from an empty folder
 Run "make signoff from an empty folder" is ``make signoff`` in a clean clone of commit 00f1858 with an empty build folder, the flow of release 1.1.
 It ran with ``NUM_CORES=4 JOBS=4`` beside the fourth pass, and was stopped in the partition's second ECO round and started again with ``NUM_CORES=9 JOBS=9`` once the fourth pass had ended; the thread count is a run setting, so the stamps kept every stage that had passed.
 
-=================== ======== ========
-stage               seconds  threads
-=================== ======== ========
+=================== ======== ======= ==============================================================
+stage               seconds  threads result
+=================== ======== ======= ==============================================================
 channel-synth       65       4
 channel-floorplan   58       4
-channel-place       773      4
-channel-cts         252      4
-channel-grt         701      4
-channel-route       6,502    4
+channel-place       773      4       +0.923 ns against its margin of 0.81 ns
+channel-cts         252      4       +0.819 ns against 0.74 ns
+channel-grt         701      4       +0.300 ns against 0.21 ns
+channel-route       6,502    4       0 violations
 channel-final       423      4
-channel-eco1        2,469    4
-=================== ======== ========
+channel-eco1        2,469    4       routed +0.218 ns, hold +0.009 ns, 9 slew misses; 6 nets held out, 263 routed again
+channel-eco2        995      9       routed +0.181 ns, hold +0.040 ns, 0 slew misses; nothing routed again
+channel-views       240      9
+top-synth           96       9
+top-floorplan       73       9
+top-place           2,371    9       margin hold: +0.515, then +0.546 ns against 0.54 ns
+top-cts             397      9       +0.258, then +0.281 ns against 0.27 ns
+top-grt             576      9       +0.357 ns against 0.35 ns
+=================== ======== ======= ==============================================================
 
-It has not ended; its stamps let it resume at the first stage that had not passed.
+Each figure equals that of the fourth pass, whose partition was routed on 10 threads and whose top was placed and routed globally on 11.
+The run was stopped at the start of the top's detailed route, which could not have ended in the working window; its stamps let it resume there.
+The stage times ran beside the fourth pass's last steps and its release and record runs, on a loaded machine.
