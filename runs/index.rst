@@ -74,6 +74,8 @@ make signoff, fourth pass           ponagg          GDS            +0.263     \-
 make signoff, fourth pass, resumed  ponagg          GDS            +0.262     0          +0.033    0          0     SIGNOFF PASS, 30 pass; every step passes
 partition, fourth pass, release     ponagg_channel  GDS            +0.181     0          +0.014    0          0     --release: SIGNOFF PASS, 29 pass
 top, fourth pass, release           ponagg          GDS            +0.262     0          +0.033    0          0     --release: SIGNOFF PASS, 30 pass
+partition, fourth pass, record      ponagg_channel  GDS            +0.181     0          +0.014    0          0     SIGNOFF PASS, 28 pass (record written)
+top, fourth pass, record            ponagg          GDS            +0.262     0          +0.033    0          0     SIGNOFF PASS, 29 pass (record written)
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

@@ -154,6 +154,15 @@ Runs "partition, fourth pass, release" and "top, fourth pass, release" are ``sig
 Both run DRC on the kit's main rules, as the release bars ask over 10,000 cells, and ``lock`` is not applicable in a clone without the locked limits beside it.
 A first top release run, started while the partition's sign-off run of the same invocation was still running, failed ``levels`` alone ("no run of its own has judged this GDS"), passing its other 29 checks; ``signoff run --only levels`` then passed on the same files, and the top's release run was repeated once the partition's run had ended.
 
+Runs "partition, fourth pass, record" and "top, fourth pass, record" are ``signoff run --record`` on the same layouts (3 threads each, on a loaded machine, 86 and 85 min), which wrote release 1.1's figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS ponagg_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ponagg: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Their figures equal those of make's sign-off runs, apart from the mutants, which are drawn anew in each run: the partition caught 96.7% of its draw (control 85%) and the top 93.3% (control 90%).
+
 The stricter antenna deck (``klayout -b -r`` on the copy, one core, 73 min) on the top's GDS after its third round, which holds the four partitions, marks four places, each as a pair of markers on Metal3 or Metal4 up to TopMetal2: (2015, 1679) at 201.97, (179, 1628) at 201.03, (2045, 2070) at 200.50 and (3436, 1620) at 200.41, all within the 220 that may stand (release 1.0: 266.40).
 The same deck on the first round's GDS gave the same four places and ratios.
 Their nets were not traced; the partition's own place at 200.03 is not among them.

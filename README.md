@@ -84,7 +84,7 @@ Earlier builds (release 1.0, and those made stage by stage) are recorded in `run
 | `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | none in sign-off | make signoff, fourth pass (signoff-channel); partition, fourth pass, release |
 | `ponagg` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | none in sign-off | make signoff, fourth pass, resumed (signoff-top); top, fourth pass, release |
 
-`record` compares each level with release 1.0's figures in `runs/signoff.csv`, within its bars; no `--record` run of release 1.1 has written them.
+`runs/signoff.csv` holds release 1.1's figures, written by `signoff run --record` on its layouts (runs "partition, fourth pass, record" and "top, fourth pass, record": SIGNOFF PASS, 28 and 29 checks, `record` not applicable as it writes); `record` in the fourth pass's own runs compared with release 1.0's figures and was within its bars.
 A `make signoff` of commit 00f1858 from an empty build folder (run "make signoff from an empty folder", same run record) built the partition through its views and the top through global route, each stage with the same figures as the fourth pass, and was stopped at the start of the top's detailed route; its stamps let it resume there. Until it ends, the release build rests on stages that earlier builds made and the content stamps kept (`signoff/pending`, row make_signoff).
 
 The top's DRC runs the kit's main rules. A run of its extra rules on an earlier top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
