@@ -165,7 +165,20 @@ Their figures equal those of make's sign-off runs, apart from the mutants, which
 
 The stricter antenna deck (``klayout -b -r`` on the copy, one core, 73 min) on the top's GDS after its third round, which holds the four partitions, marks four places, each as a pair of markers on Metal3 or Metal4 up to TopMetal2: (2015, 1679) at 201.97, (179, 1628) at 201.03, (2045, 2070) at 200.50 and (3436, 1620) at 200.41, all within the 220 that may stand (release 1.0: 266.40).
 The same deck on the first round's GDS gave the same four places and ratios.
-Their nets were not traced; the partition's own place at 200.03 is not among them.
+The four places were traced on the third round's database (``openroad`` reading ``6_final.odb``, the cells at each marker and their input nets' routed lengths from ``6_final.def``):
+
+====================== =============================================== ======================================================================
+place                  gate                                            net
+====================== =============================================== ======================================================================
+(2015, 1679), 201.97   SCD of ``u_reorder.fifo[0][48]``                scan data from ``u_reorder.fifo[3][35]``, 404 um, 384 um on Metal3
+(179, 1628), 201.03    A of ``input6076`` (``sg13g2_buf_1``)           input port ``apb_paddr[9]``, 186 um, 178 um on Metal3
+(2045, 2070), 200.50   SCD of ``u_merger.egress_tdata[6]``             scan data from repair buffer ``wire53702``, 1,163 um, 806 um on Metal5
+(3436, 1620), 200.41   SCD of ``g_channel[3].u_ports.desc_data_q[7]``  scan data from ``g_channel[2].u_ports.read_data_q[51]``, 376 um
+====================== =============================================== ======================================================================
+
+Three are scan data inputs on long stitches, driven by ``sg13g2_sdfrbpq_2``, ``sg13g2_buf_8`` and ``sg13g2_sdfrbpq_1`` in the order of the table; the stricter deck counts a driver's diffusion only at the metal levels that join it to the gate, and the levels marked (from Metal3 or Metal4) suggest that each gate reaches its driver only through a higher metal, which was not checked shape by shape. The fourth is a die input, which has no driver in the GDS and which a pad's diodes guard in a chip.
+The partition's own place at 200.03 lies at the delay cell ``hold19366`` on its input port ``cfg_req_data[1]`` (104 um on Metal4 from the pin): alone, the partition's port has no driver, while in the top that net continues to the top's driver and the diode the top's first round puts beside each partition input, so the place does not appear in the top's GDS.
+None of the five was mended, since each is within the 220 that may stand.
 
 make signoff from an empty folder
 ---------------------------------
