@@ -76,6 +76,8 @@ partition, fourth pass, release     ponagg_channel  GDS            +0.181     0 
 top, fourth pass, release           ponagg          GDS            +0.262     0          +0.033    0          0     --release: SIGNOFF PASS, 30 pass
 partition, fourth pass, record      ponagg_channel  GDS            +0.181     0          +0.014    0          0     SIGNOFF PASS, 28 pass (record written)
 top, fourth pass, record            ponagg          GDS            +0.262     0          +0.033    0          0     SIGNOFF PASS, 29 pass (record written)
+make signoff from an empty folder   ponagg_channel  GDS            +0.181     0          +0.014    0          0     SIGNOFF PASS, 29 pass, beside the top's flow
+make signoff from an empty folder   ponagg          GDS            +0.262     0          +0.033    0          0     SIGNOFF PASS, 30 pass; every step passes
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

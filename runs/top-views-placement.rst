@@ -183,8 +183,9 @@ None of the five was mended, since each is within the 220 that may stand.
 make signoff from an empty folder
 ---------------------------------
 
-Run "make signoff from an empty folder" is ``make signoff`` in a clean clone of commit 00f1858 with an empty build folder, the flow of release 1.1.
-It ran with ``NUM_CORES=4 JOBS=4`` beside the fourth pass, and was stopped in the partition's second ECO round and started again with ``NUM_CORES=9 JOBS=9`` once the fourth pass had ended; the thread count is a run setting, so the stamps kept every stage that had passed.
+Run "make signoff from an empty folder" is ``make signoff`` in a clean clone of commit 00f1858 with an empty build folder, the flow of release 1.1; no stage was taken from another build.
+It took three invocations: ``NUM_CORES=4 JOBS=4`` beside the fourth pass, stopped in the partition's second ECO round; ``NUM_CORES=9 JOBS=9`` once the fourth pass had ended, stopped at the start of the top's detailed route; and ``NUM_CORES=11 JOBS=11``, after the clone was brought to commit a964138, which changes records only.
+The thread count is a run setting, so the content stamps kept every stage that had passed, and the last invocation began at the top's detailed route (its first lines name it) and printed ``signoff: every step passed``.
 
 =================== ======== ======= ==============================================================
 stage               seconds  threads result
@@ -204,8 +205,30 @@ top-floorplan       73       9
 top-place           2,371    9       margin hold: +0.515, then +0.546 ns against 0.54 ns
 top-cts             397      9       +0.258, then +0.281 ns against 0.27 ns
 top-grt             576      9       +0.357 ns against 0.35 ns
+top-route           2,628    11      0 violations; wire length per layer equal to the fourth pass's
+top-final           301      11
+top-eco1            1,007    11      routed +0.065 ns, hold -0.061 ns, 8 slew misses; 18 nets held out, 430 routed again
+top-eco2            754      11      routed +0.263 ns, hold +0.018 ns, 16 slew misses
+top-eco3            761      11      routed +0.263 ns, hold +0.033 ns, 8 slew misses; 83 routed again
+signoff-channel     2,855    4       SIGNOFF PASS, 29 checks, beside the top's route and ECO rounds
+signoff-top         2,241    11      SIGNOFF PASS, 30 checks
+handoff             146      11      both levels' views
+channel-check       36       11      placed slack +1.175 ns
+check-floorplan     4        11      55.4% placed, 51.9% as synthesized with scan
+top-check           51       11      placed slack +0.749 ns
+top-check-floorplan 4        11      40.9% placed
+feed-points         1        11
+four-state-final    53       11      every control output known 196 cycles after reset, both levels
+scan-shift          158      11      4 partition chains and 21 top chains flushed
+flat-timing         217      11      slow +0.181 / +0.132 ns, fast +2.646 / +0.032 ns (setup / hold)
+clock-tree          304      11      insertion 4.729 ns, register skew 0.536 ns (flat, slow)
+correlation         228      11      partition 100.0%, top 97.1% against the final layouts alone
+stage-margins       269      11      every stage of both levels keeps the margin its drift asks
+topmetal2           5        11      pass
 =================== ======== ======= ==============================================================
 
-Each figure equals that of the fourth pass, whose partition was routed on 10 threads and whose top was placed and routed globally on 11.
-The run was stopped at the start of the top's detailed route, which could not have ended in the working window; its stamps let it resume there.
-The stage times ran beside the fourth pass's last steps and its release and record runs, on a loaded machine.
+The stages add up to 25,159 s of wall time (6 h 59 min) on the critical path, the partition's sign-off run beside it; the first invocation ran beside the fourth pass's last steps and its release and record runs, on a loaded machine.
+Every figure equals the fourth pass's, at every stage and in both sign-off runs, apart from the mutants, which are drawn anew in each run: the partition caught 96.7% of its draw (control 85%), the top 93.3% (control 90%).
+The partition's and the top's sign-off reports list the same input hashes as the fourth pass's for every file but the GDS files, and ``record`` finds each level within its bars of release 1.1's figures in ``runs/signoff.csv``, every figure the same but the partition's power (47.298 against 47.297 mW) and cell area (7.1533e+05 against 7.1532e+05 um2), which differ in the last digit printed.
+KLayout's ``strmcmp`` finds each level's final GDS equal in content to the fourth pass's (exit status 0; on the top's second and third rounds of this build it lists 4,894 lines of differences and exits 1), so the layout pictures and the stricter antenna deck's figures of the fourth pass hold for this build; the files' hashes differ outside the layout, as GDS records carry the dates they were written.
+The stage-margin refit asks 0.67, 0.43 and 0.08 ns of the partition and 0.53, 0.23 and 0.31 ns of the top, as for the fourth pass.
