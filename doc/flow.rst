@@ -297,7 +297,8 @@ Both tables, and both RC tables, come from the fit that spreads the placement RC
 The partition's were fitted and measured on its build in run "make signoff, first pass", whose global route read 99.2% of its 1,000 worst endpoints within 0.35 ns of the final layout; the top's on the build "top with split clock gates", the last routed top, where the refitted table reads 96.4% (94.6% with the table it was built with).
 Neither level had been built with its table when it was committed.
 ``make signoff``'s second pass, the build of release 1.0, was the first whole test of the flow: both levels built from an empty build folder with this library and their own files only, signed off, and measured with the tables they were built with (``runs/make-signoff.rst``).
-Its fourth pass, the build of release 1.1, carries the memory diodes, the diode fanout hold and the six reweights; it kept the third pass's stages where their inputs had not changed (run record "Top on the partition with memory diodes").
+Its fourth pass carries the memory diodes, the diode fanout hold and the six reweights; it kept the third pass's stages where their inputs had not changed (run record "Top on the partition with memory diodes").
+Release 1.1 is the same flow built again from an empty build folder (run "make signoff from an empty folder", same record), which gave the fourth pass's figures at every stage; the table below holds for both.
 
 ========= ================================= ========= ======================== ====================
 level     within 0.35 ns at global route    median    stage slack              drift asks

@@ -75,16 +75,16 @@ Build the chip's tree so that the branch to the block's pin leads the branches t
 ================================================ ===================== ===================== =====================
 figure                                           slow                  typical               fast
 ================================================ ===================== ===================== =====================
-registers of both levels, flat                   4.342 to 4.748 ns     \-                    1.753 to 1.938 ns
-mean of those registers, flat                    4.555 ns              \-                    1.854 ns
-register skew, flat                              0.406 ns              \-                    0.185 ns
-SRAM clock pins, flat                            3.801 to 4.695 ns     \-                    1.532 to 1.927 ns
-mean of the top's registers (budget reference)   4.527 ns              2.789 ns              1.848 ns
-``apb_clk``, mean of the top's APB registers     0.496 ns              0.305 ns              0.200 ns
+registers of both levels, flat                   4.193 to 4.729 ns     \-                    1.702 to 1.917 ns
+mean of those registers, flat                    4.555 ns              \-                    1.849 ns
+register skew, flat                              0.536 ns              \-                    0.216 ns
+SRAM clock pins, flat                            3.838 to 4.603 ns     \-                    1.539 to 1.890 ns
+mean of the top's registers (budget reference)   4.462 ns              2.749 ns              1.821 ns
+``apb_clk``, mean of the top's APB registers     0.505 ns              0.310 ns              0.202 ns
 ================================================ ===================== ===================== =====================
 
-The flat figures are from ``scripts/timing_checks.sh clock-tree`` on the layouts of release 1.0 (make signoff's ``clock-tree`` step, in sign-off's extraction), and the two budget-reference rows are the means that sign-off's ``clocks`` check gives in the top's whole run on the same layout (run "top, second pass").
-The top's registers on ports lie within 0.131 ns of their mean at the slow corner.
+The flat figures are from ``scripts/timing_checks.sh clock-tree`` on the layouts of release 1.1 (the ``clock-tree`` step of run "make signoff from an empty folder", in sign-off's extraction), and the two budget-reference rows are the means that sign-off's ``clocks`` check gives in the top's whole run on the same layout (that run's ``signoff-top``).
+The top's registers on ports lie within 0.140 ns of their mean at the slow corner.
 
 In mode ``shift`` you drive both clock pins at 25 MHz (40 ns) from the test controller.
 
@@ -167,9 +167,9 @@ Any drop in the chip's grid up to the strap ends comes on top of this, so budget
 =========== ======================== =============================== ===================================
 level       static drop              power                           run
 =========== ======================== =============================== ===================================
-top         0.53% (6.41 mV), worst   240.2 mW on the workload test,  top, second pass
+top         0.53% (6.41 mV), worst   240.3 mW on the workload test,  make signoff from an empty folder
             inside ``u_channel2``    typical corner
-partition   0.05% (0.61 mV)          47.3 mW                         partition, second pass, buffered
+partition   0.05% (0.61 mV)          47.3 mW                         make signoff from an empty folder
 =========== ======================== =============================== ===================================
 
 Keep-outs

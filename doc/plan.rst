@@ -266,15 +266,15 @@ both        25 MHz    40 ns     scan shift, each clock from its own port, in mod
 
 The top builds a balanced H-tree from the clock pin at the centre of the north edge to the four partition clock pins at the centres of the partitions' north edges.
 The pins stand at x = 519.84, 1,560.48, 2,601.12 and 3,641.76 um, so the tree runs about 408 um south from the clock pin, 1,040.64 um to either side, and 520.32 um to either side again, and every leaf sees the same wire length, about 1.97 mm.
-The release's layouts measure this share at about 2.1 ns at the slow corner: a partition's registers arrive 4.51 to 4.62 ns after the block's clock pin on average, flat (run "make signoff, second pass"), and 2.46 ns after the partition's own pin in its sign-off.
+Release 1.1's layouts measure this share at 2.10 to 2.15 ns at the slow corner, from the block's clock pin to the four partition clock pins; a partition's registers arrive 4.55 to 4.60 ns after the block's clock pin on average, flat, and 2.47 ns after the partition's own pin in its sign-off (run "make signoff from an empty folder", ``clock-tree`` step).
 A separate branch from the root feeds the top's own registers and SRAMs, and is delayed to arrive with the partitions' registers.
 
 =================================================== ============== =========================
-share of the insertion delay                        planned        release 1.0, slow
+share of the insertion delay                        planned        release 1.1, slow
 =================================================== ============== =========================
-top, clock pin to partition clock pins              2.0 ns         about 2.1 ns
-partition, clock pin to its registers and SRAMs     3.1 ns at most 2.46 ns (registers' mean)
-total, clock pin to every register                  5.1 ns at most 4.342 to 4.748 ns
+top, clock pin to partition clock pins              2.0 ns         2.103 to 2.154 ns
+partition, clock pin to its registers and SRAMs     3.1 ns at most 2.466 ns (registers' mean)
+total, clock pin to every register                  5.1 ns at most 4.193 to 4.729 ns
 =================================================== ============== =========================
 
 Inside a partition, the tree has a ``sg13g2_buf_8`` trunk from the clock pin down the centre of band C and down both side channels, with nine taps: one for each band and side, and taps of their own for the clock gates.
@@ -493,23 +493,23 @@ These figures come from placed databases with estimated wiring, before any clock
 Release figures
 ~~~~~~~~~~~~~~~
 
-The release's layouts, both levels built by one ``make signoff`` (run "make signoff, second pass") and signed off, give these figures at the slow corner unless a column says otherwise:
+Release 1.1's layouts, both levels built by one ``make signoff`` from an empty build folder (run "make signoff from an empty folder") and signed off, give these figures at the slow corner unless a column says otherwise:
 
 ================================= ============================================== =============================================================
 figure                            partition                                      top
 ================================= ============================================== =============================================================
 synthesized cells                 26,173                                         31,688 of its own
-placed cells, utilization         34,336, 55.4% (51.9% as synthesized with scan) 44,232, 41.0% of the top's free area (1.91 mm²)
-cell area after the ECO rounds    714,901 um2                                    859,674 um2 of its own
-setup slack (slow, typical, fast) +0.202, +2.351, +3.174 ns                      +0.272, +2.078, +2.700 ns
-hold slack (slow, fast)           +0.107, +0.015 ns                              +0.167, +0.034 ns
-clock insertion at its own pin    2.46 ns (0.99 ns fast), registers' mean        4.53 ns (1.85 ns fast); flat 4.342 to 4.748 ns, skew 0.406 ns
-power (typical, bench workload)   47.3 mW                                        240.2 mW, with the partitions
+placed cells, utilization         34,336, 55.4% (51.9% as synthesized with scan) 44,122, 40.9% of the top's free area (1.91 mm²)
+cell area after the ECO rounds    715,325 um2                                    856,600 um2 of its own
+setup slack (slow, typical, fast) +0.181, +2.350, +3.174 ns                      +0.262, +1.911, +2.675 ns
+hold slack (slow, fast)           +0.109, +0.014 ns                              +0.132, +0.033 ns
+clock insertion at its own pin    2.466 ns (0.995 ns fast), registers' mean      own registers 4.462 ns (1.821 ns fast); flat 4.193 to 4.729 ns, skew 0.536 ns
+power (typical, bench workload)   47.3 mW                                        240.3 mW, with the partitions
 static IR drop                    0.05% (0.61 mV)                                0.53% (6.41 mV)
-wire length                       2.27 m                                         4.47 m of its own
+wire length                       2.27 m                                         4.48 m of its own
 ================================= ============================================== =============================================================
 
-Flat across both levels the setup slack is +0.202 ns (slow) and the hold slack +0.034 ns (fast), and the stage margins and correlation of each level are given in the flow guide.
+Flat across both levels the setup slack is +0.181 ns (slow) and the hold slack +0.032 ns (fast), and the stage margins and correlation of each level are given in the flow guide.
 
 Verification
 ------------
