@@ -78,6 +78,8 @@ partition, fourth pass, record      ponagg_channel  GDS            +0.181     0 
 top, fourth pass, record            ponagg          GDS            +0.262     0          +0.033    0          0     SIGNOFF PASS, 29 pass (record written)
 make signoff from an empty folder   ponagg_channel  GDS            +0.181     0          +0.014    0          0     SIGNOFF PASS, 29 pass, beside the top's flow
 make signoff from an empty folder   ponagg          GDS            +0.262     0          +0.033    0          0     SIGNOFF PASS, 30 pass; every step passes
+partition, empty folder, release    ponagg_channel  GDS            +0.181     0          +0.014    0          0     --release: SIGNOFF PASS, 29 pass
+top, empty folder, release          ponagg          GDS            +0.262     0          +0.033    0          0     --release: SIGNOFF PASS, 30 pass
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

@@ -177,6 +177,7 @@ place                  gate                                            net
 ====================== =============================================== ======================================================================
 
 Three are scan data inputs on long stitches, driven by ``sg13g2_sdfrbpq_2``, ``sg13g2_buf_8`` and ``sg13g2_sdfrbpq_1`` in the order of the table; the stricter deck counts a driver's diffusion only at the metal levels that join it to the gate, and the levels marked (from Metal3 or Metal4) suggest that each gate reaches its driver only through a higher metal, which was not checked shape by shape. The fourth is a die input, which has no driver in the GDS and which a pad's diodes guard in a chip.
+Traced back through its drivers, the 1,163 um stitch is the last leg of the scan path from port ``scan_in[18]`` (x = 4,157 um, east edge) through ``port_buffer_scan_in_18_55562``, ``wire53703`` (x = 3,814 um) and ``wire53702`` (x = 2,937 um) to the chain's first register at x = 2,042 um.
 The partition's own place at 200.03 lies at the delay cell ``hold19366`` on its input port ``cfg_req_data[1]`` (104 um on Metal4 from the pin): alone, the partition's port has no driver, while in the top that net continues to the top's driver and the diode the top's first round puts beside each partition input, so the place does not appear in the top's GDS.
 None of the five was mended, since each is within the 220 that may stand.
 
@@ -232,3 +233,10 @@ Every figure equals the fourth pass's, at every stage and in both sign-off runs,
 The partition's and the top's sign-off reports list the same input hashes as the fourth pass's for every file but the GDS files, and ``record`` finds each level within its bars of release 1.1's figures in ``runs/signoff.csv``, every figure the same but the partition's power (47.298 against 47.297 mW) and cell area (7.1533e+05 against 7.1532e+05 um2), which differ in the last digit printed.
 KLayout's ``strmcmp`` finds each level's final GDS equal in content to the fourth pass's (exit status 0; on the top's second and third rounds of this build it lists 4,894 lines of differences and exits 1), so the layout pictures and the stricter antenna deck's figures of the fourth pass hold for this build; the files' hashes differ outside the layout, as GDS records carry the dates they were written.
 The stage-margin refit asks 0.67, 0.43 and 0.08 ns of the partition and 0.53, 0.23 and 0.31 ns of the top, as for the fourth pass.
+
+Runs "partition, empty folder, release" and "top, empty folder, release" are ``signoff run --release`` on this build's layouts, each into its own folder, started together once the build had ended (partition 4 threads, 1,487 s to its last check; top 8 threads, 2,208 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS ponagg_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ponagg: 30 passed; not applicable: lock, frozen, rebuilt, faults

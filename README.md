@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.1: `make signoff` on the flow of commit 18b0935 built both levels and passed every step (run "make signoff, fourth pass"). Both levels sign off (SIGNOFF PASS: partition 29 checks, top 30, and both pass sign-off's release bars), with flat timing across both levels, correlation at global route of 100.0% (partition) and 97.1% (top) against the final layouts alone, every stage within its margin, and the stricter antenna deck within 220 at both levels (201.97 at most). It replaces release 1.0, whose two open items it closes. Its build was resumed from stages of earlier builds that the content stamps kept; a `make signoff` from an empty build folder in one invocation has not ended (see Status).**
+**Release 1.1: `make signoff` on a clean clone of commit 00f1858, from an empty build folder, built both levels and passed every step (run "make signoff from an empty folder"). Both levels sign off (SIGNOFF PASS: partition 29 checks, top 30, and both pass sign-off's release bars), with flat timing across both levels, correlation at global route of 100.0% (partition) and 97.1% (top) against the final layouts alone, every stage within its margin, and the stricter antenna deck within 220 at both levels (201.97 at most). It replaces release 1.0, whose two open items it closes. The same flow had first passed in the fourth pass, whose build the content stamps had resumed from stages of earlier builds; the empty-folder build gives the same figures.**
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
@@ -14,27 +14,35 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 ## Release 1.1
 
-Release 1.1 is the build of run "make signoff, fourth pass" (run record "Top on the partition with memory diodes"): `make signoff NUM_CORES=11 JOBS=11` in its own clone of commit 18b0935, resumed at commit 00f1858, whose flow inputs are the same (it changes records only).
-Its build folder held the stages of the third pass; the content stamps restarted the partition at its first ECO round and the top at its synthesis, and every later stage ran in this pass.
-The partition's ECO rounds and views ran in a `make channel-views NUM_CORES=4` of the same clone, and `make signoff` followed; it was stopped in the top's second ECO round and started again, and that last invocation ran to the end and printed `signoff: every step passed`. The steps and wall times:
+Release 1.1 is the build of run "make signoff from an empty folder" (run record "Top on the partition with memory diodes"): `make signoff` in a clean clone of commit 00f1858 with an empty build folder, so that every stage ran in this build.
+Its flow inputs are those of commit 18b0935; 00f1858 changes records only, as does a964138, to which the clone was brought before its last invocation.
+It ran in three invocations, each resumed by the content stamps at the first stage not yet passed: `NUM_CORES=4` through the partition's first ECO round, `NUM_CORES=9` through the top's global route, and `NUM_CORES=11` to the end, which printed `signoff: every step passed`. The steps and wall times:
 
-| step | seconds | result |
-|---|---|---|
-| channel-eco1, channel-eco2, channel-views | 2,279, 1,387, 347 | routed before each round: setup +0.218, +0.181 ns in sign-off's extraction |
-| top-synth, top-floorplan, top-place | 59, 51, 2,216 | placement +0.546 ns against its margin of 0.54 ns |
-| top-cts, top-grt | 491, 736 | +0.281 ns against 0.27, +0.357 ns against 0.35 |
-| top-route, top-final | 4,391, 540 | 0 violations |
-| top-eco1, top-eco2, top-eco3 | 1,851, 1,434, 1,518 | routed before each round: setup +0.065, +0.263, +0.263 ns in sign-off's extraction |
-| signoff-channel | 4,843; 4,764 | SIGNOFF PASS, 29 checks, in each `make signoff` invocation, beside the top's flow on 4 threads |
-| signoff-top | 4,075 | SIGNOFF PASS, 30 checks, `record` within its bars of release 1.0's figures in `runs/signoff.csv` |
-| handoff | 294 | both levels' views, 12 files each |
-| channel-check, check-floorplan, top-check, top-check-floorplan, feed-points | 77, 6, 110, 12, 3 | pass |
-| four-state-final, scan-shift | 141, 288 | every control output known 196 cycles after reset; 4 partition chains and 21 top chains flushed |
-| flat-timing, clock-tree | 384, 547 | pass (figures below) |
-| correlation, stage-margins, topmetal2 | 405, 503, 6 | pass (figures below) |
+| step | seconds | threads | result |
+|---|---|---|---|
+| channel-synth, channel-floorplan, channel-place | 65, 58, 773 | 4 | placement +0.923 ns against its margin of 0.81 ns |
+| channel-cts, channel-grt | 252, 701 | 4 | +0.819 ns against 0.74, +0.300 ns against 0.21 |
+| channel-route, channel-final | 6,502, 423 | 4 | 0 violations |
+| channel-eco1, channel-eco2, channel-views | 2,469, 995, 240 | 4, 9, 9 | routed before each round: setup +0.218, +0.181 ns in sign-off's extraction |
+| top-synth, top-floorplan, top-place | 96, 73, 2,371 | 9 | placement +0.546 ns against its margin of 0.54 ns |
+| top-cts, top-grt | 397, 576 | 9 | +0.281 ns against 0.27, +0.357 ns against 0.35 |
+| top-route, top-final | 2,628, 301 | 11 | 0 violations |
+| top-eco1, top-eco2, top-eco3 | 1,007, 754, 761 | 11 | routed before each round: setup +0.065, +0.263, +0.263 ns in sign-off's extraction |
+| signoff-channel | 2,855 | 4 | SIGNOFF PASS, 29 checks, beside the top's flow; `record` within its bars |
+| signoff-top | 2,241 | 11 | SIGNOFF PASS, 30 checks; `record` within its bars |
+| handoff | 146 | 11 | both levels' views |
+| channel-check, check-floorplan, top-check, top-check-floorplan, feed-points | 36, 4, 51, 4, 1 | 11 | pass |
+| four-state-final, scan-shift | 53, 158 | 11 | every control output known 196 cycles after reset; 4 partition chains and 21 top chains flushed |
+| flat-timing, clock-tree | 217, 304 | 11 | pass (figures below) |
+| correlation, stage-margins, topmetal2 | 228, 269, 5 | 11 | pass (figures below) |
 
-Release runs (`signoff run --release`, runs "partition, fourth pass, release" and "top, fourth pass, release") on the same layouts: SIGNOFF PASS at both levels, 29 and 30 checks.
-The stricter antenna deck from sign-off's notes on closing, run on the top's final GDS (which holds the four partitions), marks four places at 200.41 to 201.97, and on the partition's own GDS one place at 200.03, all within the 220 that may stand.
+The stages on the critical path add up to 25,159 s (6 h 59 min) at these thread counts, the first invocation on a machine loaded by other runs.
+`record` compares each level with the figures of the fourth pass in `runs/signoff.csv`: every figure is the same, apart from the partition's power and cell area in their last digit printed, and the sign-off reports list the same input hashes for every file but the GDS files, which KLayout's `strmcmp` finds equal in content to the fourth pass's.
+
+The fourth pass (run "make signoff, fourth pass", commit 18b0935, resumed at 00f1858) had passed every step on the same flow first, with its build folder holding the third pass's stages; the content stamps restarted its partition at the first ECO round and its top at synthesis.
+
+Release runs (`signoff run --release`, runs "partition, empty folder, release" and "top, empty folder, release", 4 and 8 threads, 25 and 37 min) on the same layouts: SIGNOFF PASS at both levels, 29 and 30 checks, as on the fourth pass's layouts.
+The stricter antenna deck from sign-off's notes on closing, run on the fourth pass's final GDS of the top (which holds the four partitions and equals this build's in content), marks four places at 200.41 to 201.97, and on the partition's own GDS one place at 200.03, all within the 220 that may stand.
 
 The flow changes since release 1.0 that this build carries:
 - The first ECO round of each level puts a diode beside each memory input on a net over 200 um (commit 69f8666). On release 1.0 the stricter deck marked the partition's fragment buffer address inputs at 266.40.
@@ -48,7 +56,7 @@ Release 1.0 is commit 950a5e3, built by run "make signoff, second pass" (`runs/m
 
 ## Targets and results
 
-Every figure below is that of release 1.1, run "make signoff, fourth pass": the partition after its second ECO round (make's `signoff-channel`) and the top after its third (make's `signoff-top`), with the project's steps of the same invocation.
+Every figure below is that of release 1.1, run "make signoff from an empty folder" (commit 00f1858): the partition after its second ECO round (make's `signoff-channel`) and the top after its third (make's `signoff-top`), with the project's steps of the same invocation. The fourth pass gave the same figures, apart from the mutants.
 
 | target | specification | measured |
 |---|---|---|
@@ -66,12 +74,12 @@ Every figure below is that of release 1.1, run "make signoff, fourth pass": the 
 | partition utilization | 52% | 51.9% as synthesized with scan, 55.4% placed |
 | channels between partitions | at most 25 um | 20.16 um |
 | throughput | `carried_gbps` at least 9.95 | 9.953 at both levels |
-| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 93.3% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 90% (control 90%), rtl 7 of 7 |
+| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
 | size | partition 26,173 cells, top 31,688 of its own (specification, as synthesized) | partition 26,173; top 31,688 |
 | routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 201.97 at most on the top's GDS, 200.03 on the partition's, within 220 |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um |
 
-Mutants are drawn anew in each run; the closing build's partition caught 96.7% of its draw.
+Mutants are drawn anew in each run; the fourth pass's runs caught 93.3% (partition) and 90% (top) of their draws.
 
 ## Status
 
@@ -81,11 +89,18 @@ Earlier builds (release 1.0, and those made stage by stage) are recorded in `run
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | none in sign-off | make signoff, fourth pass (signoff-channel); partition, fourth pass, release |
-| `ponagg` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | none in sign-off | make signoff, fourth pass, resumed (signoff-top); top, fourth pass, release |
+| `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | none in sign-off | make signoff from an empty folder (signoff-channel); partition, empty folder, release |
+| `ponagg` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | none in sign-off | make signoff from an empty folder (signoff-top); top, empty folder, release |
 
-`runs/signoff.csv` holds release 1.1's figures, written by `signoff run --record` on its layouts (runs "partition, fourth pass, record" and "top, fourth pass, record": SIGNOFF PASS, 28 and 29 checks, `record` not applicable as it writes); `record` in the fourth pass's own runs compared with release 1.0's figures and was within its bars.
-A `make signoff` of commit 00f1858 from an empty build folder (run "make signoff from an empty folder", same run record) built the partition through its views and the top through global route, each stage with the same figures as the fourth pass, and was stopped at the start of the top's detailed route; its stamps let it resume there. Until it ends, the release build rests on stages that earlier builds made and the content stamps kept (`signoff/pending`, row make_signoff).
+`runs/signoff.csv` holds release 1.1's figures, written by `signoff run --record` on the fourth pass's layouts (runs "partition, fourth pass, record" and "top, fourth pass, record": SIGNOFF PASS, 28 and 29 checks, `record` not applicable as it writes); `record` in the empty-folder build's runs compares with them and is within its bars at both levels.
+`signoff/pending` is empty: no item of the specification or of sign-off is open.
+
+Weaknesses that are known and left, none of them a missed target:
+- The top's placement is sensitive to small changes in its inputs: partition views whose arcs moved by 50 ps at most left it at -1.639 ns against its margin with the placer's two reweights (run "make signoff, third pass"); six reweights met the margin in three placements, which is not a proof that they always will.
+- The stricter antenna deck marks four places on the top's GDS at 200.41 to 201.97 and one on the partition's at 200.03, within the 220 that may stand: three scan-data stitches of 376 to 1,163 um, a die input and a partition input port (run record, section "Release runs and the stricter antenna deck"). The one of 1,163 um is the last leg of the path from port `scan_in[18]` on the east edge (x = 4,157 um) to its chain's first register, `u_merger.egress_tdata[6]` at x = 2,042 um, through a port buffer and two repair buffers: the stitching does not start that chain at a register near its port. The other chains' heads were not measured.
+- The stage-margin refit on this build asks less than the committed tables at both levels (top 0.53, 0.23 and 0.31 ns against 0.54, 0.27 and 0.35 ns); the tables were kept, since the build was made with them.
+- `make signoff` starts `signoff-top` only once the partition's sign-off run beside the top's flow has ended, which costs time only when a run resumes late in the flow.
+- The comment above `GLOBAL_PLACEMENT_ARGS` in `flow/ponagg/config.mk` says that the merger's lane-select gates read partition outputs 3 mm apart; their inputs were not traced. The ECO rounds' make rules repeat one another, and `ECO_MAX_FANOUT` restates the Liberty's fanout limit.
 
 The top's DRC runs the kit's main rules. A run of its extra rules on an earlier top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
 
