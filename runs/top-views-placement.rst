@@ -178,7 +178,7 @@ place                  gate                                            net
 
 Three are scan data inputs on long stitches, driven by ``sg13g2_sdfrbpq_2``, ``sg13g2_buf_8`` and ``sg13g2_sdfrbpq_1`` in the order of the table; the stricter deck counts a driver's diffusion only at the metal levels that join it to the gate, and the levels marked (from Metal3 or Metal4) suggest that each gate reaches its driver only through a higher metal, which was not checked shape by shape. The fourth is a die input, which has no driver in the GDS and which a pad's diodes guard in a chip.
 Traced back through its drivers, the 1,163 um stitch is the last leg of the scan path from port ``scan_in[18]`` (x = 4,157 um, east edge) through ``port_buffer_scan_in_18_55562``, ``wire53703`` (x = 3,814 um) and ``wire53702`` (x = 2,937 um) to the chain's first register at x = 2,042 um.
-The partition's own place at 200.03 lies at the delay cell ``hold19366`` on its input port ``cfg_req_data[1]`` (104 um on Metal4 from the pin): alone, the partition's port has no driver, while in the top that net continues to the top's driver and the diode the top's first round puts beside each partition input, so the place does not appear in the top's GDS.
+The partition's own place at 200.03 lies at the delay cell ``hold19366`` on its input port ``cfg_req_data[1]`` (104 um on Metal4 from the pin): alone, the partition's port has no driver, while in the top that net continues to the top's driver and to the diode that the top's global-route stage puts beside each partition input pin (``flow/ponagg/antennas.tcl``), which would explain why the place does not appear in the top's GDS; the connection was not checked level by level.
 None of the five was mended, since each is within the 220 that may stand.
 
 make signoff from an empty folder
