@@ -493,7 +493,7 @@ These figures come from placed databases with estimated wiring, before any clock
 Release figures
 ~~~~~~~~~~~~~~~
 
-Release 1.1's layouts, both levels built by one ``make signoff`` from an empty build folder (run "make signoff from an empty folder") and signed off, give these figures at the slow corner unless a column says otherwise:
+Release 1.1's layouts, both levels built by ``make signoff`` from an empty build folder (run "make signoff from an empty folder", three invocations resumed by its stamps) and signed off, give these figures at the slow corner unless a column says otherwise:
 
 ================================= ============================================== =============================================================
 figure                            partition                                      top
@@ -503,7 +503,7 @@ placed cells, utilization         34,336, 55.4% (51.9% as synthesized with scan)
 cell area after the ECO rounds    715,325 um2                                    856,600 um2 of its own
 setup slack (slow, typical, fast) +0.181, +2.350, +3.174 ns                      +0.262, +1.911, +2.675 ns
 hold slack (slow, fast)           +0.109, +0.014 ns                              +0.132, +0.033 ns
-clock insertion at its own pin    2.466 ns (0.995 ns fast), registers' mean      own registers 4.462 ns (1.821 ns fast); flat 4.193 to 4.729 ns, skew 0.536 ns
+clock insertion at its own pin    2.466 ns (0.995 ns fast), registers' mean      own registers' mean 4.462 ns (1.821 fast); flat 4.193 to 4.729 ns, skew 0.536 ns
 power (typical, bench workload)   47.3 mW                                        240.3 mW, with the partitions
 static IR drop                    0.05% (0.61 mV)                                0.53% (6.41 mV)
 wire length                       2.27 m                                         4.48 m of its own
