@@ -230,7 +230,7 @@ topmetal2           5        11      pass
 
 The stages add up to 25,159 s of wall time (6 h 59 min) on the critical path, the partition's sign-off run beside it; the first invocation ran beside the fourth pass's last steps and its release and record runs, on a loaded machine.
 Every figure equals the fourth pass's, at every stage and in both sign-off runs, apart from the mutants, which are drawn anew in each run: the partition caught 96.7% of its draw (control 85%), the top 93.3% (control 90%).
-The partition's and the top's sign-off reports list the same input hashes as the fourth pass's for every file but the GDS files, and ``record`` finds each level within its bars of release 1.1's figures in ``runs/signoff.csv``, every figure the same but the partition's power (47.298 against 47.297 mW) and cell area (7.1533e+05 against 7.1532e+05 um2), which differ in the last digit printed.
+The partition's and the top's sign-off reports list the same input hashes as the fourth pass's for every file but the GDS files, and ``record`` finds each level within its bars of release 1.1's figures in ``runs/signoff.csv``, every figure the same to the precision that file holds: the check prints the partition's power as 47.298 against 47.297 mW and its cell area as 7.1533e+05 against 7.1532e+05 um2, from rounding the stored 47.2975 mW and 715,325 um2 against the measured 47.29753 mW and 715,325.39 um2.
 KLayout's ``strmcmp`` finds each level's final GDS equal in content to the fourth pass's (exit status 0; on the top's second and third rounds of this build it lists 4,894 lines of differences and exits 1), so the layout pictures and the stricter antenna deck's figures of the fourth pass hold for this build; the files' hashes differ outside the layout, as GDS records carry the dates they were written.
 The stage-margin refit asks 0.67, 0.43 and 0.08 ns of the partition and 0.53, 0.23 and 0.31 ns of the top, as for the fourth pass.
 

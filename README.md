@@ -37,7 +37,7 @@ It ran in three invocations, each resumed by the content stamps at the first sta
 | correlation, stage-margins, topmetal2 | 228, 269, 5 | 11 | pass (figures below) |
 
 The stages on the critical path add up to 25,159 s (6 h 59 min) at these thread counts, the first invocation on a machine loaded by other runs.
-`record` compares each level with the figures of the fourth pass in `runs/signoff.csv`: every figure is the same, apart from the partition's power and cell area in their last digit printed, and the sign-off reports list the same input hashes for every file but the GDS files, which KLayout's `strmcmp` finds equal in content to the fourth pass's.
+`record` compares each level with the figures of the fourth pass in `runs/signoff.csv`: every figure is the same to the precision that file holds (the check prints the partition's power and cell area one unit apart in their last digit, from rounding the stored 47.2975 mW and 715,325 um2 against the measured 47.29753 mW and 715,325.39 um2), and the sign-off reports list the same input hashes for every file but the GDS files, which KLayout's `strmcmp` finds equal in content to the fourth pass's.
 
 The fourth pass (run "make signoff, fourth pass", commit 18b0935, resumed at 00f1858) had passed every step on the same flow first, with its build folder holding the third pass's stages; the content stamps restarted its partition at the first ECO round and its top at synthesis.
 
