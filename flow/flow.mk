@@ -89,12 +89,15 @@ LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_ro
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
   flow/ponagg/split_gates.tcl flow/lib/memory_antennas.tcl
 
+# The metal-only ECO stage's scripts, which no stage of the base flow reads
+METAL_ECO_SCRIPTS := flow/lib/metal_eco.tcl
+
 # Channel partition inputs by stage
 CHANNEL_STAGES := $(CHANNEL_WORK)/stages/$(FLOW_VARIANT)
 CHANNEL_VERILOG ?= $(wildcard rtl/common/*.sv rtl/channel/*.sv)
 CHANNEL_SYNTH_INPUTS := $(CHANNEL_VERILOG) constraints/ponagg_channel/flow.sdc flow/ponagg_channel/config.mk \
   flow/lib/common.mk flow/lib/keep_registers.tcl $(FLOW_BUILD)/tech/cell_lists.mk
-CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg_channel/*)) \
+CHANNEL_SCRIPTS := $(filter-out $(LATER_SCRIPTS) $(METAL_ECO_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg_channel/*)) \
   constraints/ponagg_channel/func.sdc constraints/ponagg_channel/flow.sdc $(FLOW_TECH_FILES)
 CHANNEL_CLOCK_SCRIPTS := $(CHANNEL_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/ponagg_channel/clock.tcl
@@ -284,7 +287,7 @@ TOP_STAGES := $(TOP_WORK)/stages/$(FLOW_VARIANT)
 TOP_VERILOG ?= $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/channel/*.sv)
 TOP_SYNTH_INPUTS := $(TOP_VERILOG) constraints/ponagg/flow.sdc flow/ponagg/config.mk flow/lib/common.mk \
   flow/ponagg/synth.tcl $(FLOW_BUILD)/tech/cell_lists.mk
-TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg/*)) \
+TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS) $(METAL_ECO_SCRIPTS),$(wildcard flow/lib/*.tcl flow/lib/*.mk flow/ponagg/*)) \
   constraints/ponagg/func.sdc constraints/ponagg/flow.sdc $(FLOW_TECH_FILES) \
   $(filter-out %.gds,$(CHANNEL_VIEW_FILES))
 TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \

@@ -401,9 +401,11 @@ proc clock_port {inst} {
   return ""
 }
 
+# Every scan flop but the spares is on a chain (flow/lib/spares.tcl)
+source $::env(FLOW_LIB)/spares.tcl
 set scan_flops {}
 foreach inst $cells {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![is_spare $inst]} {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -477,6 +479,63 @@ if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
   set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
   puts [format "check_floorplan: longest chain %.2f times the shortest" $spread]
 }
+
+# Spare cells: each cluster holds SPARE_CELLS, fixed in place, with every
+# input on one of its own tie nets of at most SPARE_TIE_FANOUT inputs, driven by
+# its tie cell alone, and no output joined to anything
+puts "check_floorplan: spare cells"
+set expected {}
+foreach {master count} $::env(SPARE_CELLS) {
+  dict set expected $master [expr {$count * $::env(SPARE_CLUSTERS)}]
+}
+set found {}
+set ties 0
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    fail "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {![regexp {^(spare_c[0-9]+)_} $name -> cluster]} {
+    fail "spare $name has no cluster in its name"
+    continue
+  }
+  if {[is_spare_tie $inst]} {
+    incr ties
+    set net [[$inst findITerm L_LO] getNet]
+    if {$master ne "sg13g2_tielo" || $net eq "NULL" || ![string match ${cluster}_lo_* [$net getName]]} {
+      fail "spare tie $name is $master and drives [expr {$net eq {NULL} ? {nothing} : [$net getName]}]"
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > $::env(SPARE_TIE_FANOUT) || [llength [$net getBTerms]]} {
+      fail "spare tie net [$net getName] has $loads loads and [llength [$net getBTerms]] ports"
+    }
+    continue
+  }
+  dict incr found $master
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![string match ${cluster}_lo_* [$net getName]]} {
+        fail "spare input $name/[[$iterm getMTerm] getName] is on [expr {$net eq {NULL} ? {no net} : [$net getName]}]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      fail "spare output $name/[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+}
+foreach master [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+  set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+  set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+  if {$have != $want} {
+    fail "$have spare $master cells, not $want"
+  }
+}
+puts "check_floorplan: [tcl::mathop::+ 0 {*}[dict values $found]] spare cells and $ties tie cells in $::env(SPARE_CLUSTERS) clusters"
 
 if {$failures} {
   puts "check_floorplan: $failures failures"

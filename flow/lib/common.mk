@@ -41,10 +41,18 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Placement, with the chains stitched once cells have a place
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/spare_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/detail_place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LIB)/place_margin.tcl
 export SYNC_FIRST_STAGE = *stage1*
 export PLACE_DENSITY ?= 0.60
+
+# Spare cells (flow/lib/spares.tcl): the kinds and counts of a cluster, each
+# cluster's inputs held low by tie cells of SPARE_TIE_FANOUT inputs at most, the
+# kit's Liberty fanout limit (default_max_fanout). A level sets SPARE_CLUSTERS.
+export SPARE_CELLS = sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 \
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_a22oi_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1
+export SPARE_TIE_FANOUT = 8
 
 # Setup margins by stage, which each stage repairs to
 export STAGE_MARGINS = $(BLOCK_DIR)/margins.tcl

@@ -75,6 +75,9 @@ export GRID_LAYERS = Metal1 Metal5 TopMetal1 TopMetal2
 # Four chains on the core clock and one on the APB clock
 export SCAN_CHAINS = core_clk {16 17 18 19} apb_clk {20}
 
+# Spare clusters of SPARE_CELLS along the strip, about 1% of the top's cells
+export SPARE_CLUSTERS = 32
+
 # Timing-driven global placement reweights the critical nets six times, not
 # the placer's two (at overflows 0.63 and 0.19 here). With two, a change of at
 # most 50 ps in the partition's Liberty arcs took the placed top from +0.078 to

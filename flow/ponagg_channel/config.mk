@@ -56,3 +56,6 @@ export GRID_LAYERS = Metal1 Metal5 TopMetal1
 
 # Four chains on the core clock, scan_in[0] to scan_in[3]
 export SCAN_CHAINS = core_clk {0 1 2 3}
+
+# Spare clusters of SPARE_CELLS, about 1% of the partition's cells
+export SPARE_CLUSTERS = 24
