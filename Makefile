@@ -171,6 +171,40 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every step passed, times in $(SIGNOFF_TIMES)"
 
+# Metal-only ECO trial on the final layouts (tests/cases/metal_eco_trial): the
+# RTL patch applied to a copy, that copy synthesized, the change list of each
+# level applied to its free spares, and sign-off's logic, timing and frozen
+# checks against the patched RTL. The top's trial takes the partition's GDS
+# from the partition's trial. Outside make signoff and CI.
+METAL_ECO_TRIAL := tests/cases/metal_eco_trial
+TRIAL_WORK := build/metal_eco/trial
+TRIAL_RTL = $$(ls $(TRIAL_WORK)/tree/rtl/common/*.sv $(TRIAL_WORK)/tree/rtl/$(1)/*.sv)
+
+.PHONY: metal-eco-trial-rtl metal-eco-trial-channel metal-eco-trial-top
+metal-eco-trial-rtl:
+	rm -rf $(TRIAL_WORK)/tree && mkdir -p $(TRIAL_WORK)/tree && cp -r rtl $(TRIAL_WORK)/tree/
+	patch -p1 -d $(TRIAL_WORK)/tree < $(METAL_ECO_TRIAL)/rtl.patch
+	for level in ponagg_channel ponagg; do \
+	  sed 's|"rtl/|"$(TRIAL_WORK)/tree/rtl/|' designs/$$level.json > $(TRIAL_WORK)/$$level.json; \
+	done
+
+metal-eco-trial-channel: metal-eco-trial-rtl channel-eco
+	$(MAKE) --no-print-directory channel-synth FLOW_BUILD=$(TRIAL_WORK)/flow \
+	  CHANNEL_VERILOG="$(call TRIAL_RTL,channel)"
+	$(MAKE) --no-print-directory channel-metal-eco METAL_ECO_WORK=$(TRIAL_WORK)/layout \
+	  METAL_ECO_CHANGE=$(METAL_ECO_TRIAL)/ponagg_channel.eco
+	$(call timed,metal-eco-trial-channel-signoff,$(SIGNOFF) run $(METAL_ECO_TRIAL)/ponagg_channel.toml \
+	  --only logic$(comma)timing$(comma)frozen --out $(TRIAL_WORK)/signoff/ponagg_channel -j $(JOBS))
+
+metal-eco-trial-top: metal-eco-trial-rtl top-eco
+	$(MAKE) --no-print-directory top-synth FLOW_BUILD=$(TRIAL_WORK)/flow \
+	  TOP_VERILOG="$(call TRIAL_RTL,top) $$(ls $(TRIAL_WORK)/tree/rtl/channel/*.sv)"
+	$(MAKE) --no-print-directory top-metal-eco METAL_ECO_WORK=$(TRIAL_WORK)/layout \
+	  METAL_ECO_CHANGE=$(METAL_ECO_TRIAL)/ponagg.eco \
+	  METAL_ECO_CHANNEL_GDS=$(TRIAL_WORK)/layout/ponagg_channel/results/ihp-sg13g2/ponagg_channel/metal_eco/6_final.gds
+	$(call timed,metal-eco-trial-top-signoff,$(SIGNOFF) run $(METAL_ECO_TRIAL)/ponagg.toml \
+	  --only logic$(comma)timing$(comma)frozen --out $(TRIAL_WORK)/signoff/ponagg -j $(JOBS))
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model model
@@ -187,7 +221,7 @@ CI_CHECK_THREADS = $(call ci_share,$(CI_THREADS) - $(CI_MUTANT_THREADS) - $(CI_F
 CI_EARLY_THREADS = $(call ci_share,$(CI_FLOW_THREADS) + $(CI_MUTANT_THREADS) - 4)
 CI_TIMES := build/ci_times.csv
 CI_CHECKS := bench mutants coverage channel-check early-channel early-top check-floorplan four-state four-state-cases \
-  scan-shift-placed scan-shift-cases topmetal2-cases
+  scan-shift-placed scan-shift-cases topmetal2-cases metal-eco-cases
 ci:
 	@mkdir -p build && echo "stage,seconds,status" > $(CI_TIMES)
 	@echo "ci: $(CI_THREADS) threads, flow $(CI_FLOW_THREADS), mutants $(CI_MUTANT_THREADS)," \
@@ -212,6 +246,7 @@ early-top: | coverage
 four-state: | early-top
 four-state-cases: | four-state
 topmetal2-cases: | four-state-cases
+metal-eco-cases: | topmetal2-cases
 channel-check early-channel check-floorplan scan-shift-placed scan-shift-cases: | mutants
 early-channel: override JOBS = $(CI_EARLY_THREADS)
 endif

@@ -409,6 +409,44 @@ $(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
 	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,$(TOP_ECO3)))
 	touch $@
 
+# Metal-only ECO of a level's final database on its free spares
+# (flow/lib/metal_eco.tcl), from the change list METAL_ECO_CHANGE, into the
+# variant METAL_ECO_VARIANT of a work folder of its own. The stage then checks
+# that every instance keeps its master, place and orientation, and that every
+# layer below Metal1 of the GDS is unchanged. The top's GDS takes the
+# partition's from METAL_ECO_CHANNEL_GDS, the released one unless given.
+METAL_ECO_WORK ?= build/metal_eco
+METAL_ECO_VARIANT ?= metal_eco
+METAL_ECO_CHANNEL_GDS ?= $(CHANNEL_VIEWS)/ponagg_channel.gds
+
+# $(1) level, $(2) its base database, $(3) more settings of the flow command
+metal_eco_results = $(METAL_ECO_WORK)/$(1)/results/ihp-sg13g2/$(1)/$(METAL_ECO_VARIANT)
+metal_eco_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(METAL_ECO_WORK)/$(1) \
+  FLOW_VARIANT=$(METAL_ECO_VARIANT) $(3)
+metal_eco_stage = test -s "$(METAL_ECO_CHANGE)" || { echo "metal-eco: give METAL_ECO_CHANGE, a change list"; false; }; \
+  mkdir -p $(call metal_eco_results,$(1)) && \
+  cp $(dir $(2))6_final.sdc $(call metal_eco_results,$(1))/6_1_fill.sdc && \
+  cp $(dir $(2))6_final.sdc $(call metal_eco_results,$(1))/6_final.sdc && \
+  $(call metal_eco_orfs,$(1),$(2),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/lib/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco \
+    ECO_SOURCE=$(CURDIR)/$(2) ECO_CHANGE=$(abspath $(METAL_ECO_CHANGE)) && \
+  $(call metal_eco_orfs,$(1),$(2),$(3)) do-6_report && \
+  $(call metal_eco_orfs,$(1),$(2),$(3)) do-gds && \
+  BASE_ODB=$(2) CHANGED_ODB=$(call metal_eco_results,$(1))/6_final.odb \
+    openroad -no_splash -exit scripts/metal_eco_check.tcl && \
+  $(PYTHON_EXE) scripts/base_layers_xor.py $(dir $(2))6_final.gds $(call metal_eco_results,$(1))/6_final.gds $(1)
+
+.PHONY: channel-metal-eco top-metal-eco metal-eco-cases
+channel-metal-eco:
+	$(call timed,channel-metal-eco,$(call metal_eco_stage,ponagg_channel,$(CHANNEL_FINAL_ODB)))
+
+top-metal-eco:
+	$(call timed,top-metal-eco,$(call metal_eco_stage,ponagg,$(TOP_FINAL_ODB),CHANNEL_VIEWS=$(CURDIR)/$(CHANNEL_VIEWS) \
+	  CHANNEL_GDS=$(abspath $(METAL_ECO_CHANNEL_GDS))))
+
+# The checks' own cases
+metal-eco-cases:
+	$(call check,metal-eco-cases,bash tests/cases/metal_eco_cases.sh build/metal_eco/cases)
+
 top-paths:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/paths.tcl RUN_LOG_NAME_STEM=paths \
 	  CHECK_ODB=$(CURDIR)/$(TOP_PLACED_ODB)

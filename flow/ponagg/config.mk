@@ -22,7 +22,8 @@ export ADDITIONAL_LEFS = $(call sram_lefs,$(SRAMS)) $(CHANNEL_VIEWS)/ponagg_chan
 export ADDITIONAL_SLOW_LIBS = $(call sram_libs,$(SRAMS),slow_1p08V_125C) $(CHANNEL_VIEWS)/ponagg_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(call sram_libs,$(SRAMS),fast_1p32V_m55C) $(CHANNEL_VIEWS)/ponagg_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(call sram_libs,$(SRAMS),typ_1p20V_25C) $(CHANNEL_VIEWS)/ponagg_channel_typ.lib
-export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds) $(CHANNEL_VIEWS)/ponagg_channel.gds
+CHANNEL_GDS ?= $(CHANNEL_VIEWS)/ponagg_channel.gds
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_VIEWS)/gds/$(macro).gds) $(CHANNEL_GDS)
 
 # Synthesis reads the partition's memories too, since the front end elaborates
 # the black box's body before it drops it
