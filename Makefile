@@ -110,6 +110,16 @@ feed-points: top-floorplan
 	    openroad -no_splash -exit scripts/feed_points.tcl && \
 	  { $(FEED_COMPARE); })
 
+# Distance from every register to the nearest free spare of each kind, on
+# both final layouts
+SPARE_REPORTS := build/spares
+spare-distance: channel-eco top-eco
+	$(call check,spare-distance,mkdir -p $(SPARE_REPORTS) && \
+	  $(CHANNEL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_distance.tcl RUN_LOG_NAME_STEM=spare_distance \
+	    SPARE_ODB=$(CURDIR)/$(CHANNEL_FINAL_ODB) SPARE_REPORT=$(CURDIR)/$(SPARE_REPORTS)/ponagg_channel.tsv && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spare_distance.tcl RUN_LOG_NAME_STEM=spare_distance \
+	    SPARE_ODB=$(CURDIR)/$(TOP_FINAL_ODB) SPARE_REPORT=$(CURDIR)/$(SPARE_REPORTS)/ponagg.tsv)
+
 # Sign-off command on each routed level
 signoff-channel: channel-eco
 	$(call check,signoff-channel,$(SIGNOFF) run signoff/ponagg_channel.toml -j $(JOBS))
@@ -143,7 +153,7 @@ SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_SIDE_LOG := build/signoff_channel.log
 SIGNOFF_STEPS := top:signoff-top top:handoff channel:channel-check channel:check-floorplan \
   top:top-check top:top-check-floorplan top:feed-points top:four-state-final top:scan-shift top:flat-timing \
-  top:clock-tree top:correlation top:stage-margins top:topmetal2
+  top:clock-tree top:correlation top:stage-margins top:topmetal2 top:spare-distance
 signoff:
 	@mkdir -p build && echo "stage,seconds,status" > $(SIGNOFF_TIMES)
 	@export STAGE_TIMES=$(CURDIR)/$(SIGNOFF_TIMES) TABLES_OUT=$(CURDIR)/build/tables; built=""; failed=""; side=""; \

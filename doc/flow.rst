@@ -100,12 +100,64 @@ It then sources ``flow/ponagg/split_gates.tcl``, which gives a clock gate whose 
 The tree builder clusters a gated net's sinks without regard to such a gap: in the top built on the partition's final views it hung 25 of the merger's skid registers, 700 um east of the other 129, on leaf buffers among the near ones, over wires of up to 904 um, and their clock slew broke sign-off's limit.
 On that placement the split clones three gates (the skid gate and two serializer shift gates).
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels get clusters of spare cells in their placement stage, before detailed placement (``PRE_DETAIL_PLACE_TCL``, ``flow/lib/spare_place.tcl``), and the detailed placement's hook fixes them where the placer put them.
+``SPARE_CELLS`` in ``flow/lib/common.mk`` lists a cluster's cells and counts in pairs, and each level sets ``SPARE_CLUSTERS`` in its ``config.mk`` (24 in the partition, 32 in the top).
+Every input of a spare is tied low by the cluster's ``sg13g2_tielo`` cells, at most ``SPARE_TIE_FANOUT`` (8) inputs on each.
+The names say what a cell is: ``spare_c07_nand2_1`` is the second NAND2 of cluster 7, ``spare_c07_tie_0`` its first tie cell and ``spare_c07_lo_0`` that tie cell's net.
+A spare is free while each of its inputs is on a tie net of its own cluster, and ``flow/lib/spares.tcl`` holds the procedures that tell so.
+The specification's section "Spare cells" gives the kinds and the reasons for them.
+
+``make check-floorplan`` and ``make top-check-floorplan`` check the clusters on the placed level: the count of each kind, every spare fixed, every input on its own cluster's tie net within the fanout, no output joined, and no spare flip-flop on a chain.
+``make spare-distance`` (``scripts/spare_distance.tcl``) measures on both final layouts, for each kind, the largest distance from any register to its nearest free spare of that kind, and writes it to ``build/spares/LEVEL.tsv`` with the centre of each cluster.
+``make signoff`` runs it as its last step.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A fix found after the base layers are committed is made on the spares, in metal and via layers only.
+You write it as a change list and run ``make channel-metal-eco`` or ``make top-metal-eco`` with ``METAL_ECO_CHANGE=FILE``.
+The stage reads the level's final database, maps each new gate onto the nearest free spare of its kind, moves the pins that the list names, strips and routes every net that changed, and writes the variant ``METAL_ECO_VARIANT`` (``metal_eco`` by default) under ``METAL_ECO_WORK`` (``build/metal_eco``), with its final report and GDS.
+The top's GDS takes the partition's from ``METAL_ECO_CHANNEL_GDS``, so give it the changed partition's GDS where both levels change.
+``reports/.../metal_eco_spares.txt`` lists which spare each gate took.
+
+A change list has one statement a line, and ``#`` starts a comment:
+
+.. code-block:: text
+
+   # a new gate on a free spare of a kind; its output net takes the gate's name
+   gate u_delineator.hold_flag sdfrbpq CLK=u_delineator.state\[0\]$_DFF_PN0_/CLK D=fix_and/Y RESET_B=u_delineator.state\[0\]$_DFF_PN0_/RESET_B
+   gate fix_and a21oi A1=u_delineator.sync_q$_DFF_PN0_/Q A2=port:ds_valid B1=u_delineator.lock$_DFF_PN0_/Q
+
+   # an existing input moved onto another net
+   connect u_delineator.lock$_DFF_PN0_/D fix_and/Y
+
+A source is ``INST/PIN``, the net on that pin in the base database before any change, ``GATE/PIN``, the output of a new gate, or ``port:NAME``.
+Kinds are the cell names less the kit's prefix and drive (``sdfrbpq``, ``nand2``, ``nor2``, ``inv``, ``a21oi``, ``o21ai``, ``a22oi``, ``xnor2``, ``mux2``, ``buf``).
+An input that the list leaves out stays tied low, so a spare flip-flop stays off the scan chains unless you join its ``SCE`` and ``SCD``.
+Name a new register's gate as the register's output net is named in the synthesized netlist of the changed RTL, so that sign-off pairs them.
+Each gate is placed by the instances that it reads and drives, and a gate joined only to other new gates by theirs.
+
+The router cannot add diodes in a metal-only change, so the stage reports the nets over the antenna ratio and leaves them to the next check.
+After routing, two checks of the project hold the change to its base, and the stage fails if either does:
+
+* ``scripts/metal_eco_check.tcl`` compares every instance of the two databases: each keeps its master, location and orientation, and none is added or removed.
+* ``scripts/base_layers_xor.py`` compares every layer below Metal1 of the two GDS files, contacts included, by a KLayout XOR of each cell's own shapes, and the places of every cell that holds such shapes.
+
+``make metal-eco-cases`` runs both on test databases and layouts written by ``tests/cases/metal_eco_check_cases.tcl`` and ``tests/cases/base_layers_cases.py``, on which each must pass a metal-only change and fail a moved, turned, resized, added or removed cell, and a change on Activ, GatPoly or Cont.
+CI runs it.
+
+``tests/cases/metal_eco_trial`` holds a trial change: an RTL patch, a change list for each level and a sign-off configuration for each, with the level's limits and settings, its trial files and a ``[frozen]`` table against the released database.
+``make metal-eco-trial-channel`` and ``make metal-eco-trial-top`` apply the patch to a copy of the RTL, synthesize it, run the stage and then ``signoff run --only logic,timing,frozen`` against the patched RTL, all under ``build/metal_eco/trial``.
+
 Sign-off, hand-off and CI
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` builds the partition through its views and the top through its ECO rounds, keeping the stages whose inputs are unchanged.
 Once the partition's views are built, its ``signoff run`` (``signoff-channel``) starts beside the top's flow, on ``SIGNOFF_SIDE_JOBS`` threads (4 by default) besides the flow's ``NUM_CORES``, with its output in ``build/signoff_channel.log``, since it reads the partition alone.
-Once the top is built and that run has ended, these steps run in order: ``signoff run`` on the top (``signoff-top``), ``make handoff``, the checks on both placed levels, ``feed-points``, ``four-state-final``, ``scan-shift``, ``flat-timing``, ``clock-tree``, ``correlation``, ``stage-margins`` and ``topmetal2``.
+Once the top is built and that run has ended, these steps run in order: ``signoff run`` on the top (``signoff-top``), ``make handoff``, the checks on both placed levels, ``feed-points``, ``four-state-final``, ``scan-shift``, ``flat-timing``, ``clock-tree``, ``correlation``, ``stage-margins``, ``topmetal2`` and ``spare-distance``.
 A step runs even when an earlier one failed, unless the flow of a level it reads failed, and the target fails at the end naming each step that failed or did not run.
 If the partition's flow fails, the top is not built.
 The wall time and result of each stage and step go to ``build/signoff_times.csv``, which each run starts afresh.

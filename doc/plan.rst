@@ -476,6 +476,46 @@ At ``TCONT_COUNT`` = 8 its 29,303 cells after the floorplan's tie cells and scan
 The 1,014.72 by 1,553.58 um core is 1.576 mm², its four SRAMs take 0.397 mm², and the 1.180 mm² that remain hold the cells at 51.9%.
 The height is a whole number of rows, 411, and ``make channel-size`` gives it from the floorplan.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fix found after the base layers are committed can be made in metal and via layers alone (see the flow guide, section "Metal-only ECO").
+They stand in clusters, and every cluster holds the same cells:
+
+============================== ===================== ======= ======================================================================
+kind                           cell                  count   reason
+============================== ===================== ======= ======================================================================
+scan flip-flop with reset      ``sg13g2_sdfrbpq_1``  2       the cell of 6,473 of the partition's 6,598 registers
+NAND2                          ``sg13g2_nand2_1``    2       the most used gate
+NOR2                           ``sg13g2_nor2_1``     2       with NAND2, any small function
+inverter                       ``sg13g2_inv_2``      2       stronger than ``inv_1``, since a new wire is longer than a placed one
+AOI21, OAI21                   ``sg13g2_a21oi_1``,   1 each  the second and fourth most used gates
+                               ``sg13g2_o21ai_1``
+AOI22                          ``sg13g2_a22oi_1``    1       two-way selects in the datapaths
+XNOR2                          ``sg13g2_xnor2_1``    1       compares and parity
+2:1 mux                        ``sg13g2_mux2_1``     1       a select or a hold in front of a register
+buffer                         ``sg13g2_buf_4``      1       a long new wire or an added load
+tie-low                        ``sg13g2_tielo``      5       holds the cluster's 36 inputs, at most 8 on each (the Liberty fanout limit)
+============================== ===================== ======= ======================================================================
+
+A cluster is 74.88 um of row, 283.0 um² with its tie cells.
+The partition has 24 clusters and the top 32, which is 336 and 448 spare cells, about 1% of each level's cells after repair (37,243 and 47,282 in release 1.1) and 1.3% and 1.4% of their synthesized logic.
+That is enough for a few fixes of the size of the ECO trial (one register and three to six gates) in each region of a level, and it costs the partition 6,792 um² (0.6 points of utilization) and the top 9,056 um² (0.5 points).
+
+Every input of a spare, flip-flops included, is tied low.
+A spare flip-flop is therefore held in reset with its clock low, so that it loads no clock tree, reads 0 in simulation and toggles nothing.
+It stays off the scan chains, and the stitching never sees it, since the clusters are created after the chains are stitched.
+A spare flip-flop used by an ECO is joined to a clock leaf and the reset but stays off the chains, so its register is not tested by scan.
+
+The clusters are placed after global placement and repair, before detailed placement (``flow/lib/spare_place.tcl``).
+Five sixths of them stand at the centres of a k-means split of the registers' places, and each of the others at the register farthest from every cluster so far, so that outlying registers, such as those in the side channels beside a memory strip, get one too.
+Each centre is moved to its nearest register, so that it lies in the standard-cell area, and the detailed placer legalizes the cluster with the rest of the cells.
+The clusters are then fixed in place, and the spare gates and the tie nets are marked dont_touch, so that no later repair resizes, moves or buffers them.
+The flip-flops are not marked, because a dont_touch flip-flop stops the clock tree builder.
+
+The 52% utilization of the partition counts the synthesized cells with scan, before any spare cell, since ``make channel-size`` sizes the core from the floorplan.
+The spare cells come on top of that, and the utilization ceiling of the placed level (70%) counts them, as do the power and area figures.
+
 Placement
 ~~~~~~~~~
 

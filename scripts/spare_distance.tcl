@@ -5,6 +5,8 @@
 #
 #   SPARE_ODB=... SPARE_CELLS="master count ..." SPARE_REPORT=out.tsv \
 #     openroad -no_splash -exit scripts/spare_distance.tcl
+#
+# make spare-distance runs it on both final layouts with the flow's settings.
 
 source [file join [file dirname [info script]] .. flow lib spares.tcl]
 

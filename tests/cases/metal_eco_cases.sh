@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Metal-only ECO checks on their test databases and layouts
+# Metal-only ECO and spare checks on their test databases and layouts
 
 set -u
 python=${PYTHON_EXE:-python3}
@@ -39,6 +39,15 @@ for expected in same:0 metal:0 activ:1 poly:1 contact:1 moved:1 added:1; do
 done
 expect layers_unreadable 2 "$python" scripts/base_layers_xor.py "$folder/base.gds" "$folder/none.gds" eco_case
 expect layers_no_top 2 "$python" scripts/base_layers_xor.py "$folder/base.gds" "$folder/same.gds" other_top
+
+
+# Spare distance: a free spare of every kind named, or a failure
+expect spares_free 0 env SPARE_ODB="$folder/base.odb" SPARE_CELLS="sg13g2_nor2_1 1" SPARE_REPORT="$folder/spares_free.tsv" \
+  openroad -no_splash -exit scripts/spare_distance.tcl
+expect spares_missing_kind 1 env SPARE_ODB="$folder/base.odb" SPARE_CELLS="sg13g2_nor2_1 1 sg13g2_nand2_1 1" \
+  SPARE_REPORT="$folder/spares_missing.tsv" openroad -no_splash -exit scripts/spare_distance.tcl
+expect spares_used 1 env SPARE_ODB="$folder/same.odb" SPARE_CELLS="sg13g2_nor2_1 1" SPARE_REPORT="$folder/spares_used.tsv" \
+  openroad -no_splash -exit scripts/spare_distance.tcl
 
 echo "metal_eco_cases: $failures failures"
 [ "$failures" -eq 0 ]
