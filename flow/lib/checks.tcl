@@ -21,6 +21,27 @@ puts "checks: timing set-up"
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set report [string trim [sta::redirect_string_end]]
+
+# Leave out the spare flip-flops, which are held in reset with their clocks
+# tied low (flow/lib/spares.tcl), and any warning that named only them
+set kept {}
+set group {}
+set pins 0
+foreach line [concat [split $report "\n"] {{}}] {
+  if {$line eq "" || ![string match " *" $line]} {
+    if {[llength $group] > 1 || ([llength $group] == 1 && $pins == 0)} {
+      lappend kept {*}$group
+    }
+    set group [expr {$line eq "" ? {} : [list $line]}]
+    set pins 0
+  } else {
+    incr pins
+    if {![string match spare_c* [string trim $line]]} {
+      lappend group $line
+    }
+  }
+}
+set report [join $kept "\n"]
 if {$report ne ""} {
   set lines [split $report "\n"]
   fail "check_setup reports [llength $lines] lines, first: [join [lrange $lines 0 11] {; }]"
