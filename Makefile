@@ -188,7 +188,7 @@ signoff:
 # from the partition's trial. Outside make signoff and CI.
 METAL_ECO_TRIAL := tests/cases/metal_eco_trial
 TRIAL_WORK := build/metal_eco/trial
-TRIAL_RTL = $$(ls $(TRIAL_WORK)/tree/rtl/common/*.sv $(TRIAL_WORK)/tree/rtl/$(1)/*.sv)
+TRIAL_RTL = $$(echo $(TRIAL_WORK)/tree/rtl/common/*.sv $(TRIAL_WORK)/tree/rtl/$(1)/*.sv)
 
 .PHONY: metal-eco-trial-rtl metal-eco-trial-channel metal-eco-trial-top
 metal-eco-trial-rtl:
@@ -208,7 +208,7 @@ metal-eco-trial-channel: metal-eco-trial-rtl channel-eco
 
 metal-eco-trial-top: metal-eco-trial-rtl top-eco
 	$(MAKE) --no-print-directory top-synth FLOW_BUILD=$(TRIAL_WORK)/flow \
-	  TOP_VERILOG="$(call TRIAL_RTL,top) $$(ls $(TRIAL_WORK)/tree/rtl/channel/*.sv)"
+	  TOP_VERILOG="$(call TRIAL_RTL,top) $$(echo $(TRIAL_WORK)/tree/rtl/channel/*.sv)"
 	$(MAKE) --no-print-directory top-metal-eco METAL_ECO_WORK=$(TRIAL_WORK)/layout \
 	  METAL_ECO_CHANGE=$(METAL_ECO_TRIAL)/ponagg.eco \
 	  METAL_ECO_CHANNEL_GDS=$(TRIAL_WORK)/layout/ponagg_channel/results/ihp-sg13g2/ponagg_channel/metal_eco/6_final.gds
