@@ -195,6 +195,7 @@ channel-paths:
 # kit's Liberty fanout limit (default_max_fanout), which sign-off holds
 # without antenna diodes.
 SIGNOFF ?= signoff
+ECO_MAX_FANOUT := 8
 
 # $(1) level, $(2) its flow command, $(3) variant read, $(4) variant written,
 # $(5) more settings
@@ -202,7 +203,7 @@ eco_round = mkdir -p build/signoff $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(
   sed 's|/$(1)/[a-z0-9]*/6_final|/$(1)/$(3)/6_final|' signoff/$(1).toml > build/signoff/$(1).$(3).toml && \
   $(SIGNOFF) run build/signoff/$(1).$(3).toml --only parasitics --out build/signoff/$(1).$(3) -j $(NUM_CORES) && \
   $(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco \
-    ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 ECO_MAX_FANOUT=8 $(foreach setting,$(5),'$(setting)') \
+    ECO_SOURCE=$(CURDIR)/$(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)/6_final.odb ECO_SETUP_MARGIN=0.15 ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) $(foreach setting,$(5),'$(setting)') \
     'ECO_SPEF=slow $(CURDIR)/build/signoff/$(1).$(3)/parasitics/slow_1p08V_125C.spef fast $(CURDIR)/build/signoff/$(1).$(3)/parasitics/fast_1p32V_m40C.spef' && \
   cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(4)/6_final.sdc && \
   $(2) FLOW_VARIANT=$(4) do-6_report && \
@@ -428,7 +429,7 @@ metal_eco_stage = test -s "$(METAL_ECO_CHANGE)" || { echo "metal-eco: give METAL
   cp $(dir $(2))6_final.sdc $(call metal_eco_results,$(1))/6_1_fill.sdc && \
   cp $(dir $(2))6_final.sdc $(call metal_eco_results,$(1))/6_final.sdc && \
   $(call metal_eco_orfs,$(1),$(2),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/lib/metal_eco.tcl RUN_LOG_NAME_STEM=metal_eco \
-    ECO_SOURCE=$(CURDIR)/$(2) ECO_CHANGE=$(abspath $(METAL_ECO_CHANGE)) && \
+    ECO_SOURCE=$(CURDIR)/$(2) ECO_CHANGE=$(abspath $(METAL_ECO_CHANGE)) ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) && \
   $(call metal_eco_orfs,$(1),$(2),$(3)) do-6_report && \
   $(call metal_eco_orfs,$(1),$(2),$(3)) do-gds && \
   BASE_ODB=$(2) CHANGED_ODB=$(call metal_eco_results,$(1))/6_final.odb \

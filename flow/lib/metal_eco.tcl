@@ -269,6 +269,20 @@ foreach net [dict values $held] {
   $net setDoNotTouch 1
 }
 
+# Hold every net that gained a load within the fanout limit, antenna diodes
+# aside as sign-off counts, since a metal-only change cannot add a buffer
+foreach net [dict values $touched] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_antennanp]} {
+      incr loads
+    }
+  }
+  if {$loads > $::env(ECO_MAX_FANOUT)} {
+    error "metal_eco: [$net getName] has $loads loads, over the limit of $::env(ECO_MAX_FANOUT); take its source from another net"
+  }
+}
+
 # Strip and route the touched nets
 foreach net [dict values $touched] {
   set wire [$net getWire]
