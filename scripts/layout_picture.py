@@ -7,7 +7,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-KINDS = ["straps", "cells", "partitions", "memories", "die"]
+KINDS = ["straps", "cells", "partitions", "memories", "spares", "die"]
 
 # Frame, fill, frame width and stipple; later kinds are drawn over earlier ones
 STYLES = {
@@ -15,6 +15,7 @@ STYLES = {
     "cells": ("#6f8fbf", "#9fb7d8", 0, 0),
     "partitions": ("#2f6e3a", "#d8eedc", 2, 1),
     "memories": ("#7a1f1f", "#c85050", 1, 0),
+    "spares": ("#d96a00", "#ff9a1f", 2, 0),
     "die": ("#404040", "#ffffff", 1, 1),
 }
 
@@ -38,6 +39,7 @@ def read_def(def_file, lef_files):
     config.macro_resolution_mode = 1
     config.produce_placement_blockages = False
     config.produce_regions = False
+    config.instance_property_name = 1
     options = db.LoadLayoutOptions()
     options.lefdef_config = config
     layout = db.Layout()
@@ -47,8 +49,8 @@ def read_def(def_file, lef_files):
 
 
 def shapes_of(layout):
-    # Sort the placed instances into cells, memories and partitions by master,
-    # and keep the grid's top straps
+    # Sort the placed instances into cells, spare cells, memories and
+    # partitions, and keep the grid's top straps
     top = layout.top_cell()
     shapes = {kind: db.Region() for kind in KINDS}
     partitions = []
@@ -60,15 +62,20 @@ def shapes_of(layout):
             shapes["memories"].insert(inst.bbox())
         elif master.startswith("sg13g2_"):
             shapes["cells"].insert(inst.bbox())
+            if str(inst.property(1)).startswith("spare_c"):
+                shapes["spares"].insert(inst.bbox())
         else:
             shapes["partitions"].insert(inst.bbox())
             partitions.append(inst)
     for layer_index in layout.layer_indexes():
         if layout.get_info(layer_index).name in ("TopMetal1", "TopMetal2"):
             shapes["straps"] += db.Region(top.begin_shapes_rec(layer_index))
+    spares = shapes["spares"].count()
     shapes["cells"].merge()
+    shapes["spares"].merge()
     shapes["die"].insert(top.bbox())
-    print(f"layout_picture: {top.name}, {len(partitions)} blocks, {shapes['memories'].count()} memories")
+    print(f"layout_picture: {top.name}, {len(partitions)} blocks, {shapes['memories'].count()} memories, "
+          f"{spares} spare cells")
     return shapes, partitions
 
 
@@ -85,7 +92,7 @@ def main():
         for inst in partitions:
             if inst.cell.name != master:
                 continue
-            for kind in ("cells", "memories"):
+            for kind in ("cells", "memories", "spares"):
                 shapes[kind] += inner[kind].transformed(inst.trans)
 
     # Copy the shapes into a flat picture with one layer a kind
