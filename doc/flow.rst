@@ -24,7 +24,7 @@ clock tree       ``channel-cts``          ``top-cts``            in the top a re
 global route     ``channel-grt``          ``top-grt``            layer adjustments, slew repair to 0.6 ns, repair to the global-route margin, in the top antenna diodes at the partition edges
 detailed route   ``channel-route``        ``top-route``          antenna repair after detailed routing only
 final            ``channel-final``        ``top-final``          fill without decaps, GDS, the flow's own extraction
-ECO rounds       ``channel-eco``          ``top-eco``            repair against sign-off's extraction, two rounds in the partition and three in the top
+ECO rounds       ``channel-eco``          ``top-eco``            repair against sign-off's extraction, two rounds in the partition and four in the top
 views            ``channel-views``        none                   the partition's LEF, GDS and Liberty for each corner from sign-off's extraction of that corner, read by the top
 ================ ======================== ====================== ============================================================
 
@@ -67,12 +67,12 @@ An edit to a stage's input while the stage runs is seen at the next ``make``, wh
 ECO rounds
 ~~~~~~~~~~
 
-The partition is closed in two ECO rounds and the top in three, because the flow's repair times nets that it has just estimated.
+The partition is closed in two ECO rounds and the top in four, because the flow's repair times nets that it has just estimated.
 Each round runs ``signoff run --only parasitics`` on the database of the round before, into ``build/signoff/LEVEL.VARIANT``, and then ``flow/lib/eco.tcl`` on it with those parasitics at the slow and fast corners.
 The round repairs slew and capacitance, buffers at their drivers the nets that the repair leaves over their limits, repairs setup with a margin of 0.15 ns and hold with 0.03 ns, strips the wires of every net it changed and routes them again.
 The weakest buffers (``sg13g2_buf_1``, ``sg13g2_buf_2``) stay out of every repair of a round, and the delay cells out of all but hold repair, since the slew repair otherwise takes a delay cell as its smallest buffer.
 A net that is over the fanout limit of 8 (``ECO_MAX_FANOUT``) only by the antenna diodes on it stays out of ``repair_design`` (slew, capacitance and fanout), since sign-off counts fanout without diodes; a slew or capacitance miss left on it still gets the limit buffers that follow: the router's antenna repair put 13 of the top's nets over the limit on make signoff's second pass, and the fanout buffers that the repair gave them took 0.32 ns from merger lane paths after global route.
-It writes the variants ``eco``, ``eco2`` and, in the top, ``eco3``, each with a ``6_final.odb`` and GDS.
+It writes the variants ``eco``, ``eco2`` and, in the top, ``eco3`` and ``eco4``, each with a ``6_final.odb`` and GDS.
 A round times its new wires without parasitics, so its closing figures are optimistic, and the next round's extraction, or sign-off's after the last round, gives the real ones.
 
 ====== =========================================================================================================== =====================================================================================================
@@ -81,6 +81,7 @@ round  partition                                                                
 first  ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_EDIT_TCL=flow/lib/memory_antennas.tcl``, ``MEMORY_DIODE_SPAN=200.0`` ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/lib/memory_antennas.tcl``
 second ``ECO_SLOW_SLEW=0.6``                                                                                       ``ECO_SLOW_SLEW=0.6``
 third  none                                                                                                        ``ECO_SLOW_SLEW=0.6``
+fourth none                                                                                                        ``ECO_SLOW_SLEW=0.6``
 ====== =========================================================================================================== =====================================================================================================
 
 ============================ ============================================================

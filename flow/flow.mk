@@ -375,19 +375,23 @@ $(TOP_STAGES)/final.done: $(TOP_STAGES)/final.stamp
 	$(call timed,top-final,$(TOP_ORFS) do-finish do-gds)
 	touch $@
 
-# Top: three rounds, each with the slow nets of failing paths buffered, the
+# Top: four rounds, each with the slow nets of failing paths buffered, the
 # first with its scan ports buffered and a diode beside each memory input on a
 # long net. The third buffers what the second's new wires put over a limit
-# (a memory address pin at 0.627 ns against 0.595 ns in the recorded build).
+# (a memory address pin at 0.627 ns against 0.595 ns in the recorded build),
+# and the fourth what the third's put over one: its new routes of neighbouring
+# nets took a memory output net of 390 um to 64.17 fF against its 64 fF limit
+# in the build with spare cells.
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
-TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco3
+TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco4
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_SLOW_NETS := ECO_SLOW_SLEW=0.6
 TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) $(MEMORY_DIODES)
 TOP_ECO2 := $(TOP_SLOW_NETS)
 TOP_ECO3 := $(TOP_SLOW_NETS)
+TOP_ECO4 := $(TOP_SLOW_NETS)
 
-top-eco: $(TOP_STAGES)/eco3.done
+top-eco: $(TOP_STAGES)/eco4.done
 
 $(TOP_STAGES)/eco.stamp: $(TOP_STAGES)/final.done FORCE
 	$(call eco_stamp,$@,$(TOP_RESULTS),$(TOP_ECO_SCRIPTS),$(TOP_ECO1))
@@ -408,6 +412,13 @@ $(TOP_STAGES)/eco3.stamp: $(TOP_STAGES)/eco2.done FORCE
 
 $(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
 	$(call timed,top-eco3,$(call eco_round,ponagg,$(TOP_ORFS),eco2,eco3,$(TOP_ECO3)))
+	touch $@
+
+$(TOP_STAGES)/eco4.stamp: $(TOP_STAGES)/eco3.done FORCE
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco3,$(TOP_ECO_SCRIPTS),$(TOP_ECO4))
+
+$(TOP_STAGES)/eco4.done: $(TOP_STAGES)/eco4.stamp
+	$(call timed,top-eco4,$(call eco_round,ponagg,$(TOP_ORFS),eco3,eco4,$(TOP_ECO4)))
 	touch $@
 
 # Metal-only ECO of a level's final database on its free spares

@@ -55,3 +55,37 @@ It stopped before routing:
 The change list had given the new register the clock leaf and reset net of ``u_upstream.us_start_q``, the register that it feeds, and both already carry 8 loads, the Liberty fanout limit, which a metal-only change cannot mend with a buffer.
 The list now takes them from ``u_upstream.u_assembler.store[37]`` (a leaf of 3 loads) and ``u_upstream.u_assembler.packer[4]`` (a reset net of 7), both beside the spare cluster.
 The stage then mapped the three gates onto cluster 1, routed 8 nets in 871 s and passed both of its checks, and ``signoff run --only logic,timing,frozen`` on the result against the patched RTL passed 14 checks.
+
+Release 1.2 build
+-----------------
+
+Run "make signoff with spare cells" is ``make signoff NUM_CORES=12 JOBS=12`` in a clean clone of commit c93c264, whose build folder started empty, in one invocation.
+The clone was brought to 47ea5db before the top's synthesis, and to later commits during the top's flow (73066ba, 068dcda, 48e1a9c).
+Those commits add the metal-only ECO stage, its checks and the trial, mend the flow's check of unclocked pins and the documents, and change no input that a stage's stamp holds apart from the top's ``config.mk``, whose new ``CHANNEL_GDS`` setting gives ``ADDITIONAL_GDS`` the same value.
+The partition's sign-off run started beside the top's flow on 4 threads, as ``make signoff`` does.
+
+=================== ======== ===============================================================================
+stage               seconds  result
+=================== ======== ===============================================================================
+channel-synth       29
+channel-floorplan   24
+channel-place       379      +0.903 ns against the margin of 0.81 ns (release 1.1: +0.923 ns)
+channel-cts         138      +0.782 ns against 0.74 ns (+0.817 ns)
+channel-grt         246      +0.388 ns against 0.21 ns (+0.300 ns)
+channel-route       1,772    0 violations
+channel-final       181
+channel-eco1        533      routed layout in sign-off's extraction: setup +0.042 ns, hold +0.045 ns, 15 slew misses; 222 nets routed again
+channel-eco2        496      +0.352 ns, +0.046 ns, 0 misses; 11 nets routed again
+channel-views       126
+top-synth           33
+top-floorplan       32
+top-place           1,213    +0.501 ns after global placement and repair, then +0.565 ns against 0.54 ns after one more repair call (release 1.1: +0.546 ns)
+top-cts             205      +0.351 ns against 0.27 ns (+0.281 ns)
+top-grt             350      +0.397 ns against 0.35 ns (+0.357 ns)
+signoff-channel     2,632    SIGNOFF PASS, 29 checks, beside the top's flow on 4 threads; ``record`` within its bars
+top-route           2,111    0 violations
+top-final           283
+top-eco1            978      routed layout: setup +0.336 ns, hold -0.085 ns, 9 slew and 1 capacitance miss; 647 nets routed again
+top-eco2            987      +0.346 ns, +0.010 ns, 7 slew misses; 59 nets routed again
+top-eco3            789      +0.416 ns, +0.031 ns, 9 slew misses; 47 nets routed again
+=================== ======== ===============================================================================

@@ -19,7 +19,7 @@ fail() {
 # extraction of the level's last sign-off run
 case $level in
   ponagg_channel) round=eco2 ;;
-  ponagg) round=eco3 ;;
+  ponagg) round=eco4 ;;
   *) round="" ;;
 esac
 if [ -n "${HANDOFF_ODB:-}" ]; then

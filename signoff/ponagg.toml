@@ -4,8 +4,8 @@ design = "designs/ponagg.json"
 
 [files]
 synth = "build/flow/ponagg/results/ihp-sg13g2/ponagg/base/1_2_yosys.v"
-odb = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco3/6_final.odb"
-gds = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco3/6_final.gds"
+odb = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco4/6_final.odb"
+gds = "build/flow/ponagg/results/ihp-sg13g2/ponagg/eco4/6_final.gds"
 
 # Supply feed points: the west and east ends of the TopMetal2 straps, where the
 # chip's grid joins them. Written by scripts/feed_points.tcl; make feed-points
