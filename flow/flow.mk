@@ -87,7 +87,7 @@ LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_ro
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl \
   flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
-  flow/ponagg/split_gates.tcl flow/lib/memory_antennas.tcl
+  flow/ponagg/split_gates.tcl flow/lib/memory_antennas.tcl flow/lib/memory_loads.tcl
 
 # The metal-only ECO stage's scripts, which no stage of the base flow reads
 METAL_ECO_SCRIPTS := flow/lib/metal_eco.tcl
@@ -381,7 +381,8 @@ $(TOP_STAGES)/final.done: $(TOP_STAGES)/final.stamp
 # (a memory address pin at 0.627 ns against 0.595 ns in the recorded build),
 # and the fourth what the third's put over one: its new routes of neighbouring
 # nets took a memory output net of 390 um to 64.17 fF against its 64 fF limit
-# in the build with spare cells.
+# in the build with spare cells, which the repair's violator list leaves out
+# (flow/lib/memory_loads.tcl).
 TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
 TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco4
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
@@ -389,7 +390,7 @@ TOP_SLOW_NETS := ECO_SLOW_SLEW=0.6
 TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) $(MEMORY_DIODES)
 TOP_ECO2 := $(TOP_SLOW_NETS)
 TOP_ECO3 := $(TOP_SLOW_NETS)
-TOP_ECO4 := $(TOP_SLOW_NETS)
+TOP_ECO4 := $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/lib/memory_loads.tcl MEMORY_LOAD_MARGIN=0.03
 
 top-eco: $(TOP_STAGES)/eco4.done
 
@@ -415,7 +416,7 @@ $(TOP_STAGES)/eco3.done: $(TOP_STAGES)/eco3.stamp
 	touch $@
 
 $(TOP_STAGES)/eco4.stamp: $(TOP_STAGES)/eco3.done FORCE
-	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco3,$(TOP_ECO_SCRIPTS),$(TOP_ECO4))
+	$(call eco_stamp,$@,$(TOP_VARIANTS)/eco3,$(TOP_ECO_SCRIPTS) flow/lib/memory_loads.tcl,$(TOP_ECO4))
 
 $(TOP_STAGES)/eco4.done: $(TOP_STAGES)/eco4.stamp
 	$(call timed,top-eco4,$(call eco_round,ponagg,$(TOP_ORFS),eco3,eco4,$(TOP_ECO4)))

@@ -111,10 +111,10 @@ The top's DRC runs the kit's main rules. A run of its extra rules on an earlier 
 | `rtl/` | SystemVerilog, one module per file: `common/` (SRAM, clock-gate and synchronizer wrappers), `channel/` (the partition), `top/` |
 | `tb/` | self-checking top-level testbench and its reference model |
 | `model/` | Murphi models of the bonding protocol and the context pipeline (`make model`, outside CI) |
-| `tests/cases/` | cases written by the project: model counterexamples, and the failing inputs of its own checks |
+| `tests/cases/` | cases written by the project: model counterexamples, the failing inputs of its own checks, and the metal-only ECO trial (`metal_eco_trial/`: RTL patch, change lists, sign-off configurations) |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and `flow.sdc`, which the layout flow reads: `func` with scan enable and test mode left free |
 | `flow/` | flow library (`lib/`) and per-level set-up, floorplan, pins, power grid and clock scripts, driven by `flow/flow.mk` on ORFS |
-| `scripts/` | the project's own checks (floorplan and scan targets, four-state, scan shift, flat timing and clock tree, correlation, stage margins, TopMetal2 spacing, feed points) and the layout picture |
+| `scripts/` | the project's own checks (floorplan, scan and spare-cell targets, four-state, scan shift, flat timing and clock tree, correlation, stage margins, TopMetal2 spacing, feed points, spare distance, and the metal-only ECO's instance and base-layer checks) and the layout picture |
 | `signoff/` | sign-off configurations, locked limits, open items (`pending`) |
 | `designs/` | design descriptions read by sign-off |
 | `doc/` | specification (`plan.rst`), interface specification (`interface.rst`), design review, protocol models, integration notes |
@@ -128,7 +128,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants, coverage, the partition flow through placement with its checks, the floorplan and scan target check, the early constraint checks of both levels, the four-state simulation on the synthesized netlists, the scan shift simulation on the placed partition, and the failing cases of the project's own checks; they run side by side within `CI_THREADS` threads (15 by default), every check runs even when another fails, and each one's wall time goes to `build/ci_times.csv` |
+| `make ci` | the test command: lock, design and bench checks, mutants, coverage, the partition flow through placement with its checks, the floorplan and scan target check, the early constraint checks of both levels, the four-state simulation on the synthesized netlists, the scan shift simulation on the placed partition, and the failing cases of the project's own checks (TopMetal2 spacing, four-state, scan shift, metal-only ECO and spare distance); they run side by side within `CI_THREADS` threads (15 by default), every check runs even when another fails, and each one's wall time goes to `build/ci_times.csv` |
 | `make signoff` | both levels from the sources to GDS with their ECO rounds, then `signoff run` on each level, the hand-off and the project's own checks on the final layouts; it runs every step and fails at the end if any failed, and writes the wall time of each stage and step to `build/signoff_times.csv` |
 | `make handoff` | the hand-off views of each level from its final database into `build/handoff/<level>`, with the extraction of its last `signoff run` |
 | `make bench` | the bench on the RTL through `signoff run --only lock,design,bench` |
@@ -138,6 +138,9 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make four-state`, `make scan-shift` | four-state simulation after reset (Icarus), and a pattern flushed through every scan chain, by default on the final layouts |
 | `make flat-timing`, `make clock-tree`, `make correlation`, `make stage-margins` | flat setup and hold across both levels, flat clock insertion and skew, layer RC fitted to extraction, and the slack drift of each stage |
 | `make topmetal2`, `make feed-points` | TopMetal2 wide-line spacing (TM2.bR) on the top's GDS, and both levels' supply feed points compared with the top's grid |
+| `make spare-distance` | the largest distance from any register to its nearest free spare of each kind, on both final layouts, into `build/spares/` |
+| `make channel-metal-eco`, `make top-metal-eco` | a metal-only ECO of a level's final layout on its spare cells, from the change list `METAL_ECO_CHANGE`, with its instance and base-layer checks (flow guide, section "Metal-only ECO") |
+| `make metal-eco-trial-channel`, `make metal-eco-trial-top` | the trial change of `tests/cases/metal_eco_trial` on each level, then sign-off's logic, timing and frozen checks against its patched RTL |
 | `make model` | the Murphi models |
 
 Build results go to `build/`, which may be a link to a cache folder.
