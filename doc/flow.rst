@@ -351,18 +351,19 @@ The partition's were fitted and measured on its build in run "make signoff, firs
 Neither level had been built with its table when it was committed.
 ``make signoff``'s second pass, the build of release 1.0, was the first whole test of the flow: both levels built from an empty build folder with this library and their own files only, signed off, and measured with the tables they were built with (``runs/make-signoff.rst``).
 Its fourth pass carries the memory diodes, the diode fanout hold and the six reweights; it kept the third pass's stages where their inputs had not changed (run record "Top on the partition with memory diodes").
-Release 1.1 is the same flow built again from an empty build folder (run "make signoff from an empty folder", same record), which gave the fourth pass's figures at every stage; the table below holds for both.
+Release 1.1 is the same flow built again from an empty build folder (run "make signoff from an empty folder", same record), which gave the fourth pass's figures at every stage.
+Release 1.2 adds the spare cells and the top's fourth ECO round (run "make signoff with spare cells", run record "Spare cells and the metal-only ECO"), and the table below gives its figures.
 
 ========= ================================= ========= ======================== ====================
 level     within 0.35 ns at global route    median    stage slack              drift asks
 ========= ================================= ========= ======================== ====================
-partition 100.0% (final alone)              -0.052 ns +0.923, +0.817, +0.300   0.67, 0.43, 0.08 ns
-top       97.1% (final alone); 97.3% (final -0.017 ns +0.546, +0.281, +0.357   0.53, 0.23, 0.31 ns
-          or routed where an ECO round
+partition 100.0% (final alone)              -0.046 ns +0.903, +0.774, +0.388   0.67, 0.44, 0.11 ns
+top       97.5% (final alone, and final or  -0.029 ns +0.565, +0.351, +0.397   0.48, 0.18, 0.28 ns
+          routed where an ECO round
           changed the path)
 ========= ================================= ========= ======================== ====================
 
-The 5th to 95th percentile of the global-route drift against the final layout alone is -0.189 to +0.079 ns in the partition and -0.287 to +0.298 ns in the top, and at placement and the clock tree, against the stage-margin step's reference (the final layout, or the routed one where an ECO round changed the path), the partition's 95th percentiles are +0.669 and +0.420 ns, the top's +0.524 and +0.223 ns.
+The 5th to 95th percentile of the global-route drift against the final layout alone is -0.199 to +0.093 ns in the partition and -0.306 to +0.271 ns in the top, and the 95th percentiles at placement and the clock tree are +0.663 and +0.435 ns in the partition and +0.477 and +0.177 ns in the top.
 Both levels keep, at every stage, the margin that their drift asks, and both meet 95% at global route against the final layout alone.
 On release 1.0 the top read 91.0% against its final layout alone, since its first ECO round buffered the nets that only antenna diodes put over the fanout limit.
 

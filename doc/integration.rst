@@ -75,16 +75,16 @@ Build the chip's tree so that the branch to the block's pin leads the branches t
 ================================================ ===================== ===================== =====================
 figure                                           slow                  typical               fast
 ================================================ ===================== ===================== =====================
-registers of both levels, flat                   4.193 to 4.729 ns     \-                    1.702 to 1.917 ns
-mean of those registers, flat                    4.555 ns              \-                    1.849 ns
-register skew, flat                              0.536 ns              \-                    0.216 ns
-SRAM clock pins, flat                            3.838 to 4.603 ns     \-                    1.539 to 1.890 ns
-mean of the top's registers (budget reference)   4.462 ns              2.749 ns              1.821 ns
-``apb_clk``, mean of the top's APB registers     0.505 ns              0.310 ns              0.202 ns
+registers of both levels, flat                   4.283 to 4.741 ns     \-                    1.742 to 1.918 ns
+mean of those registers, flat                    4.570 ns              \-                    1.854 ns
+register skew, flat                              0.458 ns              \-                    0.176 ns
+SRAM clock pins, flat                            3.894 to 4.623 ns     \-                    1.558 to 1.894 ns
+mean of the top's registers (budget reference)   4.477 ns              2.758 ns              1.829 ns
+``apb_clk``, mean of the top's APB registers     0.523 ns              0.321 ns              0.209 ns
 ================================================ ===================== ===================== =====================
 
-The flat figures are from ``scripts/timing_checks.sh clock-tree`` on the layouts of release 1.1 (the ``clock-tree`` step of run "make signoff from an empty folder", in sign-off's extraction), and the two budget-reference rows are the means that sign-off's ``clocks`` check gives in the top's whole run on the same layout (that run's ``signoff-top``).
-The top's registers on ports lie within 0.140 ns of their mean at the slow corner.
+The flat figures are from ``scripts/timing_checks.sh clock-tree`` on the layouts of release 1.2 (the ``clock-tree`` step of run "make signoff with spare cells", in sign-off's extraction), and the two budget-reference rows are the means that sign-off's ``clocks`` check gives in the top's whole run on the same layout (that run's ``signoff-top``).
+Sign-off's port skew, over the top's registers on ports at the slow corner, is 0.193 ns (``port_skew_ns`` of that run).
 
 In mode ``shift`` you drive both clock pins at 25 MHz (40 ns) from the test controller.
 
@@ -167,10 +167,17 @@ Any drop in the chip's grid up to the strap ends comes on top of this, so budget
 =========== ======================== =============================== ===================================
 level       static drop              power                           run
 =========== ======================== =============================== ===================================
-top         0.53% (6.41 mV), worst   240.3 mW on the workload test,  make signoff from an empty folder
+top         0.53% (6.41 mV), worst   240.5 mW on the workload test,  make signoff with spare cells
             inside ``u_channel2``    typical corner
-partition   0.05% (0.61 mV)          47.3 mW                         make signoff from an empty folder
+partition   0.06% (0.70 mV)          47.3 mW                         make signoff with spare cells
 =========== ======================== =============================== ===================================
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only ECOs: 24 clusters in each partition and 32 along the top strip, each of two scan flip-flops with reset, 12 gates and five tie-low cells (the specification's section "Spare cells").
+They are fixed in place and sit inside the partition's abstract, so a metal-only ECO of the partition changes its GDS and, where it touches a path to a port, its timing views, but never its LEF, pins or obstructions.
+An ECO of both levels must give the top the partition's new GDS (``METAL_ECO_CHANNEL_GDS``, flow guide section "Metal-only ECO").
 
 Keep-outs
 ---------

@@ -533,23 +533,24 @@ These figures come from placed databases with estimated wiring, before any clock
 Release figures
 ~~~~~~~~~~~~~~~
 
-Release 1.1's layouts, both levels built by ``make signoff`` from an empty build folder (run "make signoff from an empty folder", three invocations resumed by its stamps) and signed off, give these figures at the slow corner unless a column says otherwise:
+Release 1.2's layouts, both levels built with their spare cells by ``make signoff`` from an empty build folder (run "make signoff with spare cells", two invocations resumed by its stamps) and signed off, give these figures at the slow corner unless a column says otherwise:
 
 ================================= ============================================== =============================================================
 figure                            partition                                      top
 ================================= ============================================== =============================================================
 synthesized cells                 26,173                                         31,688 of its own
-placed cells, utilization         34,336, 55.4% (51.9% as synthesized with scan) 44,122, 40.9% of the top's free area (1.91 mm²)
-cell area after the ECO rounds    715,325 um2                                    856,600 um2 of its own
-setup slack (slow, typical, fast) +0.181, +2.350, +3.174 ns                      +0.262, +1.911, +2.675 ns
-hold slack (slow, fast)           +0.109, +0.014 ns                              +0.132, +0.033 ns
-clock insertion at its own pin    2.466 ns (0.995 ns fast), registers' mean      own registers' mean 4.462 ns (1.821 fast); flat 4.193 to 4.729 ns, skew 0.536 ns
-power (typical, bench workload)   47.3 mW                                        240.3 mW, with the partitions
-static IR drop                    0.05% (0.61 mV)                                0.53% (6.41 mV)
-wire length                       2.27 m                                         4.48 m of its own
+placed cells, utilization         34,792, 56.0% (51.9% as synthesized with scan) 44,718, 41.4% of the top's free area (1.91 mm²)
+spare and tie cells               336 and 120 in 24 clusters                     448 and 160 in 32 clusters
+cell area after the ECO rounds    722,240 um2                                    865,853 um2 of its own
+setup slack (slow, typical, fast) +0.351, +2.341, +3.171 ns                      +0.416, +1.971, +2.752 ns
+hold slack (slow, fast)           +0.119, +0.025 ns                              +0.180, +0.031 ns
+clock insertion at its own pin    2.471 ns (0.997 ns fast), registers' mean      own registers' mean 4.477 ns (1.829 fast); flat 4.283 to 4.741 ns, skew 0.458 ns
+power (typical, bench workload)   47.3 mW                                        240.5 mW, with the partitions
+static IR drop                    0.06% (0.70 mV)                                0.53% (6.41 mV)
+wire length                       2.28 m                                         4.44 m of its own
 ================================= ============================================== =============================================================
 
-Flat across both levels the setup slack is +0.181 ns (slow) and the hold slack +0.032 ns (fast), and the stage margins and correlation of each level are given in the flow guide.
+Flat across both levels the setup slack is +0.351 ns (slow) and the hold slack +0.031 ns (fast), and the stage margins and correlation of each level are given in the flow guide.
 
 Verification
 ------------

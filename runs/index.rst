@@ -80,6 +80,15 @@ make signoff from an empty folder   ponagg_channel  GDS            +0.181     0 
 make signoff from an empty folder   ponagg          GDS            +0.262     0          +0.033    0          0     SIGNOFF PASS, 30 pass; every step passes
 partition, empty folder, release    ponagg_channel  GDS            +0.181     0          +0.014    0          0     --release: SIGNOFF PASS, 29 pass
 top, empty folder, release          ponagg          GDS            +0.262     0          +0.033    0          0     --release: SIGNOFF PASS, 30 pass
+spare sites on release 1.1          both            placement      \-         \-         \-        \-         \-    register to spare 169 to 198 um
+make signoff with spare cells       ponagg_channel  GDS            +0.351     0          +0.025    0          0     SIGNOFF PASS, 29 pass, beside the top's flow
+make signoff with spare cells       ponagg          GDS            +0.416     0          +0.031    0          0     after ECO round 3: FAIL, electrical (64.17 fF)
+make signoff with spare cells, 2nd  ponagg          GDS            +0.416     0          +0.031    0          0     SIGNOFF PASS, 30 pass; every step passes
+partition, spare cells, release     ponagg_channel  GDS            +0.351     0          +0.025    0          0     --release: SIGNOFF PASS, 29 pass
+top, spare cells, release           ponagg          GDS            +0.416     0          +0.031    0          0     --release: SIGNOFF PASS, 30 pass
+metal-only ECO on the first round   ponagg_channel  GDS            +0.352     0          +0.025    0          \-    trial change: logic, timing, frozen pass
+metal-only ECO trial                ponagg_channel  GDS            +0.351     0          +0.025    0          \-    logic, timing, frozen: 14 pass; 900 s
+metal-only ECO trial                ponagg          GDS            +0.417     0          +0.031    0          \-    logic, timing, frozen: 14 pass; 1,175 s
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -117,3 +126,4 @@ Records:
 * Top on the partition's final views
 * Top with split clock gates
 * make signoff from a clean checkout
+* Spare cells and the metal-only ECO

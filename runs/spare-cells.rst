@@ -89,3 +89,57 @@ top-eco1            978      routed layout: setup +0.336 ns, hold -0.085 ns, 9 s
 top-eco2            987      +0.346 ns, +0.010 ns, 7 slew misses; 59 nets routed again
 top-eco3            789      +0.416 ns, +0.031 ns, 9 slew misses; 47 nets routed again
 =================== ======== ===============================================================================
+
+The first invocation was stopped after ``signoff-top``, which failed one item of ``electrical``:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bonding.u_release.u_window_low.g_256x64.u_macro/A_DOUT[13] 64.17 fF (at most 64)
+
+The net runs 390 um from the window memory to a mux, with no change of its pins between the second and third rounds, so the third round's new routes of neighbouring nets had added the last 0.2 fF.
+The flow's own timer, given sign-off's extraction, reads the same 64.17 fF, but ``report_check_types -violators``, from which a round's limit repair takes its pins, leaves out an excess of 0.17 fF, and the repair's own count (``max_capacitance_violation_count``) reads 0.
+A fourth round with the same settings (``top-eco4``, 1,231 s) therefore changed nothing at that pin.
+The fourth round now runs ``flow/lib/memory_loads.tcl`` first, which buffers every memory output within 3% of its limit, just outside the memory: it took ``A_DOUT[13]`` of the window memory and ``A_DOUT[16]`` of a context memory (63.28 fF) (``top-eco4``, 850 s, 10 threads, in the same build folder from a clone at commit 01da9b1).
+The rest of the top's sign-off on the third round passed, ``record`` included: setup +0.416 ns, hold +0.031 ns, 240.52 mW, cell area 865,783 um².
+
+The second invocation, ``make signoff NUM_CORES=12 JOBS=12 SIGNOFF_SIDE_JOBS=8`` at commit 01da9b1 in the same clone and build folder, kept every stage by its stamps, the fourth round included, and printed ``signoff: every step passed``:
+
+==================== ======== ==========================================================================
+step                 seconds  result
+==================== ======== ==========================================================================
+signoff-channel      2,390    SIGNOFF PASS, 29 checks, on 8 threads; ``record`` within its bars
+signoff-top          2,300    SIGNOFF PASS, 30 checks; setup +0.416 ns, hold +0.031 ns, ``record`` within its bars
+handoff              149      both levels' views
+checks on the levels 93       channel-check, check-floorplan, top-check, top-check-floorplan, feed-points
+four-state-final     49       every control output known 196 cycles after reset
+scan-shift           139      4 partition chains and 21 top chains flushed
+flat-timing          216      +0.351 ns and +0.160 ns at slow, +2.726 ns and +0.031 ns at fast
+clock-tree           294      insertion 4.741 ns, register skew 0.458 ns at slow (1.918 and 0.176 ns at fast)
+correlation          205      100.0% and 97.5% within 0.35 ns at global route, against the final layouts alone
+stage-margins        258      every stage keeps the margin its drift asks (partition 0.67, 0.44, 0.11 ns; top 0.48, 0.18, 0.28 ns)
+topmetal2            4        pass
+spare-distance       18       largest distance to a free spare 169.0 to 186.4 um in the partition, 192.4 to 206.4 um in the top
+==================== ======== ==========================================================================
+
+Release runs on the same layouts (``signoff run --release``, 3 and 5 threads beside other runs): the partition passes with 29 checks in 29 min, the top with 30 in 44 min.
+The stricter antenna deck from sign-off's notes on closing marks no place on the partition's GDS and three on the top's, at 200.87, 202.41 and 204.85, within the 220 that may stand; they were not traced to their nets.
+
+Metal-only ECO trial
+--------------------
+
+Run "metal-only ECO trial" applied ``tests/cases/metal_eco_trial`` to the final layouts of release 1.2 with ``make metal-eco-trial-channel`` and ``make metal-eco-trial-top`` (3 threads each, the top's beside other runs), under ``build/metal_eco/trial``.
+Each level's change is one register and two gates, and its change list names only pins of registers.
+The partition's new register takes the clock leaf of ``u_upstream.u_assembler.store[37]`` and the reset net of ``u_upstream.u_assembler.packer[4]``, and the top's the clock leaf of ``u_registers.events[0]``, since the leaves of the registers they feed hold 8 loads.
+
+========= ================================================= ============ ============================================== ==============================================================================
+level     spares taken                                      stage        the stage's checks                             ``signoff run --only logic,timing,frozen`` against the patched RTL
+========= ================================================= ============ ============================================== ==============================================================================
+partition cluster 1, 38 to 91 um from the gates' places     900 s        155,771 instances equal; 195 cells' base       14 passed, SIGNOFF PARTIAL (290 s): equiv, rtl, structure, crossings, frozen
+                                                                         layers equal                                   (0 cells added, removed, resized or moved, 9 nets rerouted), electrical, slack
+                                                                                                                        (setup +0.351 ns, hold +0.025 ns)
+top       cluster 10, 38 to 49 um from the gates' places    1,175 s      278,867 instances equal; 217 cells' base       14 passed, SIGNOFF PARTIAL (620 s), as above; setup +0.417 ns, hold +0.031 ns
+                                                                         layers equal (with the partition's trial GDS)
+========= ================================================= ============ ============================================== ==============================================================================
+
+Each stage spent most of its time in the detailed router's pass over the whole level and in the final report and GDS; it routed 8 and 9 nets, and no net broke an antenna rule.
+The trial's registers stay off the scan chains, and the bench, coverage and mutants were not run on the patched RTL.

@@ -6,49 +6,84 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.1: `make signoff` on a clean clone of commit 00f1858, from an empty build folder, built both levels and passed every step (run "make signoff from an empty folder"). Both levels sign off (SIGNOFF PASS: partition 29 checks, top 30, and both pass sign-off's release bars), with flat timing across both levels, correlation at global route of 100.0% (partition) and 97.1% (top) against the final layouts alone, every stage within its margin, and the stricter antenna deck within 220 at both levels (201.97 at most). It replaces release 1.0, whose two open items it closes. The same flow had first passed in the fourth pass, whose build the content stamps had resumed from stages of earlier builds; the empty-folder build gives the same figures.**
+**Release 1.2: both levels carry spare cells for metal-only ECOs, 24 clusters of 14 in the partition and 32 in the top, and a scripted metal-only ECO stage maps a change onto them, with two checks of its own that hold every cell and every layer below Metal1 to the base. `make signoff` in a clean clone with an empty build folder built both levels with their spares (run "make signoff with spare cells") and, in a second invocation resumed by its stamps after a fourth ECO round of the top, passed every step; both levels sign off (SIGNOFF PASS: partition 29 checks, top 30) and pass sign-off's release bars. A trial change of one register and two gates a level, applied to the final layouts on their spares, passes sign-off's logic, timing and frozen checks against its patched RTL. Every target of release 1.1 is still met.**
 
 ![Channel partition, routed](doc/images/ponagg_channel.png)
 
 ![Top level, routed](doc/images/ponagg.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the build of run "make signoff from an empty folder" (run record "Top on the partition with memory diodes"): `make signoff` in a clean clone of commit 00f1858 with an empty build folder, so that every stage ran in this build.
-Its flow inputs are those of commit 18b0935; 00f1858 changes records only, as does a964138, to which the clone was brought before its last invocation.
-It ran in three invocations, each resumed by the content stamps at the first stage not yet passed: `NUM_CORES=4` through the partition's first ECO round, `NUM_CORES=9` through the top's global route, and `NUM_CORES=11` to the end, which printed `signoff: every step passed`. The steps and wall times:
+Release 1.2 is the build of run "make signoff with spare cells" (run record "Spare cells and the metal-only ECO"): `make signoff NUM_CORES=12 JOBS=12` in a clean clone of commit c93c264 with an empty build folder.
+The clone was brought to later commits as the work went on (47ea5db before the top's synthesis, then 73066ba, 068dcda and 48e1a9c), none of which changed the content of a stage's stamped inputs, as the stamps confirmed.
+The first invocation built both levels, and the partition's sign-off run beside the top's flow passed.
+The top's sign-off run failed one item: a context window memory output on a 390 um net at 64.17 fF against its 64 fF limit at the slow corner, which the third ECO round's new routes of neighbouring nets had put there and which the round's limit repair, reading `report_check_types -violators`, does not list.
+That invocation was stopped, and a fourth round of the top (commit 01da9b1, `flow/lib/memory_loads.tcl`) buffers every memory output within 3% of its limit.
+The second invocation, at commit 01da9b1 with `SIGNOFF_SIDE_JOBS=8`, kept every stage by its stamps but the fourth round, which had been built in the same folder, and ran the sign-off runs and the project's steps, which all passed and printed `signoff: every step passed`:
 
 | step | seconds | threads | result |
 |---|---|---|---|
-| channel-synth, channel-floorplan, channel-place | 65, 58, 773 | 4 | placement +0.923 ns against its margin of 0.81 ns |
-| channel-cts, channel-grt | 252, 701 | 4 | +0.819 ns against 0.74, +0.300 ns against 0.21 |
-| channel-route, channel-final | 6,502, 423 | 4 | 0 violations |
-| channel-eco1, channel-eco2, channel-views | 2,469, 995, 240 | 4, 9, 9 | routed before each round: setup +0.218, +0.181 ns in sign-off's extraction |
-| top-synth, top-floorplan, top-place | 96, 73, 2,371 | 9 | placement +0.546 ns against its margin of 0.54 ns |
-| top-cts, top-grt | 397, 576 | 9 | +0.281 ns against 0.27, +0.357 ns against 0.35 |
-| top-route, top-final | 2,628, 301 | 11 | 0 violations |
-| top-eco1, top-eco2, top-eco3 | 1,007, 754, 761 | 11 | routed before each round: setup +0.065, +0.263, +0.263 ns in sign-off's extraction |
-| signoff-channel | 2,855 | 4 | SIGNOFF PASS, 29 checks, beside the top's flow; `record` within its bars |
-| signoff-top | 2,241 | 11 | SIGNOFF PASS, 30 checks; `record` within its bars |
-| handoff | 146 | 11 | both levels' views |
-| channel-check, check-floorplan, top-check, top-check-floorplan, feed-points | 36, 4, 51, 4, 1 | 11 | pass |
-| four-state-final, scan-shift | 53, 158 | 11 | every control output known 196 cycles after reset; 4 partition chains and 21 top chains flushed |
-| flat-timing, clock-tree | 217, 304 | 11 | pass (figures below) |
-| correlation, stage-margins, topmetal2 | 228, 269, 5 | 11 | pass (figures below) |
+| channel-synth, channel-floorplan, channel-place | 29, 24, 379 | 12 | placement +0.903 ns against its margin of 0.81 ns |
+| channel-cts, channel-grt | 138, 246 | 12 | +0.782 ns against 0.74, +0.388 ns against 0.21 |
+| channel-route, channel-final | 1,772, 181 | 12 | 0 violations |
+| channel-eco1, channel-eco2, channel-views | 533, 496, 126 | 12 | routed before each round: setup +0.042, +0.352 ns in sign-off's extraction |
+| top-synth, top-floorplan, top-place | 33, 32, 1,213 | 12 | placement +0.565 ns against its margin of 0.54 ns |
+| top-cts, top-grt | 205, 350 | 12 | +0.351 ns against 0.27, +0.397 ns against 0.35 |
+| top-route, top-final | 2,111, 283 | 12 | 0 violations |
+| top-eco1, top-eco2, top-eco3 | 978, 987, 789 | 12 | routed before each round: setup +0.336, +0.346, +0.416 ns in sign-off's extraction |
+| signoff-channel (first invocation) | 2,632 | 4 | SIGNOFF PASS, 29 checks, beside the top's flow; `record` within its bars |
+| signoff-top (first invocation) | 2,472 | 12 | SIGNOFF FAIL, electrical: one memory output at 64.17 fF against 64 fF |
+| top-eco4 | 850 | 10 | 2 memory outputs buffered; routed before it: +0.416 ns, hold +0.031 ns |
+| signoff-channel, signoff-top (second invocation) | 2,390, 2,300 | 8, 12 | SIGNOFF PASS, 29 and 30 checks; `record` within its bars at both levels |
+| handoff, channel-check, check-floorplan, top-check, top-check-floorplan, feed-points | 149, 35, 4, 49, 4, 1 | 12 | pass |
+| four-state-final, scan-shift | 49, 139 | 12 | every control output known 196 cycles after reset; 4 partition chains and 21 top chains flushed |
+| flat-timing, clock-tree | 216, 294 | 12 | pass (figures below) |
+| correlation, stage-margins, topmetal2, spare-distance | 205, 258, 4, 18 | 12 | pass (figures below) |
 
-The stages on the critical path add up to 25,159 s (6 h 59 min) at these thread counts, the first invocation on a machine loaded by other runs.
-`record` compares each level with the figures of the fourth pass in `runs/signoff.csv`: every figure is the same to the precision that file holds (the check prints the partition's power and cell area one unit apart in their last digit, from rounding the stored 47.2975 mW and 715,325 um2 against the measured 47.29753 mW and 715,325.39 um2), and the sign-off reports list the same input hashes for every file but the GDS files, which KLayout's `strmcmp` finds equal in content to the fourth pass's.
+Release runs (`signoff run --release`, runs "partition, spare cells, release" and "top, spare cells, release", 3 and 5 threads beside other runs, 29 and 44 min) on the final layouts: SIGNOFF PASS at both levels, 29 and 30 checks.
+The stricter antenna deck from sign-off's notes on closing marks no place on the partition's GDS and three on the top's at 200.87 to 204.85, within the 220 that may stand.
 
-The fourth pass (run "make signoff, fourth pass", commit 18b0935, resumed at 00f1858) had passed every step on the same flow first, with its build folder holding the third pass's stages; the content stamps restarted its partition at the first ECO round and its top at synthesis.
+The top's placement kept its margin: it read +0.501 ns after detailed placement and the placement's timing repair, and one more call of the stage's margin repair brought it to +0.565 ns against 0.54 ns, so the merger's lane-select logic needed no fix.
 
-Release runs (`signoff run --release`, runs "partition, empty folder, release" and "top, empty folder, release", 4 and 8 threads, 25 and 37 min) on the same layouts: SIGNOFF PASS at both levels, 29 and 30 checks, as on the fourth pass's layouts.
-The stricter antenna deck from sign-off's notes on closing, run on the fourth pass's final GDS of the top (which holds the four partitions and equals this build's in content), marks four places at 200.41 to 201.97, and on the partition's own GDS one place at 200.03, all within the 220 that may stand.
+### Spare cells
 
-The flow changes since release 1.0 that this build carries:
-- The first ECO round of each level puts a diode beside each memory input on a net over 200 um (commit 69f8666). On release 1.0 the stricter deck marked the partition's fragment buffer address inputs at 266.40.
-- The ECO rounds no longer buffer nets that are over the fanout limit only by their antenna diodes (commit 4b15e49), which sign-off does not count. On release 1.0's top those buffers put 63 of the 90 endpoints outside correlation's 0.35 ns against the final layout alone (91.0%).
-- The top's global placement reweights the critical nets six times, not twice (commit 9a9ea4a). On the memory-diode partition's views, two reweights had left the top's placement at -1.639 ns against its margin of 0.54 ns (run "make signoff, third pass").
-- `make signoff` runs the partition's sign-off run beside the top's flow (commits 0ca4934 and 18b0935).
+Each level holds clusters of 14 spare cells (two scan flip-flops with reset, two each of NAND2, NOR2 and inverters, one each of AOI21, OAI21, AOI22, XNOR2, 2:1 mux and buffer) and five tie-low cells that hold their 36 inputs; the specification's section "Spare cells" gives the plan.
+`make spare-distance` measures, on the final layouts, the largest distance from any register to its nearest free spare of each kind:
+
+| kind | partition (24 clusters) | top (32 clusters) |
+|---|---|---|
+| scan flip-flop (`sdfrbpq`) | 169.0 um | 192.4 um |
+| NAND2, NOR2, inverter | 176.9, 180.6, 181.9 um | 193.8, 195.0, 206.4 um |
+| AOI21, OAI21, AOI22 | 179.7, 177.9, 178.6 um | 198.0, 204.4, 197.4 um |
+| XNOR2, mux, buffer | 180.4, 186.4, 183.0 um | 205.4, 205.0, 194.8 um |
+
+Their cost, against release 1.1:
+
+| level | cells | cell area | power | setup, hold at slow, fast |
+|---|---|---|---|---|
+| partition | 336 spares and 120 tie cells | 722,240 um² against 715,325 (+6,915, of which the clusters are 6,792) | 47.25 mW against 47.30 | +0.351 ns against +0.181; +0.025 ns against +0.014 |
+| top | 448 spares and 160 tie cells | 865,853 um² against 856,600 (+9,253, of which the clusters are 9,056) | 240.52 mW against 240.32, with the partitions | +0.416 ns against +0.262; +0.031 ns against +0.033 |
+
+The spares never switch, so they add leakage only (the whole partition leaks 0.010 mW at the typical corner); the power and slack differences come from the placement, which the clusters and the detailed placer's legalization around them change.
+
+### Metal-only ECO trial
+
+`tests/cases/metal_eco_trial` holds a test change: each level gets one register and two gates (in the partition a burst starts only on the first cycle of `us_start`, in the top a run of dropped ingress beats counts once), as an RTL patch and a change list for each level.
+`make metal-eco-trial-channel` and `make metal-eco-trial-top` applied it to release 1.2's layouts in `build/metal_eco/trial` (run "metal-only ECO trial"):
+
+| level | spares taken | stage | checks of the stage | sign-off on the result (`--only logic,timing,frozen`) |
+|---|---|---|---|---|
+| partition | cluster 1: `sdfrbpq`, `inv`, `nor2`, 38 to 91 um from their places | 900 s, 3 threads, 8 nets routed | instances equal, base layers equal (195 cells) | SIGNOFF PARTIAL, 14 passed: equiv and rtl against the patched RTL, frozen (0 cells added, removed, resized or moved; 9 nets rerouted), setup +0.351 ns, hold +0.025 ns |
+| top | cluster 10: `sdfrbpq`, `inv`, `nor2`, 38 to 49 um from their places | 1,175 s, 3 threads, 9 nets routed | instances equal, base layers equal (217 cells, the partitions' GDS from the partition's trial) | SIGNOFF PARTIAL, 14 passed: equiv and rtl against the patched RTL, frozen (0 cells added, removed, resized or moved; 9 nets rerouted), setup +0.417 ns, hold +0.031 ns |
+
+The trial's registers stay off the scan chains, since their scan inputs stay tied low, and the trial is not released: main's RTL is release 1.2's.
+
+## Release 1.1
+
+Release 1.1 is the build of run "make signoff from an empty folder" (run record "Top on the partition with memory diodes"): `make signoff` in a clean clone of commit 00f1858 with an empty build folder, in three invocations resumed by the content stamps, which printed `signoff: every step passed`.
+Its flow inputs are those of commit 18b0935.
+Both levels signed off (29 and 30 checks) and passed sign-off's release bars (runs "partition, empty folder, release" and "top, empty folder, release"), with no item open.
+It had no spare cells. The run record gives its steps and times, and the targets table below gives its figures beside release 1.2's.
 
 ## Release 1.0
 
@@ -56,51 +91,57 @@ Release 1.0 is commit 950a5e3, built by run "make signoff, second pass" (`runs/m
 
 ## Targets and results
 
-Every figure below is that of release 1.1, run "make signoff from an empty folder" (commit 00f1858): the partition after its second ECO round (make's `signoff-channel`) and the top after its third (make's `signoff-top`), with the project's steps of the same invocation. The fourth pass gave the same figures, apart from the mutants.
+The release 1.2 column gives run "make signoff with spare cells": the partition after its second ECO round and the top after its fourth, each in its `signoff run` of the second invocation (`signoff-channel`, `signoff-top`), with the project's steps of that invocation. The release 1.1 column gives run "make signoff from an empty folder".
 
-| target | specification | measured |
-|---|---|---|
-| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.181 ns (slow), +2.350 ns (typical), +3.174 ns (fast). Top: +0.262 ns (slow), +1.911 ns (typical), +2.675 ns (fast). Flat across both levels: +0.181 ns slow, +2.646 ns fast |
-| hold | met at slow and fast | partition +0.109 ns slow, +0.014 ns fast; top +0.132 ns slow, +0.033 ns fast; flat +0.132 ns slow, +0.032 ns fast |
-| slew, capacitance, fanout | Liberty's limits | both levels 19 of 19; the worst slew a memory data input at each level: partition 0.543 ns, top 0.526 ns, against 0.595 ns |
-| clock slew | at most 150 ps at the typical corner | partition 66.7 ps, top 78.0 ps |
-| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers of both levels 4.193 to 4.729 ns, insertion 4.729 ns, skew 0.536 ns (slow); 1.917 ns, skew 0.216 ns (fast) (scripts/timing_checks.sh clock-tree) |
-| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | against the final layout alone: partition 100.0% (median -0.052 ns), top 97.1% (median -0.017 ns). The top has 97.3% against the check's reference (the routed layout where an ECO round changed the path) and 97.7% against the routed layout |
-| stage setup margins | from measured drift, met at every stage | partition, built to 0.81, 0.74 and 0.21 ns: +0.923, +0.817 and +0.300 ns, and its drift asks 0.67, 0.43 and 0.08 ns. Top, built to 0.54, 0.27 and 0.35 ns: +0.546, +0.281 and +0.357 ns, and its drift asks 0.53, 0.23 and 0.31 ns. Both levels keep the margins their drift asks at every stage (stage_margins PASS) |
-| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); a pattern flushed through every chain of both final layouts passes |
-| four-state | no control output unknown after reset | passes on both final netlists, every control output known 196 cycles after reset |
-| static IR drop | 1.5% a rail in each level | partition 0.05% (0.61 mV) at its bench power of 47.3 mW; top 0.53% (6.41 mV) at 240.3 mW |
-| outline | about 2:1, within the outline at RTL freeze | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) |
-| partition utilization | 52% | 51.9% as synthesized with scan, 55.4% placed |
-| channels between partitions | at most 25 um | 20.16 um |
-| throughput | `carried_gbps` at least 9.95 | 9.953 at both levels |
-| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
-| size | partition 26,173 cells, top 31,688 of its own (specification, as synthesized) | partition 26,173; top 31,688 |
-| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 201.97 at most on the top's GDS, 200.03 on the partition's, within 220 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um |
+| target | specification | release 1.2 | release 1.1 |
+|---|---|---|---|
+| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.351 ns (slow), +2.341 ns (typical), +3.171 ns (fast). Top: +0.416 ns (slow), +1.971 ns (typical), +2.752 ns (fast). Flat across both levels: +0.351 ns slow, +2.726 ns fast | partition: setup +0.181 ns (slow), +2.350 ns (typical), +3.174 ns (fast). Top: +0.262 ns (slow), +1.911 ns (typical), +2.675 ns (fast). Flat across both levels: +0.181 ns slow, +2.646 ns fast |
+| hold | met at slow and fast | partition +0.119 ns slow, +0.025 ns fast; top +0.180 ns slow, +0.031 ns fast; flat +0.160 ns slow, +0.031 ns fast | partition +0.109 ns slow, +0.014 ns fast; top +0.132 ns slow, +0.033 ns fast; flat +0.132 ns slow, +0.032 ns fast |
+| slew, capacitance, fanout | Liberty's limits | both levels 19 of 19; the worst slew a memory data input at each level: partition 0.573 ns, top 0.583 ns (an address input), against 0.595 ns | both levels 19 of 19; the worst slew a memory data input at each level: partition 0.543 ns, top 0.526 ns, against 0.595 ns |
+| clock slew | at most 150 ps at the typical corner | partition 71.2 ps, top 68.7 ps | partition 66.7 ps, top 78.0 ps |
+| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers of both levels 4.283 to 4.741 ns, insertion 4.741 ns, skew 0.458 ns (slow); 1.918 ns, skew 0.176 ns (fast) (scripts/timing_checks.sh clock-tree) | flat, extracted: registers of both levels 4.193 to 4.729 ns, insertion 4.729 ns, skew 0.536 ns (slow); 1.917 ns, skew 0.216 ns (fast) (scripts/timing_checks.sh clock-tree) |
+| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | against the final layout alone: partition 100.0% (median -0.046 ns), top 97.5% (median -0.029 ns). The top has 97.5% against the check's reference and 97.7% against the routed layout | against the final layout alone: partition 100.0% (median -0.052 ns), top 97.1% (median -0.017 ns). The top has 97.3% against the check's reference (the routed layout where an ECO round changed the path) and 97.7% against the routed layout |
+| stage setup margins | from measured drift, met at every stage | partition, built to 0.81, 0.74 and 0.21 ns: +0.903, +0.782 and +0.388 ns, and its drift asks 0.67, 0.44 and 0.11 ns. Top, built to 0.54, 0.27 and 0.35 ns: +0.565, +0.351 and +0.397 ns, and its drift asks 0.48, 0.18 and 0.28 ns. Both levels keep the margins their drift asks at every stage (stage_margins PASS) | partition, built to 0.81, 0.74 and 0.21 ns: +0.923, +0.817 and +0.300 ns, and its drift asks 0.67, 0.43 and 0.08 ns. Top, built to 0.54, 0.27 and 0.35 ns: +0.546, +0.281 and +0.357 ns, and its drift asks 0.53, 0.23 and 0.31 ns. Both levels keep the margins their drift asks at every stage (stage_margins PASS) |
+| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); the spare flip-flops on none; a pattern flushed through every chain of both final layouts passes | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); a pattern flushed through every chain of both final layouts passes |
+| four-state | no control output unknown after reset | passes on both final netlists, every control output known 196 cycles after reset | passes on both final netlists, every control output known 196 cycles after reset |
+| static IR drop | 1.5% a rail in each level | partition 0.06% (0.70 mV) at its bench power of 47.3 mW; top 0.53% (6.41 mV) at 240.5 mW | partition 0.05% (0.61 mV) at its bench power of 47.3 mW; top 0.53% (6.41 mV) at 240.3 mW |
+| outline | about 2:1, within the outline at RTL freeze | the same as release 1.1 | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) |
+| partition utilization | 52% | 51.9% as synthesized with scan, 56.0% placed, spares included | 51.9% as synthesized with scan, 55.4% placed |
+| channels between partitions | at most 25 um | 20.16 um | 20.16 um |
+| throughput | `carried_gbps` at least 9.95 | 9.953 at both levels | 9.953 at both levels |
+| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
+| size | partition 26,173 cells, top 31,688 of its own (specification, as synthesized) | partition 26,173; top 31,688 (the spare and tie cells come after synthesis) | partition 26,173; top 31,688 |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 201.97 at most on the top's GDS, 200.03 on the partition's, within 220 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | the top's GDS passes, widest TopMetal2 line 4 um |
 
-Mutants are drawn anew in each run; the fourth pass's runs caught 93.3% (partition) and 90% (top) of their draws.
+Mutants are drawn anew in each run: release 1.1's runs caught 96.7% (partition, control 85%) and 93.3% (top, control 90%) of their draws.
+
 
 ## Status
 
 The RTL is that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers).
-The flow holds each stage before routing to its margin, fits its placement RC over Steiner lengths, repairs slew 20% inside the limit at global route, buffers both levels' scan ports in the first ECO round, puts a diode beside each memory input on a long net in each level's first round, and keeps `repair_design` off nets that only their antenna diodes put over the fanout limit.
-Earlier builds (release 1.0, and those made stage by stage) are recorded in `runs/`; release 1.1's layouts replace them.
+The flow holds each stage before routing to its margin, fits its placement RC over Steiner lengths, places spare clusters before detailed placement and fixes them, repairs slew 20% inside the limit at global route, buffers both levels' scan ports in the first ECO round, puts a diode beside each memory input on a long net in each level's first round, keeps `repair_design` off nets that only their antenna diodes put over the fanout limit, and buffers the top's memory outputs near their capacitance limit in its fourth round.
+Earlier builds are recorded in `runs/`; release 1.2's layouts replace them.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | none in sign-off | make signoff from an empty folder (signoff-channel); partition, empty folder, release |
-| `ponagg` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | none in sign-off | make signoff from an empty folder (signoff-top); top, empty folder, release |
+| `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | none in sign-off | make signoff with spare cells (signoff-channel, second invocation); partition, spare cells, release |
+| `ponagg` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | none in sign-off | make signoff with spare cells (signoff-top, second invocation); top, spare cells, release |
 
-`runs/signoff.csv` holds release 1.1's figures, written by `signoff run --record` on the fourth pass's layouts (runs "partition, fourth pass, record" and "top, fourth pass, record": SIGNOFF PASS, 28 and 29 checks, `record` not applicable as it writes); `record` in the empty-folder build's runs compares with them and is within its bars at both levels.
+`runs/signoff.csv` holds release 1.1's figures, written by `signoff run --record` on the fourth pass's layouts; `record` in release 1.2's runs compares with them and is within its bars at both levels (2% of each figure, 0.174 ns of slack), so the file was not written again.
 `signoff/pending` is empty: no item of the specification or of sign-off is open.
 
 Weaknesses that are known and left, none of them a missed target:
-- The top's placement is sensitive to small changes in its inputs: partition views whose arcs moved by 50 ps at most left it at -1.639 ns against its margin with the placer's two reweights (run "make signoff, third pass"); six reweights met the margin in three placements, which is not a proof that they always will.
-- The stricter antenna deck marks four places on the top's GDS at 200.41 to 201.97 and one on the partition's at 200.03, within the 220 that may stand: three scan-data stitches of 376 to 1,163 um, a die input and a partition input port (run record, section "Release runs and the stricter antenna deck"). The one of 1,163 um is the last leg of the path from port `scan_in[18]` on the east edge (x = 4,157 um) to its chain's first register, `u_merger.egress_tdata[6]` at x = 2,042 um, through a port buffer and two repair buffers: the stitching does not start that chain at a register near its port. The other chains' heads were not measured.
-- The stage-margin refit on this build asks less than the committed tables at both levels (top 0.53, 0.23 and 0.31 ns against 0.54, 0.27 and 0.35 ns); the tables were kept, since the build was made with them.
-- `make signoff` starts `signoff-top` only once the partition's sign-off run beside the top's flow has ended, which costs time only when a run resumes late in the flow.
-- The comment above `GLOBAL_PLACEMENT_ARGS` in `flow/ponagg/config.mk` says that the merger's lane-select gates read partition outputs 3 mm apart; their inputs were not traced. The ECO rounds' make rules repeat one another, and `ECO_MAX_FANOUT` restates the Liberty's fanout limit.
+- The spare flip-flops are off the scan chains, and a register that an ECO puts on one stays off them unless its change list joins its scan pins, so such a register is not tested by scan.
+- A spare flip-flop used without a reset needs its `RESET_B` high, and the clusters hold only tie-low cells; such a change must take an existing tie-high net.
+- The metal-only ECO stage cannot mend an antenna or a fanout over the limit, which would need a cell: it reports the first and stops at the second. Both trial changes needed a clock leaf with room, since most leaves carry the limit of 8 loads.
+- `check_setup`'s report of unclocked pins is read without the spare flip-flops, by their names (`flow/lib/checks.tcl`).
+- The top's placement is sensitive to small changes in its inputs; six reweights met the margin in four placements now, which is not a proof that they always will.
+- The stricter antenna deck marks three places on the top's GDS at 200.87 to 204.85, within the 220 that may stand, and none on the partition's. The places were not traced to their nets on this build; on release 1.1 they were scan-data stitches, a die input and a partition input port.
+- The stage-margin and RC tables were kept from release 1.1. The refit on this build asks less than the committed margins at both levels (partition 0.67, 0.44 and 0.11 ns against 0.81, 0.74 and 0.21 ns; top 0.48, 0.18 and 0.28 ns against 0.54, 0.27 and 0.35 ns), so the tables were not written again.
+- The ECO rounds' make rules repeat one another (the top's fourth round adds one more), and the metal-only ECO stage strips and reroutes its nets with a loop like the ECO rounds' own. `spare_cluster_sites` repeats the distance loop of `spare_sites`. Each would change a stamped input and restart the build.
+- A check run through make with a setting of the flow on its command line (`make check-floorplan SPARE_CLUSTERS=25`) counts that setting in the stages' stamps and rebuilds them; give such settings to the check's own command instead.
+- The comment above `GLOBAL_PLACEMENT_ARGS` in `flow/ponagg/config.mk` says that the merger's lane-select gates read partition outputs 3 mm apart; their inputs were not traced.
 
 The top's DRC runs the kit's main rules. A run of its extra rules on an earlier top GDS with sign-off's `patience` at 4 finished the well, front-end and back-end decks in 12, 9 and 7 minutes, and its `sg13g2_maximal` deck had not ended after 4 hours 3 minutes, when the run was stopped to free the machine. The top is therefore checked against the main rules only, as sign-off's release run does over 10,000 cells, and the partition's own whole run covers the extra rules inside the partitions.
 
