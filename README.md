@@ -16,10 +16,11 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 Release 1.2 is the build of run "make signoff with spare cells" (run record "Spare cells and the metal-only ECO"): `make signoff NUM_CORES=12 JOBS=12` in a clean clone of commit c93c264 with an empty build folder.
 The clone was brought to later commits as the work went on (47ea5db before the top's synthesis, then 73066ba, 068dcda and 48e1a9c), none of which changed the content of a stage's stamped inputs, as the stamps confirmed.
+During the partition's routing, a check run through make with a flow setting on its command line placed the partition again in the build folder; the placement was built again in a scratch clone at the same commit and thread count, equal in content, and put back with its stamps before any later stage read it (run record, section "Checks on the placed levels").
 The first invocation built both levels, and the partition's sign-off run beside the top's flow passed.
 The top's sign-off run failed one item: a context window memory output on a 390 um net at 64.17 fF against its 64 fF limit at the slow corner, which the third ECO round's new routes of neighbouring nets had put there and which the round's limit repair, reading `report_check_types -violators`, does not list.
 That invocation was stopped, and a fourth round of the top (commit 01da9b1, `flow/lib/memory_loads.tcl`) buffers every memory output within 3% of its limit.
-The second invocation, at commit 01da9b1 with `SIGNOFF_SIDE_JOBS=8`, kept every stage by its stamps but the fourth round, which had been built in the same folder, and ran the sign-off runs and the project's steps, which all passed and printed `signoff: every step passed`:
+The second invocation, at commit 01da9b1 with `SIGNOFF_SIDE_JOBS=8`, kept every stage by its stamps, the fourth round included, which had been built in the same folder from a clone at that commit (850 s, 10 threads), and ran the sign-off runs and the project's steps, which all passed and printed `signoff: every step passed`:
 
 | step | seconds | threads | result |
 |---|---|---|---|
