@@ -38,6 +38,9 @@ lef = "build/flow/ponagg_channel/views/base/ponagg_channel.lef"
 gds = "build/flow/ponagg_channel/views/base/ponagg_channel.gds"
 lib = { slow = "build/flow/ponagg_channel/views/base/ponagg_channel_slow.lib", typical = "build/flow/ponagg_channel/views/base/ponagg_channel_typ.lib", fast = "build/flow/ponagg_channel/views/base/ponagg_channel_fast.lib" }
 
+# The spare cells need no entry here: with their outputs open and every input
+# tied low, the structure check finds no constant output or unread input in
+# them (run "make signoff with spare cells")
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]

@@ -27,6 +27,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The spare cells need no entry here: with their outputs open and every input
+# tied low, the structure check finds no constant output or unread input in
+# them (run "make signoff with spare cells")
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

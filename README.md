@@ -14,7 +14,7 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 ## Release 1.2
 
-Release 1.2 is the build of run "make signoff with spare cells" (run record "Spare cells and the metal-only ECO"): `make signoff NUM_CORES=12 JOBS=12` in a clean clone of commit c93c264 with an empty build folder.
+Release 1.2 is commit 01da9b1's flow, built by run "make signoff with spare cells" (run record "Spare cells and the metal-only ECO"): `make signoff NUM_CORES=12 JOBS=12` in a clean clone of commit c93c264 with an empty build folder.
 The clone was brought to later commits as the work went on (47ea5db before the top's synthesis, then 73066ba, 068dcda and 48e1a9c), none of which changed the content of a stage's stamped inputs, as the stamps confirmed.
 During the partition's routing, a check run through make with a flow setting on its command line placed the partition again in the build folder; the placement was built again in a scratch clone at the same commit and thread count, equal in content, and put back with its stamps before any later stage read it (run record, section "Checks on the placed levels").
 The first invocation built both levels, and the partition's sign-off run beside the top's flow passed.
