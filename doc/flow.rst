@@ -81,14 +81,14 @@ round  partition                                                                
 first  ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_EDIT_TCL=flow/lib/memory_antennas.tcl``, ``MEMORY_DIODE_SPAN=200.0`` ``ECO_BUFFER_PORTS=scan_[io]*``, ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/lib/memory_antennas.tcl``
 second ``ECO_SLOW_SLEW=0.6``                                                                                       ``ECO_SLOW_SLEW=0.6``
 third  none                                                                                                        ``ECO_SLOW_SLEW=0.6``
-fourth none                                                                                                        ``ECO_SLOW_SLEW=0.6``
+fourth none                                                                                                        ``ECO_SLOW_SLEW=0.6``, ``ECO_EDIT_TCL=flow/lib/memory_loads.tcl``, ``MEMORY_LOAD_MARGIN=0.03``
 ====== =========================================================================================================== =====================================================================================================
 
 ============================ ============================================================
 setting                      what it does
 ============================ ============================================================
 ``ECO_BUFFER_PORTS``         puts an ``sg13g2_buf_4`` on every port that matches, for scan ports that the stitching joined to a flop
-``ECO_EDIT_TCL``             runs a level's own edit before the repair (the first round of each level puts an ``sg13g2_antennanp`` beside each memory input whose net spans over ``MEMORY_DIODE_SPAN``, 200 um, for the stricter antenna deck; both levels take the span from ``MEMORY_DIODES`` in ``flow/flow.mk``, a setting of the round rather than of ``config.mk``, which synthesis reads)
+``ECO_EDIT_TCL``             runs a level's own edit before the repair (the top's fourth round buffers, with ``flow/lib/memory_loads.tcl``, every memory output within ``MEMORY_LOAD_MARGIN`` of its capacitance limit, since the round's limit repair reads ``report_check_types -violators``, which leaves out an excess under its tolerance; the first round of each level puts an ``sg13g2_antennanp`` beside each memory input whose net spans over ``MEMORY_DIODE_SPAN``, 200 um, for the stricter antenna deck; both levels take the span from ``MEMORY_DIODES`` in ``flow/flow.mk``, a setting of the round rather than of ``config.mk``, which synthesis reads)
 ``ECO_SLOW_SLEW``            puts an ``sg13g2_buf_8`` beside the driver of every net on a failing setup path that is slower than this (ns)
 ============================ ============================================================
 
