@@ -20,6 +20,7 @@ module ponagg_buffer_port (
   input  logic [73:0] head_entry,
   output logic        pop_pair,
   input  logic [5:0]  queue_level,
+  input  logic        descriptor_waits,
 
   // Page list
   output logic        read_free,
@@ -276,7 +277,10 @@ module ponagg_buffer_port (
     end else begin
       read_issued <= request;
       rd_data_valid <= read_issued;
-      rd_urgent <= queue_level > 6'd24;
+      // Ask the top to hold its reads only while that lets queued word pairs
+      // out. A descriptor waiting for a credit at the head holds them whatever
+      // the reads do, and the credit may wait on reads of this buffer.
+      rd_urgent <= queue_level > 6'd24 && !descriptor_waits;
     end
   end
 

@@ -257,6 +257,11 @@ module ponagg_channel #(
   );
 
   // Fragment buffer and read port
+  logic [3:0] credits;
+  logic       descriptor_waits;
+
+  assign descriptor_waits = head_valid && head_entry[73] && credits == 4'd0;
+
   ponagg_buffer_port u_buffer_port (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -273,6 +278,7 @@ module ponagg_channel #(
     .head_entry(head_entry),
     .pop_pair(pop_pair),
     .queue_level(queue_level),
+    .descriptor_waits(descriptor_waits),
     .read_free(read_free),
     .read_free_page(read_free_page),
     .discard_free(discard_free),
@@ -284,8 +290,6 @@ module ponagg_channel #(
   );
 
   // Descriptors to the top
-  logic [3:0] credits;
-
   ponagg_descriptor_out u_descriptor_out (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
