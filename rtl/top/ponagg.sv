@@ -187,7 +187,9 @@ module ponagg #(
   logic [3:0][4:0]  credit_queue;
 
   // Channel partitions
-  ponagg_channel u_channel0 (
+  ponagg_channel #(
+    .TCONT_COUNT(TCONT_COUNT)
+  ) u_channel0 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .scan_en           (scan_en),
@@ -232,7 +234,9 @@ module ponagg #(
     .cfg_rsp_data      (cfg_rsp_data[0])
   );
 
-  ponagg_channel u_channel1 (
+  ponagg_channel #(
+    .TCONT_COUNT(TCONT_COUNT)
+  ) u_channel1 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .scan_en           (scan_en),
@@ -277,7 +281,9 @@ module ponagg #(
     .cfg_rsp_data      (cfg_rsp_data[1])
   );
 
-  ponagg_channel u_channel2 (
+  ponagg_channel #(
+    .TCONT_COUNT(TCONT_COUNT)
+  ) u_channel2 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .scan_en           (scan_en),
@@ -322,7 +328,9 @@ module ponagg #(
     .cfg_rsp_data      (cfg_rsp_data[2])
   );
 
-  ponagg_channel u_channel3 (
+  ponagg_channel #(
+    .TCONT_COUNT(TCONT_COUNT)
+  ) u_channel3 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .scan_en           (scan_en),
