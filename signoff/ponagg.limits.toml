@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+# Planned size: about 15,000 cells of the top's own
+cells = 15000
 
 [limits]
 ir_drop_pct = 1.5

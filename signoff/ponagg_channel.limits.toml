@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+# Planned size: about 16,000 cells a partition
+cells = 16000
 
 [limits]
 ir_drop_pct = 1.5
