@@ -97,6 +97,7 @@ The ``length`` field of a drop descriptor holds ``PLI`` when it is 4,096 or belo
 When the write queue is completely full, even a drop descriptor cannot be queued, and the frame is lost without a descriptor and counted.
 The queue fills only while descriptors wait for credits at its head, because the top reads no faster than ``rd_urgent`` allows.
 If the top returns fewer credits than the stream brings frames (a one-word frame every three cycles at most), the queue first drops frames with drop descriptors and then loses them.
+The top's reads go on meanwhile, so the credits return once the egress takes beats again, and the queue then empties.
 
 A stored fragment's pages return to the free list as the top reads them (a page is freed in the cycle in which the read of its last word, or of the fragment's last word, reaches the buffer) or when the top discards the fragment, one page a cycle along the fragment's links.
 
@@ -107,7 +108,8 @@ The read port follows the fragment read rules given with the partition ports.
 A read command and a discard command can be in progress at the same time, and their credits still return in command order.
 A word that was read is returned with ``rd_data_valid`` exactly three cycles after its ``rd_req``, whatever the write load.
 
-The partition raises ``rd_urgent`` while more than 24 of the write queue's 32 entries are full.
+The partition raises ``rd_urgent`` while more than 24 of the write queue's 32 entries are full, unless a descriptor waits for a credit at the queue's head.
+Such a descriptor holds up the word pairs behind it whatever the top reads, and the credit that it waits for can depend on the top's reads of this buffer, so holding the reads would stop the channel for good.
 The depth covers the round trip as follows.
 The flag is registered, so the top sees it behind its own input register two cycles after the queue passed 24 entries.
 The top's last request reaches the partition's port at most four cycles after that, and it takes the buffer port one cycle later, behind the partition's input register.

@@ -48,7 +48,7 @@ A fragment of ``L`` bytes has ``ceil(L / 8)`` words and occupies ``ceil(L / 64)`
 A command and the first ``rd_req`` for it may be in the same cycle.
 ``rd_data_valid`` rises exactly three cycles after the cycle in which ``rd_req`` is high at the partition's port, and no write is allowed to delay it.
 A page is freed once its last word (or the fragment's last word) has been read.
-The partition raises ``rd_urgent`` while its write queue is more than three quarters full, and the top sends no ``rd_req`` while it sees the flag.
+The partition raises ``rd_urgent`` while its write queue is more than three quarters full and no descriptor waits for a credit at the queue's head, and the top sends no ``rd_req`` while it sees the flag.
 
 Staging writes
 ~~~~~~~~~~~~~~
