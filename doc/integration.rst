@@ -128,7 +128,9 @@ ports                                          clock    external in   external o
 ``core_rst_n``, ``scan_en``, ``test_mode``     core     2.17 ns       none          none   reset source, test
 ============================================== ======== ============= ============= ====== ==================
 
-In mode ``func``, ``scan_en`` and ``test_mode`` are held low, so their budgets bind in mode ``shift`` only, where every port has a quarter of the 40 ns period (10 ns) on the clock of its own logic.
+In mode ``func``, ``scan_en`` and ``test_mode`` are held low, so the budget of ``scan_en`` binds in mode ``shift`` only, where every port has a quarter of the 40 ns period (10 ns) on the clock of its own logic.
+``scan_en`` reaches the logic of both clocks and is timed on each, the core clock to the partitions and the core registers and the APB clock to chain 20.
+``test_mode`` is held high in ``shift`` as well, so no mode times it, and you must settle it before the clocks start.
 ``core_rst_n`` is asynchronous in function, and its budget applies to the release and to test, where it acts directly.
 
 The channel ports of channel ``N`` lie on the south edge within the 1,020 um span of partition ``N``, and the framer should sit right below them.
@@ -258,7 +260,7 @@ Estimates
 These figures rest on an abstract or a model and are estimates:
 
 * The top's sign-off times each partition through the Liberty views that the flow writes from sign-off's extraction at each corner, each in a session of its own, as the hand-off views are written. Flat timing on both netlists and sign-off's extraction met setup by 0.202 ns and hold by 0.167 ns at the slow corner, and by 2.694 ns and 0.034 ns at the fast corner (release 1.0, make signoff's ``flat-timing`` step).
-* The block's Liberty model is itself an abstract, with no paths inside the block and no model of mode ``shift``.
+* The block's Liberty model is itself an abstract, with no paths inside the block. It is written from mode ``func`` with ``scan_en`` left free, so it carries the arcs of ``scan_en`` and the scan inputs but not the reset paths of mode ``shift``.
 * The top's IR drop counts each partition as 48.1 mW, the power of an earlier partition's own run (the release's partition measures 47.3 mW, so the figure errs high), because the partition's views carry no power. Power is taken at the typical corner on the workload test only.
 * The top saw each partition edge through the abstract, which has no antenna values, and placed diodes at every partition pin in place of a check across the edge.
 * The kit ships the Liberty of every SRAM used here at all three corners, so no timing rests on a typical-only SRAM model. The SRAMs' power comes from their typical model, as all power does.
@@ -267,6 +269,7 @@ Not checked
 -----------
 
 * The kit's extra DRC rules ran whole on the partition only. On an earlier top GDS their well, front-end and back-end decks ended in 12, 9 and 7 minutes, and the ``sg13g2_maximal`` deck had not ended after 4 hours, so the top is checked with the main rules.
-* Flat timing was run in mode ``func`` at the slow and fast corners only. Mode ``shift``, the typical corner and capture (``test_mode`` high, ``scan_en`` low) have no flat run, and capture has no constraints of its own.
+* Flat timing was run in mode ``func`` at the slow and fast corners only. Mode ``shift`` and the typical corner have no flat run. Capture (``test_mode`` high, ``scan_en`` low) has no mode of its own, since its paths are those of ``func`` with the resets held.
+* No mode times ``test_mode``, which case analysis holds in both, so its budget in the port table is not checked.
 * IR drop is static only, from ideal supplies at the strap ends. No dynamic drop or electromigration check was run.
 * The hand-off Liberty models were not compared with flat timing of the layout.

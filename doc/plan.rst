@@ -321,6 +321,9 @@ The block has two modes.
 In ``func``, ``scan_en`` and ``test_mode`` are low.
 In ``shift``, both clocks come from their own ports at 25 MHz, and ``scan_en`` and ``test_mode`` are high.
 Capture runs at the functional clocks with ``test_mode`` high.
+Its paths are those of ``func`` with ``scan_en`` at 0 and the resets held, so mode ``func`` times them.
+Mode ``shift`` holds ``test_mode`` high and leaves ``scan_en`` free, so that the tree from ``scan_en`` to the scan multiplexers and the clock gates is timed against its budget.
+No mode times ``test_mode`` itself, which must be settled before the clocks start.
 
 Timing budgets
 --------------

@@ -2,17 +2,18 @@
 
 source $::env(PONAGG_ROOT)/constraints/ponagg/func.sdc
 
-# Leave scan enable free in the flow, so that it gets buffered like any net and
-# the shift paths get hold repair. Sign-off holds it by case analysis in each
-# mode. Test mode stays at 0: free, it would time the reset port through the
-# synchronizers' bypass to every reset pin in one core cycle, a path that only
-# exists in test, where the resets are held.
+# Leave scan enable free in the flow, as sign-off does in mode shift, so that it
+# gets buffered like any net and the shift paths get hold repair. Test mode
+# stays at 0: free, it would time the reset port through the synchronizers'
+# bypass to every reset pin in one core cycle, a path that only exists in test,
+# where the resets are held.
 unset_case_analysis [get_ports scan_en]
 
-# Time no setup from the scan enable in the flow. Free, it reaches the APB
-# registers' scan inputs through a core-clock input delay, a crossing that only
-# test mode has, and repair spent its passes there (-1.9 ns at the clock tree).
-set_false_path -setup -from [get_ports scan_en]
+# Time no setup from the scan enable to the APB registers in the flow. Free, it
+# reaches their scan inputs through a core-clock input delay, a crossing that
+# only test mode has, and repair spent its passes there (-1.9 ns at the clock
+# tree). Sign-off times it on the APB clock in mode shift.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 
 # Repair slow nets in placement and global route. The library allows 2.5 ns,
 # at which a weak gate on a long net costs a critical path about 1 ns.

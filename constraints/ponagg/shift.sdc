@@ -26,8 +26,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Select the scan input of every flop
-set_case_analysis 1 [get_ports scan_en]
 # Take resets straight from the ports, past their synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
@@ -59,3 +57,14 @@ set_input_delay {*}$core -max $budget $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
+
+# Time scan enable, which stays free, on both clocks with the same budget: the
+# core clock for the partitions and the core registers, the APB clock for the
+# registers of chain 20. Each domain's budget binds there, so neither clock's
+# delay is timed to the other domain's registers.
+set_input_delay {*}$apb -max $budget -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
+# Time scan enable to the APB registers on the APB clock alone
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+# Time scan enable to the core registers on the core clock alone
+set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -3,8 +3,8 @@
 source $::env(PONAGG_ROOT)/constraints/ponagg_channel/func.sdc
 
 # Leave scan enable and test mode free in the flow, so that the scan enable gets
-# buffered like any net and the shift paths get hold repair. Sign-off holds them
-# by case analysis in each mode.
+# buffered like any net and the shift paths get hold repair. Sign-off leaves
+# scan enable free in mode shift and holds test mode by case analysis.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Repair slow nets in placement and global route. The library allows 2.5 ns,

@@ -13,8 +13,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Select the scan input of every flop
-set_case_analysis 1 [get_ports scan_en]
 # Take resets straight from the ports, past their synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
@@ -22,7 +20,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Every port gets a quarter of the shift period
+# Every port gets a quarter of the shift period. Scan enable stays free, so
+# that its tree to the scan muxes and the clock gates is timed here.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget [expr {0.25 * $period}]

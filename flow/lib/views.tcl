@@ -22,6 +22,10 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 }
 eval [join $kept "\n"]
 
+# Leave scan enable free, so that the model carries its arcs to the scan muxes
+# and the clock gates, through which the level above times it in mode shift
+unset_case_analysis [get_ports scan_en]
+
 # Take the routed block's extracted parasitics, or estimate a placed one's
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
