@@ -144,9 +144,10 @@ Each one is a rule that the specification must state.
    S is then released if it has become E, with the full numbers after it, and parked otherwise.
    E is always left on the first missing number, and a slot that still holds a number is never written.
 #. E itself is never parked. A full slot E mod 4 holds E + 4, so passing E (at the start of a slide or of an ageing) marks a gap and leaves that slot alone.
-#. The SDU state is set to lost by a gap, by a released drop descriptor and by synchronization.
-   It is cleared only when a fragment with the last bit is released, and that fragment's last beat carries the state from before the clear in ``tuser[0]``.
-#. A drop descriptor is a lost number and its last bit is not used, so the packet that it interrupts stays open until the next released fragment with the last bit and ends with ``tuser[0]`` set.
+#. The SDU state is set to lost by a gap, by a released drop descriptor without the last bit and by synchronization.
+   It is cleared when a fragment or a drop descriptor with the last bit is released, and a fragment's last beat carries the state from before the clear in ``tuser[0]``.
+#. A drop descriptor is a lost number. When it has the last bit it ends the SDU, and an open packet ends at once with an end-lost, which has ``tuser[0]`` set. Without the last bit it leaves the packet open.
+   This is the rule of the interface specification, section Bonding window, under Releasing a number, and the RTL follows it. The messages model checks a variant instead, in which a drop descriptor's last bit is not used, so the packet stays open until the next released fragment with the last bit and the lost state is cleared only by such a fragment.
 #. A context that synchronizes takes S as E and sets the SDU state to lost, so an SDU joined in the middle and a packet left open before the loss of synchronization both end with ``tuser[0]`` set. The first SDU after a table clear, a remap or an ageing is therefore always marked.
 #. A late fragment (d = 2048 to 4095) is discarded with its pages and changes nothing else. Its number was already counted as lost when E passed it.
 #. A fragment whose slot is already full is a duplicate and is discarded like a late one.

@@ -153,7 +153,7 @@ Events
 ================ ================================================================
 event            pulses once for
 ================ ================================================================
-``event_lost``   every slide, and every drop descriptor released at its place
+``event_lost``   every slide, and every released drop descriptor
 ``event_late``   every late descriptor and every duplicate
 ``event_aged``   every context that ages out
 ================ ================================================================

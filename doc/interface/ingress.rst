@@ -45,4 +45,4 @@ Reset
 
 ``ingress_tready`` and ``ingress_credit_valid`` are low while the core domain is in reset.
 A core reset loses the beats held in the input register and the serializers, and the beats of a partly sent SDU that are already in a T-CONT queue stay as the partition's reset leaves them.
-``ingress_tready`` rises in the first cycle after the core reset's release has passed its synchronizer.
+``ingress_tready`` is high from edge 1 after the core reset's release (see Clocks and resets), so the first beat is taken at edge 2.

@@ -13,8 +13,8 @@ address     name             access reset        contents
 0x0008      AGE_LIMIT        RW     0x00000400   ageing limit of the bonding window, bits 15:0
 0x000C      IRQ_STATUS       RW1C   0x00000000   interrupt causes, below
 0x0010      IRQ_ENABLE       RW     0x00000000   interrupt enables, same bits as IRQ_STATUS
-0x0014      LOST_SDUS        RW     0x00000000   SDUs that the bonding window marked lost
-0x0018      LATE_FRAGMENTS   RW     0x00000000   fragments dropped as late
+0x0014      LOST_SDUS        RW     0x00000000   slides and released drop descriptors (``event_lost``)
+0x0018      LATE_FRAGMENTS   RW     0x00000000   late and duplicate descriptors, drop descriptors included (``event_late``)
 0x001C      AGED_CONTEXTS    RW     0x00000000   contexts aged out
 0x0020      EGRESS_SDUS      RW     0x00000000   packets sent on the egress (beats with ``egress_tlast``)
 0x0024      INGRESS_DROPS    RW     0x00000000   ingress beats dropped at the ingress
@@ -47,8 +47,8 @@ When an event and a write of 1 meet in one cycle, the event wins and the bit sta
 ======= ============ =================================================================
 bit     name         set by
 ======= ============ =================================================================
-0       lost         an SDU marked lost (counted in LOST_SDUS)
-1       late         a fragment dropped as late (counted in LATE_FRAGMENTS)
+0       lost         an ``event_lost`` pulse (counted in LOST_SDUS)
+1       late         an ``event_late`` pulse (counted in LATE_FRAGMENTS)
 2       aged         a context aged out (counted in AGED_CONTEXTS)
 3       ingress_drop an ingress beat dropped (counted in INGRESS_DROPS)
 ======= ============ =================================================================
@@ -59,3 +59,5 @@ Counters
 Each counter at 0x0014 to 0x0024 is 32 bits wide, counts at most one event a cycle and wraps at 2^32.
 A write of any value clears it, and an event in the cycle of the write is then not counted.
 A read returns the count at the cycle of the read to within one cycle of events.
+LOST_SDUS counts the bonding window's ``event_lost`` pulses, one for every slide and one for every drop descriptor released, also at synchronization, in a slide or by ageing.
+An ageing adds none of its own.

@@ -27,12 +27,12 @@ After the release
 ~~~~~~~~~~~~~~~~~
 
 The release passes the top's synchronizer on the second rising edge of the clock after the reset input rises.
-The timings below count cycles of ``core_clk`` from that edge.
+The timings below count rising edges of ``core_clk`` from that edge (edge 0).
 
 =========================== ==================================================================
-cycles after the release    core domain
+edges after the release     core domain
 =========================== ==================================================================
-0                           logic runs, ``ingress_tready`` rises one cycle later
+0                           logic runs, ``ingress_tready`` is high from edge 1, so the first beat is taken at edge 2
 0 to 256                    the context table is cleared, one entry a cycle, and STATUS.clear_busy is set
 0 to 512                    each partition clears its port-ID map and ignores its downstream stream
 after 512                   the first frame taken on each channel starts at its next ``ds_sof``

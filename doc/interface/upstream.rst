@@ -60,6 +60,7 @@ A dropped beat without ``stage_last`` puts the queue into the discarding state, 
 A full queue never holds up staging words for the other queues.
 
 When the discarded SDU already has chunks in the queue, the newest of them is marked as the SDU's end, so that the SDU leaves the partition shortened and its last fragment has LF set.
+An SDU whose beat with ``stage_last`` is dropped ends in the same way, with its newest chunk in the queue marked as its end.
 To allow this, the assembler does not send the newest chunk of an unfinished SDU while the queue holds ``S`` complete chunks (see Sendable bytes below).
 
 Staging words with ``stage_queue`` at or above ``T`` are ignored, with no count and no credit.
@@ -82,7 +83,7 @@ half   bits     field        meaning
 
 An entry whose Alloc-ID is 0x3FFF is the end marker.
 After every core reset the partition writes the end marker into half 0 of entry 0 before it takes any BWmap write, and ``clear_busy`` is high until this is done (the cycles of the reset and one more).
-A BWmap write in the first cycle after the reset is therefore kept.
+A BWmap write taken at edge 1 after the release (see Clocks and resets) is therefore kept.
 
 Bursts
 ^^^^^^
@@ -100,11 +101,13 @@ A burst in which no entry belongs to a T-CONT sends no word and ends when the wa
 A ``us_start`` while a burst is still running is ignored.
 The next ``us_start`` is taken from the cycle after the one in which the burst's last word was taken.
 
-The first word of a burst is offered about 14 cycles after ``us_start`` when entry 0 is used, and about one cycle later for each entry skipped before the first one used.
+With ``us_ready`` high, the first word of a burst is offered at most 20 cycles after ``us_start`` when entry 0 is used and its first frame takes one chunk, and at most ``18 + S`` cycles when that frame takes several, one cycle later for each entry skipped before the first one used.
+It can come later when that frame fills its entry and the walk has not yet found the next entry used or the end of the map.
 With ``us_ready`` held high, a burst of allocations of some hundreds of words leaves the partition at 0.75 to 0.99 words a cycle, above the framer's average of 0.676.
 Each frame costs the partition some planning, about 10 cycles plus one for each chunk, which overlaps the last words of the previous frame, so a burst made mostly of allocations of a few words, or of SDUs of a few bytes, can fall to about 0.65 words a cycle.
 
 A word is transferred in each cycle in which ``us_valid`` and ``us_ready`` are both high.
+Once ``us_valid`` is high, it, ``us_data`` and ``us_last`` hold until a cycle with ``us_ready`` high.
 ``us_ready`` may stay low for any number of cycles, and ``us_valid`` can be low between words of a burst while the partition prepares the next frame.
 
 The walk reads the BWmap ahead of the words it sends, by up to four entries.
@@ -154,7 +157,7 @@ The same count decides whether an entry turns to fill.
 The SDU's last chunk is the chunk with the last bit, or the chunk marked as the end of a discarded SDU.
 One exception applies: when the queue holds ``S`` complete chunks and the newest of them belongs to the oldest SDU but is not its last chunk, the newest chunk is left out.
 
-A chunk's place is freed, and its credit returned, once its last data word has been read for sending.
+A chunk's place is freed, and its credit returned, once its last byte has been read for sending.
 
 Registers
 ^^^^^^^^^
@@ -190,6 +193,9 @@ US_INFO    5:0       tconts   ``T``
 US_INFO    11:8      places   ``S``
 ========== ========= ======== ===============================================================
 
+You should write TCONT_ALLOC and TCONT_PORT only while no burst runs.
+A write during a burst applies to the BWmap entries that the walk matches after it and to the frames planned after it.
+
 Inside the partition, the upstream path answers each register access two cycles after it receives it.
 A dropped beat shows in TCONT_DROPS one cycle after the beat's first word has been taken.
 
@@ -199,5 +205,6 @@ Reset
 A core reset empties every queue, so each queue has ``S`` free places again, and you must restore the source's credits to ``S`` as well.
 Credits that were waiting to be returned are lost with the reset.
 A burst in progress ends at once without ``us_last``, and the registers return to their reset values.
-The staging memory is not cleared, and entry 0 of the BWmap is set to the end marker as described above.
+The staging memory is not cleared.
+Entry 0 of the BWmap is set to the end marker as described above, and entries 1 to 63 keep their contents.
 Staging words during the reset are lost, and the remaining words of a beat whose first word came during the reset are ignored after it.
