@@ -129,7 +129,7 @@ ports                                          clock    external in   external o
 ============================================== ======== ============= ============= ====== ==================
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are held low, so the budget of ``scan_en`` binds in mode ``shift`` only, where every port has a quarter of the 40 ns period (10 ns) on the clock of its own logic.
-``scan_en`` reaches the logic of both clocks and is timed on each, the core clock to the partitions and the core registers and the APB clock to chain 20.
+``scan_en`` counts from the core clock, and its paths to the APB registers of chain 20 are bounded by the 40 ns period.
 ``test_mode`` is held high in ``shift`` as well, so no mode times it, and you must settle it before the clocks start.
 ``core_rst_n`` is asynchronous in function, and its budget applies to the release and to test, where it acts directly.
 

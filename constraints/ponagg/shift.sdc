@@ -58,13 +58,9 @@ set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
-# Time scan enable, which stays free, on both clocks with the same budget: the
-# core clock for the partitions and the core registers, the APB clock for the
-# registers of chain 20. Each domain's budget binds there, so neither clock's
-# delay is timed to the other domain's registers.
-set_input_delay {*}$apb -max $budget -add_delay [get_ports scan_en]
-set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
-# Time scan enable to the APB registers on the APB clock alone
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
-# Time scan enable to the core registers on the core clock alone
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Bound scan enable to the APB registers of chain 20 by the shift period. It
+# stays free and counts from the core clock like the partitions' and the core
+# registers' scan enable, so its 10 ns budget and the tree take at most one
+# period in the APB domain as well.
+set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] \
+  -to [get_clocks apb_clk]
