@@ -93,6 +93,7 @@
       "+test=small",
       "+test=bonding",
       "+test=drops",
+      "+test=overload",
       "+test=latency",
       "+test=upstream",
       "+test=ingress",

@@ -82,6 +82,7 @@
       "+test=small",
       "+test=bonding",
       "+test=drops",
+      "+test=overload",
       "+test=latency",
       "+test=upstream",
       "+test=ingress",

@@ -126,7 +126,12 @@ module ponagg_tb;
     apb_pstrb <= apb_pstrb_next;
   end
 
+  // Elaborate the top at the bench's T-CONT count where the build sets one, else at its default
+`ifdef PONAGG_TCONT_COUNT
+  ponagg #(.TCONT_COUNT(TCONT_COUNT)) dut (
+`else
   ponagg dut (
+`endif
     .core_clk(core_clk), .core_rst_n(core_rst_n), .apb_clk(apb_clk), .apb_rst_n(apb_rst_n),
     .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out),
     .ch0_ds_valid(ds_valid[0]), .ch0_ds_sof(ds_sof[0]), .ch0_ds_data(ds_data[0]),
@@ -495,11 +500,15 @@ module ponagg_tb;
     apb_read(channel_register(0, 16'h280), apb_res_data);
     m.us_tconts = int'(apb_res_data[5:0]);
     m.us_places = int'(apb_res_data[11:8]);
-    if (m.us_tconts < 8 || m.us_tconts > 32 || m.us_places < 1) begin
-      fail($sformatf("US_INFO reads 0x%08h", apb_res_data));
+    if (m.us_tconts != TCONT_COUNT || m.us_places != TCONT_PLACES) begin
+      fail($sformatf("US_INFO reads 0x%08h, expected 0x%08h for a top built with %0d T-CONTs", apb_res_data,
+                     {20'h0, 4'(TCONT_PLACES), 2'b0, 6'(TCONT_COUNT)}, TCONT_COUNT));
       m.us_tconts = TCONT_COUNT;
       m.us_places = TCONT_PLACES;
     end
+
+    // Double the watchdog where queues have fewer than 12 places, since their beats wait for more bursts
+    if (m.us_places < 12) watchdog_cycles = 2 * watchdog_cycles;
     m.upstream_reset();
   endtask
 
@@ -1484,6 +1493,195 @@ module ponagg_tb;
     check_top_counters();
   endtask
 
+  // Print a channel's DS_STATUS, STATUS and downstream counters
+  task automatic overload_report(int channel, string label);
+    logic [31:0] ds_status;
+    logic [31:0] status;
+    logic [31:0] counts [10];
+    apb_read(channel_register(channel, 16'h300), ds_status);
+    apb_read(16'h0004, status);
+    for (int k = 4; k <= 9; k++) apb_read(channel_register(channel, 16'h300 + k), counts[k]);
+    $display("overload: %s: DS_STATUS 0x%08h, STATUS 0x%08h, %0d frames hit, stored %0d, dropped %0d/%0d/%0d/%0d (length/no page/cut/queue full), lost %0d",
+             label, ds_status, status, m.overload_hits[channel], counts[4], counts[5], counts[6], counts[7], counts[8],
+             counts[9]);
+  endtask
+
+  // Read DS_STATUS until it holds a value under a mask or a number of cycles has passed
+  task automatic wait_ds_status(int channel, logic [31:0] expected, logic [31:0] mask, int limit,
+                                output logic [31:0] value);
+    longint start;
+    start = core_cycle;
+    do apb_read(channel_register(channel, 16'h300), value);
+    while ((value & mask) != (expected & mask) && core_cycle - start < limit);
+  endtask
+
+  // Wait until no beat has left at the egress for a number of cycles, or a limit has passed
+  task automatic wait_egress_quiet(int quiet, int limit);
+    longint start;
+    start = core_cycle;
+    while (core_cycle - (m.egress_last_cycle > start ? m.egress_last_cycle : start) < quiet && core_cycle - start < limit)
+      @(posedge core_clk);
+  endtask
+
+  // After an overload of one channel: the channel drains, returns to its reset state once the
+  // windows move on, stores the next frames, and every frame that hit was stored, dropped or lost,
+  // each stored one leaving at the egress
+  task automatic overload_end(int channel, int contexts [$], int next_seq [$]);
+    logic [31:0] value;
+    logic [31:0] counts [10];
+    int dropped;
+
+    // See the write queue empty and every descriptor credit back
+    wait_egress_quiet(500, 10000);
+    overload_report(channel, "after the overload");
+    wait_ds_status(channel, 32'h00080000, 32'h000f3f00, 2000, value);
+    if ((value & 32'h000f3f00) != 32'h00080000)
+      fail($sformatf("channel %0d does not drain after the overload: DS_STATUS 0x%08h", channel, value));
+
+    // Send five frames of each context, which take its window past any number parked behind a lost
+    // one.  They may find no free page, since a parked fragment keeps its pages until then.
+    align_channels(m.line_rate());
+    foreach (contexts[k])
+      for (int n = 0; n < 5; n++)
+        void'(m.overload_frame(channel, contexts[k], next_seq[k] + n, m.rand_range(4, 8, 40), 1'b1));
+    wait_ds_idle();
+    wait_egress_quiet(300, 5000);
+    overload_report(channel, "after five frames of each context");
+    wait_ds_status(channel, 32'h00080040, '1, 2000, value);
+    if (value != 32'h00080040)
+      fail($sformatf("channel %0d: DS_STATUS 0x%08h once the windows moved on, expected 0x00080040", channel, value));
+
+    // Send six more frames of each context with the channel idle, which the rules store
+    foreach (contexts[k])
+      for (int n = 5; n < 11; n++)
+        void'(m.overload_frame(channel, contexts[k], next_seq[k] + n, m.rand_range(4, 8, 40), 1'b1, 1'b0, 1'b1));
+    wait_ds_idle();
+    drain_egress();
+    overload_report(channel, "after six more frames of each context");
+
+    // Check the channel's state and STATUS.urgent
+    wait_ds_status(channel, 32'h00080040, '1, 2000, value);
+    if (value != 32'h00080040)
+      fail($sformatf("channel %0d: DS_STATUS 0x%08h after the frames that follow the overload, expected 0x00080040",
+                     channel, value));
+    apb_read(16'h0004, value);
+    if (value[7:4] != 4'b0) fail($sformatf("STATUS 0x%08h: write-urgent still set once the channels are idle", value));
+    foreach (contexts[k]) m.overload_finish(contexts[k]);
+
+    // Add up the counters
+    for (int k = 1; k <= 9; k++) apb_read(channel_register(channel, 16'h300 + k), counts[k]);
+    if (counts[1] != 0 || counts[2] != 0 || counts[3] != 0)
+      fail($sformatf("channel %0d: %0d corrected and %0d uncorrectable headers, %0d lookup misses, expected none",
+                     channel, counts[1], counts[2], counts[3]));
+    if (counts[5] != 0 || counts[7] != 0)
+      fail($sformatf("channel %0d: %0d length and %0d cut drops, expected none", channel, counts[5], counts[7]));
+    if (counts[4] != 32'(m.overload_left[channel]))
+      fail($sformatf("channel %0d: FRAMES_STORED %0d, while %0d fragments left at the egress", channel, counts[4],
+                     m.overload_left[channel]));
+    dropped = int'(counts[5] + counts[6] + counts[7] + counts[8]);
+    if (int'(counts[4]) + dropped + int'(counts[9]) != m.overload_hits[channel])
+      fail($sformatf("channel %0d: %0d stored, %0d dropped and %0d lost for %0d frames that hit", channel, counts[4],
+                     dropped, counts[9], m.overload_hits[channel]));
+    $display("overload: %0d fragments left whole at the egress, %0d never left, %0d packets",
+             m.overload_left[channel], m.overload_passed[channel], m.egress_packets);
+
+    // Check the other channels and the top's counters
+    for (int c = 0; c < 4; c++) begin
+      if (c == channel) continue;
+      for (int k = 1; k <= 9; k++) apb_check(channel_register(c, 16'h300 + k), 32'h0);
+      apb_check(channel_register(c, 16'h300), 32'h00080040);
+    end
+    apb_check(16'h0018, 32'h0);
+    apb_check(16'h0020, 32'(m.egress_packets));
+    apb_check(16'h0024, 32'h0);
+  endtask
+
+  // Core reset alone, and the block brought up again
+  task automatic restart_core();
+    core_rst_n = 1'b0;
+    m.core_reset();
+    idle(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    start_block();
+  endtask
+
+  // A channel in overload drops or loses frames, and once the overload ends every fragment that it
+  // stored leaves, and it stores frames again: with the egress blocked, and with the egress ready
+  // under long fragments at the line rate.  +overload=blocked or +overload=ready runs one case.
+  task automatic test_overload();
+    string only;
+    only = "";
+    void'($value$plusargs("overload=%s", only));
+    watchdog_cycles = 90000;
+    start_block();
+    if (only != "ready") overload_blocked();
+    if (only == "") restart_core();
+    if (only != "blocked") overload_ready();
+    m.fail_context = "";
+  endtask
+
+  // 80 frames of 1 to 8 bytes at the line rate, each with LF, while egress_tready is low
+  task automatic overload_blocked();
+    int ctx;
+    int seq;
+    m.fail_context = "egress blocked: ";
+    ctx = 8'he8;
+    m.ctx_overload[ctx] = 1'b1;
+    map_port(0, ctx);
+
+    // Hold the egress and send the frames
+    $display("overload: egress blocked, 80 frames of 1 to 8 bytes on channel 0 at the line rate");
+    egress_ready_percent = 0;
+    align_channels(m.line_rate());
+    seq = m.rand_range(4, 0, 4095);
+    for (int k = 0; k < 80; k++) void'(m.overload_frame(0, ctx, seq + k, m.rand_range(4, 1, 8), 1'b1, k == 0));
+    wait_ds_idle();
+    idle(200);
+    overload_report(0, "egress blocked");
+
+    // Release the egress for good
+    egress_ready_percent = 100;
+    overload_end(0, '{ctx}, '{seq + 80});
+  endtask
+
+  // 20 rounds of a fragment of 3,000 to 4,096 bytes of one context and 60 frames of 1 to 24 bytes of
+  // another, LF at random, at the line rate with egress_tready high
+  task automatic overload_ready();
+    int long_ctx;
+    int short_ctx;
+    int long_seq;
+    int short_seq;
+    m.fail_context = "egress ready: ";
+    long_ctx = 8'he9;
+    short_ctx = 8'hea;
+    m.ctx_overload[long_ctx] = 1'b1;
+    m.ctx_overload[short_ctx] = 1'b1;
+    map_port(0, long_ctx);
+    map_port(0, short_ctx);
+
+    // Queue the rounds
+    $display("overload: egress ready, 20 rounds of a long fragment and 60 short frames on channel 0 at the line rate");
+    egress_ready_percent = 100;
+    align_channels(m.line_rate());
+    long_seq = m.rand_range(4, 0, 4095);
+    short_seq = m.rand_range(4, 0, 4095);
+    for (int round = 0; round < 20; round++) begin
+      void'(m.overload_frame(0, long_ctx, long_seq++, m.rand_range(4, 3000, 4096), 1'b1, round == 0));
+      for (int k = 0; k < 60; k++)
+        void'(m.overload_frame(0, short_ctx, short_seq++, m.rand_range(4, 1, 24), m.rand_percent(4, 50)));
+    end
+
+    // Follow the stream
+    for (int k = 1; m.ds_pending() > 0; k++) begin
+      idle(500);
+      if (k % 10 == 0)
+        $display("overload: cycle %0d, %0d words in, %0d packets out", core_cycle, m.ds_words_sent, m.egress_packets);
+    end
+    overload_report(0, "egress ready, stream sent");
+    overload_end(0, '{long_ctx, short_ctx}, '{long_seq, short_seq});
+  endtask
+
   function automatic logic [13:0] alloc_of(int channel, int queue);
     return 14'(16'h0100 * channel + 16'h0011 * queue + 14'h0234);
   endfunction
@@ -1560,16 +1758,18 @@ module ponagg_tb;
     us_wait();
     for (int c = 0; c < 4; c++) check_queues(c);
 
-    // SDUs much longer than a queue pass whole in pieces, sent only against credits
-    $display("upstream: 1,500-byte SDUs through queues of %0d chunks", m.us_places);
+    // SDUs much longer than a queue pass whole in pieces, sent only against credits.  The SDUs and the
+    // bursts allowed for them scale with the places, 1,500 bytes and 40 bursts at 12 places, since
+    // the ingress sends in order and a beat without a credit holds up the beats behind it.
+    $display("upstream: %0d-byte SDUs through queues of %0d chunks", 125 * m.us_places, m.us_places);
     for (int c = 0; c < 4; c++) begin
       bwmap_write(c, 0, alloc_of(c, 3), 48 + 16 * c);
       bwmap_write(c, 1, alloc_of(c, 0), 5);
       bwmap_write(c, 2, 14'h3fff, 0);
     end
-    for (int c = 0; c < 4; c++) m.send_sdu(c, 3, 1500);
+    for (int c = 0; c < 4; c++) m.send_sdu(c, 3, 125 * m.us_places);
     for (int c = 0; c < 4; c++) m.send_sdu(c, 0, 70);
-    for (int round = 0; round < 40 && (m.ingress_queue.size() > 0 || m.tc_fill(0, 3) + m.tc_fill(1, 3) +
+    for (int round = 0; round < 480 / m.us_places && (m.ingress_queue.size() > 0 || m.tc_fill(0, 3) + m.tc_fill(1, 3) +
          m.tc_fill(2, 3) + m.tc_fill(3, 3) > 0); round++) begin
       for (int c = 0; c < 4; c++) us_burst_start(c, 90);
       us_wait();
@@ -1582,13 +1782,21 @@ module ponagg_tb;
 
     // Frames whose sizes the rules fix: an SDU that fills its entry exactly ends with LF, the
     // newest chunk of an unfinished SDU in a full queue waits, and one-chunk SDUs follow each other.
-    // Queues 4 to 6 have held nothing so far, so they are set up again for this.
+    // Queues 4 to 6 have held nothing so far, so they are set up again for this.  Queue 6 takes as
+    // many one-chunk SDUs as it has places, up to five.
     $display("upstream: frames of exact sizes");
     begin
       int short_lengths [5] = '{5, 9, 12, 16, 3};
-      int exact [8];
+      int short_count;
+      int exact [$];
       beat_t held [$];
-      exact = '{40, 16 * (m.us_places - 1), 16, 5, 9, 12, 16, 3};
+      short_count = m.us_places < 5 ? m.us_places : 5;
+      exact = '{40, 16 * (m.us_places - 1)};
+
+      // Expect the waiting chunk in the same entry only above 3 places.  At 3, the first frame's two
+      // chunks are still held when the next frame is planned, so the entry turns to fill.
+      if (m.us_places > 3) exact.push_back(16);
+      for (int k = 0; k < short_count; k++) exact.push_back(short_lengths[k]);
       for (int c = 0; c < 4; c++) begin
         tcont_setup(c, 4, alloc_of(c, 8), 16'(16'h8a51 + 16'h0100 * c));
         tcont_setup(c, 5, alloc_of(c, 9), 16'(16'hf0c3 - 16'h0101 * c));
@@ -1597,7 +1805,7 @@ module ponagg_tb;
         m.send_sdu(c, 5, 16 * (m.us_places + 1));
         held.push_back(m.ingress_queue[m.ingress_queue.size() - 1]);
         m.ingress_queue.delete(m.ingress_queue.size() - 1);
-        foreach (short_lengths[k]) m.send_sdu(c, 6, short_lengths[k]);
+        for (int k = 0; k < short_count; k++) m.send_sdu(c, 6, short_lengths[k]);
         bwmap_write(c, 0, alloc_of(c, 8), 12);
         bwmap_write(c, 1, alloc_of(c, 9), 16'(4 * m.us_places + 6));
         bwmap_write(c, 2, alloc_of(c, 10), 36);
@@ -1635,9 +1843,10 @@ module ponagg_tb;
     for (int c = 0; c < 4; c++)
       for (int q = 0; q < 3; q++) tcont_setup(c, q, alloc_of(c, q), 16'(16'h2000 + 16'h0100 * c + q));
 
-    // Beats that the ingress drops, and beats with holes or short that it passes as they are
+    // Beats that the ingress drops, and beats with holes or short that it passes as they are.  Queue 31
+    // exists at 32 T-CONTs, so that its beat is then stored.
     $display("ingress: dropped, holed and short beats");
-    m.send_bad_beat({2'd1, 5'(m.us_tconts)}, 16'hffff, 1'b1);
+    if (m.us_tconts < 32) m.send_bad_beat({2'd1, 5'(m.us_tconts)}, 16'hffff, 1'b1);
     m.send_bad_beat({2'd2, 5'd31}, 16'h00ff, 1'b1);
     m.send_bad_beat({2'd1, 5'd1}, 16'h0000, 1'b1);
     m.send_bad_beat({2'd1, 5'd1}, 16'h00f0, 1'b1);
@@ -1647,13 +1856,26 @@ module ponagg_tb;
     m.send_sdu(3, 2, 40);
     m.spoil_beat(m.ingress_queue.size() - 3, 16'h8001);
     wait_ingress_idle();
-    apb_check(16'h0024, 32'd3);
+    apb_check(16'h0024, 32'(m.us_tconts < 32 ? 3 : 1));
     apb_check(16'h000c, 32'h8, 32'h8);
     if (apb_irq !== 1'b1) fail("apb_irq is low with IRQ_STATUS.ingress_drop enabled and set");
     apb_write(16'h000c, 32'h8);
     repeat (4) @(posedge apb_clk);
     if (apb_irq !== 1'b0) fail("apb_irq still high 4 cycles after IRQ_STATUS was cleared");
     apb_check(16'h000c, 32'h0, 32'h8);
+
+    // Send the chunks held so far where the queues have fewer than 12 places, so that the beats of the
+    // next step to queues 1 and 2 find room
+    if (m.us_places < 12) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int q = 0; q < 3; q++) bwmap_write(c, q, alloc_of(c, q), 40);
+        bwmap_write(c, 3, 14'h3fff, 0);
+        us_burst_start(c);
+      end
+      us_wait();
+      idle(us_late_slack);
+      for (int c = 0; c < 4; c++) check_queues(c);
+    end
 
     // Overfill one queue while the other channels take beats at full speed: the queue takes its
     // places and drops five beats
@@ -1702,7 +1924,7 @@ module ponagg_tb;
     // Ingress beats alongside downstream traffic and bursts
     $display("ingress: beats with bursts running");
     for (int k = 0; k < 24; k++) m.send_sdu(k % 4, k % 3, 1 + 11 * k);
-    for (int round = 1; round <= 40 && (m.ingress_queue.size() > 0 || ingress_tvalid); round++) begin
+    for (int round = 1; round <= 480 / m.us_places && (m.ingress_queue.size() > 0 || ingress_tvalid); round++) begin
       for (int c = 0; c < 4; c++) us_burst_start(c, 100);
       us_wait();
       $display("ingress: burst round %0d, %0d beats still to send", round, m.ingress_queue.size());
@@ -1751,6 +1973,11 @@ module ponagg_tb;
       check_queues(c);
     end
 
+    // Give every queue an SDU of its own, so that each T-CONT's entry carries data
+    for (int c = 0; c < 4; c++)
+      for (int q = 0; q < m.us_tconts; q++) m.send_sdu(c, q, 1 + (5 * q + 3 * c) % 24);
+    wait_ingress_idle();
+
     // Send every queue's chunks, whose bytes must be exactly the good beats'
     for (int c = 0; c < 4; c++) begin
       for (int q = 0; q < m.us_tconts; q++) bwmap_write(c, q, alloc_of(c, q), 24);
@@ -1766,6 +1993,47 @@ module ponagg_tb;
         if (m.tc_fill(c, q) > 0) fail($sformatf("channel %0d queue %0d: %0d chunks left after four bursts", c, q, m.tc_fill(c, q)));
       check_queues(c);
     end
+  endtask
+
+  // The top's T-CONT count in every partition: US_INFO, the registers of every T-CONT, and a beat to
+  // every queue, taken against its credit and carried to a burst
+  task automatic test_tconts();
+    logic [31:0] info;
+    start_block();
+    info = {20'h0, 4'(TCONT_PLACES), 2'b0, 6'(TCONT_COUNT)};
+    $display("tconts: %0d T-CONTs of %0d places, US_INFO 0x%08h", TCONT_COUNT, TCONT_PLACES, info);
+
+    // Read US_INFO, set up every T-CONT and read its registers back
+    for (int c = 0; c < 4; c++) begin
+      apb_check(channel_register(c, 16'h280), info);
+      for (int q = 0; q < m.us_tconts; q++) begin
+        tcont_setup(c, q, alloc_of(c, q), 16'(16'h5000 + 16'h0100 * c + q));
+        apb_check(channel_register(c, 16'h200 + 4 * q), {1'b1, 17'b0, alloc_of(c, q)});
+        apb_check(channel_register(c, 16'h201 + 4 * q), 32'(16'h5000 + 16'h0100 * c + q));
+      end
+    end
+
+    // Send one beat to every queue, then see every chunk held and its credit spent
+    $display("tconts: a beat to each of the %0d queues of every channel", m.us_tconts);
+    for (int c = 0; c < 4; c++)
+      for (int q = 0; q < m.us_tconts; q++) m.send_sdu(c, q, 1 + (3 * q + c) % 16);
+    wait_ingress_idle();
+    for (int c = 0; c < 4; c++) check_queues(c);
+
+    // Give each T-CONT an entry, send a burst on every channel, and see every queue empty
+    for (int c = 0; c < 4; c++) begin
+      for (int q = 0; q < m.us_tconts; q++) bwmap_write(c, q, alloc_of(c, q), 8);
+      bwmap_write(c, m.us_tconts, 14'h3fff, 0);
+      us_burst_start(c);
+    end
+    us_wait();
+    idle(us_late_slack);
+    for (int c = 0; c < 4; c++) begin
+      for (int q = 0; q < m.us_tconts; q++)
+        if (m.tc_fill(c, q) > 0) fail($sformatf("channel %0d queue %0d: %0d chunks left after the burst", c, q, m.tc_fill(c, q)));
+      check_queues(c);
+    end
+    $display("tconts: %0d words and %0d frames sent on channel 0", us_words[0], us_frames[0]);
   endtask
 
   // Write-urgent, half beats, a late egress and four 3,000-byte streams ending together
@@ -1984,7 +2252,8 @@ module ponagg_tb;
       apb(1'b1, address, 32'h5, 1, 1'b1, '0, '0);
     end
     for (int c = 0; c < 4; c++) begin
-      int offsets [8] = '{16'h30a, 16'h3ff, 16'h200 + 4 * m.us_tconts, 16'h27f, 16'h281, 16'h2ff, 16'h3a0, 16'h2a8};
+      int offsets [8] = '{16'h30a, 16'h3ff, m.us_tconts < 32 ? 16'h200 + 4 * m.us_tconts : 16'h282,
+                          m.us_tconts < 32 ? 16'h27f : 16'h290, 16'h281, 16'h2ff, 16'h3a0, 16'h2a8};
       foreach (offsets[k]) begin
         apb(1'b0, channel_register(c, offsets[k]), '0, 1, 1'b1, '0, '0);
         if (apb_res_waits > waits_max) waits_max = apb_res_waits;
@@ -2324,6 +2593,8 @@ module ponagg_tb;
       "workload": test_workload();
       "bonding": test_bonding();
       "drops": test_drops();
+      "overload": test_overload();
+      "tconts": test_tconts();
       "upstream": test_upstream();
       "ingress": test_ingress();
       "latency": test_latency();

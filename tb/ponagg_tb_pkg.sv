@@ -104,8 +104,13 @@ package ponagg_tb_pkg;
   localparam int SLOT_EMPTY = -1;
   localparam int US_COMPLETE_CYCLES = 16;
 
-  // T-CONT count that the design is built with, and the chunk places that the rules give each queue
+  // T-CONT count that the design is built with, and the chunk places that the rules give each queue.
+  // A build that defines PONAGG_TCONT_COUNT elaborates the top with that count instead of 8.
+`ifdef PONAGG_TCONT_COUNT
+  localparam int TCONT_COUNT = `PONAGG_TCONT_COUNT;
+`else
   localparam int TCONT_COUNT = 8;
+`endif
   localparam int TCONT_PLACES = 512 / TCONT_COUNT / 5;
 
   // Reference model of the whole block, with its stimulus and checkers
@@ -225,6 +230,7 @@ package ponagg_tb_pkg;
       model_lost_packets = 0;
       model_packets = 0;
       egress_packets = 0;
+      overload_reset();
       counters_reset();
       upstream_reset();
       gen_reset();
@@ -318,10 +324,10 @@ package ponagg_tb_pkg;
       return ds_queue[0].size() + ds_queue[1].size() + ds_queue[2].size() + ds_queue[3].size();
     endfunction
 
-    // Queue one XGEM frame on a channel; cut_words shortens it, and a fragment that is not
-    // stored or not mapped gets no data at the egress
+    // Queue one XGEM frame on a channel; cut_words shortens it, a fragment that is not stored or
+    // not mapped gets no data at the egress, and first_byte, unless -1, sets the first payload byte
     function int send_frame(int channel, int ctx, int port_id, int seq, int length, bit last, bit sof,
-                            logic [63:0] header_flip, int cut_words, bit stored, bit mapped);
+                            logic [63:0] header_flip, int cut_words, bit stored, bit mapped, int first_byte = -1);
       fragment_t fragment;
       logic [63:0] header;
       int id;
@@ -334,6 +340,7 @@ package ponagg_tb_pkg;
       fragment.length = length;
       fragment.last = last;
       fragment.seed = rand32(5);
+      while (first_byte >= 0 && payload_byte(fragment.seed, 0) != 8'(first_byte)) fragment.seed = rand32(5);
       fragment.channel = channel;
       fragment.stored = stored;
       fragment.mapped = mapped;
@@ -494,6 +501,10 @@ package ponagg_tb_pkg;
       int s;
       int d;
       if (!fragments[id].mapped) return;
+      if (ctx_overload[fragments[id].ctx]) begin
+        overload_sent[fragments[id].ctx].push_back(id);
+        return;
+      end
       c = fragments[id].ctx;
       s = fragments[id].seq;
       if (verbose)
@@ -617,6 +628,19 @@ package ponagg_tb_pkg;
       if (tuser && !tlast) fail($sformatf("egress tid %0d: tuser set on a beat without tlast", c));
       if (count == 0 && tlast && !tuser) fail($sformatf("egress tid %0d: empty last beat without tuser", c));
 
+      // Collect the packet of an overload context, and match it at its end
+      if (ctx_overload[c]) begin
+        for (int b = 0; b < count; b++) overload_bytes[c].push_back(tdata[8 * b +: 8]);
+        if (tlast) begin
+          overload_packet(c, tuser);
+          egress_packets++;
+          if (tuser) egress_lost_packets++;
+        end
+        egress_beats++;
+        egress_last_cycle = now;
+        return;
+      end
+
       // Compare each kept byte with the context's stream
       for (int b = 0; b < count; b++) begin
         logic [7:0] expected;
@@ -723,7 +747,10 @@ package ponagg_tb_pkg;
     function int egress_outstanding();
       int total;
       total = 0;
-      for (int c = 0; c < 256; c++) total += ctx_stream[c].size() + (egress_fragment[c] >= 0 ? 1 : 0);
+      for (int c = 0; c < 256; c++) begin
+        total += ctx_stream[c].size() + (egress_fragment[c] >= 0 ? 1 : 0);
+        foreach (overload_sent[c][k]) if (fragments[overload_sent[c][k]].stored) total++;
+      end
       return total;
     endfunction
 
@@ -737,6 +764,128 @@ package ponagg_tb_pkg;
                          ctx_stream[c].size(), ctx_expected[c]));
         end
       end
+    endfunction
+
+    // ---------------------------------------------------------------
+    // Overload: contexts whose frames the partition may store, drop or lose
+
+    bit ctx_overload [256];
+    int overload_sent [256][$];
+    logic [7:0] overload_bytes [256][$];
+    int overload_previous [256];
+    int overload_hits [4];
+    int overload_left [4];
+    int overload_passed [4];
+
+    function void overload_reset();
+      for (int x = 0; x < 256; x++) begin
+        ctx_overload[x] = 1'b0;
+        overload_sent[x].delete();
+        overload_bytes[x].delete();
+        overload_previous[x] = -1;
+      end
+      for (int c = 0; c < 4; c++) begin
+        overload_hits[c] = 0;
+        overload_left[c] = 0;
+        overload_passed[c] = 0;
+      end
+    endfunction
+
+    // Queue a frame of an overload context, which must hit in the map.  Its first payload byte is the
+    // low byte of its sequence number, so that the egress checker can tell its fragments apart.
+    // must_store marks a frame sent while the channel is idle, which the rules store.
+    function int overload_frame(int channel, int ctx, int seq, int length, bit last, bit sof = 1'b0,
+                                bit must_store = 1'b0);
+      logic [8:0] entry;
+      entry = ctx_port_id[ctx][8:0];
+      if (!ctx_overload[ctx] || !map_valid[channel][entry] || map_ctx[channel][entry] != ctx || length < 1 ||
+          length > 4096)
+        fail($sformatf("bench: overload frame of context %0d, %0d bytes, on channel %0d", ctx, length, channel));
+      overload_hits[channel]++;
+      return send_frame(channel, ctx, ctx_port_id[ctx], seq, length, last, sof, '0, -1, must_store, 1'b1, seq % 256);
+    endfunction
+
+    // Find the fragment, among the next 256 that reached the partition, whose bytes stand at an
+    // offset of the context's open packet
+    function int overload_find(int c, int offset);
+      for (int k = 0; k < overload_sent[c].size() && k < 256; k++) begin
+        int id;
+        bit same;
+        id = overload_sent[c][k];
+        same = offset + fragments[id].length <= overload_bytes[c].size();
+        for (int b = 0; b < fragments[id].length && same; b++)
+          same = overload_bytes[c][offset + b] == payload_byte(fragments[id].seed, b);
+        if (same) return k;
+      end
+      return -1;
+    endfunction
+
+    // Pass over a fragment that never left at the egress
+    function void overload_pass(int c);
+      int id;
+      id = overload_sent[c].pop_front();
+      if (fragments[id].stored)
+        fail($sformatf("egress tid %0d: fragment seq %0d (%0d bytes), sent with channel %0d idle, never left", c,
+                       fragments[id].seq, fragments[id].length, fragments[id].channel));
+      overload_passed[fragments[id].channel]++;
+      overload_previous[c] = id;
+    endfunction
+
+    // Match a packet of an overload context with the fragments that reached the partition, in their
+    // order.  Each fragment leaves whole or not at all, a fragment with LF ends its packet, and a
+    // packet without tuser[0] is one whole SDU: it starts after a fragment with LF, ends with LF and
+    // passes no fragment over.
+    function void overload_packet(int c, bit tuser);
+      int offset;
+      int first;
+      int taken;
+      bit whole;
+      offset = 0;
+      first = -1;
+      taken = -1;
+      whole = 1'b1;
+      if (overload_bytes[c].size() == 0) fail($sformatf("egress tid %0d: packet with no bytes", c));
+      while (offset < overload_bytes[c].size()) begin
+        int index;
+        int id;
+        index = overload_find(c, offset);
+        if (index < 0) begin
+          fail($sformatf("egress tid %0d: the bytes from %0d on of a %0d-byte packet are no fragment's that reached the partition",
+                         c, offset, overload_bytes[c].size()));
+          overload_bytes[c].delete();
+          return;
+        end
+
+        // Pass over the fragments before it, which never left
+        repeat (index) overload_pass(c);
+        if (index > 0 && taken >= 0) whole = 1'b0;
+
+        // Take the fragment
+        id = overload_sent[c].pop_front();
+        if (taken >= 0 && fragments[taken].last)
+          fail($sformatf("egress tid %0d: fragment seq %0d in the packet after seq %0d, which has LF", c, fragments[id].seq,
+                         fragments[taken].seq));
+        if (taken < 0) begin
+          first = id;
+          whole = overload_previous[c] >= 0 && fragments[overload_previous[c]].last;
+        end
+        overload_left[fragments[id].channel]++;
+        overload_previous[c] = id;
+        taken = id;
+        offset += fragments[id].length;
+      end
+      if (!tuser && !(whole && fragments[taken].last))
+        fail($sformatf("egress tid %0d: the packet of seq %0d to %0d has tuser[0] low but is not one whole SDU", c,
+                       fragments[first].seq, fragments[taken].seq));
+      overload_bytes[c].delete();
+    endfunction
+
+    // At the end of a test, an overload context has no packet open, and its fragments not matched
+    // never left
+    function void overload_finish(int c);
+      if (overload_bytes[c].size() > 0)
+        fail($sformatf("egress tid %0d: a packet still open with %0d bytes", c, overload_bytes[c].size()));
+      while (overload_sent[c].size() > 0) overload_pass(c);
     endfunction
 
     // ---------------------------------------------------------------
