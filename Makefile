@@ -9,7 +9,7 @@ comma := ,
 MUTANT_JOBS ?= $(JOBS)
 LEVELS := ponagg_channel ponagg
 
-.PHONY: all ci ci-checks bench mutants coverage early early-channel early-top model signoff signoff-channel \
+.PHONY: all ci ci-checks bench bench-tcont32 mutants coverage early early-channel early-top model signoff signoff-channel \
   signoff-top handoff clean topmetal2 topmetal2-cases four-state four-state-final four-state-cases feed-points \
   scan-shift scan-shift-placed scan-shift-cases flat-timing clock-tree correlation stage-margins
 
@@ -22,6 +22,11 @@ include flow/flow.mk
 bench:
 	$(call check,bench,$(SIGNOFF) run signoff/ponagg.toml --only lock$(comma)design$(comma)bench \
 	  --out build/signoff/bench -j $(JOBS))
+
+# The bench with the top elaborated at TCONT_COUNT = 32, through tb/run.sh, since sign-off's bench
+# builds the design only as it stands, at 8
+bench-tcont32:
+	$(call check,bench-tcont32,tb/run.sh --tcont-count 32)
 
 mutants:
 	$(call check,mutants,$(SIGNOFF) run signoff/ponagg.toml --only mutants --out build/signoff/mutants -j $(MUTANT_JOBS))
@@ -231,7 +236,7 @@ CI_CHECK_THREADS = $(call ci_share,$(CI_THREADS) - $(CI_MUTANT_THREADS) - $(CI_F
 CI_EARLY_THREADS = $(call ci_share,$(CI_FLOW_THREADS) + $(CI_MUTANT_THREADS) - 4)
 CI_TIMES := build/ci_times.csv
 CI_CHECKS := bench mutants coverage channel-check early-channel early-top check-floorplan four-state four-state-cases \
-  scan-shift-placed scan-shift-cases topmetal2-cases metal-eco-cases
+  scan-shift-placed scan-shift-cases topmetal2-cases metal-eco-cases bench-tcont32
 ci:
 	@mkdir -p build && echo "stage,seconds,status" > $(CI_TIMES)
 	@echo "ci: $(CI_THREADS) threads, flow $(CI_FLOW_THREADS), mutants $(CI_MUTANT_THREADS)," \
@@ -257,6 +262,7 @@ four-state: | early-top
 four-state-cases: | four-state
 topmetal2-cases: | four-state-cases
 metal-eco-cases: | topmetal2-cases
+bench-tcont32: | metal-eco-cases
 channel-check early-channel check-floorplan scan-shift-placed scan-shift-cases: | mutants
 early-channel: override JOBS = $(CI_EARLY_THREADS)
 endif
