@@ -76,6 +76,9 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "defines": [
+      "PONAGG_HARD_PARTITIONS"
+    ],
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",

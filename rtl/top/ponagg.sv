@@ -186,9 +186,13 @@ module ponagg #(
   logic [3:0]       credit_valid;
   logic [3:0][4:0]  credit_queue;
 
-  // Channel partitions
+  // Channel partitions. Each takes the top's TCONT_COUNT, except where it stands
+  // as its hardened netlist (PONAGG_HARD_PARTITIONS), which has no parameter and
+  // is built at the flow's value.
   ponagg_channel #(
+`ifndef PONAGG_HARD_PARTITIONS
     .TCONT_COUNT(TCONT_COUNT)
+`endif
   ) u_channel0 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
@@ -235,7 +239,9 @@ module ponagg #(
   );
 
   ponagg_channel #(
+`ifndef PONAGG_HARD_PARTITIONS
     .TCONT_COUNT(TCONT_COUNT)
+`endif
   ) u_channel1 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
@@ -282,7 +288,9 @@ module ponagg #(
   );
 
   ponagg_channel #(
+`ifndef PONAGG_HARD_PARTITIONS
     .TCONT_COUNT(TCONT_COUNT)
+`endif
   ) u_channel2 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
@@ -329,7 +337,9 @@ module ponagg #(
   );
 
   ponagg_channel #(
+`ifndef PONAGG_HARD_PARTITIONS
     .TCONT_COUNT(TCONT_COUNT)
+`endif
   ) u_channel3 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
