@@ -15,6 +15,16 @@ unset_case_analysis [get_ports scan_en]
 # tree). Sign-off times it on the APB clock in mode shift.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 
+# Give scan enable three core periods for setup in the flow, and keep its hold
+# on the same edge. It switches only in test, where mode shift runs the clocks
+# at 40 ns and sign-off times the whole tree there with no exception, and func
+# holds it at 0. At the functional period its 2.17 ns budget, the wire to the
+# far partition and the partitions' own 2.45 ns arc left u_channel0 0.13 ns
+# short after the clock tree. Three periods (26.1 ns) stay inside shift's 30 ns
+# after its 10 ns budget.
+set_multicycle_path -setup 3 -from [get_ports scan_en]
+set_multicycle_path -hold 2 -from [get_ports scan_en]
+
 # Repair slow nets in placement and global route. The library allows 2.5 ns,
 # at which a weak gate on a long net costs a critical path about 1 ns.
 set_max_transition 0.75 [current_design]
