@@ -25,7 +25,7 @@ global route     ``channel-grt``          ``top-grt``            layer adjustmen
 detailed route   ``channel-route``        ``top-route``          antenna repair after detailed routing only
 final            ``channel-final``        ``top-final``          fill without decaps, GDS, the flow's own extraction
 ECO rounds       ``channel-eco``          ``top-eco``            repair against sign-off's extraction, two rounds in the partition and four in the top
-views            ``channel-views``        none                   the partition's LEF, GDS and Liberty for each corner from sign-off's extraction of that corner, read by the top
+views            ``channel-views``        none                   the partition's LEF, GDS and Liberty for each corner from sign-off's extraction of that corner, with ``scan_en`` free, read by the top
 ================ ======================== ====================== ============================================================
 
 The top's floorplan reads the partition's views, so ``make top-place`` builds the partition through its views first.
@@ -214,8 +214,8 @@ file                     contents
 ``layer_rc.tcl``         fitted wire RC, used from placement on and written by ``make correlation``
 ``margins.tcl``          setup margin of each stage, written by ``make stage-margins``
 ``func.sdc``             clocks, uncertainty, 5% OCV, drivers, loads and port budgets, with ``scan_en`` and ``test_mode`` held at 0
-``shift.sdc``            the same ports at the shift clock of 40 ns, with ``scan_en`` and ``test_mode`` at 1
-``flow.sdc``             ``func.sdc`` with ``scan_en`` left free (in the partition ``test_mode`` too), so that its net is buffered and the shift paths get hold repair, and a slew limit of 0.75 ns
+``shift.sdc``            the same ports at the shift clock of 40 ns, with ``test_mode`` at 1 and ``scan_en`` free, so that its tree is timed
+``flow.sdc``             ``func.sdc`` with ``scan_en`` left free (in the partition ``test_mode`` too), so that its net is buffered and the shift paths get hold repair, and a slew limit of 0.75 ns; in the top, three core periods for setup from ``scan_en`` and none to the APB registers
 ======================== ========================================================================================
 
 ``config.mk`` points ORFS at the level's scripts through ``FOOTPRINT_TCL`` (pins), ``MACRO_PLACEMENT_TCL`` (floorplan), ``POST_MACRO_PLACE_TCL`` (``flow/lib/blockages.tcl``, which makes the blockages that the floorplan asked for) and ``PDN_TCL``.
