@@ -16,15 +16,15 @@ ponagg,timed_endpoints,34362
 ponagg,wire_length_um,4.47591e+06
 ponagg_channel,bench_carried_gbps,9.953
 ponagg_channel,bench_cycles,34337
-ponagg_channel,cell_area_um2,715325
+ponagg_channel,cell_area_um2,721253
 ponagg_channel,core_area_um2,1.57645e+06
 ponagg_channel,die_area_um2,1.59311e+06
 ponagg_channel,excepted_endpoints,0
-ponagg_channel,exceptions,4
-ponagg_channel,hold_slack_ns,0.014287
+ponagg_channel,exceptions,3
+ponagg_channel,hold_slack_ns,0.035116
 ponagg_channel,period_ns,8.696
-ponagg_channel,power_mw,47.2975
-ponagg_channel,setup_slack_ns,0.1813
-ponagg_channel,synth_cells,26173
-ponagg_channel,timed_endpoints,30326
-ponagg_channel,wire_length_um,2.27074e+06
+ponagg_channel,power_mw,46.9988
+ponagg_channel,setup_slack_ns,0.712613
+ponagg_channel,synth_cells,26106
+ponagg_channel,timed_endpoints,36971
+ponagg_channel,wire_length_um,2.26839e+06
