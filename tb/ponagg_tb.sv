@@ -1288,12 +1288,7 @@ module ponagg_tb;
 
     // Reset the core, so that the case starts from the table clear
     settle();
-    core_rst_n = 1'b0;
-    m.core_reset();
-    idle(4);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    start_block();
+    restart_core();
     foreach (case_contexts[k]) for (int c = 0; c < 4; c++) map_port(c, case_contexts[k]);
 
     // Start the first frame of each channel with ds_sof, which the partition waits for after reset
@@ -1988,9 +1983,14 @@ module ponagg_tb;
       us_wait();
     end
     idle(us_late_slack);
+    check_queues_empty("four bursts");
+  endtask
+
+  // Check that every queue of every channel is empty after bursts
+  task automatic check_queues_empty(string after);
     for (int c = 0; c < 4; c++) begin
       for (int q = 0; q < m.us_tconts; q++)
-        if (m.tc_fill(c, q) > 0) fail($sformatf("channel %0d queue %0d: %0d chunks left after four bursts", c, q, m.tc_fill(c, q)));
+        if (m.tc_fill(c, q) > 0) fail($sformatf("channel %0d queue %0d: %0d chunks left after %s", c, q, m.tc_fill(c, q), after));
       check_queues(c);
     end
   endtask
@@ -2028,11 +2028,7 @@ module ponagg_tb;
     end
     us_wait();
     idle(us_late_slack);
-    for (int c = 0; c < 4; c++) begin
-      for (int q = 0; q < m.us_tconts; q++)
-        if (m.tc_fill(c, q) > 0) fail($sformatf("channel %0d queue %0d: %0d chunks left after the burst", c, q, m.tc_fill(c, q)));
-      check_queues(c);
-    end
+    check_queues_empty("the burst");
     $display("tconts: %0d words and %0d frames sent on channel 0", us_words[0], us_frames[0]);
   endtask
 
