@@ -89,6 +89,9 @@ top, spare cells, release           ponagg          GDS            +0.416     0 
 metal-only ECO on the first round   ponagg_channel  GDS            +0.352     0          +0.025    0          \-    trial change: logic, timing, frozen pass
 metal-only ECO trial                ponagg_channel  GDS            +0.351     0          +0.025    0          \-    logic, timing, frozen: 14 pass; 900 s
 metal-only ECO trial                ponagg          GDS            +0.417     0          +0.031    0          \-    logic, timing, frozen: 14 pass; 1,175 s
+make signoff, release 1.3           ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass, beside the top's flow
+make signoff, release 1.3           ponagg          failed at CTS  -0.126     \-         \-        \-         \-    margin 0.27 ns at u_channel0/scan_en
+make signoff, release 1.3, 2nd      ponagg          stopped at GRT +0.274     \-         \-        34         \-    CTS slack; GRT not converging
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -127,3 +130,4 @@ Records:
 * Top with split clock gates
 * make signoff from a clean checkout
 * Spare cells and the metal-only ECO
+* Release 1.3: write-urgent flag, T-CONT count and scan enable

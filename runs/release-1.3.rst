@@ -1,0 +1,137 @@
+Release 1.3: write-urgent flag, T-CONT count and scan enable
+============================================================
+
+These runs mend three faults of release 1.2 and lay both levels out again from an empty build folder.
+
+Write-urgent flag
+-----------------
+
+With ``egress_tready`` held low, or with long fragments and short frames on one channel at the line rate, the channel stopped for good.
+The descriptor at the head of the write queue waited for a descriptor credit and held up the word pairs behind it, so the queue stayed above 24 entries and ``rd_urgent`` stayed high.
+The reorder engine sends no read to a buffer that shows the flag, so the runs that needed that buffer stopped, the release window stayed full, the bonding unit took no more descriptors from that channel and no credit came back.
+The partition now drops the flag while a descriptor waits for a credit at the queue's head (commit 2df8c68), since holding the reads cannot empty the queue then.
+
+The bench's ``+test=overload`` runs both cases of the fault and checks that the channel drains, that every stored fragment leaves and that the counters add up:
+
+* 80 short frames with the egress held: release 1.2's RTL stops with DS_STATUS 0x0000201a and STATUS.urgent[0] set, 6 fragments leave and 35 of 80 frames are lost; release 1.3's passes with seeds 1 to 5.
+* 20 long fragments among 1,200 short frames with the egress ready: release 1.2's RTL stops with DS_STATUS 0x00002000 to 0x00002007 and loses 1,179 to 1,188 of 1,220 frames (seeds 1 to 4); release 1.3's passes with seeds 1 to 5.
+
+With the egress always ready, the second case still loses 74 to 157 frames without a descriptor.
+The specification allows this while the top returns fewer credits than the stream brings frames, and the cause of the shortfall (the release path, command credits or the bonding pipeline) was not traced.
+
+T-CONT count
+------------
+
+The top instantiated its partitions without ``TCONT_COUNT``, so each took its default of 8 whatever the top's value (commit 7c73ef7 passes it).
+``tb/run.sh --tcont-count 32`` (``make bench-tcont32``, in CI) builds the top at 32 and runs ``tconts``, ``upstream``, ``ingress`` and ``apb``.
+On release 1.2's RTL, US_INFO read 0x00000c08 and accesses to word offset 0x220 ended with PSLVERR; all four runs pass on release 1.3's.
+The released block is built at 8, where the change alters no netlist of the partition.
+
+Scan enable
+-----------
+
+Both levels' ``shift.sdc`` held ``scan_en`` at 1 by case analysis, which removes every path from the port, so no sign-off mode timed its tree.
+Mode ``shift`` now leaves it free against its 10 ns budget, the partition's views are written with it free so that they carry its arcs, and the top's flow keeps its setup false path only to the APB registers.
+A first try timed ``scan_en`` on both clocks with false paths between them; sign-off's ``constrained`` check failed it, since a false path removes the bound that a crossing needs, and one ``set_max_delay`` of the shift period now holds the paths to chain 20.
+
+The partition's views are written with ``scan_en`` free, and at the slow corner they give it a setup arc of 2.45 ns and a hold arc of 1.50 ns to ``core_clk``.
+The top's flow timed these arcs at the functional period with the port's 2.17 ns budget, and its clock-tree stage missed its margin of 0.27 ns at the far partition:
+
+.. code-block:: text
+
+   margin_repair: cts worst setup slack -0.130 ns at u_channel0/scan_en, under its margin of 0.27 ns; repair call 1
+   margin_repair: cts worst setup slack -0.126 ns at u_channel0/scan_en, under its margin of 0.27 ns; repair call 2
+   Error: cts.tcl, 90 margin_repair: FAIL cts worst setup slack -0.126 ns at u_channel0/scan_en misses its margin of 0.27 ns
+
+``scan_en`` switches only in test, where mode ``shift`` runs the clocks at 40 ns and sign-off times the whole tree with no exception, so the top's ``flow.sdc`` now gives it three core periods for setup (26.1 ns, inside shift's 30 ns after its budget) with hold on the same edge (commit d1566ca), and the top's flow started again from synthesis.
+
+Hardened partitions and the parameter
+-------------------------------------
+
+The partition's first sign-off run on the new layout failed six checks, five of them because the bench could not be built:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+           fail bench/parameters: 4 overrides of the design's parameters: rtl/top/ponagg.sv:190 ponagg_channel #, ...
+   ERROR mutants      the bench does not build: %Error-PINNOTFOUND: rtl/top/ponagg.sv:191:6: Parameter not found: 'TCONT_COUNT'
+   ERROR gatesim      (the same, for the synthesized and the final netlists)
+   ERROR power        (the same, for the activity run)
+   ERROR ir           (the same)
+
+Sign-off runs the partition's netlists, which have no parameter, under the top's RTL, and allows no parameter override on a hardened block's instances.
+The top now passes ``TCONT_COUNT`` unless ``PONAGG_HARD_PARTITIONS`` is defined, which the partition's sign-off bench does, so the partition's own runs instantiate it as the hardened netlist it is, built at 8 (commit b120d00).
+In a trial, sign-off's ``design`` check on the partition then passed 14 of 14, and the bench, power and the rest ran in the run below.
+The sixth failure was ``record``, since the new layout's slack, power and timed endpoints (``scan_en`` free in shift adds its paths) moved beyond the bars; ``signoff run --record`` with ``--only`` those figures' checks wrote the partition's rows of ``runs/signoff.csv`` again.
+
+Layout run
+----------
+
+Run "make signoff, release 1.3" is ``make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SIDE_JOBS=4`` in a clean clone with an empty build folder, started at commit bb8db7a; the clone was brought to later commits between stages, none of which changed a stamped input of a stage already built.
+The first invocation built the partition and stopped at the top's clock tree (above); the second, at commit d1566ca, kept the partition's stages by their stamps and built the top again from synthesis.
+
+=================== ======== =======================================================================================
+stage               seconds  result
+=================== ======== =======================================================================================
+channel-synth       43       23,679 cells without buffers and ties (26,106 in all), within the size's 24,000
+channel-floorplan   36
+channel-place       589      +1.129 ns against the margin of 0.81 ns (release 1.2: +0.903 ns)
+channel-cts         192      +0.836 ns against 0.74 ns (+0.782 ns)
+channel-grt         427      +0.876 ns against 0.21 ns (+0.388 ns)
+channel-route       4,068    0 violations, after four antenna repair passes (83, 4, 2 and 1 violations)
+channel-final       262
+channel-eco1        1,364    routed layout in sign-off's extraction: setup +0.804 ns, hold -0.007 ns, 4 slew misses; 235 nets routed again
+channel-eco2        714      +0.801 ns, +0.032 ns, 0 misses; 0 nets routed again
+channel-views       185      ``scan_en`` arcs at the slow corner: setup 2.45 ns, hold 1.50 ns
+top-synth           52       28,202 cells without buffers and ties (31,688 in all), against the size's 22,500
+top-floorplan       50
+top-place           1,488    +0.539 ns, then +0.543 ns against 0.54 ns after one margin repair call
+top-cts             345      failed its margin at ``u_channel0/scan_en`` (above)
+=================== ======== =======================================================================================
+
+The second invocation, at commit d1566ca, built the top again from synthesis:
+
+=================== ======== =======================================================================================
+stage               seconds  result
+=================== ======== =======================================================================================
+top-synth           49
+top-floorplan       50
+top-place           1,666    +0.536 ns, then +0.547 ns against 0.54 ns after one margin repair call
+top-cts             311      +0.274 ns against 0.27 ns
+top-grt             stopped  after about 40 minutes (below)
+signoff-channel     4,647    SIGNOFF PASS, 29 checks, beside the top's flow on 4 threads
+=================== ======== =======================================================================================
+
+The top's global route routed every net, but after the stage's slew repair its incremental route still held 34 overflows (Metal3 12, Metal5 22, of 1,890,832 resources at 38.7% use) and ran extra iterations for some 30 minutes, where release 1.2's whole stage took 350 s.
+The run was stopped there, since it was not converging, and neither the congestion map nor the repair's new buffers were read, so the cause is not known.
+The top therefore has no layout on release 1.3's RTL, and its sign-off, the hand-off and the project's steps on the final layouts (four-state, scan shift, flat timing, clock tree, correlation, stage margins, TopMetal2, spare distance) were not run.
+
+Partition sign-off
+------------------
+
+The partition's whole sign-off on its final layout (``make signoff-channel JOBS=4`` beside the top's flow, at commit d58f290, after the partition's rows of ``runs/signoff.csv`` were written again) gave SIGNOFF PASS, 29 checks:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS ponagg_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+=================================== ====================================== ======================================
+figure                              release 1.3                            release 1.2
+=================================== ====================================== ======================================
+setup slack, slow, typical, fast    +0.713, +2.278, +3.147 ns              +0.351, +2.341, +3.171 ns
+hold slack, slow, fast              +0.183, +0.035 ns                      +0.119, +0.025 ns
+mode shift, setup and hold          +24.509 ns, +0.035 ns                  ``scan_en`` held at 1, not timed
+timed endpoints                     36,971                                 30,326 (release 1.1's record)
+power, IR drop                      47.00 mW, 0.05% (0.56 mV)              47.25 mW, 0.06%
+cell area                           721,253 um2                            722,240 um2
+clock slew, insertion, skew         74.2 ps, 2.422 ns, 0.378 ns            71.2 ps, 2.471 ns
+mutants                             93.3% (28 of 30), control 85%          96.7%, control 85%
+=================================== ====================================== ======================================
+
+The mutants are drawn anew in each run. The release run (``--release``) was not run on this layout.

@@ -6,11 +6,55 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.2: both levels carry spare cells for metal-only ECOs, 24 clusters of 14 in the partition and 32 in the top, and a scripted metal-only ECO stage maps a change onto them, with two checks of its own that hold every cell and every layer below Metal1 to the base. `make signoff` in a clean clone with an empty build folder built both levels with their spares (run "make signoff with spare cells") and, in a second invocation resumed by its stamps after a fourth ECO round of the top, passed every step; both levels sign off (SIGNOFF PASS: partition 29 checks, top 30) and pass sign-off's release bars. A trial change of one register and two gates a level, applied to the final layouts on their spares, passes sign-off's logic, timing and frozen checks against its patched RTL. Every target of release 1.1 is still met.**
+**Release 1.3 mends three faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. The partition has been laid out again on the new RTL (run "make signoff, release 1.3"); the top's layout on it had not been finished, so the top's layout, pictured below, is still release 1.2's, on the RTL before these mends. The top's own logic misses the specification's size (28,202 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
 
-![Channel partition, routed](doc/images/ponagg_channel.png)
+![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
-![Top level, routed](doc/images/ponagg.png)
+![Top level, routed, release 1.2](doc/images/ponagg.png)
+
+## Release 1.3
+
+Release 1.3 mends three faults of release 1.2 in the RTL and the constraints, and the specification's planned sizes enter sign-off's limits:
+
+| fault | mend | commits | test |
+|---|---|---|---|
+| A channel's downstream path stopped for good once its write queue filled: a descriptor waiting for a credit held the queue above 24 entries, `rd_urgent` held the top's reads of that buffer, and the credit waited on those reads | the partition drops `rd_urgent` while a descriptor waits for a credit at the queue's head | 2df8c68, 62c3810 | `+test=overload`: 80 short frames with the egress held, then 20 long fragments among 1,200 short frames with the egress ready. Release 1.2's RTL stops in both (DS_STATUS 0x0000201a, and 0x00002000 to 0x00002007 with 1,179 to 1,188 of 1,220 frames lost); release 1.3's passes with seeds 1 to 5 |
+| The top did not pass `TCONT_COUNT` to its partitions | the top passes it, except where the partitions stand as their hardened netlists, which have no parameter (`PONAGG_HARD_PARTITIONS`, defined by the partition's sign-off bench) | 7c73ef7, b120d00 | `make bench-tcont32` (in CI): the bench with the top at 32. On release 1.2's RTL, US_INFO read 0x00000c08 and word offset 0x220 ended with PSLVERR; on release 1.3's, `tconts`, `upstream`, `ingress` and `apb` pass |
+| No sign-off mode timed the scan-enable tree, since both modes held `scan_en` by case analysis | mode `shift` leaves `scan_en` free against its 10 ns budget at both levels, the partition's views carry its arcs, and the top's flow keeps its setup false path to the APB registers alone, with three core periods for setup elsewhere | bb8db7a, 57d68f2, d1566ca | sign-off's `exceptions`, `constrained` and `sdc` on both levels (early runs: partition 3, 19 and 20 items, top 2, 12 and 21, all passed) |
+
+The specification's planned sizes, 16,000 cells for a partition and 15,000 for the top's own logic, allow at most 24,000 and 22,500 cells without buffers and ties. The partition meets this with 23,679 (26,106 synthesized cells in all); the top misses it with 28,202 (31,688), and `signoff/pending` lists the miss.
+
+Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SIDE_JOBS=4` in a clean clone with an empty build folder, started at commit bb8db7a and brought to later commits between stages, none of which changed a stamped input of a stage already built:
+
+| step | seconds | result |
+|---|---|---|
+| channel-synth, channel-floorplan, channel-place | 43, 36, 589 | placement +1.129 ns against its margin of 0.81 ns |
+| channel-cts, channel-grt | 192, 427 | +0.836 ns against 0.74, +0.876 ns against 0.21 |
+| channel-route, channel-final | 4,068, 262 | 0 violations |
+| channel-eco1, channel-eco2, channel-views | 1,364, 714, 185 | routed before each round: setup +0.804, +0.801 ns in sign-off's extraction |
+| top-synth, top-floorplan, top-place (first invocation) | 52, 50, 1,488 | placement +0.543 ns against 0.54 |
+| top-cts (first invocation) | 345 | failed its margin: -0.126 ns at `u_channel0/scan_en` against 0.27 ns, with the flow timing `scan_en` at the functional period |
+| top-synth, top-floorplan, top-place (second invocation, commit d1566ca) | 49, 50, 1,666 | placement +0.547 ns against 0.54 |
+| top-cts | 311 | +0.274 ns against 0.27 |
+| top-grt | about 2,400, stopped | the incremental global route after the stage's slew repair still had 34 overflows (Metal3 12, Metal5 22) after some 30 minutes of extra iterations, where release 1.2's stage took 350 s; the run was stopped there and the cause was not traced |
+| signoff-channel (beside the top's flow, 4 threads) | 4,647 | SIGNOFF PASS, 29 checks, after the partition's rows of `runs/signoff.csv` were written again |
+
+The partition's sign-off on the new layout (signoff-channel of the second invocation, at commit d58f290) passed every check:
+
+| figure | release 1.3 | release 1.2 |
+|---|---|---|
+| setup slack, slow / typical / fast | +0.713 / +2.278 / +3.147 ns | +0.351 / +2.341 / +3.171 ns |
+| hold slack, slow / fast | +0.183 / +0.035 ns | +0.119 / +0.025 ns |
+| mode shift, with `scan_en` timed | setup +24.509 ns, hold +0.035 ns | `scan_en` not timed |
+| power, IR drop | 47.00 mW, 0.05% (0.56 mV) | 47.25 mW, 0.06% |
+| cell area | 721,253 um² | 722,240 um² |
+| clock slew, insertion, skew (slow) | 74.2 ps, 2.422 ns, 0.378 ns | 71.2 ps, 2.471 ns |
+| function | bench 14 of 14, gate-level 22 of 22, coverage 99.4% of lines and 98.0% of branches, mutants 93.3% (control 85%), rtl 7 of 7 | bench 13 of 13, gate-level 20 of 20, coverage 99.4% and 98.0%, mutants 96.7% (control 85%) |
+| DRC, LVS | 0 with the kit's extra rules, 13 of 13 | the same |
+
+The release run (`signoff run --release`) was not run on this layout.
+
+The metal-only ECO trial below ran on release 1.2's layouts at commit fc2bacd; its change lists name release 1.2's spare clusters and were not run on release 1.3's partition.
 
 ## Release 1.2
 
@@ -92,7 +136,7 @@ Release 1.0 is commit 950a5e3, built by run "make signoff, second pass" (`runs/m
 
 ## Targets and results
 
-The release 1.2 column gives run "make signoff with spare cells": the partition after its second ECO round and the top after its fourth, each in its `signoff run` of the second invocation (`signoff-channel`, `signoff-top`), with the project's steps of that invocation. The release 1.1 column gives run "make signoff from an empty folder".
+Release 1.3 has no complete build yet, so the table gives releases 1.2 and 1.1, built on the RTL before release 1.3's mends; release 1.3's partition figures are in its section above, and the size row gives release 1.3's RTL too. The release 1.2 column gives run "make signoff with spare cells": the partition after its second ECO round and the top after its fourth, each in its `signoff run` of the second invocation (`signoff-channel`, `signoff-top`), with the project's steps of that invocation. The release 1.1 column gives run "make signoff from an empty folder".
 
 | target | specification | release 1.2 | release 1.1 |
 |---|---|---|---|
@@ -111,7 +155,7 @@ The release 1.2 column gives run "make signoff with spare cells": the partition 
 | channels between partitions | at most 25 um | 20.16 um | 20.16 um |
 | throughput | `carried_gbps` at least 9.95 | 9.953 at both levels | 9.953 at both levels |
 | function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
-| size | partition 26,173 cells, top 31,688 of its own (specification, as synthesized) | partition 26,173; top 31,688 (the spare and tie cells come after synthesis) | partition 26,173; top 31,688 |
+| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 26,173 and top 31,688 synthesized cells. On release 1.3's RTL: partition 23,679 without buffers and ties (26,106 in all), met; top 28,202 (31,688 in all), **a miss** | partition 26,173; top 31,688 synthesized cells |
 | routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 201.97 at most on the top's GDS, 200.03 on the partition's, within 220 |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | the top's GDS passes, widest TopMetal2 line 4 um |
 
@@ -120,19 +164,25 @@ Mutants are drawn anew in each run: release 1.1's runs caught 96.7% (partition, 
 
 ## Status
 
-The RTL is that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers).
+The RTL is release 1.3's: that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers), with the write-urgent flag and the `TCONT_COUNT` pass-through mended.
 The flow holds each stage before routing to its margin, fits its placement RC over Steiner lengths, places spare clusters before detailed placement and fixes them, repairs slew 20% inside the limit at global route, buffers both levels' scan ports in the first ECO round, puts a diode beside each memory input on a long net in each level's first round, keeps `repair_design` off nets that only their antenna diodes put over the fanout limit, and buffers the top's memory outputs near their capacitance limit in its fourth round.
-Earlier builds are recorded in `runs/`; release 1.2's layouts replace them.
+Earlier builds are recorded in `runs/`.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 29 checks | none in sign-off | make signoff with spare cells (signoff-channel, second invocation); partition, spare cells, release |
-| `ponagg` | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 30 checks | none in sign-off | make signoff with spare cells (signoff-top, second invocation); top, spare cells, release |
+| `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` not run | none in sign-off | make signoff, release 1.3 (signoff-channel) |
+| `ponagg` | not run on release 1.3: the top's layout on the new RTL had not been finished | size, a miss (28,202 cells against at most 22,500); the layout, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (top flow) |
 
-`runs/signoff.csv` holds release 1.1's figures, written by `signoff run --record` on the fourth pass's layouts; `record` in release 1.2's runs compares with them and is within its bars at both levels (2% of each figure, 0.174 ns of slack), so the file was not written again.
-`signoff/pending` is empty: no item of the specification or of sign-off is open.
+Release 1.2's top (SIGNOFF PASS, 30 checks) was built on the RTL before release 1.3's mends and with release 1.2's partition views, so it stands for neither level now.
+`runs/signoff.csv` holds the partition's figures of release 1.3 (`signoff run --record` with `--only` its figures' checks) and the top's of release 1.1.
+`signoff/pending` lists the top's size, a miss of the specification; while it stands, the block is not signed off.
 
-Weaknesses that are known and left, none of them a missed target:
+Weaknesses that are known and left, beside the missed size and the unfinished top:
+- With the egress always ready, the bench's second overload case still loses 74 to 157 of its 1,220 frames without a descriptor (seeds 1 to 5), beside the frames dropped for want of a page. The specification allows this while the top returns fewer credits than the stream brings frames; which part of the top holds the credits back was not traced.
+- The overload test checks fragments at the egress against the frames sent, but cannot tell a dropped frame from a lost one there, so it does not check LOST_SDUS.
+- The partition's sign-off bench defines `PONAGG_HARD_PARTITIONS`, so its runs on the partition's netlists instantiate it without the top's `TCONT_COUNT`; a top elaborated at another value than the partition was built at is caught by no check but the bench at that value.
+- `test_mode` is held by case analysis in both modes, so no mode times it (integration notes, section Not checked).
+- The top's flow gives `scan_en` three core periods for setup, an exception of the flow alone; sign-off's mode shift times the same paths with none.
 - The spare flip-flops are off the scan chains, and a register that an ECO puts on one stays off them unless its change list joins its scan pins, so such a register is not tested by scan.
 - A spare flip-flop used without a reset needs its `RESET_B` high, and the clusters hold only tie-low cells; such a change must take an existing tie-high net.
 - The metal-only ECO stage cannot mend an antenna or a fanout over the limit, which would need a cell: it reports the first and stops at the second. Both trial changes needed a clock leaf with room, since most leaves carry the limit of 8 loads.
@@ -170,10 +220,11 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants, coverage, the partition flow through placement with its checks, the floorplan and scan target check, the early constraint checks of both levels, the four-state simulation on the synthesized netlists, the scan shift simulation on the placed partition, and the failing cases of the project's own checks (TopMetal2 spacing, four-state, scan shift, metal-only ECO and spare distance); they run side by side within `CI_THREADS` threads (15 by default), every check runs even when another fails, and each one's wall time goes to `build/ci_times.csv` |
+| `make ci` | the test command: lock, design and bench checks, mutants, coverage, the partition flow through placement with its checks, the floorplan and scan target check, the early constraint checks of both levels, the four-state simulation on the synthesized netlists, the scan shift simulation on the placed partition, the bench at `TCONT_COUNT` = 32, and the failing cases of the project's own checks (TopMetal2 spacing, four-state, scan shift, metal-only ECO and spare distance); they run side by side within `CI_THREADS` threads (15 by default), every check runs even when another fails, and each one's wall time goes to `build/ci_times.csv` |
 | `make signoff` | both levels from the sources to GDS with their ECO rounds, then `signoff run` on each level, the hand-off and the project's own checks on the final layouts; it runs every step and fails at the end if any failed, and writes the wall time of each stage and step to `build/signoff_times.csv` |
 | `make handoff` | the hand-off views of each level from its final database into `build/handoff/<level>`, with the extraction of its last `signoff run` |
 | `make bench` | the bench on the RTL through `signoff run --only lock,design,bench` |
+| `make bench-tcont32` | the bench with the top at `TCONT_COUNT` = 32 (`tb/run.sh --tcont-count 32`): the `tconts`, `upstream`, `ingress` and `apb` tests |
 | `make channel-place`, `make top-place` | each level from synthesis through placement |
 | `make channel-final`, `make channel-eco`, `make channel-views` | the partition to GDS, its two ECO rounds, then its LEF, its Liberty at each corner (one corner a session) and its GDS for the top |
 | `make top-final`, `make top-eco` | the top to GDS on the partition's views, then its ECO rounds |
