@@ -87,7 +87,8 @@ LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_ro
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl \
   flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
-  flow/ponagg/split_gates.tcl flow/lib/memory_antennas.tcl flow/lib/memory_loads.tcl
+  flow/ponagg/split_gates.tcl flow/ponagg/global_route.tcl flow/ponagg/antennas.tcl \
+  flow/lib/memory_antennas.tcl flow/lib/memory_loads.tcl
 
 # The metal-only ECO stage's scripts, which no stage of the base flow reads
 METAL_ECO_SCRIPTS := flow/lib/metal_eco.tcl
@@ -293,7 +294,7 @@ TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS) $(METAL_ECO_SCRIPTS),$(wildcard flo
   $(filter-out %.gds,$(CHANNEL_VIEW_FILES))
 TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl \
-  flow/ponagg/test_mode_repeaters.tcl flow/ponagg/split_gates.tcl
+  flow/ponagg/test_mode_repeaters.tcl flow/ponagg/split_gates.tcl flow/ponagg/global_route.tcl flow/ponagg/antennas.tcl
 TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
   flow/lib/memory_antennas.tcl signoff/ponagg.limits.toml
 

@@ -5,10 +5,15 @@ source $::env(FLOW_LIB)/global_route.tcl
 
 # Give the top strip and the channel-port strip more of Metal3 and Metal5, the
 # horizontal layers. Their cells sit at under 50% density, so their pins need
-# fewer tracks, and at 0.15 global route left 6 overflows in the port strip,
-# which the router then took as too congested to repair in (GRT-0232).
-set_global_routing_layer_adjustment Metal3 0.10
-set_global_routing_layer_adjustment Metal5 0.10
+# fewer tracks. At 0.15 global route left 6 overflows in the port strip, which
+# the router then took as too congested to repair in (GRT-0232). At 0.10 it
+# left 34 in the top strip over partition 2, each of one track, all in the two
+# gcell columns of the TopMetal1 straps at x = 2,431 and 2,444 um, whose via
+# stacks to the rails take horizontal tracks where the strip's horizontal
+# traffic is densest; the incremental route after the slew repair then did not
+# end. At 0.05 each such gcell gets one more track on each layer.
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Repair setup to the global route stage's margin
 source $::env(STAGE_MARGINS)
