@@ -31,7 +31,7 @@ The cell counts are those of synthesis at ``TCONT_COUNT`` = 8, without the memor
 The requirements size a partition at about 16,000 cells and the top's own logic at about 15,000, and sign-off allows 1.5 times these, counting the cells without buffers and ties.
 The partition meets that size with 23,679 such cells against at most 24,000.
 The top misses it with 28,202 against at most 22,500, and the block is not signed off while this miss stands.
-The outlines are derived from these counts (see Utilization).
+The outlines were sized from an earlier synthesis of the partition, 26,173 cells, and hold the present one (see Utilization).
 
 The only parameter is ``TCONT_COUNT``, the number of T-CONT queues in each channel, from 8 to 32.
 It is set once, after the first synthesis, to the value whose cell count comes nearest the requirements' 16,000 cells, and the top passes it to every partition.
