@@ -103,8 +103,20 @@ signoff-channel     4,647    SIGNOFF PASS, 29 checks, beside the top's flow on 4
 =================== ======== =======================================================================================
 
 The top's global route routed every net, but after the stage's slew repair its incremental route still held 34 overflows (Metal3 12, Metal5 22, of 1,890,832 resources at 38.7% use) and ran extra iterations for some 30 minutes, where release 1.2's whole stage took 350 s.
-The run was stopped there, since it was not converging, and neither the congestion map nor the repair's new buffers were read, so the cause is not known.
-The top therefore has no layout on release 1.3's RTL, and its sign-off, the hand-off and the project's steps on the final layouts (four-state, scan shift, flat timing, clock tree, correlation, stage margins, TopMetal2, spare distance) were not run.
+The run was stopped there, since it was not converging.
+
+Top global route
+----------------
+
+The congestion report of the stage's first global route (``congestion.rpt``, 30 extra iterations, ``-allow_congestion``) puts all 34 overflows in two columns of gcells, at x = 2,426 to 2,434 um and 2,441 to 2,448 um, from y = 1,591 to 1,951 um: the top strip just north of ``u_channel2``.
+Each is a horizontal overflow of one track (usage 28 against a capacity of 27 in most).
+A script on the clock tree's database (``4_cts.odb``) found the top's TopMetal1 straps there, VSS at x = 2,430.6 um and VDD at 2,443.8 um; their via stacks to the rails take Metal3 and Metal5 tracks in every row.
+The cells there fill 0.53 to 0.54 of the band's area in 20 um bins, against 0.40 to 0.55 between x = 2,200 and 2,700 um; the nets named in the report's overflowing gcells are the bonding unit's, the merger's and the reorder engine's, which cross the strip east to west.
+The straps repeat every 50.4 um, and no other column overflowed.
+
+The top's ``global_route.tcl`` gave Metal3 and Metal5 an adjustment of 0.10; at 0.05 each such gcell gets one more track on each layer (commit 1f16e57).
+A trial of the stage on the same clock-tree database with 0.05 (2 threads, outside the build) routed with no overflow in 70 s, its incremental route after the slew repair ended, and the stage kept its margin: +0.357 ns against 0.35 ns.
+The same commit stamps the top's global-route scripts from the clock tree on, as the other later scripts are, rather than from the floorplan, so the change built the top again from its floorplan this once.
 
 Partition sign-off
 ------------------
