@@ -531,6 +531,7 @@ module ponagg_tb;
   int us_idle_frames [4];
   int us_late_slack;
   int us_exact_pli [4][$];
+  real us_min_rate [4];
 
   task automatic us_run_burst(int c);
     int queues [$];
@@ -649,6 +650,17 @@ module ponagg_tb;
         frame_words = 0;
         header_low = 1'b0;
       end
+    end
+
+    // Words a cycle from the first word to the last, where a test sets a floor
+    if (us_min_rate[c] > 0.0 && total > 1) begin
+      real rate;
+      rate = real'(total) / real'(taken_cycle[total - 1] - taken_cycle[0] + 1);
+      $display("upstream: channel %0d sent %0d words in %0d cycles, %0.3f words a cycle", c, total,
+               taken_cycle[total - 1] - taken_cycle[0] + 1, rate);
+      if (rate < us_min_rate[c])
+        fail($sformatf("channel %0d: burst of %0d words at %0.3f words a cycle, below %0.2f", c, total, rate,
+                       us_min_rate[c]));
     end
 
     // Nothing may follow the burst
@@ -1822,6 +1834,23 @@ module ponagg_tb;
       for (int c = 0; c < 4; c++) us_burst_start(c);
       us_wait();
     end
+
+    // Short SDUs at the full word rate
+    // A frame of 16 bytes, or of 24 in two chunks, has at most 8 words left to issue from its first
+    // header word, so the next frame is planned from there. The floor applies at 12 places only.
+    $display("upstream: short SDUs at the full word rate");
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < m.us_places; k++) m.send_sdu(c, 4, 16);
+      for (int k = 0; k < m.us_places / 2; k++) m.send_sdu(c, 5, 24);
+      bwmap_write(c, 0, alloc_of(c, 8), 16'(6 * m.us_places));
+      bwmap_write(c, 1, alloc_of(c, 9), 16'(8 * (m.us_places / 2)));
+      bwmap_write(c, 2, 14'h3fff, 0);
+      us_min_rate[c] = m.us_places >= 12 ? 0.6 : 0.0;
+    end
+    wait_ingress_idle();
+    for (int c = 0; c < 4; c++) us_burst_start(c);
+    us_wait();
+    for (int c = 0; c < 4; c++) us_min_rate[c] = 0.0;
     for (int c = 0; c < 4; c++) begin
       check_queues(c, 4, 6);
       $display("upstream: channel %0d sent %0d words, %0d frames and %0d idle frames", c, us_words[c], us_frames[c],
