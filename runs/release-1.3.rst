@@ -118,6 +118,29 @@ The top's ``global_route.tcl`` gave Metal3 and Metal5 an adjustment of 0.10; at 
 A trial of the stage on the same clock-tree database with 0.05 (2 threads, outside the build) routed with no overflow in 70 s, its incremental route after the slew repair ended, and the stage kept its margin: +0.357 ns against 0.35 ns.
 The same commit stamps the top's global-route scripts from the clock tree on, as the other later scripts are, rather than from the floorplan, so the change built the top again from its floorplan this once.
 
+Third invocation
+----------------
+
+The third invocation, ``make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SIDE_JOBS=4`` at commit 1f16e57 in the same clone and build folder, kept the partition's stages and the top's synthesis by their stamps and built the top from its floorplan.
+Its placement and clock tree gave the second invocation's slacks to the picosecond.
+
+=================== ======== =======================================================================================
+stage               seconds  result
+=================== ======== =======================================================================================
+top-floorplan       52
+top-place           1,947    +0.536 ns, then +0.547 ns against 0.54 ns after one margin repair call
+top-cts             328      +0.274 ns against 0.27 ns
+top-grt             626      no overflow; +0.357 ns against 0.35 ns
+top-route           10,354   0 violations, after two antenna repair passes (274 and 9 violations)
+top-final           296
+signoff-channel     4,233    SIGNOFF PASS, 29 checks, beside the top's flow on 4 threads, at commit 1f16e57
+=================== ======== =======================================================================================
+
+The detailed router's first pass took 2 h 10 min.
+Its fifth and sixth iterations each spent some 27 minutes on one tile and left 70 violations, all within x = 2,433 to 2,446 um and y = 1,640 to 1,682 um, mostly shorts on Metal2 between the two straps' via stacks, among the cells of the reorder engine's FIFO, repair buffers and spare cluster 19.
+Its seventh, a pass over the stubborn tiles alone, brought them to 13, and its ninth to 0.
+The denser global route at 0.05 thus cost about an hour of detailed routing at one spot. A placement that spreads the cells there was not tried.
+
 Partition sign-off
 ------------------
 
