@@ -36,8 +36,12 @@ Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SI
 | top-cts (first invocation) | 345 | failed its margin: -0.126 ns at `u_channel0/scan_en` against 0.27 ns, with the flow timing `scan_en` at the functional period |
 | top-synth, top-floorplan, top-place (second invocation, commit d1566ca) | 49, 50, 1,666 | placement +0.547 ns against 0.54 |
 | top-cts | 311 | +0.274 ns against 0.27 |
-| top-grt | about 2,400, stopped | the incremental global route after the stage's slew repair still had 34 overflows (Metal3 12, Metal5 22) after some 30 minutes of extra iterations, where release 1.2's stage took 350 s; the run was stopped there and the cause was not traced |
+| top-grt | about 2,400, stopped | the incremental global route after the stage's slew repair still had 34 overflows (Metal3 12, Metal5 22) after some 30 minutes of extra iterations; the run was stopped there |
 | signoff-channel (beside the top's flow, 4 threads) | 4,647 | SIGNOFF PASS, 29 checks, after the partition's rows of `runs/signoff.csv` were written again |
+| top-floorplan, top-place (third invocation, commit 1f16e57) | 52, 1,947 | the same slacks as the second invocation; the top's Metal3 and Metal5 global-route adjustment is now 0.05, since every overflow at 0.10 lay in the two gcell columns of a pair of TopMetal1 straps over `u_channel2` |
+| top-cts, top-grt | 328, 626 | +0.274 ns against 0.27; no overflow, +0.357 ns against 0.35 |
+| top-route, top-final | 10,354, 296 | 0 violations; the detailed router spent about an hour on 70 violations between the same straps before it cleared them |
+| signoff-channel (beside the top's flow, 4 threads, commit 1f16e57) | 4,233 | SIGNOFF PASS, 29 checks |
 
 The partition's sign-off on the new layout (signoff-channel of the second invocation, at commit d58f290) passed every check:
 
@@ -52,7 +56,7 @@ The partition's sign-off on the new layout (signoff-channel of the second invoca
 | function | bench 14 of 14, gate-level 22 of 22, coverage 99.4% of lines and 98.0% of branches, mutants 93.3% (control 85%), rtl 7 of 7 | bench 13 of 13, gate-level 20 of 20, coverage 99.4% and 98.0%, mutants 96.7% (control 85%) |
 | DRC, LVS | 0 with the kit's extra rules, 13 of 13 | the same |
 
-The release run (`signoff run --release`) was not run on this layout.
+The partition's release run (`signoff run signoff/ponagg_channel.toml --release -j 4`, at commit 1f16e57, about 36 minutes beside the top's flow) gave SIGNOFF PASS, 29 checks, with the same figures.
 
 The metal-only ECO trial below ran on release 1.2's layouts at commit fc2bacd; its change lists name release 1.2's spare clusters and were not run on release 1.3's partition.
 
