@@ -6,11 +6,11 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.3 mends three faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. The partition has been laid out again on the new RTL (run "make signoff, release 1.3"); the top's layout on it had not been finished, so the top's layout, pictured below, is still release 1.2's, on the RTL before these mends. The top's own logic misses the specification's size (28,202 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
+**Release 1.3 mends three faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. In run "make signoff, release 1.3" the partition was laid out again on the new RTL and signed off, its release run included, and the top was routed on it with no violation; the top's ECO rounds had not ended and its sign-off had not been run when the build stopped. The top's own logic misses the specification's size (28,202 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
-![Top level, routed, release 1.2](doc/images/ponagg.png)
+![Top level, release 1.3, routed, before its ECO rounds](doc/images/ponagg.png)
 
 ## Release 1.3
 
@@ -174,14 +174,19 @@ Earlier builds are recorded in `runs/`.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `ponagg_channel` | SIGNOFF PASS, 29 checks; `--release` not run | none in sign-off | make signoff, release 1.3 (signoff-channel) |
-| `ponagg` | not run on release 1.3: the top's layout on the new RTL had not been finished | size, a miss (28,202 cells against at most 22,500); the layout, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (top flow) |
+| `ponagg_channel` | SIGNOFF PASS, 29 checks, and the same with `--release` | none in sign-off | make signoff, release 1.3 (signoff-channel of the third invocation, and the release run) |
+| `ponagg` | not run on release 1.3: the top was routed, but its ECO rounds had not ended | size, a miss (28,202 cells against at most 22,500); the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (third invocation) |
 
 Release 1.2's top (SIGNOFF PASS, 30 checks) was built on the RTL before release 1.3's mends and with release 1.2's partition views, so it stands for neither level now.
 `runs/signoff.csv` holds the partition's figures of release 1.3 (`signoff run --record` with `--only` its figures' checks) and the top's of release 1.1.
 `signoff/pending` lists the top's size, a miss of the specification; while it stands, the block is not signed off.
 
+The routed top, before its ECO rounds, read setup +0.058 ns and hold -0.161 ns in sign-off's extraction, with 34 slew and 2 capacitance misses, which the rounds are there to mend (first round of the third invocation).
+
 Weaknesses that are known and left, beside the missed size and the unfinished top:
+- The top's global route now keeps Metal3 and Metal5 at an adjustment of 0.05. The two gcell columns of the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2` carry the strip's densest east-west traffic, and the detailed router spent about an hour on 70 violations there before it cleared them. The placement there was not spread.
+- Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state).
+- The upstream test's floor of 0.60 words a cycle for short SDUs lies close to the RTL's 0.612, and it applies at `TCONT_COUNT` 8 only.
 - With the egress always ready, the bench's second overload case still loses 74 to 157 of its 1,220 frames without a descriptor (seeds 1 to 5), beside the frames dropped for want of a page. The specification allows this while the top returns fewer credits than the stream brings frames; which part of the top holds the credits back was not traced.
 - The overload test checks fragments at the egress against the frames sent, but cannot tell a dropped frame from a lost one there, so it does not check LOST_SDUS.
 - The partition's sign-off bench defines `PONAGG_HARD_PARTITIONS`, so its runs on the partition's netlists instantiate it without the top's `TCONT_COUNT`; a top elaborated at another value than the partition was built at is caught by no check but the bench at that value.
