@@ -92,6 +92,9 @@ metal-only ECO trial                ponagg          GDS            +0.417     0 
 make signoff, release 1.3           ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass, beside the top's flow
 make signoff, release 1.3           ponagg          failed at CTS  -0.126     \-         \-        \-         \-    margin 0.27 ns at u_channel0/scan_en
 make signoff, release 1.3, 2nd      ponagg          stopped at GRT +0.274     \-         \-        34         \-    CTS slack; GRT not converging
+top GRT trial at 0.05                ponagg          global route   +0.357     \-         \-        0          \-    2 threads, on the 2nd's CTS database
+make signoff, release 1.3, 3rd      ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass; --release too
+make signoff, release 1.3, 3rd      ponagg          routed         +0.058     \-         -0.161    0          \-    sign-off's extraction; ECO rounds unfinished
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
