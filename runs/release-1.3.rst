@@ -196,6 +196,6 @@ The first ECO round read the routed top in sign-off's extraction:
    eco: routed, setup 0.058 ns, hold -0.161 ns, 34 slew and 2 capacitance misses
 
 It buffered the ``test_mode`` port, its net at the driver and its pins on three partitions, and six pins of the context memories, and routed 1,186 nets again.
-Its detailed route came down from 11,951 violations to 81 in eight iterations, over about 80 minutes, and its ninth, a pass over the guides' tiles, had run for over 20 minutes without a report at the time of this record.
+Its detailed route came down from 11,951 violations to 81 in eight iterations, and its ninth, a pass over the guides' tiles, had run for over 20 minutes without a report at the time of this record.
 The round had therefore not ended, and the second to fourth rounds, the top's sign-off and the project's steps on the final layouts had not run.
 
