@@ -654,10 +654,11 @@ module ponagg_tb;
 
     // Words a cycle from the first word to the last, where a test sets a floor
     if (us_min_rate[c] > 0.0 && total > 1) begin
+      longint cycles;
       real rate;
-      rate = real'(total) / real'(taken_cycle[total - 1] - taken_cycle[0] + 1);
-      $display("upstream: channel %0d sent %0d words in %0d cycles, %0.3f words a cycle", c, total,
-               taken_cycle[total - 1] - taken_cycle[0] + 1, rate);
+      cycles = taken_cycle[total - 1] - taken_cycle[0] + 1;
+      rate = real'(total) / real'(cycles);
+      $display("upstream: channel %0d sent %0d words in %0d cycles, %0.3f words a cycle", c, total, cycles, rate);
       if (rate < us_min_rate[c])
         fail($sformatf("channel %0d: burst of %0d words at %0.3f words a cycle, below %0.2f", c, total, rate,
                        us_min_rate[c]));
