@@ -171,13 +171,15 @@ mutants                             93.3% (28 of 30), control 85%          96.7%
 
 The mutants are drawn anew in each run.
 The third invocation's ``signoff-channel`` (commit 1f16e57) and a release run beside the top's flow (``signoff run signoff/ponagg_channel.toml --release -j 4``, about 36 minutes) gave SIGNOFF PASS, 29 checks, with the same figures.
-Both reported the same three survivors, two of them in the upstream path:
+Both reported the same five survivors, four of them in the upstream path:
 
 .. code-block:: text
 
    note: survivor 18 (all): rtl/common/ponagg_sram_sp.sv:43: '~write' stuck at 1, in the logic of u_upstream.u_bwmap_walk.u_bwmap.g_64x64.u_macro
    note: survivor 21 (all): rtl/channel/ponagg_upstream_assembler.sv:235: 'chunks_left <= CW'(1)' inverted in ..., in the logic of u_upstream.u_assembler.sender_ending
    note: survivor 94 (control): rtl/channel/ponagg_upstream_assembler.sv:293: '!epoch' stuck at 0, in the logic of u_upstream.u_assembler.epoch
+   note: survivor 98 (control): rtl/channel/ponagg_channel_config.sv:219: u_lookup.map_done inverted as the condition of 'if (map_done) begin', in the logic of u_config.response_error
+   note: survivor 109 (control): rtl/channel/ponagg_upstream_assembler.sv:371: u_upstream.u_assembler.scan_step stuck at 1 as the condition of 'if (scan_step) begin', in the logic of u_upstream.u_assembler.previous_slot
 
 Survivor 21 plans a short frame's successor only from its first payload word, which slows a burst of short SDUs by about two cycles a frame and corrupts nothing.
 The upstream test now ends with a burst of 16-byte and 24-byte SDUs and fails below 0.60 words a cycle: the RTL gives 0.612 (120 words in 196 cycles on each channel) and the mutant 0.594 (202 cycles), which fails with ``BENCH FAIL cycle 18128: channel 0: burst of 120 words at 0.594 words a cycle, below 0.60`` (commit 8b42b3d).
@@ -185,6 +187,7 @@ Survivors 18 and 94 were judged equivalent.
 With the read enable held high, each BWmap write also reads, but the walk never takes the output in the cycle after a write, since a walk read never shares a cycle with a write.
 With the epoch held at 0, a stale scan read is still dropped, since the plan state cannot leave the scan and return within the read's three cycles.
 A monitor of each argument in a copy of the RTL never fired in the ``upstream``, ``core_reset``, ``apb`` and ``workload`` tests; the whole bench was not run with either mutant in place.
+Control survivors 98 and 109 were not examined, and no test was added for them.
 
 Top ECO rounds
 --------------

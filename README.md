@@ -185,7 +185,7 @@ The routed top, before its ECO rounds, read setup +0.058 ns and hold -0.161 ns i
 
 Weaknesses that are known and left, beside the missed size and the unfinished top:
 - The top's global route now keeps Metal3 and Metal5 at an adjustment of 0.05. In the two gcell columns of the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, whose via stacks take horizontal tracks, the detailed router spent about an hour on 70 violations there before it cleared them. The placement there was not spread.
-- Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state).
+- Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived both of the partition's last runs and were not examined: `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371).
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
 - With the egress always ready, the bench's second overload case still loses 74 to 157 of its 1,220 frames without a descriptor (seeds 1 to 5), beside the frames dropped for want of a page. The specification allows this while the top returns fewer credits than the stream brings frames; which part of the top holds the credits back was not traced.
 - The overload test checks fragments at the egress against the frames sent, but cannot tell a dropped frame from a lost one there, so it does not check LOST_SDUS.
