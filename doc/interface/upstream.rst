@@ -110,7 +110,7 @@ A word is transferred in each cycle in which ``us_valid`` and ``us_ready`` are b
 Once ``us_valid`` is high, it, ``us_data`` and ``us_last`` hold until a cycle with ``us_ready`` high.
 ``us_ready`` may stay low for any number of cycles, and ``us_valid`` can be low between words of a burst while the partition prepares the next frame.
 
-The walk reads the BWmap ahead of the words it sends, by up to four entries.
+The walk reads the BWmap ahead of the words it sends, by up to five entries.
 You should write the BWmap only while no burst runs.
 A write during a burst is never lost and never corrupts an entry, but it delays the walk by one cycle, and the burst uses the entry's old or new contents depending on whether the walk had already read it.
 
