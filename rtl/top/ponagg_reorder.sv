@@ -44,6 +44,7 @@ module ponagg_reorder (
 
   localparam int RUNS = 4;
   localparam int DEPTH = 3;
+  localparam int BACKLOG = 32;
 
   localparam logic [1:0] KIND_DELIVER = 2'd0;
   localparam logic [1:0] KIND_DISCARD = 2'd1;
@@ -99,6 +100,30 @@ module ponagg_reorder (
   logic [RUNS-1:0][3:0] fill;
   logic [RUNS-1:0][2:0] open_entry;
   logic [RUNS-1:0][3:0] countdown;
+
+  // Backlog of releases whose run is full, in release order, with its head
+  // in a register of its own
+  typedef struct packed {
+    logic [1:0]  run;
+    logic [1:0]  kind;
+    logic        lost;
+    logic        last;
+    logic [12:0] length;
+    logic [5:0]  page;
+    logic [1:0]  channel;
+  } parked_t;
+
+  parked_t              backlog [BACKLOG];
+  logic [4:0]           backlog_read;
+  logic [4:0]           backlog_write;
+  logic [5:0]           backlog_stored;
+  logic [5:0]           backlog_used;
+  parked_t              landing_entry;
+  logic                 landing_valid;
+  logic                 backlog_valid;
+  parked_t              backlog_head;
+  logic [9:0]           backlog_head_index;
+  logic [RUNS-1:0][5:0] backlog_count;
 
   logic [3:0][1:0]      credits;
   logic [3:0][1:0][1:0] order;
@@ -170,7 +195,14 @@ module ponagg_reorder (
   logic [1:0]           free_index;
   logic [1:0]           is_discard;
   logic [1:0]           needs_run;
+  logic [1:0]           blocked;
   logic [1:0]           can;
+  logic [RUNS-1:0]      waiting;
+  logic                 backlog_room;
+  logic                 backlog_go;
+  logic                 dispatch_park;
+  item_t                parked_item;
+  item_t                entering;
   logic                 bypass_ok;
   logic                 prefer_second;
   logic                 pick0;
@@ -187,10 +219,15 @@ module ponagg_reorder (
     for (int r = RUNS - 1; r >= 0; r--) begin
       room[r] = fifo_count[r] != 2'(DEPTH);
       free_run[r] = !bound[r];
+      waiting[r] = backlog_count[r] != 6'd0;
       if (!bound[r]) begin
         free_index = 2'(r);
       end
     end
+
+    // Move the backlog's head into its run first, while the window parks or discards
+    backlog_room = backlog_used != 6'(BACKLOG + 1);
+    backlog_go = backlog_valid && room[backlog_head.run];
 
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < RUNS; r++) begin
@@ -198,12 +235,18 @@ module ponagg_reorder (
       end
       is_discard[s] = window[s].kind == KIND_DISCARD;
       needs_run[s] = !is_discard[s] && !(|hit[s]);
+
+      // A release whose run is full, or has releases parked, joins the backlog, so that the
+      // window never waits on a run that waits for its partition's read order
+      blocked[s] = |(hit[s] & (waiting | ~room));
       if (is_discard[s]) begin
         can[s] = window_valid[s] && credits[window[s].channel] != 2'd0;
+      end else if (blocked[s]) begin
+        can[s] = window_valid[s] && backlog_room;
       end else if (|hit[s]) begin
-        can[s] = window_valid[s] && |(hit[s] & room);
+        can[s] = window_valid[s] && !backlog_go;
       end else begin
-        can[s] = window_valid[s] && |free_run;
+        can[s] = window_valid[s] && |free_run && !backlog_go;
       end
     end
 
@@ -220,14 +263,28 @@ module ponagg_reorder (
     chosen = pick1 ? window[1] : window[0];
     chosen_hit = pick1 ? hit[1] : hit[0];
     dispatch_discard = dispatch && chosen.kind == KIND_DISCARD;
+    dispatch_park = dispatch && (pick1 ? blocked[1] : blocked[0]);
+
+    // Rebuild the parked release with its run's context
+    parked_item.kind = backlog_head.kind;
+    parked_item.lost = backlog_head.lost;
+    parked_item.last = backlog_head.last;
+    parked_item.length = backlog_head.length;
+    parked_item.page = backlog_head.page;
+    parked_item.channel = backlog_head.channel;
+    parked_item.context_id = run_context[backlog_head.run];
+    parked_item.last_index = backlog_head_index;
+    entering = backlog_go ? parked_item : chosen;
 
     for (int r = 0; r < RUNS; r++) begin
-      if (|chosen_hit) begin
-        push[r] = dispatch && !dispatch_discard && chosen_hit[r];
+      if (backlog_go) begin
+        push[r] = backlog_head.run == 2'(r);
+      end else if (|chosen_hit) begin
+        push[r] = dispatch && !dispatch_discard && !dispatch_park && chosen_hit[r];
       end else begin
         push[r] = dispatch && !dispatch_discard && free_index == 2'(r);
       end
-      new_bind[r] = push[r] && !(|chosen_hit);
+      new_bind[r] = !backlog_go && push[r] && !(|chosen_hit);
     end
   end
 
@@ -699,7 +756,8 @@ module ponagg_reorder (
 
         count_next = fifo_count[r] - {1'b0, pop[r]} + {1'b0, push[r]};
         fifo_count[r] <= count_next;
-        bound[r] <= push[r] || fifo_count[r] != {1'b0, pop[r]} || open_next[r];
+        bound[r] <= push[r] || fifo_count[r] != {1'b0, pop[r]} || open_next[r] || waiting[r] ||
+                    (dispatch_park && chosen_hit[r]);
         if (new_bind[r]) begin
           run_context[r] <= chosen.context_id;
         end
@@ -750,10 +808,81 @@ module ponagg_reorder (
 
   always_ff @(posedge core_clk) begin
     if (|push) begin
-      pending_item <= chosen;
+      pending_item <= entering;
     end
     if (pending_valid) begin
       fifo[pending_run][pending_slot] <= pending_item;
+    end
+  end
+
+  // Update the backlog. A parked release lands one cycle after the decision,
+  // and is counted against its run and the backlog's room at once.
+  parked_t    parking;
+  logic       refill;
+  logic       take;
+  logic       store;
+  parked_t    head_source;
+
+  always_comb begin
+    parking.run = 2'd0;
+    for (int r = 0; r < RUNS; r++) begin
+      if (chosen_hit[r]) begin
+        parking.run = 2'(r);
+      end
+    end
+    parking.kind = chosen.kind;
+    parking.lost = chosen.lost;
+    parking.last = chosen.last;
+    parking.length = chosen.length;
+    parking.page = chosen.page;
+    parking.channel = chosen.channel;
+
+    // Refill the head from the store, or straight from the landing release when the store is empty
+    refill = backlog_go || !backlog_valid;
+    take = refill && backlog_stored != 6'd0;
+    store = landing_valid && !(refill && backlog_stored == 6'd0);
+    head_source = take ? backlog[backlog_read] : landing_entry;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      landing_valid <= 1'b0;
+      backlog_read <= '0;
+      backlog_write <= '0;
+      backlog_stored <= '0;
+      backlog_used <= '0;
+      backlog_valid <= 1'b0;
+      backlog_count <= '0;
+    end else begin
+      landing_valid <= dispatch_park;
+      if (refill) begin
+        backlog_valid <= backlog_stored != 6'd0 || landing_valid;
+      end
+      if (take) begin
+        backlog_read <= backlog_read + 5'd1;
+      end
+      if (store) begin
+        backlog_write <= backlog_write + 5'd1;
+      end
+      backlog_stored <= backlog_stored + {5'd0, store} - {5'd0, take};
+      backlog_used <= backlog_used + {5'd0, dispatch_park} - {5'd0, backlog_go};
+      for (int r = 0; r < RUNS; r++) begin
+        backlog_count[r] <= backlog_count[r] + {5'd0, dispatch_park && parking.run == 2'(r)}
+                                             - {5'd0, backlog_go && backlog_head.run == 2'(r)};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (dispatch_park) begin
+      landing_entry <= parking;
+    end
+    if (refill) begin
+      backlog_head <= head_source;
+      backlog_head_index <= 10'((head_source.length - 13'd1) >> 3);
+    end
+    if (store) begin
+      backlog[backlog_write] <= landing_entry;
     end
   end
 
@@ -835,6 +964,25 @@ module ponagg_reorder (
       book_needed[r] == (!open[r] || total[r] > 5'd16))
       else $error("run's booking flag disagrees with its open beat");
   end
+
+  // Check the backlog's counts, in simulation only
+  logic [6:0] parked_total;
+
+  always_comb begin
+    parked_total = '0;
+    for (int r = 0; r < RUNS; r++) begin
+      parked_total = parked_total + {1'b0, backlog_count[r]};
+    end
+  end
+
+  backlog_counted : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    parked_total == {1'b0, backlog_used} &&
+    backlog_used == backlog_stored + {5'd0, backlog_valid} + {5'd0, landing_valid})
+    else $error("backlog's run counts disagree with its entries");
+
+  backlog_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !backlog_valid || bound[backlog_head.run])
+    else $error("backlog holds a release of a run that is not bound");
 
   // Check the booking limit against the calendar
   logic [3:0] room_deadline;
