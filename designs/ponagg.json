@@ -94,6 +94,7 @@
       "+test=bonding",
       "+test=drops",
       "+test=overload",
+      "+test=carried",
       "+test=latency",
       "+test=upstream",
       "+test=ingress",

@@ -1509,9 +1509,9 @@ module ponagg_tb;
     apb_read(channel_register(channel, 16'h300), ds_status);
     apb_read(16'h0004, status);
     for (int k = 4; k <= 9; k++) apb_read(channel_register(channel, 16'h300 + k), counts[k]);
-    $display("overload: %s: DS_STATUS 0x%08h, STATUS 0x%08h, %0d frames hit, stored %0d, dropped %0d/%0d/%0d/%0d (length/no page/cut/queue full), lost %0d",
-             label, ds_status, status, m.overload_hits[channel], counts[4], counts[5], counts[6], counts[7], counts[8],
-             counts[9]);
+    $display("%s: %s: channel %0d DS_STATUS 0x%08h, STATUS 0x%08h, %0d frames hit, stored %0d, dropped %0d/%0d/%0d/%0d (length/no page/cut/queue full), lost %0d",
+             test_name, label, channel, ds_status, status, m.overload_hits[channel], counts[4], counts[5], counts[6],
+             counts[7], counts[8], counts[9]);
   endtask
 
   // Read DS_STATUS until it holds a value under a mask or a number of cycles has passed
@@ -1590,12 +1590,12 @@ module ponagg_tb;
     if (int'(counts[4]) + dropped + int'(counts[9]) != m.overload_hits[channel])
       fail($sformatf("channel %0d: %0d stored, %0d dropped and %0d lost for %0d frames that hit", channel, counts[4],
                      dropped, counts[9], m.overload_hits[channel]));
-    $display("overload: %0d fragments left whole at the egress, %0d never left, %0d packets",
-             m.overload_left[channel], m.overload_passed[channel], m.egress_packets);
+    $display("%s: channel %0d, %0d fragments left whole at the egress, %0d never left, %0d packets", test_name,
+             channel, m.overload_left[channel], m.overload_passed[channel], m.egress_packets);
 
-    // Check the other channels and the top's counters
+    // Check the idle channels and the top's counters
     for (int c = 0; c < 4; c++) begin
-      if (c == channel) continue;
+      if (c == channel || m.overload_hits[c] > 0) continue;
       for (int k = 1; k <= 9; k++) apb_check(channel_register(c, 16'h300 + k), 32'h0);
       apb_check(channel_register(c, 16'h300), 32'h00080040);
     end
@@ -1688,6 +1688,126 @@ module ponagg_tb;
     end
     overload_report(0, "egress ready, stream sent");
     overload_end(0, '{long_ctx, short_ctx}, '{long_seq, short_seq});
+  endtask
+
+  // A load in which no context needs more than 4.87 Gb/s is carried whole at the line rate with
+  // egress_tready high: channel 0 alone, then channel 0 with channel 1 busy beside it.
+  // +carried=one or +carried=two runs one case.
+  task automatic test_carried();
+    string only;
+    only = "";
+    void'($value$plusargs("carried=%s", only));
+    if (only != "" && only != "one" && only != "two") begin
+      fail($sformatf("+carried=%s names no case, expected one or two", only));
+      return;
+    end
+    watchdog_cycles = 110000;
+    start_block();
+    if (only != "two") carried_case(1'b0);
+    if (only == "") restart_core();
+    if (only != "one") carried_case(1'b1);
+    m.fail_context = "";
+  endtask
+
+  // Counters of each channel once its stream is sent
+  logic [31:0] carried_counts [4][10];
+
+  // 20 rounds on channel 0 of a fragment of 2,000 to 2,400 bytes of one context and 60 frames of 1 to
+  // 24 bytes of another, LF at random.  With beside, channel 1 carries 1,220 frames of 1 to 60 bytes
+  // of a third context at the same time.  Every frame hits in the map, and both channels run at the
+  // line rate without bursts.
+  task automatic carried_case(bit beside);
+    string name;
+    int long_ctx;
+    int short_ctx;
+    int side_ctx;
+    int long_seq;
+    int short_seq;
+    int side_seq;
+    int stream_hits [2];
+    name = beside ? "two" : "one";
+    m.fail_context = {"carried ", name, ": "};
+    long_ctx = 8'h94;
+    short_ctx = 8'h95;
+    side_ctx = 8'h96;
+
+    // Map the contexts
+    m.ctx_overload[long_ctx] = 1'b1;
+    m.ctx_overload[short_ctx] = 1'b1;
+    map_port(0, long_ctx);
+    map_port(0, short_ctx);
+    if (beside) begin
+      m.ctx_overload[side_ctx] = 1'b1;
+      map_port(1, side_ctx);
+    end
+
+    // Queue the rounds on channel 0
+    if (beside)
+      $display("carried: case two, 20 rounds of a long fragment and 60 short frames on channel 0 and 1,220 frames of 1 to 60 bytes on channel 1, at the line rate");
+    else
+      $display("carried: case one, 20 rounds of a long fragment and 60 short frames on channel 0 at the line rate");
+    egress_ready_percent = 100;
+    align_channels(m.line_rate());
+    long_seq = m.rand_range(4, 0, 4095);
+    short_seq = m.rand_range(4, 0, 4095);
+    for (int round = 0; round < 20; round++) begin
+      // Set LF on every third long fragment from the second on, so that the last one closes its SDU
+      void'(m.overload_frame(0, long_ctx, long_seq++, m.rand_range(4, 2000, 2400), round % 3 == 1, round == 0));
+      for (int k = 0; k < 60; k++)
+        void'(m.overload_frame(0, short_ctx, short_seq++, m.rand_range(4, 1, 24), m.rand_percent(4, 50)));
+    end
+
+    // Queue the short frames on channel 1
+    if (beside) begin
+      side_seq = m.rand_range(4, 0, 4095);
+      for (int k = 0; k < 1220; k++)
+        void'(m.overload_frame(1, side_ctx, side_seq++, m.rand_range(4, 1, 60), m.rand_percent(4, 50), k == 0));
+    end
+    stream_hits[0] = m.overload_hits[0];
+    stream_hits[1] = m.overload_hits[1];
+
+    // Follow the stream
+    for (int k = 1; m.ds_pending() > 0; k++) begin
+      idle(500);
+      if (k % 10 == 0)
+        $display("carried: cycle %0d, %0d words in, %0d packets out", core_cycle, m.ds_words_sent, m.egress_packets);
+    end
+
+    // Read the counters once the egress is quiet
+    wait_egress_quiet(500, 10000);
+    for (int c = 0; c <= int'(beside); c++) begin
+      overload_report(c, {"case ", name, ", stream sent"});
+      for (int k = 1; k <= 9; k++) apb_read(channel_register(c, 16'h300 + k), carried_counts[c][k]);
+    end
+
+    // Drain each channel and match every fragment at the egress
+    overload_end(0, '{long_ctx, short_ctx}, '{long_seq, short_seq});
+    if (beside) overload_end(1, '{side_ctx}, '{side_seq});
+
+    // Judge each channel
+    carried_verdict(0, stream_hits[0], '{long_ctx, short_ctx});
+    if (beside) carried_verdict(1, stream_hits[1], '{side_ctx});
+  endtask
+
+  // Fail a channel that did not store its whole stream or whose fragments did not all leave at the
+  // egress.  Only the first SDU of each context may end with tuser[0], the one that synchronizes it.
+  task automatic carried_verdict(int channel, int sent, int contexts [$]);
+    int marked;
+    bit whole;
+    marked = 0;
+    foreach (contexts[k]) marked += m.overload_marked[contexts[k]];
+    whole = carried_counts[channel][4] == 32'(sent) && m.overload_left[channel] == m.overload_hits[channel] &&
+            marked == contexts.size();
+    for (int k = 5; k <= 9; k++) if (carried_counts[channel][k] != 0) whole = 1'b0;
+    $display("carried: channel %0d, %0d frames sent, %0d stored, dropped %0d/%0d/%0d/%0d (length/no page/cut/queue full), %0d lost, %0d of %0d fragments left whole at the egress, %0d packets with tuser[0], expected %0d",
+             channel, sent, carried_counts[channel][4], carried_counts[channel][5], carried_counts[channel][6],
+             carried_counts[channel][7], carried_counts[channel][8], carried_counts[channel][9], m.overload_left[channel],
+             m.overload_hits[channel], marked, contexts.size());
+    if (!whole)
+      fail($sformatf("channel %0d stored %0d of %0d frames, dropped %0d/%0d/%0d/%0d (length/no page/cut/queue full), lost %0d descriptors, %0d of %0d fragments left whole at the egress, %0d packets with tuser[0], expected %0d",
+                     channel, carried_counts[channel][4], sent, carried_counts[channel][5], carried_counts[channel][6],
+                     carried_counts[channel][7], carried_counts[channel][8], carried_counts[channel][9],
+                     m.overload_left[channel], m.overload_hits[channel], marked, contexts.size()));
   endtask
 
   function automatic logic [13:0] alloc_of(int channel, int queue);
@@ -2620,6 +2740,7 @@ module ponagg_tb;
       "bonding": test_bonding();
       "drops": test_drops();
       "overload": test_overload();
+      "carried": test_carried();
       "tconts": test_tconts();
       "upstream": test_upstream();
       "ingress": test_ingress();

@@ -634,7 +634,10 @@ package ponagg_tb_pkg;
         if (tlast) begin
           overload_packet(c, tuser);
           egress_packets++;
-          if (tuser) egress_lost_packets++;
+          if (tuser) begin
+            egress_lost_packets++;
+            overload_marked[c]++;
+          end
         end
         egress_beats++;
         egress_last_cycle = now;
@@ -776,6 +779,7 @@ package ponagg_tb_pkg;
     int overload_hits [4];
     int overload_left [4];
     int overload_passed [4];
+    int overload_marked [256];
 
     function void overload_reset();
       for (int x = 0; x < 256; x++) begin
@@ -783,6 +787,7 @@ package ponagg_tb_pkg;
         overload_sent[x].delete();
         overload_bytes[x].delete();
         overload_previous[x] = -1;
+        overload_marked[x] = 0;
       end
       for (int c = 0; c < 4; c++) begin
         overload_hits[c] = 0;
