@@ -86,6 +86,7 @@
       "+test=bonding",
       "+test=drops",
       "+test=overload",
+      "+test=carried",
       "+test=latency",
       "+test=upstream",
       "+test=ingress",

@@ -85,7 +85,7 @@ unit                  function
 descriptor intake     A registered FIFO for each channel, placed above its partition, and a round-robin arbiter that takes one descriptor a cycle.
 context pipeline      Reads, modifies and writes the context table (256x64), one descriptor a cycle. It applies the sequence rule, parks early fragments in the window store and releases fragments in order. A sweeper uses idle pipeline cycles to age out contexts that wait too long.
 window store          Two single-port 256x64 SRAMs that hold four 32-bit slots for each context.
-reorder engine        Takes released fragments in order and serves them in four runs. It issues at most two reads a cycle, to two different buffers, and none to a buffer that shows write-urgent.
+reorder engine        Takes released fragments in order and serves them in four runs of three places each, with a backlog of 33 places for the releases of runs that are full. It issues at most two reads a cycle, to two different buffers, and none to a buffer that shows write-urgent.
 merger                One byte-aligning packer for each run, which packs the run's fragments into 128-bit beats. The egress register takes one beat a cycle, in the order in which the runs booked them.
 ingress steering      Decodes ``ingress_tdest``, cuts each 128-bit beat into 32-bit words for that channel's staging write, and returns the queue credits.
 APB slave             Decodes APB on ``apb_clk`` and passes each access to ``core_clk`` by a request and acknowledge handshake.
@@ -417,6 +417,12 @@ A fragment of ``PLI`` bytes takes 2 + ceil(PLI / 4) words on its channel, so the
 In order, the pipeline keeps up with fragments of every length (0.98 a cycle).
 If every fragment were parked, it would keep up with fragments of 13 bytes or more (0.45 a cycle against 0.49).
 Shorter fragments that stay out of order for long hold back descriptor credits, and the partitions then drop frames with drop descriptors.
+
+A partition serves its read commands in order, so a run whose next fragment lies behind another run's fragment in the same buffer waits until that fragment has been read.
+A 2,400-byte fragment takes 453 cycles at 0.662 reads a cycle, and in that time its channel brings about 56 fragments of 1 to 24 bytes at the line rate (8.1 cycles each on average).
+When these belong to one context, its releases fill its run's three places and then wait in the reorder engine's backlog of 33, while releases of other contexts go on to their own runs.
+The rest wait in the release FIFO, the channel's descriptor FIFO and the partition's write queue.
+The bench's carried test sends 20 such fragments among short frames on one channel: it stores every frame with the backlog at 33 places (seeds 1 to 6), and drops or loses 32 to 41 of the 1,220 frames in a trial build with 17 (seeds 1 to 4).
 
 The workload test prints ``FIGURE carried_gbps``, the XGEM bytes of every frame delivered whole at the egress in Gb/s over the input window, with all four channels at full line rate.
 It must reach 9.95.

@@ -45,6 +45,9 @@ Throughput and latency
 The egress sends at most one beat a cycle.
 The reorder engine has four runs, and each run reads the released fragments of one context in release order.
 A context that has no run takes a free one, and a fragment in a buffer that no run is reading can start its run ahead of an older fragment that waits for one.
+Each run holds three released fragments.
+A release whose run is full waits in a backlog of 33 releases, and so does every later release of that context while one of its own waits there, so that releases of other contexts never wait behind it.
+The backlog's oldest release enters its run as soon as the run has room.
 The engine reads at most two 8-byte words a cycle from the four fragment buffers, never two from one buffer and none from a buffer whose write-urgent flag it sees.
 The two reads go to the runs that wait, in a priority order that rotates by one run every cycle, so a run that waits in four consecutive cycles gets at least two reads in them while the egress keeps up.
 A context is read by one run at a time, at most one word a cycle, so it is carried at up to 64 bits a cycle (7.36 Gb/s), less the cycles that its buffer spends on writes.
