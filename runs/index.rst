@@ -133,4 +133,4 @@ Records:
 * Top with split clock gates
 * make signoff from a clean checkout
 * Spare cells and the metal-only ECO
-* Release 1.3: write-urgent flag, T-CONT count and scan enable
+* Release 1.3: write-urgent flag, reorder backlog, T-CONT count and scan enable

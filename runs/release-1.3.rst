@@ -1,5 +1,5 @@
-Release 1.3: write-urgent flag, T-CONT count and scan enable
-============================================================
+Release 1.3: write-urgent flag, reorder backlog, T-CONT count and scan enable
+=============================================================================
 
 These runs mend three faults of release 1.2 and lay both levels out again from an empty build folder.
 
@@ -199,6 +199,51 @@ The first ECO round read the routed top in sign-off's extraction:
    eco: routed, setup 0.058 ns, hold -0.161 ns, 34 slew and 2 capacitance misses
 
 It buffered the ``test_mode`` port, its net at the driver and its pins on three partitions, and six pins of the context memories, and routed 1,186 nets again.
-Its detailed route came down from 11,951 violations to 81 in eight iterations, and its ninth, a pass over the guides' tiles, had run for over 20 minutes without a report at the time of this record.
-The round had therefore not ended, and the second to fourth rounds, the top's sign-off and the project's steps on the final layouts had not run.
+Its detailed route came down from 11,951 violations to 81 in eight iterations, and then spent long passes over the guides' tiles on 70 to 160 violations, whose place was not read.
+The round passed after 11,959 s.
+The second round was stopped before it ended, and the top's sign-off and the project's steps on the final layouts were not run on this layout, which the reorder engine's backlog below replaces.
+
+Reorder engine backlog
+----------------------
+
+With the egress always ready, one channel at the line rate lost frames when a long fragment of one context came among short frames of another.
+A partition serves its read commands in order, so the short fragments of context 0x95 waited until the long fragment of context 0x94 ahead of them had been read, 250 to 300 words at about 0.66 reads a cycle.
+Meanwhile the run of context 0x95 filled its three places, both entries of the release window held releases of that context, which cannot pass each other, and ``rel_ready`` stayed low.
+The bonding pipeline then held for every channel, no descriptor credit returned, and the partition's write queue filled behind a descriptor without a credit, so the writer dropped frames and lost the rest.
+
+The reorder engine now parks a release whose run is full in a backlog of 33 releases (a register at its head and 32 places behind it), with every later release of that run's context while one of its own is parked, so releases of other contexts go on to their runs.
+The backlog's oldest release enters its run as soon as the run has room, ahead of the window's next release to a run; the window can still park or discard in that cycle.
+A parked release lands one cycle after the decision and is counted against its run and the backlog's room at once, which keeps the window's decision as short as before.
+
+The bench's new ``carried`` test sends channel 0 twenty rounds of one fragment of 2,000 to 2,400 bytes of context 0x94 (LF on every third) and 60 frames of 1 to 24 bytes of context 0x95, at 0.676 words a cycle with ``egress_tready`` high, alone (case one) and with 1,220 frames of 1 to 60 bytes of context 0x96 on channel 1 at the same time (case two):
+
+============================== ======================================== ========================================
+carried test, seeds 1 to 4     RTL before the backlog                   RTL with the backlog (seeds 1 to 6)
+============================== ======================================== ========================================
+case one, channel 0            975 to 991 of 1,220 stored, 18 to 21     1,220 stored, no drop, none lost
+                               queue-full drops, 208 to 224 lost
+case two, channel 0            927 to 949 stored, 18 to 25 drops,       1,220 stored, no drop, none lost
+                               250 to 275 lost
+case two, channel 1            1,210 to 1,217 stored, 2 to 5 drops,     1,220 stored, no drop, none lost
+                               1 to 5 lost
+============================== ======================================== ========================================
+
+A trial build with a backlog of 17 places (a register and 16 behind it) failed case one in seeds 1 to 4, with 9 to 14 queue-full drops and 18 to 28 lost descriptors, and channel 0 of case two with 16 to 20 drops and 36 to 53 lost, while channel 1 beside it stored every frame.
+With 33 places the backlog fills in every draw of both cases, and the release FIFO, the descriptor FIFO and the partition's write queue take the rest; how much room those had left was not measured.
+The overload test's second case, with fragments of 3,000 to 4,096 bytes, now loses no descriptor in seeds 1 to 5 and drops 114 to 159 frames (108 to 157 for want of a page, 1 to 6 for a full queue), where it lost 74 to 157 before.
+
+The backlog raises the top's own logic from 28,202 to 32,931 cells without buffers and ties (46,624 synthesized cells in all), further over the specification's 22,500.
+``make bench`` gives 16 of 16 with ``rtl_simulation_s`` 26.5, and ``make bench-tcont32`` passes.
+
+Fourth invocation
+-----------------
+
+``make top-eco NUM_CORES=10 JOBS=10`` at commit 91ce460 in the same clone and build folder kept the partition's stages by their stamps and built the top again from synthesis.
+
+=================== ======== =======================================================================================
+stage               seconds  result
+=================== ======== =======================================================================================
+top-synth           55
+top-floorplan       58
+=================== ======== =======================================================================================
 

@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.3 mends three faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. In run "make signoff, release 1.3" the partition was laid out again on the new RTL and signed off, its release run included, and the top was routed on it with no violation; the top's ECO rounds had not ended and its sign-off had not been run when the build stopped. The top's own logic misses the specification's size (28,202 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
+**Release 1.3 mends four faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. In run "make signoff, release 1.3" the partition was laid out again on the new RTL and signed off, its release run included. The top's routed layout of that run is on the RTL before the reorder engine's backlog, so the top is being laid out again from synthesis (fourth invocation); its ECO rounds, its sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (32,931 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
@@ -14,15 +14,16 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 ## Release 1.3
 
-Release 1.3 mends three faults of release 1.2 in the RTL and the constraints, and the specification's planned sizes enter sign-off's limits:
+Release 1.3 mends four faults of release 1.2 in the RTL and the constraints, and the specification's planned sizes enter sign-off's limits:
 
 | fault | mend | commits | test |
 |---|---|---|---|
 | A channel's downstream path stopped for good once its write queue filled: a descriptor waiting for a credit held the queue above 24 entries, `rd_urgent` held the top's reads of that buffer, and the credit waited on those reads | the partition drops `rd_urgent` while a descriptor waits for a credit at the queue's head | 2df8c68, 62c3810 | `+test=overload`: 80 short frames with the egress held, then 20 long fragments among 1,200 short frames with the egress ready. Release 1.2's RTL stops in both (DS_STATUS 0x0000201a, and 0x00002000 to 0x00002007 with 1,179 to 1,188 of 1,220 frames lost); release 1.3's passes with seeds 1 to 5 |
+| One channel at the line rate, with the egress always ready, dropped and lost frames: a context whose fragments waited behind another context's long fragment in the partition's read order filled its run, both entries of the release window then held its releases, and the bonding pipeline stopped for every channel | the reorder engine parks a release whose run is full, and every later one of that context, in a backlog of 33 releases, so that the release window never waits on a full run | 91ce460, e80261e, fbf001b | `+test=carried`: 20 fragments of 2,000 to 2,400 bytes among 1,200 short frames on channel 0, alone and beside 1,220 short frames on channel 1. Before the mend, channel 0 stored 975 to 991 of its 1,220 frames alone (seeds 1 to 4) and channel 1 dropped and lost frames beside it; after it, every frame is stored and leaves whole (seeds 1 to 6, both cases). A trial build with a backlog of 17 places dropped or lost 32 to 41 frames |
 | The top did not pass `TCONT_COUNT` to its partitions | the top passes it, except where the partitions stand as their hardened netlists, which have no parameter (`PONAGG_HARD_PARTITIONS`, defined by the partition's sign-off bench) | 7c73ef7, b120d00 | `make bench-tcont32` (in CI): the bench with the top at 32. On release 1.2's RTL, US_INFO read 0x00000c08 and word offset 0x220 ended with PSLVERR; on release 1.3's, `tconts`, `upstream`, `ingress` and `apb` pass |
 | No sign-off mode timed the scan-enable tree, since both modes held `scan_en` by case analysis | mode `shift` leaves `scan_en` free against its 10 ns budget at both levels, the partition's views carry its arcs, and the top's flow keeps its setup false path to the APB registers alone, with three core periods for setup elsewhere | bb8db7a, 57d68f2, d1566ca | sign-off's `exceptions`, `constrained` and `sdc` on both levels (early runs: partition 3, 19 and 20 items, top 2, 12 and 21, all passed) |
 
-The specification's planned sizes, 16,000 cells for a partition and 15,000 for the top's own logic, allow at most 24,000 and 22,500 cells without buffers and ties. The partition meets this with 23,679 (26,106 synthesized cells in all); the top misses it with 28,202 (31,688), and `signoff/pending` lists the miss.
+The specification's planned sizes, 16,000 cells for a partition and 15,000 for the top's own logic, allow at most 24,000 and 22,500 cells without buffers and ties. The partition meets this with 23,679 (26,106 synthesized cells in all); the top misses it with 32,931 (46,624), of which the reorder engine's backlog takes about 4,700, and `signoff/pending` lists the miss.
 
 Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SIDE_JOBS=4` in a clean clone with an empty build folder, started at commit bb8db7a and brought to later commits between stages, none of which changed a stamped input of a stage already built:
 
@@ -42,6 +43,8 @@ Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SI
 | top-cts, top-grt | 328, 626 | +0.274 ns against 0.27; no overflow, +0.357 ns against 0.35 |
 | top-route, top-final | 10,354, 296 | 0 violations; the detailed router spent about an hour on 70 violations between the same straps before it cleared them |
 | signoff-channel (beside the top's flow, 4 threads, commit 1f16e57) | 4,233 | SIGNOFF PASS, 29 checks |
+| top-eco1 (third invocation) | 11,959 | passed; its detailed route took most of the time, in long passes on 70 to 160 violations whose place was not read. The second round was stopped before it ended |
+| top-synth, top-floorplan (fourth invocation, commit 91ce460, `make top-eco` alone) | 55, 58 | the reorder engine's backlog; the partition's stages were kept by their stamps |
 
 The partition's sign-off on the new layout (signoff-channel of the second invocation, at commit d58f290) passed every check:
 
@@ -159,7 +162,7 @@ Release 1.3 has no complete build yet, so the table gives releases 1.2 and 1.1, 
 | channels between partitions | at most 25 um | 20.16 um | 20.16 um |
 | throughput | `carried_gbps` at least 9.95 | 9.953 at both levels | 9.953 at both levels |
 | function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
-| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 26,173 and top 31,688 synthesized cells. On release 1.3's RTL: partition 23,679 without buffers and ties (26,106 in all), met; top 28,202 (31,688 in all), **a miss** | partition 26,173; top 31,688 synthesized cells |
+| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 26,173 and top 31,688 synthesized cells. On release 1.3's RTL: partition 23,679 without buffers and ties (26,106 in all), met; top 32,931 (46,624 in all), **a miss** | partition 26,173; top 31,688 synthesized cells |
 | routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 201.97 at most on the top's GDS, 200.03 on the partition's, within 220 |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | the top's GDS passes, widest TopMetal2 line 4 um |
 
@@ -175,19 +178,21 @@ Earlier builds are recorded in `runs/`.
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks, and the same with `--release` | none in sign-off | make signoff, release 1.3 (signoff-channel of the third invocation, and the release run) |
-| `ponagg` | not run on release 1.3: the top was routed, but its ECO rounds had not ended | size, a miss (28,202 cells against at most 22,500); the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (third invocation) |
+| `ponagg` | not run on release 1.3: the top is being laid out again on the RTL with the reorder engine's backlog | size, a miss (32,931 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (fourth invocation) |
 
 Release 1.2's top (SIGNOFF PASS, 30 checks) was built on the RTL before release 1.3's mends and with release 1.2's partition views, so it stands for neither level now.
 `runs/signoff.csv` holds the partition's figures of release 1.3 (`signoff run --record` with `--only` its figures' checks) and the top's of release 1.1.
 `signoff/pending` lists the top's size, a miss of the specification; while it stands, the block is not signed off.
 
-The routed top, before its ECO rounds, read setup +0.058 ns and hold -0.161 ns in sign-off's extraction, with 34 slew and 2 capacitance misses, which the rounds are there to mend (first round of the third invocation).
+The third invocation's routed top, on the RTL before the backlog, read setup +0.058 ns and hold -0.161 ns in sign-off's extraction before its ECO rounds, with 34 slew and 2 capacitance misses, which the rounds are there to mend.
 
 Weaknesses that are known and left, beside the missed size and the unfinished top:
-- The top's global route now keeps Metal3 and Metal5 at an adjustment of 0.05. In the two gcell columns of the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, whose via stacks take horizontal tracks, the detailed router spent about an hour on 70 violations there before it cleared them. The placement there was not spread.
+- The top's global route now keeps Metal3 and Metal5 at an adjustment of 0.05. In the two gcell columns of the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, whose via stacks take horizontal tracks, the detailed router spent about an hour on 70 violations there before it cleared them, and the first ECO round's detailed route took most of its 3.3 hours on 70 to 160 violations whose place was not read. That spot held 188 cells at 0.85 utilization in a 45 x 80 um window, among them 7 cells of spare cluster 19 and 14 partition antenna diodes, against 0.46 to 0.63 in the windows beside it. Other columns of the top strip are as dense without trouble, so the cause was not settled, and the fourth invocation's placement was not changed for it.
 - Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived both of the partition's last runs and were not examined: `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371).
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
-- With the egress always ready, the bench's second overload case still loses 74 to 157 of its 1,220 frames without a descriptor (seeds 1 to 5), beside the frames dropped for want of a page. The specification allows this while the top returns fewer credits than the stream brings frames; which part of the top holds the credits back was not traced.
+- The carried test fills the reorder engine's backlog (all 33 places) in every draw, and the release FIFO, the descriptor FIFO and the partition's write queue take the rest. The margin left in those was not measured; a backlog of 17 fails the test.
+- The overload model accepts any packet that ends with `egress_tuser[0]` and skips fragments that never left, so the carried test adds its own verdict (stored count, drop and loss counters, fragments left whole, packets marked lost). Its fragments are matched by their payload bytes within 256 frames, with no byte-by-byte comparison like the main model's.
+- `tb/run.sh` with plusargs returns the simulator's exit code, which is 0 on BENCH FAIL, so a single test run by hand must be judged from its output. The bench list and sign-off's bench judge by BENCH PASS.
 - The overload test checks fragments at the egress against the frames sent, but cannot tell a dropped frame from a lost one there, so it does not check LOST_SDUS.
 - The partition's sign-off bench defines `PONAGG_HARD_PARTITIONS`, so its runs on the partition's netlists instantiate it without the top's `TCONT_COUNT`; a top elaborated at another value than the partition was built at is caught by no check but the bench at that value.
 - `test_mode` is held by case analysis in both modes, so no mode times it (integration notes, section Not checked).
