@@ -89,6 +89,14 @@ export SPARE_CLUSTERS = 32
 # placement (run "top placement with six reweights")
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {79 64 49 29 21 15}
 
+# Let the detailed placer move cells up to 800 um vertically. Global placement
+# leaves some flops and the repair buffers of long nets over the partitions,
+# which have no rows, and the nearest strip can lie 780 um away. At the default
+# of 100 rows (378 um), detailed placement failed on 63 such cells once the
+# reorder engine's backlog had filled the top strip; at 800 um the same
+# database legalized with a largest move of 779.9 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 800}
+
 # Diodes at the partitions' edges before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
