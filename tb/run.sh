@@ -49,9 +49,16 @@ verilator --binary --timing --assert -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMO
   -Mdir $obj > $out/build.log 2>&1 || { grep -m 20 -E "%(Error|Warning)" $out/build.log; tail -5 $out/build.log; exit 1; }
 
 period=+period_ns=8.696
+# Run one plusargs entry, and fail unless it ends with BENCH PASS
 if [ $# -gt 0 ]; then
-  $obj/Vponagg_tb "$@" $period
-  exit
+  status=0
+  $obj/Vponagg_tb "$@" $period > $out/run.log 2>&1 || status=$?
+  cat $out/run.log
+  if [ $status -ne 0 ] || ! grep -q "^BENCH PASS$" $out/run.log || grep -q -E "BENCH FAIL|^%Error" $out/run.log; then
+    echo "bench: FAIL, $*"
+    exit 1
+  fi
+  exit 0
 fi
 
 # Run each test, and fail at the end if one did not pass: a crash, a time-out or a missing

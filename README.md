@@ -192,7 +192,6 @@ Weaknesses that are known and left, beside the missed size and the unfinished to
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
 - The carried test fills the reorder engine's backlog (all 33 places) in every draw, and the release FIFO, the descriptor FIFO and the partition's write queue take the rest. The margin left in those was not measured; a backlog of 17 fails the test.
 - The overload model accepts any packet that ends with `egress_tuser[0]` and skips fragments that never left, so the carried test adds its own verdict (stored count, drop and loss counters, fragments left whole, packets marked lost). Its fragments are matched by their payload bytes within 256 frames, with no byte-by-byte comparison like the main model's.
-- `tb/run.sh` with plusargs returns the simulator's exit code, which is 0 on BENCH FAIL, so a single test run by hand must be judged from its output. The bench list and sign-off's bench judge by BENCH PASS.
 - The overload test checks fragments at the egress against the frames sent, but cannot tell a dropped frame from a lost one there, so it does not check LOST_SDUS.
 - The partition's sign-off bench defines `PONAGG_HARD_PARTITIONS`, so its runs on the partition's netlists instantiate it without the top's `TCONT_COUNT`; a top elaborated at another value than the partition was built at is caught by no check but the bench at that value.
 - `test_mode` is held by case analysis in both modes, so no mode times it (integration notes, section Not checked).
