@@ -89,6 +89,13 @@ export SPARE_CLUSTERS = 32
 # placement (run "top placement with six reweights")
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {79 64 49 29 21 15}
 
+# Place the top strip at 0.66. With the reorder engine's backlog, the movable
+# area grew from 704,000 to 814,000 um2, and at 0.60 global placement left 527
+# cells over the partitions, among them the whole read multiplexer of the
+# channel 2 descriptor FIFO at 590 to 800 um below the strip, whose path then
+# missed the placement margin by 0.9 ns once the detailed placer had moved it.
+export PLACE_DENSITY = 0.66
+
 # Let the detailed placer move cells up to 800 um vertically. Global placement
 # leaves some flops and the repair buffers of long nets over the partitions,
 # which have no rows, and the nearest strip can lie 780 um away. At the default
