@@ -245,5 +245,13 @@ stage               seconds  result
 =================== ======== =======================================================================================
 top-synth           55
 top-floorplan       58
+top-place           1,636    failed in detailed placement (DPL-0036) on 63 cells left over the partitions
 =================== ======== =======================================================================================
+
+Global placement left 527 cells over the partitions, 141 of them more than 378 um (100 rows) from a strip, which is the detailed placer's default limit.
+Among them were channel 2's descriptor FIFO entries and read multiplexer, 590 to 800 um below the strip, and spare clusters 12 and 23, whose sites follow the registers' places.
+Commit 1ef77af lets the detailed placer move cells 800 um vertically; on the failed database it legalized with a largest move of 779.9 um.
+The fifth invocation (``make top-eco`` at 1ef77af) then legalized, but the placement missed its margin: the multiplexer's ``o21ai`` drove 0.376 pF over 760 um, and repair left -0.335 ns at ``u_bonding.u_context.s0_fragment[33]`` against +0.54 ns (2,009 s).
+Commit 266adc5 places the top at a density of 0.66, since the movable area grew from 704,000 to 814,000 um2; the sixth invocation had just started from synthesis when this record was written, with no stage result.
+``signoff-channel`` at 1ef77af, beside it on 4 threads, gave SIGNOFF PASS with 29 checks in 3,791 s, with the carried test in its bench (15 of 15); survivors 18, 94, 98 and 109 remained.
 

@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.3 mends four faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. In run "make signoff, release 1.3" the partition was laid out again on the new RTL and signed off, its release run included. The top's routed layout of that run is on the RTL before the reorder engine's backlog, so the top is being laid out again from synthesis (fourth invocation); its ECO rounds, its sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (32,931 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
+**Release 1.3 mends four faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. In run "make signoff, release 1.3" the partition was laid out again on the new RTL and signed off, its release run included. The top's routed layout of that run is on the RTL before the reorder engine's backlog, so the top is being laid out again from synthesis. Its placement on the new RTL failed twice, first in detailed placement and then on its setup margin, and a third placement at a higher density had only started when this record was written; the top's routing, ECO rounds, sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (32,931 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
@@ -45,6 +45,10 @@ Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SI
 | signoff-channel (beside the top's flow, 4 threads, commit 1f16e57) | 4,233 | SIGNOFF PASS, 29 checks |
 | top-eco1 (third invocation) | 11,959 | passed; its detailed route took most of the time, in long passes on 70 to 160 violations whose place was not read. The second round was stopped before it ended |
 | top-synth, top-floorplan (fourth invocation, commit 91ce460, `make top-eco` alone) | 55, 58 | the reorder engine's backlog; the partition's stages were kept by their stamps |
+| top-place | 1,636 | failed in detailed placement (DPL-0036) on 63 cells that global placement had left over the partitions, up to 780 um from a row, against the default limit of 100 rows |
+| top-synth, top-floorplan, top-place (fifth invocation, commit 1ef77af, vertical moves up to 800 um) | 63, 67, 2,009 | legal, but failed its margin: -0.335 ns at `u_bonding.u_context.s0_fragment[33]` against +0.54 ns, on a path through channel 2's descriptor FIFO multiplexer, which global placement had put 590 to 800 um below the strip |
+| signoff-channel (4 threads, beside the top's flow, commit 1ef77af) | 3,791 | SIGNOFF PASS, 29 checks, with the carried test in its bench (15 of 15) |
+| top-synth onward (sixth invocation, commit 266adc5, top placement density 0.66) | not finished | started; no stage result |
 
 The partition's sign-off on the new layout (signoff-channel of the second invocation, at commit d58f290) passed every check:
 
@@ -177,8 +181,8 @@ Earlier builds are recorded in `runs/`.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `ponagg_channel` | SIGNOFF PASS, 29 checks, and the same with `--release` | none in sign-off | make signoff, release 1.3 (signoff-channel of the third invocation, and the release run) |
-| `ponagg` | not run on release 1.3: the top is being laid out again on the RTL with the reorder engine's backlog | size, a miss (32,931 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (fourth invocation) |
+| `ponagg_channel` | SIGNOFF PASS, 29 checks; the release run passed on the RTL before the backlog | none in sign-off | make signoff, release 1.3 (signoff-channel at commit 1ef77af, with the carried test; the release run at 1f16e57) |
+| `ponagg` | not run on release 1.3: the top's placement on the RTL with the reorder engine's backlog failed twice, and a third had just started | size, a miss (32,931 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (fourth invocation) |
 
 Release 1.2's top (SIGNOFF PASS, 30 checks) was built on the RTL before release 1.3's mends and with release 1.2's partition views, so it stands for neither level now.
 `runs/signoff.csv` holds the partition's figures of release 1.3 (`signoff run --record` with `--only` its figures' checks) and the top's of release 1.1.
@@ -188,9 +192,10 @@ The third invocation's routed top, on the RTL before the backlog, read setup +0.
 
 Weaknesses that are known and left, beside the missed size and the unfinished top:
 - The top's global route now keeps Metal3 and Metal5 at an adjustment of 0.05. In the two gcell columns of the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, whose via stacks take horizontal tracks, the detailed router spent about an hour on 70 violations there before it cleared them, and the first ECO round's detailed route took most of its 3.3 hours on 70 to 160 violations whose place was not read. That spot held 188 cells at 0.85 utilization in a 45 x 80 um window, among them 7 cells of spare cluster 19 and 14 partition antenna diodes, against 0.46 to 0.63 in the windows beside it. Other columns of the top strip are as dense without trouble, so the cause was not settled, and the fourth invocation's placement was not changed for it.
-- Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived both of the partition's last runs and were not examined: `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371).
+- Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived the partition's last three runs and were not examined: `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371).
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
 - The carried test fills the reorder engine's backlog (all 33 places) in every draw, and the release FIFO, the descriptor FIFO and the partition's write queue take the rest. The margin left in those was not measured; a backlog of 17 fails the test.
+- The top's detailed placer may now move a cell up to 800 um vertically, so a cell that global placement leaves over a partition can land far from its nets without an error; the placement's margin check is what catches the cost.
 - The overload model accepts any packet that ends with `egress_tuser[0]` and skips fragments that never left, so the carried test adds its own verdict (stored count, drop and loss counters, fragments left whole, packets marked lost). Its fragments are matched by their payload bytes within 256 frames, with no byte-by-byte comparison like the main model's.
 - The overload test checks fragments at the egress against the frames sent, but cannot tell a dropped frame from a lost one there, so it does not check LOST_SDUS.
 - The partition's sign-off bench defines `PONAGG_HARD_PARTITIONS`, so its runs on the partition's netlists instantiate it without the top's `TCONT_COUNT`; a top elaborated at another value than the partition was built at is caught by no check but the bench at that value.
