@@ -9,7 +9,7 @@ comma := ,
 MUTANT_JOBS ?= $(JOBS)
 LEVELS := ponagg_channel ponagg
 
-.PHONY: all ci ci-checks bench bench-tcont32 mutants coverage early early-channel early-top model signoff signoff-channel \
+.PHONY: all ci ci-checks bench bench-tcont32 mutants equivalence coverage early early-channel early-top model signoff signoff-channel \
   signoff-top handoff clean topmetal2 topmetal2-cases four-state four-state-final four-state-cases feed-points \
   scan-shift scan-shift-placed scan-shift-cases flat-timing clock-tree correlation stage-margins
 
@@ -30,6 +30,11 @@ bench-tcont32:
 
 mutants:
 	$(call check,mutants,$(SIGNOFF) run signoff/ponagg.toml --only mutants --out build/signoff/mutants -j $(MUTANT_JOBS))
+
+# Proofs that two variants which the bench cannot tell apart change no output, each beside a
+# control variant that must give a counterexample
+equivalence:
+	$(call check,equivalence,$(PYTHON_EXE) tests/equivalence/equivalence_proofs.py)
 
 coverage:
 	$(call check,coverage,$(SIGNOFF) run signoff/ponagg.toml --only coverage --out build/signoff/coverage -j $(JOBS))

@@ -193,6 +193,7 @@ command                                     what it checks
 ``make correlation``                        fits the wire RC and compares the global route's estimate with sign-off (below)
 ``make stage-margins``                      derives each stage's margin and checks each stage against it (below)
 ``make flat-timing``, ``make clock-tree``   setup, hold, insertion and skew across both levels, from sign-off's netlists and extraction
+``make equivalence``                        two RTL variants that the bench cannot tell apart proved to change no output, each beside a control that must differ
 =========================================== ============================================================
 
 The last four read the sign-off runs of both levels, so run them after ``make signoff-channel`` and ``make signoff-top``.

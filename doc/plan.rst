@@ -600,7 +600,7 @@ Each mutant that survived a sign-off run of either level was made again by hand 
 Six were caught once the bench checked more: ``upstream`` now sends frames whose sizes the rules fix (an SDU that fills its entry, a full queue whose newest chunk must wait, and one-chunk SDUs in a row) and compares each frame's PLI, ``ingress`` reads a queue's fill while another queue discards, and ``apb`` writes a Port-ID map entry beside each T-CONT register before reading them back.
 With these tests (run "mutants with the exact-size frames") the top's draws catch 27 of 30 and 18 of 20, and the partition's 28 of 30 and 17 of 20; bench and coverage pass at both levels.
 
-For the survivors below, a reading of the RTL gives the reason why the ports cannot show the change. None of these arguments was proved formally.
+For the survivors below, a reading of the RTL gives the reason why the ports cannot show the change. The last two are proved, the others only argued.
 
 =========================================== ==================================================================================================
 mutant                                      reason
@@ -614,6 +614,11 @@ scan epoch of the upstream planner          a stale scan read reaches the last s
 ``response_error`` on ``map_done``          ``map_done`` is never high in the first map cycle, so the value held is the same
 ``previous_slot`` loaded on every cycle     scan steps come in consecutive cycles, so the previous cycle's slot is the previous step's
 =========================================== ==================================================================================================
+
+``make equivalence`` makes both variants from ``rtl/`` in a work folder and proves them with SymbiYosys (PDR), from a start of zeros and with reset free in every cycle.
+The ``response_error`` variant is compared with the configuration slave at every output, both slaves on one Port-ID lookup whose map data is free and whose clear may end in any cycle.
+The ``previous_slot`` variant's slot registers run beside the assembler's own, and ``head_slot``, the only one of them read by the rest of the assembler, is proved equal to its copy in every cycle.
+Each proof has a control that does change the outputs, the whole map response given while ``map_done`` is low and ``previous_slot`` loaded only outside scan steps, and BMC must find its counterexample.
 
 Two survivors are open.
 An event counter's carry out of its low 16 bits needs 65,536 stored fragments on one channel, about 200,000 cycles, which is several times the bench's time budget.

@@ -110,6 +110,7 @@ mutants, same sources               all draw 21 of 30 (bar 26), control draw 17 
 mutants with the better tests       all draw 27 of 30, control draw 17 of 20: passes
 mutants with the exact-size frames  top 27 of 30 and 18 of 20, partition 28 of 30 and 17 of 20
 bench with the double reset         top: bench 14 of 14, gatesim 20 of 20, mutants 27 of 30 and 18 of 20
+equivalence proofs                  two control survivors proved equivalent, both controls fail
 =================================== ===================================================================
 
 The main figures of the last whole sign-off run stand in ``runs/signoff.csv``, which ``signoff run --record`` writes.

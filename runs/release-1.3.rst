@@ -187,7 +187,16 @@ Survivors 18 and 94 were judged equivalent.
 With the read enable held high, each BWmap write also reads, but the walk never takes the output in the cycle after a write, since a walk read never shares a cycle with a write.
 With the epoch held at 0, a stale scan read is still dropped, since the plan state cannot leave the scan and return within the read's three cycles.
 A monitor of each argument in a copy of the RTL never fired in the ``upstream``, ``core_reset``, ``apb`` and ``workload`` tests; the whole bench was not run with either mutant in place.
-Control survivors 98 and 109 were not examined, and no test was added for them.
+Control survivors 98 and 109 are equivalent, so no test can catch them.
+Survivor 98 loads ``response_error`` in the map state while ``map_done`` is low and holds it when ``map_done`` rises.
+``map_done`` is registered from the lookup's start of the access, which needs the ``map_request`` raised on entering the map state, so it is low in the first map cycle and the value held at the load is the 0 of the cycle before.
+Survivor 109 loads ``previous_slot`` on every cycle, and it is read only at an excluded step.
+Scan steps come in consecutive cycles from the first scan read, so the cycle before an excluded step is the previous step, and an excluded first step leaves a frame of no bytes whose plan takes no slot.
+
+With each mutant in a copy of the RTL, all twelve tests pass, and so do ``tconts`` with survivor 109.
+Monitors in a copy of the original RTL counted 69 Port-ID map reads and 100 writes in ``apb``, none of them done in the first map cycle, and 27 excluded steps after earlier chunks in ``upstream``, each right after a step.
+The broader changes fail at once: the whole map response given while ``map_done`` is low fails ``apb`` with ``BENCH FAIL cycle 5368: APB read 0x1554: 0x00000000, expected 0x0000ffff (mask 0xffffffff)``, and the whole scan-step block loaded on every cycle fails ``upstream`` with ``BENCH FAIL cycle 3305: channel 2 queue 0: frame of 152 bytes, expected 16 to 16``.
+``make equivalence`` proves both survivors equivalent at their module's outputs in 265 s and 38 s, and finds the counterexamples of its two controls at steps 11 and 20.
 
 Top ECO rounds
 --------------
