@@ -34,7 +34,7 @@ mutants:
 # Proofs that two variants which the bench cannot tell apart change no output, each beside a
 # control variant that must give a counterexample
 equivalence:
-	$(call check,equivalence,$(PYTHON_EXE) tests/equivalence/equivalence_proofs.py)
+	$(call check,equivalence,$(PYTHON_EXE) tests/cases/equivalence/equivalence_proofs.py)
 
 coverage:
 	$(call check,coverage,$(SIGNOFF) run signoff/ponagg.toml --only coverage --out build/signoff/coverage -j $(JOBS))

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Equivalence proofs of RTL variants that no bench run can tell apart
-#   tests/equivalence/equivalence_proofs.py [--only NAME,...] [--work DIR]
+#   tests/cases/equivalence/equivalence_proofs.py [--only NAME,...] [--work DIR]
 # Each variant is made from rtl/ in a work folder, never in place. A proof must pass, and each
 # control, a variant that does differ, must give a counterexample, so that the proofs are seen
 # to find a difference. Exit status 0 when every outcome is the expected one, 1 when one is not,
@@ -14,8 +14,8 @@ import subprocess
 import sys
 import time
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-HERE = os.path.join(ROOT, "tests", "equivalence")
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+HERE = os.path.join(ROOT, "tests", "cases", "equivalence")
 RTL = os.path.join(ROOT, "rtl", "channel")
 TIME_LIMIT = 1500
 

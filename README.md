@@ -192,7 +192,7 @@ The third invocation's routed top, on the RTL before the backlog, read setup +0.
 
 Weaknesses that are known and left, beside the missed size and the unfinished top:
 - The top's global route now keeps Metal3 and Metal5 at an adjustment of 0.05. In the two gcell columns of the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, whose via stacks take horizontal tracks, the detailed router spent about an hour on 70 violations there before it cleared them, and the first ECO round's detailed route took most of its 3.3 hours on 70 to 160 violations whose place was not read. That spot held 188 cells at 0.85 utilization in a 45 x 80 um window, among them 7 cells of spare cluster 19 and 14 partition antenna diodes, against 0.46 to 0.63 in the windows beside it. Other columns of the top strip are as dense without trouble, so the cause was not settled, and the fourth invocation's placement was not changed for it.
-- Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived the partition's last three runs and were not examined: `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371).
+- Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived the partition's last three runs, `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371). `make equivalence` proves each equal to the RTL at its module's outputs (SymbiYosys, PDR, with the map data, the header encoder and the end of the map clear left free, at `TCONT_COUNT` 8 only), and finds the counterexample of a control variant of each; it is outside CI.
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
 - The carried test fills the reorder engine's backlog (all 33 places) in every draw, and the release FIFO, the descriptor FIFO and the partition's write queue take the rest. The margin left in those was not measured; a backlog of 17 fails the test.
 - The top's detailed placer may now move a cell up to 800 um vertically, so a cell that global placement leaves over a partition can land far from its nets without an error; the placement's margin check is what catches the cost.
@@ -253,6 +253,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make channel-metal-eco`, `make top-metal-eco` | a metal-only ECO of a level's final layout on its spare cells, from the change list `METAL_ECO_CHANGE`, with its instance and base-layer checks (flow guide, section "Metal-only ECO") |
 | `make metal-eco-trial-channel`, `make metal-eco-trial-top` | the trial change of `tests/cases/metal_eco_trial` on each level, then sign-off's logic, timing and frozen checks against its patched RTL |
 | `make model` | the Murphi models |
+| `make equivalence` | SymbiYosys proofs that two partition mutants that the bench cannot kill change no output of their module, each with a control variant whose counterexample must be found (about 5 minutes, outside CI) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 A flow stage runs again only when the contents of its inputs change: its scripts and constraints, those of the earlier stages, the results of the stage before and the settings given on the make command line.
