@@ -20,13 +20,13 @@ source $::env(STAGE_MARGINS)
 set ::env(SETUP_SLACK_MARGIN) [dict get $::setup_margin grt]
 
 # Legalize the global route stage's repair buffers with the placement stage's
-# limit. The stage calls detailed_placement with no arguments, which allows
-# 100 rows (378 um). Its slew repair puts the buffers of nets that cross a
-# partition on the partition, which has no rows: at density 0.66 detailed
-# placement failed on 36 such buffers. The nearest strip can lie 780 um away.
+# limit of 800 um (DETAIL_PLACEMENT_ARGS, which the stage does not keep). Its
+# own call allows 100 rows (378 um), and its slew repair puts the buffers of
+# nets that cross a partition on the partition, which has no rows: at density
+# 0.66 detailed placement failed on 36 such buffers.
 if { [info commands ::orfs_detailed_placement] eq "" } {
   rename ::detailed_placement ::orfs_detailed_placement
   proc ::detailed_placement { args } {
-    ::orfs_detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+    ::orfs_detailed_placement -max_displacement {500 800} {*}$args
   }
 }
