@@ -1069,6 +1069,36 @@ module ponagg_tb;
     for (int k = 2; k <= 5; k++) void'(m.frame(2, 27, e + k, 36 + k, 1'b1));
     settle();
 
+    // Slide of nine past four parked numbers, with two descriptors queued behind it
+    $display("bonding: slides of nine past parked numbers, channels 0 and 2 queued behind one");
+    sync_contexts(29, 2, 500);
+    e = m.ctx_expected[29];
+    for (int k = 1; k <= 4; k++) void'(m.frame(k % 2 == 1 ? 1 : 3, 29, e + k, 40 + 4 * k, 1'b1));
+    settle();
+
+    // The slide parks its number and holds the window for six cycles. Frames of 7, 13 and 14
+    // words bring context 30's descriptors 6 and 7 cycles after it, so both wait, and with
+    // channel 3 served last the arbiter must take channel 0's first, else its number turns late.
+    align_channels(1.0);
+    void'(m.frame(3, 29, e + 9, 20, 1'b1));
+    void'(m.frame(0, 30, m.ctx_expected[30] + 1, 44, 1'b1));
+    void'(m.frame(2, 30, m.ctx_expected[30] + 6, 48, 1'b1));
+    wait_ds_idle();
+    idle(30);
+
+    // Fill both gaps
+    for (int k = 5; k <= 8; k++) void'(m.frame(1, 29, e + k, 24 + k, 1'b1));
+    for (int k = 0; k < 4; k++) void'(m.frame(3, 30, m.ctx_expected[30] + k, 28 + k, 1'b1));
+    settle();
+
+    // Slide of nine past parked numbers 1, 2 and 4, then the numbers up to it
+    begin
+      int offsets [8] = '{1, 2, 4, 9, 5, 6, 7, 8};
+      e = m.ctx_expected[29];
+      foreach (offsets[k]) void'(m.frame(1, 29, e + offsets[k], 32 + 4 * k, 1'b1));
+    end
+    settle();
+
     // Ageing with a parked number and with an open packet
     $display("bonding: ageing");
     apb_write(16'h0008, 32'h10);
