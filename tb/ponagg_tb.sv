@@ -1048,9 +1048,9 @@ module ponagg_tb;
                      m.egress_packets - packets_before));
     settle();
 
-    // Round-robin order: with the window held up behind channel 1, a slide waiting on channel 3
-    // is taken before an earlier number waiting on channel 0, which then turns late
-    $display("bonding: round-robin order after channel 1");
+    // Late number behind a slide: with the egress held and channel 1's releases in the reorder
+    // engine, channel 3's slide is taken before channel 0's earlier number, which then turns late
+    $display("bonding: late number behind a slide, egress held");
     sync_contexts(27, 2, 300);
     egress_ready_percent = 0;
     align_channels(1.0);
