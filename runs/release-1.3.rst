@@ -261,6 +261,64 @@ Global placement left 527 cells over the partitions, 141 of them more than 378 u
 Among them were channel 2's descriptor FIFO entries and read multiplexer, 590 to 800 um below the strip, and spare clusters 12 and 23, whose sites follow the registers' places.
 Commit 1ef77af lets the detailed placer move cells 800 um vertically; on the failed database it legalized with a largest move of 779.9 um.
 The fifth invocation (``make top-eco`` at 1ef77af) then legalized, but the placement missed its margin: the multiplexer's ``o21ai`` drove 0.376 pF over 760 um, and repair left -0.335 ns at ``u_bonding.u_context.s0_fragment[33]`` against +0.54 ns (2,009 s).
-Commit 266adc5 places the top at a density of 0.66, since the movable area grew from 704,000 to 814,000 um2; the sixth invocation had just started from synthesis when this record was written, with no stage result.
-``signoff-channel`` at 1ef77af, beside it on 4 threads, gave SIGNOFF PASS with 29 checks in 3,791 s, with the carried test in its bench (15 of 15); survivors 18, 94, 98 and 109 remained.
+Commit 266adc5 places the top at a density of 0.66, since the movable area grew from 704,000 to 814,000 um2.
+``signoff-channel`` at 1ef77af, beside the fifth invocation on 4 threads, gave SIGNOFF PASS with 29 checks in 3,791 s, with the carried test in its bench (15 of 15); survivors 18, 94, 98 and 109 remained.
 
+Sixth to eighth invocations
+---------------------------
+
+Each is ``make top-eco NUM_CORES=10 JOBS=10`` in the same clone and build folder.
+
+=================== ======== =======================================================================================
+stage               seconds  result
+=================== ======== =======================================================================================
+top-synth           53       sixth invocation, commit 266adc5
+top-floorplan       54
+top-place           1,987    +0.489 ns, then +0.545 ns against 0.54 ns after two margin repair calls
+top-cts             381      +0.136 ns, then +0.270 ns against 0.27 ns after one call
+top-grt             978      failed in detailed placement (DPL-0036) on 36 buffers of the stage's slew repair
+top-cts             397      seventh invocation, commit aafea7e
+top-grt             936      failed at the same call, on a variable that the stage drops (below)
+top-cts             463      eighth invocation, commit 1f17956
+top-grt             1,511    no overflow; +0.338 ns, then +0.351 ns against 0.35 ns after two margin repair calls
+=================== ======== =======================================================================================
+
+At 0.66, global placement left 329 cells over the partitions, 23 of them more than 378 um from a strip (527 and 141 at 0.60), and the placement kept its margin.
+The global route stage's slew repair (638 slew, 12 fanout and 3 capacitance misses; 357 buffers in 174 nets) put buffers of nets that cross a partition on the partition, and the stage's own ``detailed_placement`` allows only 100 rows, so it failed on 36 of them.
+Commit aafea7e gives that call the placement stage's limit of 800 um; the stage drops ``DETAIL_PLACEMENT_ARGS`` from its environment, so commit 1f17956 writes the limit in the top's ``global_route.tcl``.
+The buffers then legalized with a largest move of 802.3 um and a total of 42,939 um, and the stage kept its margin.
+The top's global-route script is an input of the clock-tree stage, so each change ran that stage again, with the same slacks.
+These buffers now sit up to 800 um from the places that the repair chose for them; how much of their nets' slew they still repair was not measured, and the ECO rounds repair what sign-off's extraction finds.
+
+
+Top mutants
+-----------
+
+CI at commit 266adc5 failed ``mutants`` with 83.3% (25 of 30) against 85%, where a run at the same commit in a clean clone had passed.
+The draw is the same in both; survivor 16 (``u_bwmap_walk.fifo_write`` with no reset) was proved equivalent in the passing run and was still undecided after the proof's minute in the failing one, which counts it as a survivor.
+The other survivors of the draw were these:
+
+.. code-block:: text
+
+   note: survivor 10 (all): rtl/top/ponagg_bonding_context.sv:299: u_bonding.u_context.k_reach inverted in 'if (first) begin', in the logic of u_bonding.u_context.k_reach
+   note: survivor 17 (all): rtl/channel/ponagg_event_counter.sv:30: 'low == 16'hFFFF' stuck at 0, in the logic of u_channel0.u_config.g_counter[3].u_counter.carry
+   note: survivor 26 (all): rtl/top/ponagg_config_master.sv:88: u_apb_slave.write stuck at 1 as the condition of 'write ? write_data[7:0] : 8'd0', in the logic of g_channel[0].u_ports.cfg_req_data_d
+   note: survivor 28 (all): rtl/top/ponagg_bonding_arbiter.sv:57: u_bonding.u_arbiter.grant[3] inverted in 'grant[3] | grant[2]', in the logic of u_bonding.u_arbiter.last
+   note: survivor 94 (control): rtl/top/ponagg_config_master.sv:115: the case match for 'STATE_IDLE: begin' inverted as the condition of 'STATE_IDLE: begin', in the logic of u_config.dropped
+   note: survivor 101 (control): rtl/channel/ponagg_staging_write.sv:104: the value after 'end else if (accept) begin' stuck at 1 in 'if (header_pending) begin', in the logic of u_channel0.u_upstream.u_staging_write.sram_write
+
+The bonding test now slides nine numbers ahead twice (commit 274f6f4).
+In the first slide, past parked numbers 1 to 4, two descriptors of another context reach channels 0 and 2 while the slide holds the window, so after channel 3 the arbiter must take channel 0's first, else its number turns late and its bytes never leave.
+The second slide, past parked numbers 1, 2 and 4, must park its number until the gap closes.
+Survivor 28 serves channel 2 first and survivor 10, whose ``k_reach`` flips in every step of a continuation, releases the number at once; both fail ``+test=bonding`` from start values of zeros, ones and random.
+The test grows from 56,089 to 56,793 cycles.
+The older case with channel 1's releases and the egress held no longer orders anything by the arbiter, since its 30 releases fit in the reorder engine's runs and backlog; it is now named for the late number it checks.
+
+Survivors 17, 26 and 101 were studied and left:
+
+* Counter 3 of a channel is FRAMES_STORED, which counts one a stored frame, and the shortest frame takes three stream words, so its high half needs at least 196,608 cycles of traffic. The bench runs about 13,000 cycles a second, so the run would take some 15 s more, beyond the bench's 40 s. A trial at one word a cycle also dropped and lost frames, as the specification allows above the line rate.
+* Survivor 101 writes the staging memory on every cycle, but its address and data change only under the conditions of a real write, so each extra write repeats the last word at its own address.
+* Survivor 26 sends write data in a read request. The partition takes a request's data only under a write (the map's ``map_write``, the upstream registers' ``reg_write``), and the next write replaces all six bytes.
+
+Survivor 94 was not studied.
+CI at commit b6852e0 (clean clone, empty home, ``CI_THREADS=4``) passed every check in 24.4 min, with mutants at 90% (27 of 30; survivors 16, 17 and 26) and control at 90% (18 of 20, one proved equivalent).
