@@ -295,7 +295,7 @@ TOP_SCRIPTS := $(filter-out $(LATER_SCRIPTS) $(METAL_ECO_SCRIPTS),$(wildcard flo
 TOP_CLOCK_SCRIPTS := $(TOP_SCRIPTS) flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_route.tcl \
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl \
   flow/ponagg/test_mode_repeaters.tcl flow/ponagg/split_gates.tcl flow/ponagg/global_route.tcl flow/ponagg/antennas.tcl
-TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl \
+TOP_ECO_SCRIPTS := $(TOP_CLOCK_SCRIPTS) $(CHANNEL_VIEWS)/ponagg_channel.gds flow/lib/eco.tcl flow/ponagg/eco_edits.tcl \
   flow/lib/memory_antennas.tcl signoff/ponagg.limits.toml
 
 # Synthesis of the top, with the partition a black box
@@ -388,10 +388,12 @@ TOP_VARIANTS := $(TOP_WORK)/results/ihp-sg13g2/ponagg
 TOP_ECO_RESULTS := $(TOP_VARIANTS)/eco4
 TOP_FINAL_ODB := $(TOP_ECO_RESULTS)/6_final.odb
 TOP_SLOW_NETS := ECO_SLOW_SLEW=0.6
-TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) $(MEMORY_DIODES)
-TOP_ECO2 := $(TOP_SLOW_NETS)
-TOP_ECO3 := $(TOP_SLOW_NETS)
-TOP_ECO4 := $(TOP_SLOW_NETS) ECO_EDIT_TCL=$(CURDIR)/flow/lib/memory_loads.tcl MEMORY_LOAD_MARGIN=0.03
+TOP_EDITS := ECO_EDIT_TCL=$(CURDIR)/flow/ponagg/eco_edits.tcl
+TOP_ECO1 := ECO_BUFFER_PORTS=scan_[io]* $(TOP_SLOW_NETS) $(TOP_EDITS) \
+  TOP_ECO_EDIT=$(CURDIR)/flow/lib/memory_antennas.tcl MEMORY_DIODE_SPAN=200.0
+TOP_ECO2 := $(TOP_SLOW_NETS) $(TOP_EDITS)
+TOP_ECO3 := $(TOP_SLOW_NETS) $(TOP_EDITS)
+TOP_ECO4 := $(TOP_SLOW_NETS) $(TOP_EDITS) TOP_ECO_EDIT=$(CURDIR)/flow/lib/memory_loads.tcl MEMORY_LOAD_MARGIN=0.03
 
 top-eco: $(TOP_STAGES)/eco4.done
 
