@@ -87,7 +87,7 @@ LATER_SCRIPTS := flow/lib/clock.tcl flow/lib/clock_report.tcl flow/lib/global_ro
   flow/lib/global_route_margin.tcl flow/lib/route.mk flow/lib/checks.tcl flow/lib/paths.tcl flow/lib/views.tcl \
   flow/lib/def.tcl flow/lib/eco.tcl \
   flow/ponagg_channel/clock.tcl flow/ponagg/clock.tcl flow/ponagg/reset_tree.tcl flow/ponagg/test_mode_repeaters.tcl \
-  flow/ponagg/split_gates.tcl flow/ponagg/global_route.tcl flow/ponagg/antennas.tcl \
+  flow/ponagg/split_gates.tcl flow/ponagg/global_route.tcl flow/ponagg/antennas.tcl flow/ponagg/eco_edits.tcl \
   flow/lib/memory_antennas.tcl flow/lib/memory_loads.tcl
 
 # The metal-only ECO stage's scripts, which no stage of the base flow reads
