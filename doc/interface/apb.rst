@@ -17,7 +17,7 @@ The slave follows the APB4 protocol.
 An access that ends with an error at the slave itself has no wait state, unless it begins within 4 cycles of ``apb_clk`` after the previous access's ``apb_pready``, which adds at most 4 wait states.
 An access that reaches ``core_clk`` takes 3 to 4 cycles of ``apb_clk`` for each crossing and a few cycles of ``core_clk`` for the register.
 A top register access therefore ends 5 to 8 cycles of ``apb_clk`` after its setup phase.
-A channel register access adds the configuration bus: 6 request bytes, the partition's own time and 5 response bytes, each byte one cycle of ``core_clk``, plus 2 cycles of registers, so it ends 13 to 15 cycles of ``apb_clk`` after its setup phase (12 to 14 when the partition refuses it during its memory clear), and a port-ID map access up to 16 while lookups take the map.
+A channel register access adds the configuration bus: 6 request bytes, the partition's own time and 5 response bytes, each byte one cycle of ``core_clk``, plus 2 cycles of registers, so it ends 13 to 15 cycles of ``apb_clk`` after its setup phase (12 to 15 when the partition refuses it during its memory clear), and a port-ID map access up to 16 while lookups take the map.
 
 Errors
 ^^^^^^
