@@ -1423,6 +1423,77 @@ module ponagg_tb;
     end
   endtask
 
+  // A duplicate that the bonding window finds late is discarded and changes nothing else: six frames
+  // of one context wait with the egress held, a copy of one of them follows, and once the egress is
+  // released the six, then four more, leave whole and in order, and the pages come back
+  task automatic test_discard();
+    int ctx;
+    int seq;
+    int copy;
+    logic [31:0] value;
+    logic [31:0] stored;
+    logic [31:0] late;
+    logic [31:0] packets;
+    start_block();
+    ctx = 8'h21;
+    map_port(0, ctx);
+
+    // Store six frames with the egress held
+    $display("discard: six frames of context 0x%02h on channel 0, egress held", ctx);
+    egress_ready_percent = 0;
+    align_channels(m.line_rate());
+    seq = m.rand_range(4, 0, 4095);
+    for (int k = 0; k < 6; k++) void'(m.frame(0, ctx, seq + k, m.rand_range(4, 150, 250), 1'b1, k == 0));
+    wait_ds_idle();
+    wait_register(channel_register(0, 16'h304), 32'd6, 2000, value);
+    discard_report("six frames sent");
+    if (value != 32'd6) fail($sformatf("FRAMES_STORED reads %0d with the egress held, expected 6", value));
+
+    // Send a copy of one of them, which the bonding window finds late
+    copy = m.rand_range(4, 0, 5);
+    $display("discard: frame %0d again, sequence number %0d", copy, (seq + copy) % 4096);
+    void'(m.frame(0, ctx, seq + copy, m.rand_range(4, 150, 250), 1'b1));
+    wait_ds_idle();
+    wait_register(16'h0018, 32'd1, 2000, value);
+    discard_report("duplicate sent");
+
+    // Release the egress, then send frames 6 to 9
+    egress_ready_percent = 100;
+    idle(2000);
+    discard_report("egress released for 2,000 cycles");
+    for (int k = 6; k < 10; k++) void'(m.frame(0, ctx, seq + k, m.rand_range(4, 150, 250), 1'b1));
+    wait_ds_idle();
+    drain_egress();
+    wait_ds_status(0, 32'h00080040, '1, 2000, value);
+    discard_report("frames 6 to 9 sent");
+
+    // Judge the counts
+    apb_read(channel_register(0, 16'h304), stored);
+    apb_read(16'h0018, late);
+    apb_read(16'h0020, packets);
+    $display("discard: 11 frames sent, %0d stored, %0d late, %0d packets sent, expected 11, 1 and 10; channel 0 DS_STATUS 0x%08h, expected 0x00080040",
+             stored, late, packets, value);
+    if (stored != 32'd11 || late != 32'd1 || packets != 32'd10 || value != 32'h00080040)
+      fail($sformatf("a discarded duplicate: %0d of 11 frames stored, %0d late, %0d of 10 packets sent, channel 0 DS_STATUS 0x%08h, expected 0x00080040",
+                     stored, late, packets, value));
+    check_channel_counters();
+    check_top_counters();
+  endtask
+
+  // Print the counts that the discard case follows
+  task automatic discard_report(string label);
+    logic [31:0] status;
+    logic [31:0] stored;
+    logic [31:0] late;
+    logic [31:0] packets;
+    apb_read(channel_register(0, 16'h300), status);
+    apb_read(channel_register(0, 16'h304), stored);
+    apb_read(16'h0018, late);
+    apb_read(16'h0020, packets);
+    $display("discard: %s: channel 0 DS_STATUS 0x%08h, stored %0d, late %0d, %0d packets sent, %0d seen at the egress",
+             label, status, stored, late, packets, m.egress_packets);
+  endtask
+
 
   // Header errors, lookup misses and every drop cause
   task automatic test_drops();
@@ -1544,13 +1615,18 @@ module ponagg_tb;
              counts[7], counts[8], counts[9]);
   endtask
 
-  // Read DS_STATUS until it holds a value under a mask or a number of cycles has passed
-  task automatic wait_ds_status(int channel, logic [31:0] expected, logic [31:0] mask, int limit,
-                                output logic [31:0] value);
+  // Read a register until it holds a value under a mask or a number of cycles has passed
+  task automatic wait_register(logic [15:0] address, logic [31:0] expected, int limit, output logic [31:0] value,
+                               input logic [31:0] mask = '1);
     longint start;
     start = core_cycle;
-    do apb_read(channel_register(channel, 16'h300), value);
+    do apb_read(address, value);
     while ((value & mask) != (expected & mask) && core_cycle - start < limit);
+  endtask
+
+  task automatic wait_ds_status(int channel, logic [31:0] expected, logic [31:0] mask, int limit,
+                                output logic [31:0] value);
+    wait_register(channel_register(channel, 16'h300), expected, limit, value, mask);
   endtask
 
   // Wait until no beat has left at the egress for a number of cycles, or a limit has passed
@@ -1721,80 +1797,140 @@ module ponagg_tb;
   endtask
 
   // A load in which no context needs more than 4.87 Gb/s is carried whole at the line rate with
-  // egress_tready high: channel 0 alone, then channel 0 with channel 1 busy beside it.
-  // +carried=one or +carried=two runs one case.
+  // egress_tready high: channel 0 alone, channel 0 with channel 1 busy beside it, channel 0 with
+  // its short frames spread over four contexts, and channels 0 to 2 each with a load of its own.
+  // +carried=NAME runs one case.
   task automatic test_carried();
+    string names [4] = '{"one", "two", "contexts", "channels"};
     string only;
+    bit known;
+    bit ran;
     only = "";
     void'($value$plusargs("carried=%s", only));
-    if (only != "" && only != "one" && only != "two") begin
-      fail($sformatf("+carried=%s names no case, expected one or two", only));
+    known = only == "";
+    foreach (names[k]) if (only == names[k]) known = 1'b1;
+    if (!known) begin
+      fail($sformatf("+carried=%s names no case, expected one, two, contexts or channels", only));
       return;
     end
-    watchdog_cycles = 110000;
     start_block();
-    if (only != "two") carried_case(1'b0);
-    if (only == "") restart_core();
-    if (only != "one") carried_case(1'b1);
+    ran = 1'b0;
+    foreach (names[k]) begin
+      if (only != "" && only != names[k]) continue;
+      if (ran) restart_core();
+      carried_case(names[k]);
+      ran = 1'b1;
+    end
     m.fail_context = "";
   endtask
 
   // Counters of each channel once its stream is sent
   logic [31:0] carried_counts [4][10];
 
-  // 20 rounds on channel 0 of a fragment of 2,000 to 2,400 bytes of one context and 60 frames of 1 to
-  // 24 bytes of another, LF at random.  With beside, channel 1 carries 1,220 frames of 1 to 60 bytes
-  // of a third context at the same time.  Every frame hits in the map, and both channels run at the
-  // line rate without bursts.
-  task automatic carried_case(bit beside);
-    string name;
-    int long_ctx;
-    int short_ctx;
-    int side_ctx;
-    int long_seq;
-    int short_seq;
-    int side_seq;
-    int stream_hits [2];
-    name = beside ? "two" : "one";
+  // Rounds of a fragment of 2,000 to 2,400 bytes of one context, LF on every third, each followed by
+  // 60 frames of 1 to 24 bytes, LF at random, of one or more other contexts drawn at random with
+  // consecutive numbers in each:
+  //   one       channel 0, 20 rounds, short frames of one context
+  //   two       as one, and channel 1 carries 1,220 frames of 1 to 60 bytes of a third context
+  //   contexts  as one, with the short frames spread over four contexts
+  //   channels  channels 0, 1 and 2, 12 rounds each, every context on its own channel
+  // Every frame hits in the map, and every channel runs at the line rate without bursts.
+  task automatic carried_case(string name);
+    int channels [$];
+    int long_ctx [4];
+    int short_ctx [4][$];
+    int rounds [4];
+    int shorts [4];
+    int short_bytes [4];
+    int contexts [4][$];
+    int next_seq [256];
+    int stream_hits [4];
+    string title;
     m.fail_context = {"carried ", name, ": "};
-    long_ctx = 8'h94;
-    short_ctx = 8'h95;
-    side_ctx = 8'h96;
+    watchdog_cycles = core_cycle + 70000;
 
-    // Map the contexts
-    m.ctx_overload[long_ctx] = 1'b1;
-    m.ctx_overload[short_ctx] = 1'b1;
-    map_port(0, long_ctx);
-    map_port(0, short_ctx);
-    if (beside) begin
-      m.ctx_overload[side_ctx] = 1'b1;
-      map_port(1, side_ctx);
+    // Choose the loads
+    case (name)
+      "one", "two": begin
+        channels = '{0};
+        long_ctx[0] = 8'h94;
+        short_ctx[0] = '{8'h95};
+        rounds[0] = 20;
+        shorts[0] = 60;
+        short_bytes[0] = 24;
+        title = "20 rounds of a long fragment and 60 short frames on channel 0";
+        if (name == "two") begin
+          channels.push_back(1);
+          long_ctx[1] = -1;
+          short_ctx[1] = '{8'h96};
+          rounds[1] = 1;
+          shorts[1] = 1220;
+          short_bytes[1] = 60;
+          title = {title, " and 1,220 frames of 1 to 60 bytes on channel 1,"};
+        end
+      end
+      "contexts": begin
+        channels = '{0};
+        long_ctx[0] = 8'h94;
+        short_ctx[0] = '{8'ha0, 8'ha1, 8'ha2, 8'ha3};
+        rounds[0] = 20;
+        shorts[0] = 60;
+        short_bytes[0] = 24;
+        title = "20 rounds of a long fragment and 60 short frames of four contexts on channel 0";
+      end
+      default: begin
+        for (int c = 0; c < 3; c++) begin
+          channels.push_back(c);
+          long_ctx[c] = 8'hb0 + 2 * c;
+          short_ctx[c] = '{8'hb1 + 2 * c};
+          rounds[c] = 12;
+          shorts[c] = 60;
+          short_bytes[c] = 24;
+        end
+        title = "12 rounds of a long fragment and 60 short frames on each of channels 0, 1 and 2";
+      end
+    endcase
+
+    // Map the contexts, each channel's long one first
+    foreach (channels[k]) begin
+      int c;
+      c = channels[k];
+      if (long_ctx[c] >= 0) contexts[c].push_back(long_ctx[c]);
+      foreach (short_ctx[c][j]) contexts[c].push_back(short_ctx[c][j]);
+      foreach (contexts[c][j]) begin
+        m.ctx_overload[contexts[c][j]] = 1'b1;
+        map_port(c, contexts[c][j]);
+      end
     end
 
-    // Queue the rounds on channel 0
-    if (beside)
-      $display("carried: case two, 20 rounds of a long fragment and 60 short frames on channel 0 and 1,220 frames of 1 to 60 bytes on channel 1, at the line rate");
-    else
-      $display("carried: case one, 20 rounds of a long fragment and 60 short frames on channel 0 at the line rate");
+    // Queue the rounds of every channel
+    $display("carried: case %s, %s at the line rate", name, title);
     egress_ready_percent = 100;
     align_channels(m.line_rate());
-    long_seq = m.rand_range(4, 0, 4095);
-    short_seq = m.rand_range(4, 0, 4095);
-    for (int round = 0; round < 20; round++) begin
-      // Set LF on every third long fragment from the second on, so that the last one closes its SDU
-      void'(m.overload_frame(0, long_ctx, long_seq++, m.rand_range(4, 2000, 2400), round % 3 == 1, round == 0));
-      for (int k = 0; k < 60; k++)
-        void'(m.overload_frame(0, short_ctx, short_seq++, m.rand_range(4, 1, 24), m.rand_percent(4, 50)));
+    foreach (channels[k]) begin
+      int c;
+      bit first;
+      c = channels[k];
+      first = 1'b1;
+      foreach (contexts[c][j]) next_seq[contexts[c][j]] = m.rand_range(4, 0, 4095);
+      for (int round = 0; round < rounds[c]; round++) begin
+        // Set LF on every third long fragment from the second on, so that the last one closes its SDU
+        if (long_ctx[c] >= 0) begin
+          void'(m.overload_frame(c, long_ctx[c], next_seq[long_ctx[c]]++, m.rand_range(4, 2000, 2400), round % 3 == 1,
+                                 first));
+          first = 1'b0;
+        end
+        for (int k = 0; k < shorts[c]; k++) begin
+          int x;
+          x = short_ctx[c][0];
+          if (short_ctx[c].size() > 1) x = short_ctx[c][m.rand_range(4, 0, short_ctx[c].size() - 1)];
+          void'(m.overload_frame(c, x, next_seq[x]++, m.rand_range(4, 1, short_bytes[c]), m.rand_percent(4, 50),
+                                 first));
+          first = 1'b0;
+        end
+      end
+      stream_hits[c] = m.overload_hits[c];
     end
-
-    // Queue the short frames on channel 1
-    if (beside) begin
-      side_seq = m.rand_range(4, 0, 4095);
-      for (int k = 0; k < 1220; k++)
-        void'(m.overload_frame(1, side_ctx, side_seq++, m.rand_range(4, 1, 60), m.rand_percent(4, 50), k == 0));
-    end
-    stream_hits[0] = m.overload_hits[0];
-    stream_hits[1] = m.overload_hits[1];
 
     // Follow the stream
     for (int k = 1; m.ds_pending() > 0; k++) begin
@@ -1805,18 +1941,22 @@ module ponagg_tb;
 
     // Read the counters once the egress is quiet
     wait_egress_quiet(500, 10000);
-    for (int c = 0; c <= int'(beside); c++) begin
-      overload_report(c, {"case ", name, ", stream sent"});
-      for (int k = 1; k <= 9; k++) apb_read(channel_register(c, 16'h300 + k), carried_counts[c][k]);
+    foreach (channels[k]) begin
+      overload_report(channels[k], {"case ", name, ", stream sent"});
+      for (int j = 1; j <= 9; j++) apb_read(channel_register(channels[k], 16'h300 + j), carried_counts[channels[k]][j]);
     end
 
     // Drain each channel and match every fragment at the egress
-    overload_end(0, '{long_ctx, short_ctx}, '{long_seq, short_seq});
-    if (beside) overload_end(1, '{side_ctx}, '{side_seq});
+    foreach (channels[k]) begin
+      int c;
+      int numbers [$];
+      c = channels[k];
+      foreach (contexts[c][j]) numbers.push_back(next_seq[contexts[c][j]]);
+      overload_end(c, contexts[c], numbers);
+    end
 
     // Judge each channel
-    carried_verdict(0, stream_hits[0], '{long_ctx, short_ctx});
-    if (beside) carried_verdict(1, stream_hits[1], '{side_ctx});
+    foreach (channels[k]) carried_verdict(channels[k], stream_hits[channels[k]], contexts[channels[k]]);
   endtask
 
   // Fail a channel that did not store its whole stream or whose fragments did not all leave at the
@@ -2768,6 +2908,7 @@ module ponagg_tb;
     case (test_name)
       "workload": test_workload();
       "bonding": test_bonding();
+      "discard": test_discard();
       "drops": test_drops();
       "overload": test_overload();
       "carried": test_carried();
