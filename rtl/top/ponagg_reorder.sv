@@ -101,10 +101,12 @@ module ponagg_reorder (
   logic [RUNS-1:0][2:0] open_entry;
   logic [RUNS-1:0][3:0] countdown;
 
-  // Backlog of releases whose run is full, in release order, with its head
-  // in a register of its own
+  // Backlog of releases that wait for their run, in release order, with its
+  // head in a register of its own. A release that finds no run waits there as
+  // an orphan, and every later release waits behind it until no orphan is left.
   typedef struct packed {
-    logic [1:0]  run;
+    logic        orphan;
+    logic [7:0]  context_id;
     logic [1:0]  kind;
     logic        lost;
     logic        last;
@@ -124,6 +126,7 @@ module ponagg_reorder (
   parked_t              backlog_head;
   logic [9:0]           backlog_head_index;
   logic [RUNS-1:0][5:0] backlog_count;
+  logic [5:0]           orphan_count;
 
   logic [3:0][1:0]      credits;
   logic [3:0][1:0][1:0] order;
@@ -200,6 +203,11 @@ module ponagg_reorder (
   logic [RUNS-1:0]      waiting;
   logic                 backlog_room;
   logic                 backlog_go;
+  logic [RUNS-1:0]      head_hit;
+  logic [RUNS-1:0]      head_target;
+  logic                 orphans;
+  logic [1:0]           parks;
+  logic [1:0]           orphaned;
   logic                 dispatch_park;
   item_t                parked_item;
   item_t                entering;
@@ -225,9 +233,18 @@ module ponagg_reorder (
       end
     end
 
-    // Move the backlog's head into its run first, while the window parks or discards
-    backlog_room = backlog_used != 6'(BACKLOG + 1);
-    backlog_go = backlog_valid && room[backlog_head.run];
+    // Move the backlog's head into its context's run, or an orphan into a free
+    // run, first, while the window parks or discards
+    for (int r = 0; r < RUNS; r++) begin
+      head_hit[r] = bound[r] && run_context[r] == backlog_head.context_id;
+    end
+    head_target = '0;
+    for (int r = 0; r < RUNS; r++) begin
+      head_target[r] = (|head_hit) ? head_hit[r] : free_index == 2'(r) && free_run[r];
+    end
+    backlog_room = backlog_used <= 6'(BACKLOG);
+    backlog_go = backlog_valid && |(head_target & room);
+    orphans = orphan_count != 6'd0;
 
     for (int s = 0; s < 2; s++) begin
       for (int r = 0; r < RUNS; r++) begin
@@ -236,17 +253,18 @@ module ponagg_reorder (
       is_discard[s] = window[s].kind == KIND_DISCARD;
       needs_run[s] = !is_discard[s] && !(|hit[s]);
 
-      // A release whose run is full, or has releases parked, joins the backlog, so that the
-      // window never waits on a run that waits for its partition's read order
+      // A release whose run is full or has releases parked, or that finds no run, joins the
+      // backlog, so that the window never waits on a run that waits for its partition's read
+      // order. A discard goes straight to its partition.
       blocked[s] = |(hit[s] & (waiting | ~room));
+      orphaned[s] = !is_discard[s] && (orphans || (!(|hit[s]) && !(|free_run)));
+      parks[s] = !is_discard[s] && (blocked[s] || orphaned[s]);
       if (is_discard[s]) begin
         can[s] = window_valid[s] && credits[window[s].channel] != 2'd0;
-      end else if (blocked[s]) begin
+      end else if (parks[s]) begin
         can[s] = window_valid[s] && backlog_room;
-      end else if (|hit[s]) begin
-        can[s] = window_valid[s] && !backlog_go;
       end else begin
-        can[s] = window_valid[s] && |free_run && !backlog_go;
+        can[s] = window_valid[s] && !backlog_go;
       end
     end
 
@@ -263,7 +281,7 @@ module ponagg_reorder (
     chosen = pick1 ? window[1] : window[0];
     chosen_hit = pick1 ? hit[1] : hit[0];
     dispatch_discard = dispatch && chosen.kind == KIND_DISCARD;
-    dispatch_park = dispatch && (pick1 ? blocked[1] : blocked[0]);
+    dispatch_park = dispatch && (pick1 ? parks[1] : parks[0]);
 
     // Rebuild the parked release with its run's context
     parked_item.kind = backlog_head.kind;
@@ -272,19 +290,21 @@ module ponagg_reorder (
     parked_item.length = backlog_head.length;
     parked_item.page = backlog_head.page;
     parked_item.channel = backlog_head.channel;
-    parked_item.context_id = run_context[backlog_head.run];
+    parked_item.context_id = backlog_head.context_id;
     parked_item.last_index = backlog_head_index;
     entering = backlog_go ? parked_item : chosen;
 
     for (int r = 0; r < RUNS; r++) begin
       if (backlog_go) begin
-        push[r] = backlog_head.run == 2'(r);
+        push[r] = head_target[r];
+        new_bind[r] = push[r] && !(|head_hit);
       end else if (|chosen_hit) begin
         push[r] = dispatch && !dispatch_discard && !dispatch_park && chosen_hit[r];
+        new_bind[r] = 1'b0;
       end else begin
-        push[r] = dispatch && !dispatch_discard && free_index == 2'(r);
+        push[r] = dispatch && !dispatch_discard && !dispatch_park && free_index == 2'(r);
+        new_bind[r] = push[r];
       end
-      new_bind[r] = !backlog_go && push[r] && !(|chosen_hit);
     end
   end
 
@@ -759,7 +779,7 @@ module ponagg_reorder (
         bound[r] <= push[r] || fifo_count[r] != {1'b0, pop[r]} || open_next[r] || waiting[r] ||
                     (dispatch_park && chosen_hit[r]);
         if (new_bind[r]) begin
-          run_context[r] <= chosen.context_id;
+          run_context[r] <= entering.context_id;
         end
         if (pop[r]) begin
           read_pointer[r] <= (read_pointer[r] == 2'(DEPTH - 1)) ? 2'd0 : read_pointer[r] + 2'd1;
@@ -824,12 +844,8 @@ module ponagg_reorder (
   parked_t    head_source;
 
   always_comb begin
-    parking.run = 2'd0;
-    for (int r = 0; r < RUNS; r++) begin
-      if (chosen_hit[r]) begin
-        parking.run = 2'(r);
-      end
-    end
+    parking.orphan = pick1 ? orphaned[1] : orphaned[0];
+    parking.context_id = chosen.context_id;
     parking.kind = chosen.kind;
     parking.lost = chosen.lost;
     parking.last = chosen.last;
@@ -853,6 +869,7 @@ module ponagg_reorder (
       backlog_used <= '0;
       backlog_valid <= 1'b0;
       backlog_count <= '0;
+      orphan_count <= '0;
     end else begin
       landing_valid <= dispatch_park;
       if (refill) begin
@@ -866,9 +883,11 @@ module ponagg_reorder (
       end
       backlog_stored <= backlog_stored + {5'd0, store} - {5'd0, take};
       backlog_used <= backlog_used + {5'd0, dispatch_park} - {5'd0, backlog_go};
+      orphan_count <= orphan_count + {5'd0, dispatch_park && parking.orphan}
+                                   - {5'd0, backlog_go && backlog_head.orphan};
       for (int r = 0; r < RUNS; r++) begin
-        backlog_count[r] <= backlog_count[r] + {5'd0, dispatch_park && parking.run == 2'(r)}
-                                             - {5'd0, backlog_go && backlog_head.run == 2'(r)};
+        backlog_count[r] <= backlog_count[r] + {5'd0, dispatch_park && !parking.orphan && chosen_hit[r]}
+                                             - {5'd0, backlog_go && !backlog_head.orphan && head_hit[r]};
       end
     end
   end
@@ -976,13 +995,17 @@ module ponagg_reorder (
   end
 
   backlog_counted : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    parked_total == {1'b0, backlog_used} &&
+    parked_total + {1'b0, orphan_count} == {1'b0, backlog_used} && backlog_used <= 6'(BACKLOG + 1) &&
     backlog_used == backlog_stored + {5'd0, backlog_valid} + {5'd0, landing_valid})
     else $error("backlog's run counts disagree with its entries");
 
   backlog_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    !backlog_valid || bound[backlog_head.run])
+    !backlog_valid || backlog_head.orphan || |head_hit)
     else $error("backlog holds a release of a run that is not bound");
+
+  backlog_kinds : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !backlog_valid || backlog_head.kind != KIND_DISCARD)
+    else $error("backlog holds a discard");
 
   // Check the booking limit against the calendar
   logic [3:0] room_deadline;
