@@ -92,6 +92,7 @@
       "+test=workload",
       "+test=small",
       "+test=bonding",
+      "+test=discard",
       "+test=drops",
       "+test=overload",
       "+test=carried",
