@@ -23,14 +23,14 @@ The top level holds the four partitions and its own logic in a strip along the n
 level               module               instances                          cells
 =================== ==================== ================================== ==================
 channel partition   ``ponagg_channel``   ``u_channel0`` to ``u_channel3``   26,106 each
-top                 ``ponagg``           one                                46,624 of its own
+top                 ``ponagg``           one                                48,492 of its own
 =================== ==================== ================================== ==================
 
 The sign-off names are the module names.
 The cell counts are those of synthesis at ``TCONT_COUNT`` = 8, without the memories and the buffers that ABC inserts, and with every register of the RTL kept.
 The requirements size a partition at about 16,000 cells and the top's own logic at about 15,000, and sign-off allows 1.5 times these, counting the cells without buffers and ties.
 The partition meets that size with 23,679 such cells against at most 24,000.
-The top misses it with 32,931 against at most 22,500, of which the reorder engine's backlog takes about 4,700, and the block is not signed off while this miss stands.
+The top misses it with 34,054 against at most 22,500, of which the reorder engine's backlog takes about 5,800, and the block is not signed off while this miss stands.
 The outlines were sized from an earlier synthesis of the partition, 26,173 cells, and hold the present one (see Utilization).
 
 The only parameter is ``TCONT_COUNT``, the number of T-CONT queues in each channel, from 8 to 32.
@@ -85,7 +85,7 @@ unit                  function
 descriptor intake     A registered FIFO for each channel, placed above its partition, and a round-robin arbiter that takes one descriptor a cycle.
 context pipeline      Reads, modifies and writes the context table (256x64), one descriptor a cycle. It applies the sequence rule, parks early fragments in the window store and releases fragments in order. A sweeper uses idle pipeline cycles to age out contexts that wait too long.
 window store          Two single-port 256x64 SRAMs that hold four 32-bit slots for each context.
-reorder engine        Takes released fragments in order and serves them in four runs of three places each, with a backlog of 33 places for the releases of runs that are full. It issues at most two reads a cycle, to two different buffers, and none to a buffer that shows write-urgent.
+reorder engine        Takes released fragments in order and serves them in four runs of three places each, with a backlog of 33 places for releases whose run is full or that find no free run. It issues at most two reads a cycle, to two different buffers, and none to a buffer that shows write-urgent.
 merger                One byte-aligning packer for each run, which packs the run's fragments into 128-bit beats. The egress register takes one beat a cycle, in the order in which the runs booked them.
 ingress steering      Decodes ``ingress_tdest``, cuts each 128-bit beat into 32-bit words for that channel's staging write, and returns the queue credits.
 APB slave             Decodes APB on ``apb_clk`` and passes each access to ``core_clk`` by a request and acknowledge handshake.
@@ -403,7 +403,7 @@ Three runs can use two reads a cycle, 128 bits, which is 1.48 times the load, bu
 A run then reads a 3,000-byte fragment (375 words) at 0.662 reads a cycle for 566 cycles, while the unread channel's writer uses up its 17 free pages in about 400 cycles and drops its next frame.
 The engine therefore has four runs, so that every buffer with a released fragment can have a reader, and the two reads a cycle rotate among the runs that wait, giving each of four busy runs 0.5 reads a cycle against the 0.338 that its channel needs.
 A fragment sits in one 64-bit single-port buffer and one run follows one context, so one context is carried at most at one word a cycle (7.36 Gb/s), less the share of the buffer that the channel's writes take.
-The four channels are carried at full rate when no context needs more than 4.87 Gb/s, which holds when at least three contexts share the load evenly (3.32 Gb/s each).
+The four channels are carried at full rate when no context needs more than 4.87 Gb/s, which holds when at least three contexts share the load evenly (3.32 Gb/s each), and when the releases that wait behind long fragments fit in the reorder engine's backlog, which is worked out below.
 Two contexts at 4.98 Gb/s each cannot be carried in full.
 
 The egress is one beat a cycle, 16 bytes, against 10.8 bytes a cycle from four channels.
@@ -421,8 +421,15 @@ Shorter fragments that stay out of order for long hold back descriptor credits, 
 A partition serves its read commands in order, so a run whose next fragment lies behind another run's fragment in the same buffer waits until that fragment has been read.
 A 2,400-byte fragment takes 453 cycles at 0.662 reads a cycle, and in that time its channel brings about 56 fragments of 1 to 24 bytes at the line rate (8.1 cycles each on average).
 When these belong to one context, its releases fill its run's three places and then wait in the reorder engine's backlog of 33, while releases of other contexts go on to their own runs.
+When they belong to more contexts than the runs left free, the releases that find no run wait in the backlog as well, and every later release waits behind them until a run is free.
 The rest wait in the release FIFO, the channel's descriptor FIFO and the partition's write queue.
 The bench's carried test sends 20 such fragments among short frames on one channel: it stores every frame with the backlog at 33 places (seeds 1 to 6), and drops or loses 32 to 41 of the 1,220 frames in a trial build with 17 (seeds 1 to 4).
+
+The backlog holds the releases behind one such fragment at a time.
+If three channels each bring such fragments among short frames at once, the releases behind the three fragments together overflow it, the release window stops the bonding pipeline for every channel, and frames are dropped.
+Such a load is not carried whole.
+The bench's case carried channels sends it (three channels, 12 rounds each, 2,196 frames) and fails.
+In a trial build whose backlog held 128 releases, a load like it (seed 1) still dropped 56 frames, 54 of them for want of free pages, because a release that waits for a run holds up the backlog's later releases of other buffers, so those buffers go unread.
 
 The workload test prints ``FIGURE carried_gbps``, the XGEM bytes of every frame delivered whole at the egress in Gb/s over the input window, with all four channels at full line rate.
 It must reach 9.95.
