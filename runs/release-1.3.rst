@@ -291,6 +291,32 @@ The top's global-route script is an input of the clock-tree stage, so each chang
 These buffers now sit up to 800 um from the places that the repair chose for them; how much of their nets' slew they still repair was not measured, and the ECO rounds repair what sign-off's extraction finds.
 
 
+Route and the first ECO round
+-----------------------------
+
+=================== ======== =======================================================================================
+stage               seconds  result
+=================== ======== =======================================================================================
+top-route           6,076    eighth invocation; 0 violations, the first detailed-route pass 55.5 min, antenna repair
+                             left 293, then 19 violations, which the router cleared
+top-final           398
+top-eco1            301      failed in detailed placement (DPL-0036) on 7 buffers of the round's slew repair
+top-floorplan       56       run again by a launch at commit f69524a (below)
+top-eco1            7,615    commit fdb1160; failed in the incremental global route (GRT-0232)
+=================== ======== =======================================================================================
+
+The routed top read setup -0.240 ns, hold -0.600 ns, 163 slew and 3 capacitance misses in sign-off's extraction, against +0.351 ns at global route.
+The worst setup endpoint was ``u_bonding.u_context.s0_fragment[25]``; its path was not read.
+Unlike the third invocation, the route spent no hour on the TopMetal1 strap columns over ``u_channel2``, where the window that had held 0.85 utilization now held 0.58.
+
+The first round's slew repair put 7 buffers on partitions, and the round's detailed placement at 100 rows failed on them.
+Commit f69524a legalizes the round's cells with the placement stage's 800-um limit through an edit script of the top's own, ``flow/ponagg/eco_edits.tcl``, and commit fdb1160 stamps that script for the ECO rounds alone.
+Between the two, a launch counted the script among the floorplan's inputs, ran the floorplan again (56 s) and started the placement, which was stopped before it wrote a result.
+Once the script counted among the later scripts, make wrote the floorplan's and placement's stamps again, and the two stages' done markers were touched by hand, their results unchanged.
+
+At fdb1160 the round legalized with every cell free to move (largest move 782.2 um, 39,713 um in all), so 2,702 nets had to be routed again, and the incremental global route ended about two hours later on GRT-0232.
+
+
 Top mutants
 -----------
 
@@ -322,3 +348,31 @@ Survivors 17, 26 and 101 were studied and left:
 
 Survivor 94 was not studied.
 CI at commit b6852e0 (clean clone, empty home, ``CI_THREADS=4``) passed every check in 24.4 min, with mutants at 90% (27 of 30; survivors 16, 17 and 26) and control at 90% (18 of 20, one proved equivalent).
+
+Reorder engine: discards and releases without a run
+---------------------------------------------------
+
+A late or duplicate fragment whose context had a full run, or releases in the backlog, was both sent to its partition as a discard and parked, since the backlog's test did not leave discards out.
+The parked copy became a run's head of kind discard, which no run pops, so its context stayed bound for good and every later fragment of it stayed in its buffer.
+Discards also parked into a full backlog, which then wrapped its store and its count.
+A release that found neither its context's run nor a free run waited in the release window, which lets nothing pass after 15 cycles, so the bonding pipeline held for every channel while the four runs waited behind one long fragment.
+
+Commit 2fd1690 keeps discards out of the backlog and parks a release that finds no run as an orphan, tagged with its context.
+Every later release parks behind an orphan until none is left, which keeps each context in order without a search of the backlog, and no run stays bound for releases that wait behind an orphan.
+The top's own logic grows from 32,931 to 34,054 cells, buffers and ties aside (48,492 in all).
+
+=============================== ======================================== ========================================
+case                            RTL before                               commit 2fd1690 (seeds 1 to 5)
+=============================== ======================================== ========================================
+``+test=discard``               6 of 10 SDUs leave, DS_STATUS 0x00080032 passes
+``+carried=contexts``           1,075 of 1,220 stored, 17 dropped,       passes
+                                128 lost (seed 1)
+``+carried=channels``           196 to 266 of 2,196 not stored           181 to 194 not stored (seeds 2 to 5),
+                                (seeds 1 to 3)                           288 (seed 1, after the other three cases)
+=============================== ======================================== ========================================
+
+``+carried=channels`` remains a miss, run by ``make bench-misses`` outside CI.
+Behind a fragment of 2,400 bytes each channel parks about 56 releases (see the specification, section Throughput), and three channels at once overflow the 33 places.
+In a trial build whose backlog held 128, a load like it (seed 1) still dropped 56 frames, 54 for want of free pages, because a release that waits for a run holds up the later releases of other buffers in the one queue, and those buffers go unread.
+Carrying it needs a backlog of about three times the size with a queue for each run, which was not built.
+The bench (``tb/run.sh`` at commit 2ad0d13) passed every other test.
