@@ -92,7 +92,6 @@
       "+test=workload",
       "+test=small",
       "+test=bonding",
-      "+test=discard",
       "+test=drops",
       "+test=overload",
       "+test=carried",

@@ -1130,6 +1130,10 @@ module ponagg_tb;
     repeat (3) apb_check(16'h000c, 32'h7);
     check_top_counters();
     check_channel_counters();
+
+    // A late duplicate
+    $display("bonding: a late duplicate is discarded");
+    discard_case();
     test_cases();
   endtask
 
@@ -1425,8 +1429,9 @@ module ponagg_tb;
 
   // A duplicate that the bonding window finds late is discarded and changes nothing else: six frames
   // of one context wait with the egress held, a copy of one of them follows, and once the egress is
-  // released the six, then four more, leave whole and in order, and the pages come back
-  task automatic test_discard();
+  // released the six, then four more, leave whole and in order, and the pages come back. The counts
+  // are judged from those read before the case, so that the case can follow others without a reset.
+  task automatic discard_case();
     int ctx;
     int seq;
     int copy;
@@ -1434,9 +1439,15 @@ module ponagg_tb;
     logic [31:0] stored;
     logic [31:0] late;
     logic [31:0] packets;
-    start_block();
+    logic [31:0] stored0;
+    logic [31:0] late0;
+    logic [31:0] packets0;
     ctx = 8'h21;
     map_port(0, ctx);
+    drain_egress();
+    apb_read(channel_register(0, 16'h304), stored0);
+    apb_read(16'h0018, late0);
+    apb_read(16'h0020, packets0);
 
     // Store six frames with the egress held
     $display("discard: six frames of context 0x%02h on channel 0, egress held", ctx);
@@ -1445,16 +1456,17 @@ module ponagg_tb;
     seq = m.rand_range(4, 0, 4095);
     for (int k = 0; k < 6; k++) void'(m.frame(0, ctx, seq + k, m.rand_range(4, 150, 250), 1'b1, k == 0));
     wait_ds_idle();
-    wait_register(channel_register(0, 16'h304), 32'd6, 2000, value);
+    wait_register(channel_register(0, 16'h304), stored0 + 32'd6, 2000, value);
     discard_report("six frames sent");
-    if (value != 32'd6) fail($sformatf("FRAMES_STORED reads %0d with the egress held, expected 6", value));
+    if (value != stored0 + 32'd6)
+      fail($sformatf("FRAMES_STORED reads %0d with the egress held, expected %0d", value, stored0 + 32'd6));
 
     // Send a copy of one of them, which the bonding window finds late
     copy = m.rand_range(4, 0, 5);
     $display("discard: frame %0d again, sequence number %0d", copy, (seq + copy) % 4096);
     void'(m.frame(0, ctx, seq + copy, m.rand_range(4, 150, 250), 1'b1));
     wait_ds_idle();
-    wait_register(16'h0018, 32'd1, 2000, value);
+    wait_register(16'h0018, late0 + 32'd1, 2000, value);
     discard_report("duplicate sent");
 
     // Release the egress, then send frames 6 to 9
@@ -1472,12 +1484,17 @@ module ponagg_tb;
     apb_read(16'h0018, late);
     apb_read(16'h0020, packets);
     $display("discard: 11 frames sent, %0d stored, %0d late, %0d packets sent, expected 11, 1 and 10; channel 0 DS_STATUS 0x%08h, expected 0x00080040",
-             stored, late, packets, value);
-    if (stored != 32'd11 || late != 32'd1 || packets != 32'd10 || value != 32'h00080040)
+             stored - stored0, late - late0, packets - packets0, value);
+    if (stored - stored0 != 32'd11 || late - late0 != 32'd1 || packets - packets0 != 32'd10 || value != 32'h00080040)
       fail($sformatf("a discarded duplicate: %0d of 11 frames stored, %0d late, %0d of 10 packets sent, channel 0 DS_STATUS 0x%08h, expected 0x00080040",
-                     stored, late, packets, value));
+                     stored - stored0, late - late0, packets - packets0, value));
     check_channel_counters();
     check_top_counters();
+  endtask
+
+  task automatic test_discard();
+    start_block();
+    discard_case();
   endtask
 
   // Print the counts that the discard case follows

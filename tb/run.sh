@@ -24,7 +24,7 @@ esac
 # own folder and the tests whose traffic goes through the T-CONT queues and registers
 out=build/bench
 defines=
-tests="workload small bonding discard drops overload carried latency upstream ingress apb core_reset apb_reset"
+tests="workload small bonding drops overload carried latency upstream ingress apb core_reset apb_reset"
 if [ "$tconts" != 8 ]; then
   out=build/bench_tcont$tconts
   defines=-DPONAGG_TCONT_COUNT=$tconts

@@ -6,24 +6,27 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.3 mends four faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. In run "make signoff, release 1.3" the partition was laid out again on the new RTL and signed off, its release run included. The top's routed layout of that run is on the RTL before the reorder engine's backlog, so the top is being laid out again from synthesis. Its placement on the new RTL failed twice, first in detailed placement and then on its setup margin, and a third placement at a higher density had only started when this record was written; the top's routing, ECO rounds, sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (32,931 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
+**Release 1.3 mends six faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, nor does a release that finds no run, a discarded duplicate no longer stops its context, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. Three channels at the line rate that each bring long fragments among short frames at once are still not carried whole (`make bench-misses`). The partition was laid out again on the new RTL and signed off at commit b6852e0, and its RTL has not changed since. The top was routed with 0 violations on the RTL before the reorder engine's last two mends, but its first ECO round failed twice, and it was laid out again from synthesis on the present RTL. Its placement missed its setup margin, so its later stages, ECO rounds and sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (34,054 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
+
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
-![Top level, release 1.3, routed, before its ECO rounds](doc/images/ponagg.png)
+![Top level, release 1.3, routed on the RTL before the reorder engine's last two mends, before its ECO rounds](doc/images/ponagg.png)
 
 ## Release 1.3
 
-Release 1.3 mends four faults of release 1.2 in the RTL and the constraints, and the specification's planned sizes enter sign-off's limits:
+Release 1.3 mends six faults of release 1.2 in the RTL and the constraints, and the specification's planned sizes enter sign-off's limits:
 
 | fault | mend | commits | test |
 |---|---|---|---|
 | A channel's downstream path stopped for good once its write queue filled: a descriptor waiting for a credit held the queue above 24 entries, `rd_urgent` held the top's reads of that buffer, and the credit waited on those reads | the partition drops `rd_urgent` while a descriptor waits for a credit at the queue's head | 2df8c68, 62c3810 | `+test=overload`: 80 short frames with the egress held, then 20 long fragments among 1,200 short frames with the egress ready. Release 1.2's RTL stops in both (DS_STATUS 0x0000201a, and 0x00002000 to 0x00002007 with 1,179 to 1,188 of 1,220 frames lost); release 1.3's passes with seeds 1 to 5 |
 | One channel at the line rate, with the egress always ready, dropped and lost frames: a context whose fragments waited behind another context's long fragment in the partition's read order filled its run, both entries of the release window then held its releases, and the bonding pipeline stopped for every channel | the reorder engine parks a release whose run is full, and every later one of that context, in a backlog of 33 releases, so that the release window never waits on a full run | 91ce460, e80261e, fbf001b | `+test=carried`: 20 fragments of 2,000 to 2,400 bytes among 1,200 short frames on channel 0, alone and beside 1,220 short frames on channel 1. Before the mend, channel 0 stored 975 to 991 of its 1,220 frames alone (seeds 1 to 4) and channel 1 dropped and lost frames beside it; after it, every frame is stored and leaves whole (seeds 1 to 6, both cases). A trial build with a backlog of 17 places dropped or lost 32 to 41 frames |
+| A discard whose context had a full run or parked releases was parked as well, its run then held a head that no run pops, and every later fragment of the context stayed in its buffer | a discard never parks, and the backlog takes a release only while it holds at most 32 | 2fd1690 | the late-duplicate case of `+test=bonding` (`+test=discard` runs it alone): six frames with the egress held, a duplicate, then four more. Before the mend, 6 of 10 SDUs left and DS_STATUS stayed at 0x00080032; after it, the case passes (seeds 1 to 5 alone, seeds 1 to 3 in `+test=bonding`) |
+| A release that found no run and no free run held the release window, and after 15 cycles the bonding pipeline of every channel | such a release parks in the backlog as an orphan, and every later release parks behind it until none is left | 2fd1690 | `+carried=contexts`: the carried test's first case with the short frames spread over four contexts. Before the mend, 1,075 of 1,220 frames were stored and 128 lost (seed 1); after it, every frame is stored and leaves whole (seeds 1 to 5). `+carried=channels` (three such channels at once) still loses 181 to 288 of 2,196 frames, a miss |
 | The top did not pass `TCONT_COUNT` to its partitions | the top passes it, except where the partitions stand as their hardened netlists, which have no parameter (`PONAGG_HARD_PARTITIONS`, defined by the partition's sign-off bench) | 7c73ef7, b120d00 | `make bench-tcont32` (in CI): the bench with the top at 32. On release 1.2's RTL, US_INFO read 0x00000c08 and word offset 0x220 ended with PSLVERR; on release 1.3's, `tconts`, `upstream`, `ingress` and `apb` pass |
 | No sign-off mode timed the scan-enable tree, since both modes held `scan_en` by case analysis | mode `shift` leaves `scan_en` free against its 10 ns budget at both levels, the partition's views carry its arcs, and the top's flow keeps its setup false path to the APB registers alone, with three core periods for setup elsewhere | bb8db7a, 57d68f2, d1566ca | sign-off's `exceptions`, `constrained` and `sdc` on both levels (early runs: partition 3, 19 and 20 items, top 2, 12 and 21, all passed) |
 
-The specification's planned sizes, 16,000 cells for a partition and 15,000 for the top's own logic, allow at most 24,000 and 22,500 cells without buffers and ties. The partition meets this with 23,679 (26,106 synthesized cells in all); the top misses it with 32,931 (46,624), of which the reorder engine's backlog takes about 4,700, and `signoff/pending` lists the miss.
+The specification's planned sizes, 16,000 cells for a partition and 15,000 for the top's own logic, allow at most 24,000 and 22,500 cells without buffers and ties. The partition meets this with 23,679 (26,106 synthesized cells in all); the top misses it with 34,054 (48,492), of which the reorder engine's backlog takes about 5,800, and `signoff/pending` lists the miss.
 
 Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SIDE_JOBS=4` in a clean clone with an empty build folder, started at commit bb8db7a and brought to later commits between stages, none of which changed a stamped input of a stage already built:
 
@@ -48,7 +51,14 @@ Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SI
 | top-place | 1,636 | failed in detailed placement (DPL-0036) on 63 cells that global placement had left over the partitions, up to 780 um from a row, against the default limit of 100 rows |
 | top-synth, top-floorplan, top-place (fifth invocation, commit 1ef77af, vertical moves up to 800 um) | 63, 67, 2,009 | legal, but failed its margin: -0.335 ns at `u_bonding.u_context.s0_fragment[33]` against +0.54 ns, on a path through channel 2's descriptor FIFO multiplexer, which global placement had put 590 to 800 um below the strip |
 | signoff-channel (4 threads, beside the top's flow, commit 1ef77af) | 3,791 | SIGNOFF PASS, 29 checks, with the carried test in its bench (15 of 15) |
-| top-synth onward (sixth invocation, commit 266adc5, top placement density 0.66) | not finished | started; no stage result |
+| top-synth, top-floorplan, top-place (sixth invocation, commit 266adc5, top placement density 0.66) | 53, 54, 1,987 | +0.545 ns against 0.54 after two margin repair calls |
+| top-cts, top-grt | 381, 978 | +0.270 ns against 0.27; global route failed in detailed placement (DPL-0036) on 36 buffers that its slew repair put on the partitions |
+| top-cts, top-grt (seventh invocation, commit aafea7e) | 397, 936 | global route failed on a variable that the stage drops |
+| top-cts, top-grt (eighth invocation, commit 1f17956, repair buffers legalized at 800 um) | 463, 1,511 | no overflow, +0.351 ns against 0.35 |
+| top-route, top-final | 6,076, 398 | 0 violations; sign-off's extraction read setup -0.240 ns, hold -0.600 ns, 163 slew and 3 capacitance misses |
+| top-eco1 | 301, then 7,615 | failed in detailed placement (DPL-0036) on 7 of its buffers; at commit fdb1160, in its incremental global route (GRT-0232) after 2,702 nets were stripped |
+| signoff-channel (commit b6852e0, 4 threads) | 3,815 | SIGNOFF PASS, 29 checks, bench 15 of 15, gate-level 24 of 24 |
+| top-synth, top-floorplan, top-place (ninth invocation, commit 69f1378, the present RTL) | 44, 45, 2,273 | failed its margin: +0.074 ns at `u_ingress.ingress_tready` against 0.54 ns after three repair calls. Before repair the worst path (-0.70 ns) ran from channel 3's descriptor FIFO at x = 3,871 um to the arbiter at x = 778 um, back to that FIFO's head at x = 3,969 um and on to the context pipeline at x = 840 um |
 
 The partition's sign-off on the new layout (signoff-channel of the second invocation, at commit d58f290) passed every check:
 
@@ -166,7 +176,7 @@ Release 1.3 has no complete build yet, so the table gives releases 1.2 and 1.1, 
 | channels between partitions | at most 25 um | 20.16 um | 20.16 um |
 | throughput | `carried_gbps` at least 9.95 | 9.953 at both levels | 9.953 at both levels |
 | function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
-| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 26,173 and top 31,688 synthesized cells. On release 1.3's RTL: partition 23,679 without buffers and ties (26,106 in all), met; top 32,931 (46,624 in all), **a miss** | partition 26,173; top 31,688 synthesized cells |
+| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 26,173 and top 31,688 synthesized cells. On release 1.3's RTL: partition 23,679 without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss** | partition 26,173; top 31,688 synthesized cells |
 | routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 201.97 at most on the top's GDS, 200.03 on the partition's, within 220 |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | the top's GDS passes, widest TopMetal2 line 4 um |
 
@@ -181,19 +191,24 @@ Earlier builds are recorded in `runs/`.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `ponagg_channel` | SIGNOFF PASS, 29 checks; the release run passed on the RTL before the backlog | none in sign-off | make signoff, release 1.3 (signoff-channel at commit 1ef77af, with the carried test; the release run at 1f16e57) |
-| `ponagg` | not run on release 1.3: the top's placement on the RTL with the reorder engine's backlog failed twice, and a third had just started | size, a miss (32,931 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (fourth invocation) |
+| `ponagg_channel` | SIGNOFF PASS, 29 checks, at commit b6852e0, whose bench lacked the late-duplicate case; the partition's RTL has not changed since, and the release run passed at 1f16e57 | none in sign-off | make signoff, release 1.3 (signoff-channel at commit b6852e0; the release run at 1f16e57) |
+| `ponagg` | not run on release 1.3: the top's placement on the present RTL missed its margin | size, a miss (34,054 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (ninth invocation) |
 
 Release 1.2's top (SIGNOFF PASS, 30 checks) was built on the RTL before release 1.3's mends and with release 1.2's partition views, so it stands for neither level now.
 `runs/signoff.csv` holds the partition's figures of release 1.3 (`signoff run --record` with `--only` its figures' checks) and the top's of release 1.1.
 `signoff/pending` lists the top's size, a miss of the specification; while it stands, the block is not signed off.
 
-The third invocation's routed top, on the RTL before the backlog, read setup +0.058 ns and hold -0.161 ns in sign-off's extraction before its ECO rounds, with 34 slew and 2 capacitance misses, which the rounds are there to mend.
+The eighth invocation's routed top, on the RTL before the reorder engine's last two mends, read setup -0.240 ns and hold -0.600 ns in sign-off's extraction before its ECO rounds, with 163 slew and 3 capacitance misses, which the rounds are there to mend.
 
 Weaknesses that are known and left, beside the missed size and the unfinished top:
-- The top's global route now keeps Metal3 and Metal5 at an adjustment of 0.05. In the two gcell columns of the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, whose via stacks take horizontal tracks, the detailed router spent about an hour on 70 violations there before it cleared them, and the first ECO round's detailed route took most of its 3.3 hours on 70 to 160 violations whose place was not read. That spot held 188 cells at 0.85 utilization in a 45 x 80 um window, among them 7 cells of spare cluster 19 and 14 partition antenna diodes, against 0.46 to 0.63 in the windows beside it. Other columns of the top strip are as dense without trouble, so the cause was not settled, and the fourth invocation's placement was not changed for it.
+- The top's global route keeps Metal3 and Metal5 at an adjustment of 0.05. The third invocation's detailed route spent about an hour on 70 violations between the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, where 188 cells stood at 0.85 utilization in a 45 x 80 um window. The eighth invocation, placed at a density of 0.66, had 0.58 there and no such trouble. The cause was not settled.
+- Three channels at the line rate that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context are not carried whole: `+carried=channels` loses 181 to 288 of 2,196 frames, and it runs only in `make bench-misses`, outside CI. Carrying it needs about three times the reorder engine's backlog and a queue for each run (run record, section "Reorder engine: discards and releases without a run").
+- While an orphan waits in the backlog, every later release waits behind it, of whatever buffer, so a release that waits for a free run also holds up the reads of other buffers.
+- The repair buffers that the top's global route and ECO rounds put on a partition are legalized up to 800 um from the places the repair chose, and what they still repair there was not measured.
 - Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived the partition's last three runs, `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371). `make equivalence` proves each equal to the RTL at its module's outputs (SymbiYosys, PDR, with the map data, the header encoder and the end of the map clear left free, at `TCONT_COUNT` 8 only), and finds the counterexample of a control variant of each; it is outside CI.
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
+- Survivors 17, 26 and 101 of the top's mutant draw were judged equivalent by reading the RTL, not by a proof, and survivor 94 was not studied. Survivor 16's proof can run out of its minute, which counts it as a survivor: CI at commit 266adc5 failed `mutants` so, at 25 of 30.
+- The bonding test's check of the arbiter's order after channel 3 relies on equal descriptor latency across the partitions, and no test orders the other channels.
 - The carried test fills the reorder engine's backlog (all 33 places) in every draw, and the release FIFO, the descriptor FIFO and the partition's write queue take the rest. The margin left in those was not measured; a backlog of 17 fails the test.
 - The top's detailed placer may now move a cell up to 800 um vertically, so a cell that global placement leaves over a partition can land far from its nets without an error; the placement's margin check is what catches the cost.
 - The overload model accepts any packet that ends with `egress_tuser[0]` and skips fragments that never left, so the carried test adds its own verdict (stored count, drop and loss counters, fragments left whole, packets marked lost). Its fragments are matched by their payload bytes within 256 frames, with no byte-by-byte comparison like the main model's.
@@ -243,6 +258,7 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make handoff` | the hand-off views of each level from its final database into `build/handoff/<level>`, with the extraction of its last `signoff run` |
 | `make bench` | the bench on the RTL through `signoff run --only lock,design,bench` |
 | `make bench-tcont32` | the bench with the top at `TCONT_COUNT` = 32 (`tb/run.sh --tcont-count 32`): the `tconts`, `upstream`, `ingress` and `apb` tests |
+| `make bench-misses` | the bench's cases that the design fails, each a listed miss: `+test=carried +carried=channels`; it fails, and it is outside CI |
 | `make channel-place`, `make top-place` | each level from synthesis through placement |
 | `make channel-final`, `make channel-eco`, `make channel-views` | the partition to GDS, its two ECO rounds, then its LEF, its Liberty at each corner (one corner a session) and its GDS for the top |
 | `make top-final`, `make top-eco` | the top to GDS on the partition's views, then its ECO rounds |
