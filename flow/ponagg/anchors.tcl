@@ -50,3 +50,47 @@ foreach inst $anchors {
   set x [snap_x [expr {$x + $pitch}]]
 }
 puts [format "floorplan: %d merger egress registers fixed in %d rows of the centre gap" [llength $anchors] [expr {($row + 1) / 2}]]
+
+# Fix the bonding unit's issue registers, the context pipeline's first stage and
+# the arbiter's last grant, at the centre under the context memories, whose
+# read address they drive. Placed freely, they went to x = 840 um, and the
+# path from channel 3's descriptor FIFO at x = 3,871 um through the arbiter
+# (x = 778 um) and back to that FIFO's head (x = 3,969 um) crossed the die
+# three times: -0.70 ns before repair, against a margin of +0.54 ns.
+set issue {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match u_bonding.u_context.s0_* $name] || [string match u_bonding.u_arbiter.last* $name]) &&
+      [[$inst getMaster] isSequential]} {
+    lappend issue [list $name $inst]
+  }
+}
+set issue [lmap item [lsort -dictionary -index 0 $issue] {lindex $item 1}]
+if {[llength $issue] == 0} {
+  error "floorplan: no bonding issue registers found"
+}
+set memory_bottom $core_y2
+foreach inst [$block getInsts] {
+  if {[string match u_bonding.u_context.u_table_* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set memory_bottom [expr {min($memory_bottom, [to_um [[$inst getBBox] yMin]])}]
+  }
+}
+set per_row 8
+set x1 [snap_x [expr {$centre - $per_row * $pitch / 2}]]
+set x $x1
+set row 1
+set count 0
+foreach inst $issue {
+  if {$count == $per_row} {
+    set x $x1
+    set count 0
+    incr row 2
+  }
+  set y [snap_y [expr {$memory_bottom - $pin_keep_out - $row * $row_height}]]
+  $inst setOrient [dict get $row_orient [to_dbu $y]]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus FIRM
+  set x [snap_x [expr {$x + $pitch}]]
+  incr count
+}
+puts [format "floorplan: %d bonding issue registers fixed in %d rows under the context memories" [llength $issue] [expr {($row + 1) / 2}]]
