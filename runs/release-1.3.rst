@@ -376,3 +376,50 @@ Behind a fragment of 2,400 bytes each channel parks about 56 releases (see the s
 In a trial build whose backlog held 128, a load like it (seed 1) still dropped 56 frames, 54 for want of free pages, because a release that waits for a run holds up the later releases of other buffers in the one queue, and those buffers go unread.
 Carrying it needs a backlog of about three times the size with a queue for each run, which was not built.
 The bench (``tb/run.sh`` at commit 2ad0d13) passed every other test.
+
+
+Ninth invocation: placement on the present RTL
+----------------------------------------------
+
+``make top-eco NUM_CORES=10 JOBS=10`` in the same clone, at commit 69f1378: top-synth 44 s, top-floorplan 45 s, and top-place failed after 2,273 s.
+Before repair the worst setup slack was -0.70 ns, at ``u_bonding.u_context.s0_fragment[3]``; after three margin repair calls it was +0.074 ns at ``u_ingress.ingress_tready``, against the margin of 0.54 ns.
+The worst path ran from ``u_bonding.g_channel[3].u_fifo.count[3]`` at x = 3,871 um through the FIFO's empty flag to the arbiter at x = 778 um, back to that FIFO's head at x = 3,969 um, where the grant gates the descriptor, and on to ``s0_context`` at x = 840 um: three crossings of the 4-mm die.
+Global placement had put the four descriptor FIFOs at mean x = 541, 891, 2,105 and 3,751 um, and the context pipeline at a mean x of 1,232 um, although the two context memories that its first stage addresses lie at 1,198 to 2,964 um.
+A trial of eight repair calls on that placement, outside the flow, stopped at +0.114 ns at ``s0_context[5]`` from the third call on.
+
+Two placement trials then ran beside each other, each the flow's steps from synthesis through placement (``do-yosys`` to ``do-3_6_place_repair_timing``) at 5 threads, in worktrees of commit d256bab with the change applied:
+
+=============================== ======== ======================================= =================================================
+trial                           seconds  worst slack before repair               after the flow's repair, then the margin calls
+=============================== ======== ======================================= =================================================
+issue registers fixed           2,006    -0.020 ns, ``u_reorder.read_ready[3]``  +0.509 ns, then +0.559 ns after one call (kept)
+the same, and the ingress       2,356    -0.953 ns,                              +0.215 ns, then +0.540 ns after one call (kept)
+ready rewritten                          ``u_reorder.backlog_head_index[7]``
+=============================== ======== ======================================= =================================================
+
+The first trial fixes the context pipeline's first-stage registers and the arbiter's last grant, 47 flops, in six alternate rows at the centre under the context memories (``flow/ponagg/anchors.tcl``, commit 7acaada, whose script differs from the trial's only in a comment).
+The second also selected ``ingress_tready``'s next value by the beat taken in the cycle last, since the byte enables arrive 4.3 ns into the cycle and the ninth invocation's last miss was that path.
+Yosys proved the rewritten ingress equal to the RTL (``equiv_simple -seq 2`` and ``equiv_induct``, 1,696 equivalences), and found a variant that selects the held channel for the taken beat unequal.
+The rewrite was not kept: with it the placement's worst path moved into the reorder engine and the placement kept its margin by less, so nothing showed that it helps, and the RTL is unchanged.
+In the ninth invocation and in both trials, timing-driven global placement reported a worst slack of -8 ns at each of its six reweights; which path gives it was not read.
+
+Tenth invocation
+----------------
+
+The first trial's results, synthesis through placement, were copied into the clone's build folder at commit 7acaada, make wrote the three stages' stamps, whose inputs then differed from the trial's only in that comment, and their done markers were touched by hand.
+``make top-check`` passed (64 s) on that placement, and ``make top-eco NUM_CORES=10 JOBS=10`` went on from the clock tree:
+
+=================== ======== =======================================================================================
+stage               seconds  result
+=================== ======== =======================================================================================
+top-cts             322      +0.282 ns against 0.27 ns, no repair call
+=================== ======== =======================================================================================
+
+ECO round trials
+----------------
+
+The first ECO round ran outside the flow on a copy of the eighth invocation's routed top and its extraction, at 4 threads, with the top's ECO edit script of commit 7acaada short of its antenna wrapper.
+It buffered 20 memory and test-mode nets, locked the 57,837 cells that the repairs had left as they were, and legalized the rest with 36,161 um of moves in all (largest 860.5 um), so 1,074 nets were routed again, against 2,702 at commit fdb1160.
+The incremental global route ended with congestion (GRT-0115) after 2 min, and the detailed route went from 12,022 violations to 0 in 41 min.
+The antenna check then found 10 nets, and once the antenna repair had routed its diodes' nets again, the detailed router refused the congested guides (DRT-0352) and the round ended, 51 min after it started.
+Commit 7acaada lets the antenna repair end with overflow too, and a second trial with it runs on the same copy.
