@@ -401,7 +401,7 @@ The first trial fixes the context pipeline's first-stage registers and the arbit
 The second also selected ``ingress_tready``'s next value by the beat taken in the cycle last, since the byte enables arrive 4.3 ns into the cycle and the ninth invocation's last miss was that path.
 Yosys proved the rewritten ingress equal to the RTL (``equiv_simple -seq 2`` and ``equiv_induct``, 1,696 equivalences), and found a variant that selects the held channel for the taken beat unequal.
 The rewrite was not kept: with it the placement's worst path moved into the reorder engine and the placement kept its margin by less, so nothing showed that it helps, and the RTL is unchanged.
-In the ninth invocation and in both trials, timing-driven global placement reported a worst slack of -8 ns at each of its six reweights; which path gives it was not read.
+In the ninth invocation and in both trials, timing-driven global placement reported a worst slack of -8 ns at each of its six reweights; which path gives it was not read. The first trial's database after global placement read +0.91 ns with placement parasitics.
 
 Tenth invocation
 ----------------
@@ -413,7 +413,20 @@ The first trial's results, synthesis through placement, were copied into the clo
 stage               seconds  result
 =================== ======== =======================================================================================
 top-cts             322      +0.282 ns against 0.27 ns, no repair call
+top-grt             675      no overflow; +0.348 ns, then +0.363 ns against 0.35 ns after one call
+top-route           6,297    0 violations; the first pass left 56,033, antenna repair 385 diodes, then 22, 1 and 1,
+                             and 0 antenna violations at the end
+top-final           294
+top-eco1            555      failed in the round's detailed route (DRT-1231, below)
 =================== ======== =======================================================================================
+
+Metal3 carried 61% of its global-route resources and Metal4 6%.
+The routed top read setup +0.081 ns, hold -0.051 ns, 28 slew and 2 capacitance misses in sign-off's extraction, against -0.240 ns, -0.600 ns, 163 and 3 on the eighth invocation's.
+The first ECO round added 209 memory diodes, resized 29 cells and put 3 buffers on 12 nets against 35 slew and 5 capacitance misses, repaired 4 setup endpoints (+0.213 ns in its own estimate), put in 24 hold buffers, locked 57,736 unchanged cells, legalized the rest with a largest move of 75.3 um and stripped 443 nets.
+Its detailed route then stopped on ``u_bonding.u_release.u_window_low.g_256x64.u_macro/A_BIST_BM[62]``, which had no access point.
+That pin, 0.26 um square on Metal2 at the memory's south edge, sits on a tie net whose wire the round kept.
+A run of the round to its detailed route, which then listed the pin's surroundings, found no cell within 15 um of it; the round had stripped the wires of its neighbours ``A_BM[62]`` (a mask net shared with ``A_BM[63]``, to which it added six diodes) and ``A_DOUT[62]`` (a read-data output with no load).
+Why the pin had no access point in the round, where the full route had one, was not found.
 
 ECO round trials
 ----------------
@@ -422,4 +435,5 @@ The first ECO round ran outside the flow on a copy of the eighth invocation's ro
 It buffered 20 memory and test-mode nets, locked the 57,837 cells that the repairs had left as they were, and legalized the rest with 36,161 um of moves in all (largest 860.5 um), so 1,074 nets were routed again, against 2,702 at commit fdb1160.
 The incremental global route ended with congestion (GRT-0115) after 2 min, and the detailed route went from 12,022 violations to 0 in 41 min.
 The antenna check then found 10 nets, and once the antenna repair had routed its diodes' nets again, the detailed router refused the congested guides (DRT-0352) and the round ended, 51 min after it started.
-Commit 7acaada lets the antenna repair end with overflow too, and a second trial with it runs on the same copy.
+Commit 7acaada lets the antenna repair end with overflow too.
+A second trial with it, on the same copy and at 4 threads, ran through in 6,528 s: the same 1,074 nets, the detailed route to 0 violations, then three antenna repair rounds, after which one net was still over its ratio (``eco: antenna violations left after three rounds of repair``), and a database at setup +0.026 ns, hold +0.030 ns, with 2 slew and 3 capacitance misses before extraction.

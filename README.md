@@ -6,12 +6,12 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.3 mends six faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, nor does a release that finds no run, a discarded duplicate no longer stops its context, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. Three channels at the line rate that each bring long fragments among short frames at once are still not carried whole (`make bench-misses`). The partition was laid out again on the new RTL and signed off at commit b6852e0, and its RTL has not changed since. The top was routed with 0 violations on the RTL before the reorder engine's last two mends, but its first ECO round failed twice, and it was laid out again from synthesis on the present RTL. Its placement missed its setup margin, so its later stages, ECO rounds and sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (34,054 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
+**Release 1.3 mends six faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, nor does a release that finds no run, a discarded duplicate no longer stops its context, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. Three channels at the line rate that each bring long fragments among short frames at once are still not carried whole (`make bench-misses`). The partition was laid out again on the new RTL and signed off at commit b6852e0, and its RTL has not changed since. The top was laid out again from synthesis on the present RTL: its first placement missed its setup margin, and with the bonding unit's issue registers fixed at the centre (commit 7acaada) it was placed, routed with 0 violations and finished, but its first ECO round failed in detailed routing (DRT-1231, a memory pin without an access point), so its later ECO rounds, its sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (34,054 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
 
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
-![Top level, release 1.3, routed on the RTL before the reorder engine's last two mends, before its ECO rounds](doc/images/ponagg.png)
+![Top level, release 1.3, routed (tenth invocation), before its ECO rounds](doc/images/ponagg.png)
 
 ## Release 1.3
 
@@ -59,6 +59,11 @@ Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SI
 | top-eco1 | 301, then 7,615 | failed in detailed placement (DPL-0036) on 7 of its buffers; at commit fdb1160, in its incremental global route (GRT-0232) after 2,702 nets were stripped |
 | signoff-channel (commit b6852e0, 4 threads) | 3,815 | SIGNOFF PASS, 29 checks, bench 15 of 15, gate-level 24 of 24 |
 | top-synth, top-floorplan, top-place (ninth invocation, commit 69f1378, the present RTL) | 44, 45, 2,273 | failed its margin: +0.074 ns at `u_ingress.ingress_tready` against 0.54 ns after three repair calls. Before repair the worst path (-0.70 ns) ran from channel 3's descriptor FIFO at x = 3,871 um to the arbiter at x = 778 um, back to that FIFO's head at x = 3,969 um and on to the context pipeline at x = 840 um |
+| placement trial, issue registers fixed (5 threads, the steps of top-synth to top-place outside make) | 2,006 | -0.020 ns before repair, +0.559 ns against 0.54 after one margin repair call |
+| top-check, top-cts (tenth invocation, commit 7acaada, on that trial's placement) | 64, 322 | checks pass; +0.282 ns against 0.27 |
+| top-grt, top-route, top-final | 675, 6,297, 294 | no overflow, +0.363 ns against 0.35 after one call; 0 violations, antenna repair clean; sign-off's extraction read setup +0.081 ns, hold -0.051 ns, 28 slew and 2 capacitance misses |
+| top-eco1 | 555 | failed in its detailed route (DRT-1231): `u_bonding.u_release.u_window_low.g_256x64.u_macro/A_BIST_BM[62]`, a pin on a tie net whose wire the round kept, had no access point |
+| ECO round trial on the eighth invocation's routed top (4 threads, commit 7acaada's edit script) | 6,528 | ran through: 1,074 nets routed again, 0 violations; one antenna net left after three repair rounds; setup +0.026 ns, hold +0.030 ns, 2 slew and 3 capacitance misses before extraction |
 
 The partition's sign-off on the new layout (signoff-channel of the second invocation, at commit d58f290) passed every check:
 
@@ -192,18 +197,20 @@ Earlier builds are recorded in `runs/`.
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks, at commit b6852e0, whose bench lacked the late-duplicate case; the partition's RTL has not changed since, and the release run passed at 1f16e57 | none in sign-off | make signoff, release 1.3 (signoff-channel at commit b6852e0; the release run at 1f16e57) |
-| `ponagg` | not run on release 1.3: the top's placement on the present RTL missed its margin | size, a miss (34,054 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (ninth invocation) |
+| `ponagg` | not run on release 1.3: the top's first ECO round on the present RTL failed in detailed routing | size, a miss (34,054 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (tenth invocation) |
 
 Release 1.2's top (SIGNOFF PASS, 30 checks) was built on the RTL before release 1.3's mends and with release 1.2's partition views, so it stands for neither level now.
 `runs/signoff.csv` holds the partition's figures of release 1.3 (`signoff run --record` with `--only` its figures' checks) and the top's of release 1.1.
 `signoff/pending` lists the top's size, a miss of the specification; while it stands, the block is not signed off.
 
-The eighth invocation's routed top, on the RTL before the reorder engine's last two mends, read setup -0.240 ns and hold -0.600 ns in sign-off's extraction before its ECO rounds, with 163 slew and 3 capacitance misses, which the rounds are there to mend.
+The tenth invocation's routed top read setup +0.081 ns and hold -0.051 ns in sign-off's extraction before its ECO rounds, with 28 slew and 2 capacitance misses, which the rounds are there to mend.
 
 Weaknesses that are known and left, beside the missed size and the unfinished top:
 - The top's global route keeps Metal3 and Metal5 at an adjustment of 0.05. The third invocation's detailed route spent about an hour on 70 violations between the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, where 188 cells stood at 0.85 utilization in a 45 x 80 um window. The eighth invocation, placed at a density of 0.66, had 0.58 there and no such trouble. The cause was not settled.
 - Three channels at the line rate that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context are not carried whole: `+carried=channels` loses 181 to 288 of 2,196 frames, and it runs only in `make bench-misses`, outside CI. Carrying it needs about three times the reorder engine's backlog and a queue for each run (run record, section "Reorder engine: discards and releases without a run").
 - While an orphan waits in the backlog, every later release waits behind it, of whatever buffer, so a release that waits for a free run also holds up the reads of other buffers.
+- The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in the trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The top's first ECO round on the tenth invocation failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round stripped the wires of its two neighbours, a mask net to which the round's memory diodes added six diodes and a read-data output with no load.
+- The bonding unit's issue registers are fixed at the centre of the top strip because global placement left them 1.2 mm west of the context memories that they address; the placement's worst path moved into the reorder engine, and the margin of +0.559 ns was kept by one repair call.
 - The repair buffers that the top's global route and ECO rounds put on a partition are legalized up to 800 um from the places the repair chose, and what they still repair there was not measured.
 - Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived the partition's last three runs, `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371). `make equivalence` proves each equal to the RTL at its module's outputs (SymbiYosys, PDR, with the map data, the header encoder and the end of the map clear left free, at `TCONT_COUNT` 8 only), and finds the counterexample of a control variant of each; it is outside CI.
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
