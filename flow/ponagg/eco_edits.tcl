@@ -28,12 +28,49 @@ if { [info commands ::eco_detailed_placement] eq "" } {
   }
 }
 
+# Route every signal net of a kit memory again once the round has stripped
+# one of them. Where the round stripped a memory's mask net, to which it had
+# added diodes, and left the tie net of the pin beside it routed, the detailed
+# router found no access point for that pin (DRT-1231) and the round ended.
+proc eco_strip_memory_nets {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] || [string match u_channel* [$inst getName]] } {
+      continue
+    }
+    set stripped 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 } {
+        set stripped 1
+        break
+      }
+    }
+    if { !$stripped } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+  }
+  puts "eco_edits: $count more memory nets to route again"
+}
+
 # Let the round's incremental global route end with overflow and leave it to
 # the detailed router, since stopping there (GRT-0232) loses the whole round.
 if { [info commands ::eco_global_route] eq "" } {
   rename ::global_route ::eco_global_route
   proc ::global_route { args } {
     if { "-end_incremental" in $args } {
+      eco_strip_memory_nets
       puts "eco_edits: incremental global route ends with -allow_congestion, at [clock format [clock seconds] -format %T]"
       lappend args -allow_congestion
     }
