@@ -209,7 +209,7 @@ Weaknesses that are known and left, beside the missed size and the unfinished to
 - The top's global route keeps Metal3 and Metal5 at an adjustment of 0.05. The third invocation's detailed route spent about an hour on 70 violations between the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, where 188 cells stood at 0.85 utilization in a 45 x 80 um window. The eighth invocation, placed at a density of 0.66, had 0.58 there and no such trouble. The cause was not settled.
 - Three channels at the line rate that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context are not carried whole: `+carried=channels` loses 181 to 288 of 2,196 frames, and it runs only in `make bench-misses`, outside CI. Carrying it needs about three times the reorder engine's backlog and a queue for each run (run record, section "Reorder engine: discards and releases without a run").
 - While an orphan waits in the backlog, every later release waits behind it, of whatever buffer, so a release that waits for a free run also holds up the reads of other buffers.
-- The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in the trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The top's first ECO round on the tenth invocation failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round stripped the wires of its two neighbours, a mask net to which the round's memory diodes added six diodes and a read-data output with no load.
+- The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in the trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The top's first ECO round on the tenth invocation failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round stripped the wires of its two neighbours, a mask net to which the round's memory diodes added six diodes and a read-data output with no load. Commit aa7c360 routes every net of such a memory again; the same round with it, run outside the flow, reached 0 violations and 0 antenna violations (setup +0.213 ns, hold +0.032 ns, 5 slew and 1 capacitance misses before extraction), and the flow's first round at that commit (`make top-eco`, tenth invocation's clone) passed in 1,876 s; the second round had started when this README was written.
 - The bonding unit's issue registers are fixed at the centre of the top strip because global placement left them 1.2 mm west of the context memories that they address; the placement's worst path moved into the reorder engine, and the margin of +0.559 ns was kept by one repair call.
 - The repair buffers that the top's global route and ECO rounds put on a partition are legalized up to 800 um from the places the repair chose, and what they still repair there was not measured.
 - Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived the partition's last three runs, `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371). `make equivalence` proves each equal to the RTL at its module's outputs (SymbiYosys, PDR, with the map data, the header encoder and the end of the map clear left free, at `TCONT_COUNT` 8 only), and finds the counterexample of a control variant of each; it is outside CI.
