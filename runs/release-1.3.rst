@@ -428,7 +428,7 @@ That pin, 0.26 um square on Metal2 at the memory's south edge, sits on a tie net
 A run of the round to its detailed route, which then listed the pin's surroundings, found no cell within 15 um of it; the round had stripped the wires of its neighbours ``A_BM[62]`` (a mask net shared with ``A_BM[63]``, to which it added six diodes) and ``A_DOUT[62]`` (a read-data output with no load).
 Why the pin had no access point in the round, where the full route had one, was not found.
 The same round, run outside the flow at 8 threads with every signal net of a memory stripped once one of them was (1,001 more nets), got past that point, reached 0 violations and 0 antenna violations in about 30 min, and wrote its database at setup +0.213 ns, hold +0.032 ns, 5 slew and 1 capacitance misses before extraction.
-Commit aa7c360 puts that into the top's ECO edit script, and ``make top-eco`` at that commit ran the first round again from the routed top, which passed in 1,876 s; the second round had started when this record was written.
+Commit aa7c360 puts that into the top's ECO edit script, and ``make top-eco`` at that commit ran the rounds again from the routed top: top-eco1 passed in 1,876 s, top-eco2 in 1,689 s and top-eco3 in 1,266 s, and top-eco4 had started when this record was written.
 
 ECO round trials
 ----------------

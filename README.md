@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.3 mends six faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, nor does a release that finds no run, a discarded duplicate no longer stops its context, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. Three channels at the line rate that each bring long fragments among short frames at once are still not carried whole (`make bench-misses`). The partition was laid out again on the new RTL and signed off at commit b6852e0, and its RTL has not changed since. The top was laid out again from synthesis on the present RTL: its first placement missed its setup margin, and with the bonding unit's issue registers fixed at the centre (commit 7acaada) it was placed, routed with 0 violations and finished, but its first ECO round failed in detailed routing (DRT-1231, a memory pin without an access point), so its later ECO rounds, its sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (34,054 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
+**Release 1.3 mends six faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, nor does a release that finds no run, a discarded duplicate no longer stops its context, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. Three channels at the line rate that each bring long fragments among short frames at once are still not carried whole (`make bench-misses`). The partition was laid out again on the new RTL and signed off at commit b6852e0, and its RTL has not changed since. The top was laid out again from synthesis on the present RTL: its first placement missed its setup margin, and with the bonding unit's issue registers fixed at the centre (commit 7acaada) it was placed, routed with 0 violations and finished. Its first ECO round failed in detailed routing there (DRT-1231, a memory pin without an access point); at commit aa7c360, which routes every net of such a memory again, its first three ECO rounds passed and the fourth had started when this README was written, so its sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (34,054 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
 
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
@@ -63,6 +63,7 @@ Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SI
 | top-check, top-cts (tenth invocation, commit 7acaada, on that trial's placement) | 64, 322 | checks pass; +0.282 ns against 0.27 |
 | top-grt, top-route, top-final | 675, 6,297, 294 | no overflow, +0.363 ns against 0.35 after one call; 0 violations, antenna repair clean; sign-off's extraction read setup +0.081 ns, hold -0.051 ns, 28 slew and 2 capacitance misses |
 | top-eco1 | 555 | failed in its detailed route (DRT-1231): `u_bonding.u_release.u_window_low.g_256x64.u_macro/A_BIST_BM[62]`, a pin on a tie net whose wire the round kept, had no access point |
+| top-eco1, top-eco2, top-eco3 (eleventh invocation, commit aa7c360, the same clone) | 1,876, 1,689, 1,266 | passed; top-eco4 had started when this README was written |
 | ECO round trial on the eighth invocation's routed top (4 threads, commit 7acaada's edit script) | 6,528 | ran through: 1,074 nets routed again, 0 violations; one antenna net left after three repair rounds; setup +0.026 ns, hold +0.030 ns, 2 slew and 3 capacitance misses before extraction |
 
 The partition's sign-off on the new layout (signoff-channel of the second invocation, at commit d58f290) passed every check:
@@ -197,7 +198,7 @@ Earlier builds are recorded in `runs/`.
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks, at commit b6852e0, whose bench lacked the late-duplicate case; the partition's RTL has not changed since, and the release run passed at 1f16e57 | none in sign-off | make signoff, release 1.3 (signoff-channel at commit b6852e0; the release run at 1f16e57) |
-| `ponagg` | not run on release 1.3: the top's first ECO round on the present RTL failed in detailed routing | size, a miss (34,054 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (tenth invocation) |
+| `ponagg` | not run on release 1.3: the top's ECO rounds on the present RTL had not finished | size, a miss (34,054 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (tenth and eleventh invocations) |
 
 Release 1.2's top (SIGNOFF PASS, 30 checks) was built on the RTL before release 1.3's mends and with release 1.2's partition views, so it stands for neither level now.
 `runs/signoff.csv` holds the partition's figures of release 1.3 (`signoff run --record` with `--only` its figures' checks) and the top's of release 1.1.
@@ -209,7 +210,7 @@ Weaknesses that are known and left, beside the missed size and the unfinished to
 - The top's global route keeps Metal3 and Metal5 at an adjustment of 0.05. The third invocation's detailed route spent about an hour on 70 violations between the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, where 188 cells stood at 0.85 utilization in a 45 x 80 um window. The eighth invocation, placed at a density of 0.66, had 0.58 there and no such trouble. The cause was not settled.
 - Three channels at the line rate that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context are not carried whole: `+carried=channels` loses 181 to 288 of 2,196 frames, and it runs only in `make bench-misses`, outside CI. Carrying it needs about three times the reorder engine's backlog and a queue for each run (run record, section "Reorder engine: discards and releases without a run").
 - While an orphan waits in the backlog, every later release waits behind it, of whatever buffer, so a release that waits for a free run also holds up the reads of other buffers.
-- The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in the trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The top's first ECO round on the tenth invocation failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round stripped the wires of its two neighbours, a mask net to which the round's memory diodes added six diodes and a read-data output with no load. Commit aa7c360 routes every net of such a memory again; the same round with it, run outside the flow, reached 0 violations and 0 antenna violations (setup +0.213 ns, hold +0.032 ns, 5 slew and 1 capacitance misses before extraction), and the flow's first round at that commit (`make top-eco`, tenth invocation's clone) passed in 1,876 s; the second round had started when this README was written.
+- The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in the trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The top's first ECO round on the tenth invocation failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round stripped the wires of its two neighbours, a mask net to which the round's memory diodes added six diodes and a read-data output with no load. Commit aa7c360 routes every net of such a memory again; the same round with it, run outside the flow, reached 0 violations and 0 antenna violations (setup +0.213 ns, hold +0.032 ns, 5 slew and 1 capacitance misses before extraction), and the flow's first three rounds at that commit passed.
 - The bonding unit's issue registers are fixed at the centre of the top strip because global placement left them 1.2 mm west of the context memories that they address; the placement's worst path moved into the reorder engine, and the margin of +0.559 ns was kept by one repair call.
 - The repair buffers that the top's global route and ECO rounds put on a partition are legalized up to 800 um from the places the repair chose, and what they still repair there was not measured.
 - Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived the partition's last three runs, `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371). `make equivalence` proves each equal to the RTL at its module's outputs (SymbiYosys, PDR, with the map data, the header encoder and the end of the map clear left free, at `TCONT_COUNT` 8 only), and finds the counterexample of a control variant of each; it is outside CI.
