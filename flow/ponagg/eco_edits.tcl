@@ -35,7 +35,7 @@ if { [info commands ::eco_detailed_placement] eq "" } {
 proc eco_strip_memory_nets {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+    if { ![[$inst getMaster] isBlock] || [string match u_channel* [$inst getName]] } {
       continue
     }
     set stripped 0
