@@ -62,5 +62,4 @@ set_output_delay {*}$core -min 0.0 $core_outputs
 # stays free and counts from the core clock like the partitions' and the core
 # registers' scan enable, so its 10 ns budget and the tree take at most one
 # period in the APB domain as well.
-set_max_delay $period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] \
-  -to [get_clocks apb_clk]
+set_max_delay $period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
