@@ -1,19 +1,19 @@
 name,figure,value
 ponagg,bench_carried_gbps,9.953
-ponagg,bench_cycles,34337
-ponagg,cell_area_um2,856600
+ponagg,bench_cycles,34245
+ponagg,cell_area_um2,1.01837e+06
 ponagg,core_area_um2,8.6637e+06
 ponagg,die_area_um2,8.69916e+06
-ponagg,excepted_endpoints,1444
+ponagg,excepted_endpoints,1732
 ponagg,exceptions,12
-ponagg,hold_slack_ns,0.032645
-ponagg,max_delays_ns,8
+ponagg,hold_slack_ns,0.016027
+ponagg,max_delays_ns,48
 ponagg,period_ns,8.696
-ponagg,power_mw,240.322
-ponagg,setup_slack_ns,0.261615
-ponagg,synth_cells,31688
-ponagg,timed_endpoints,34362
-ponagg,wire_length_um,4.47591e+06
+ponagg,power_mw,251.607
+ponagg,setup_slack_ns,0.22054
+ponagg,synth_cells,48492
+ponagg,timed_endpoints,47745
+ponagg,wire_length_um,5.49706e+06
 ponagg_channel,bench_carried_gbps,9.953
 ponagg_channel,bench_cycles,34337
 ponagg_channel,cell_area_um2,721253
