@@ -95,6 +95,9 @@ make signoff, release 1.3, 2nd      ponagg          stopped at GRT +0.274     \-
 top GRT trial at 0.05                ponagg          global route   +0.357     \-         \-        0          \-    2 threads, on the 2nd's CTS database
 make signoff, release 1.3, 3rd      ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass; --release too
 make signoff, release 1.3, 3rd      ponagg          routed         +0.058     \-         -0.161    0          \-    sign-off's extraction; ECO rounds unfinished
+make signoff, release 1.3, 10th     ponagg          routed         +0.081     \-         -0.051    0          \-    sign-off's extraction; eco1 DRT-1231
+make signoff, release 1.3, 11th     ponagg          GDS            +0.221     0          +0.016    0          0     SIGNOFF OPEN, 29 pass, size open
+make signoff, release 1.3, 12th     ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass; --release too
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:

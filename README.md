@@ -6,12 +6,12 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.3 mends six faults of release 1.2 and is not finished. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, nor does a release that finds no run, a discarded duplicate no longer stops its context, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. Three channels at the line rate that each bring long fragments among short frames at once are still not carried whole (`make bench-misses`). The partition was laid out again on the new RTL and signed off at commit b6852e0, and its RTL has not changed since. The top was laid out again from synthesis on the present RTL: its first placement missed its setup margin, and with the bonding unit's issue registers fixed at the centre (commit 7acaada) it was placed, routed with 0 violations and finished. Its first ECO round failed in detailed routing there (DRT-1231, a memory pin without an access point); at commit aa7c360, which routes every net of such a memory again, its first three ECO rounds passed and the fourth had started when this README was written, so its sign-off and the project's steps on the final layouts have not run. The top's own logic misses the specification's size (34,054 cells against at most 22,500), which `signoff/pending` lists. The block is therefore not signed off.**
+**Release 1.3 mends six faults of release 1.2. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, nor does a release that finds no run, a discarded duplicate no longer stops its context, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. Both levels were laid out again on the present RTL (run "make signoff, release 1.3"). The partition signs off (SIGNOFF PASS, 29 checks, and its release run passes). The top passes every other check of its sign-off (SIGNOFF OPEN, 29 passed), but its own logic misses the specification's size (34,054 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off. The top also misses the project's stage-margin check by 11 ps at placement and 8 ps after the tree. Three channels at the line rate that each bring long fragments among short frames at once are still not carried whole (`make bench-misses`).**
 
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
-![Top level, release 1.3, routed (tenth invocation), before its ECO rounds](doc/images/ponagg.png)
+![Top level, release 1.3, final layout after its fourth ECO round (eleventh invocation)](doc/images/ponagg.png)
 
 ## Release 1.3
 
@@ -28,7 +28,7 @@ Release 1.3 mends six faults of release 1.2 in the RTL and the constraints, and 
 
 The specification's planned sizes, 16,000 cells for a partition and 15,000 for the top's own logic, allow at most 24,000 and 22,500 cells without buffers and ties. The partition meets this with 23,679 (26,106 synthesized cells in all); the top misses it with 34,054 (48,492), of which the reorder engine's backlog takes about 5,800, and `signoff/pending` lists the miss.
 
-Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SIDE_JOBS=4` in a clean clone with an empty build folder, started at commit bb8db7a and brought to later commits between stages, none of which changed a stamped input of a stage already built:
+Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SIDE_JOBS=4` (or `make top-eco` with the same settings) in a clean clone with an empty build folder, started at commit bb8db7a and brought to later commits between invocations. A commit that changed a stage's stamped input restarted that stage and the ones after it, and the rows name the commit at which each stage ran. The last invocation was stopped once the partition's sign-off had passed, and its remaining steps ran in `make signoff`'s order through a shell loop over the same make targets, since the top's shift constraints had changed meanwhile (run record, section "Eleventh invocation and sign-off"):
 
 | step | seconds | result |
 |---|---|---|
@@ -63,23 +63,18 @@ Run "make signoff, release 1.3" is `make signoff NUM_CORES=10 JOBS=10 SIGNOFF_SI
 | top-check, top-cts (tenth invocation, commit 7acaada, on that trial's placement) | 64, 322 | checks pass; +0.282 ns against 0.27 |
 | top-grt, top-route, top-final | 675, 6,297, 294 | no overflow, +0.363 ns against 0.35 after one call; 0 violations, antenna repair clean; sign-off's extraction read setup +0.081 ns, hold -0.051 ns, 28 slew and 2 capacitance misses |
 | top-eco1 | 555 | failed in its detailed route (DRT-1231): `u_bonding.u_release.u_window_low.g_256x64.u_macro/A_BIST_BM[62]`, a pin on a tie net whose wire the round kept, had no access point |
-| top-eco1, top-eco2, top-eco3 (eleventh invocation, commit aa7c360, the same clone) | 1,876, 1,689, 1,266 | passed; top-eco4 had started when this README was written |
+| top-eco1, top-eco2, top-eco3, top-eco4 (eleventh invocation, commit aa7c360, the same clone) | 1,876, 1,689, 1,266, 1,433 | passed; routed before each round: setup +0.081, +0.207, +0.216, +0.211 ns and hold -0.051, -0.041, +0.010, +0.032 ns in sign-off's extraction |
+| signoff-channel (twelfth invocation, `make signoff` at commit 4d24c42, whose stamped inputs equal aa7c360's; 4 threads) | 3,986 | SIGNOFF PASS, 29 checks |
+| signoff run of the top outside make (10 threads, commit 4d24c42) | stopped after about 2,700 | the checks that had ended passed, but for `size`, open, and `exceptions`, which failed on the top's scan-enable bound to the APB registers: written from the core clock through `scan_en`, it matched no path in sign-off's audit, while OpenSTA times 96 paths under it. Commit 0e9f764 names the port as its start, and `exceptions` then passed alone (877 s) |
+| signoff run --record of the top's figures' checks (5 threads, commit 0e9f764, beside signoff-top) | 877 | setup +0.221 ns, hold +0.016 ns, 251.6 mW, in `runs/signoff.csv` at commit 46e55a0 |
+| signoff-top (commit 0e9f764, 5 threads) | 3,290 | SIGNOFF OPEN, 29 passed, `size` open; its `record` check, last, read the figures that the run above had written |
+| handoff, channel-check, check-floorplan, top-check, top-check-floorplan, feed-points (commit 46e55a0, which adds only the recorded figures, 10 threads) | 225, 43, 5, 62, 8, 2 | pass |
+| four-state-final, scan-shift | 70, 135 | every control output known 196 cycles after reset; 4 partition chains and 21 top chains flushed |
+| flat-timing, clock-tree, correlation | 259, 403, 328 | pass (figures below) |
+| stage-margins | 412 | **failed** at the top: its drift asks 0.57 ns at placement and 0.29 ns after the tree, which +0.559 and +0.282 ns miss by 0.011 and 0.008 ns; the partition passes |
+| topmetal2, spare-distance | 7, 23 | pass |
+| partition release run (`signoff run signoff/ponagg_channel.toml --release -j 4`, commit 46e55a0) | 1,943 | SIGNOFF PASS, 29 checks |
 | ECO round trial on the eighth invocation's routed top (4 threads, commit 7acaada's edit script) | 6,528 | ran through: 1,074 nets routed again, 0 violations; one antenna net left after three repair rounds; setup +0.026 ns, hold +0.030 ns, 2 slew and 3 capacitance misses before extraction |
-
-The partition's sign-off on the new layout (signoff-channel of the second invocation, at commit d58f290) passed every check:
-
-| figure | release 1.3 | release 1.2 |
-|---|---|---|
-| setup slack, slow / typical / fast | +0.713 / +2.278 / +3.147 ns | +0.351 / +2.341 / +3.171 ns |
-| hold slack, slow / fast | +0.183 / +0.035 ns | +0.119 / +0.025 ns |
-| mode shift, with `scan_en` timed | setup +24.509 ns, hold +0.035 ns | `scan_en` not timed |
-| power, IR drop | 47.00 mW, 0.05% (0.56 mV) | 47.25 mW, 0.06% |
-| cell area | 721,253 um² | 722,240 um² |
-| clock slew, insertion, skew (slow) | 74.2 ps, 2.422 ns, 0.378 ns | 71.2 ps, 2.471 ns |
-| function | bench 14 of 14, gate-level 22 of 22, coverage 99.4% of lines and 98.0% of branches, mutants 93.3% (control 85%), rtl 7 of 7 | bench 13 of 13, gate-level 20 of 20, coverage 99.4% and 98.0%, mutants 96.7% (control 85%) |
-| DRC, LVS | 0 with the kit's extra rules, 13 of 13 | the same |
-
-The partition's release run (`signoff run signoff/ponagg_channel.toml --release -j 4`, at commit 1f16e57, about 36 minutes beside the top's flow) gave SIGNOFF PASS, 29 checks, with the same figures.
 
 The metal-only ECO trial below ran on release 1.2's layouts at commit fc2bacd; its change lists name release 1.2's spare clusters and were not run on release 1.3's partition.
 
@@ -163,59 +158,60 @@ Release 1.0 is commit 950a5e3, built by run "make signoff, second pass" (`runs/m
 
 ## Targets and results
 
-Release 1.3 has no complete build yet, so the table gives releases 1.2 and 1.1, built on the RTL before release 1.3's mends; release 1.3's partition figures are in its section above, and the size row gives release 1.3's RTL too. The release 1.2 column gives run "make signoff with spare cells": the partition after its second ECO round and the top after its fourth, each in its `signoff run` of the second invocation (`signoff-channel`, `signoff-top`), with the project's steps of that invocation. The release 1.1 column gives run "make signoff from an empty folder".
+The release 1.3 column gives run "make signoff, release 1.3": the partition after its second ECO round and the top after its fourth, each in its `signoff run` (`signoff-channel` at commit 4d24c42, `signoff-top` at 0e9f764), with the project's steps on the final layouts. The release 1.2 column gives run "make signoff with spare cells", built on the RTL before release 1.3's mends; release 1.1 is in `runs/`.
 
-| target | specification | release 1.2 | release 1.1 |
+| target | specification | release 1.3 | release 1.2 |
 |---|---|---|---|
-| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.351 ns (slow), +2.341 ns (typical), +3.171 ns (fast). Top: +0.416 ns (slow), +1.971 ns (typical), +2.752 ns (fast). Flat across both levels: +0.351 ns slow, +2.726 ns fast | partition: setup +0.181 ns (slow), +2.350 ns (typical), +3.174 ns (fast). Top: +0.262 ns (slow), +1.911 ns (typical), +2.675 ns (fast). Flat across both levels: +0.181 ns slow, +2.646 ns fast |
-| hold | met at slow and fast | partition +0.119 ns slow, +0.025 ns fast; top +0.180 ns slow, +0.031 ns fast; flat +0.160 ns slow, +0.031 ns fast | partition +0.109 ns slow, +0.014 ns fast; top +0.132 ns slow, +0.033 ns fast; flat +0.132 ns slow, +0.032 ns fast |
-| slew, capacitance, fanout | Liberty's limits | both levels 19 of 19; the worst slew a memory data input at each level: partition 0.573 ns, top 0.583 ns (an address input), against 0.595 ns | both levels 19 of 19; the worst slew a memory data input at each level: partition 0.543 ns, top 0.526 ns, against 0.595 ns |
-| clock slew | at most 150 ps at the typical corner | partition 71.2 ps, top 68.7 ps | partition 66.7 ps, top 78.0 ps |
-| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: registers of both levels 4.283 to 4.741 ns, insertion 4.741 ns, skew 0.458 ns (slow); 1.918 ns, skew 0.176 ns (fast) (scripts/timing_checks.sh clock-tree) | flat, extracted: registers of both levels 4.193 to 4.729 ns, insertion 4.729 ns, skew 0.536 ns (slow); 1.917 ns, skew 0.216 ns (fast) (scripts/timing_checks.sh clock-tree) |
-| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | against the final layout alone: partition 100.0% (median -0.046 ns), top 97.5% (median -0.029 ns). The top has 97.5% against the check's reference and 97.7% against the routed layout | against the final layout alone: partition 100.0% (median -0.052 ns), top 97.1% (median -0.017 ns). The top has 97.3% against the check's reference (the routed layout where an ECO round changed the path) and 97.7% against the routed layout |
-| stage setup margins | from measured drift, met at every stage | partition, built to 0.81, 0.74 and 0.21 ns: +0.903, +0.782 and +0.388 ns, and its drift asks 0.67, 0.44 and 0.11 ns. Top, built to 0.54, 0.27 and 0.35 ns: +0.565, +0.351 and +0.397 ns, and its drift asks 0.48, 0.18 and 0.28 ns. Both levels keep the margins their drift asks at every stage (stage_margins PASS) | partition, built to 0.81, 0.74 and 0.21 ns: +0.923, +0.817 and +0.300 ns, and its drift asks 0.67, 0.43 and 0.08 ns. Top, built to 0.54, 0.27 and 0.35 ns: +0.546, +0.281 and +0.357 ns, and its drift asks 0.53, 0.23 and 0.31 ns. Both levels keep the margins their drift asks at every stage (stage_margins PASS) |
-| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); the spare flip-flops on none; a pattern flushed through every chain of both final layouts passes | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); a pattern flushed through every chain of both final layouts passes |
+| core clock | 115 MHz (8.696 ns) at slow, 1.08 V, 125 C; 0.26 ns setup and 50 ps hold uncertainty; 5% OCV | partition: setup +0.713 ns (slow), +2.278 ns (typical), +3.147 ns (fast). Top: +0.221 ns (slow), +1.965 ns (typical), +2.699 ns (fast). Flat across both levels: +0.221 ns slow, +2.690 ns fast | partition: setup +0.351 ns (slow), +2.341 ns (typical), +3.171 ns (fast). Top: +0.416 ns (slow), +1.971 ns (typical), +2.752 ns (fast). Flat across both levels: +0.351 ns slow, +2.726 ns fast |
+| hold | met at slow and fast | partition +0.183 ns slow, +0.035 ns fast; top +0.149 ns slow, +0.016 ns fast; flat +0.153 ns slow, +0.024 ns fast | partition +0.119 ns slow, +0.025 ns fast; top +0.180 ns slow, +0.031 ns fast; flat +0.160 ns slow, +0.031 ns fast |
+| slew, capacitance, fanout | Liberty's limits | both levels 19 of 19 | both levels 19 of 19; the worst slew a memory data input at each level: partition 0.573 ns, top 0.583 ns (an address input), against 0.595 ns |
+| clock slew | at most 150 ps at the typical corner | partition 74.2 ps, top 90.1 ps | partition 71.2 ps, top 68.7 ps |
+| insertion delay and skew | at most 5.1 ns and 0.7 ns, flat across both levels | flat, extracted: insertion 4.852 ns, register skew 0.598 ns (slow); 1.965 ns, skew 0.245 ns (fast) (scripts/timing_checks.sh clock-tree) | flat, extracted: registers of both levels 4.283 to 4.741 ns, insertion 4.741 ns, skew 0.458 ns (slow); 1.918 ns, skew 0.176 ns (fast) (scripts/timing_checks.sh clock-tree) |
+| correlation | 95% of the 1,000 worst setup endpoints within 0.35 ns of sign-off's extraction at global route | against the final layout alone: partition 98.5% (median +0.038 ns), top 99.0% (median +0.161 ns); the top has 97.6% against its routed layout | against the final layout alone: partition 100.0% (median -0.046 ns), top 97.5% (median -0.029 ns). The top has 97.5% against the check's reference and 97.7% against the routed layout |
+| stage setup margins | from measured drift, met at every stage | partition, built to 0.81, 0.74 and 0.21 ns: +1.129, +0.836 and +0.849 ns, and its drift asks 0.72, 0.59 and 0.28 ns (pass). Top, built to 0.54, 0.27 and 0.35 ns: +0.559, +0.282 and +0.363 ns, and its drift asks 0.57, 0.29 and 0.32 ns: **a miss** at placement (by 0.011 ns) and after the tree (by 0.008 ns) | partition, built to 0.81, 0.74 and 0.21 ns: +0.903, +0.782 and +0.388 ns, and its drift asks 0.67, 0.44 and 0.11 ns. Top, built to 0.54, 0.27 and 0.35 ns: +0.565, +0.351 and +0.397 ns, and its drift asks 0.48, 0.18 and 0.28 ns. Both levels keep the margins their drift asks at every stage (stage_margins PASS) |
+| scan | chains by location, flushed at both levels | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 2,021 flops (16 partition chains and 5 of its own); the spare flip-flops on none; a pattern flushed through every chain of both final layouts passes | partition: 4 chains of 1,649 and 1,650 flops; top: 21 chains of 96 to 1,716 flops (16 partition chains and 5 of its own); the spare flip-flops on none; a pattern flushed through every chain of both final layouts passes |
 | four-state | no control output unknown after reset | passes on both final netlists, every control output known 196 cycles after reset | passes on both final netlists, every control output known 196 cycles after reset |
-| static IR drop | 1.5% a rail in each level | partition 0.06% (0.70 mV) at its bench power of 47.3 mW; top 0.53% (6.41 mV) at 240.5 mW | partition 0.05% (0.61 mV) at its bench power of 47.3 mW; top 0.53% (6.41 mV) at 240.3 mW |
-| outline | about 2:1, within the outline at RTL freeze | the same as release 1.1 | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) |
-| partition utilization | 52% | 51.9% as synthesized with scan, 56.0% placed, spares included | 51.9% as synthesized with scan, 55.4% placed |
+| static IR drop | 1.5% a rail in each level | partition 0.05% (0.56 mV) at its bench power of 47.0 mW; top 0.54% (6.43 mV) at 251.6 mW | partition 0.06% (0.70 mV) at its bench power of 47.3 mW; top 0.53% (6.41 mV) at 240.5 mW |
+| outline | about 2:1, within the outline at RTL freeze | die 4,161.60 x 2,090.34 um (1.99:1, 8.70 mm² against 9.17 mm²); partition 1,020.48 x 1,561.14 um (1.59 mm² against 1.675 mm²) | the same |
+| partition utilization | 52% | 51.9% as synthesized with scan, 56.0% placed, spares included | 51.9% as synthesized with scan, 56.0% placed, spares included |
 | channels between partitions | at most 25 um | 20.16 um | 20.16 um |
 | throughput | `carried_gbps` at least 9.95 | 9.953 at both levels | 9.953 at both levels |
-| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
-| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 26,173 and top 31,688 synthesized cells. On release 1.3's RTL: partition 23,679 without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss** | partition 26,173; top 31,688 synthesized cells |
-| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 201.97 at most on the top's GDS, 200.03 on the partition's, within 220 |
-| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes, widest TopMetal2 line 4 um | the top's GDS passes, widest TopMetal2 line 4 um |
+| function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 15 of 15, gate-level 24 of 24, coverage 99.4% of lines and 98.2% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 16 of 16, gate-level 24 of 24, coverage 99.2% and 98.1%, mutants 90.0% (control 85%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
+| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 23,679 cells without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss** | partition 26,173 and top 31,688 synthesized cells |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: no place on the partition's GDS; TOPSTRICT | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 |
+| TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes | the top's GDS passes, widest TopMetal2 line 4 um |
 
-Mutants are drawn anew in each run: release 1.1's runs caught 96.7% (partition, control 85%) and 93.3% (top, control 90%) of their draws.
-
+Mutants are drawn anew in each run.
 
 ## Status
 
-The RTL is release 1.3's: that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers), with the write-urgent flag and the `TCONT_COUNT` pass-through mended.
-The flow holds each stage before routing to its margin, fits its placement RC over Steiner lengths, places spare clusters before detailed placement and fixes them, repairs slew 20% inside the limit at global route, buffers both levels' scan ports in the first ECO round, puts a diode beside each memory input on a long net in each level's first round, keeps `repair_design` off nets that only their antenna diodes put over the fanout limit, and buffers the top's memory outputs near their capacitance limit in its fourth round.
+The RTL is release 1.3's: that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers), with release 1.3's six mends (section Release 1.3).
+The flow holds each stage before routing to its margin, fits its placement RC over Steiner lengths, places spare clusters before detailed placement and fixes them, repairs slew 20% inside the limit at global route, buffers both levels' scan ports in the first ECO round, puts a diode beside each memory input on a long net in each level's first round, keeps `repair_design` off nets that only their antenna diodes put over the fanout limit, and buffers the top's memory outputs near their capacitance limit in its fourth round. At the top, the bonding unit's issue registers are fixed at the centre under the context memories, and each ECO round locks the cells that its repairs left unchanged while it legalizes, and routes every signal net of a kit memory again once it has stripped one.
 Earlier builds are recorded in `runs/`.
 
 | level | verdict | open | run |
 |---|---|---|---|
-| `ponagg_channel` | SIGNOFF PASS, 29 checks, at commit b6852e0, whose bench lacked the late-duplicate case; the partition's RTL has not changed since, and the release run passed at 1f16e57 | none in sign-off | make signoff, release 1.3 (signoff-channel at commit b6852e0; the release run at 1f16e57) |
-| `ponagg` | not run on release 1.3: the top's ECO rounds on the present RTL had not finished | size, a miss (34,054 cells against at most 22,500); the layout, the ECO rounds, the whole sign-off and the project's steps on the final layouts | make signoff, release 1.3 (tenth and eleventh invocations) |
+| `ponagg_channel` | SIGNOFF PASS, 29 checks | none | make signoff, release 1.3 (signoff-channel at commit 4d24c42) |
+| `ponagg` | SIGNOFF OPEN, 29 passed | size, a miss (34,054 cells against at most 22,500) | make signoff, release 1.3 (signoff-top at commit 0e9f764) |
 
-Release 1.2's top (SIGNOFF PASS, 30 checks) was built on the RTL before release 1.3's mends and with release 1.2's partition views, so it stands for neither level now.
-`runs/signoff.csv` holds the partition's figures of release 1.3 (`signoff run --record` with `--only` its figures' checks) and the top's of release 1.1.
+`runs/signoff.csv` holds both levels' figures of release 1.3 (`signoff run --record` with `--only` its figures' checks).
 `signoff/pending` lists the top's size, a miss of the specification; while it stands, the block is not signed off.
 
-The tenth invocation's routed top read setup +0.081 ns and hold -0.051 ns in sign-off's extraction before its ECO rounds, with 28 slew and 2 capacitance misses, which the rounds are there to mend.
+Of the project's own steps on the final layouts, every one passed but `stage-margins`, which the top misses: the drift of this build asks 0.57 ns at placement and 0.29 ns after the tree, and the top was built to 0.54 and 0.27 ns and kept +0.559 and +0.282 ns. Its refitted table (0.57, 0.29 and 0.32 ns) is in the build's `tables/ponagg/margins.tcl` and not in `flow/ponagg/margins.tcl`, since the final layout was built with the committed one and a new table restarts the top's layout. The partition's refit asks 0.28 ns at global route against the 0.21 ns it was built to, which its +0.849 ns there keeps.
 
-Weaknesses that are known and left, beside the missed size and the unfinished top:
+Weaknesses that are known and left, beside the missed size:
 - The top's global route keeps Metal3 and Metal5 at an adjustment of 0.05. The third invocation's detailed route spent about an hour on 70 violations between the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, where 188 cells stood at 0.85 utilization in a 45 x 80 um window. The eighth invocation, placed at a density of 0.66, had 0.58 there and no such trouble. The cause was not settled.
-- Three channels at the line rate that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context are not carried whole: `+carried=channels` loses 181 to 288 of 2,196 frames, and it runs only in `make bench-misses`, outside CI. Carrying it needs about three times the reorder engine's backlog and a queue for each run (run record, section "Reorder engine: discards and releases without a run").
+- Three channels at the line rate that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context are not carried whole: `+carried=channels` loses 181 to 288 of 2,196 frames, and it runs only in `make bench-misses`, outside CI. Two contexts of one channel can hold all four runs while their fragments wait behind each other in one read order, so a third channel's releases park as orphans, fill the backlog and stop the release window. A trial outside the tree that keeps a channel with a reader from taking the last free run still lost frames with the backlog of 33 (the short releases behind three long fragments fill it), and carried the case (seeds 1 to 3) only with 128 or more places, against 585 more cells for the run rule alone and some 12,000 for a backlog of about 100 places in flops.
 - While an orphan waits in the backlog, every later release waits behind it, of whatever buffer, so a release that waits for a free run also holds up the reads of other buffers.
-- The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in the trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The top's first ECO round on the tenth invocation failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round stripped the wires of its two neighbours, a mask net to which the round's memory diodes added six diodes and a read-data output with no load. Commit aa7c360 routes every net of such a memory again; the same round with it, run outside the flow, reached 0 violations and 0 antenna violations (setup +0.213 ns, hold +0.032 ns, 5 slew and 1 capacitance misses before extraction), and the flow's first three rounds at that commit passed.
+- The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in a trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The tenth invocation's first round failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round had stripped the wires of its two neighbours. Routing every net of such a memory again (commit aa7c360) got the four rounds through, but which memories a round strips depends on the order of its repairs.
+- The top-level `test_mode` port has no driving cell in the layout, so the first ECO round leaves its net over the slew limit and each later round buffers what is left of it; the fourth round ended with none.
+- Sign-off's exception audit found no path under the top's scan-enable bound when it was written from the core clock through `scan_en`, while OpenSTA times 96 paths under it; the bound is now written from the port, which covers the same paths, and the cause in the audit was not found.
+- The top's hold slack at the fast corner is +0.016 ns, beyond the 50 ps of hold uncertainty that the constraints carry, but with little left.
 - The bonding unit's issue registers are fixed at the centre of the top strip because global placement left them 1.2 mm west of the context memories that they address; the placement's worst path moved into the reorder engine, and the margin of +0.559 ns was kept by one repair call.
 - The repair buffers that the top's global route and ECO rounds put on a partition are legalized up to 800 um from the places the repair chose, and what they still repair there was not measured.
 - Two mutants that survived the partition's sign-off were judged equivalent by reading the RTL and by monitors in short runs, not by the whole bench with each in place: the BWmap memory's read enable held high during writes (no walk read follows a write cycle) and the assembler's scan epoch held at 0 (a stale scan read is already dropped by the plan state). Two more control mutants survived the partition's last three runs, `map_done` inverted in the configuration's response error (`ponagg_channel_config.sv`, line 219) and `scan_step` held at 1 in the assembler's previous slot (`ponagg_upstream_assembler.sv`, line 371). `make equivalence` proves each equal to the RTL at its module's outputs (SymbiYosys, PDR, with the map data, the header encoder and the end of the map clear left free, at `TCONT_COUNT` 8 only), and finds the counterexample of a control variant of each; it is outside CI.
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
-- Survivors 17, 26 and 101 of the top's mutant draw were judged equivalent by reading the RTL, not by a proof, and survivor 94 was not studied. Survivor 16's proof can run out of its minute, which counts it as a survivor: CI at commit 266adc5 failed `mutants` so, at 25 of 30.
+- Survivors 17, 26 and 101 of an earlier draw of the top's mutants were judged equivalent by reading the RTL, not by a proof, and survivor 94 was not studied. Release 1.3's sign-off draw left 16, 17, 26, 94, 100 and 102 (90.0%, control 85%), none studied on that draw. Survivor 16's proof can run out of its minute, which counts it as a survivor: CI at commit 266adc5 failed `mutants` so, at 25 of 30.
 - The bonding test's check of the arbiter's order after channel 3 relies on equal descriptor latency across the partitions, and no test orders the other channels.
 - The carried test fills the reorder engine's backlog (all 33 places) in every draw, and the release FIFO, the descriptor FIFO and the partition's write queue take the rest. The margin left in those was not measured; a backlog of 17 fails the test.
 - The top's detailed placer may now move a cell up to 800 um vertically, so a cell that global placement leaves over a partition can land far from its nets without an error; the placement's margin check is what catches the cost.
@@ -230,7 +226,7 @@ Weaknesses that are known and left, beside the missed size and the unfinished to
 - `check_setup`'s report of unclocked pins is read without the spare flip-flops, by their names (`flow/lib/checks.tcl`).
 - The top's placement is sensitive to small changes in its inputs; six reweights met the margin in four placements now, which is not a proof that they always will.
 - The stricter antenna deck marks three places on the top's GDS at 200.87 to 204.85, within the 220 that may stand, and none on the partition's. The places were not traced to their nets on this build; on release 1.1 they were scan-data stitches, a die input and a partition input port.
-- The stage-margin and RC tables were kept from release 1.1. The refit on this build asks less than the committed margins at both levels (partition 0.67, 0.44 and 0.11 ns against 0.81, 0.74 and 0.21 ns; top 0.48, 0.18 and 0.28 ns against 0.54, 0.27 and 0.35 ns), so the tables were not written again.
+- The stage-margin and RC tables were kept from release 1.1. On release 1.3's build the refit asks more than the committed margins at the top's placement and tree (0.57 and 0.29 ns against 0.54 and 0.27 ns) and at the partition's global route (0.28 against 0.21 ns), and less elsewhere; the tables were not written again, since either restarts its level's layout.
 - The ECO rounds' make rules repeat one another (the top's fourth round adds one more), and the metal-only ECO stage strips and reroutes its nets with a loop like the ECO rounds' own. `spare_cluster_sites` repeats the distance loop of `spare_sites`. Each would change a stamped input and restart the build.
 - A check run through make with a setting of the flow on its command line (`make check-floorplan SPARE_CLUSTERS=25`) counts that setting in the stages' stamps and rebuilds them; give such settings to the check's own command instead.
 - The comment above `GLOBAL_PLACEMENT_ARGS` in `flow/ponagg/config.mk` says that the merger's lane-select gates read partition outputs 3 mm apart; their inputs were not traced.
