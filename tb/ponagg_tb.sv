@@ -1815,10 +1815,10 @@ module ponagg_tb;
 
   // A load in which no context needs more than 4.87 Gb/s is carried whole at the line rate with
   // egress_tready high: channel 0 alone, channel 0 with channel 1 busy beside it, channel 0 with
-  // its short frames spread over four contexts, and channels 0 to 2 each with a load of its own.
-  // +carried=NAME runs one case.
+  // its short frames spread over four contexts, and channels 0 and 1, then channels 0 to 2, each
+  // with a load of its own.  +carried=NAME runs one case.
   task automatic test_carried();
-    string names [4] = '{"one", "two", "contexts", "channels"};
+    string names [5] = '{"one", "two", "contexts", "pair", "channels"};
     string only;
     bit known;
     bit ran;
@@ -1827,15 +1827,15 @@ module ponagg_tb;
     known = only == "";
     foreach (names[k]) if (only == names[k]) known = 1'b1;
     if (!known) begin
-      fail($sformatf("+carried=%s names no case, expected one, two, contexts or channels", only));
+      fail($sformatf("+carried=%s names no case, expected one, two, contexts, pair or channels", only));
       return;
     end
     start_block();
     ran = 1'b0;
 
-    // Run channels only when named, since the design drops frames in it (make bench-misses)
+    // Run the cases, each after a core reset
     foreach (names[k]) begin
-      if (only != names[k] && (only != "" || names[k] == "channels")) continue;
+      if (only != "" && only != names[k]) continue;
       if (ran) restart_core();
       carried_case(names[k]);
       ran = 1'b1;
@@ -1852,7 +1852,8 @@ module ponagg_tb;
   //   one       channel 0, 20 rounds, short frames of one context
   //   two       as one, and channel 1 carries 1,220 frames of 1 to 60 bytes of a third context
   //   contexts  as one, with the short frames spread over four contexts
-  //   channels  channels 0, 1 and 2, 12 rounds each, every context on its own channel
+  //   pair      channels 0 and 1, 12 rounds each, every context on its own channel
+  //   channels  as pair, on channels 0, 1 and 2
   // Every frame hits in the map, and every channel runs at the line rate without bursts.
   task automatic carried_case(string name);
     int channels [$];
@@ -1865,7 +1866,9 @@ module ponagg_tb;
     int next_seq [256];
     int stream_hits [4];
     string title;
+    longint start;
     m.fail_context = {"carried ", name, ": "};
+    start = core_cycle;
     watchdog_cycles = core_cycle + 70000;
 
     // Choose the loads
@@ -1897,16 +1900,17 @@ module ponagg_tb;
         short_bytes[0] = 24;
         title = "20 rounds of a long fragment and 60 short frames of four contexts on channel 0";
       end
-      default: begin
-        for (int c = 0; c < 3; c++) begin
+      "pair", "channels": begin
+        for (int c = 0; c < (name == "pair" ? 2 : 3); c++) begin
           channels.push_back(c);
-          long_ctx[c] = 8'hb0 + 2 * c;
-          short_ctx[c] = '{8'hb1 + 2 * c};
+          long_ctx[c] = 8'hb0 + c;
+          short_ctx[c] = '{8'hb8 + c};
           rounds[c] = 12;
           shorts[c] = 60;
           short_bytes[c] = 24;
         end
-        title = "12 rounds of a long fragment and 60 short frames on each of channels 0, 1 and 2";
+        title = {"12 rounds of a long fragment and 60 short frames on each of channels ",
+                 name == "pair" ? "0 and 1" : "0, 1 and 2"};
       end
     endcase
 
@@ -1976,6 +1980,7 @@ module ponagg_tb;
 
     // Judge each channel
     foreach (channels[k]) carried_verdict(channels[k], stream_hits[channels[k]], contexts[channels[k]]);
+    $display("carried: case %s ended after %0d cycles", name, core_cycle - start);
   endtask
 
   // Fail a channel that did not store its whole stream or whose fragments did not all leave at the
