@@ -44,7 +44,12 @@ module ponagg_reorder (
 
   localparam int RUNS = 4;
   localparam int DEPTH = 3;
-  localparam int BACKLOG = 32;
+  localparam int SLOTS = 8;
+  localparam int LANE_DEPTH = 64;
+
+  // A fragment of more than 64 words holds its buffer's read order for about
+  // 100 cycles or more
+  localparam logic [9:0] LONG_INDEX = 10'd64;
 
   localparam logic [1:0] KIND_DELIVER = 2'd0;
   localparam logic [1:0] KIND_DISCARD = 2'd1;
@@ -101,32 +106,49 @@ module ponagg_reorder (
   logic [RUNS-1:0][2:0] open_entry;
   logic [RUNS-1:0][3:0] countdown;
 
-  // Backlog of releases that wait for their run, in release order, with its
-  // head in a register of its own. A release that finds no run waits there as
-  // an orphan, and every later release waits behind it until no orphan is left.
+  // Backlog of releases that wait for a run: one lane for each channel in a
+  // two-port SRAM, in release order, with the two oldest entries of each lane
+  // in registers. A context with releases in the backlog holds a slot, which
+  // numbers them, so that they leave in release order across the lanes.
   typedef struct packed {
-    logic        orphan;
-    logic [7:0]  context_id;
-    logic [1:0]  kind;
+    logic [2:0]  slot;
+    logic [6:0]  tag;
+    logic        is_end;
     logic        lost;
     logic        last;
     logic [12:0] length;
     logic [5:0]  page;
-    logic [1:0]  channel;
   } parked_t;
 
-  parked_t              backlog [BACKLOG];
-  logic [4:0]           backlog_read;
-  logic [4:0]           backlog_write;
-  logic [5:0]           backlog_stored;
-  logic [5:0]           backlog_used;
-  parked_t              landing_entry;
-  logic                 landing_valid;
-  logic                 backlog_valid;
-  parked_t              backlog_head;
-  logic [9:0]           backlog_head_index;
-  logic [RUNS-1:0][5:0] backlog_count;
-  logic [5:0]           orphan_count;
+  typedef struct packed {
+    parked_t    entry;
+    logic [7:0] context_id;
+    logic [9:0] last_index;
+  } lane_item_t;
+
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0][7:0] slot_context;
+  logic [SLOTS-1:0][6:0] slot_count;
+  logic [SLOTS-1:0][6:0] slot_put;
+  logic [SLOTS-1:0][6:0] slot_take;
+
+  logic [3:0][6:0]       lane_used;
+  logic [3:0][6:0]       lane_stored;
+  logic [3:0][5:0]       lane_write;
+  logic [3:0][5:0]       lane_read;
+  logic [3:0][1:0]       lane_flight;
+  logic [3:0][1:0]       lane_queued;
+  lane_item_t            lane_queue [4][2];
+
+  logic                  landing_valid;
+  parked_t               landing_entry;
+  logic [1:0]            landing_lane;
+  logic [7:0]            landing_context;
+
+  // Long fragments and reads without a command in each run, by partition
+  logic [RUNS-1:0][3:0][1:0] long_count;
+  logic [RUNS-1:0][3:0][1:0] unsent;
+  logic [3:0]                long_lock;
 
   logic [3:0][1:0]      credits;
   logic [3:0][1:0][1:0] order;
@@ -138,6 +160,7 @@ module ponagg_reorder (
   logic [3:0]           booked;
   logic [2:0]           next_entry;
   logic [1:0]           rotate;
+  logic [1:0]           read_start;
 
   // Request flags and booking room, worked out a cycle ahead so that the
   // grant starts from registers
@@ -161,6 +184,7 @@ module ponagg_reorder (
   logic [RUNS-1:0]      head_last;
   logic [RUNS-1:0][2:0] head_tail;
   logic [RUNS-1:0][1:0] head_channel;
+  logic [RUNS-1:0]      head_long;
   logic [RUNS-1:0][3:0] channel_hot;
 
   // A dispatched item is counted at once and written one cycle later, so the
@@ -192,77 +216,130 @@ module ponagg_reorder (
   end
 
   // Pick a window entry to dispatch
-  logic [1:0][RUNS-1:0] hit;
-  logic [RUNS-1:0]      room;
-  logic [RUNS-1:0]      free_run;
-  logic [1:0]           free_index;
-  logic [1:0]           is_discard;
-  logic [1:0]           needs_run;
-  logic [1:0]           blocked;
-  logic [1:0]           can;
-  logic [RUNS-1:0]      waiting;
-  logic                 backlog_room;
-  logic                 backlog_go;
-  logic [RUNS-1:0]      head_hit;
-  logic [RUNS-1:0]      head_target;
-  logic                 orphans;
-  logic [1:0]           parks;
-  logic [1:0]           orphaned;
-  logic                 dispatch_park;
-  item_t                parked_item;
-  item_t                entering;
-  logic                 bypass_ok;
-  logic                 prefer_second;
-  logic                 pick0;
-  logic                 pick1;
-  logic                 dispatch;
-  logic                 dispatch_discard;
-  item_t                chosen;
-  logic [RUNS-1:0]      chosen_hit;
-  logic [RUNS-1:0]      push;
-  logic [RUNS-1:0]      new_bind;
+  logic [1:0][RUNS-1:0]  hit;
+  logic [1:0][SLOTS-1:0] held;
+  logic [RUNS-1:0]       room;
+  logic [RUNS-1:0]       free_run;
+  logic [1:0]            free_index;
+  logic [2:0]            free_slot;
+  logic                  slot_free;
+  logic [1:0]            is_discard;
+  logic [1:0]            needs_run;
+  logic [1:0]            goes;
+  logic [1:0]            parks;
+  logic [1:0]            park_ok;
+  logic [1:0]            can;
+  logic [3:0]            lane_live;
+  logic [3:0]            lane_ordered;
+  logic [3:0][RUNS-1:0]  lane_hit;
+  logic [3:0][RUNS-1:0]  lane_open;
+  logic [3:0]            lane_go;
+  logic                  backlog_go;
+  logic [1:0]            go_lane;
+  lane_item_t            go_item;
+  logic [RUNS-1:0]       go_hit;
+  logic                  dispatch_park;
+  item_t                 parked_item;
+  item_t                 entering;
+  logic                  entering_long;
+  logic                  bypass_ok;
+  logic                  prefer_second;
+  logic                  pick0;
+  logic                  pick1;
+  logic                  dispatch;
+  logic                  dispatch_discard;
+  item_t                 chosen;
+  logic [RUNS-1:0]       chosen_hit;
+  logic [SLOTS-1:0]      chosen_held;
+  logic [RUNS-1:0]       push;
+  logic [RUNS-1:0]       new_bind;
 
   always_comb begin
     free_index = 2'd0;
     for (int r = RUNS - 1; r >= 0; r--) begin
       room[r] = fifo_count[r] != 2'(DEPTH);
       free_run[r] = !bound[r];
-      waiting[r] = backlog_count[r] != 6'd0;
       if (!bound[r]) begin
         free_index = 2'(r);
       end
     end
+    free_slot = '0;
+    for (int k = SLOTS - 1; k >= 0; k--) begin
+      if (!slot_valid[k]) begin
+        free_slot = 3'(k);
+      end
+    end
+    slot_free = !(&slot_valid);
 
-    // Move the backlog's head into its context's run, or an orphan into a free
-    // run, first, while the window parks or discards
-    for (int r = 0; r < RUNS; r++) begin
-      head_hit[r] = bound[r] && run_context[r] == backlog_head.context_id;
+    // Offer the oldest release of each lane to its context's run, or to a free
+    // run, once every older release of its context has left the backlog
+    for (int p = 0; p < 4; p++) begin
+      lane_item_t oldest;
+      logic       deliver;
+
+      oldest = lane_queue[p][0];
+      deliver = !oldest.entry.is_end;
+      lane_live[p] = lane_queued[p] != 2'd0;
+      lane_ordered[p] = oldest.entry.tag == slot_take[oldest.entry.slot];
+      for (int r = 0; r < RUNS; r++) begin
+        lane_hit[p][r] = bound[r] && run_context[r] == oldest.context_id;
+        lane_open[p][r] = room[r] && !(deliver && long_lock[p] && long_count[r][p] == 2'd0);
+      end
+      if (|lane_hit[p]) begin
+        lane_go[p] = lane_live[p] && lane_ordered[p] && |(lane_hit[p] & lane_open[p]);
+      end else begin
+        lane_go[p] = lane_live[p] && lane_ordered[p] && |free_run && !(deliver && long_lock[p]);
+      end
     end
-    head_target = '0;
-    for (int r = 0; r < RUNS; r++) begin
-      head_target[r] = (|head_hit) ? head_hit[r] : free_index == 2'(r) && free_run[r];
+
+    // Take one lane a cycle, in rotating order
+    backlog_go = |lane_go;
+    go_lane = rotate;
+    for (int k = 3; k >= 0; k--) begin
+      if (lane_go[2'(rotate + 2'(k))]) begin
+        go_lane = 2'(rotate + 2'(k));
+      end
     end
-    backlog_room = backlog_used <= 6'(BACKLOG);
-    backlog_go = backlog_valid && |(head_target & room);
-    orphans = orphan_count != 6'd0;
+    go_item = lane_queue[go_lane][0];
+    go_hit = lane_hit[go_lane];
 
     for (int s = 0; s < 2; s++) begin
+      logic            deliver;
+      logic [RUNS-1:0] locked;
+      logic            count_ok;
+
       for (int r = 0; r < RUNS; r++) begin
         hit[s][r] = bound[r] && run_context[r] == window[s].context_id;
       end
+      count_ok = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        held[s][k] = slot_valid[k] && slot_context[k] == window[s].context_id;
+        if (held[s][k] && slot_count[k] != 7'h7F) begin
+          count_ok = 1'b1;
+        end
+      end
       is_discard[s] = window[s].kind == KIND_DISCARD;
+      deliver = window[s].kind == KIND_DELIVER;
       needs_run[s] = !is_discard[s] && !(|hit[s]);
 
-      // A release whose run is full or has releases parked, or that finds no run, joins the
-      // backlog, so that the window never waits on a run that waits for its partition's read
-      // order. A discard goes straight to its partition.
-      blocked[s] = |(hit[s] & (waiting | ~room));
-      orphaned[s] = !is_discard[s] && (orphans || (!(|hit[s]) && !(|free_run)));
-      parks[s] = !is_discard[s] && (blocked[s] || orphaned[s]);
+      // A release goes to its context's run, or to a free run, unless older
+      // releases of its context wait in the backlog, the run is full, or another
+      // context's long fragment holds its buffer. It then joins the backlog, so
+      // that the window never waits on a run. A discard goes to its partition.
+      for (int r = 0; r < RUNS; r++) begin
+        locked[r] = deliver && long_lock[window[s].channel] && long_count[r][window[s].channel] == 2'd0;
+      end
+      if (|hit[s]) begin
+        goes[s] = !(|held[s]) && |(hit[s] & room & ~locked);
+      end else begin
+        goes[s] = !(|held[s]) && |free_run && !(deliver && long_lock[window[s].channel]);
+      end
+      parks[s] = !is_discard[s] && !goes[s];
+      park_ok[s] = lane_used[window[s].channel] != 7'(LANE_DEPTH) && ((|held[s]) ? count_ok : slot_free);
       if (is_discard[s]) begin
         can[s] = window_valid[s] && credits[window[s].channel] != 2'd0;
       end else if (parks[s]) begin
-        can[s] = window_valid[s] && backlog_room;
+        can[s] = window_valid[s] && park_ok[s];
       end else begin
         can[s] = window_valid[s] && !backlog_go;
       end
@@ -280,24 +357,26 @@ module ponagg_reorder (
     dispatch = pick0 || pick1;
     chosen = pick1 ? window[1] : window[0];
     chosen_hit = pick1 ? hit[1] : hit[0];
+    chosen_held = pick1 ? held[1] : held[0];
     dispatch_discard = dispatch && chosen.kind == KIND_DISCARD;
     dispatch_park = dispatch && (pick1 ? parks[1] : parks[0]);
 
-    // Rebuild the parked release with its run's context
-    parked_item.kind = backlog_head.kind;
-    parked_item.lost = backlog_head.lost;
-    parked_item.last = backlog_head.last;
-    parked_item.length = backlog_head.length;
-    parked_item.page = backlog_head.page;
-    parked_item.channel = backlog_head.channel;
-    parked_item.context_id = backlog_head.context_id;
-    parked_item.last_index = backlog_head_index;
+    // Rebuild the parked release with its lane and its slot's context
+    parked_item.kind = go_item.entry.is_end ? KIND_END : KIND_DELIVER;
+    parked_item.lost = go_item.entry.lost;
+    parked_item.last = go_item.entry.last;
+    parked_item.length = go_item.entry.length;
+    parked_item.page = go_item.entry.page;
+    parked_item.channel = go_lane;
+    parked_item.context_id = go_item.context_id;
+    parked_item.last_index = go_item.last_index;
     entering = backlog_go ? parked_item : chosen;
+    entering_long = entering.kind == KIND_DELIVER && entering.last_index >= LONG_INDEX;
 
     for (int r = 0; r < RUNS; r++) begin
       if (backlog_go) begin
-        push[r] = head_target[r];
-        new_bind[r] = push[r] && !(|head_hit);
+        push[r] = (|go_hit) ? go_hit[r] : free_index == 2'(r);
+        new_bind[r] = push[r] && !(|go_hit);
       end else if (|chosen_hit) begin
         push[r] = dispatch && !dispatch_discard && !dispatch_park && chosen_hit[r];
         new_bind[r] = 1'b0;
@@ -316,10 +395,36 @@ module ponagg_reorder (
   logic [RUNS-1:0]            grant_cmd;
   logic [3:0]                 order_push;
   logic [3:0][1:0]            order_push_run;
+  logic [RUNS-1:0]            others_unsent;
+
+  // Mark the partitions whose read order a long fragment holds
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      long_lock[p] = 1'b0;
+      for (int r = 0; r < RUNS; r++) begin
+        if (long_count[r][p] != 2'd0) begin
+          long_lock[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A long fragment takes its command only after every read of its partition
+  // that entered another run before it, so that no run waits behind it
+  always_comb begin
+    for (int r = 0; r < RUNS; r++) begin
+      others_unsent[r] = 1'b0;
+      for (int k = 0; k < RUNS; k++) begin
+        if (k != r && unsent[k][head_channel[r]] != 2'd0) begin
+          others_unsent[r] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
-      wants_cmd[r] = head_valid[r] && head[r].kind == KIND_DELIVER && !cmd_sent[r];
+      wants_cmd[r] = head_valid[r] && head[r].kind == KIND_DELIVER && !cmd_sent[r] && !(head_long[r] && others_unsent[r]);
     end
     for (int q = 0; q < RUNS; q++) begin
       cmd_order_grant[q] = '0;
@@ -392,7 +497,7 @@ module ponagg_reorder (
     end
   end
 
-  // Grant reads and bookings in rotating order
+  // Grant reads and bookings in order from the run after the last one served
   logic [3:0]           ahead_now;
   logic [RUNS-1:0]      grant_read;
   logic [RUNS-1:0]      grant_null;
@@ -463,11 +568,11 @@ module ponagg_reorder (
       end
     end
 
-    grant_read = order_read[rotate];
-    grant_null = order_null[rotate];
-    book_now = order_book[rotate];
-    slot_index = order_slot[rotate];
-    books = order_count_books[rotate];
+    grant_read = order_read[read_start];
+    grant_null = order_null[read_start];
+    book_now = order_book[read_start];
+    slot_index = order_slot[read_start];
+    books = order_count_books[read_start];
   end
 
   // Work out each run's packing step
@@ -762,6 +867,9 @@ module ponagg_reorder (
       head_last <= '0;
       head_tail <= '0;
       head_channel <= '0;
+      head_long <= '0;
+      long_count <= '0;
+      unsent <= '0;
       channel_hot <= {RUNS{4'b0001}};
       read_ready <= '0;
       null_ready <= '0;
@@ -776,8 +884,13 @@ module ponagg_reorder (
 
         count_next = fifo_count[r] - {1'b0, pop[r]} + {1'b0, push[r]};
         fifo_count[r] <= count_next;
-        bound[r] <= push[r] || fifo_count[r] != {1'b0, pop[r]} || open_next[r] || waiting[r] ||
-                    (dispatch_park && chosen_hit[r]);
+        bound[r] <= push[r] || fifo_count[r] != {1'b0, pop[r]} || open_next[r];
+        for (int p = 0; p < 4; p++) begin
+          long_count[r][p] <= long_count[r][p] + {1'b0, push[r] && entering_long && entering.channel == 2'(p)}
+                                               - {1'b0, pop[r] && head_long[r] && head[r].channel == 2'(p)};
+          unsent[r][p] <= unsent[r][p] + {1'b0, push[r] && entering.kind == KIND_DELIVER && entering.channel == 2'(p)}
+                                       - {1'b0, grant_cmd[r] && head[r].channel == 2'(p)};
+        end
         if (new_bind[r]) begin
           run_context[r] <= entering.context_id;
         end
@@ -797,6 +910,7 @@ module ponagg_reorder (
         head_last[r] <= head_next[r].last;
         head_tail[r] <= head_next[r].length[2:0];
         head_channel[r] <= head_next[r].channel;
+        head_long[r] <= head_next[r].kind == KIND_DELIVER && head_next[r].last_index >= LONG_INDEX;
         channel_hot[r] <= 4'b0001 << head_next[r].channel;
         read_ready[r] <= read_ready_next[r];
         null_ready[r] <= null_ready_next[r];
@@ -835,73 +949,179 @@ module ponagg_reorder (
     end
   end
 
-  // Update the backlog. A parked release lands one cycle after the decision,
-  // and is counted against its run and the backlog's room at once.
-  parked_t    parking;
-  logic       refill;
-  logic       take;
-  logic       store;
-  parked_t    head_source;
+  // Update the backlog. A parked release lands one cycle after the decision and
+  // goes straight to its lane's registers while the lane has nothing in the
+  // SRAM, or is written to the SRAM. Each lane fetches from the SRAM while its
+  // registers and reads in flight hold fewer than two entries.
+  parked_t         parking;
+  logic [2:0]      park_slot;
+  logic            bypass;
+  logic            write_enable;
+  logic [7:0]      write_address;
+  logic            read_enable;
+  logic [1:0]      read_lane;
+  logic [7:0]      read_address;
+  logic [31:0]     read_data;
+  logic            fetch_valid;
+  logic [1:0]      fetch_lane;
+  logic            arrive_valid;
+  logic [1:0]      arrive_lane;
+  parked_t         arrive_entry;
+  logic [3:0]      lane_pop;
+  logic [3:0]      lane_push;
+  lane_item_t      lane_new [4];
 
   always_comb begin
-    parking.orphan = pick1 ? orphaned[1] : orphaned[0];
-    parking.context_id = chosen.context_id;
-    parking.kind = chosen.kind;
+    park_slot = free_slot;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (chosen_held[k]) begin
+        park_slot = 3'(k);
+      end
+    end
+    parking.slot = park_slot;
+    parking.tag = slot_put[park_slot];
+    parking.is_end = chosen.kind == KIND_END;
     parking.lost = chosen.lost;
     parking.last = chosen.last;
     parking.length = chosen.length;
     parking.page = chosen.page;
-    parking.channel = chosen.channel;
 
-    // Refill the head from the store, or straight from the landing release when the store is empty
-    refill = backlog_go || !backlog_valid;
-    take = refill && backlog_stored != 6'd0;
-    store = landing_valid && !(refill && backlog_stored == 6'd0);
-    head_source = take ? backlog[backlog_read] : landing_entry;
+    bypass = landing_valid && lane_stored[landing_lane] == 7'd0 && lane_flight[landing_lane] == 2'd0 &&
+             lane_queued[landing_lane] != 2'd2;
+    write_enable = landing_valid && !bypass;
+    write_address = {landing_lane, lane_write[landing_lane]};
+
+    // Fetch for one lane a cycle, in rotating order
+    read_enable = 1'b0;
+    read_lane = rotate;
+    for (int k = 3; k >= 0; k--) begin
+      logic [1:0] p;
+
+      p = 2'(rotate + 2'(k));
+      if (lane_stored[p] != 7'd0 && {1'b0, lane_queued[p]} + {1'b0, lane_flight[p]} < 3'd2) begin
+        read_enable = 1'b1;
+        read_lane = p;
+      end
+    end
+    read_address = {read_lane, lane_read[read_lane]};
+
+    for (int p = 0; p < 4; p++) begin
+      logic arriving;
+
+      arriving = arrive_valid && arrive_lane == 2'(p);
+      lane_pop[p] = backlog_go && go_lane == 2'(p);
+      lane_push[p] = arriving || (bypass && landing_lane == 2'(p));
+      lane_new[p].entry = arriving ? arrive_entry : landing_entry;
+      lane_new[p].context_id = arriving ? slot_context[arrive_entry.slot] : landing_context;
+      lane_new[p].last_index = 10'((lane_new[p].entry.length - 13'd1) >> 3);
+    end
+  end
+
+  ponagg_sram_tp #(
+    .DEPTH(256),
+    .WIDTH(32)
+  ) u_backlog (
+    .clk(core_clk),
+    .read_enable(read_enable),
+    .read_address(read_address),
+    .read_data(read_data),
+    .write_enable(write_enable),
+    .write_address(write_address),
+    .write_data(landing_entry)
+  );
+
+  // Capture the SRAM's output beside the macro
+  always_ff @(posedge core_clk) begin
+    arrive_entry <= read_data;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       landing_valid <= 1'b0;
-      backlog_read <= '0;
-      backlog_write <= '0;
-      backlog_stored <= '0;
-      backlog_used <= '0;
-      backlog_valid <= 1'b0;
-      backlog_count <= '0;
-      orphan_count <= '0;
+      landing_lane <= '0;
+      fetch_valid <= 1'b0;
+      fetch_lane <= '0;
+      arrive_valid <= 1'b0;
+      arrive_lane <= '0;
+      lane_used <= '0;
+      lane_stored <= '0;
+      lane_write <= '0;
+      lane_read <= '0;
+      lane_flight <= '0;
+      lane_queued <= '0;
+      slot_context <= '0;
+      slot_count <= '0;
+      slot_put <= '0;
+      slot_take <= '0;
     end else begin
       landing_valid <= dispatch_park;
-      if (refill) begin
-        backlog_valid <= backlog_stored != 6'd0 || landing_valid;
+      if (dispatch_park) begin
+        landing_lane <= chosen.channel;
       end
-      if (take) begin
-        backlog_read <= backlog_read + 5'd1;
+      fetch_valid <= read_enable;
+      fetch_lane <= read_lane;
+      arrive_valid <= fetch_valid;
+      arrive_lane <= fetch_lane;
+      for (int p = 0; p < 4; p++) begin
+        logic parked;
+        logic written;
+        logic fetched;
+
+        parked = dispatch_park && chosen.channel == 2'(p);
+        written = write_enable && landing_lane == 2'(p);
+        fetched = read_enable && read_lane == 2'(p);
+        lane_used[p] <= lane_used[p] + {6'd0, parked} - {6'd0, lane_pop[p]};
+        lane_stored[p] <= lane_stored[p] + {6'd0, written} - {6'd0, fetched};
+        lane_write[p] <= lane_write[p] + {5'd0, written};
+        lane_read[p] <= lane_read[p] + {5'd0, fetched};
+        lane_flight[p] <= lane_flight[p] + {1'b0, fetched} - {1'b0, arrive_valid && arrive_lane == 2'(p)};
+        lane_queued[p] <= lane_queued[p] + {1'b0, lane_push[p]} - {1'b0, lane_pop[p]};
       end
-      if (store) begin
-        backlog_write <= backlog_write + 5'd1;
-      end
-      backlog_stored <= backlog_stored + {5'd0, store} - {5'd0, take};
-      backlog_used <= backlog_used + {5'd0, dispatch_park} - {5'd0, backlog_go};
-      orphan_count <= orphan_count + {5'd0, dispatch_park && parking.orphan}
-                                   - {5'd0, backlog_go && backlog_head.orphan};
-      for (int r = 0; r < RUNS; r++) begin
-        backlog_count[r] <= backlog_count[r] + {5'd0, dispatch_park && !parking.orphan && chosen_hit[r]}
-                                             - {5'd0, backlog_go && !backlog_head.orphan && head_hit[r]};
+      for (int k = 0; k < SLOTS; k++) begin
+        logic parked;
+        logic left;
+
+        parked = dispatch_park && park_slot == 3'(k);
+        left = backlog_go && go_item.entry.slot == 3'(k);
+        if (parked && !slot_valid[k]) begin
+          slot_context[k] <= chosen.context_id;
+        end
+        slot_count[k] <= slot_count[k] + {6'd0, parked} - {6'd0, left};
+        slot_put[k] <= slot_put[k] + {6'd0, parked};
+        slot_take[k] <= slot_take[k] + {6'd0, left};
       end
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_valid[k] = slot_count[k] != 7'd0;
+    end
+  end
+
+  // Shift each lane's two registers
   always_ff @(posedge core_clk) begin
     if (dispatch_park) begin
       landing_entry <= parking;
+      landing_context <= chosen.context_id;
     end
-    if (refill) begin
-      backlog_head <= head_source;
-      backlog_head_index <= 10'((head_source.length - 13'd1) >> 3);
-    end
-    if (store) begin
-      backlog[backlog_write] <= landing_entry;
+    for (int p = 0; p < 4; p++) begin
+      if (lane_pop[p] && lane_push[p]) begin
+        if (lane_queued[p] == 2'd1) begin
+          lane_queue[p][0] <= lane_new[p];
+        end else begin
+          lane_queue[p][0] <= lane_queue[p][1];
+          lane_queue[p][1] <= lane_new[p];
+        end
+      end else if (lane_pop[p]) begin
+        lane_queue[p][0] <= lane_queue[p][1];
+      end else if (lane_push[p]) begin
+        if (lane_queued[p] == 2'd0) begin
+          lane_queue[p][0] <= lane_new[p];
+        end else begin
+          lane_queue[p][1] <= lane_new[p];
+        end
+      end
     end
   end
 
@@ -930,6 +1150,19 @@ module ponagg_reorder (
     end
   end
 
+  // Start the next grant after the last run served, so that the runs that wait
+  // share the reads evenly
+  logic [1:0] served_next;
+
+  always_comb begin
+    served_next = read_start + 2'd1;
+    for (int k = 0; k < RUNS; k++) begin
+      if (grant_read[2'(read_start + 2'(k))] || grant_null[2'(read_start + 2'(k))]) begin
+        served_next = 2'(read_start + 2'(k) + 2'd1);
+      end
+    end
+  end
+
   // Update the egress calendar
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -938,12 +1171,14 @@ module ponagg_reorder (
       book_room <= 3'b111;
       next_entry <= '0;
       rotate <= '0;
+      read_start <= '0;
     end else begin
       ahead <= ahead_now + {2'd0, books} - {3'd0, tick};
       book_room <= room_choice[books];
       booked <= booked + {2'd0, books} - {3'd0, egress_load};
       next_entry <= next_entry + {1'b0, books};
       rotate <= rotate + 2'd1;
+      read_start <= served_next;
     end
   end
 
@@ -960,6 +1195,10 @@ module ponagg_reorder (
     head_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
       !head_valid[r] || head_stored == head[r])
       else $error("run's head copy disagrees with its FIFO");
+
+    long_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !head_valid[r] || head_long[r] == (head[r].kind == KIND_DELIVER && head[r].last_index >= LONG_INDEX))
+      else $error("run's long-fragment flag disagrees with its head");
 
     channel_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
       channel_hot[r] == 4'b0001 << head[r].channel)
@@ -985,27 +1224,59 @@ module ponagg_reorder (
   end
 
   // Check the backlog's counts, in simulation only
-  logic [6:0] parked_total;
+  logic [8:0] parked_total;
+  logic [8:0] lane_total;
 
   always_comb begin
     parked_total = '0;
-    for (int r = 0; r < RUNS; r++) begin
-      parked_total = parked_total + {1'b0, backlog_count[r]};
+    lane_total = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      parked_total = parked_total + {2'd0, slot_count[k]};
+    end
+    for (int p = 0; p < 4; p++) begin
+      lane_total = lane_total + {2'd0, lane_used[p]};
     end
   end
 
   backlog_counted : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    parked_total + {1'b0, orphan_count} == {1'b0, backlog_used} && backlog_used <= 6'(BACKLOG + 1) &&
-    backlog_used == backlog_stored + {5'd0, backlog_valid} + {5'd0, landing_valid})
-    else $error("backlog's run counts disagree with its entries");
+    parked_total == lane_total)
+    else $error("backlog's slot counts disagree with its lanes");
 
-  backlog_bound : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    !backlog_valid || backlog_head.orphan || |head_hit)
-    else $error("backlog holds a release of a run that is not bound");
+  for (genvar p = 0; p < 4; p++) begin : g_lane_check
+    lane_counted : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      lane_used[p] <= 7'(LANE_DEPTH) && {1'b0, lane_queued[p]} + {1'b0, lane_flight[p]} <= 3'd2 &&
+      lane_used[p] == lane_stored[p] + {5'd0, lane_queued[p]} + {5'd0, lane_flight[p]} +
+                     {6'd0, landing_valid && landing_lane == 2'(p)})
+      else $error("backlog lane's count disagrees with its entries");
+
+    lane_slotted : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !lane_live[p] || (slot_valid[lane_queue[p][0].entry.slot] &&
+                        slot_context[lane_queue[p][0].entry.slot] == lane_queue[p][0].context_id))
+      else $error("backlog lane's oldest entry has no slot of its context");
+
+    logic [2:0] long_owners;
+
+    always_comb begin
+      long_owners = '0;
+      for (int r = 0; r < RUNS; r++) begin
+        long_owners = long_owners + {2'd0, long_count[r][p] != 2'd0};
+      end
+    end
+
+    long_single : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      long_owners <= 3'd1)
+      else $error("two runs hold long fragments of one partition");
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot_check
+    slot_numbered : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      slot_put[k] - slot_take[k] == slot_count[k])
+      else $error("backlog slot's numbers disagree with its count");
+  end
 
   backlog_kinds : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    !backlog_valid || backlog_head.kind != KIND_DISCARD)
-    else $error("backlog holds a discard");
+    !dispatch_park || chosen.kind != KIND_DISCARD)
+    else $error("backlog takes a discard");
 
   // Check the booking limit against the calendar
   logic [3:0] room_deadline;
