@@ -1,13 +1,12 @@
 # Merger anchors
 
 source $::env(FLOW_LIB)/macros.tcl
+source $::env(BLOCK_DIR)/memory_row.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set core_x1 [to_um [$core xMin]]
-set core_x2 [to_um [$core xMax]]
 set core_y2 [to_um [$core yMax]]
-set centre [expr {($core_x1 + $core_x2) / 2}]
+set centre [dict get [memory_row] gap_centre]
 set half_gap [expr {$::env(CENTRE_GAP) / 2}]
 set pin_keep_out $::env(SRAM_PIN_KEEP_OUT)
 set keep_out $::env(SRAM_KEEP_OUT)

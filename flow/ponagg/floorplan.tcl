@@ -1,14 +1,12 @@
 # Top floorplan
 
 source $::env(FLOW_LIB)/macros.tcl
+source $::env(BLOCK_DIR)/memory_row.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set core_x1 [to_um [$core xMin]]
 set core_y1 [to_um [$core yMin]]
-set core_x2 [to_um [$core xMax]]
 set core_y2 [to_um [$core yMax]]
-set centre [expr {($core_x1 + $core_x2) / 2}]
 
 # Stand the partitions in a row over the strip of buffers for the channel ports
 source $::env(BLOCK_DIR)/partitions.tcl
@@ -33,33 +31,43 @@ proc west_first {insts west_pattern} {
   }
   return $insts
 }
-set contexts [west_first [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist] *low*]
+set tables [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+set contexts {}
+set backlogs {}
+foreach inst $tables {
+  if {[string match *u_backlog* [$inst getName]]} {
+    lappend backlogs $inst
+  } else {
+    lappend contexts $inst
+  }
+}
+set contexts [west_first $contexts *low*]
 set windows [west_first [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] *low*]
-if {[llength $contexts] != 2 || [llength $windows] != 2} {
-  error "floorplan: expected two context and two window macros"
+if {[llength $contexts] != 2 || [llength $backlogs] != 1 || [llength $windows] != 2} {
+  error "floorplan: expected two context, one backlog and two window macros"
 }
 
-# Put the four memories in one row against the north edge, pins facing south,
-# with a gap at the centre for the AXI pins and their registers
+# Put the five memories in one row against the north edge, pins facing south,
+# with a gap between the context halves for the AXI pins and their registers
+set row [memory_row]
 lassign [macro_size [lindex $contexts 0]] context_w context_h
 lassign [macro_size [lindex $windows 0]] window_w window_h
-set half_gap [expr {$::env(CENTRE_GAP) / 2}]
-place_sram [lindex $contexts 0] [expr {$centre - $half_gap - $context_w}] [expr {$core_y2 - $context_h}] R0
-place_sram [lindex $contexts 1] [expr {$centre + $half_gap}] [expr {$core_y2 - $context_h}] R0
-set edge $::env(SRAM_KEEP_OUT)
-place_sram [lindex $windows 0] [expr {$core_x1 + $edge}] [expr {$core_y2 - $window_h}] R0
-place_sram [lindex $windows 1] [expr {$core_x2 - $edge - $window_w}] [expr {$core_y2 - $window_h}] R0
+place_sram [lindex $contexts 0] [dict get $row context_low] [expr {$core_y2 - $context_h}] R0
+place_sram [lindex $contexts 1] [dict get $row context_high] [expr {$core_y2 - $context_h}] R0
+place_sram [lindex $backlogs 0] [dict get $row backlog] [expr {$core_y2 - $context_h}] R0
+place_sram [lindex $windows 0] [dict get $row window_low] [expr {$core_y2 - $window_h}] R0
+place_sram [lindex $windows 1] [dict get $row window_high] [expr {$core_y2 - $window_h}] R0
 
 # Keep cells off the memories' edges
 set pin_keep_out $::env(SRAM_PIN_KEEP_OUT)
 set keep_out $::env(SRAM_KEEP_OUT)
-foreach inst [concat $contexts $windows] {
+foreach inst [concat $contexts $backlogs $windows] {
   keep_out $inst $keep_out $pin_keep_out $keep_out $keep_out
 }
 
 # Stop if the top strip is too short for the memories and their pin channel
 set partition_top [to_um [[[partition_of 0] getBBox] yMax]]
-foreach inst [concat $contexts $windows] {
+foreach inst [concat $contexts $backlogs $windows] {
   set gap [expr {[to_um [[$inst getBBox] yMin]] - $pin_keep_out - $partition_top}]
   if {$gap < 100.0} {
     error [format "floorplan: only %.1f um of rows between [$inst getName] and the partitions" $gap]

@@ -1,11 +1,12 @@
 # Top pins
 
 source $::env(FLOW_LIB)/pins.tcl
+source $::env(BLOCK_DIR)/memory_row.tcl
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre [dict get [memory_row] gap_centre]
 
 # Put the AXI ports in the gap between the context halves, the clock between them
 set pitch 0.96
