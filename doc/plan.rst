@@ -23,14 +23,14 @@ The top level holds the four partitions and its own logic in a strip along the n
 level               module               instances                          cells
 =================== ==================== ================================== ==================
 channel partition   ``ponagg_channel``   ``u_channel0`` to ``u_channel3``   26,106 each
-top                 ``ponagg``           one                                48,492 of its own
+top                 ``ponagg``           one                                48,758 of its own
 =================== ==================== ================================== ==================
 
 The sign-off names are the module names.
 The cell counts are those of synthesis at ``TCONT_COUNT`` = 8, without the memories and the buffers that ABC inserts, and with every register of the RTL kept.
 The requirements size a partition at about 16,000 cells and the top's own logic at about 15,000, and sign-off allows 1.5 times these, counting the cells without buffers and ties.
 The partition meets that size with 23,679 such cells against at most 24,000.
-The top misses it with 34,054 against at most 22,500, of which the reorder engine's backlog takes about 5,800, and the block is not signed off while this miss stands.
+The top misses it with 34,719 against at most 22,500, and the block is not signed off while this miss stands.
 The outlines were sized from an earlier synthesis of the partition, 26,173 cells, and hold the present one (see Utilization).
 
 The only parameter is ``TCONT_COUNT``, the number of T-CONT queues in each channel, from 8 to 32.
@@ -85,7 +85,7 @@ unit                  function
 descriptor intake     A registered FIFO for each channel, placed above its partition, and a round-robin arbiter that takes one descriptor a cycle.
 context pipeline      Reads, modifies and writes the context table (256x64), one descriptor a cycle. It applies the sequence rule, parks early fragments in the window store and releases fragments in order. A sweeper uses idle pipeline cycles to age out contexts that wait too long.
 window store          Two single-port 256x64 SRAMs that hold four 32-bit slots for each context.
-reorder engine        Takes released fragments in order and serves them in four runs of three places each, with a backlog of 33 places for releases whose run is full or that find no free run. It issues at most two reads a cycle, to two different buffers, and none to a buffer that shows write-urgent.
+reorder engine        Takes released fragments in order and serves them in four runs of three places each. Releases that cannot enter a run wait in a backlog SRAM (256x32), in a lane of 64 places for each channel. It issues at most two reads a cycle, to two different buffers, and none to a buffer that shows write-urgent.
 merger                One byte-aligning packer for each run, which packs the run's fragments into 128-bit beats. The egress register takes one beat a cycle, in the order in which the runs booked them.
 ingress steering      Decodes ``ingress_tdest``, cuts each 128-bit beat into 32-bit words for that channel's staging write, and returns the queue credits.
 APB slave             Decodes APB on ``apb_clk`` and passes each access to ``core_clk`` by a request and acknowledge handshake.
@@ -121,7 +121,7 @@ Space in the T-CONT queues is returned as credits, and the source sends against 
 Memories
 --------
 
-The block holds 20 SRAMs, 16 in the partitions and four in the top.
+The block holds 21 SRAMs, 16 in the partitions and five in the top.
 Every SRAM is instantiated through ``ponagg_sram_sp`` or ``ponagg_sram_tp``, which tie off the BIST inputs and set ``A_DLY`` and ``B_DLY`` to 1.
 
 =========================== ======================================== =========== ===== ===================
@@ -132,6 +132,7 @@ fragment buffer 512x64      ``RM_IHPSG13_1P_512x64_c2_bm_bist``      partition  
 BWmap 64x64                 ``RM_IHPSG13_1P_64x64_c2_bm_bist``       partition   4     784.5 x 64.4
 T-CONT staging 512x32       ``RM_IHPSG13_2P_512x32_c2_bm_bist``      partition   4     685.5 x 219.8
 context table 256x64        2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``  top         2     702.8 x 137.0
+reorder backlog 256x32      ``RM_IHPSG13_2P_256x32_c2_bm_bist``      top         1     702.8 x 137.0
 descriptor window 256x64    2 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``  top         2     784.5 x 118.8
 =========================== ======================================== =========== ===== ===================
 
@@ -210,9 +211,10 @@ With the map in the south-west corner both channels open onto band A, and global
 Top strip
 ~~~~~~~~~
 
-The four top SRAMs stand in one row against the north edge, in R0, with their pins facing south.
-From west to east they are a window half at the west end, the context table's low half, a gap of 360 um at the centre, the context table's high half and the other window half at the east end.
-The SRAMs and the gap take 784.5 + 702.8 + 360 + 702.8 + 784.5 = 3,335 um of the 4,161.60 um die, which leaves about 410 um between each window half and its context half.
+The five top SRAMs stand in one row against the north edge, in R0, with their pins facing south.
+From west to east they are a window half at the west end, the reorder backlog, the context table's low half, a gap of 360 um, the context table's high half and the other window half at the east end.
+The SRAMs and the gap take 784.5 + 702.8 + 702.8 + 360 + 702.8 + 784.5 = 4,037 um of the 4,161.60 um die.
+The west side is packed from the west edge with a keep-out of 4 um on each side of every macro, so the gap's centre lies 310 um east of the die's centre, and about 97 um remain between the context table's high half and the east window half.
 The context pipeline, the reorder engine and the packers sit south of the context macros, so that the context loop stays short.
 The descriptor FIFOs, the top's registers on the partition ports and the ingress serializer for each channel sit in the strip just north of their partition, and the APB slave and configuration master sit at the west end.
 The AXI registers sit in the central gap next to their pins.
@@ -228,13 +230,13 @@ Pins
 edge      ports                                                 pins  layer
 ========= ===================================================== ===== =========
 south     ``ch0_`` to ``ch3_``, each under its own partition    440   Metal4
-north     ``egress_``, ``ingress_``, ``core_clk`` at the centre 335   Metal4
+north     ``egress_``, ``ingress_``, ``core_clk`` in the gap    335   Metal4
 west      ``apb_``, ``apb_clk``, ``apb_rst_n``, ``core_rst_n``  93    Metal3
 east      ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` 44    Metal3
 ========= ===================================================== ===== =========
 
 Each channel pin stands right under the partition pin that it feeds, within the partition's 1,020 um.
-The 334 AXI pins must fit in the 360 um gap between the context macros, because the SRAMs stand against the rest of the north edge.
+The 334 AXI pins must fit in the 360 um gap between the context macros, because the SRAMs stand against most of the rest of the north edge.
 At a pitch of 0.96 um they take 325 um, egress to the west of the clock pin and ingress to the east.
 A partition has 110 pins on its south edge and 213 on its north edge, all on Metal4 at a pitch of 2.4 um.
 
@@ -403,7 +405,7 @@ Three runs can use two reads a cycle, 128 bits, which is 1.48 times the load, bu
 A run then reads a 3,000-byte fragment (375 words) at 0.662 reads a cycle for 566 cycles, while the unread channel's writer uses up its 17 free pages in about 400 cycles and drops its next frame.
 The engine therefore has four runs, so that every buffer with a released fragment can have a reader, and the two reads a cycle rotate among the runs that wait, giving each of four busy runs 0.5 reads a cycle against the 0.338 that its channel needs.
 A fragment sits in one 64-bit single-port buffer and one run follows one context, so one context is carried at most at one word a cycle (7.36 Gb/s), less the share of the buffer that the channel's writes take.
-The four channels are carried at full rate when no context needs more than 4.87 Gb/s, which holds when at least three contexts share the load evenly (3.32 Gb/s each), and when the releases that wait behind long fragments fit in the reorder engine's backlog, which is worked out below.
+The four channels are carried at full rate when no context needs more than 4.87 Gb/s, which holds when at least three contexts share the load evenly (3.32 Gb/s each), and when the short fragments that wait behind long fragments fit in their channel's lane of the reorder engine's backlog, which is worked out below.
 Two contexts at 4.98 Gb/s each cannot be carried in full.
 
 The egress is one beat a cycle, 16 bytes, against 10.8 bytes a cycle from four channels.
@@ -418,18 +420,19 @@ In order, the pipeline keeps up with fragments of every length (0.98 a cycle).
 If every fragment were parked, it would keep up with fragments of 13 bytes or more (0.45 a cycle against 0.49).
 Shorter fragments that stay out of order for long hold back descriptor credits, and the partitions then drop frames with drop descriptors.
 
-A partition serves its read commands in order, so a run whose next fragment lies behind another run's fragment in the same buffer waits until that fragment has been read.
+A partition serves its read commands in order, so a fragment that lies behind another run's fragment in the same buffer waits until that fragment has been read.
 A 2,400-byte fragment takes 453 cycles at 0.662 reads a cycle, and in that time its channel brings about 56 fragments of 1 to 24 bytes at the line rate (8.1 cycles each on average).
-When these belong to one context, its releases fill its run's three places and then wait in the reorder engine's backlog of 33, while releases of other contexts go on to their own runs.
-When they belong to more contexts than the runs left free, the releases that find no run wait in the backlog as well, and every later release waits behind them until a run is free.
-The rest wait in the release FIFO, the channel's descriptor FIFO and the partition's write queue.
-The bench's carried test sends 20 such fragments among short frames on one channel: it stores every frame with the backlog at 33 places (seeds 1 to 6), and drops or loses 32 to 41 of the 1,220 frames in a trial build with 17 (seeds 1 to 4).
-
-The backlog holds the releases behind one such fragment at a time.
-If three channels each bring such fragments among short frames at once, the releases behind the three fragments together overflow it, the release window stops the bonding pipeline for every channel, and frames are dropped.
-Such a load is not carried whole.
-The bench's case carried channels sends it (three channels, 12 rounds each, 2,196 frames) and fails.
-In a trial build whose backlog held 128 releases, a load like it (seed 1) still dropped 56 frames, 54 of them for want of free pages, because a release that waits for a run holds up the backlog's later releases of other buffers, so those buffers go unread.
+While a run holds a fragment of more than 64 words (512 bytes), every release of another context from the same buffer waits in the reorder engine's backlog instead of entering a run, and the long fragment takes its command only after the reads of its buffer that entered other runs before it.
+No run then waits behind a long fragment, and the runs stay free for the other buffers.
+The backlog has a lane of 64 places for each channel, in one two-port 256x32 SRAM, so that the releases of one channel neither take the room of another channel nor wait behind its releases.
+A context with releases in the backlog holds one of eight slots, which numbers them, and its releases leave the backlog in that order whichever lanes they wait in.
+The oldest release of a lane enters its context's run when the run has room, or a free run when its context has none, and one release leaves the backlog a cycle.
+When a lane is full or no slot is free, the release window waits, and every channel's descriptors then wait in its descriptor FIFO and its partition's write queue (40 places).
+When three runs each read a long fragment, the two reads a cycle start from the run after the last one served, so each gets 0.667 reads a cycle and its buffer's limit of 0.662 holds.
+The bench's carried test sends rounds of one long fragment and 60 short frames on one channel (20 rounds), on channels 0 and 1 at once and on channels 0 to 2 at once (12 rounds each), and every frame is stored and leaves whole (cases one, two, contexts, pair and channels).
+Four such channels at once are not carried whole.
+With four runs reading long fragments, the two reads a cycle give each run 0.5 reads, a 2,400-byte fragment then takes 600 cycles, and the 74 short frames that arrive meanwhile take a page each, so the buffer's 64 pages run out.
+A trial of that load dropped 30 and 34 of 2,928 frames for want of pages (seeds 1 and 2).
 
 The workload test prints ``FIGURE carried_gbps``, the XGEM bytes of every frame delivered whole at the egress in Gb/s over the input window, with all four channels at full line rate.
 It must reach 9.95.

@@ -138,3 +138,4 @@ Records:
 * make signoff from a clean checkout
 * Spare cells and the metal-only ECO
 * Release 1.3: write-urgent flag, reorder backlog, T-CONT count and scan enable
+* Reorder backlog in lanes

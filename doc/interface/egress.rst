@@ -46,16 +46,18 @@ The egress sends at most one beat a cycle.
 The reorder engine has four runs, and each run reads the released fragments of one context in release order.
 A context that has no run takes a free one, and a fragment in a buffer that no run is reading can start its run ahead of an older fragment that waits for one.
 Each run holds three released fragments.
-A release whose run is full waits in a backlog of 33 releases, and so does every later release of that context while one of its own waits there, so that releases of other contexts go on to their own runs.
-A release that finds neither a run of its context nor a free run also waits in the backlog, and every later release then waits behind it until it has left, so that the release window never stops for want of a run.
-The backlog's oldest release enters its context's run as soon as that run has room, or a free run if its context has none.
+A release waits in the reorder engine's backlog when its context's run is full, when it finds neither a run of its context nor a free run, or when another context's fragment of more than 64 words (512 bytes) from the same buffer is in a run.
+Every later release of a context waits there too while one of its own does, so that a context's releases enter its run in release order.
+The backlog holds 64 releases of each channel, in release order, and the oldest release of each channel enters its context's run once that run has room, or a free run if its context has none, in the order of its context's releases.
+At most eight contexts can have releases in the backlog at once.
+When a channel's 64 places or the eight contexts are taken, the release window waits, and the descriptors of every channel then wait in the top's descriptor FIFOs and the partitions' write queues.
+A long fragment takes its command only after every read of its buffer that entered another run before it.
 A discard never waits in the backlog and goes to its partition once the partition has a command credit.
 The engine reads at most two 8-byte words a cycle from the four fragment buffers, never two from one buffer and none from a buffer whose write-urgent flag it sees.
-The two reads go to the runs that wait, in a priority order that rotates by one run every cycle, so a run that waits in four consecutive cycles gets at least two reads in them while the egress keeps up.
+The two reads go to the runs that wait, in a priority order that starts from the run after the last one served, so a run that waits in four consecutive cycles gets at least two reads in them while the egress keeps up.
 A context is read by one run at a time, at most one word a cycle, so it is carried at up to 64 bits a cycle (7.36 Gb/s), less the cycles that its buffer spends on writes.
 The four channels at full line rate are carried whole when at least three contexts share the load, and this includes four contexts that each arrive on their own channel with long fragments.
-Short fragments that a channel brings while its buffer is read for a long fragment wait in the backlog until that fragment has been read, and the backlog holds them for one such channel.
-When three channels at the line rate each bring fragments of 2,000 to 2,400 bytes among short frames of a second context, the backlog overflows, the release window stops the bonding pipeline for every channel, and frames are dropped.
+Short fragments that a channel brings while its buffer is read for a long fragment wait in that channel's part of the backlog until the long fragment has been read, so a channel that brings fragments of 2,000 to 2,400 bytes among short frames of another context is carried whole at the line rate, also with two or three channels doing so at once.
 
 While ``egress_tready`` is high, every byte of a fragment word reaches the egress registers within 10 cycles of the word's read request, counting the cycle in which the request register holds it as the first.
 If ``rd_req`` is high at a partition's port in cycle ``t``, every byte of the word that it reads is on ``egress_tdata``, with ``egress_tvalid`` high, in cycle ``t + 9`` or earlier, provided that ``egress_tready`` was high in cycles ``t - 2`` to ``t + 8``.

@@ -6,12 +6,35 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**Release 1.3 mends six faults of release 1.2. A channel's downstream path no longer stops for good once its write queue fills, a context that waits behind a long fragment no longer holds the bonding pipeline of every channel, nor does a release that finds no run, a discarded duplicate no longer stops its context, the top passes `TCONT_COUNT` to its partitions, and sign-off's mode shift times the scan-enable tree at both levels. Both levels were laid out again on the present RTL (run "make signoff, release 1.3"). The partition signs off (SIGNOFF PASS, 29 checks, and its release run passes). The top passes every other check of its sign-off (SIGNOFF OPEN, 29 passed), but its own logic misses the specification's size (34,054 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off. The top also misses the project's stage-margin check by 11 ps at placement and 8 ps after the tree. Three channels at the line rate that each bring long fragments among short frames at once are still not carried whole (`make bench-misses`).**
+**The present RTL mends a fault of release 1.3: two or three channels at the line rate, each bringing long fragments among short frames of a second context, lost frames, because the reorder engine's one backlog of 33 releases served every channel. The backlog is now a lane of 64 releases for each channel in a fifth top SRAM, and the runs stay off a buffer whose read order a long fragment holds (section Present RTL). Its layout has not finished (run "reorder lanes", section Present RTL). The last finished layout of both levels is release 1.3's, built by the flow at commit aa7c360 and signed at commit 0e9f764: the partition signs off (SIGNOFF PASS, 29 checks), and the top passes every check of its sign-off but its size (SIGNOFF OPEN). The top's own logic misses the specification's size on the present RTL too (34,719 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off.**
 
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
 ![Top level, release 1.3, final layout after its fourth ECO round (eleventh invocation)](doc/images/ponagg.png)
+
+## Present RTL
+
+| fault | mend | commits | test |
+|---|---|---|---|
+| Two or three channels at the line rate, with the egress always ready, dropped and lost frames when each brought fragments of 2,000 to 2,400 bytes among short frames of a second context: the short frames' releases filled the reorder engine's one backlog of 33 places and held the release window for every channel, only the backlog's head could leave it, and runs bound to contexts that waited behind a long fragment left a third buffer without a reader | the backlog is a lane of 64 releases for each channel in a two-port 256x32 SRAM, and each context with releases in it holds one of eight slots that keeps them in release order across the lanes; while a run holds a fragment of more than 64 words, other contexts' releases from its buffer wait in the backlog, and the long fragment takes its command after the reads that entered other runs before it; the two reads a cycle start from the run after the last one served | 642e48b, b4eb9d7 | `+test=carried`, cases pair (channels 0 and 1, 1,464 frames) and channels (channels 0 to 2, 2,196 frames), both now in the bench that CI and sign-off run (c545c62). On release 1.3's RTL, pair lost 49 to 143 frames and channels 137 to 194 (seeds 1 to 3); on the present RTL both store every frame, read 0 on every drop and loss counter, and every fragment leaves whole (seeds 1 to 5) |
+
+The backlog memory is the top's fifth SRAM and the block's 21st. It stands in the north row between the west window half and the context table's low half, and the gap for the AXI pins now lies 310 um east of the die's centre (specification, section Top strip).
+The top's own logic synthesizes to 34,719 cells without buffers and ties (48,758 in all), against 34,054 (48,492) on release 1.3's RTL.
+The bench passes on the present RTL (`make bench`: 16 of 16, `carried_gbps` 9.953).
+
+Run "reorder lanes" is `make channel-views NUM_CORES=10 JOBS=10` in a clean clone of commit 7c0e542 with an empty build folder, then `make top-eco NUM_CORES=10 JOBS=10` in the same clone brought to commit b4eb9d7:
+
+| step | seconds | result |
+|---|---|---|
+| channel-synth, channel-floorplan, channel-place | 48, 47, 608 | placement +1.129 ns against its margin of 0.81 ns, as in release 1.3 |
+| channel-cts, channel-grt | 192, 405 | +0.836 ns against 0.74, +0.876 ns against 0.21, as in release 1.3 |
+| channel-route, channel-final | 3,852, 215 | 0 violations |
+| channel-eco1, channel-eco2, channel-views | 1,258, 753, 194 | the partition's views for the top |
+| top-synth, top-floorplan | 89, 73 | 48,758 cells; five memories in the north row, 156 merger and 47 issue registers fixed |
+| top-place | | had not ended |
+
+The top's later stages, its ECO rounds and both levels' sign-off runs have not run on the present RTL.
 
 ## Release 1.3
 
@@ -22,7 +45,7 @@ Release 1.3 mends six faults of release 1.2 in the RTL and the constraints, and 
 | A channel's downstream path stopped for good once its write queue filled: a descriptor waiting for a credit held the queue above 24 entries, `rd_urgent` held the top's reads of that buffer, and the credit waited on those reads | the partition drops `rd_urgent` while a descriptor waits for a credit at the queue's head | 2df8c68, 62c3810 | `+test=overload`: 80 short frames with the egress held, then 20 long fragments among 1,200 short frames with the egress ready. Release 1.2's RTL stops in both (DS_STATUS 0x0000201a, and 0x00002000 to 0x00002007 with 1,179 to 1,188 of 1,220 frames lost); release 1.3's passes with seeds 1 to 5 |
 | One channel at the line rate, with the egress always ready, dropped and lost frames: a context whose fragments waited behind another context's long fragment in the partition's read order filled its run, both entries of the release window then held its releases, and the bonding pipeline stopped for every channel | the reorder engine parks a release whose run is full, and every later one of that context, in a backlog of 33 releases, so that the release window never waits on a full run | 91ce460, e80261e, fbf001b | `+test=carried`: 20 fragments of 2,000 to 2,400 bytes among 1,200 short frames on channel 0, alone and beside 1,220 short frames on channel 1. Before the mend, channel 0 stored 975 to 991 of its 1,220 frames alone (seeds 1 to 4) and channel 1 dropped and lost frames beside it; after it, every frame is stored and leaves whole (seeds 1 to 6, both cases). A trial build with a backlog of 17 places dropped or lost 32 to 41 frames |
 | A discard whose context had a full run or parked releases was parked as well, its run then held a head that no run pops, and every later fragment of the context stayed in its buffer | a discard never parks, and the backlog takes a release only while it holds at most 32 | 2fd1690 | the late-duplicate case of `+test=bonding` (`+test=discard` runs it alone): six frames with the egress held, a duplicate, then four more. Before the mend, 6 of 10 SDUs left and DS_STATUS stayed at 0x00080032; after it, the case passes (seeds 1 to 5 alone, seeds 1 to 3 in `+test=bonding`) |
-| A release that found no run and no free run held the release window, and after 15 cycles the bonding pipeline of every channel | such a release parks in the backlog as an orphan, and every later release parks behind it until none is left | 2fd1690 | `+carried=contexts`: the carried test's first case with the short frames spread over four contexts. Before the mend, 1,075 of 1,220 frames were stored and 128 lost (seed 1); after it, every frame is stored and leaves whole (seeds 1 to 5). `+carried=channels` (three such channels at once) still loses 181 to 288 of 2,196 frames, a miss |
+| A release that found no run and no free run held the release window, and after 15 cycles the bonding pipeline of every channel | such a release parks in the backlog as an orphan, and every later release parks behind it until none is left | 2fd1690 | `+carried=contexts`: the carried test's first case with the short frames spread over four contexts. Before the mend, 1,075 of 1,220 frames were stored and 128 lost (seed 1); after it, every frame is stored and leaves whole (seeds 1 to 5). Three such channels at once still lost 181 to 288 of 2,196 frames, mended since (section Present RTL) |
 | The top did not pass `TCONT_COUNT` to its partitions | the top passes it, except where the partitions stand as their hardened netlists, which have no parameter (`PONAGG_HARD_PARTITIONS`, defined by the partition's sign-off bench) | 7c73ef7, b120d00 | `make bench-tcont32` (in CI): the bench with the top at 32. On release 1.2's RTL, US_INFO read 0x00000c08 and word offset 0x220 ended with PSLVERR; on release 1.3's, `tconts`, `upstream`, `ingress` and `apb` pass |
 | No sign-off mode timed the scan-enable tree, since both modes held `scan_en` by case analysis | mode `shift` leaves `scan_en` free against its 10 ns budget at both levels, the partition's views carry its arcs, and the top's flow keeps its setup false path to the APB registers alone, with three core periods for setup elsewhere | bb8db7a, 57d68f2, d1566ca | sign-off's `exceptions`, `constrained` and `sdc` on both levels (early runs: partition 3, 19 and 20 items, top 2, 12 and 21, all passed) |
 
@@ -177,23 +200,24 @@ The release 1.3 column gives run "make signoff, release 1.3": the partition afte
 | channels between partitions | at most 25 um | 20.16 um | 20.16 um |
 | throughput | `carried_gbps` at least 9.95 | 9.953 at both levels | 9.953 at both levels |
 | function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 15 of 15, gate-level 24 of 24, coverage 99.4% of lines and 98.2% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 16 of 16, gate-level 24 of 24, coverage 99.2% and 98.1%, mutants 90.0% (control 85%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
-| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 23,679 cells without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss** | partition 26,173 and top 31,688 synthesized cells |
-| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: no place on the partition's GDS; TOPSTRICT | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 |
+| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 23,679 cells without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss**, and 34,719 (48,758) on the present RTL, **a miss** | partition 26,173 and top 31,688 synthesized cells |
+| routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: no place on the partition's GDS; its run on the top's GDS was not read | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes | the top's GDS passes, widest TopMetal2 line 4 um |
 
 Mutants are drawn anew in each run.
 
 ## Status
 
-The RTL is release 1.3's: that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers), with release 1.3's six mends (section Release 1.3).
+The RTL is release 1.3's with the reorder engine's mend of section Present RTL, whose layout has not finished; release 1.3's RTL is that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers), with release 1.3's six mends (section Release 1.3).
 The flow holds each stage before routing to its margin, fits its placement RC over Steiner lengths, places spare clusters before detailed placement and fixes them, repairs slew 20% inside the limit at global route, buffers both levels' scan ports in the first ECO round, puts a diode beside each memory input on a long net in each level's first round, keeps `repair_design` off nets that only their antenna diodes put over the fanout limit, and buffers the top's memory outputs near their capacitance limit in its fourth round. At the top, the bonding unit's issue registers are fixed at the centre under the context memories, and each ECO round locks the cells that its repairs left unchanged while it legalizes, and routes every signal net of a kit memory again once it has stripped one.
 Earlier builds are recorded in `runs/`.
 
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks | none | make signoff, release 1.3 (signoff-channel at commit 4d24c42) |
-| `ponagg` | SIGNOFF OPEN, 29 passed | size, a miss (34,054 cells against at most 22,500) | make signoff, release 1.3 (signoff-top at commit 0e9f764) |
+| `ponagg` | SIGNOFF OPEN, 29 passed | size, a miss (34,054 cells against at most 22,500; 34,719 on the present RTL) | make signoff, release 1.3 (signoff-top at commit 0e9f764) |
 
+These verdicts are those of release 1.3's layouts; the present RTL has not been through sign-off's layout checks.
 `runs/signoff.csv` holds both levels' figures of release 1.3 (`signoff run --record` with `--only` its figures' checks).
 `signoff/pending` lists the top's size, a miss of the specification; while it stands, the block is not signed off.
 
@@ -201,8 +225,9 @@ Of the project's own steps on the final layouts, every one passed but `stage-mar
 
 Weaknesses that are known and left, beside the missed size:
 - The top's global route keeps Metal3 and Metal5 at an adjustment of 0.05. The third invocation's detailed route spent about an hour on 70 violations between the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, where 188 cells stood at 0.85 utilization in a 45 x 80 um window. The eighth invocation, placed at a density of 0.66, had 0.58 there and no such trouble. The cause was not settled.
-- Three channels at the line rate that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context are not carried whole: `+carried=channels` loses 181 to 288 of 2,196 frames, and it runs only in `make bench-misses`, outside CI. Two contexts of one channel can hold all four runs while their fragments wait behind each other in one read order, so a third channel's releases park as orphans, fill the backlog and stop the release window. A trial outside the tree that keeps a channel with a reader from taking the last free run still lost frames with the backlog of 33 (the short releases behind three long fragments fill it), and carried the case (seeds 1 to 3) only with 128 or more places, against 585 more cells for the run rule alone and some 12,000 for a backlog of about 100 places in flops.
-- While an orphan waits in the backlog, every later release waits behind it, of whatever buffer, so a release that waits for a free run also holds up the reads of other buffers.
+- Four channels that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context at once are not carried whole: a variant of the carried test's channels case with channel 3 added, built outside the tree, dropped 30 and 34 of 2,928 frames for want of pages (seeds 1 and 2). The two reads a cycle give each of four runs reading long fragments 0.5 reads, and the short frames that arrive meanwhile take more pages than the buffer's 64; the reorder engine cannot change that limit (specification, section Throughput).
+- A context's releases wait in the backlog behind older releases of their own channel's lane, and at most eight contexts can have releases there at once. When a lane's 64 places or the eight slots are taken, the release window waits and every channel's descriptors wait with it, as before the mend. No test fills a lane or the slots, and how full the lanes get in the carried cases was not measured.
+- The length above which a fragment holds its buffer's other contexts in the backlog, 64 words, was chosen from the carried loads and not varied. After such a fragment its buffer waits a few cycles while the first parked release enters a run and takes its command.
 - The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in a trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The tenth invocation's first round failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round had stripped the wires of its two neighbours. Routing every net of such a memory again (commit aa7c360) got the four rounds through, but which memories a round strips depends on the order of its repairs.
 - The top-level `test_mode` port has no driving cell in the layout, so the first ECO round leaves its net over the slew limit and each later round buffers what is left of it; the fourth round ended with none.
 - Sign-off's exception audit found no path under the top's scan-enable bound when it was written from the core clock through `scan_en`, while OpenSTA times 96 paths under it; the bound is now written from the port, which covers the same paths, and the cause in the audit was not found.
@@ -213,7 +238,6 @@ Weaknesses that are known and left, beside the missed size:
 - The upstream test's floor of 0.60 words a cycle for short SDUs (commit 8b42b3d) lies close to the RTL's 0.612 and applies at `TCONT_COUNT` 8 only. The partition's sign-off runs of release 1.3 ran the bench before it; `make bench` and `make bench-tcont32` pass with it.
 - Survivors 17, 26 and 101 of an earlier draw of the top's mutants were judged equivalent by reading the RTL, not by a proof, and survivor 94 was not studied. Release 1.3's sign-off draw left 16, 17, 26, 94, 100 and 102 (90.0%, control 85%), none studied on that draw. Survivor 16's proof can run out of its minute, which counts it as a survivor: CI at commit 266adc5 failed `mutants` so, at 25 of 30.
 - The bonding test's check of the arbiter's order after channel 3 relies on equal descriptor latency across the partitions, and no test orders the other channels.
-- The carried test fills the reorder engine's backlog (all 33 places) in every draw, and the release FIFO, the descriptor FIFO and the partition's write queue take the rest. The margin left in those was not measured; a backlog of 17 fails the test.
 - The top's detailed placer may now move a cell up to 800 um vertically, so a cell that global placement leaves over a partition can land far from its nets without an error; the placement's margin check is what catches the cost.
 - The overload model accepts any packet that ends with `egress_tuser[0]` and skips fragments that never left, so the carried test adds its own verdict (stored count, drop and loss counters, fragments left whole, packets marked lost). Its fragments are matched by their payload bytes within 256 frames, with no byte-by-byte comparison like the main model's.
 - The overload test checks fragments at the egress against the frames sent, but cannot tell a dropped frame from a lost one there, so it does not check LOST_SDUS.
@@ -225,7 +249,7 @@ Weaknesses that are known and left, beside the missed size:
 - The metal-only ECO stage cannot mend an antenna or a fanout over the limit, which would need a cell: it reports the first and stops at the second. Both trial changes needed a clock leaf with room, since most leaves carry the limit of 8 loads.
 - `check_setup`'s report of unclocked pins is read without the spare flip-flops, by their names (`flow/lib/checks.tcl`).
 - The top's placement is sensitive to small changes in its inputs; six reweights met the margin in four placements now, which is not a proof that they always will.
-- The stricter antenna deck marks three places on the top's GDS at 200.87 to 204.85, within the 220 that may stand, and none on the partition's. The places were not traced to their nets on this build; on release 1.1 they were scan-data stitches, a die input and a partition input port.
+- The stricter antenna deck marked three places on release 1.2's top GDS at 200.87 to 204.85, within the 220 that may stand, and none on the partition's. On release 1.1 they were scan-data stitches, a die input and a partition input port. Its run on release 1.3's top GDS was not read.
 - The stage-margin and RC tables were kept from release 1.1. On release 1.3's build the refit asks more than the committed margins at the top's placement and tree (0.57 and 0.29 ns against 0.54 and 0.27 ns) and at the partition's global route (0.28 against 0.21 ns), and less elsewhere; the tables were not written again, since either restarts its level's layout.
 - The ECO rounds' make rules repeat one another (the top's fourth round adds one more), and the metal-only ECO stage strips and reroutes its nets with a loop like the ECO rounds' own. `spare_cluster_sites` repeats the distance loop of `spare_sites`. Each would change a stamped input and restart the build.
 - A check run through make with a setting of the flow on its command line (`make check-floorplan SPARE_CLUSTERS=25`) counts that setting in the stages' stamps and rebuilds them; give such settings to the check's own command instead.
@@ -262,7 +286,6 @@ The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-
 | `make handoff` | the hand-off views of each level from its final database into `build/handoff/<level>`, with the extraction of its last `signoff run` |
 | `make bench` | the bench on the RTL through `signoff run --only lock,design,bench` |
 | `make bench-tcont32` | the bench with the top at `TCONT_COUNT` = 32 (`tb/run.sh --tcont-count 32`): the `tconts`, `upstream`, `ingress` and `apb` tests |
-| `make bench-misses` | the bench's cases that the design fails, each a listed miss: `+test=carried +carried=channels`; it fails, and it is outside CI |
 | `make channel-place`, `make top-place` | each level from synthesis through placement |
 | `make channel-final`, `make channel-eco`, `make channel-views` | the partition to GDS, its two ECO rounds, then its LEF, its Liberty at each corner (one corner a session) and its GDS for the top |
 | `make top-final`, `make top-eco` | the top to GDS on the partition's views, then its ECO rounds |
