@@ -2,7 +2,7 @@ PONAGG integration notes
 ========================
 
 PONAGG is delivered as one hard macro, ``ponagg``.
-It contains the four channel partitions, ``u_channel0`` to ``u_channel3``, as hard macros of their own, and 20 SRAMs from the kit.
+It contains the four channel partitions, ``u_channel0`` to ``u_channel3``, as hard macros of their own, and 21 SRAMs from the kit.
 You place it in R0, with the channel ports facing the framers on the south edge, the AXI4-Stream ports and ``core_clk`` facing the fabric on the north edge, APB and the resets on the west edge and scan on the east edge.
 The ports and registers are specified in the interface specification, and the structure, floorplan and budgets in the specification.
 
