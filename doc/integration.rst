@@ -67,7 +67,7 @@ core_clk    north    115 MHz   from the root that also feeds the framers and the
 apb_clk     west     50 MHz    any source, asynchronous to ``core_clk``
 =========== ======== ========= ================================================================
 
-``core_clk`` enters at the centre of the north edge (x = 2,080.8 um).
+``core_clk`` enters on the north edge at x = 2,391.1 um, in the gap between the top's context memories, 310 um east of the edge's centre.
 From that pin the block's own tree reaches every register and SRAM of both levels. The specification limits its insertion to 5.1 ns and its skew to 0.7 ns.
 The framers and the fabric sit on the same root, and their registers must be clocked at the same delay after the common branch point as the block's registers are after ``core_clk``.
 Build the chip's tree so that the branch to the block's pin leads the branches to the framers and the fabric by the block's insertion delay below.
@@ -134,7 +134,7 @@ In mode ``func``, ``scan_en`` and ``test_mode`` are held low, so the budget of `
 ``core_rst_n`` is asynchronous in function, and its budget applies to the release and to test, where it acts directly.
 
 The channel ports of channel ``N`` lie on the south edge within the 1,020 um span of partition ``N``, and the framer should sit right below them.
-``egress_`` and ``ingress_`` outputs come straight from registers placed next to their pins in the middle of the north edge.
+``egress_`` and ``ingress_`` outputs come straight from registers placed next to their pins in that gap.
 The input ``egress_tready`` uses its whole budget.
 Its paths into the egress registers had 0.028 ns of slack at the slow corner in the flat run of an earlier build (before the skid register at the port), so the fabric must not exceed 4.7 ns there.
 
@@ -196,7 +196,7 @@ west     ``apb_``, ``apb_clk``, ``apb_rst_n``, ``core_rst_n``    93     Metal3  
 east     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   44     Metal3    1.26 um
 ======== ======================================================= ====== ========= ===============
 
-The 334 AXI pins take 325 um at the centre of the north edge, so leave room there, and below each partition, for the wiring to them.
+The 334 AXI pins take 325 um around ``core_clk`` on the north edge, so leave room there, and below each partition, for the wiring to them.
 The west and east pins start 10 um above the partitions, in the top strip's part of those edges.
 The block's TopMetal2 straps are 4 um wide, below the width at which the kit's rule TM2.bR asks for 5 um of spacing.
 A chip TopMetal2 line wider than 5 um must still keep 5 um from them wherever they run side by side for more than 50 um.
