@@ -67,7 +67,7 @@ core_clk    north    115 MHz   from the root that also feeds the framers and the
 apb_clk     west     50 MHz    any source, asynchronous to ``core_clk``
 =========== ======== ========= ================================================================
 
-``core_clk`` enters on the north edge at x = 2,391.1 um, in the gap between the top's context memories, 310 um east of the edge's centre.
+``core_clk`` enters on the north edge at x = 2,390.88 um, in the gap between the top's context memories, 310 um east of the edge's centre.
 From that pin the block's own tree reaches every register and SRAM of both levels. The specification limits its insertion to 5.1 ns and its skew to 0.7 ns.
 The framers and the fabric sit on the same root, and their registers must be clocked at the same delay after the common branch point as the block's registers are after ``core_clk``.
 Build the chip's tree so that the branch to the block's pin leads the branches to the framers and the fabric by the block's insertion delay below.
