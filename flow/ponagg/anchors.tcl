@@ -1,15 +1,33 @@
 # Merger anchors
 
 source $::env(FLOW_LIB)/macros.tcl
-source $::env(BLOCK_DIR)/memory_row.tcl
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set core_x1 [to_um [$core xMin]]
+set core_x2 [to_um [$core xMax]]
 set core_y2 [to_um [$core yMax]]
-set centre [dict get [memory_row] gap_centre]
-set half_gap [expr {$::env(CENTRE_GAP) / 2}]
 set pin_keep_out $::env(SRAM_PIN_KEEP_OUT)
 set keep_out $::env(SRAM_KEEP_OUT)
+
+# Find the gap between the context halves as placed, since the halves' width is
+# not a whole number of sites
+set gap_west $core_x2
+set gap_east $core_x1
+foreach inst [$block getInsts] {
+  if {[string match u_bonding.u_context.u_table_* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[string match *low* [$inst getName]]} {
+      set gap_west [to_um [$box xMax]]
+    } else {
+      set gap_east [to_um [$box xMin]]
+    }
+  }
+}
+if {$gap_east - $gap_west < $::env(CENTRE_GAP) - 1.0} {
+  error [format "floorplan: the gap between the context halves is %.2f um" [expr {$gap_east - $gap_west}]]
+}
+set centre [expr {($gap_west + $gap_east) / 2}]
 
 # Fix the merger's egress registers in the centre gap, under their pins. Placed
 # freely, the merger went 1,000 um east, and its egress and read-data wires
@@ -33,8 +51,8 @@ set row_orient [dict create]
 foreach site_row [$block getRows] {
   dict set row_orient [lindex [$site_row getOrigin] 1] [$site_row getOrient]
 }
-set x1 [snap_x [expr {$centre - $half_gap + $keep_out}]]
-set x2 [expr {$centre + $half_gap - $keep_out}]
+set x1 [snap_x [expr {$gap_west + $keep_out + 0.479}]]
+set x2 [snap_x [expr {$gap_east - $keep_out}]]
 set x $x1
 set row 1
 foreach inst $anchors {
