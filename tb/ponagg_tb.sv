@@ -1816,9 +1816,10 @@ module ponagg_tb;
   // A load in which no context needs more than 4.87 Gb/s is carried whole at the line rate with
   // egress_tready high: channel 0 alone, channel 0 with channel 1 busy beside it, channel 0 with
   // its short frames spread over four contexts, and channels 0 and 1, then channels 0 to 2, each
-  // with a load of its own.  +carried=NAME runs one case.
+  // with a load of its own, and channel 0 with more contexts waiting behind a long fragment than
+  // the reorder engine has backlog slots.  +carried=NAME runs one case.
   task automatic test_carried();
-    string names [5] = '{"one", "two", "contexts", "pair", "channels"};
+    string names [6] = '{"one", "two", "contexts", "pair", "channels", "slots"};
     string only;
     bit known;
     bit ran;
@@ -1827,7 +1828,7 @@ module ponagg_tb;
     known = only == "";
     foreach (names[k]) if (only == names[k]) known = 1'b1;
     if (!known) begin
-      fail($sformatf("+carried=%s names no case, expected one, two, contexts, pair or channels", only));
+      fail($sformatf("+carried=%s names no case, expected one, two, contexts, pair, channels or slots", only));
       return;
     end
     start_block();
@@ -1854,6 +1855,8 @@ module ponagg_tb;
   //   contexts  as one, with the short frames spread over four contexts
   //   pair      channels 0 and 1, 12 rounds each, every context on its own channel
   //   channels  as pair, on channels 0, 1 and 2
+  //   slots     channel 0, 20 rounds of a fragment of 1,400 to 1,600 bytes and 40 frames spread over
+  //             16 contexts, so that more than eight contexts wait behind the long fragment
   // Every frame hits in the map, and every channel runs at the line rate without bursts.
   task automatic carried_case(string name);
     int channels [$];
@@ -1862,6 +1865,8 @@ module ponagg_tb;
     int rounds [4];
     int shorts [4];
     int short_bytes [4];
+    int long_min [4] = '{2000, 2000, 2000, 2000};
+    int long_max [4] = '{2400, 2400, 2400, 2400};
     int contexts [4][$];
     int next_seq [256];
     int stream_hits [4];
@@ -1899,6 +1904,17 @@ module ponagg_tb;
         shorts[0] = 60;
         short_bytes[0] = 24;
         title = "20 rounds of a long fragment and 60 short frames of four contexts on channel 0";
+      end
+      "slots": begin
+        channels = '{0};
+        long_ctx[0] = 8'h94;
+        for (int k = 0; k < 16; k++) short_ctx[0].push_back(8'hc0 + k);
+        rounds[0] = 20;
+        shorts[0] = 40;
+        short_bytes[0] = 24;
+        long_min[0] = 1400;
+        long_max[0] = 1600;
+        title = "20 rounds of a fragment of 1,400 to 1,600 bytes and 40 short frames of 16 contexts on channel 0";
       end
       "pair", "channels": begin
         for (int c = 0; c < (name == "pair" ? 2 : 3); c++) begin
@@ -1939,7 +1955,7 @@ module ponagg_tb;
       for (int round = 0; round < rounds[c]; round++) begin
         // Set LF on every third long fragment from the second on, so that the last one closes its SDU
         if (long_ctx[c] >= 0) begin
-          void'(m.overload_frame(c, long_ctx[c], next_seq[long_ctx[c]]++, m.rand_range(4, 2000, 2400), round % 3 == 1,
+          void'(m.overload_frame(c, long_ctx[c], next_seq[long_ctx[c]]++, m.rand_range(4, long_min[c], long_max[c]), round % 3 == 1,
                                  first));
           first = 1'b0;
         end
