@@ -429,7 +429,7 @@ A context with releases in the backlog holds one of eight slots, which numbers t
 The oldest release of a lane enters its context's run when the run has room, or a free run when its context has none, and one release leaves the backlog a cycle.
 When a lane is full or no slot is free, the release window waits, and every channel's descriptors then wait in its descriptor FIFO and its partition's write queue (40 places).
 When three runs each read a long fragment, the two reads a cycle start from the run after the last one served, so each gets 0.667 reads a cycle and its buffer's limit of 0.662 holds.
-The bench's carried test sends rounds of one long fragment and 60 short frames on one channel (20 rounds), on channels 0 and 1 at once and on channels 0 to 2 at once (12 rounds each), and every frame is stored and leaves whole (cases one, two, contexts, pair and channels).
+The bench's carried test sends rounds of one long fragment and 60 short frames on one channel (20 rounds), on channels 0 and 1 at once and on channels 0 to 2 at once (12 rounds each), and with 40 short frames of 16 contexts behind fragments of 1,400 to 1,600 bytes, so that every slot is taken, and every frame is stored and leaves whole (cases one, two, contexts, pair, channels and slots).
 Four such channels at once are not carried whole.
 With four runs reading long fragments, the two reads a cycle give each run 0.5 reads, a 2,400-byte fragment then takes 600 cycles, and the 74 short frames that arrive meanwhile take a page each, so the buffer's 64 pages run out.
 A trial of that load dropped 30 and 34 of 2,928 frames for want of pages (seeds 1 and 2).

@@ -57,6 +57,12 @@ channels    732, 732 and 732 stored, every drop and loss counter 0
 
 ``make bench`` passes, 16 of 16, with ``carried_gbps`` 9.953, and every other test passes with seed 1.
 
+CI's first run on the mend (commit b4eb9d7, ``.ci/run`` in a clean clone with an empty home, ``CI_THREADS=5``, 26.6 min) passed every check.
+Its draw of mutants left one in the reorder engine, ``slot_free`` held at 1 (control mutant 92), since no case took all eight slots.
+Case slots (commit 5a1c32d) sends 20 rounds of a fragment of 1,400 to 1,600 bytes and 40 short frames spread over 16 contexts on channel 0.
+A copy of the RTL with a monitor (seeds 1 to 3) saw all eight slots taken for 3,597, 3,632 and 3,499 cycles, and every frame stored; the same copy with the mutant fails the case with seeds 1 to 3, on egress packets whose bytes are no stored fragment's.
+With seed 1 the monitor saw at most 46 releases in one lane in cases one and pair, 45 in contexts, 57 in channels and 18 in slots.
+
 A variant of the channels case with channel 3 added (2,928 frames, a copy of the bench built outside the tree) drops 30 frames with seed 1 and 34 with seed 2, all for want of free pages, and none is lost.
 With four runs reading long fragments, the two reads a cycle give each 0.5, a 2,400-byte fragment then takes 600 cycles, and the 74 short frames that arrive meanwhile take a page each.
 This is a limit of the two reads a cycle and the 64 pages of a buffer, and the reorder engine cannot change it.
