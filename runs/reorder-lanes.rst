@@ -81,7 +81,7 @@ The partition's stages gave the slacks of release 1.3's build (+1.129, +0.836 an
 The top's floorplan put the backlog memory at x = 797.28 um in the north row, between the west window half (4.80 to 789.28 um) and the context table's low half (1,508.16 um), and the gap for the AXI pins between 2,210.99 and 2,570.88 um.
 The top's placement failed twice.
 
-* At commit b4eb9d7 detailed placement stopped (DPL-0033, placed-in-rows check) on ten merger egress registers, the first of each row in the gap, at x = 2,214.72 um, inside the keep-out of the context low half, which ends at 2,214.99 um. The gap had been worked out from the macros' widths, which are not whole sites, and the low half was placed 0.11 um west of that. Commit 7f0c2a1 takes the gap from the placed macros.
-* At commit 7f0c2a1 the stage missed its margin. After its own repair, which inserted 816 hold buffers (570 endpoints with hold violations), the worst setup slack was -0.072 ns at ``u_ingress.drop_event``; one call of the margin repair and legalization left -0.202 ns, and the repair stopped since the call had not gained. On the placement before those repairs the path from ``ingress_tkeep`` through the ingress drop logic to that register had +1.986 ns with an ideal clock. Release 1.3's placement, with the gap at the die's centre, met its margin after one call (+0.559 ns). What the repair did to this path was not read, so the cause is open, and it is the next work on this layout.
+* At commit b4eb9d7 detailed placement stopped (DPL-0033, placed-in-rows check) on ten merger egress registers, the first of each row in the gap, at x = 2,214.72 um, inside the keep-out of the context low half, which ends at 2,214.99 um. The gap had been worked out from the macros' widths, which are not whole sites, and the low half was placed 0.11 um west of that. Commit a988ade takes the gap from the placed macros.
+* At commit a988ade the stage missed its margin. After its own repair, which inserted 816 hold buffers (570 endpoints with hold violations), the worst setup slack was -0.072 ns at ``u_ingress.drop_event``; one call of the margin repair and legalization left -0.202 ns, and the repair stopped since the call had not gained. On the placement before those repairs the path from ``ingress_tkeep`` through the ingress drop logic to that register had +1.986 ns with an ideal clock. Release 1.3's placement, with the gap at the die's centre, met its margin after one call (+0.559 ns). What the repair did to this path was not read, so the cause is open, and it is the next work on this layout.
 
 No later stage of the top has run.
