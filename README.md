@@ -13,6 +13,8 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 ![Top level, release 1.3, final layout after its fourth ECO round (eleventh invocation)](doc/images/ponagg.png)
 
+![Top level on the present RTL, detailed placement of run "reorder lanes" before the stage's timing repair, with the backlog memory second from the west in the north row (scripts/layout_picture.py on the stage's 3_place.odb)](doc/images/ponagg_placed.png)
+
 ## Present RTL
 
 | fault | mend | commits | test |
