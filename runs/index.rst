@@ -98,6 +98,9 @@ make signoff, release 1.3, 3rd      ponagg          routed         +0.058     \-
 make signoff, release 1.3, 10th     ponagg          routed         +0.081     \-         -0.051    0          \-    sign-off's extraction; eco1 DRT-1231
 make signoff, release 1.3, 11th     ponagg          GDS            +0.221     0          +0.016    0          0     SIGNOFF OPEN, 29 pass, size open
 make signoff, release 1.3, 12th     ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass; --release too
+reorder lanes, partition            ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass, rebuilt layout
+reorder lanes, top placement        ponagg          failed at DPL  \-         \-         \-        \-         \-    anchors in a keep-out (DPL-0033)
+reorder lanes, top placement 2      ponagg          failed margin  -0.202     \-         \-        \-         \-    margin 0.54 ns; buf_1 chain, dispatch
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -113,6 +116,8 @@ mutants, same sources               all draw 21 of 30 (bar 26), control draw 17 
 mutants with the better tests       all draw 27 of 30, control draw 17 of 20: passes
 mutants with the exact-size frames  top 27 of 30 and 18 of 20, partition 28 of 30 and 17 of 20
 bench with the double reset         top: bench 14 of 14, gatesim 20 of 20, mutants 27 of 30 and 18 of 20
+carried cases pair and channels      fail on release 1.3's RTL, pass on the reorder lanes (seeds 1 to 5)
+carried case slots                  catches reorder control mutant 92 (slot_free held at 1)
 equivalence proofs                  two control survivors proved equivalent, both controls fail
 =================================== ===================================================================
 

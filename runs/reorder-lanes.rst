@@ -78,10 +78,27 @@ Layout
 
 Run "reorder lanes" is ``make channel-views NUM_CORES=10 JOBS=10`` in a clean clone of commit 7c0e542 with an empty build folder, then ``make top-eco NUM_CORES=10 JOBS=10`` in the same clone brought to commit b4eb9d7.
 The partition's stages gave the slacks of release 1.3's build (+1.129, +0.836 and +0.876 ns at placement, tree and global route).
+Its sign-off run (``make signoff-channel JOBS=4`` at commit 0bc98d0, beside the top's flow, 4,317 s) gave SIGNOFF PASS, 29 checks, with setup +0.713 ns and hold +0.035 ns, the figures of release 1.3's partition, and its bench passed 15 of 15 (the bench before case slots).
 The top's floorplan put the backlog memory at x = 797.28 um in the north row, between the west window half (4.80 to 789.28 um) and the context table's low half (1,508.16 um), and the gap for the AXI pins between 2,210.99 and 2,570.88 um.
 The top's placement failed twice.
 
 * At commit b4eb9d7 detailed placement stopped (DPL-0033, placed-in-rows check) on ten merger egress registers, the first of each row in the gap, at x = 2,214.72 um, inside the keep-out of the context low half, which ends at 2,214.99 um. The gap had been worked out from the macros' widths, which are not whole sites, and the low half was placed 0.11 um west of that. Commit a988ade takes the gap from the placed macros.
-* At commit a988ade the stage missed its margin. After its own repair, which inserted 816 hold buffers (570 endpoints with hold violations), the worst setup slack was -0.072 ns at ``u_ingress.drop_event``; one call of the margin repair and legalization left -0.202 ns, and the repair stopped since the call had not gained. On the placement before those repairs the path from ``ingress_tkeep`` through the ingress drop logic to that register had +1.986 ns with an ideal clock. Release 1.3's placement, with the gap at the die's centre, met its margin after one call (+0.559 ns). What the repair did to this path was not read, so the cause is open, and it is the next work on this layout.
+* At commit a988ade the stage missed its margin. After its own repair, which inserted 816 hold buffers (570 endpoints with hold violations), the worst setup slack was -0.072 ns at ``u_ingress.drop_event``; one call of the margin repair and legalization left -0.202 ns, and the repair stopped since the call had not gained. On the placement before those repairs the path from ``ingress_tkeep`` through the ingress drop logic to that register had +1.986 ns with an ideal clock. Release 1.3's placement, with the gap at the die's centre, met its margin after one call (+0.559 ns).
+
+The stage's repairs were then run outside the flow on its input (``3_place.odb``, the flow's layer RC, placement parasitics, 4 threads):
+
+================================ ============ ================================================================
+repairs                          worst setup  worst endpoint
+================================ ============ ================================================================
+none                             -0.244 ns    ``u_reorder.landing_entry[28]``, from a run's context register
+both, as in the flow             +0.384 ns    ``u_ingress.drop_event``, behind 22 ``buf_1`` that the margin
+                                              repair put between two gates of its path (about 2 ns)
+both, margin repair unbuffered   +0.303 ns    ``u_ingress.ingress_tready``, from ``ingress_tkeep[12]``
+================================ ============ ================================================================
+
+Before repair the five worst endpoints are four of the reorder engine's new dispatch paths, from a run's context register through the run and slot compares to the backlog's landing entry, the read order, the long-fragment counts and a partition's command page (-0.244 to -0.205 ns), and ``u_ingress.ingress_tready`` (-0.222 ns).
+Without buffering the dispatch paths end at +0.538 to +0.566 ns, just under and over the margin, and the ingress ready at +0.303 ns.
+The figures outside the flow differ from the flow's own (-0.072 ns after its repair), whose parasitics were not reproduced exactly.
+The next run needs the dispatch paths shortened in the RTL or the ingress ready's path placed closer to its pins, and a margin repair that does not pad a path with buffers; none was tried in a flow run.
 
 No later stage of the top has run.

@@ -35,8 +35,8 @@ Run "reorder lanes" is `make channel-views NUM_CORES=10 JOBS=10` in a clean clon
 | channel-eco1, channel-eco2, channel-views | 1,258, 753, 194 | the partition's views for the top |
 | top-synth, top-floorplan | 89, 73 | 48,758 cells; five memories in the north row, 156 merger and 47 issue registers fixed |
 | top-place | 1,911 | failed in detailed placement (DPL-0033): the first merger register of each of the ten rows in the gap stood at x = 2,214.72 um, inside the context low half's keep-out, because the gap was worked out from widths that are not whole sites. Commit a988ade takes the gap from the placed macros |
-| top-floorplan, top-place (commit a988ade) | 53, 2,512 | **failed its margin**: -0.072 ns at `u_ingress.drop_event` after the stage's own repair, which inserted 816 hold buffers, and -0.202 ns after one margin repair call, against +0.54 ns. At the placement before those repairs the same path, from `ingress_tkeep` through the ingress drop logic, had +1.986 ns (ideal clock, placement parasitics); the cause was not found |
-| signoff-channel (commit 0bc98d0, 4 threads, beside the top's flow) | SIGNOFFCH | SIGNOFFCHRESULT |
+| top-floorplan, top-place (commit a988ade) | 53, 2,512 | **failed its margin**: -0.072 ns at `u_ingress.drop_event` after the stage's own repair, which inserted 816 hold buffers, and -0.202 ns after one margin repair call, against +0.54 ns. Read outside the flow on the stage's input: the placement's setup margin repair put a chain of 22 `buf_1` on that path (about 2 ns at the slow corner), which had +1.986 ns before it; before any repair the worst paths are the reorder engine's new dispatch paths (-0.244 ns, from a run's context register to the backlog's landing entry and the read order) and `u_ingress.ingress_tready` (-0.222 ns) |
+| signoff-channel (commit 0bc98d0, 4 threads, beside the top's flow) | 4,317 | SIGNOFF PASS, 29 checks, on the partition rebuilt by this run; bench 15 of 15 (before case slots), gate-level 24 of 24, `record` 16 of 16 against release 1.3's figures |
 
 The top's clock tree, routing, ECO rounds and sign-off have not run on the present RTL.
 
