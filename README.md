@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**The present RTL mends a fault of release 1.3: two or three channels at the line rate, each bringing long fragments among short frames of a second context, lost frames, because the reorder engine's one backlog of 33 releases served every channel. The backlog is now a lane of 64 releases for each channel in a fifth top SRAM, and the runs stay off a buffer whose read order a long fragment holds (section Present RTL). Its layout has not finished (run "reorder lanes", section Present RTL). The last finished layout of both levels is release 1.3's, built by the flow at commit aa7c360 and signed at commit 0e9f764: the partition signs off (SIGNOFF PASS, 29 checks), and the top passes every check of its sign-off but its size (SIGNOFF OPEN). The top's own logic misses the specification's size on the present RTL too (34,719 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off.**
+**The present RTL mends a fault of release 1.3: two or three channels at the line rate, each bringing long fragments among short frames of a second context, lost frames, because the reorder engine's one backlog of 33 releases served every channel. The backlog is now a lane of 64 releases for each channel in a fifth top SRAM, and the runs stay off a buffer whose read order a long fragment holds (section Present RTL). Its layout has not finished: in run "reorder lanes" the partition was built again and signs off, and the top stopped at placement, which missed its setup margin (-0.202 ns against +0.54 ns, section Present RTL). The last finished layout of both levels is release 1.3's, built by the flow at commit aa7c360 and signed at commit 0e9f764: the partition signs off (SIGNOFF PASS, 29 checks), and the top passes every check of its sign-off but its size (SIGNOFF OPEN). The top's own logic misses the specification's size on the present RTL too (34,719 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off.**
 
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
@@ -23,7 +23,7 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 
 The backlog memory is the top's fifth SRAM and the block's 21st. It stands in the north row between the west window half and the context table's low half, and the gap for the AXI pins now lies 310 um east of the die's centre (specification, section Top strip).
 The top's own logic synthesizes to 34,719 cells without buffers and ties (48,758 in all), against 34,054 (48,492) on release 1.3's RTL.
-The bench passes on the present RTL (`make bench`: 16 of 16, `carried_gbps` 9.953).
+The bench passes on the present RTL (CI at commit d6fb5db, `.ci/run` in a clean clone with an empty home, `CI_THREADS=8`, 16.2 min: every check passed, bench 16 of 16, `carried_gbps` 9.953).
 
 Run "reorder lanes" is `make channel-views NUM_CORES=10 JOBS=10` in a clean clone of commit 7c0e542 with an empty build folder, then `make top-eco NUM_CORES=10 JOBS=10` in the same clone brought to commit b4eb9d7:
 
