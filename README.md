@@ -231,6 +231,7 @@ Weaknesses that are known and left, beside the missed size:
 - The top's global route keeps Metal3 and Metal5 at an adjustment of 0.05. The third invocation's detailed route spent about an hour on 70 violations between the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, where 188 cells stood at 0.85 utilization in a 45 x 80 um window. The eighth invocation, placed at a density of 0.66, had 0.58 there and no such trouble. The cause was not settled.
 - Four channels that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context at once are not carried whole: a variant of the carried test's channels case with channel 3 added, built outside the tree, dropped 30 and 34 of 2,928 frames for want of pages (seeds 1 and 2). The two reads a cycle give each of four runs reading long fragments 0.5 reads, and the short frames that arrive meanwhile take more pages than the buffer's 64; the reorder engine cannot change that limit (specification, section Throughput).
 - A context's releases wait in the backlog behind older releases of their own channel's lane, and at most eight contexts can have releases there at once. When a lane's 64 places or the eight slots are taken, the release window waits and every channel's descriptors wait with it, as before the mend. The carried case slots takes all eight slots for about 3,500 cycles and is carried whole; no test fills a lane. In a copy of the RTL with a monitor, built outside the tree (seed 1), the fullest lane held 46 releases in cases one and pair, 45 in contexts and 57 in channels, so the three-channel load leaves 7 of 64 places.
+- With the carried cases pair, channels and slots the bench's runs take 42 s in all (CI at commit d6fb5db), and sign-off notes that over 40 s its gate-level and mutant runs slow down.
 - The length above which a fragment holds its buffer's other contexts in the backlog, 64 words, was chosen from the carried loads and not varied. After such a fragment its buffer waits a few cycles while the first parked release enters a run and takes its command.
 - The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in a trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The tenth invocation's first round failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round had stripped the wires of its two neighbours. Routing every net of such a memory again (commit aa7c360) got the four rounds through, but which memories a round strips depends on the order of its repairs.
 - The top-level `test_mode` port has no driving cell in the layout, so the first ECO round leaves its net over the slew limit and each later round buffers what is left of it; the fourth round ended with none.
