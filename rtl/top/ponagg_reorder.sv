@@ -87,6 +87,26 @@ module ponagg_reorder (
     incoming.last_index = 10'((rel_data[28:16] - 13'd1) >> 3);
   end
 
+  // Tell a read of more than LONG_INDEX words
+  function automatic logic long_read(item_t item);
+    return item.kind == KIND_DELIVER && item.last_index >= LONG_INDEX;
+  endfunction
+
+  // Tell whether a release may enter a run: its context's run if it has one and
+  // that run has room, a free run otherwise, and for a read never while another
+  // run's long fragment holds its buffer's read order
+  function automatic logic run_open(logic [RUNS-1:0] hit_runs, logic [RUNS-1:0] room_runs,
+                                    logic [RUNS-1:0] free_runs, logic deliver, logic lock,
+                                    logic [RUNS-1:0] long_runs);
+    logic [RUNS-1:0] locked;
+
+    locked = (deliver && lock) ? ~long_runs : '0;
+    if (|hit_runs) begin
+      return |(hit_runs & room_runs & ~locked);
+    end
+    return |free_runs && !(deliver && lock);
+  endfunction
+
   // State
   item_t                window [2];
   logic [1:0]           window_valid;
@@ -148,6 +168,7 @@ module ponagg_reorder (
   // Long fragments and reads without a command in each run, by partition
   logic [RUNS-1:0][3:0][1:0] long_count;
   logic [RUNS-1:0][3:0][1:0] unsent;
+  logic [3:0][RUNS-1:0]      long_held;
   logic [3:0]                long_lock;
 
   logic [3:0][1:0]      credits;
@@ -232,7 +253,6 @@ module ponagg_reorder (
   logic [3:0]            lane_live;
   logic [3:0]            lane_ordered;
   logic [3:0][RUNS-1:0]  lane_hit;
-  logic [3:0][RUNS-1:0]  lane_open;
   logic [3:0]            lane_go;
   logic                  backlog_go;
   logic [1:0]            go_lane;
@@ -283,13 +303,9 @@ module ponagg_reorder (
       lane_ordered[p] = oldest.entry.tag == slot_take[oldest.entry.slot];
       for (int r = 0; r < RUNS; r++) begin
         lane_hit[p][r] = bound[r] && run_context[r] == oldest.context_id;
-        lane_open[p][r] = room[r] && !(deliver && long_lock[p] && long_count[r][p] == 2'd0);
       end
-      if (|lane_hit[p]) begin
-        lane_go[p] = lane_live[p] && lane_ordered[p] && |(lane_hit[p] & lane_open[p]);
-      end else begin
-        lane_go[p] = lane_live[p] && lane_ordered[p] && |free_run && !(deliver && long_lock[p]);
-      end
+      lane_go[p] = lane_live[p] && lane_ordered[p] &&
+                   run_open(lane_hit[p], room, free_run, deliver, long_lock[p], long_held[p]);
     end
 
     // Take one lane a cycle, in rotating order
@@ -304,9 +320,8 @@ module ponagg_reorder (
     go_hit = lane_hit[go_lane];
 
     for (int s = 0; s < 2; s++) begin
-      logic            deliver;
-      logic [RUNS-1:0] locked;
-      logic            count_ok;
+      logic deliver;
+      logic count_ok;
 
       for (int r = 0; r < RUNS; r++) begin
         hit[s][r] = bound[r] && run_context[r] == window[s].context_id;
@@ -326,14 +341,8 @@ module ponagg_reorder (
       // releases of its context wait in the backlog, the run is full, or another
       // context's long fragment holds its buffer. It then joins the backlog, so
       // that the window never waits on a run. A discard goes to its partition.
-      for (int r = 0; r < RUNS; r++) begin
-        locked[r] = deliver && long_lock[window[s].channel] && long_count[r][window[s].channel] == 2'd0;
-      end
-      if (|hit[s]) begin
-        goes[s] = !(|held[s]) && |(hit[s] & room & ~locked);
-      end else begin
-        goes[s] = !(|held[s]) && |free_run && !(deliver && long_lock[window[s].channel]);
-      end
+      goes[s] = !(|held[s]) && run_open(hit[s], room, free_run, deliver, long_lock[window[s].channel],
+                                        long_held[window[s].channel]);
       parks[s] = !is_discard[s] && !goes[s];
       park_ok[s] = lane_used[window[s].channel] != 7'(LANE_DEPTH) && ((|held[s]) ? count_ok : slot_free);
       if (is_discard[s]) begin
@@ -371,7 +380,7 @@ module ponagg_reorder (
     parked_item.context_id = go_item.context_id;
     parked_item.last_index = go_item.last_index;
     entering = backlog_go ? parked_item : chosen;
-    entering_long = entering.kind == KIND_DELIVER && entering.last_index >= LONG_INDEX;
+    entering_long = long_read(entering);
 
     for (int r = 0; r < RUNS; r++) begin
       if (backlog_go) begin
@@ -397,15 +406,13 @@ module ponagg_reorder (
   logic [3:0][1:0]            order_push_run;
   logic [RUNS-1:0]            others_unsent;
 
-  // Mark the partitions whose read order a long fragment holds
+  // Mark the partitions whose read order a long fragment holds, and the runs that hold it
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      long_lock[p] = 1'b0;
       for (int r = 0; r < RUNS; r++) begin
-        if (long_count[r][p] != 2'd0) begin
-          long_lock[p] = 1'b1;
-        end
+        long_held[p][r] = long_count[r][p] != 2'd0;
       end
+      long_lock[p] = |long_held[p];
     end
   end
 
@@ -910,7 +917,7 @@ module ponagg_reorder (
         head_last[r] <= head_next[r].last;
         head_tail[r] <= head_next[r].length[2:0];
         head_channel[r] <= head_next[r].channel;
-        head_long[r] <= head_next[r].kind == KIND_DELIVER && head_next[r].last_index >= LONG_INDEX;
+        head_long[r] <= long_read(head_next[r]);
         channel_hot[r] <= 4'b0001 << head_next[r].channel;
         read_ready[r] <= read_ready_next[r];
         null_ready[r] <= null_ready_next[r];
@@ -1197,7 +1204,7 @@ module ponagg_reorder (
       else $error("run's head copy disagrees with its FIFO");
 
     long_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      !head_valid[r] || head_long[r] == (head[r].kind == KIND_DELIVER && head[r].last_index >= LONG_INDEX))
+      !head_valid[r] || head_long[r] == long_read(head[r]))
       else $error("run's long-fragment flag disagrees with its head");
 
     channel_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
@@ -1254,17 +1261,8 @@ module ponagg_reorder (
                         slot_context[lane_queue[p][0].entry.slot] == lane_queue[p][0].context_id))
       else $error("backlog lane's oldest entry has no slot of its context");
 
-    logic [2:0] long_owners;
-
-    always_comb begin
-      long_owners = '0;
-      for (int r = 0; r < RUNS; r++) begin
-        long_owners = long_owners + {2'd0, long_count[r][p] != 2'd0};
-      end
-    end
-
     long_single : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      long_owners <= 3'd1)
+      $countones(long_held[p]) <= 1)
       else $error("two runs hold long fragments of one partition");
   end
 
