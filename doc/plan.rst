@@ -23,14 +23,14 @@ The top level holds the four partitions and its own logic in a strip along the n
 level               module               instances                          cells
 =================== ==================== ================================== ==================
 channel partition   ``ponagg_channel``   ``u_channel0`` to ``u_channel3``   26,106 each
-top                 ``ponagg``           one                                48,758 of its own
+top                 ``ponagg``           one                                48,805 of its own
 =================== ==================== ================================== ==================
 
 The sign-off names are the module names.
 The cell counts are those of synthesis at ``TCONT_COUNT`` = 8, without the memories and the buffers that ABC inserts, and with every register of the RTL kept.
 The requirements size a partition at about 16,000 cells and the top's own logic at about 15,000, and sign-off allows 1.5 times these, counting the cells without buffers and ties.
 The partition meets that size with 23,679 such cells against at most 24,000.
-The top misses it with 34,719 against at most 22,500, and the block is not signed off while this miss stands.
+The top misses it with 34,826 against at most 22,500, and the block is not signed off while this miss stands.
 The outlines were sized from an earlier synthesis of the partition, 26,173 cells, and hold the present one (see Utilization).
 
 The only parameter is ``TCONT_COUNT``, the number of T-CONT queues in each channel, from 8 to 32.

@@ -71,6 +71,7 @@ Synthesis
 ---------
 
 The top's own logic synthesizes to 34,719 cells without buffers and ties (48,758 in all), against 34,054 (48,492) on release 1.3's RTL (``signoff run signoff/ponagg.toml --only size`` on run "reorder lanes"'s synthesis).
+Commit 0724f17 restates the rule by which a release enters a run, and the test for a long fragment, as functions (Yosys proves the module equal to the one before, with the SRAM replaced by the same register in both, 3,512 points; a variant without the lock did not prove within 1,700 s), and its synthesis gives 34,826 cells (48,805), since ABC maps the same logic differently.
 The flop FIFO of 33 places is gone, and the slots, the lanes' registers and counters and the per-run counts of long fragments and reads without a command take about as many cells.
 
 Layout

@@ -6,7 +6,7 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**The present RTL mends a fault of release 1.3: two or three channels at the line rate, each bringing long fragments among short frames of a second context, lost frames, because the reorder engine's one backlog of 33 releases served every channel. The backlog is now a lane of 64 releases for each channel in a fifth top SRAM, and the runs stay off a buffer whose read order a long fragment holds (section Present RTL). Its layout has not finished: in run "reorder lanes" the partition was built again and signs off, and the top stopped at placement, which missed its setup margin (-0.202 ns against +0.54 ns, section Present RTL). The last finished layout of both levels is release 1.3's, built by the flow at commit aa7c360 and signed at commit 0e9f764: the partition signs off (SIGNOFF PASS, 29 checks), and the top passes every check of its sign-off but its size (SIGNOFF OPEN). The top's own logic misses the specification's size on the present RTL too (34,719 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off.**
+**The present RTL mends a fault of release 1.3: two or three channels at the line rate, each bringing long fragments among short frames of a second context, lost frames, because the reorder engine's one backlog of 33 releases served every channel. The backlog is now a lane of 64 releases for each channel in a fifth top SRAM, and the runs stay off a buffer whose read order a long fragment holds (section Present RTL). Its layout has not finished: in run "reorder lanes" the partition was built again and signs off, and the top stopped at placement, which missed its setup margin (-0.202 ns against +0.54 ns, section Present RTL). The last finished layout of both levels is release 1.3's, built by the flow at commit aa7c360 and signed at commit 0e9f764: the partition signs off (SIGNOFF PASS, 29 checks), and the top passes every check of its sign-off but its size (SIGNOFF OPEN). The top's own logic misses the specification's size on the present RTL too (34,826 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off.**
 
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
@@ -22,7 +22,7 @@ A 32-bit APB slave on its own 50 MHz clock configures the block.
 | Two or three channels at the line rate, with the egress always ready, dropped and lost frames when each brought fragments of 2,000 to 2,400 bytes among short frames of a second context: the short frames' releases filled the reorder engine's one backlog of 33 places and held the release window for every channel, only the backlog's head could leave it, and runs bound to contexts that waited behind a long fragment left a third buffer without a reader | the backlog is a lane of 64 releases for each channel in a two-port 256x32 SRAM, and each context with releases in it holds one of eight slots that keeps them in release order across the lanes; while a run holds a fragment of more than 64 words, other contexts' releases from its buffer wait in the backlog, and the long fragment takes its command after the reads that entered other runs before it; the two reads a cycle start from the run after the last one served | 642e48b, b4eb9d7 | `+test=carried`, cases pair (channels 0 and 1, 1,464 frames) and channels (channels 0 to 2, 2,196 frames), both now in the bench that CI and sign-off run (c545c62), and case slots (5a1c32d), in which more contexts wait behind a long fragment than the backlog has slots. On release 1.3's RTL, pair lost 49 to 143 frames and channels 137 to 194 (seeds 1 to 3); on the present RTL both store every frame, read 0 on every drop and loss counter, and every fragment leaves whole (seeds 1 to 5) |
 
 The backlog memory is the top's fifth SRAM and the block's 21st. It stands in the north row between the west window half and the context table's low half, and the gap for the AXI pins now lies 310 um east of the die's centre (specification, section Top strip).
-The top's own logic synthesizes to 34,719 cells without buffers and ties (48,758 in all), against 34,054 (48,492) on release 1.3's RTL.
+The top's own logic synthesizes to 34,826 cells without buffers and ties (48,805 in all; `signoff run --only size` on the synthesis at commit 0724f17), against 34,054 (48,492) on release 1.3's RTL. Run "reorder lanes" synthesized commit 642e48b, before a change that restates two rules as functions and is proved equal, to 34,719 (48,758).
 The bench passes on the present RTL (CI at commit d6fb5db, `.ci/run` in a clean clone with an empty home, `CI_THREADS=8`, 16.2 min: every check passed, bench 16 of 16, `carried_gbps` 9.953).
 
 Run "reorder lanes" is `make channel-views NUM_CORES=10 JOBS=10` in a clean clone of commit 7c0e542 with an empty build folder, then `make top-eco NUM_CORES=10 JOBS=10` in the same clone brought to commit b4eb9d7:
@@ -204,7 +204,7 @@ The release 1.3 column gives run "make signoff, release 1.3": the partition afte
 | channels between partitions | at most 25 um | 20.16 um | 20.16 um |
 | throughput | `carried_gbps` at least 9.95 | 9.953 at both levels | 9.953 at both levels |
 | function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 15 of 15, gate-level 24 of 24, coverage 99.4% of lines and 98.2% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 16 of 16, gate-level 24 of 24, coverage 99.2% and 98.1%, mutants 90.0% (control 85%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
-| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 23,679 cells without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss**, and 34,719 (48,758) on the present RTL, **a miss** | partition 26,173 and top 31,688 synthesized cells |
+| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 23,679 cells without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss**, and 34,826 (48,805) on the present RTL, **a miss** | partition 26,173 and top 31,688 synthesized cells |
 | routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: no place on the partition's GDS; its run on the top's GDS was not read | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes | the top's GDS passes, widest TopMetal2 line 4 um |
 
@@ -219,7 +219,7 @@ Earlier builds are recorded in `runs/`.
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks | none | make signoff, release 1.3 (signoff-channel at commit 4d24c42) |
-| `ponagg` | SIGNOFF OPEN, 29 passed | size, a miss (34,054 cells against at most 22,500; 34,719 on the present RTL) | make signoff, release 1.3 (signoff-top at commit 0e9f764) |
+| `ponagg` | SIGNOFF OPEN, 29 passed | size, a miss (34,054 cells against at most 22,500; 34,826 on the present RTL) | make signoff, release 1.3 (signoff-top at commit 0e9f764) |
 
 These verdicts are those of release 1.3's layouts; the present RTL has not been through sign-off's layout checks.
 `runs/signoff.csv` holds both levels' figures of release 1.3 (`signoff run --record` with `--only` its figures' checks).
