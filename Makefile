@@ -9,7 +9,7 @@ comma := ,
 MUTANT_JOBS ?= $(JOBS)
 LEVELS := ponagg_channel ponagg
 
-.PHONY: all ci ci-checks bench bench-tcont32 mutants equivalence coverage early early-channel early-top model signoff signoff-channel \
+.PHONY: all ci ci-checks bench bench-tcont32 bench-misses mutants equivalence coverage early early-channel early-top model signoff signoff-channel \
   signoff-top handoff clean topmetal2 topmetal2-cases four-state four-state-final four-state-cases feed-points \
   scan-shift scan-shift-placed scan-shift-cases flat-timing clock-tree correlation stage-margins
 
@@ -27,6 +27,10 @@ bench:
 # builds the design only as it stands, at 8
 bench-tcont32:
 	$(call check,bench-tcont32,tb/run.sh --tcont-count 32)
+
+# The bench's cases that the design fails, each a listed miss, outside CI
+bench-misses:
+	$(call check,bench-misses,tb/run.sh +test=carried +carried=four)
 
 mutants:
 	$(call check,mutants,$(SIGNOFF) run signoff/ponagg.toml --only mutants --out build/signoff/mutants -j $(MUTANT_JOBS))

@@ -1817,18 +1817,22 @@ module ponagg_tb;
   // egress_tready high: channel 0 alone, channel 0 with channel 1 busy beside it, channel 0 with
   // its short frames spread over four contexts, and channels 0 and 1, then channels 0 to 2, each
   // with a load of its own, and channel 0 with more contexts waiting behind a long fragment than
-  // the reorder engine has backlog slots.  +carried=NAME runs one case.
+  // the reorder engine has backlog slots; then one context bonded over channels 0 and 1, and short
+  // frames spread over 16 contexts on channel 0 and over six on each of channels 0 and 1.  Four
+  // such channels at once are a known limit, not carried whole, so case four runs only when named.
+  // +carried=NAME runs one case.
   task automatic test_carried();
-    string names [6] = '{"one", "two", "contexts", "pair", "channels", "slots"};
+    string names [9] = '{"one", "two", "contexts", "pair", "channels", "slots", "bonded", "spread", "spread_pair"};
     string only;
     bit known;
     bit ran;
     only = "";
     void'($value$plusargs("carried=%s", only));
-    known = only == "";
+    known = only == "" || only == "four";
     foreach (names[k]) if (only == names[k]) known = 1'b1;
     if (!known) begin
-      fail($sformatf("+carried=%s names no case, expected one, two, contexts, pair, channels or slots", only));
+      fail($sformatf("+carried=%s names no case, expected one, two, contexts, pair, channels, slots, bonded, spread, spread_pair or four",
+                     only));
       return;
     end
     start_block();
@@ -1841,6 +1845,7 @@ module ponagg_tb;
       carried_case(names[k]);
       ran = 1'b1;
     end
+    if (only == "four") carried_case(only);
     m.fail_context = "";
   endtask
 
@@ -1850,14 +1855,22 @@ module ponagg_tb;
   // Rounds of a fragment of 2,000 to 2,400 bytes of one context, LF on every third, each followed by
   // 60 frames of 1 to 24 bytes, LF at random, of one or more other contexts drawn at random with
   // consecutive numbers in each:
-  //   one       channel 0, 20 rounds, short frames of one context
-  //   two       as one, and channel 1 carries 1,220 frames of 1 to 60 bytes of a third context
-  //   contexts  as one, with the short frames spread over four contexts
-  //   pair      channels 0 and 1, 12 rounds each, every context on its own channel
-  //   channels  as pair, on channels 0, 1 and 2
-  //   slots     channel 0, 20 rounds of a fragment of 1,400 to 1,600 bytes and 40 frames spread over
-  //             16 contexts, so that more than eight contexts wait behind the long fragment
-  // Every frame hits in the map, and every channel runs at the line rate without bursts.
+  //   one          channel 0, 20 rounds, short frames of one context
+  //   two          as one, and channel 1 carries 1,220 frames of 1 to 60 bytes of a third context
+  //   contexts     as one, with the short frames spread over four contexts
+  //   pair         channels 0 and 1, 12 rounds each, every context on its own channel
+  //   channels     as pair, on channels 0, 1 and 2
+  //   slots        channel 0, 20 rounds of a fragment of 1,400 to 1,600 bytes and 40 frames spread
+  //                over 16 contexts, so that more than eight contexts wait behind the long fragment
+  //   bonded       channels 0 and 1, 12 rounds each, whose long fragments of one length are one SDU
+  //                of context 0xC0, number n without LF on channel 0 and n + 1 with LF on channel 1
+  //                at the same time; the short frames, 0xC8 on channel 0 and 0xC9 on channel 1, have
+  //                the same lengths on both
+  //   spread       channel 0, 12 rounds, short frames spread over 16 contexts
+  //   spread_pair  channels 0 and 1, 12 rounds each, short frames spread over six contexts on each
+  //   four         as channels, on all four channels
+  // Every frame hits in the map, and every channel runs at the line rate without bursts.  From
+  // bonded on, every context of a case is mapped on every channel that the case uses.
   task automatic carried_case(string name);
     int channels [$];
     int long_ctx [4];
@@ -1868,6 +1881,9 @@ module ponagg_tb;
     int long_min [4] = '{2000, 2000, 2000, 2000};
     int long_max [4] = '{2400, 2400, 2400, 2400};
     int contexts [4][$];
+    int mapped [$];
+    bit map_all;
+    bit bonded;
     int next_seq [256];
     int stream_hits [4];
     string title;
@@ -1875,6 +1891,8 @@ module ponagg_tb;
     m.fail_context = {"carried ", name, ": "};
     start = core_cycle;
     watchdog_cycles = core_cycle + 70000;
+    map_all = 1'b0;
+    bonded = 1'b0;
 
     // Choose the loads
     case (name)
@@ -1916,8 +1934,8 @@ module ponagg_tb;
         long_max[0] = 1600;
         title = "20 rounds of a fragment of 1,400 to 1,600 bytes and 40 short frames of 16 contexts on channel 0";
       end
-      "pair", "channels": begin
-        for (int c = 0; c < (name == "pair" ? 2 : 3); c++) begin
+      "pair", "channels", "four": begin
+        for (int c = 0; c < (name == "pair" ? 2 : name == "channels" ? 3 : 4); c++) begin
           channels.push_back(c);
           long_ctx[c] = 8'hb0 + c;
           short_ctx[c] = '{8'hb8 + c};
@@ -1925,50 +1943,109 @@ module ponagg_tb;
           shorts[c] = 60;
           short_bytes[c] = 24;
         end
+        map_all = name == "four";
         title = {"12 rounds of a long fragment and 60 short frames on each of channels ",
-                 name == "pair" ? "0 and 1" : "0, 1 and 2"};
+                 name == "pair" ? "0 and 1" : name == "channels" ? "0, 1 and 2" : "0 to 3"};
+      end
+      "bonded": begin
+        for (int c = 0; c < 2; c++) begin
+          channels.push_back(c);
+          long_ctx[c] = 8'hc0;
+          short_ctx[c] = '{8'hc8 + c};
+          rounds[c] = 12;
+          shorts[c] = 60;
+          short_bytes[c] = 24;
+        end
+        map_all = 1'b1;
+        bonded = 1'b1;
+        title = "12 rounds of a long fragment of context 0xC0 bonded over channels 0 and 1 and 60 short frames on each";
+      end
+      "spread", "spread_pair": begin
+        for (int c = 0; c < (name == "spread" ? 1 : 2); c++) begin
+          channels.push_back(c);
+          long_ctx[c] = 8'hb0 + c;
+          for (int k = 0; k < (name == "spread" ? 16 : 6); k++) short_ctx[c].push_back((c == 0 ? 8'hc0 : 8'hd0) + k);
+          rounds[c] = 12;
+          shorts[c] = 60;
+          short_bytes[c] = 24;
+        end
+        map_all = 1'b1;
+        title = name == "spread" ? "12 rounds of a long fragment and 60 short frames of 16 contexts on channel 0" :
+                "12 rounds of a long fragment and 60 short frames of six contexts on each of channels 0 and 1";
       end
     endcase
 
-    // Map the contexts, each channel's long one first
+    // Map the contexts, each channel's long one first.  A bonded context belongs to its first
+    // channel, which sends the frames that end the case.
     foreach (channels[k]) begin
       int c;
       c = channels[k];
-      if (long_ctx[c] >= 0) contexts[c].push_back(long_ctx[c]);
+      if (long_ctx[c] >= 0 && !(bonded && k > 0)) contexts[c].push_back(long_ctx[c]);
       foreach (short_ctx[c][j]) contexts[c].push_back(short_ctx[c][j]);
       foreach (contexts[c][j]) begin
         m.ctx_overload[contexts[c][j]] = 1'b1;
-        map_port(c, contexts[c][j]);
+        if (map_all) mapped.push_back(contexts[c][j]);
+        else map_port(c, contexts[c][j]);
       end
     end
+    foreach (channels[k]) foreach (mapped[j]) map_port(channels[k], mapped[j]);
 
     // Queue the rounds of every channel
     $display("carried: case %s, %s at the line rate", name, title);
     egress_ready_percent = 100;
     align_channels(m.line_rate());
-    foreach (channels[k]) begin
-      int c;
-      bit first;
-      c = channels[k];
-      first = 1'b1;
-      foreach (contexts[c][j]) next_seq[contexts[c][j]] = m.rand_range(4, 0, 4095);
-      for (int round = 0; round < rounds[c]; round++) begin
-        // Set LF on every third long fragment from the second on, so that the last one closes its SDU
-        if (long_ctx[c] >= 0) begin
-          void'(m.overload_frame(c, long_ctx[c], next_seq[long_ctx[c]]++, m.rand_range(4, long_min[c], long_max[c]), round % 3 == 1,
-                                 first));
-          first = 1'b0;
-        end
-        for (int k = 0; k < shorts[c]; k++) begin
-          int x;
-          x = short_ctx[c][0];
-          if (short_ctx[c].size() > 1) x = short_ctx[c][m.rand_range(4, 0, short_ctx[c].size() - 1)];
-          void'(m.overload_frame(c, x, next_seq[x]++, m.rand_range(4, 1, short_bytes[c]), m.rand_percent(4, 50),
-                                 first));
-          first = 1'b0;
+    if (bonded) begin
+      int x;
+      x = long_ctx[0];
+      foreach (mapped[j]) next_seq[mapped[j]] = m.rand_range(4, 0, 4095);
+
+      // Synchronize the bonded context with a short frame on channel 0 alone.  Each pair reaches the
+      // partition in one cycle, and had the arbiter taken n + 1 first, the context would synchronize
+      // on it and discard n as late.
+      void'(m.overload_frame(channels[0], x, next_seq[x]++, m.rand_range(4, 1, short_bytes[0]), 1'b1, 1'b1));
+      align_channels(m.line_rate());
+      $display("carried: context 0x%02h synchronized on channel %0d at cycle %0d", x, channels[0], core_cycle);
+
+      // Send each round's pair and short frames with one length list on every channel
+      for (int round = 0; round < rounds[0]; round++) begin
+        int length;
+        int lengths [$];
+        length = m.rand_range(4, long_min[0], long_max[0]);
+        foreach (channels[k])
+          void'(m.overload_frame(channels[k], x, next_seq[x]++, length, k == channels.size() - 1, round == 0));
+        repeat (shorts[0]) lengths.push_back(m.rand_range(4, 1, short_bytes[0]));
+        foreach (channels[k]) begin
+          int y;
+          y = short_ctx[channels[k]][0];
+          foreach (lengths[j]) void'(m.overload_frame(channels[k], y, next_seq[y]++, lengths[j], m.rand_percent(4, 50)));
         end
       end
-      stream_hits[c] = m.overload_hits[c];
+      foreach (channels[k]) stream_hits[channels[k]] = m.overload_hits[channels[k]];
+    end else begin
+      foreach (channels[k]) begin
+        int c;
+        bit first;
+        c = channels[k];
+        first = 1'b1;
+        foreach (contexts[c][j]) next_seq[contexts[c][j]] = m.rand_range(4, 0, 4095);
+        for (int round = 0; round < rounds[c]; round++) begin
+          // Set LF on every third long fragment from the second on, so that the last one closes its SDU
+          if (long_ctx[c] >= 0) begin
+            void'(m.overload_frame(c, long_ctx[c], next_seq[long_ctx[c]]++, m.rand_range(4, long_min[c], long_max[c]),
+                                   round % 3 == 1, first));
+            first = 1'b0;
+          end
+          for (int k = 0; k < shorts[c]; k++) begin
+            int x;
+            x = short_ctx[c][0];
+            if (short_ctx[c].size() > 1) x = short_ctx[c][m.rand_range(4, 0, short_ctx[c].size() - 1)];
+            void'(m.overload_frame(c, x, next_seq[x]++, m.rand_range(4, 1, short_bytes[c]), m.rand_percent(4, 50),
+                                   first));
+            first = 1'b0;
+          end
+        end
+        stream_hits[c] = m.overload_hits[c];
+      end
     end
 
     // Follow the stream
@@ -1994,8 +2071,24 @@ module ponagg_tb;
       overload_end(c, contexts[c], numbers);
     end
 
-    // Judge each channel
-    foreach (channels[k]) carried_verdict(channels[k], stream_hits[channels[k]], contexts[channels[k]]);
+    // Judge each channel, leaving a bonded context's marked packets out, since a drop on any of its
+    // channels marks them
+    foreach (channels[k]) begin
+      int c;
+      int owned [$];
+      c = channels[k];
+      foreach (contexts[c][j]) if (!(bonded && contexts[c][j] == long_ctx[c])) owned.push_back(contexts[c][j]);
+      carried_verdict(c, stream_hits[c], owned);
+    end
+
+    // Judge the bonded context
+    if (bonded) begin
+      $display("carried: context 0x%02h over channels %0d and %0d, %0d packets with tuser[0], expected 1", long_ctx[0],
+               channels[0], channels[1], m.overload_marked[long_ctx[0]]);
+      if (m.overload_marked[long_ctx[0]] != 1)
+        fail($sformatf("context 0x%02h over channels %0d and %0d: %0d packets with tuser[0], expected 1", long_ctx[0],
+                       channels[0], channels[1], m.overload_marked[long_ctx[0]]));
+    end
     $display("carried: case %s ended after %0d cycles", name, core_cycle - start);
   endtask
 

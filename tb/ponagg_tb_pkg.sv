@@ -502,7 +502,7 @@ package ponagg_tb_pkg;
       int d;
       if (!fragments[id].mapped) return;
       if (ctx_overload[fragments[id].ctx]) begin
-        overload_sent[fragments[id].ctx].push_back(id);
+        overload_arrive(id);
         return;
       end
       c = fragments[id].ctx;
@@ -810,6 +810,18 @@ package ponagg_tb_pkg;
       return send_frame(channel, ctx, ctx_port_id[ctx], seq, length, last, sof, '0, -1, must_store, 1'b1, seq % 256);
     endfunction
 
+    // Queue a fragment that reached the partition behind its context's fragments with lower numbers,
+    // in the order in which the reorder engine releases them.  A context bonded over several channels
+    // brings them in another order, such as a pair that arrives in one cycle.
+    function void overload_arrive(int id);
+      int c;
+      int k;
+      c = fragments[id].ctx;
+      k = overload_sent[c].size();
+      while (k > 0 && (fragments[overload_sent[c][k - 1]].seq - fragments[id].seq + 4096) % 4096 inside {[1:2047]}) k--;
+      overload_sent[c].insert(k, id);
+    endfunction
+
     // Find the fragment, among the next 256 that reached the partition, whose bytes stand at an
     // offset of the context's open packet
     function int overload_find(int c, int offset);
@@ -836,10 +848,10 @@ package ponagg_tb_pkg;
       overload_previous[c] = id;
     endfunction
 
-    // Match a packet of an overload context with the fragments that reached the partition, in their
-    // order.  Each fragment leaves whole or not at all, a fragment with LF ends its packet, and a
-    // packet without tuser[0] is one whole SDU: it starts after a fragment with LF, ends with LF and
-    // passes no fragment over.
+    // Match a packet of an overload context with the fragments that reached the partition, in the
+    // order of their numbers.  Each fragment leaves whole or not at all, a fragment with LF ends its
+    // packet, and a packet without tuser[0] is one whole SDU: it starts after a fragment with LF, ends
+    // with LF and passes no fragment over.
     function void overload_packet(int c, bit tuser);
       int offset;
       int first;
