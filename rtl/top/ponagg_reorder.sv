@@ -44,7 +44,7 @@ module ponagg_reorder (
 
   localparam int RUNS = 4;
   localparam int DEPTH = 3;
-  localparam int SLOTS = 8;
+  localparam int BUCKETS = 64;
   localparam int LANE_DEPTH = 64;
 
   // A fragment of more than 64 words holds its buffer's read order for about
@@ -126,31 +126,33 @@ module ponagg_reorder (
   logic [RUNS-1:0][2:0] open_entry;
   logic [RUNS-1:0][3:0] countdown;
 
-  // Backlog of releases that wait for a run: one lane for each channel in a
-  // two-port SRAM, in release order, with the two oldest entries of each lane
-  // in registers. A context with releases in the backlog holds a slot, which
-  // numbers them, so that they leave in release order across the lanes.
+  // Backlog of releases that wait for a run: four lanes in a two-port SRAM, in
+  // release order, with the two oldest entries of each lane in registers. A
+  // release parks in its channel's lane, unless releases of contexts that share
+  // its bucket are parked already. It then joins their lane, so that every
+  // context's releases leave in release order from one lane.
   typedef struct packed {
-    logic [2:0]  slot;
-    logic [6:0]  tag;
     logic        is_end;
     logic        lost;
     logic        last;
     logic [12:0] length;
     logic [5:0]  page;
+    logic [1:0]  channel;
+    logic [7:0]  context_id;
   } parked_t;
 
   typedef struct packed {
     parked_t    entry;
-    logic [7:0] context_id;
     logic [9:0] last_index;
   } lane_item_t;
 
-  logic [SLOTS-1:0]      slot_valid;
-  logic [SLOTS-1:0][7:0] slot_context;
-  logic [SLOTS-1:0][6:0] slot_count;
-  logic [SLOTS-1:0][6:0] slot_put;
-  logic [SLOTS-1:0][6:0] slot_take;
+  logic [BUCKETS-1:0]      bucket_busy;
+  logic [BUCKETS-1:0][1:0] bucket_lane;
+  logic [BUCKETS-1:0][5:0] bucket_newest;
+  logic [3:0][5:0]         lane_taken;
+  logic                    left_valid;
+  logic [5:0]              left_bucket;
+  logic [5:0]              left_place;
 
   logic [3:0][6:0]       lane_used;
   logic [3:0][6:0]       lane_stored;
@@ -163,13 +165,20 @@ module ponagg_reorder (
   logic                  landing_valid;
   parked_t               landing_entry;
   logic [1:0]            landing_lane;
-  logic [7:0]            landing_context;
 
-  // Long fragments and reads without a command in each run, by partition
+  // Long fragments and reads without a command in each run, by partition, the
+  // long fragment first in each run, and for each item the reads of its
+  // partition that entered other runs before it and have no command yet
   logic [RUNS-1:0][3:0][1:0] long_count;
   logic [RUNS-1:0][3:0][1:0] unsent;
   logic [3:0][RUNS-1:0]      long_held;
   logic [3:0]                long_lock;
+  logic [RUNS-1:0]           front_long;
+  logic [RUNS-1:0][1:0]      front_channel;
+  logic [3:0][RUNS-1:0]      front_held;
+  logic [3:0]                front_lock;
+  logic [RUNS-1:0][DEPTH-1:0][1:0]           item_channel;
+  logic [RUNS-1:0][DEPTH-1:0][RUNS-1:0][1:0] earlier;
 
   logic [3:0][1:0]      credits;
   logic [3:0][1:0][1:0] order;
@@ -238,12 +247,11 @@ module ponagg_reorder (
 
   // Pick a window entry to dispatch
   logic [1:0][RUNS-1:0]  hit;
-  logic [1:0][SLOTS-1:0] held;
+  logic [1:0]            held;
+  logic [1:0][1:0]       park_lane;
   logic [RUNS-1:0]       room;
   logic [RUNS-1:0]       free_run;
   logic [1:0]            free_index;
-  logic [2:0]            free_slot;
-  logic                  slot_free;
   logic [1:0]            is_discard;
   logic [1:0]            needs_run;
   logic [1:0]            goes;
@@ -251,7 +259,6 @@ module ponagg_reorder (
   logic [1:0]            park_ok;
   logic [1:0]            can;
   logic [3:0]            lane_live;
-  logic [3:0]            lane_ordered;
   logic [3:0][RUNS-1:0]  lane_hit;
   logic [3:0]            lane_go;
   logic                  backlog_go;
@@ -259,6 +266,7 @@ module ponagg_reorder (
   lane_item_t            go_item;
   logic [RUNS-1:0]       go_hit;
   logic                  dispatch_park;
+  logic [1:0]            chosen_lane;
   item_t                 parked_item;
   item_t                 entering;
   logic                  entering_long;
@@ -270,7 +278,6 @@ module ponagg_reorder (
   logic                  dispatch_discard;
   item_t                 chosen;
   logic [RUNS-1:0]       chosen_hit;
-  logic [SLOTS-1:0]      chosen_held;
   logic [RUNS-1:0]       push;
   logic [RUNS-1:0]       new_bind;
 
@@ -283,29 +290,24 @@ module ponagg_reorder (
         free_index = 2'(r);
       end
     end
-    free_slot = '0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (!slot_valid[k]) begin
-        free_slot = 3'(k);
-      end
-    end
-    slot_free = !(&slot_valid);
 
-    // Offer the oldest release of each lane to its context's run, or to a free
-    // run, once every older release of its context has left the backlog
+    // Offer the oldest release of each lane to its context's run, or to a free run
     for (int p = 0; p < 4; p++) begin
       lane_item_t oldest;
       logic       deliver;
+      logic       is_long;
 
       oldest = lane_queue[p][0];
       deliver = !oldest.entry.is_end;
+      is_long = deliver && oldest.last_index >= LONG_INDEX;
       lane_live[p] = lane_queued[p] != 2'd0;
-      lane_ordered[p] = oldest.entry.tag == slot_take[oldest.entry.slot];
       for (int r = 0; r < RUNS; r++) begin
-        lane_hit[p][r] = bound[r] && run_context[r] == oldest.context_id;
+        lane_hit[p][r] = bound[r] && run_context[r] == oldest.entry.context_id;
       end
-      lane_go[p] = lane_live[p] && lane_ordered[p] &&
-                   run_open(lane_hit[p], room, free_run, deliver, long_lock[p], long_held[p]);
+      lane_go[p] = lane_live[p] &&
+                   run_open(lane_hit[p], room, free_run, deliver,
+                            is_long ? long_lock[oldest.entry.channel] : front_lock[oldest.entry.channel],
+                            is_long ? long_held[oldest.entry.channel] : front_held[oldest.entry.channel]);
     end
 
     // Take one lane a cycle, in rotating order
@@ -320,33 +322,34 @@ module ponagg_reorder (
     go_hit = lane_hit[go_lane];
 
     for (int s = 0; s < 2; s++) begin
-      logic deliver;
-      logic count_ok;
+      logic       deliver;
+      logic       is_long;
+      logic [1:0] channel;
+      logic [5:0] bucket;
 
       for (int r = 0; r < RUNS; r++) begin
         hit[s][r] = bound[r] && run_context[r] == window[s].context_id;
       end
-      count_ok = 1'b0;
-      for (int k = 0; k < SLOTS; k++) begin
-        held[s][k] = slot_valid[k] && slot_context[k] == window[s].context_id;
-        if (held[s][k] && slot_count[k] != 7'h7F) begin
-          count_ok = 1'b1;
-        end
-      end
+      bucket = window[s].context_id[5:0];
+      channel = window[s].channel;
+      held[s] = bucket_busy[bucket];
+      park_lane[s] = held[s] ? bucket_lane[bucket] : channel;
       is_discard[s] = window[s].kind == KIND_DISCARD;
       deliver = window[s].kind == KIND_DELIVER;
+      is_long = long_read(window[s]);
       needs_run[s] = !is_discard[s] && !(|hit[s]);
 
-      // A release goes to its context's run, or to a free run, unless older
-      // releases of its context wait in the backlog, the run is full, or another
-      // context's long fragment holds its buffer. It then joins the backlog, so
-      // that the window never waits on a run. A discard goes to its partition.
-      goes[s] = !(|held[s]) && run_open(hit[s], room, free_run, deliver, long_lock[window[s].channel],
-                                        long_held[window[s].channel]);
+      // A release goes to its context's run, or to a free run, unless releases of
+      // its bucket wait in the backlog, the run is full, or another context's long
+      // fragment holds its buffer. It then joins the backlog, so that the window
+      // never waits on a run. A discard goes to its partition.
+      goes[s] = !held[s] && run_open(hit[s], room, free_run, deliver,
+                                     is_long ? long_lock[channel] : front_lock[channel],
+                                     is_long ? long_held[channel] : front_held[channel]);
       parks[s] = !is_discard[s] && !goes[s];
-      park_ok[s] = lane_used[window[s].channel] != 7'(LANE_DEPTH) && ((|held[s]) ? count_ok : slot_free);
+      park_ok[s] = lane_used[park_lane[s]] != 7'(LANE_DEPTH);
       if (is_discard[s]) begin
-        can[s] = window_valid[s] && credits[window[s].channel] != 2'd0;
+        can[s] = window_valid[s] && credits[channel] != 2'd0;
       end else if (parks[s]) begin
         can[s] = window_valid[s] && park_ok[s];
       end else begin
@@ -366,18 +369,18 @@ module ponagg_reorder (
     dispatch = pick0 || pick1;
     chosen = pick1 ? window[1] : window[0];
     chosen_hit = pick1 ? hit[1] : hit[0];
-    chosen_held = pick1 ? held[1] : held[0];
+    chosen_lane = pick1 ? park_lane[1] : park_lane[0];
     dispatch_discard = dispatch && chosen.kind == KIND_DISCARD;
     dispatch_park = dispatch && (pick1 ? parks[1] : parks[0]);
 
-    // Rebuild the parked release with its lane and its slot's context
+    // Rebuild the parked release
     parked_item.kind = go_item.entry.is_end ? KIND_END : KIND_DELIVER;
     parked_item.lost = go_item.entry.lost;
     parked_item.last = go_item.entry.last;
     parked_item.length = go_item.entry.length;
     parked_item.page = go_item.entry.page;
-    parked_item.channel = go_lane;
-    parked_item.context_id = go_item.context_id;
+    parked_item.channel = go_item.entry.channel;
+    parked_item.context_id = go_item.entry.context_id;
     parked_item.last_index = go_item.last_index;
     entering = backlog_go ? parked_item : chosen;
     entering_long = long_read(entering);
@@ -404,34 +407,34 @@ module ponagg_reorder (
   logic [RUNS-1:0]            grant_cmd;
   logic [3:0]                 order_push;
   logic [3:0][1:0]            order_push_run;
-  logic [RUNS-1:0]            others_unsent;
+  logic [RUNS-1:0]            earlier_unsent;
 
-  // Mark the partitions whose read order a long fragment holds, and the runs that hold it
+  // Mark the partitions that a long fragment holds, and the runs that hold them.
+  // Another context's long fragment waits while a run holds one, and another
+  // context's short fragment while one is first in its run, being read or next.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int r = 0; r < RUNS; r++) begin
         long_held[p][r] = long_count[r][p] != 2'd0;
+        front_held[p][r] = front_long[r] && front_channel[r] == 2'(p);
       end
       long_lock[p] = |long_held[p];
+      front_lock[p] = |front_held[p];
     end
   end
 
   // A long fragment takes its command only after every read of its partition
-  // that entered another run before it, so that no run waits behind it
+  // that entered another run before it, so that no run waits behind it. Reads
+  // that entered later never hold it, which keeps the waits free of cycles.
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
-      others_unsent[r] = 1'b0;
-      for (int k = 0; k < RUNS; k++) begin
-        if (k != r && unsent[k][head_channel[r]] != 2'd0) begin
-          others_unsent[r] = 1'b1;
-        end
-      end
+      earlier_unsent[r] = |earlier[r][read_pointer[r]];
     end
   end
 
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
-      wants_cmd[r] = head_valid[r] && head[r].kind == KIND_DELIVER && !cmd_sent[r] && !(head_long[r] && others_unsent[r]);
+      wants_cmd[r] = head_valid[r] && head[r].kind == KIND_DELIVER && !cmd_sent[r] && !(head_long[r] && earlier_unsent[r]);
     end
     for (int q = 0; q < RUNS; q++) begin
       cmd_order_grant[q] = '0;
@@ -829,6 +832,24 @@ module ponagg_reorder (
     end
   end
 
+  // Find the item that will be first in each run, landed or not
+  logic [RUNS-1:0]      front_long_next;
+  logic [RUNS-1:0][1:0] front_channel_next;
+
+  always_comb begin
+    for (int r = 0; r < RUNS; r++) begin
+      front_long_next[r] = front_long[r];
+      front_channel_next[r] = front_channel[r];
+      if (fifo_count[r] == {1'b0, pop[r]}) begin
+        front_long_next[r] = push[r] && entering_long;
+        front_channel_next[r] = entering.channel;
+      end else if (pop[r]) begin
+        front_long_next[r] = long_read(head_next[r]);
+        front_channel_next[r] = head_next[r].channel;
+      end
+    end
+  end
+
   // Work out the booking room for each number of bookings in this cycle
   logic [3:0][1:0] limit_choice;
   logic [3:0][2:0] room_choice;
@@ -877,6 +898,10 @@ module ponagg_reorder (
       head_long <= '0;
       long_count <= '0;
       unsent <= '0;
+      front_long <= '0;
+      front_channel <= '0;
+      item_channel <= '0;
+      earlier <= '0;
       channel_hot <= {RUNS{4'b0001}};
       read_ready <= '0;
       null_ready <= '0;
@@ -898,6 +923,30 @@ module ponagg_reorder (
           unsent[r][p] <= unsent[r][p] + {1'b0, push[r] && entering.kind == KIND_DELIVER && entering.channel == 2'(p)}
                                        - {1'b0, grant_cmd[r] && head[r].channel == 2'(p)};
         end
+        front_long[r] <= front_long_next[r];
+        front_channel[r] <= front_channel_next[r];
+
+        // Count the earlier reads of the item's partition in the other runs when it
+        // enters, then each command they take
+        for (int s = 0; s < DEPTH; s++) begin
+          if (push[r] && write_pointer[r] == 2'(s)) begin
+            item_channel[r][s] <= entering.channel;
+          end
+          for (int k = 0; k < RUNS; k++) begin
+            logic taken;
+
+            taken = grant_cmd[k] && head_channel[k] == (push[r] && write_pointer[r] == 2'(s) ? entering.channel
+                                                                                              : item_channel[r][s]);
+            if (k == r) begin
+              earlier[r][s][k] <= '0;
+            end else if (push[r] && write_pointer[r] == 2'(s)) begin
+              earlier[r][s][k] <= unsent[k][entering.channel] - {1'b0, taken};
+            end else if (taken && earlier[r][s][k] != 2'd0) begin
+              earlier[r][s][k] <= earlier[r][s][k] - 2'd1;
+            end
+          end
+        end
+
         if (new_bind[r]) begin
           run_context[r] <= entering.context_id;
         end
@@ -961,7 +1010,6 @@ module ponagg_reorder (
   // SRAM, or is written to the SRAM. Each lane fetches from the SRAM while its
   // registers and reads in flight hold fewer than two entries.
   parked_t         parking;
-  logic [2:0]      park_slot;
   logic            bypass;
   logic            write_enable;
   logic [7:0]      write_address;
@@ -979,19 +1027,13 @@ module ponagg_reorder (
   lane_item_t      lane_new [4];
 
   always_comb begin
-    park_slot = free_slot;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (chosen_held[k]) begin
-        park_slot = 3'(k);
-      end
-    end
-    parking.slot = park_slot;
-    parking.tag = slot_put[park_slot];
     parking.is_end = chosen.kind == KIND_END;
     parking.lost = chosen.lost;
     parking.last = chosen.last;
     parking.length = chosen.length;
     parking.page = chosen.page;
+    parking.channel = chosen.channel;
+    parking.context_id = chosen.context_id;
 
     bypass = landing_valid && lane_stored[landing_lane] == 7'd0 && lane_flight[landing_lane] == 2'd0 &&
              lane_queued[landing_lane] != 2'd2;
@@ -1019,7 +1061,6 @@ module ponagg_reorder (
       lane_pop[p] = backlog_go && go_lane == 2'(p);
       lane_push[p] = arriving || (bypass && landing_lane == 2'(p));
       lane_new[p].entry = arriving ? arrive_entry : landing_entry;
-      lane_new[p].context_id = arriving ? slot_context[arrive_entry.slot] : landing_context;
       lane_new[p].last_index = 10'((lane_new[p].entry.length - 13'd1) >> 3);
     end
   end
@@ -1056,14 +1097,17 @@ module ponagg_reorder (
       lane_read <= '0;
       lane_flight <= '0;
       lane_queued <= '0;
-      slot_context <= '0;
-      slot_count <= '0;
-      slot_put <= '0;
-      slot_take <= '0;
+      lane_taken <= '0;
+      bucket_busy <= '0;
+      bucket_lane <= '0;
+      bucket_newest <= '0;
+      left_valid <= 1'b0;
+      left_bucket <= '0;
+      left_place <= '0;
     end else begin
       landing_valid <= dispatch_park;
       if (dispatch_park) begin
-        landing_lane <= chosen.channel;
+        landing_lane <= chosen_lane;
       end
       fetch_valid <= read_enable;
       fetch_lane <= read_lane;
@@ -1074,7 +1118,7 @@ module ponagg_reorder (
         logic written;
         logic fetched;
 
-        parked = dispatch_park && chosen.channel == 2'(p);
+        parked = dispatch_park && chosen_lane == 2'(p);
         written = write_enable && landing_lane == 2'(p);
         fetched = read_enable && read_lane == 2'(p);
         lane_used[p] <= lane_used[p] + {6'd0, parked} - {6'd0, lane_pop[p]};
@@ -1083,26 +1127,24 @@ module ponagg_reorder (
         lane_read[p] <= lane_read[p] + {5'd0, fetched};
         lane_flight[p] <= lane_flight[p] + {1'b0, fetched} - {1'b0, arrive_valid && arrive_lane == 2'(p)};
         lane_queued[p] <= lane_queued[p] + {1'b0, lane_push[p]} - {1'b0, lane_pop[p]};
+        lane_taken[p] <= lane_taken[p] + {5'd0, lane_pop[p]};
       end
-      for (int k = 0; k < SLOTS; k++) begin
-        logic parked;
-        logic left;
 
-        parked = dispatch_park && park_slot == 3'(k);
-        left = backlog_go && go_item.entry.slot == 3'(k);
-        if (parked && !slot_valid[k]) begin
-          slot_context[k] <= chosen.context_id;
+      // Keep each bucket's lane and the place of its newest entry there. The
+      // bucket is freed a cycle after its newest entry leaves, to keep the lane
+      // choice off the bucket compare, so a release can park for nothing then.
+      left_valid <= backlog_go;
+      left_bucket <= go_item.entry.context_id[5:0];
+      left_place <= lane_taken[go_lane];
+      for (int b = 0; b < BUCKETS; b++) begin
+        if (dispatch_park && chosen.context_id[5:0] == 6'(b)) begin
+          bucket_busy[b] <= 1'b1;
+          bucket_lane[b] <= chosen_lane;
+          bucket_newest[b] <= lane_taken[chosen_lane] + lane_used[chosen_lane][5:0];
+        end else if (left_valid && left_bucket == 6'(b) && bucket_newest[b] == left_place) begin
+          bucket_busy[b] <= 1'b0;
         end
-        slot_count[k] <= slot_count[k] + {6'd0, parked} - {6'd0, left};
-        slot_put[k] <= slot_put[k] + {6'd0, parked};
-        slot_take[k] <= slot_take[k] + {6'd0, left};
       end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_valid[k] = slot_count[k] != 7'd0;
     end
   end
 
@@ -1110,7 +1152,6 @@ module ponagg_reorder (
   always_ff @(posedge core_clk) begin
     if (dispatch_park) begin
       landing_entry <= parking;
-      landing_context <= chosen.context_id;
     end
     for (int p = 0; p < 4; p++) begin
       if (lane_pop[p] && lane_push[p]) begin
@@ -1211,6 +1252,19 @@ module ponagg_reorder (
       channel_hot[r] == 4'b0001 << head[r].channel)
       else $error("run's channel decode disagrees with its head");
 
+    front_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      (fifo_count[r] != 2'd0 || !front_long[r]) &&
+      (!head_valid[r] || (front_long[r] == head_long[r] && (!front_long[r] || front_channel[r] == head[r].channel))))
+      else $error("run's first long fragment disagrees with its head");
+
+    for (genvar s = 0; s < DEPTH; s++) begin : g_earlier
+      for (genvar k = 0; k < RUNS; k++) begin : g_other
+        earlier_bounded : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+          earlier[r][s][k] <= unsent[k][item_channel[r][s]] && (k != r || earlier[r][s][k] == 2'd0))
+          else $error("run's count of earlier reads exceeds the reads without a command");
+      end
+    end
+
     logic [1:0] partition;
     logic       at_front;
 
@@ -1231,23 +1285,42 @@ module ponagg_reorder (
   end
 
   // Check the backlog's counts, in simulation only
-  logic [8:0] parked_total;
-  logic [8:0] lane_total;
+  logic [BUCKETS-1:0][8:0] parked_count;
+  logic [12:0]             parked_total;
+  logic [12:0]             lane_total;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      parked_count <= '0;
+    end else begin
+      for (int b = 0; b < BUCKETS; b++) begin
+        parked_count[b] <= parked_count[b] + 9'(dispatch_park && chosen.context_id[5:0] == 6'(b))
+                                           - 9'(backlog_go && go_item.entry.context_id[5:0] == 6'(b));
+      end
+    end
+  end
 
   always_comb begin
     parked_total = '0;
     lane_total = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      parked_total = parked_total + {2'd0, slot_count[k]};
+    for (int b = 0; b < BUCKETS; b++) begin
+      parked_total = parked_total + 13'(parked_count[b]);
     end
     for (int p = 0; p < 4; p++) begin
-      lane_total = lane_total + {2'd0, lane_used[p]};
+      lane_total = lane_total + 13'(lane_used[p]);
     end
   end
 
   backlog_counted : assert property (@(posedge core_clk) disable iff (!core_rst_n)
     parked_total == lane_total)
-    else $error("backlog's slot counts disagree with its lanes");
+    else $error("backlog's bucket counts disagree with its lanes");
+
+  for (genvar b = 0; b < BUCKETS; b++) begin : g_bucket_check
+    bucket_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      (parked_count[b] == 9'd0 || bucket_busy[b]) &&
+      (parked_count[b] != 9'd0 || !bucket_busy[b] || (left_valid && left_bucket == 6'(b))))
+      else $error("backlog bucket's busy flag disagrees with its entries");
+  end
 
   for (genvar p = 0; p < 4; p++) begin : g_lane_check
     lane_counted : assert property (@(posedge core_clk) disable iff (!core_rst_n)
@@ -1256,20 +1329,17 @@ module ponagg_reorder (
                      {6'd0, landing_valid && landing_lane == 2'(p)})
       else $error("backlog lane's count disagrees with its entries");
 
-    lane_slotted : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      !lane_live[p] || (slot_valid[lane_queue[p][0].entry.slot] &&
-                        slot_context[lane_queue[p][0].entry.slot] == lane_queue[p][0].context_id))
-      else $error("backlog lane's oldest entry has no slot of its context");
+    logic [5:0] oldest_bucket;
+
+    assign oldest_bucket = lane_queue[p][0].entry.context_id[5:0];
+
+    lane_bucketed : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !lane_live[p] || (bucket_busy[oldest_bucket] && bucket_lane[oldest_bucket] == 2'(p)))
+      else $error("backlog lane's oldest entry is not in its bucket's lane");
 
     long_single : assert property (@(posedge core_clk) disable iff (!core_rst_n)
       $countones(long_held[p]) <= 1)
       else $error("two runs hold long fragments of one partition");
-  end
-
-  for (genvar k = 0; k < SLOTS; k++) begin : g_slot_check
-    slot_numbered : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      slot_put[k] - slot_take[k] == slot_count[k])
-      else $error("backlog slot's numbers disagree with its count");
   end
 
   backlog_kinds : assert property (@(posedge core_clk) disable iff (!core_rst_n)
