@@ -14,6 +14,10 @@ export FLOW_SDC = $(SDC_FILE)
 # The channel partition is hardened: a black box here, timed by its own views
 export SYNTH_BLACKBOXES = ponagg_channel
 export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth.tcl
+
+# Setup repair after placement sizes and swaps but adds no buffers
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_DIR)/place_margin.tcl
 CHANNEL_VIEWS ?= $(PONAGG_ROOT)/build/flow/ponagg_channel/views/$(FLOW_VARIANT)
 
 # Kit memories and the partition's views
