@@ -112,6 +112,8 @@ module ponagg_reorder (
   logic [1:0]           window_valid;
   logic                 window_passed;
   logic [3:0]           window_wait;
+  logic [1:0]           window_held;
+  logic [1:0][1:0]      window_lane;
 
   logic [RUNS-1:0]      bound;
   logic [RUNS-1:0][7:0] run_context;
@@ -149,6 +151,7 @@ module ponagg_reorder (
   logic [BUCKETS-1:0]      bucket_busy;
   logic [BUCKETS-1:0][1:0] bucket_lane;
   logic [BUCKETS-1:0][5:0] bucket_newest;
+  logic [3:0][5:0]         lane_put;
   logic [3:0][5:0]         lane_taken;
   logic                    left_valid;
   logic [5:0]              left_bucket;
@@ -258,6 +261,7 @@ module ponagg_reorder (
   logic [1:0]            parks;
   logic [1:0]            park_ok;
   logic [1:0]            can;
+  logic [3:0]            cmd_wanted;
   logic [3:0]            lane_live;
   logic [3:0][RUNS-1:0]  lane_hit;
   logic [3:0]            lane_go;
@@ -325,15 +329,13 @@ module ponagg_reorder (
       logic       deliver;
       logic       is_long;
       logic [1:0] channel;
-      logic [5:0] bucket;
 
       for (int r = 0; r < RUNS; r++) begin
         hit[s][r] = bound[r] && run_context[r] == window[s].context_id;
       end
-      bucket = window[s].context_id[5:0];
       channel = window[s].channel;
-      held[s] = bucket_busy[bucket];
-      park_lane[s] = held[s] ? bucket_lane[bucket] : channel;
+      held[s] = window_held[s];
+      park_lane[s] = held[s] ? window_lane[s] : channel;
       is_discard[s] = window[s].kind == KIND_DISCARD;
       deliver = window[s].kind == KIND_DELIVER;
       is_long = long_read(window[s]);
@@ -349,7 +351,7 @@ module ponagg_reorder (
       parks[s] = !is_discard[s] && !goes[s];
       park_ok[s] = lane_used[park_lane[s]] != 7'(LANE_DEPTH);
       if (is_discard[s]) begin
-        can[s] = window_valid[s] && credits[channel] != 2'd0;
+        can[s] = window_valid[s] && credits[channel] != 2'd0 && !cmd_wanted[channel];
       end else if (parks[s]) begin
         can[s] = window_valid[s] && park_ok[s];
       end else begin
@@ -455,7 +457,22 @@ module ponagg_reorder (
         cmd_order_grant[q][r] = wants_cmd[r] && !taken;
       end
     end
+  end
 
+  // Give the command port to the runs, and to a discard only where no run
+  // wants it, so that the dispatch decision stays off the runs' grant
+  always_comb begin
+    cmd_wanted = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < RUNS; r++) begin
+        if (wants_cmd[r] && head[r].channel == 2'(p)) begin
+          cmd_wanted[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
     grant_cmd = '0;
     order_push = '0;
     order_push_run = '0;
@@ -464,22 +481,21 @@ module ponagg_reorder (
     cmd_page = '0;
     cmd_length = '0;
     for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < RUNS; r++) begin
+        if (credits[p] != 2'd0 && cmd_order_grant[rotate][r] && head[r].channel == 2'(p)) begin
+          grant_cmd[r] = 1'b1;
+          cmd_valid[p] = 1'b1;
+          cmd_page[p] = head[r].page;
+          cmd_length[p] = head[r].length;
+          order_push[p] = 1'b1;
+          order_push_run[p] = 2'(r);
+        end
+      end
       if (dispatch_discard && chosen.channel == 2'(p)) begin
         cmd_valid[p] = 1'b1;
         cmd_discard[p] = 1'b1;
         cmd_page[p] = chosen.page;
         cmd_length[p] = chosen.length;
-      end else if (credits[p] != 2'd0) begin
-        for (int r = 0; r < RUNS; r++) begin
-          if (cmd_order_grant[rotate][r] && head[r].channel == 2'(p)) begin
-            grant_cmd[r] = 1'b1;
-            cmd_valid[p] = 1'b1;
-            cmd_page[p] = head[r].page;
-            cmd_length[p] = head[r].length;
-            order_push[p] = 1'b1;
-            order_push_run[p] = 2'(r);
-          end
-        end
       end
     end
   end
@@ -744,6 +760,61 @@ module ponagg_reorder (
     end
   end
 
+  // Keep each window entry's bucket flag and lane beside it, as the buckets
+  // will hold them next cycle, so that the dispatch decision reads registers
+  // and not a bucket lookup
+  logic [1:0]      held_next;
+  logic [1:0][1:0] lane_next;
+  logic            incoming_held;
+  logic [1:0]      incoming_lane;
+  logic            clear_hit;
+
+  function automatic logic [2:0] bucket_after(logic [5:0] bucket, logic busy, logic [1:0] lane);
+    if (dispatch_park && chosen.context_id[5:0] == bucket) begin
+      return {1'b1, busy ? lane : chosen.channel};
+    end
+    if (clear_hit && left_bucket == bucket) begin
+      return {1'b0, lane};
+    end
+    return {busy, lane};
+  endfunction
+
+  always_comb begin
+    logic [2:0] after_first;
+    logic [2:0] after_second;
+    logic [2:0] after_incoming;
+
+    after_first = bucket_after(window[0].context_id[5:0], window_held[0], window_lane[0]);
+    after_second = bucket_after(window[1].context_id[5:0], window_held[1], window_lane[1]);
+    after_incoming = bucket_after(incoming.context_id[5:0], bucket_busy[incoming.context_id[5:0]],
+                                  bucket_lane[incoming.context_id[5:0]]);
+    {held_next[0], lane_next[0]} = after_first;
+    {held_next[1], lane_next[1]} = after_second;
+    {incoming_held, incoming_lane} = after_incoming;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_held <= '0;
+      window_lane <= '0;
+    end else if (pick0) begin
+      window_held[0] <= window_valid[1] ? held_next[1] : incoming_held;
+      window_lane[0] <= window_valid[1] ? lane_next[1] : incoming_lane;
+      window_held[1] <= incoming_held;
+      window_lane[1] <= incoming_lane;
+    end else if (pick1) begin
+      window_held[0] <= held_next[0];
+      window_lane[0] <= lane_next[0];
+      window_held[1] <= incoming_held;
+      window_lane[1] <= incoming_lane;
+    end else begin
+      window_held[0] <= window_valid[0] ? held_next[0] : incoming_held;
+      window_lane[0] <= window_valid[0] ? lane_next[0] : incoming_lane;
+      window_held[1] <= window_valid[1] ? held_next[1] : incoming_held;
+      window_lane[1] <= window_valid[1] ? lane_next[1] : incoming_lane;
+    end
+  end
+
   // Work out the head copies and the last-word flag for the next cycle. They
   // are kept in registers, because the FIFO read and the compare of the count
   // with the length would otherwise sit in front of the grant.
@@ -828,6 +899,18 @@ module ponagg_reorder (
         null_ready_next[r] = fifo_count[r] > 2'd1 && following.kind == KIND_END && !open_next[r];
       end else begin
         null_ready_next[r] = fifo_count[r] != 2'd0 && staying.kind == KIND_END && !open_next[r];
+      end
+    end
+  end
+
+  // Count each partition's reads without a command in every run, after this
+  // cycle's grants, for the item that enters a run now
+  logic [3:0][RUNS-1:0][1:0] unsent_after;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < RUNS; k++) begin
+        unsent_after[p][k] = unsent[k][p] - {1'b0, grant_cmd[k] && head_channel[k] == 2'(p)};
       end
     end
   end
@@ -935,12 +1018,11 @@ module ponagg_reorder (
           for (int k = 0; k < RUNS; k++) begin
             logic taken;
 
-            taken = grant_cmd[k] && head_channel[k] == (push[r] && write_pointer[r] == 2'(s) ? entering.channel
-                                                                                              : item_channel[r][s]);
+            taken = grant_cmd[k] && head_channel[k] == item_channel[r][s];
             if (k == r) begin
               earlier[r][s][k] <= '0;
             end else if (push[r] && write_pointer[r] == 2'(s)) begin
-              earlier[r][s][k] <= unsent[k][entering.channel] - {1'b0, taken};
+              earlier[r][s][k] <= unsent_after[entering.channel][k];
             end else if (taken && earlier[r][s][k] != 2'd0) begin
               earlier[r][s][k] <= earlier[r][s][k] - 2'd1;
             end
@@ -1035,6 +1117,9 @@ module ponagg_reorder (
     parking.channel = chosen.channel;
     parking.context_id = chosen.context_id;
 
+    clear_hit = left_valid && bucket_newest[left_bucket] == left_place &&
+                !(landing_valid && landing_entry.context_id[5:0] == left_bucket);
+
     bypass = landing_valid && lane_stored[landing_lane] == 7'd0 && lane_flight[landing_lane] == 2'd0 &&
              lane_queued[landing_lane] != 2'd2;
     write_enable = landing_valid && !bypass;
@@ -1097,6 +1182,7 @@ module ponagg_reorder (
       lane_read <= '0;
       lane_flight <= '0;
       lane_queued <= '0;
+      lane_put <= '0;
       lane_taken <= '0;
       bucket_busy <= '0;
       bucket_lane <= '0;
@@ -1127,22 +1213,28 @@ module ponagg_reorder (
         lane_read[p] <= lane_read[p] + {5'd0, fetched};
         lane_flight[p] <= lane_flight[p] + {1'b0, fetched} - {1'b0, arrive_valid && arrive_lane == 2'(p)};
         lane_queued[p] <= lane_queued[p] + {1'b0, lane_push[p]} - {1'b0, lane_pop[p]};
+        lane_put[p] <= lane_put[p] + {5'd0, landing_valid && landing_lane == 2'(p)};
         lane_taken[p] <= lane_taken[p] + {5'd0, lane_pop[p]};
       end
 
       // Keep each bucket's lane and the place of its newest entry there. The
-      // bucket is freed a cycle after its newest entry leaves, to keep the lane
-      // choice off the bucket compare, so a release can park for nothing then.
+      // place is taken as the entry lands and the bucket is freed a cycle after
+      // that entry leaves, to keep both off the dispatch decision, so a release
+      // can park for nothing then.
       left_valid <= backlog_go;
       left_bucket <= go_item.entry.context_id[5:0];
       left_place <= lane_taken[go_lane];
       for (int b = 0; b < BUCKETS; b++) begin
         if (dispatch_park && chosen.context_id[5:0] == 6'(b)) begin
           bucket_busy[b] <= 1'b1;
-          bucket_lane[b] <= chosen_lane;
-          bucket_newest[b] <= lane_taken[chosen_lane] + lane_used[chosen_lane][5:0];
-        end else if (left_valid && left_bucket == 6'(b) && bucket_newest[b] == left_place) begin
+          if (!bucket_busy[b]) begin
+            bucket_lane[b] <= chosen.channel;
+          end
+        end else if (clear_hit && left_bucket == 6'(b)) begin
           bucket_busy[b] <= 1'b0;
+        end
+        if (landing_valid && landing_entry.context_id[5:0] == 6'(b)) begin
+          bucket_newest[b] <= lane_put[landing_lane];
         end
       end
     end
@@ -1345,6 +1437,21 @@ module ponagg_reorder (
   backlog_kinds : assert property (@(posedge core_clk) disable iff (!core_rst_n)
     !dispatch_park || chosen.kind != KIND_DISCARD)
     else $error("backlog takes a discard");
+
+  for (genvar w = 0; w < 2; w++) begin : g_window_check
+    logic [5:0] bucket;
+
+    assign bucket = window[w].context_id[5:0];
+
+    window_bucketed : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !window_valid[w] || (window_held[w] == bucket_busy[bucket] &&
+                           (!window_held[w] || window_lane[w] == bucket_lane[bucket])))
+      else $error("window entry's bucket copy disagrees with its bucket");
+  end
+
+  discard_alone : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !dispatch_discard || !order_push[chosen.channel])
+    else $error("discard and a run's command on one partition in one cycle");
 
   // Check the booking limit against the calendar
   logic [3:0] room_deadline;
