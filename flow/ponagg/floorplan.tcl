@@ -65,6 +65,25 @@ foreach inst [concat $contexts $backlogs $windows] {
   keep_out $inst $keep_out $pin_keep_out $keep_out $keep_out
 }
 
+# Keep cells out of the row's slots between memories, other than the gap for
+# the AXI pins. A cell there has its nets cross a memory on the horizontal
+# layers, which the memory blocks: with the slot of 90 um between the context
+# high half and the east window open, placement put some 330 cells in it, and
+# global route left 1,742 overflows on their nets.
+set row_insts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [concat $contexts $backlogs $windows]]
+foreach west [lrange $row_insts 0 end-1] east [lrange $row_insts 1 end] {
+  if {$west eq [lindex $contexts 0] && $east eq [lindex $contexts 1]} {
+    continue
+  }
+  set slot_x1 [to_um [[$west getBBox] xMax]]
+  set slot_x2 [to_um [[$east getBBox] xMin]]
+  if {$slot_x2 - $slot_x1 > 2 * $keep_out} {
+    set slot_y1 [expr {min([to_um [[$west getBBox] yMin]], [to_um [[$east getBBox] yMin]])}]
+    no_cells $slot_x1 $slot_y1 $slot_x2 $core_y2
+  }
+}
+
 # Stop if the top strip is too short for the memories and their pin channel
 set partition_top [to_um [[[partition_of 0] getBBox] yMax]]
 foreach inst [concat $contexts $backlogs $windows] {
