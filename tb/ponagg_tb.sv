@@ -1817,12 +1817,14 @@ module ponagg_tb;
   // egress_tready high: channel 0 alone, channel 0 with channel 1 busy beside it, channel 0 with
   // its short frames spread over four contexts, and channels 0 and 1, then channels 0 to 2, each
   // with a load of its own, and channel 0 with more contexts waiting behind a long fragment than
-  // the reorder engine has backlog slots; then one context bonded over channels 0 and 1, and short
-  // frames spread over 16 contexts on channel 0 and over six on each of channels 0 and 1.  Four
+  // the reorder engine has backlog slots; then one context bonded over channels 0 and 1, short
+  // frames spread over 16 contexts on channel 0 and over six on each of channels 0 and 1, and
+  // contexts that move from channel 0 to channel 1 once their parked releases have left.  Four
   // such channels at once are a known limit, not carried whole, so case four runs only when named.
   // +carried=NAME runs one case.
   task automatic test_carried();
-    string names [9] = '{"one", "two", "contexts", "pair", "channels", "slots", "bonded", "spread", "spread_pair"};
+    string names [10] = '{"one", "two", "contexts", "pair", "channels", "slots", "bonded", "spread", "spread_pair",
+                          "moved"};
     string only;
     bit known;
     bit ran;
@@ -1831,7 +1833,7 @@ module ponagg_tb;
     known = only == "" || only == "four";
     foreach (names[k]) if (only == names[k]) known = 1'b1;
     if (!known) begin
-      fail($sformatf("+carried=%s names no case, expected one, two, contexts, pair, channels, slots, bonded, spread, spread_pair or four",
+      fail($sformatf("+carried=%s names no case, expected one, two, contexts, pair, channels, slots, bonded, spread, spread_pair, moved or four",
                      only));
       return;
     end
@@ -1868,6 +1870,12 @@ module ponagg_tb;
   //                the same lengths on both
   //   spread       channel 0, 12 rounds, short frames spread over 16 contexts
   //   spread_pair  channels 0 and 1, 12 rounds each, short frames spread over six contexts on each
+  //   moved        channel 0, 5 rounds, the first with short frames of four moved contexts and the
+  //                others with four contexts of its own; channel 1 sends frames of 1 to 8 bytes of
+  //                one moved context in each later round, from just after the end of its long
+  //                fragment, and of a context of its own between them.  A moved context's bucket
+  //                is free once its parked releases have left, so its frames on channel 1 must not
+  //                wait in channel 0's backlog lane.
   //   four         as channels, on all four channels
   // Every frame hits in the map, and every channel runs at the line rate without bursts.  From
   // bonded on, every context of a case is mapped on every channel that the case uses.
@@ -1875,6 +1883,7 @@ module ponagg_tb;
     int channels [$];
     int long_ctx [4];
     int short_ctx [4][$];
+    int moved_ctx [$];
     int rounds [4];
     int shorts [4];
     int short_bytes [4];
@@ -1973,15 +1982,31 @@ module ponagg_tb;
         title = name == "spread" ? "12 rounds of a long fragment and 60 short frames of 16 contexts on channel 0" :
                 "12 rounds of a long fragment and 60 short frames of six contexts on each of channels 0 and 1";
       end
+      "moved": begin
+        channels = '{0, 1};
+        long_ctx[0] = 8'hb0;
+        for (int k = 0; k < 4; k++) short_ctx[0].push_back(8'hc0 + k);
+        for (int k = 0; k < 4; k++) moved_ctx.push_back(8'he4 + k);
+        rounds[0] = moved_ctx.size() + 1;
+        shorts[0] = 60;
+        short_bytes[0] = 24;
+        long_ctx[1] = -1;
+        short_ctx[1] = '{8'hb9};
+        short_bytes[1] = 8;
+        map_all = 1'b1;
+        title = {"5 rounds of a long fragment and 60 short frames on channel 0, the first of four contexts that ",
+                 "then come one a round on channel 1 in frames of 1 to 8 bytes"};
+      end
     endcase
 
     // Map the contexts, each channel's long one first.  A bonded context belongs to its first
-    // channel, which sends the frames that end the case.
+    // channel, which sends the frames that end the case, and a moved one to the last.
     foreach (channels[k]) begin
       int c;
       c = channels[k];
       if (long_ctx[c] >= 0 && !(bonded && k > 0)) contexts[c].push_back(long_ctx[c]);
       foreach (short_ctx[c][j]) contexts[c].push_back(short_ctx[c][j]);
+      if (k == channels.size() - 1) foreach (moved_ctx[j]) contexts[c].push_back(moved_ctx[j]);
       foreach (contexts[c][j]) begin
         m.ctx_overload[contexts[c][j]] = 1'b1;
         if (map_all) mapped.push_back(contexts[c][j]);
@@ -2019,6 +2044,59 @@ module ponagg_tb;
           y = short_ctx[channels[k]][0];
           foreach (lengths[j]) void'(m.overload_frame(channels[k], y, next_seq[y]++, lengths[j], m.rand_percent(4, 50)));
         end
+      end
+      foreach (channels[k]) stream_hits[channels[k]] = m.overload_hits[channels[k]];
+    end else if (moved_ctx.size() > 0) begin
+      int long_end [$];
+      int round_end [$];
+      int words;
+      int y;
+      foreach (mapped[j]) next_seq[mapped[j]] = m.rand_range(4, 0, 4095);
+
+      // Send channel 0's rounds, the first with the moved contexts' short frames, and mark the word at
+      // which each long fragment and each round ends
+      words = 0;
+      for (int round = 0; round < rounds[0]; round++) begin
+        int length;
+        length = m.rand_range(4, long_min[0], long_max[0]);
+        void'(m.overload_frame(0, long_ctx[0], next_seq[long_ctx[0]]++, length, round % 3 == 1, round == 0));
+        words += 2 + (length + 3) / 4;
+        long_end.push_back(words);
+        for (int k = 0; k < shorts[0]; k++) begin
+          int x;
+          x = round == 0 ? moved_ctx[m.rand_range(4, 0, moved_ctx.size() - 1)] :
+                           short_ctx[0][m.rand_range(4, 0, short_ctx[0].size() - 1)];
+          length = m.rand_range(4, 1, short_bytes[0]);
+          void'(m.overload_frame(0, x, next_seq[x]++, length, m.rand_percent(4, 50)));
+          words += 2 + (length + 3) / 4;
+        end
+        round_end.push_back(words);
+      end
+
+      // Send on channel 1, in each later round, one moved context's frames from 20 words after the
+      // end of the long fragment, once channel 0's first short frames wait behind it, to the end of
+      // the round, and its own context's frames between them.  The moved context brings more frames
+      // than channel 0's lane has places or channel 1 has pages, so it must not join that lane once
+      // its bucket is empty.
+      y = short_ctx[1][0];
+      words = 0;
+      foreach (moved_ctx[k]) begin
+        int x;
+        x = moved_ctx[k];
+        while (words < long_end[k + 1] + 20) begin
+          int length;
+          length = m.rand_range(4, 1, short_bytes[1]);
+          void'(m.overload_frame(1, y, next_seq[y]++, length, m.rand_percent(4, 50), words == 0));
+          words += 2 + (length + 3) / 4;
+        end
+        while (words < round_end[k + 1]) begin
+          int length;
+          length = m.rand_range(4, 1, short_bytes[1]);
+          void'(m.overload_frame(1, x, next_seq[x]++, length, m.rand_percent(4, 50)));
+          words += 2 + (length + 3) / 4;
+        end
+        $display("carried: context 0x%02h on channel 1 from word %0d to %0d, in channel 0's round %0d", x,
+                 long_end[k + 1] + 20, words, k + 1);
       end
       foreach (channels[k]) stream_hits[channels[k]] = m.overload_hits[channels[k]];
     end else begin
