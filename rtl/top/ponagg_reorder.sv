@@ -411,6 +411,20 @@ module ponagg_reorder (
   logic [3:0][1:0]            order_push_run;
   logic [RUNS-1:0]            earlier_unsent;
 
+  // Find each run's first item, from the head copies, or from the item in flight
+  // while it is the only one
+  always_comb begin
+    for (int r = 0; r < RUNS; r++) begin
+      if (pending_valid && pending_run == 2'(r) && fifo_count[r] == 2'd1) begin
+        front_long[r] = long_read(pending_item);
+        front_channel[r] = pending_item.channel;
+      end else begin
+        front_long[r] = head_valid[r] && head_long[r];
+        front_channel[r] = head_channel[r];
+      end
+    end
+  end
+
   // Mark the partitions that a long fragment holds, and the runs that hold them.
   // Another context's long fragment waits while a run holds one, and another
   // context's short fragment while one is first in its run, being read or next.
@@ -915,24 +929,6 @@ module ponagg_reorder (
     end
   end
 
-  // Find the item that will be first in each run, landed or not
-  logic [RUNS-1:0]      front_long_next;
-  logic [RUNS-1:0][1:0] front_channel_next;
-
-  always_comb begin
-    for (int r = 0; r < RUNS; r++) begin
-      front_long_next[r] = front_long[r];
-      front_channel_next[r] = front_channel[r];
-      if (fifo_count[r] == {1'b0, pop[r]}) begin
-        front_long_next[r] = push[r] && entering_long;
-        front_channel_next[r] = entering.channel;
-      end else if (pop[r]) begin
-        front_long_next[r] = long_read(head_next[r]);
-        front_channel_next[r] = head_next[r].channel;
-      end
-    end
-  end
-
   // Work out the booking room for each number of bookings in this cycle
   logic [3:0][1:0] limit_choice;
   logic [3:0][2:0] room_choice;
@@ -981,8 +977,6 @@ module ponagg_reorder (
       head_long <= '0;
       long_count <= '0;
       unsent <= '0;
-      front_long <= '0;
-      front_channel <= '0;
       item_channel <= '0;
       earlier <= '0;
       channel_hot <= {RUNS{4'b0001}};
@@ -1006,9 +1000,6 @@ module ponagg_reorder (
           unsent[r][p] <= unsent[r][p] + {1'b0, push[r] && entering.kind == KIND_DELIVER && entering.channel == 2'(p)}
                                        - {1'b0, grant_cmd[r] && head[r].channel == 2'(p)};
         end
-        front_long[r] <= front_long_next[r];
-        front_channel[r] <= front_channel_next[r];
-
         // Count the earlier reads of the item's partition in the other runs when it
         // enters, then each command they take
         for (int s = 0; s < DEPTH; s++) begin
@@ -1345,9 +1336,8 @@ module ponagg_reorder (
       else $error("run's channel decode disagrees with its head");
 
     front_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      (fifo_count[r] != 2'd0 || !front_long[r]) &&
-      (!head_valid[r] || (front_long[r] == head_long[r] && (!front_long[r] || front_channel[r] == head[r].channel))))
-      else $error("run's first long fragment disagrees with its head");
+      !front_long[r] || long_count[r][front_channel[r]] != 2'd0)
+      else $error("run's first long fragment is not counted in its run");
 
     for (genvar s = 0; s < DEPTH; s++) begin : g_earlier
       for (genvar k = 0; k < RUNS; k++) begin : g_other
