@@ -23,14 +23,14 @@ The top level holds the four partitions and its own logic in a strip along the n
 level               module               instances                          cells
 =================== ==================== ================================== ==================
 channel partition   ``ponagg_channel``   ``u_channel0`` to ``u_channel3``   26,106 each
-top                 ``ponagg``           one                                48,805 of its own
+top                 ``ponagg``           one                                51,534 of its own
 =================== ==================== ================================== ==================
 
 The sign-off names are the module names.
 The cell counts are those of synthesis at ``TCONT_COUNT`` = 8, without the memories and the buffers that ABC inserts, and with every register of the RTL kept.
 The requirements size a partition at about 16,000 cells and the top's own logic at about 15,000, and sign-off allows 1.5 times these, counting the cells without buffers and ties.
 The partition meets that size with 23,679 such cells against at most 24,000.
-The top misses it with 34,826 against at most 22,500, and the block is not signed off while this miss stands.
+The top misses it with 36,401 against at most 22,500, and the block is not signed off while this miss stands.
 The outlines were sized from an earlier synthesis of the partition, 26,173 cells, and hold the present one (see Utilization).
 
 The only parameter is ``TCONT_COUNT``, the number of T-CONT queues in each channel, from 8 to 32.
@@ -215,6 +215,7 @@ The five top SRAMs stand in one row against the north edge, in R0, with their pi
 From west to east they are a window half at the west end, the reorder backlog, the context table's low half, a gap of 360 um, the context table's high half and the other window half at the east end.
 The SRAMs and the gap take 784.5 + 702.8 + 702.8 + 360 + 702.8 + 784.5 = 4,037 um of the 4,161.60 um die.
 The west side is packed from the west edge with a keep-out of 4 um on each side of every macro, so the gap's centre lies 310 um east of the die's centre, and about 97 um remain between the context table's high half and the east window half.
+That slot holds no cells, since their nets would cross a memory on the horizontal layers, which the memory blocks, to reach the gap.
 The context pipeline, the reorder engine and the packers sit south of the context macros, so that the context loop stays short.
 The descriptor FIFOs, the top's registers on the partition ports and the ingress serializer for each channel sit in the strip just north of their partition, and the APB slave and configuration master sit at the west end.
 The AXI registers sit in the central gap next to their pins.
@@ -405,7 +406,7 @@ Three runs can use two reads a cycle, 128 bits, which is 1.48 times the load, bu
 A run then reads a 3,000-byte fragment (375 words) at 0.662 reads a cycle for 566 cycles, while the unread channel's writer uses up its 17 free pages in about 400 cycles and drops its next frame.
 The engine therefore has four runs, so that every buffer with a released fragment can have a reader, and the two reads a cycle rotate among the runs that wait, giving each of four busy runs 0.5 reads a cycle against the 0.338 that its channel needs.
 A fragment sits in one 64-bit single-port buffer and one run follows one context, so one context is carried at most at one word a cycle (7.36 Gb/s), less the share of the buffer that the channel's writes take.
-The four channels are carried at full rate when no context needs more than 4.87 Gb/s, which holds when at least three contexts share the load evenly (3.32 Gb/s each), and when the short fragments that wait behind long fragments fit in their channel's lane of the reorder engine's backlog, which is worked out below.
+The four channels are carried at full rate when no context needs more than 4.87 Gb/s, which holds when at least three contexts share the load evenly (3.32 Gb/s each), and when no more than three channels at once bring long fragments among short frames, which is worked out below.
 Two contexts at 4.98 Gb/s each cannot be carried in full.
 
 The egress is one beat a cycle, 16 bytes, against 10.8 bytes a cycle from four channels.
@@ -422,17 +423,30 @@ Shorter fragments that stay out of order for long hold back descriptor credits, 
 
 A partition serves its read commands in order, so a fragment that lies behind another run's fragment in the same buffer waits until that fragment has been read.
 A 2,400-byte fragment takes 453 cycles at 0.662 reads a cycle, and in that time its channel brings about 56 fragments of 1 to 24 bytes at the line rate (8.1 cycles each on average).
-While a run holds a fragment of more than 64 words (512 bytes), every release of another context from the same buffer waits in the reorder engine's backlog instead of entering a run, and the long fragment takes its command only after the reads of its buffer that entered other runs before it.
+While a fragment of more than 64 words (512 bytes) is first in its run, being read or next to be read, every release of a shorter fragment of another context from the same buffer waits in the reorder engine's backlog instead of entering a run.
+The engine sees the fragment's place a cycle late, so this wait starts and ends a cycle after it.
+Another context's long fragment from that buffer waits there as long as any run holds one, so one run at a time holds a buffer's long fragments.
+A long fragment takes its command only after the reads of its buffer that entered other runs before it.
 No run then waits behind a long fragment, and the runs stay free for the other buffers.
-The backlog has a lane of 64 places for each channel, in one two-port 256x32 SRAM, so that the releases of one channel neither take the room of another channel nor wait behind its releases.
-A context with releases in the backlog holds one of eight slots, which numbers them, and its releases leave the backlog in that order whichever lanes they wait in.
+A long fragment that waits in its run behind a fragment of another buffer holds nothing, so when a context is bonded over two channels and its run holds a long fragment from each, the second buffer's short frames are read until that fragment's turn comes.
+
+The backlog has four lanes of 64 places in one two-port 256x32 SRAM.
+A release parks in its channel's lane, so that the releases of one channel neither take the room of another channel nor wait behind its releases.
+A context's releases must enter its run in release order, so the engine keeps a bucket for each value of a context's low six bits, which holds the lane and the place of the newest release parked from its contexts.
+A release whose bucket has parked releases joins their lane, whichever channel brought it, and waits behind them, and so does every later release of its context.
 The oldest release of a lane enters its context's run when the run has room, or a free run when its context has none, and one release leaves the backlog a cycle.
-When a lane is full or no slot is free, the release window waits, and every channel's descriptors then wait in its descriptor FIFO and its partition's write queue (40 places).
+Only a full lane makes the release window wait, and every channel's descriptors then wait in its descriptor FIFO and its partition's write queue (40 places).
+A lane holds its own buffer's releases, each of which holds one of the buffer's 64 pages but for the ends of lost SDUs, and another channel's only where two contexts share a bucket, so the number of waiting contexts alone never fills it.
 When three runs each read a long fragment, the two reads a cycle start from the run after the last one served, so each gets 0.667 reads a cycle and its buffer's limit of 0.662 holds.
-The bench's carried test sends rounds of one long fragment and 60 short frames on one channel (20 rounds), on channels 0 and 1 at once and on channels 0 to 2 at once (12 rounds each), and with 40 short frames of 16 contexts behind fragments of 1,400 to 1,600 bytes, so that every slot is taken, and every frame is stored and leaves whole (cases one, two, contexts, pair, channels and slots).
+
+The bench's carried test sends rounds of one long fragment and 60 short frames on one channel (20 rounds), on channels 0 and 1 at once and on channels 0 to 2 at once (12 rounds each), and with 40 short frames of 16 contexts behind fragments of 1,400 to 1,600 bytes (cases one, two, contexts, pair, channels and slots).
+Its case bonded sends a long fragment of one context on channels 0 and 1 at once, numbers n and n + 1, each followed by 60 short frames of the channel's own context, and cases spread and spread_pair spread the short frames over 16 contexts on channel 0, and over six on each of channels 0 and 1.
+In case moved, four contexts first wait behind a long fragment on channel 0 and then send on channel 1 while channel 0's lane waits again, so their buckets must be free once their releases have left.
+In every case every frame is stored and leaves whole.
 Four such channels at once are not carried whole.
 With four runs reading long fragments, the two reads a cycle give each run 0.5 reads, a 2,400-byte fragment then takes 600 cycles, and the 74 short frames that arrive meanwhile take a page each, so the buffer's 64 pages run out.
-A trial of that load dropped 30 and 34 of 2,928 frames for want of pages (seeds 1 and 2).
+The carried test's case four, which sends the load of case channels on all four channels, drops 30, 34 and 44 of 2,928 frames for want of pages (seeds 1 to 3).
+Carrying it needs the short frames read before the long fragment ahead of them has been read, which the partition's in-order reads forbid, or smaller pages.
 
 The workload test prints ``FIGURE carried_gbps``, the XGEM bytes of every frame delivered whole at the egress in Gb/s over the input window, with all four channels at full line rate.
 It must reach 9.95.

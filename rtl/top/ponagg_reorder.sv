@@ -176,6 +176,8 @@ module ponagg_reorder (
   logic [RUNS-1:0][3:0][1:0] unsent;
   logic [3:0][RUNS-1:0]      long_held;
   logic [3:0]                long_lock;
+  logic [RUNS-1:0]           first_long;
+  logic [RUNS-1:0][1:0]      first_channel;
   logic [RUNS-1:0]           front_long;
   logic [RUNS-1:0][1:0]      front_channel;
   logic [3:0][RUNS-1:0]      front_held;
@@ -412,16 +414,27 @@ module ponagg_reorder (
   logic [RUNS-1:0]            earlier_unsent;
 
   // Find each run's first item, from the head copies, or from the item in flight
-  // while it is the only one
+  // while it is the only one. The lock takes it a cycle late, from a register, to
+  // keep the head and the item in flight off the dispatch decision.
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
       if (pending_valid && pending_run == 2'(r) && fifo_count[r] == 2'd1) begin
-        front_long[r] = long_read(pending_item);
-        front_channel[r] = pending_item.channel;
+        first_long[r] = long_read(pending_item);
+        first_channel[r] = pending_item.channel;
       end else begin
-        front_long[r] = head_valid[r] && head_long[r];
-        front_channel[r] = head_channel[r];
+        first_long[r] = head_valid[r] && head_long[r];
+        first_channel[r] = head_channel[r];
       end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      front_long <= '0;
+      front_channel <= '0;
+    end else begin
+      front_long <= first_long;
+      front_channel <= first_channel;
     end
   end
 
@@ -1070,9 +1083,7 @@ module ponagg_reorder (
   end
 
   always_ff @(posedge core_clk) begin
-    if (|push) begin
-      pending_item <= entering;
-    end
+    pending_item <= entering;
     if (pending_valid) begin
       fifo[pending_run][pending_slot] <= pending_item;
     end
@@ -1336,7 +1347,7 @@ module ponagg_reorder (
       else $error("run's channel decode disagrees with its head");
 
     front_kept : assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      !front_long[r] || long_count[r][front_channel[r]] != 2'd0)
+      !first_long[r] || long_count[r][first_channel[r]] != 2'd0)
       else $error("run's first long fragment is not counted in its run");
 
     for (genvar s = 0; s < DEPTH; s++) begin : g_earlier
