@@ -101,6 +101,12 @@ make signoff, release 1.3, 12th     ponagg_channel  GDS            +0.713     0 
 reorder lanes, partition            ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass, rebuilt layout
 reorder lanes, top placement        ponagg          failed at DPL  \-         \-         \-        \-         \-    anchors in a keep-out (DPL-0033)
 reorder lanes, top placement 2      ponagg          failed margin  -0.202     \-         \-        \-         \-    margin 0.54 ns; buf_1 chain, dispatch
+reorder buckets, partition          ponagg_channel  GDS            +0.713     0          +0.035    0          0     SIGNOFF PASS, 29 pass, rebuilt layout
+reorder buckets, top placement      ponagg          stopped        \-         \-         \-        \-         \-    -0.923 before repair: bucket lookup, dispatch
+reorder buckets, top global route   ponagg          stopped at GRT +0.277     \-         \-        1,742      \-    cells in a slot of the memory row
+reorder buckets, top clock tree     ponagg          failed at CTS  -0.947     \-         \-        \-         \-    front_long after 1,381 hold buffers
+reorder buckets, top placement 4    ponagg          failed margin  +0.090     \-         \-        \-         \-    margin 0.54 ns; head compare before lock
+reorder buckets, top global route 2 ponagg          stopped at GRT +0.271     \-         \-        5,286      \-    ingress placed far from its pins
 =================================== =============== ============== ========== ========== ========= ========== ===== ================================
 
 Bench and function runs:
@@ -118,6 +124,9 @@ mutants with the exact-size frames  top 27 of 30 and 18 of 20, partition 28 of 3
 bench with the double reset         top: bench 14 of 14, gatesim 20 of 20, mutants 27 of 30 and 18 of 20
 carried cases pair and channels      fail on release 1.3's RTL, pass on the reorder lanes (seeds 1 to 5)
 carried case slots                  catches reorder control mutant 92 (slot_free held at 1)
+carried cases bonded, spread, ...   bonded, spread, spread_pair fail on commit a5cdd34, pass on the buckets (seeds 1 to 3)
+carried case four                   30, 34 and 44 of 2,928 frames dropped before and after the mend (seeds 1 to 3)
+carried case moved                  catches reorder control mutant 92 of the buckets' draw (bucket 0x27 never takes its newest place)
 equivalence proofs                  two control survivors proved equivalent, both controls fail
 =================================== ===================================================================
 
@@ -144,3 +153,4 @@ Records:
 * Spare cells and the metal-only ECO
 * Release 1.3: write-urgent flag, reorder backlog, T-CONT count and scan enable
 * Reorder backlog in lanes
+* Reorder lock and backlog buckets

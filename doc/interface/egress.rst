@@ -46,18 +46,20 @@ The egress sends at most one beat a cycle.
 The reorder engine has four runs, and each run reads the released fragments of one context in release order.
 A context that has no run takes a free one, and a fragment in a buffer that no run is reading can start its run ahead of an older fragment that waits for one.
 Each run holds three released fragments.
-A release waits in the reorder engine's backlog when its context's run is full, when it finds neither a run of its context nor a free run, or when another context's fragment of more than 64 words (512 bytes) from the same buffer is in a run.
-Every later release of a context waits there too while one of its own does, so that a context's releases enter its run in release order.
-The backlog holds 64 releases of each channel, in release order, and the oldest release of each channel enters its context's run once that run has room, or a free run if its context has none, in the order of its context's releases.
-At most eight contexts can have releases in the backlog at once.
-When a channel's 64 places or the eight contexts are taken, the release window waits, and the descriptors of every channel then wait in the top's descriptor FIFOs and the partitions' write queues.
+A release waits in the reorder engine's backlog when its context's run is full, when it finds neither a run of its context nor a free run, or when another context's fragment of more than 64 words (512 bytes) from the same buffer is first in its run.
+A fragment of more than 64 words also waits there while another context's run holds one from the same buffer.
+Every later release of a context waits there too while a release of its bucket does, where a bucket holds the contexts whose numbers agree in their low six bits, so that a context's releases enter its run in release order.
+The backlog has four lanes of 64 releases each, in release order.
+A release joins the lane of its bucket's waiting releases, or its channel's lane when there are none, and the oldest release of each lane enters its context's run once that run has room, or a free run if its context has none.
+When a lane's 64 places are taken, the release window waits, and the descriptors of every channel then wait in the top's descriptor FIFOs and the partitions' write queues.
 A long fragment takes its command only after every read of its buffer that entered another run before it.
-A discard never waits in the backlog and goes to its partition once the partition has a command credit.
+A discard never waits in the backlog and goes to its partition once the partition has a command credit in a cycle in which no run wants to send it a command.
 The engine reads at most two 8-byte words a cycle from the four fragment buffers, never two from one buffer and none from a buffer whose write-urgent flag it sees.
 The two reads go to the runs that wait, in a priority order that starts from the run after the last one served, so a run that waits in four consecutive cycles gets at least two reads in them while the egress keeps up.
 A context is read by one run at a time, at most one word a cycle, so it is carried at up to 64 bits a cycle (7.36 Gb/s), less the cycles that its buffer spends on writes.
 The four channels at full line rate are carried whole when at least three contexts share the load, and this includes four contexts that each arrive on their own channel with long fragments.
-Short fragments that a channel brings while its buffer is read for a long fragment wait in that channel's part of the backlog until the long fragment has been read, so a channel that brings fragments of 2,000 to 2,400 bytes among short frames of another context is carried whole at the line rate, also with two or three channels doing so at once.
+Short fragments that a channel brings while its buffer is read for a long fragment wait in the backlog until the long fragment has been read, so a channel that brings fragments of 2,000 to 2,400 bytes among short frames of other contexts is carried whole at the line rate, also with two or three channels doing so at once, with the short frames spread over many contexts, and with the long fragments of one context bonded over two channels.
+Four such channels at once are not carried whole (specification, section Throughput).
 
 While ``egress_tready`` is high, every byte of a fragment word reaches the egress registers within 10 cycles of the word's read request, counting the cycle in which the request register holds it as the first.
 If ``rd_req`` is high at a partition's port in cycle ``t``, every byte of the word that it reads is on ``egress_tdata``, with ``egress_tvalid`` high, in cycle ``t + 9`` or earlier, provided that ``egress_tready`` was high in cycles ``t - 2`` to ``t + 8``.

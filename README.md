@@ -6,39 +6,47 @@ The top level (`ponagg`) puts the fragments of each reassembly context back in b
 Upstream, a 128-bit AXI4-Stream ingress fills per-channel T-CONT queues, from which each partition builds its XGEM bursts at the grants of the framer's BWmap.
 A 32-bit APB slave on its own 50 MHz clock configures the block.
 
-**The present RTL mends a fault of release 1.3: two or three channels at the line rate, each bringing long fragments among short frames of a second context, lost frames, because the reorder engine's one backlog of 33 releases served every channel. The backlog is now a lane of 64 releases for each channel in a fifth top SRAM, and the runs stay off a buffer whose read order a long fragment holds (section Present RTL). Its layout has not finished: in run "reorder lanes" the partition was built again and signs off, and the top stopped at placement, which missed its setup margin (-0.202 ns against +0.54 ns, section Present RTL). The last finished layout of both levels is release 1.3's, built by the flow at commit aa7c360 and signed at commit 0e9f764: the partition signs off (SIGNOFF PASS, 29 checks), and the top passes every check of its sign-off but its size (SIGNOFF OPEN). The top's own logic misses the specification's size on the present RTL too (34,826 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off.**
+**The present RTL mends faults of release 1.3's reorder engine at the line rate with the egress always ready: two or three channels that each bring long fragments among short frames of other contexts, one context bonded over two such channels, and short frames spread over many contexts behind long fragments all lost frames, and now every frame is carried whole (section Present RTL). Four such channels at once still lose frames, a listed miss. Its layout has not finished. In run "reorder buckets" the partition was built again and signs off, and the top's placement and clock tree keep their margins at commit 4e6ce0f, but its global route ends its first pass with 5,286 overflows, with the ingress's input buffers and registers placed 700 to 900 um east of their pins (section Present RTL). The last finished layout of both levels is release 1.3's, built by the flow at commit aa7c360 and signed at commit 0e9f764: the partition signs off (SIGNOFF PASS, 29 checks), and the top passes every check of its sign-off but its size (SIGNOFF OPEN). The top's own logic misses the specification's size on the present RTL too (36,401 cells against at most 22,500), which `signoff/pending` lists, so the block is not signed off.**
 
 
 ![Channel partition, routed, release 1.3](doc/images/ponagg_channel.png)
 
 ![Top level, release 1.3, final layout after its fourth ECO round (eleventh invocation)](doc/images/ponagg.png)
 
-![Top level on the present RTL, detailed placement of run "reorder lanes" before the stage's timing repair, with the backlog memory second from the west in the north row (scripts/layout_picture.py on the stage's 3_place.odb)](doc/images/ponagg_placed.png)
+![Top level on the present RTL, detailed placement of run "reorder buckets" at commit 4e6ce0f before the stage's timing repair, with the backlog memory second from the west in the north row and the slot west of the east window empty (scripts/layout_picture.py on the stage's 3_place.odb)](doc/images/ponagg_placed.png)
 
 ## Present RTL
 
 | fault | mend | commits | test |
 |---|---|---|---|
-| Two or three channels at the line rate, with the egress always ready, dropped and lost frames when each brought fragments of 2,000 to 2,400 bytes among short frames of a second context: the short frames' releases filled the reorder engine's one backlog of 33 places and held the release window for every channel, only the backlog's head could leave it, and runs bound to contexts that waited behind a long fragment left a third buffer without a reader | the backlog is a lane of 64 releases for each channel in a two-port 256x32 SRAM, and each context with releases in it holds one of eight slots that keeps them in release order across the lanes; while a run holds a fragment of more than 64 words, other contexts' releases from its buffer wait in the backlog, and the long fragment takes its command after the reads that entered other runs before it; the two reads a cycle start from the run after the last one served | 642e48b, b4eb9d7 | `+test=carried`, cases pair (channels 0 and 1, 1,464 frames) and channels (channels 0 to 2, 2,196 frames), both now in the bench that CI and sign-off run (c545c62), and case slots (5a1c32d), in which more contexts wait behind a long fragment than the backlog has slots. On release 1.3's RTL, pair lost 49 to 143 frames and channels 137 to 194 (seeds 1 to 3); on the present RTL both store every frame, read 0 on every drop and loss counter, and every fragment leaves whole (seeds 1 to 5) |
+| Two or three channels that each brought fragments of 2,000 to 2,400 bytes among short frames of a second context dropped and lost frames: the short frames' releases filled the reorder engine's one backlog of 33 places and held the release window for every channel, and runs bound to contexts that waited behind a long fragment left a third buffer without a reader | the backlog is four lanes of 64 releases in a two-port 256x32 SRAM; a long fragment keeps other contexts' releases from its buffer in the backlog (in the form of the next row) and takes its command after the reads that entered other runs before it; the two reads a cycle start from the run after the last one served | 642e48b, b4eb9d7 | `+test=carried`, cases pair (channels 0 and 1) and channels (channels 0 to 2). On release 1.3's RTL pair lost 49 to 143 of 1,464 frames and channels 137 to 194 of 2,196 (seeds 1 to 3) |
+| One context bonded over channels 0 and 1, with a long fragment on each at once and short frames of a second context behind each, lost 258 to 307 of channel 1's 732 frames for want of pages: its run held both long fragments, and channel 1's held that buffer for some 400 cycles before its turn, so the buffer went unread | a long fragment holds its buffer against other contexts' short fragments only while it is first in its run, being read or next, which the engine sees a cycle late; each item counts, as it enters, the reads of its buffer that other runs hold without a command, and a long fragment waits for those alone | 1790993, 4e6ce0f | case bonded, 1,465 frames |
+| Short frames spread over more contexts than the backlog's eight slots lost frames: a ninth context that had to wait found no slot, and the release window held every channel's descriptors while the lanes had room. Channel 0 alone with 16 contexts lost 47 to 60 of 732 frames, channels 0 and 1 with six each 58 to 128 of 1,464 | the slots are gone; a release joins the lane of its bucket (the context's low six bits) while that bucket has releases waiting, so each context's releases leave one lane in release order, and only a full lane holds the window | 1790993, a385843 | cases spread and spread_pair |
 
-The backlog memory is the top's fifth SRAM and the block's 21st. It stands in the north row between the west window half and the context table's low half, and the gap for the AXI pins now lies 310 um east of the die's centre (specification, section Top strip).
-The top's own logic synthesizes to 34,826 cells without buffers and ties (48,805 in all; `signoff run --only size` on the synthesis at commit 0724f17), against 34,054 (48,492) on release 1.3's RTL. Run "reorder lanes" synthesized commit 642e48b, before a change that restates two rules as functions and is proved equal, to 34,719 (48,758).
-The bench passes on the present RTL (CI at commit d6fb5db, `.ci/run` in a clean clone with an empty home, `CI_THREADS=8`, 16.2 min: every check passed, bench 16 of 16, `carried_gbps` 9.953).
+Commit bc5b179 adds the cases bonded, spread and spread_pair to the bench that CI and sign-off run, and each fails on the RTL before the mend with seeds 1 to 3. Commit c845a50 adds case moved, in which contexts that waited in channel 0's lane then send on channel 1, so that a bucket left busy after its releases have gone loses frames. On the present RTL (commit 4e6ce0f) every carried case stores every frame, reads 0 on every drop and loss counter, and every fragment leaves whole: one, two and contexts with seed 1, and pair, channels, slots, bonded, spread, spread_pair and moved with seeds 1 to 3.
+Case four, the load of case channels on all four channels at once, still drops 30, 34 and 44 of 2,928 frames for want of pages (seeds 1 to 3), the same counts as before; `make bench-misses` runs it outside CI, and the known weaknesses below give the cause.
 
-Run "reorder lanes" is `make channel-views NUM_CORES=10 JOBS=10` in a clean clone of commit 7c0e542 with an empty build folder, then `make top-eco NUM_CORES=10 JOBS=10` in the same clone brought to commit b4eb9d7:
+The backlog memory is the top's fifth SRAM and the block's 21st. It stands in the north row between the west window half and the context table's low half, and the gap for the AXI pins lies 310 um east of the die's centre (specification, section Top strip).
+The top's own logic synthesizes to 36,401 cells without buffers and ties (51,534 in all; `signoff run --only size` on run "reorder buckets"'s synthesis of commit a385843), against 34,054 (48,492) on release 1.3's RTL.
+`make bench` passes, 16 of 16, in 66 s, with `carried_gbps` 9.953 (commit 4e6ce0f).
+
+Run "reorder buckets" is `make channel-views NUM_CORES=10 JOBS=10` in a clean clone of commit a5cdd34 with an empty build folder, then `make top-eco NUM_CORES=10 JOBS=10` in the same clone, brought to each later commit below (run record "Reorder lock and backlog buckets"):
 
 | step | seconds | result |
 |---|---|---|
-| channel-synth, channel-floorplan, channel-place | 48, 47, 608 | placement +1.129 ns against its margin of 0.81 ns, as in release 1.3 |
-| channel-cts, channel-grt | 192, 405 | +0.836 ns against 0.74, +0.876 ns against 0.21, as in release 1.3 |
-| channel-route, channel-final | 3,852, 215 | 0 violations |
-| channel-eco1, channel-eco2, channel-views | 1,258, 753, 194 | the partition's views for the top |
-| top-synth, top-floorplan | 89, 73 | 48,758 cells; five memories in the north row, 156 merger and 47 issue registers fixed |
-| top-place | 1,911 | failed in detailed placement (DPL-0033): the first merger register of each of the ten rows in the gap stood at x = 2,214.72 um, inside the context low half's keep-out, because the gap was worked out from widths that are not whole sites. Commit a988ade takes the gap from the placed macros |
-| top-floorplan, top-place (commit a988ade) | 53, 2,512 | **failed its margin**: -0.072 ns at `u_ingress.drop_event` after the stage's own repair, which inserted 816 hold buffers, and -0.202 ns after one margin repair call, against +0.54 ns. Read outside the flow on the stage's input: the placement's setup margin repair put a chain of 22 `buf_1` on that path (about 2 ns at the slow corner), which had +1.986 ns before it; before any repair the worst paths are the reorder engine's new dispatch paths (-0.244 ns, from a run's context register to the backlog's landing entry and the read order) and `u_ingress.ingress_tready` (-0.222 ns) |
-| signoff-channel (commit 0bc98d0, 4 threads, beside the top's flow) | 4,317 | SIGNOFF PASS, 29 checks, on the partition rebuilt by this run; bench 15 of 15 (before case slots), gate-level 24 of 24, `record` 16 of 16 against release 1.3's figures |
+| channel-synth, channel-floorplan, channel-place | 19, 18, 256 | placement +1.129 ns against its margin of 0.81 ns, as in release 1.3 |
+| channel-cts, channel-grt, channel-route, channel-final | 85, 151, 1,385, 118 | +0.836 ns against 0.74, +0.876 ns against 0.21; 0 violations |
+| channel-eco1, channel-eco2, channel-views | 468, 289, 86 | setup +0.801 ns, hold +0.032 ns; the partition's views for the top |
+| signoff-channel (started at commit 280603b, 4 threads, beside the top's flow) | 1,991 | SIGNOFF PASS, 29 checks, setup +0.713 ns, hold +0.035 ns; bench 15 of 15 (before the new cases), gate-level 24 of 24 |
+| top-place (commit 280603b, setup repair after placement without buffers) | stopped | repair at +0.329 ns after 480 moves and stopped; before repair -0.923 ns at `u_reorder.bucket_newest`, -0.857 ns at `earlier` and -0.737 ns at `read_ready`, all from a window entry's context through the bucket lookup and the dispatch decision; mended in commit a385843 |
+| top-place, top-cts (commit a385843) | 1,321, 342 | +0.541 ns against 0.54 (before repair -0.143 ns); +0.277 ns against 0.27 after two margin calls |
+| top-grt (commit a385843) | stopped | 1,742 overflows after the first pass (Metal3 958, Metal5 595, Metal2 141); some 330 cells in the 90 um slot between the context high half and the east window, whose nets crossed the memory; the incremental route had not ended after 20 min. Commit 27c1c8e blocks the slot |
+| top-place, top-cts (commit 27c1c8e) | 1,214, 274 | +0.542 ns against 0.54 at `u_ingress.ingress_tready`; the tree stage **failed**: -0.947 ns at `u_reorder.front_long` after 1,381 hold buffers and one margin call. Commit 7efbaf6 takes that register away |
+| top-place (commit 7efbaf6) | 1,603 | **failed its margin**: +0.090 ns at `u_reorder.pending_item` after three calls (before repair -0.874 ns at `bucket_lane`, from `pending_run` through the head and the lock, which the register had cut). Commit 4e6ce0f brings the register back, a cycle late, fed from registers |
+| top-place, top-cts (commit 4e6ce0f) | 1,218, 380 | +0.543 ns against 0.54 at `u_reorder.earlier` (before repair -0.138 ns at `bucket_lane`, 921 hold buffers); +0.271 ns against 0.27 |
+| top-grt (commit 4e6ce0f) | stopped | **5,286 overflows** after the first pass (Metal3 3,099, Metal5 1,326, Metal2 704, Metal4 144, TopMetal1 13), 8.52 m of wire against 7.75 m at commit a385843; stopped before the incremental route. The nets with the most overflowed gcells are AXI ingress inputs and repair buffers of the ingress path: the input buffers of `ingress_tdest` and `ingress_tdata` and the ingress's held beat register stand at x = 3,230 to 3,420 um, 700 to 900 um east of their pins in the gap, and the ingress nets that were read run from the gap under the context high half |
 
-The top's clock tree, routing, ECO rounds and sign-off have not run on the present RTL.
+The top's detailed route, ECO rounds and sign-off have not run on the present RTL. The next run needs the ingress's input buffers and held beat register placed beside their pins in the gap, as the merger's egress registers are, before the global route is tried again.
 
 ## Release 1.3
 
@@ -204,7 +212,7 @@ The release 1.3 column gives run "make signoff, release 1.3": the partition afte
 | channels between partitions | at most 25 um | 20.16 um | 20.16 um |
 | throughput | `carried_gbps` at least 9.95 | 9.953 at both levels | 9.953 at both levels |
 | function | bench, coverage, mutants, gate-level, netlist against RTL | partition: bench 15 of 15, gate-level 24 of 24, coverage 99.4% of lines and 98.2% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 16 of 16, gate-level 24 of 24, coverage 99.2% and 98.1%, mutants 90.0% (control 85%), rtl 7 of 7 | partition: bench 13 of 13, gate-level 20 of 20, coverage 99.4% of lines and 98.0% of branches, mutants 96.7% (control 85%), rtl 7 of 7; top: bench 14 of 14, gate-level 20 of 20, coverage 99.2% and 98.0%, mutants 93.3% (control 90%), rtl 7 of 7 |
-| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 23,679 cells without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss**, and 34,826 (48,805) on the present RTL, **a miss** | partition 26,173 and top 31,688 synthesized cells |
+| size | about 16,000 cells a partition and 15,000 of the top's own; sign-off allows 1.5 times, without buffers and ties (24,000 and 22,500) | partition 23,679 cells without buffers and ties (26,106 in all), met; top 34,054 (48,492 in all), **a miss**, and 36,401 (51,534) on the present RTL, **a miss** | partition 26,173 and top 31,688 synthesized cells |
 | routing, DRC, LVS | clean | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: no place on the partition's GDS; its run on the top's GDS was not read | partition: routing, antenna, DRC (0, with the kit's extra rules) and LVS (13 of 13) pass. Top: routing, antenna, `macros`, DRC (0, main rules, partitions as black boxes) and LVS (12 of 12) pass. Stricter antenna deck: 204.85 at most on the top's GDS, no place on the partition's, within 220 |
 | TopMetal2 spacing (TM2.bR) | 5 um between lines over 5 um wide along 50 um | the top's GDS passes | the top's GDS passes, widest TopMetal2 line 4 um |
 
@@ -212,16 +220,16 @@ Mutants are drawn anew in each run.
 
 ## Status
 
-The RTL is release 1.3's with the reorder engine's mend of section Present RTL, whose layout has not finished; release 1.3's RTL is that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers), with release 1.3's six mends (section Release 1.3).
+The RTL is release 1.3's with the reorder engine's mends of section Present RTL, whose layout has not finished; release 1.3's RTL is that of the closing build, which followed a review of the first full pass (`TCONT_COUNT` 8, every RTL register kept, the fitted layer RC and the stage margins in the flow, a skid register at the egress port, the reorder grant from registers), with release 1.3's six mends (section Release 1.3).
 The flow holds each stage before routing to its margin, fits its placement RC over Steiner lengths, places spare clusters before detailed placement and fixes them, repairs slew 20% inside the limit at global route, buffers both levels' scan ports in the first ECO round, puts a diode beside each memory input on a long net in each level's first round, keeps `repair_design` off nets that only their antenna diodes put over the fanout limit, and buffers the top's memory outputs near their capacitance limit in its fourth round. At the top, the bonding unit's issue registers are fixed at the centre under the context memories, and each ECO round locks the cells that its repairs left unchanged while it legalizes, and routes every signal net of a kit memory again once it has stripped one.
 Earlier builds are recorded in `runs/`.
 
 | level | verdict | open | run |
 |---|---|---|---|
 | `ponagg_channel` | SIGNOFF PASS, 29 checks | none | make signoff, release 1.3 (signoff-channel at commit 4d24c42) |
-| `ponagg` | SIGNOFF OPEN, 29 passed | size, a miss (34,054 cells against at most 22,500; 34,826 on the present RTL) | make signoff, release 1.3 (signoff-top at commit 0e9f764) |
+| `ponagg` | SIGNOFF OPEN, 29 passed | size, a miss (34,054 cells against at most 22,500; 36,401 on the present RTL) | make signoff, release 1.3 (signoff-top at commit 0e9f764) |
 
-These verdicts are those of release 1.3's layouts; the present RTL has not been through sign-off's layout checks.
+These verdicts are those of release 1.3's layouts. On the present RTL the partition, whose RTL is release 1.3's, was built again in run "reorder buckets" and signs off (SIGNOFF PASS, 29 checks, setup +0.713 ns, hold +0.035 ns); the top has not been through sign-off's layout checks.
 `runs/signoff.csv` holds both levels' figures of release 1.3 (`signoff run --record` with `--only` its figures' checks).
 `signoff/pending` lists the top's size, a miss of the specification; while it stands, the block is not signed off.
 
@@ -229,10 +237,12 @@ Of the project's own steps on the final layouts, every one passed but `stage-mar
 
 Weaknesses that are known and left, beside the missed size:
 - The top's global route keeps Metal3 and Metal5 at an adjustment of 0.05. The third invocation's detailed route spent about an hour on 70 violations between the TopMetal1 straps at x = 2,431 and 2,444 um over `u_channel2`, where 188 cells stood at 0.85 utilization in a 45 x 80 um window. The eighth invocation, placed at a density of 0.66, had 0.58 there and no such trouble. The cause was not settled.
-- Four channels that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context at once are not carried whole: a variant of the carried test's channels case with channel 3 added, built outside the tree, dropped 30 and 34 of 2,928 frames for want of pages (seeds 1 and 2). The two reads a cycle give each of four runs reading long fragments 0.5 reads, and the short frames that arrive meanwhile take more pages than the buffer's 64; the reorder engine cannot change that limit (specification, section Throughput).
-- A context's releases wait in the backlog behind older releases of their own channel's lane, and at most eight contexts can have releases there at once. When a lane's 64 places or the eight slots are taken, the release window waits and every channel's descriptors wait with it, as before the mend. The carried case slots takes all eight slots for about 3,500 cycles and is carried whole; no test fills a lane. In a copy of the RTL with a monitor, built outside the tree (seed 1), the fullest lane held 46 releases in cases one and pair, 45 in contexts and 57 in channels, so the three-channel load leaves 7 of 64 places.
-- With the carried cases pair, channels and slots the bench's runs take 42 s in all (CI at commit d6fb5db), and sign-off notes that over 40 s its gate-level and mutant runs slow down.
-- The length above which a fragment holds its buffer's other contexts in the backlog, 64 words, was chosen from the carried loads and not varied. After such a fragment its buffer waits a few cycles while the first parked release enters a run and takes its command.
+- Four channels that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context at once are not carried whole. The carried test's case four, which `make bench-misses` runs outside CI, drops 30, 34 and 44 of 2,928 frames for want of pages (seeds 1 to 3), the same counts as before the mend of section Present RTL. With four runs reading long fragments, the two reads a cycle give each 0.5 reads, and the short frames that arrive meanwhile take more pages than the buffer's 64. Carrying this load needs a change of the partition, either reads out of command order or smaller pages, and the reorder engine alone cannot make it (specification, section Throughput).
+- Contexts whose numbers agree in their low six bits share a backlog bucket. A release of one of them that could enter a run waits in the backlog while the other's releases do, and joins their lane even when another channel brought it, so it also waits behind that lane's older releases. Only then can a lane hold another channel's releases, and only then can a lane fill and stop the release window. No test gives two such contexts on different channels.
+- A release whose bucket's newest entry has just left the backlog still parks for one cycle, since the bucket is freed a cycle later, so that release costs a few cycles more.
+- The mutant check holds single bits of the unrolled bucket loop. Case moved catches a bucket that stays busy only for buckets 0x24 to 0x27, the buckets of its moved contexts; no case was shown to catch the same fault in another bucket, which the RTL's assertion on the buckets catches once that bucket has parked, but the mutant runs leave assertions out.
+- A short fragment that enters a run after another context's long fragment of its buffer has entered a run, but before that fragment is first in its run, is not counted among the reads that the long fragment waits for. If its command has not been sent when the long fragment becomes first, it waits behind the whole long fragment. The rule keeps the waits between runs free of cycles; its cost was not measured.
+- The bench's runs take 66 s in all (`make bench` at commit 4e6ce0f), and sign-off notes that over 40 s its gate-level and mutant runs slow down.
 - The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in a trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The tenth invocation's first round failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round had stripped the wires of its two neighbours. Routing every net of such a memory again (commit aa7c360) got the four rounds through, but which memories a round strips depends on the order of its repairs.
 - The top-level `test_mode` port has no driving cell in the layout, so the first ECO round leaves its net over the slew limit and each later round buffers what is left of it; the fourth round ended with none.
 - Sign-off's exception audit found no path under the top's scan-enable bound when it was written from the core clock through `scan_en`, while OpenSTA times 96 paths under it; the bound is now written from the port, which covers the same paths, and the cause in the audit was not found.
