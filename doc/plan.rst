@@ -436,7 +436,7 @@ A context's releases must enter its run in release order, so the engine keeps a 
 A release whose bucket has parked releases joins their lane, whichever channel brought it, and waits behind them, and so does every later release of its context.
 The oldest release of a lane enters its context's run when the run has room, or a free run when its context has none, and one release leaves the backlog a cycle.
 Only a full lane makes the release window wait, and every channel's descriptors then wait in its descriptor FIFO and its partition's write queue (40 places).
-A lane holds its own buffer's releases, each of which holds one of the buffer's 64 pages but for the ends of lost SDUs, and another channel's only where two contexts share a bucket, so the number of waiting contexts alone never fills it.
+A lane holds its own buffer's releases, each of which holds one of the buffer's 64 pages but for the ends of lost SDUs, and another channel's releases only of contexts whose earlier releases, or those of another context of their bucket, wait in it, so the number of waiting contexts alone never fills it.
 When three runs each read a long fragment, the two reads a cycle start from the run after the last one served, so each gets 0.667 reads a cycle and its buffer's limit of 0.662 holds.
 
 The bench's carried test sends rounds of one long fragment and 60 short frames on one channel (20 rounds), on channels 0 and 1 at once and on channels 0 to 2 at once (12 rounds each), and with 40 short frames of 16 contexts behind fragments of 1,400 to 1,600 bytes (cases one, two, contexts, pair, channels and slots).
