@@ -787,9 +787,9 @@ module ponagg_reorder (
     end
   end
 
-  // Keep each window entry's bucket flag and lane beside it, as the buckets
-  // will hold them next cycle, so that the dispatch decision reads registers
-  // and not a bucket lookup
+  // Work out a bucket's flag and lane after this cycle's park and release, for
+  // the buckets and for a copy beside each window entry, so that the dispatch
+  // decision reads registers and not a bucket lookup
   logic [1:0]      held_next;
   logic [1:0][1:0] lane_next;
   logic            incoming_held;
@@ -1010,8 +1010,7 @@ module ponagg_reorder (
         for (int p = 0; p < 4; p++) begin
           long_count[r][p] <= long_count[r][p] + {1'b0, push[r] && entering_long && entering.channel == 2'(p)}
                                                - {1'b0, pop[r] && head_long[r] && head[r].channel == 2'(p)};
-          unsent[r][p] <= unsent[r][p] + {1'b0, push[r] && entering.kind == KIND_DELIVER && entering.channel == 2'(p)}
-                                       - {1'b0, grant_cmd[r] && head[r].channel == 2'(p)};
+          unsent[r][p] <= unsent_after[p][r] + {1'b0, push[r] && entering.kind == KIND_DELIVER && entering.channel == 2'(p)};
         end
         // Count the earlier reads of the item's partition in the other runs when it
         // enters, then each command they take
@@ -1227,14 +1226,7 @@ module ponagg_reorder (
       left_bucket <= go_item.entry.context_id[5:0];
       left_place <= lane_taken[go_lane];
       for (int b = 0; b < BUCKETS; b++) begin
-        if (dispatch_park && chosen.context_id[5:0] == 6'(b)) begin
-          bucket_busy[b] <= 1'b1;
-          if (!bucket_busy[b]) begin
-            bucket_lane[b] <= chosen.channel;
-          end
-        end else if (clear_hit && left_bucket == 6'(b)) begin
-          bucket_busy[b] <= 1'b0;
-        end
+        {bucket_busy[b], bucket_lane[b]} <= bucket_after(6'(b), bucket_busy[b], bucket_lane[b]);
         if (landing_valid && landing_entry.context_id[5:0] == 6'(b)) begin
           bucket_newest[b] <= lane_put[landing_lane];
         end
