@@ -240,7 +240,7 @@ Weaknesses that are known and left, beside the missed size:
 - Four channels that each bring fragments of 2,000 to 2,400 bytes among short frames of a second context at once are not carried whole. The carried test's case four, which `make bench-misses` runs outside CI, drops 30, 34 and 44 of 2,928 frames for want of pages (seeds 1 to 3), the same counts as before the mend of section Present RTL. With four runs reading long fragments, the two reads a cycle give each 0.5 reads, and the short frames that arrive meanwhile take more pages than the buffer's 64. Carrying this load needs a change of the partition, either reads out of command order or smaller pages, and the reorder engine alone cannot make it (specification, section Throughput).
 - Contexts whose numbers agree in their low six bits share a backlog bucket. A release of one of them that could enter a run waits in the backlog while the other's releases do, and joins their lane even when another channel brought it, so it also waits behind that lane's older releases. A lane holds another channel's releases only for such a shared bucket or for a context bonded over channels whose earlier releases wait in it, and only then can it fill and stop the release window. No test gives two contexts of one bucket on different channels. In case moved the fullest lane held 43 to 45 of its 64 places (a monitor in a copy of the RTL, seeds 1 to 3); the other cases' lanes were not measured on the present RTL.
 - A release whose bucket's newest entry has just left the backlog still parks for one cycle, since the bucket is freed a cycle later, so that release costs a few cycles more.
-- The mutant check holds single bits of the unrolled bucket loop. Case moved catches a bucket that stays busy only for buckets 0x24 to 0x27, the buckets of its moved contexts; no case was shown to catch the same fault in another bucket, which the RTL's assertion on the buckets catches once that bucket has parked, but the mutant runs leave assertions out.
+- The mutant check holds single bits of the unrolled bucket loop. Case moved catches a bucket that stays busy only for buckets 0x24 to 0x27, the buckets of its moved contexts; no case was shown to catch the same fault in another bucket, which the RTL's assertion on the buckets catches once that bucket has parked, but the mutant runs leave assertions out. CI at commit a52081a left two such control mutants alive: bucket 0x36 never freed (103) and bucket 0x19's release inverted (108).
 - A short fragment that enters a run after another context's long fragment of its buffer has entered a run, but before that fragment is first in its run, is not counted among the reads that the long fragment waits for. If its command has not been sent when the long fragment becomes first, it waits behind the whole long fragment. The rule keeps the waits between runs free of cycles; its cost was not measured.
 - The bench's runs take 66 s in all (`make bench` at commit 4e6ce0f), and sign-off notes that over 40 s its gate-level and mutant runs slow down.
 - The top's ECO rounds let their incremental global route and their antenna repair end with overflow, and leave it to the detailed router; in a trial on the eighth invocation's routed top one antenna net was left after three repair rounds. The tenth invocation's first round failed on a memory pin without an access point, whose cause was not found: the pin's tie net kept its wire, no cell stands within 15 um of it, and the round had stripped the wires of its two neighbours. Routing every net of such a memory again (commit aa7c360) got the four rounds through, but which memories a round strips depends on the order of its repairs.
